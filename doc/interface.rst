@@ -1,0 +1,564 @@
+Interface
+=========
+
+The ``mdd`` block decodes both copies (A and B) of one exchange channel
+group's market-data feed, keeps the sequence state of up to 2048
+instruments and hands normalized records to the book builder. This page
+gives what is seen at the ports and registers, fully enough to verify the
+block from. Times are in cycles of ``clk`` (1.241 ns) unless ``hclk``
+cycles (2.5 ns) are named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 805.664 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``feed_a_tdata``
+     - in
+     - 128
+     - ``clk``
+     - feed A beat, byte *i* on bits 8i+7 to 8i, byte 0 first on the wire
+   * - ``feed_a_tkeep``
+     - in
+     - 16
+     - ``clk``
+     - byte valid, all ones except on the last beat of a packet
+   * - ``feed_a_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a packet
+   * - ``feed_a_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid; there is no ready
+   * - ``feed_b_*``
+     - in
+     - 146
+     - ``clk``
+     - feed B, as feed A
+   * - ``rec_data``
+     - out
+     - 384
+     - ``clk``
+     - lane 0 on bits 191 to 0, lane 1 on bits 383 to 192
+   * - ``rec_valid``
+     - out
+     - 2
+     - ``clk``
+     - lane valid; ``rec_valid[1]`` is high only with ``rec_valid[0]``
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk``
+     - book builder accepts both lanes
+   * - ``cap_in``
+     - in
+     - 552
+     - ``clk``
+     - raw-capture bus from the MAC cluster
+   * - ``cap_out``
+     - out
+     - 552
+     - ``clk``
+     - ``cap_in`` delayed by exactly two cycles
+   * - ``ahb_*``
+     - 
+     - 91
+     - ``hclk``
+     - AHB-Lite slave: ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in;
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift clock
+     - scan chains; ``scan_out`` is driven by the chains that are
+       stitched in the layout
+
+Feed packets
+------------
+
+A packet is one UDP payload, carried on consecutive beats from the beat
+after a ``tlast`` (or the first beat after reset) up to the next ``tlast``.
+Idle cycles (``tvalid`` low) may fall anywhere. ``tkeep`` is contiguous
+from byte 0 on the last beat, so a packet holds 16(n - 1) + k bytes for n
+beats and k ones in the last ``tkeep``. Every integer is little-endian.
+
+.. list-table:: Packet and message layout
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 3
+     - packet sequence number, u32
+   * - 4 to 11
+     - sending time, u64
+   * - 12 on
+     - messages, back to back, up to the end of the packet
+
+.. list-table:: Message layout
+   :header-rows: 1
+
+   * - offset
+     - field
+   * - 0
+     - message size, u16: bytes in the message, this field included
+   * - 2
+     - root block length, u16
+   * - 4
+     - template ID, u16
+   * - 6
+     - schema ID, u16 (not checked)
+   * - 8
+     - version, u16 (not checked)
+   * - 10
+     - root block, of the stated root block length
+   * - after it
+     - the template's repeating groups, then any trailing bytes up to the
+       message size
+
+A repeating group starts with its header. Header format 0 is three bytes
+(block length u16, entry count u8); format 1 is four bytes (block length
+u16, entry count u16). The entries follow, each of the stated block
+length. A group whose descriptor gives ``nested`` = n has n nested groups,
+the next n groups of the template, after each of its own entries; each
+nested group has its own header. Nesting is one level deep. Bytes past the
+last group and before the end of the message are stepped over, so are
+fields that a newer schema version appends to a root block or an entry.
+
+Schema memory
+-------------
+
+Each feed has its own schema memory of 256 words of 32 bits. A template
+occupies the eight words at 8s to 8s + 7, where the slot s is bits 4 to 0
+of the template ID. Word 8s is the template word and words 8s + 1 + 2g and
+8s + 2 + 2g describe group g (0 to 2). Word 8s + 7 is not read.
+
+.. list-table:: Template word (8s)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - template ID; a message whose ID differs is unknown
+   * - 27:16
+     - least root block length, bytes
+   * - 29:28
+     - group count, 0 to 3
+   * - 30
+     - not used
+   * - 31
+     - valid; a message of a slot that is not valid is unknown
+
+.. list-table:: Group word A (8s + 1 + 2g)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - least entry block length, bytes
+   * - 8
+     - header format, 0 or 1
+   * - 9
+     - extract: each entry of this group becomes a record
+   * - 11:10
+     - nested: groups nested in each entry, 0 to 2
+   * - 16:12
+     - offset of price level, u8
+   * - 21:17
+     - offset of entry type, u8
+   * - 26:22
+     - offset of update action, u8
+   * - 31:27
+     - offset of quantity, i32
+
+.. list-table:: Group word B (8s + 2 + 2g)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - offset of security ID, u32
+   * - 9:5
+     - offset of sequence number, u32
+   * - 14:10
+     - offset of price, i64
+   * - 31:15
+     - not used
+
+Offsets count in bytes from the start of the entry. An extract group needs
+a least entry block length of 8 or more. A record is made from the first
+32 bytes of a longer entry; a field byte at or past the entry's block
+length reads as zero.
+
+Decoding rules
+--------------
+
+The walker of each feed follows the packet and message headers and steps
+over every root block, group header, entry, nested group and trailing
+byte by the lengths stated in the packet. Each entry of an extract group
+becomes one record, in packet order. A message is unknown if its slot's
+template word is not valid or holds another template ID; it is stepped
+over by its message size and counted in ``UNKNOWN``.
+
+A packet is malformed, and the rest of it up to ``tlast`` is dropped and
+counted once in ``DROPPED``, when any of these holds:
+
+- the packet is shorter than 12 bytes, or fewer than 10 bytes are left
+  after the last message;
+- a message size is below 10, or points past the end of the packet;
+- a known template's root block length is below its least root block
+  length;
+- a group's block length is below its least entry block length, or a
+  group, entry or nested group runs past the end of its message;
+- the walker falls four beats behind the port.
+
+Records made from the packet before the point of the fault are delivered.
+The walker then starts again at the beat after ``tlast``. A feed that is
+not enabled in ``CTRL``, or that is disabled while a packet is in progress,
+ignores the rest of that packet without counting it and starts at the next
+packet after it is enabled again. Packet boundaries are tracked on every
+beat, enabled or not, from the end of the core reset on.
+
+Throughput. With both feeds at one beat every cycle (103.1 Gb/s each),
+every entry of 16 bytes and up is delivered, for any message and group
+layout that the schema allows, as long as ``rec_ready`` is high. Two
+extractors serve each feed, so up to two entries of a feed start
+extraction in one cycle.
+
+Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
+cycle in which the entry's last byte is on the port, with ``rec_ready``
+high and no bank conflict.
+
+Records
+-------
+
+.. list-table:: Record layout (192 bits a lane)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - security ID
+   * - 63:32
+     - sequence number
+   * - 127:64
+     - price
+   * - 159:128
+     - quantity
+   * - 167:160
+     - entry type
+   * - 175:168
+     - update action
+   * - 183:176
+     - price level
+   * - 185:184
+     - class: 0 in order, 1 gap, 2 untracked
+   * - 186
+     - feed: 0 A, 1 B
+   * - 187
+     - the instrument's recovery bit after this record (0 when untracked)
+   * - 191:188
+     - message number in the packet, modulo 16, the first message 0
+
+Records leave in lane 0 first; when both lanes are valid, lane 0 is the
+older. A transfer happens in each cycle with ``rec_valid[0]`` and
+``rec_ready`` high, and takes both valid lanes. Records of one feed keep
+their packet order. Records of the two feeds interleave in any order that
+keeps each feed's order. Duplicates are never delivered.
+
+Instrument table and classification
+-----------------------------------
+
+The table holds 2048 entries, direct-mapped. The index of a security ID
+``sid`` is ``sid[10:0] ^ sid[21:11] ^ {1'b0, sid[31:22]}``; bits 2 to 0
+select the bank and bits 10 to 3 the address. An entry holds a 32-bit tag
+(the installed security ID), the last sequence number, and the valid, gap
+and recovery bits.
+
+For each record the sequencer reads the entry at the record's index,
+with every earlier record's and command's update applied, and computes
+d = seq - last modulo 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - class
+     - record
+     - entry update
+     - counter
+   * - no valid entry, other tag, or parity error
+     - untracked
+     - delivered
+     - none
+     - ``UNTRACKED`` (and ``PARITY`` on a parity error)
+   * - d = 1
+     - in order
+     - delivered
+     - last = seq
+     - ``IN_ORDER``
+   * - d = 0 or d > 2^32 - 65536
+     - duplicate
+     - dropped
+     - none
+     - ``DUPLICATE``
+   * - any other d
+     - gap
+     - delivered
+     - last = seq, gap = 1, recovery = 1
+     - ``GAP``
+
+Every gap record queues a recovery request of the security ID, the
+expected sequence number (last + 1) and the received one, whatever the
+recovery bit held before. A request that finds the queue full is dropped
+and counted in ``RQ_DROPPED``; the recovery bit still marks the
+instrument. The host must resynchronize every instrument whose
+recovery bit is set when ``RQ_DROPPED`` has moved, because a clear flags
+command may have erased the mark of a request that was dropped.
+
+Table commands
+--------------
+
+The host writes ``CMD_SECID`` (and for an install ``CMD_SEQ`` and
+``CMD_FLAGS``), then the opcode to ``CMD``. The write to ``CMD`` is held in
+wait states until the command has passed the sequencer, and the entry as
+it stood before the command is then in ``RES_TAG``, ``RES_SEQ`` and
+``RES_FLAGS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - effect on the entry at the index of ``CMD_SECID``
+   * - 1
+     - install
+     - tag = ``CMD_SECID``, last = ``CMD_SEQ``, flags = ``CMD_FLAGS``,
+       whatever the entry held (an install with valid 0 removes it)
+   * - 2
+     - read
+     - none
+   * - 3
+     - clear flags
+     - if the entry is valid with tag ``CMD_SECID``: gap = 0 and
+       recovery = 0, tag and last unchanged; otherwise none
+
+Opcode 0 is answered with ERROR and has no effect. A command is ordered
+with the records: it takes lane 0 at the next issue cycle, ahead of any
+record not yet issued, and acts on the entry's current value, which
+includes the updates of every record issued before it. Records issued
+after it see its result. A command never waits for ``rec_ready``.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. Only word accesses
+(``hsize`` = 2) to a listed address are accepted; any other access is
+answered with ERROR and has no effect. Fields not listed read as zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D44_0100
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - [0] feed A enable, [1] feed B enable; reset 0
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - [0] table ready (sweep done), [1] recovery queue not empty,
+       [2] recovery queue full, [7:3] requests queued (0 to 16),
+       [8] feed A idle, [9] feed B idle
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - [0] queue, [1] overflow; reset 0
+   * - 0x0010
+     - ``IRQ_STATUS``
+     - RO, W1C
+     - [0] recovery queue not empty (a level, read only), [1] counter
+       overflow (sticky, write 1 to clear)
+   * - 0x0020
+     - ``CMD_SECID``
+     - RW
+     - security ID of the command
+   * - 0x0024
+     - ``CMD_SEQ``
+     - RW
+     - last sequence number for an install
+   * - 0x0028
+     - ``CMD_FLAGS``
+     - RW
+     - [0] valid, [1] gap, [2] recovery, for an install
+   * - 0x002C
+     - ``CMD``
+     - WO
+     - [1:0] opcode; reads as zero
+   * - 0x0030
+     - ``RES_TAG``
+     - RO
+     - tag before the last command
+   * - 0x0034
+     - ``RES_SEQ``
+     - RO
+     - last sequence number before the last command
+   * - 0x0038
+     - ``RES_FLAGS``
+     - RO
+     - [0] valid, [1] gap, [2] recovery, [3] parity error, before the
+       last command
+   * - 0x0040
+     - ``RQ_SECID``
+     - RO
+     - head of the recovery queue; zero when empty
+   * - 0x0044
+     - ``RQ_EXPECTED``
+     - RO
+     - head's expected sequence number
+   * - 0x0048
+     - ``RQ_RECEIVED``
+     - RO
+     - head's received sequence number
+   * - 0x004C
+     - ``RQ_POP``
+     - WO
+     - any write removes the head; no effect when empty
+   * - 0x0080 to 0x0090
+     - ``A_PACKETS``, ``A_MESSAGES``, ``A_ENTRIES``, ``A_DROPPED``,
+       ``A_UNKNOWN``
+     - RO
+     - feed A: packets started, messages started, records extracted,
+       malformed packets, unknown messages
+   * - 0x0094 to 0x00A4
+     - ``B_PACKETS`` to ``B_UNKNOWN``
+     - RO
+     - feed B, as feed A
+   * - 0x00A8 to 0x00BC
+     - ``IN_ORDER``, ``DUPLICATE``, ``GAP``, ``UNTRACKED``, ``PARITY``,
+       ``RQ_DROPPED``
+     - RO
+     - sequencer classes and dropped recovery requests
+   * - 0x1000 to 0x13FC
+     - ``SCHEMA_A[256]``
+     - RW
+     - feed A schema words
+   * - 0x1400 to 0x17FC
+     - ``SCHEMA_B[256]``
+     - RW
+     - feed B schema words
+
+Counters are 32 bits, count from zero after a core reset, and wrap. A wrap
+of any counter sets ``IRQ_STATUS[1]``. ``ahb_irq`` is high while
+(``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``) or (``IRQ_ENABLE[1]`` and
+``IRQ_STATUS[1]``), a few cycles of each clock after the cause. A feed's
+schema words can be read and written only while the feed is disabled and
+idle (``STATUS[8]`` or ``[9]``); any other schema access is answered with
+ERROR and has no effect. A template is therefore never read half written.
+
+Every access is held in wait states while it crosses into ``clk`` and back,
+typically six to eight ``hclk`` cycles. ERROR takes the two-cycle AHB-Lite
+response. While the core is in reset or sweeping its tables
+(``STATUS[0]`` low), every access is answered with ERROR and has no effect.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - clears
+     - leaves alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every core register, counters, queues, ``CTRL``, the recovery queue;
+       then the 256-cycle table sweep
+     - the bridge handshake, ``cap_out``
+   * - ``hresetn``
+     - 16 ``hclk`` cycles
+     - the bridge on both sides, ``ahb_irq``
+     - every core register and the tables
+
+Both resets are asynchronous at the pin and take effect through a
+two-flop synchronizer in their own clock. While ``rst_n`` is low and until
+the sweep ends 256 cycles later, feed beats are ignored (packet boundaries
+are tracked from the end of the reset on), ``rec_valid`` is low, and every
+AHB access is answered with ERROR and no effect. After the sweep every
+table entry is invalid, and the host installs its instruments again.
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+OKAY, and no transfer is taken. An access that the core side had begun
+when ``hresetn`` arrives completes in the core, and its acknowledge is
+dropped. The capture bus passes data in every state, reset included.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two records of one instrument in one cycle
+     - the lane 0 record is the older and acts first; lane 1 sees its
+       update
+   * - a table command and a record of the same instrument
+     - the command acts after every record issued before it and before
+       every later one
+   * - a schema access and a lookup
+     - cannot meet: the access is answered with ERROR unless the feed is
+       disabled and idle
+   * - ``RQ_POP`` and a new request in the same cycle
+     - the pop acts first; the new request is queued if the queue then
+       has room
+   * - a counter read and its increment in the same cycle
+     - the read returns the value before or after it; the order is free
+   * - a write of 1 to ``IRQ_STATUS[1]`` and a counter wrap in the same
+       cycle
+     - the bit stays set
+   * - disabling a feed during a packet
+     - the rest of the packet is ignored and not counted; records already
+       extracted are delivered
