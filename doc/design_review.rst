@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. A second reading of the plan added
+cases S1 and S2. Each row gives the failing case, its severity, the change
+that the specification made and the test or run that covers it. Test
+names are the testbench's runs (``+test=NAME``) and the model-checking
+targets of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 32-byte entry at byte 36 spans beats 2 to 4 and is issued when
+       beat 2 has left the realign buffer, so its fields come out wrong.
+     - serious
+     - The walker hands the extractors a registered copy of the window it
+       examined.
+     - ``offsets`` run: entries of 16 to 32 bytes at start offsets 0 to 15,
+       every field checked; ``model_cases`` case ``offsets``
+   * - R2
+     - Five in-order records for five addresses of one bank overflow a
+       two-entry write buffer that cannot drain while the bank is read.
+     - serious
+     - Four-entry buffer per bank; issue to a bank stops while its
+       buffered addresses plus the addresses its records in flight may
+       write would exceed four.
+     - ``bank`` run: same-bank run with late B copies; pipeline model
+       (no write into a full buffer)
+   * - R3
+     - Clearing gap and recovery by writing a whole entry back restores a
+       last sequence number that traffic has moved on.
+     - serious
+     - A clear-flags command by security ID through lane 0 acts on the
+       entry's current value.
+     - ``host`` run: clear flags during traffic with A and B 20 records
+       apart; protocol model
+   * - R4
+     - One extractor per feed cannot recover header cycles, so
+       header-dense packets fall four beats behind.
+     - serious
+     - The extractor count is chosen by the sustained header-dense run
+       first, then by size.
+     - ``header_dense`` run; the count is recorded in the runs
+   * - R5
+     - A core reset alone leaves the core side of the bridge toggles out
+       of step with the fabric side.
+     - serious
+     - Toggles and their synchronizers are reset by ``hresetn`` alone;
+       the core side answers ERROR at once while the core is in reset or
+       sweeping.
+     - ``resets`` run: ``rst_n`` at each cycle of a write and a read, at
+       both toggle parities, and an access in the first cycle after
+   * - R6
+     - Table contents survive power-up and reset, so garbage tags match
+       and lost buffered writes leave stale sequence numbers.
+     - serious
+     - Every bank sweeps all 256 addresses after each core reset; feeds
+       are ignored and table commands answered with ERROR until it ends.
+     - ``resets`` run: core reset in mid-traffic; four-state reset check
+   * - R7
+     - With duplicates at d of 2^31 and more, a sequence reset to 1 is
+       dropped as a duplicate for ever.
+     - serious
+     - A duplicate lies at most 65535 behind; any other d but 1 is a gap.
+     - ``sequence`` run and ``model_cases`` case ``seq_edges``
+   * - R8
+     - The bands did not fit the die height, and the outline was sized
+       before the scan flops were swapped in.
+     - serious
+     - The outline is sized from the scan-swapped netlist, with a band
+       table that adds up to the core height.
+     - The floorplan report of band heights and densities; the floorplan
+       check in CI
+   * - R9
+     - A 60 ps SRAM clock lead shrinks to about 32 ps at FF, and the clock
+       pin sat at the far end of a cell-free channel.
+     - minor
+     - A lead of at least 40 ps at FF; pairs placed R180 and MX so the
+       clock and address pins face the street.
+     - FF hold on every SRAM input after the clock tree
+   * - R10
+     - ``ahb_irq`` was driven from ``clk`` but budgeted on ``hclk``.
+     - minor
+     - Synchronized into ``hclk`` and registered before the port.
+     - The crossings check and the ``ahb_irq`` output timing
+   * - R11
+     - Row stubs inside the 5 um SRAM channels would get tap cells.
+     - minor
+     - Rows in the channels are removed before tap insertion.
+     - The floorplan check counts instances inside each channel
+   * - R12
+     - Pairing from the two heads alone loses about 12% of issue slots to
+       bank conflicts when A and B are skewed.
+     - minor
+     - Pairs are taken from the first two records of each queue.
+     - ``workload`` run: ``feed_gbps`` with skewed copies
+   * - R13
+     - The output queue must hold every record in flight, or issue
+       throttles with ``rec_ready`` high.
+     - minor
+     - Room for eight records in flight; bypass when empty.
+     - ``latency`` run and the ``ready`` run's ``rec_ready`` patterns
+   * - R14
+     - A template spans several schema words, so a live update can be read
+       half written.
+     - minor
+     - Schema accesses only while the feed is disabled and idle; ERROR
+       otherwise.
+     - ``host`` run: schema write to an enabled feed gives ERROR and
+       changes nothing
+   * - R15
+     - No rule for realign overflow or for lengths past the packet or
+       below their minimum.
+     - minor
+     - The rest of the packet is dropped to ``tlast`` and counted once.
+     - ``malformed`` run and ``model_cases`` case ``malformed``
+   * - R16
+     - Scan shift clocks the SRAMs with random enables and rewrites the
+       tables.
+     - minor
+     - The wrappers hold chip enable low while ``scan_en`` is high.
+     - The scan shift simulation checks the SRAM contents
+   * - R17
+     - Host commands could wait without limit behind records or the
+       output-room check.
+     - minor
+     - Host commands take lane 0 at the next issue cycle and need no
+       output room.
+     - ``host`` run: a table read with ``rec_ready`` low at line rate
+   * - S1
+     - Reserving a write-buffer entry per record lets one instrument issue
+       one record a cycle, so 1.8 records a cycle of one instrument build
+       a backlog that the queues cannot hold.
+     - serious
+     - Reservation per distinct address; writes to one buffered address
+       merge.
+     - ``bank`` run: one instrument on both feeds at line rate; pipeline
+       model
+   * - S2
+     - A second gap while the recovery bit is set queued no request, and
+       clear flags then erased the only mark.
+     - serious
+     - Every gap record queues a request; the host resynchronizes when
+       ``RQ_DROPPED`` moves.
+     - ``recovery`` run: second gap during recovery, then clear flags;
+       protocol model

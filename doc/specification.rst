@@ -1,0 +1,776 @@
+Specification
+=============
+
+The ``mdd`` block decodes the A and B copies of one exchange channel
+group's futures market-data feed and keeps the sequence state of the
+group's instruments. Each copy arrives as SBE packets on a 128-bit
+AXI4-Stream port that has no backpressure. For each feed a message walker
+follows the packet, message and group headers with the help of a schema
+memory, and entry extractors turn the group entries into 192-bit
+normalized records. The sequencer checks each record against a
+direct-mapped table of 2048 instruments held in eight SRAM banks. It drops
+the duplicates that the second copy brings, flags gaps with a recovery
+request, and hands up to two records per cycle to the book builder. A host
+programs the block over AHB-Lite on the fabric clock. The chip's 552-bit
+raw-capture bus passes through the block in two register stages.
+
+The block is built flat, as one level, on ASAP7 with the yield-approved
+cell list. The behaviour at the ports and registers is specified in
+Interface. Figures here that depend on a later run, such as cell counts,
+the final outline and slack, are estimates and are marked as such.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 805.664 MHz (1.241 ns)
+   * - fabric clock ``hclk``
+     - 400 MHz (2.5 ns), asynchronous to ``clk``
+   * - shift clock
+     - 100 MHz on both clock ports
+   * - setup uncertainty
+     - 3% of the period (37.2 ps on ``clk``, 75 ps on ``hclk``, 300 ps in
+       shift mode)
+   * - hold uncertainty
+     - 8 ps
+   * - corners
+     - setup at SS (0.63 V, 100 C) with OCV, hold at SS and FF
+   * - port delays
+     - as in the table of section Port budgets
+   * - throughput
+     - both feeds at line rate (103.1 Gb/s) for entries of 16 bytes and
+       up, measured by the sustained testbench run as at least 100 Gb/s on
+       the slower feed
+   * - latency
+     - at most 13 cycles from an entry's last beat to its record, without
+       bank conflict
+   * - size
+     - about 50,000 placed instances (fill, decap and tap cells not
+       counted) and 18 SRAM macros, with a ceiling of 100,000 instances
+   * - outline
+     - a 1.4:1 rectangle, long side west to east, at 50% utilization at
+       the floorplan, fixed at RTL freeze
+   * - layers
+     - signals on M1 to M7, supply straps on M8 and M9
+   * - Vt mix
+     - SLVT at most 25% of the instances
+   * - cell list
+     - no instance outside the yield-approved list in any netlist or in
+       the routed database
+   * - static IR drop
+     - 3% of the supply on each rail, with 0.9 mW for each SRAM
+   * - test
+     - full scan with synchronous reset, 16 chains balanced within 10%,
+       clock gating throughout
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - used by
+   * - ``clk``
+     - 805.664 MHz
+     - the MAC cluster (the 25.78125 Gb/s lane rate over 32)
+     - every unit except the fabric side of ``ahb_bridge``
+   * - ``hclk``
+     - 400 MHz
+     - the chip fabric
+     - the fabric side of ``ahb_bridge`` and the ``ahb_irq`` register
+
+Both resets are active low and asynchronous at their pins. Each one passes
+a two-flop synchronizer in the clock of the logic that it resets and then
+acts as a synchronous reset. ``rst_n`` resets the core in ``clk``.
+``hresetn`` is synchronized twice, into ``hclk`` for the fabric side of the
+bridge and into ``clk`` for the core side of the bridge, so the request and
+acknowledge toggles are always reset together and a core reset leaves them
+alone. Flip-flops have a synchronous reset or none. Datapath registers
+whose contents are qualified by a valid bit have no reset, and neither do
+the capture stages, which pass data in every state. The least length of
+each reset and the effect of each one alone are given in Interface,
+section Resets. After a core reset the state tables are swept for 256
+cycles, as described under Memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - notes
+   * - ``func``
+     - ``clk`` at 805.664 MHz, ``hclk`` at 400 MHz
+     - low
+     - the operating mode
+   * - ``shift``
+     - 100 MHz on ``clk`` and ``hclk``
+     - high
+     - every clock gate is open and every SRAM chip enable is held low
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - copies
+     - function
+   * - ``feed_in``
+     - 2
+     - port register and four-beat realign buffer, which presents a
+       64-byte window
+   * - ``msg_walker``
+     - 2
+     - packet, message and group headers, schema lookup, entry positions,
+       and the stepping over of nested groups and unknown trailing bytes
+       by their stated lengths
+   * - ``entry_extractor``
+     - ``EXTRACTORS`` per feed (2, 1 to 3 accepted)
+     - one entry of 8 to 32 bytes per cycle, by a byte shifter and a field
+       split into the 192-bit record, in two stages
+   * - ``entry_queue``
+     - 2
+     - record queue of each feed, in flops, between the extractors and the
+       sequencer
+   * - ``sequencer``
+     - 1
+     - lane pairing, table index, bank access, compare and update loop,
+       forwarding and classification
+   * - ``state_bank``
+     - 8
+     - two 256x34 SRAMs, a four-entry write buffer and the interface
+       registers
+   * - ``rec_out``
+     - 1
+     - output queue and port registers of both record lanes
+   * - ``ahb_bridge``
+     - 1
+     - AHB-Lite slave in ``hclk`` with a request and acknowledge handshake
+       into ``clk``
+   * - ``ctrl_regs``
+     - 1
+     - registers, counters, the recovery request queue, table command
+       sequencing, schema access and the interrupt
+   * - ``cap_pipe``
+     - 1
+     - the two capture stages
+
+In each cycle the walker of a feed looks for entries that lie whole in its
+window and issues up to ``EXTRACTORS`` of them to the extractors. With the
+entry positions it passes a registered copy of the window that it
+examined. The extractors shift from that copy because by the time they run
+the realign buffer has moved on by a beat, and an entry that spans three
+beats would lose its first bytes. Entries of a group without nested groups
+lie at a fixed stride, so several of them can be issued together. An entry
+that nested groups follow is issued on its own. Issuing more than one
+entry per cycle lets the walker make up the cycles that it spends on
+headers. An entry longer than 32 bytes is extracted from its first 32
+bytes, and the rest of it is stepped over. Malformed packets are handled
+as in Interface, section Decoding rules.
+
+The walker issues only in a cycle in which the queue of its feed reports
+room for ``3 * EXTRACTORS`` entries. The room flag is registered and the
+extractor has two stages, so up to three cycles of issued entries can be
+on their way when the flag falls, and the extractors never have to stall.
+
+The decode latency runs from the cycle in which an entry's last byte is on
+the port to the cycle in which its record is on ``rec_data``. It is
+budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - port register
+     - 1
+   * - realign window
+     - 1
+   * - walker
+     - 1
+   * - extractor
+     - 2
+   * - entry queue
+     - 1
+   * - sequencer issue
+     - 1
+   * - SRAM read
+     - 1
+   * - read register
+     - 1
+   * - compare
+     - 1
+   * - record and port register
+     - 1
+   * - total
+     - 11
+
+The 13-cycle limit leaves two cycles in hand. The output queue is bypassed
+when it is empty and ``rec_ready`` is high. Any wait in the entry queue or
+the output queue counts against the two cycles in hand, and a bank
+conflict is outside the limit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size, um
+     - count
+     - contents
+   * - schema
+     - ``fakeram7_256x32``
+     - 8.36 by 42.0
+     - 2, one per feed
+     - template and group descriptors (Interface, section Schema memory)
+   * - instrument state
+     - ``fakeram7_256x34``
+     - 8.93 by 42.0
+     - 16, two per bank
+     - a 68-bit entry of tag (32), last sequence number (32), valid, gap,
+       recovery and parity
+
+Each macro sits behind a wrapper (``sram_schema``, ``sram_state``) with
+chip-enable and write-enable ports and a behavioural model for the
+testbench. The wrapper holds chip enable low while ``scan_en`` is high, so
+scan shift leaves the tables unchanged. The kit gives these macros a
+typical view only (0.7 V, 25 C). Every timing and power figure that rests
+on them is therefore an estimate, and the constraints derate their arcs by
+10%.
+
+A feed's schema memory is accessed only while the feed is disabled and
+idle, so a lookup never sees a template half written. One feed can be
+reloaded while the other carries traffic. The schema memories are not
+swept and keep their words through both resets. After power-up they hold
+arbitrary words, so the host loads them before it enables a feed.
+
+The state SRAMs are swept after every core reset. Each bank writes an
+invalid entry with correct parity to all 256 addresses, all banks at once,
+which takes 256 cycles. Until the sweep ends the feeds are ignored and
+every host access is answered with ERROR. The host then installs its
+instruments again.
+
+Sequencer
+---------
+
+The table index of a security ID is given in Interface, section Instrument
+table and classification. Its low three bits select the bank and the upper
+eight bits the address within the bank. An install returns the previous
+contents of the entry, so the host sees a collision.
+
+In each cycle the sequencer takes up to two records from the first two
+entries of each queue. It prefers the two heads, then the first two
+entries of one feed, and it takes only a pair that does not need two
+different addresses of one bank. Records of one feed keep their order, and
+lane 0 carries the older record of a pair. Taking pairs from the first two
+entries of both queues, rather than from the heads alone, keeps bank
+conflicts from costing more issue slots than the headers leave free when
+the A and B copies are skewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - pair selection, table index, bank and buffer checks, SRAM address
+   * - SRAM read
+     - the bank is read, or the write buffer supplies a buffered entry
+   * - read register
+     - the entry is registered, and the compares against the
+       predecessor in the pipeline and against lane 0 are precomputed
+   * - compare
+     - selection of the last sequence number, classification, entry
+       update, forwarding and the record to ``rec_out``
+
+In the compare cycle the last sequence number comes from the read
+register, from the forwarding path, or from lane 0 of the same cycle. A
+record whose index matches one in flight does not read the bank and takes
+the forwarded value. The comparison of lane 1 against lane 0 and of each
+record against its predecessor in the pipeline are computed a stage early,
+so the one-cycle loop holds only the select, the decision and the forward
+mux. Classification and the entry updates follow the table in Interface,
+section Instrument table and classification. The recovery requests that
+gap records raise go to a queue of 16 in ``ctrl_regs``, which accepts up
+to two per cycle.
+
+Each bank has a write buffer of four entries. A write reaches the SRAM in
+a cycle when the bank is not read, and a read of a buffered address takes
+the buffered value. Space is reserved for each distinct address, and
+writes to an address that is already buffered merge. Issue to a bank stops
+while its buffered addresses plus the addresses that its records in flight
+may still write would exceed four. The records write only after issue and
+the bank cannot drain while it is read, so without the reservation a run
+of records for different addresses of one bank would overflow the buffer.
+Such a run now alternates reads and writes, and a bank conflict costs
+issue slots only.
+
+Host table commands travel through the pipeline in lane 0, so they are
+ordered with the records and take part in forwarding. A command takes lane
+0 at the next issue cycle, ahead of any record not yet issued, and needs no
+room in the output queue, so an AHB transfer never waits on ``rec_ready``.
+Clear flags acts on the current value of the entry and leaves tag and last
+sequence number as they are, because writing back an entry that the host
+had read would restore a last sequence number that traffic has since moved
+on.
+
+Issue waits while the output queue lacks room for every record in flight,
+so nothing stalls after issue. The room is derived in section Output queue
+room.
+
+Control and crossings
+---------------------
+
+``ahb_bridge`` holds each AHB transfer in wait states while a request
+toggle crosses into ``clk``, the core performs the access and an
+acknowledge toggle crosses back. Address, direction and write data cross
+as qualified data. They are launched no later than the request toggle and
+held until the acknowledge returns. The response (OKAY or ERROR) and the
+read data travel with the acknowledge. While the core is in reset or
+sweeping its tables, the core side of the bridge acknowledges every
+request at once with ERROR and without effect, so the fabric side takes
+every response from the acknowledge alone and no second synchronizer races
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - two-flop synchronizer, then the core's synchronous reset
+   * - ``hresetn``
+     - pin
+     - ``hclk`` and ``clk``
+     - one two-flop synchronizer in each clock, for the two sides of the
+       bridge
+   * - request toggle
+     - ``hclk``
+     - ``clk``
+     - two-flop synchronizer
+   * - address, direction, write data
+     - ``hclk``
+     - ``clk``
+     - held stable, qualified by the synchronized request
+   * - acknowledge toggle
+     - ``clk``
+     - ``hclk``
+     - two-flop synchronizer
+   * - response, read data
+     - ``clk``
+     - ``hclk``
+     - held stable, qualified by the synchronized acknowledge
+   * - interrupt level
+     - ``clk``
+     - ``hclk``
+     - two-flop synchronizer, then the register that drives ``ahb_irq``
+
+In the constraints each crossing path is bounded to one period of the
+receiving clock, without clock latency and without a hold check. A
+qualified bus has then settled at least a cycle before the synchronized
+toggle that qualifies it is used.
+
+Test and scan
+-------------
+
+The block has full scan. After the floorplan every flip-flop is replaced
+by its scan flop, the capture stages and the reset synchronizers included,
+so capture controls the reset. Placement stitches the scan flops into 16
+chains that are balanced within 10%. ``SDFHx1`` has only a QN output, so
+the data inverts from flop to flop along a chain, and the scan shift
+simulation accounts for that. Where a chain passes from ``hclk`` flops to
+``clk`` flops it goes through a lockup latch (``DLLx1``). No chain ends on
+the first stage of a synchronizer.
+
+Clock gates are ``ICGx1`` cells, inferred in synthesis wherever a register
+group has an enable. Their SE input is on ``scan_en``, which opens every
+gate in shift mode. The state and schema SRAMs are not on the chains, and
+their wrappers keep them disabled during shift.
+
+The scan swap adds 0.0729 um2 for each flop (``SDFHx1`` at 0.3645 um2
+against ``DFFHQNx1`` at 0.2916 um2). The estimated 1,000 um2 of scan swap
+in the outline therefore stands for about 13,700 flops, or about 860 flops
+per chain, which take 8.6 us per load at 100 MHz. The real figures come
+from the stitched netlist.
+
+Floorplan
+---------
+
+The data flows from south to north. The feeds enter at the south edge,
+the records leave at the north edge, and the capture bus crosses the north
+band from west to east, clear of the extractors and the bank crossbar.
+
+::
+
+          north edge: rec_data, rec_valid, rec_ready
+        +---------+-----------------------------------------+---------+
+  cap_in| stage 1 | capture channel on M4 and M6,           | stage 2 |cap_out
+  ----->|         | record port registers, ctrl_regs        |         |------>
+        +---------+-----------------------------------------+---------+
+        | [0|0]  [1|1]  [2|2]  [3|3]  [4|4]  [5|5]  [6|6]  [7|7]        |
+        | state SRAM pairs, pins and clock in each pair's channel       |
+        +---------------------------------------------------------------+
+        | sequencer street: bank interfaces below the channels,         |
+        | lanes and compare in the centre, entry queues on the south    |
+        +---------------------------------------------------------------+
+        | [schema A] feed A front end  bridge  feed B front end [schema B]|
+        +---------------------------------------------------------------+
+          south edge: feed A (west half), AHB, clocks, resets, scan,
+          feed B (east half)
+
+The core outline is planned at about 208 by 148 um, an estimate that the
+first synthesis of the scan-swapped netlist corrects before RTL freeze
+(section Outline). The bands are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height, um
+     - contents
+   * - south
+     - 46
+     - feed inputs, walkers, extractors, schema SRAMs, ``ahb_bridge``
+   * - SRAM row
+     - 46
+     - the 16 state SRAMs with halos and channels, no standard cells
+   * - street
+     - 26
+     - bank interfaces, entry queues, ``sequencer``
+   * - north
+     - 24
+     - capture channel and stages, record port registers, ``ctrl_regs``
+   * - margin
+     - 6
+     - shared out among the bands after the first placement
+   * - total
+     - 148
+     -
+
+The floorplan script reports the height and density of each band and the
+pin span of each edge. The bands are resized from the density and the
+global-route overflow of the first placement, with every band other than
+the SRAM row at or below 70% density.
+
+The 16 state SRAMs stand in one row of eight pairs, one pair per bank. The
+kit's macros carry every signal pin on M4 along one long edge, the west
+edge in R0, with the clock, enables and address at the top. The west macro
+of a pair is therefore placed R180 and the east one MX. Both pin edges
+then face a shared channel of 5 um, and the clock and address pins sit at
+its south end, next to the bank's interface registers in the street. The
+rows inside each channel are removed before tap insertion, so the channel
+holds no cell. The record lanes cross the SRAM row on M5 and M7, above the
+macros' M1 to M4 obstructions, to the port registers in the north band.
+
+The schema SRAMs stand at the west and east ends of the south band, beside
+their walkers. The entry queues sit at the centre of the street's south
+side, between the extractors of the two feeds and the sequencer.
+``ctrl_regs`` is placed in the north band, which is otherwise light, to
+keep the south band below its density ceiling.
+
+The capture bus runs in its own channel on M4 and M6 across the north
+band. Stage 1 stands at the west edge and stage 2 at the east edge, so the
+wire across the die is the middle cycle, which has a full period.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place
+   * - south
+     - ``feed_a_*``
+     - 146
+     - M5
+     - west half
+   * - south
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     - 128
+     - M5
+     - centre, ``clk`` at the middle
+   * - south
+     - ``feed_b_*``
+     - 146
+     - M5
+     - east half
+   * - north
+     - ``rec_data``, ``rec_valid``, ``rec_ready``
+     - 387
+     - M5
+     - along the edge
+   * - west
+     - ``cap_in``
+     - 552
+     - M4 and M6
+     - about 30 um at the north end
+   * - east
+     - ``cap_out``
+     - 552
+     - M4 and M6
+     - about 30 um at the north end
+
+Clock plan
+----------
+
+The ``clk`` tree starts at the pin in the middle of the south edge and is
+balanced over the die. It reaches the port registers on all four edges
+within 5% of the period (62 ps) of its mean arrival, which is the reference
+of every port budget. The SRAM clock pins are hung on the tree ahead of the
+registers that drive them, so their input hold is met without delay cells
+(section SRAM clock lead and hold). The ``hclk`` tree is small. It serves
+the fabric side of the bridge at the centre of the south band and the
+``ahb_irq`` synchronizer. In shift mode the same trees carry the 100 MHz
+shift clock, with every gate open.
+
+Power plan
+----------
+
+The cell rows have their rails on M1 and M2. Straps run on M8
+(horizontal) and M9 (vertical) and reach the rails through stacked vias.
+M3 to M7 carry no supply straps and are left to the signals and the
+capture channel. The supply pins of each SRAM are horizontal M4 stripes,
+56 for each net, across the whole macro. The vertical M9 straps cross
+them, so the macros are fed by stacked vias from the straps above. The
+block's supply pins are its M9 straps. The drop budget is derived in
+section IR drop.
+
+Size and extractor count
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, estimate
+   * - two feed inputs and walkers
+     - 9,000
+   * - four extractors
+     - 20,000
+   * - two entry queues
+     - 5,000
+   * - sequencer and bank interfaces
+     - 8,000
+   * - records, capture, bridge, registers
+     - 7,000
+   * - total at synthesis
+     - 49,000
+
+Repair buffers and the clock tree come on top of the synthesized count.
+``EXTRACTORS`` is chosen by throughput first. A count is accepted only if
+the sustained line-rate run with header-dense packets loses no entry at
+that count. One extractor per feed takes at most one 16-byte entry per
+cycle, which is the arrival rate, so it cannot make up a header cycle and
+fails that run. Among the counts that pass, the one whose placed design
+lies nearest 50,000 instances, counted without fill, decap and tap cells,
+is kept. The sign-off configuration allows 100,000 instances, twice the
+estimate, as a ceiling.
+
+Cell list and Vt
+----------------
+
+A script builds the cell list from the installed Liberty at build time.
+It removes these cells:
+
+- every drive variant weaker than xp5 (xp33, xp25 and xp2)
+- AO, OA, AOI and OAI cells in which either transistor network has three
+  inputs in series (AOI211, OAI31 and AO222, for example)
+- NAND and NOR cells with four inputs
+- SLVT flip-flops and SLVT clock gates
+
+The flow also bars ``DFFHQx4``, the one flop with a Q output, because the
+scan swap has no twin for it. Physical-only cells (tap, fill, decap) are
+outside the list. Synthesis, placement, clock tree building, repair and
+every ECO read the removed cells as their dont-use list. The script also
+writes the counts of listed and removed cells for each threshold voltage,
+which are handed over with the list.
+
+Flip-flops and clock gates are RVT or LVT. SLVT is kept to 25% of the
+placed instances, counted without fill, decap and tap cells, and is spent
+on the paths that carry the critical timing, which are the compare loop,
+the extractor shifters and the walker.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The 16 state SRAMs take 16 times 8.93 by 42.0 um, which is 6,001 um2, and
+the two schema SRAMs take 2 times 8.36 by 42.0 um, which is 702 um2, so
+the macros cover 6,703 um2. The standard cells are estimated at 8,700 um2
+with the scan flops swapped in, of which about 1,000 um2 is the swap. At
+50% utilization the core needs (8,700 + 6,703) / 0.5 = 30,806 um2. A 1.4:1
+rectangle of that area is 207.7 by 148.3 um, which is rounded to 208 by
+148 um (30,784 um2, 50.0%). The cell area is the estimate, and the outline
+is taken again from the first synthesis of the scan-swapped netlist before
+it is fixed at RTL freeze.
+
+Bands
+~~~~~
+
+The south band and the SRAM row are each 46 um, the 42 um height of the
+macros with a 2 um halo above and below. The mean cell of the size
+estimate is 8,700 / 49,000 = 0.178 um2. The feed front ends and extractors
+(29,000 cells) then take about 5,150 um2 of the south band, which leaves
+8,600 um2 beside the schema SRAMs and their halos, so the band is near 60%
+before the bridge is added. It is the densest band. The row of eight SRAM
+pairs is 16 times 8.93 um plus 8 channels of 5 um, 182.9 um, which leaves
+25.1 um of the width for the gaps between pairs and at the ends.
+
+The street is 26 um. Its 13,000 cells come to about 2,300 um2, 43% of its
+5,408 um2, which leaves room for the wiring between the eight bank
+interfaces and the lanes. The north band is 24 um. The 552 capture wires on
+every M4 track (48 nm) and every M6 track (64 nm) need 552 / (1 / 0.048 + 1
+/ 0.064) = 15.1 um, which is 63% of the horizontal M4 and M6 tracks in the
+band. Below the wires the band holds the capture stages, the record port
+registers (387 flops) and ``ctrl_regs``. The margin of 6 um brings the
+total to 148 um.
+
+Capture pin span
+~~~~~~~~~~~~~~~~
+
+The capture pins are placed on every second M4 track (96 nm) and every
+second M6 track (128 nm), which gives 1 / 0.096 + 1 / 0.128 = 18.2 pins
+per um of edge. The 552 pins of one edge then need 552 / 18.2 = 30.3 um,
+about 315 pins on M4 and 237 on M6. The span reaches about 6 um below the
+north band's 24 um unless the margin goes to that band.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget inside the block is the period less the external delay and
+the setup uncertainty. It counts from the mean clock arrival at the
+block's registers, so the clock insertion delay does not take from it,
+while the skew of a port register against the mean (up to 62 ps) does.
+For an input the budget holds the wire and cells up to the port register
+and its setup. For an output it holds the register's clock to output and
+the wire to the pin. Hold is checked with a zero external delay and 8 ps
+of uncertainty. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded
+with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, ps
+     - inside, ps
+     - register at the port
+   * - ``feed_a_*``, ``feed_b_*`` in
+     - ``clk``
+     - 500
+     - 1,241 - 500 - 37.2 = 703.8
+     - ``feed_in`` port register
+   * - ``rec_data``, ``rec_valid`` out
+     - ``clk``
+     - 620
+     - 1,241 - 620 - 37.2 = 583.8
+     - ``rec_out`` port registers
+   * - ``rec_ready`` in
+     - ``clk``
+     - 620
+     - 583.8
+     - output queue control and port register enables
+   * - ``cap_in``
+     - ``clk``
+     - 560
+     - 1,241 - 560 - 37.2 = 643.8
+     - capture stage 1
+   * - ``cap_out``
+     - ``clk``
+     - 560
+     - 643.8
+     - capture stage 2
+   * - ``ahb_*`` in and out
+     - ``hclk``
+     - 1,250
+     - 2,500 - 1,250 - 75 = 1,175
+     - bridge registers
+
+``rec_ready`` is the tightest input, because its 583.8 ps must include a
+buffer tree to the enables of about 390 flops spread along the north band.
+Every AHB output, ``ahb_irq`` included, is driven from a register. The
+middle capture cycle, from stage 1 to stage 2 across about 200 um, has the
+full period less the uncertainty, clock to output and setup, about 1.1 ns
+at SS.
+
+SRAM clock lead and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM views give 50 ps of setup and 50 ps of hold on every input
+against ``clk``, 218 ps from ``clk`` to ``rd_out`` and a least period of
+157 ps, all at the typical corner only. The fastest register that can
+drive an SRAM input is an LVT flop at FF. ``DFFHQNx1`` and its scan twin
+``SDFHx1`` switch their output 26 to 27 ps after the clock at light load,
+which is 24.7 ps after the 5% early derate. If the SRAM clock pin arrives
+a lead L ahead of the driving register's clock, hold needs
+L + 24.7 >= 50 + 8 ps, so L must be at least 33 ps at FF. The tree gives a
+lead of at least 40 ps at FF after derating, which leaves about 7 ps
+without delay cells. Cell delays at SS are about 1.9 times those at FF, so
+the same branches give about 75 ps at SS.
+
+At SS, with about 80 ps of clock to output in the driving register, the
+SRAM inputs keep 1,241 - 75 - 37.2 - 50 - 80 = 999 ps for the wire and the
+slack. On the read side the SRAM launches 75 ps early, and its 218 ps grow
+to 240 ps with the 10% derate. With about 25 ps of setup in the read
+register, 1,241 - 37.2 - 25 - (240 - 75) = 1,014 ps are left for the wire
+and the slack. Both figures rest on the typical view and are estimates. A
+real SS view of the macro would be slower, and the read margin is there to
+cover it.
+
+IR drop
+~~~~~~~
+
+The static drop is analysed at the typical corner (0.7 V) with the power
+of the sustained workload on the final netlist, to which 0.9 mW is added
+for each SRAM, and the supply is fed at the block's M9 pins. The limit of
+3% allows 21 mV on VDD and 21 mV on VSS inside the block. Each SRAM draws
+0.9 mW / 0.7 V = 1.29 mA, and the 18 macros draw 23.1 mA (16.2 mW), of
+which 20.6 mA is in the SRAM row.
+
+A single-cut via stack from M4 to M9 has about 46 ohm with the platform's
+via resistances (V4 to V8), which is an estimate, because the sign-off
+uses the kit's own figures. One M9 strap of each net across a macro lands
+a stack on each of its 56 stripes, which is 0.83 ohm in parallel, and the
+macro's 1.29 mA drops about 1.1 mV there, about 5% of the budget. The rest
+of the budget, about 20 mV on each rail, is left for the M8 and M9 straps
+and for the cell rails and their stacks. Their current follows from the
+workload, so the drop is known only from the final layout. The 3% is the
+share of this level. The chip grid's drop down to the block's M9 pins
+adds to it and is budgeted by the chip.
+
+Output queue room
+~~~~~~~~~~~~~~~~~
+
+A record reaches ``rec_out`` four cycles after issue, so up to four
+stages of two lanes, eight records, can be in flight between issue and the
+output queue. Issue goes ahead only while the output queue has room for
+all of them, the pair being issued included, so no record ever waits after
+issue and the compare loop needs no stall. With ``rec_ready`` high the
+empty queue is bypassed and the port register drains two records per
+cycle, as many as issue brings. A queue of eight entries behind the port
+register therefore lets issue run in every cycle. With less, issue would
+throttle with ``rec_ready`` high. When ``rec_ready`` falls, the eight
+records in flight fill the queue and issue stops. Host commands make no
+record and need no room.
