@@ -1,0 +1,118 @@
+# scan shift mode; times in ps, loads in fF
+
+# The tester drives one 100 MHz shift clock into both clock ports, so clk and hclk are timed together here and a
+# chain may pass from one to the other through its lockup latch.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan shift holds scan_en high, so every scan flop captures SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they get twice the derate, and their setup and hold checks grow by as much.
+set sram_cells [get_lib_cells {*/fakeram7_256x34 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# scan ports
+set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# functional ports, held to their functional budgets
+set feed_inputs [get_ports {feed_a_* feed_b_*}]
+set_input_delay {*}$core -max 500 $feed_inputs
+set_input_delay {*}$core -min 0 $feed_inputs
+set_input_delay {*}$core -max 620 [get_ports rec_ready]
+set_input_delay {*}$core -min 0 [get_ports rec_ready]
+set_output_delay {*}$core -max 620 [get_ports {rec_data[*] rec_valid[*]}]
+set_output_delay {*}$core -min 0 [get_ports {rec_data[*] rec_valid[*]}]
+set_input_delay {*}$core -max 560 [get_ports {cap_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cap_in[*]}]
+set_output_delay {*}$core -max 560 [get_ports {cap_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cap_out[*]}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Synthesis keeps each unit as a module and joins its levels with '/', where the netlist has '.'.
+proc netlist_names {patterns} {
+  if {[info exists ::synthesis_keeps_units]} {
+    return [lmap pattern $patterns {string map {. /} $pattern}]
+  }
+  return $patterns
+}
+
+# the data pins among pins that a clock's registers own
+proc clocked_by {clock pins} {
+  set owned {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    dict set owned [get_full_name $pin] 1
+  }
+  set found {}
+  foreach pin $pins {
+    if {[dict exists $owned [get_full_name $pin]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# reset inputs
+# rst_n and hresetn stay asynchronous at the pin in this mode too and enter only two-flop synchronizers, so each
+# path is bounded to one core period instead of being timed to a clock edge, and has no hold check.
+set core_reset_first [get_pins [netlist_names u_core_reset_sync.stage1_q*/D]]
+set fabric_reset_first [get_pins [netlist_names {u_fabric_reset_sync.stage1_q*/D u_bridge_reset_sync.stage1_q*/D}]]
+set_max_delay 1241 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
+set_max_delay 1241 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_first
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_first
+
+# bridge toggles and data
+# In shift every flop captures SI, so the functional crossings between clk and hclk are bounded as in functional
+# mode rather than timed as paths of the one shift clock. Only D pins are named, so the chains keep their setup
+# and hold checks.
+set bridge_first [get_pins [netlist_names u_ahb_bridge.u_*_sync.stage1_q*/D]]
+set core_toggle_first [clocked_by clk $bridge_first]
+set fabric_toggle_first [clocked_by hclk $bridge_first]
+set_max_delay 1241 -ignore_clock_latency -from [get_clocks hclk] -to $core_toggle_first
+set_false_path -hold -from [get_clocks hclk] -to $core_toggle_first
+set_max_delay 1241 -ignore_clock_latency -from [get_clocks clk] -to $fabric_toggle_first
+set_false_path -hold -from [get_clocks clk] -to $fabric_toggle_first
+
+set fabric_request [get_cells [netlist_names u_ahb_bridge.fabric_*_q*]]
+set core_response [get_cells [netlist_names u_ahb_bridge.rsp_*_q*]]
+set bridge_data [get_pins [netlist_names u_ahb_bridge.*/D]]
+set core_capture [clocked_by clk $bridge_data]
+set fabric_capture [clocked_by hclk $bridge_data]
+# The request words and the read data are held while their toggle crosses, as in functional mode.
+set_max_delay 1241 -ignore_clock_latency -from $fabric_request -to $core_capture
+set_false_path -hold -from $fabric_request -to $core_capture
+set_max_delay 1241 -ignore_clock_latency -from $core_response -to $fabric_capture
+set_false_path -hold -from $core_response -to $fabric_capture
