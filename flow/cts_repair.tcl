@@ -1,0 +1,151 @@
+source [file dirname [info script]]/clock_report.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set lead [expr { $::env(SRAM_CLOCK_LEAD) * 1000.0 }]
+set sram_driver [$db findMaster BUFx4f_ASAP7_75t_R]
+
+# the constraints again, now with the tree: port budgets follow the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# nets of the built tree below one root, through its buffers and inverters, each with its driver pin
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set found $net $iterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]] } {
+        set out [$inst findITerm Y]
+        if { $out ne "NULL" && [$out getNet] ne "NULL" && ![dict exists $found [$out getNet]] } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {iterm kind} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_${kind}_rise]
+}
+
+# SRAMs grouped by the channel or corner that they share, each group with one driver at its south end
+set groups {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set property [odb::dbStringProperty_find $inst sram_clock_net]
+    if { $property eq "NULL" } {
+      utl::error FLW 952 "clock: [$inst getName] was not taken off the tree"
+    }
+    set box [$inst getBBox]
+    set key [expr { [regexp {bank\D{0,3}(\d+)} [$inst getName] -> bank] ? "bank$bank" : [$inst getName] }]
+    dict lappend groups $key [list $inst [$property getValue]]
+  }
+}
+
+foreach {key members} $groups {
+  lassign [lindex $members 0] first root_name
+  set root [$block findNet $root_name]
+  set clock [clock_of_net $root]
+
+  # the driver stands at the south end of the pins: the channel mouth or the schema SRAM's corner
+  set xs {}
+  set ys {}
+  foreach member $members {
+    set pin_box [[[lindex $member 0] findITerm clk] getBBox]
+    lappend xs [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    lappend ys [$pin_box yMin]
+  }
+  set x [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }]
+  set y [expr { [tcl::mathfunc::min {*}$ys] - [ord::microns_to_dbu 3.0] }]
+  if { $y < [[$block getCoreArea] yMin] } {
+    set y [expr { [tcl::mathfunc::max {*}$ys] + [ord::microns_to_dbu 3.0] }]
+  }
+
+  # start from the tree net whose driver is nearest; the passes below move up the tree for the lead
+  set best NULL
+  set best_distance 1e12
+  dict for {net driver} [tree_nets $root] {
+    if { $net eq $root } {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr { abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    utl::error FLW 953 "clock: no tree below [$root getName] for $key"
+  }
+
+  set buffer [odb::dbInst_create $block $sram_driver "sram_clock_$key"]
+  [$buffer findITerm A] connect $best
+  set branch [odb::dbNet_create $block "sram_clock_${key}_net"]
+  [$buffer findITerm Y] connect $branch
+  foreach member $members {
+    [[lindex $member 0] findITerm clk] connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# where the buffer itself eats the lead, its input moves one level up the tree
+for {set pass 0} {$pass < 10} {incr pass} {
+  set means [register_arrivals $block min]
+  set moved 0
+  foreach {key members} $groups {
+    set buffer [$block findInst "sram_clock_$key"]
+    set input [$buffer findITerm A]
+    set clock [clock_port [$input getNet]]
+    set earliest 1e9
+    foreach member $members {
+      set earliest [expr { min($earliest, [pin_arrival [[lindex $member 0] findITerm clk] min]) }]
+    }
+    if { [dict get $means $clock] - $earliest >= $lead } {
+      continue
+    }
+    set driver [driver_of [$input getNet]]
+    if { $driver eq "NULL" || [string match *dbBTerm $driver] } {
+      continue
+    }
+    set parent [[$driver getInst] findITerm A]
+    if { $parent eq "NULL" || [$parent getNet] eq "NULL" } {
+      continue
+    }
+    $input connect [$parent getNet]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "clock: pass $pass moved $moved SRAM clock drivers up the tree"
+  if { $moved == 0 } {
+    break
+  }
+}
+report_sram_leads $block $lead
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_sram_leads $block $lead
+report_port_registers $block 0.05
+report_clock_skew
+report_wns
+report_tns

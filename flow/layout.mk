@@ -1,0 +1,152 @@
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+PNR_THREADS ?= 4
+PNR_DIR ?= $(LAYOUT_ROOT)/build/pnr
+LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/syn/mdd.v
+LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= $(LAYOUT_ROOT)/constraints/shift.sdc
+DONT_USE_LIST ?= $(LAYOUT_ROOT)/build/cells/dont_use.txt
+
+# the outline, fixed at RTL freeze; empty sizes it from the netlist
+LAYOUT_OUTLINE ?=
+LAYOUT_BAND_WEIGHTS ?= 46 26 0 24
+
+LAYOUT_GEOMETRY = $(PNR_DIR)/floorplan
+LAYOUT_RESULTS = $(PNR_DIR)/results/asap7/mdd/base
+LAYOUT_REPORTS = $(PNR_DIR)/reports/asap7/mdd/base
+LAYOUT_LOGS = $(PNR_DIR)/logs/asap7/mdd/base
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+layout_hooks = $(addprefix $(LAYOUT_ROOT)/flow/,$(1))
+# $(1) command, $(2) its report; the command's status survives the copy to the terminal
+layout_logged = ( $(1) ) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(PNR_DIR) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PNR_THREADS) \
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+  LAYOUT_SDC=$(LAYOUT_SDC) \
+  LAYOUT_GEOMETRY=$(LAYOUT_GEOMETRY) \
+  DONT_USE_CELLS="$(strip $(shell cat $(PNR_DIR)/dont_use.txt 2>/dev/null))"
+
+LAYOUT_ENV = cd $(LAYOUT_ROOT) && PNR_DIR=$(PNR_DIR) LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
+  LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_GEOMETRY=$(LAYOUT_GEOMETRY) LAYOUT_SDC=$(LAYOUT_SDC) \
+  FLOW_HOME=$(FLOW_HOME) LAYOUT_LEFS="$(LAYOUT_LEFS)" HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN)
+# $(1) script in flow/, $(2) stage
+layout_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/$(1)
+layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(LAYOUT_ROOT)/flow/$(1)
+
+.PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-route layout-final
+.PHONY: layout-eco layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
+
+layout-inputs:
+	@test -n "$(PNR_EXE)" || { echo "layout: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist $(LAYOUT_NETLIST)"; exit 1; }
+	@test -f $(LAYOUT_SDC) || { echo "layout: no constraints $(LAYOUT_SDC)"; exit 1; }
+	@test -s $(DONT_USE_LIST) || { echo "layout: no dont-use list $(DONT_USE_LIST)"; exit 1; }
+
+# geometry from the netlist
+$(LAYOUT_GEOMETRY)/floorplan.tcl: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_ROOT)/flow/floorplan.py
+	$(PYTHON) $(LAYOUT_ROOT)/flow/floorplan.py plan --netlist $(LAYOUT_NETLIST) --lef $(LAYOUT_LEFS) \
+	  $(if $(LAYOUT_OUTLINE),--outline $(LAYOUT_OUTLINE)) --band-weights $(LAYOUT_BAND_WEIGHTS) \
+	  --out $(LAYOUT_GEOMETRY)
+
+# the netlist, constraints and cell list enter the flow as its synthesis results; a copy changes only
+# with its source's content, so a rewritten but equal file restarts nothing
+.PHONY: layout-always
+layout-always: ;
+$(LAYOUT_RESULTS)/1_2_yosys.v: layout-always | layout-inputs
+	@mkdir -p $(LAYOUT_RESULTS)
+	@cmp -s $(LAYOUT_NETLIST) $@ || cp $(LAYOUT_NETLIST) $@
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: layout-always | layout-inputs
+	@mkdir -p $(LAYOUT_RESULTS)
+	@cmp -s $(LAYOUT_SDC) $@ || cp $(LAYOUT_SDC) $@
+$(PNR_DIR)/dont_use.txt: layout-always | layout-inputs
+	@mkdir -p $(PNR_DIR)
+	@cmp -s $(DONT_USE_LIST) $@ || cp $(DONT_USE_LIST) $@
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(PNR_DIR)/dont_use.txt
+	$(LAYOUT_FLOW) do-1_synth
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_GEOMETRY)/floorplan.tcl \
+  $(call layout_hooks,config.mk pins.tcl scan_swap.tcl constraints.tcl macros.tcl tapcell.tcl pdn.tcl routing.tcl)
+	$(LAYOUT_FLOW) do-2_1_floorplan
+	$(call layout_tool,constraints.tcl,2_1_floorplan)
+	$(LAYOUT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call layout_tool,write_def.tcl,2_floorplan)
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call layout_hooks,regions.tcl scan_stitch.tcl)
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call layout_tool,write_def.tcl,3_3_place_gp)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call layout_tool,write_def.tcl,3_place)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SHIFT_SDC) \
+  $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl)
+	$(LAYOUT_FLOW) do-cts
+	$(call layout_logged,export SHIFT_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,shift_hold.tcl,4_cts),$(LAYOUT_LOGS)/4_2_shift_hold.log)
+	$(call layout_tool,write_def.tcl,4_cts)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-route
+	$(call layout_tool,write_def.tcl,5_route)
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(call layout_hooks,supply_rc.tcl)
+	$(LAYOUT_FLOW) do-finish
+	$(call layout_tool,write_def.tcl,6_final)
+
+# the ECO stage: timing repair on the routed database, functional mode first, then scan shift
+LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl)
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(call layout_logged,export ECO_FROM=6_final ECO_SDC=$(LAYOUT_SDC); $(call layout_tool,eco.tcl,7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(LAYOUT_SHIFT_SDC)
+	$(call layout_logged,export ECO_FROM=7_1_eco ECO_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,eco.tcl,7_eco),$(LAYOUT_LOGS)/7_eco.log)
+
+layout-floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+layout-global-place: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+layout-place: $(LAYOUT_RESULTS)/3_place.odb
+layout-cts: $(LAYOUT_RESULTS)/4_cts.odb
+layout-route: $(LAYOUT_RESULTS)/5_route.odb
+layout-final: $(LAYOUT_RESULTS)/6_final.odb
+layout-eco: $(LAYOUT_RESULTS)/7_eco.odb
+
+# figures at global placement: utilization, bands, congestion and slow-corner slack
+layout-report: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(call layout_logged,$(PYTHON) $(LAYOUT_ROOT)/flow/floorplan.py report \
+	  --geometry $(LAYOUT_GEOMETRY)/floorplan.json --lef $(LAYOUT_LEFS) \
+	  --def $(LAYOUT_RESULTS)/3_3_place_gp.def --max-density 0.70,$(LAYOUT_REPORTS)/bands.txt)
+	$(call layout_logged,$(call layout_tool,placed_report.tcl,3_3_place_gp),$(LAYOUT_REPORTS)/placed.txt)
+
+# the CI's layout gate: constraints, endpoints, macros and supplies, then the floorplan and scan targets
+layout-ci: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(call layout_logged,$(call layout_open_tool,ci_checks.tcl,3_3_place_gp),$(LAYOUT_REPORTS)/ci_checks.txt)
+	$(call layout_logged,$(LAYOUT_CHECK) --def $(LAYOUT_RESULTS)/3_3_place_gp.def,$(LAYOUT_REPORTS)/check_floorplan.txt)
+
+LAYOUT_CHECK = $(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --geometry $(LAYOUT_GEOMETRY)/floorplan.json \
+  --config $(LAYOUT_ROOT)/flow/config.mk --limits $(LAYOUT_ROOT)/signoff/mdd.limits.toml --lef $(LAYOUT_LEFS)
+
+# the same targets on a later stage, whose placement is legal
+LAYOUT_CHECK_STAGE ?= 3_place
+layout-check:
+	$(LAYOUT_CHECK) --legal --def $(LAYOUT_RESULTS)/$(LAYOUT_CHECK_STAGE).def
+
+LAYOUT_PICTURE_STAGE ?= 3_3_place_gp
+layout-picture:
+	$(call layout_open_tool,picture.tcl,$(LAYOUT_PICTURE_STAGE))
+
+layout-clean:
+	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(LAYOUT_GEOMETRY)
