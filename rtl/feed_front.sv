@@ -47,13 +47,14 @@ module feed_front
   end
 
   // port register and realign buffer
-  logic [3:0][127:0] window;
-  logic [3:0][4:0]   slot_keep;
-  logic [7:0]        slot_last;
-  logic [2:0]        write_index;
+  logic [7:0][127:0] window;
+  logic [7:0][4:0]   slot_keep;
+  logic [15:0]       slot_last;
+  logic [3:0]        write_index;
   logic              write_valid;
   logic [4:0]        write_keep;
   logic              write_last;
+  logic [39:0]       write_head;
   logic              input_busy;
   logic              packet_start;
 
@@ -72,6 +73,7 @@ module feed_front
     .write_valid  (write_valid),
     .write_keep   (write_keep),
     .write_last   (write_last),
+    .write_head   (write_head),
     .packet_start (packet_start),
     .busy         (input_busy)
   );
@@ -119,6 +121,7 @@ module feed_front
     .write_valid     (write_valid),
     .write_keep      (write_keep),
     .write_last      (write_last),
+    .write_head      (write_head),
     .push_room       (push_room),
     .ram_ce          (ram_ce),
     .ram_we          (ram_we),

@@ -8,13 +8,14 @@ module feed_in (
   input  logic              tvalid,
   input  logic              active,
 
-  output logic [3:0][127:0] window,
-  output logic [3:0][4:0]   slot_keep,
-  output logic [7:0]        slot_last,
-  output logic [2:0]        write_index,
+  output logic [7:0][127:0] window,
+  output logic [7:0][4:0]   slot_keep,
+  output logic [15:0]       slot_last,
+  output logic [3:0]        write_index,
   output logic              write_valid,
   output logic [4:0]        write_keep,
   output logic              write_last,
+  output logic [39:0]       write_head,
   output logic              packet_start,
   output logic              busy
 );
@@ -74,17 +75,17 @@ module feed_in (
   // realign buffer
   always_ff @(posedge clk) begin
     if (accept) begin
-      window[write_index[1:0]] <= port_data;
-      slot_keep[write_index[1:0]] <= port_keep;
+      window[write_index[2:0]] <= port_data;
+      slot_keep[write_index[2:0]] <= port_keep;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_index <= 3'd0;
-      slot_last <= 8'd0;
+      write_index <= 4'd0;
+      slot_last <= 16'd0;
     end else if (accept) begin
-      write_index <= write_index + 3'd1;
+      write_index <= write_index + 4'd1;
       slot_last[write_index] <= port_last;
     end
   end
@@ -92,6 +93,7 @@ module feed_in (
   assign write_valid = accept;
   assign write_keep = port_keep;
   assign write_last = port_last;
+  assign write_head = port_data[39:0];
   assign packet_start = accept & at_start;
   assign busy = writing;
 

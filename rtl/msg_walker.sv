@@ -5,13 +5,14 @@ module msg_walker #(
   input  logic                           reset,
   input  logic                           active,
 
-  input  logic [3:0][127:0]              window,
-  input  logic [3:0][4:0]                slot_keep,
-  input  logic [7:0]                     slot_last,
-  input  logic [2:0]                     write_index,
+  input  logic [7:0][127:0]              window,
+  input  logic [7:0][4:0]                slot_keep,
+  input  logic [15:0]                    slot_last,
+  input  logic [3:0]                     write_index,
   input  logic                           write_valid,
   input  logic [4:0]                     write_keep,
   input  logic                           write_last,
+  input  logic [39:0]                    write_head,
 
   input  logic                           push_room,
 
@@ -63,12 +64,12 @@ module msg_walker #(
 
   // walk state
   state_t      state;
-  logic [5:0]  cursor;
-  logic [5:0]  header_pos;
+  logic [6:0]  cursor;
+  logic [6:0]  header_pos;
   logic [17:0] avail;
   logic        end_seen;
   logic [4:0]  tail;
-  logic [3:0]  post;
+  logic [4:0]  post;
   logic        started;
   logic [15:0] left;
 
@@ -76,7 +77,7 @@ module msg_walker #(
   logic [15:0] msg_size;
   logic [15:0] msg_root;
   logic [15:0] msg_template;
-  logic [5:0]  msg_end_pos;
+  logic [6:0]  msg_end_pos;
   logic [3:0]  msg_num;
   logic [3:0]  next_num;
   logic        verified;
@@ -89,6 +90,7 @@ module msg_walker #(
   logic [1:0]  nested_group;
   logic [15:0] parent_left_count;
   logic [15:0] parent_length;
+  logic        empty_short;
 
   // current group
   logic [15:0] cur_length;
@@ -106,6 +108,14 @@ module msg_walker #(
   logic [2:0]  load_index;
   logic [4:0]  load_slot;
   logic [4:0]  cache_slot;
+  logic        cache_valid;
+
+  // template word read ahead for the next message
+  logic        pre_valid;
+  logic [4:0]  pre_slot;
+  logic [31:0] pre_word;
+  logic        pre_arriving;
+  logic [4:0]  pre_arriving_slot;
 
   // host access
   logic        host_pending;
@@ -129,24 +139,19 @@ module msg_walker #(
     end
   end
 
-  // a group 0 with nested groups needs word a of group 1 before its own word b
-  logic        load_swap;
-  logic        load_swapped;
+  logic        prefetch_first;
 
-  assign load_swap = (words[1][11:10] != 2'd0) |
-                     (word_arriving[0] & (ram_rdata[29:28] >= 2'd2) & (state == S_ENT) & (cur_count <= 16'(E)));
+  // word b of a group without extraction is stepped over, and so are the words of absent groups
+  logic        load_skip_b;
+  logic        load_beyond;
+  logic        new_read;
 
-  always_comb begin
-    load_offset = load_index;
-    if (load_index == 3'd1) begin
-      load_offset = 3'd0;
-    end else if (load_swap && load_index == 3'd2) begin
-      load_offset = 3'd3;
-    end else if (load_swapped && load_index == 3'd3) begin
-      load_offset = 3'd2;
-    end
-  end
-  assign load_read = load_active & ~end_read;
+  assign load_skip_b = (load_index[0] == 1'b0) & (load_index != 3'd0) & word_ok[load_index - 3'd1] &
+                       ~word_eff[load_index - 3'd1][9];
+  assign load_offset = load_index + 3'(load_skip_b);
+  assign load_beyond = word_ok[0] & ((load_skip_b & (load_index == 3'd6)) |
+                                     ({1'b0, load_offset} > {1'b0, word_eff[0][29:28], 1'b0}));
+  assign load_read = load_active & ~new_read & ~load_beyond & ~prefetch_first;
 
   always_comb begin
     word_reading = 7'd0;
@@ -167,6 +172,28 @@ module msg_walker #(
   assign template_short = msg_root < {4'd0, words[0][27:16]};
   assign group_total = words[0][29:28];
 
+  // the four beats from the cursor beat, at their byte positions modulo 64
+  logic [3:0][127:0] near;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      logic [2:0] beat;
+      beat = cursor[6:4] + 3'(2'(2'(v) - cursor[5:4]));
+      near[v] = window[beat];
+    end
+  end
+
+  // a view is read from the near beats only
+  logic [6:0] header_distance;
+  logic [6:0] end_distance;
+  logic       header_near;
+  logic       end_near;
+
+  assign header_distance = header_pos - {cursor[6:4], 4'd0};
+  assign end_distance = msg_end_pos - {cursor[6:4], 4'd0};
+  assign header_near = header_distance <= 7'd58;
+  assign end_near = end_distance <= 7'd58;
+
   // header view at header_pos
   logic [1023:0] window_twice;
   logic [47:0]   view;
@@ -174,8 +201,8 @@ module msg_walker #(
   logic [15:0]   view_root;
   logic [15:0]   view_template;
 
-  assign window_twice = {window, window};
-  assign view = window_twice[header_pos * 8 +: 48];
+  assign window_twice = {near, near};
+  assign view = window_twice[header_pos[5:0] * 8 +: 48];
   assign view_length = view[15:0];
   assign view_root = view[31:16];
   assign view_template = view[47:32];
@@ -186,7 +213,7 @@ module msg_walker #(
   logic [15:0] end_root;
   logic [15:0] end_template;
 
-  assign end_view = window_twice[msg_end_pos * 8 +: 48];
+  assign end_view = window_twice[msg_end_pos[5:0] * 8 +: 48];
   assign end_length = end_view[15:0];
   assign end_root = end_view[31:16];
   assign end_template = end_view[47:32];
@@ -209,7 +236,7 @@ module msg_walker #(
 
   assign lead_low = 6'(avail[3:0]) + 6'(cursor[3:0]) + 6'(tail);
   assign lead = avail[17:4] + 14'(lead_low[5:4]) + 14'(post);
-  assign overflow = ~lead[13] & (lead >= 14'd5);
+  assign overflow = ~lead[13] & (lead >= 14'd9);
 
   // small views of the counters
   logic        avail_neg;
@@ -283,7 +310,7 @@ module msg_walker #(
   logic [CANDIDATES-1:0][16:0] cand_step;
   logic [CANDIDATES-1:0][17:0] cand_avail;
   logic [CANDIDATES-1:0][15:0] cand_left;
-  logic [CANDIDATES-1:0][5:0]  cand_cursor;
+  logic [CANDIDATES-1:0][6:0]  cand_cursor;
 
   assign root_step = 17'(msg_root) + 17'd10;
 
@@ -309,7 +336,7 @@ module msg_walker #(
     for (int c = 0; c < CANDIDATES; c++) begin
       cand_avail[c] = avail + 18'(arrive_bytes) - 18'(cand_step[c]);
       cand_left[c] = left - cand_step[c][15:0];
-      cand_cursor[c] = cursor + cand_step[c][5:0];
+      cand_cursor[c] = cursor + cand_step[c][6:0];
     end
   end
 
@@ -323,13 +350,13 @@ module msg_walker #(
   end
 
   // header position after k entries
-  logic [E:0][5:0] stay_header;
-  logic [E:0][5:0] parent_header;
+  logic [E:0][6:0] stay_header;
+  logic [E:0][6:0] parent_header;
 
   always_comb begin
     for (int k = 0; k <= E; k++) begin
-      stay_header[k] = cursor + 6'(k + 1) * cur_length[5:0];
-      parent_header[k] = cursor + 6'(k) * cur_length[5:0] + parent_length[5:0];
+      stay_header[k] = cursor + 7'(k + 1) * cur_length[6:0];
+      parent_header[k] = cursor + 7'(k) * cur_length[6:0] + parent_length[6:0];
     end
   end
 
@@ -341,7 +368,10 @@ module msg_walker #(
   logic         zero_skip;
   logic         group_done;
 
-  assign b_ok = word_ready[{cur_group, 1'b0} + 3'd2] | word_arriving[{cur_group, 1'b0} + 3'd2] | word_reading[{cur_group, 1'b0} + 3'd2];
+  // a word b read in this cycle reaches the issue register in time; the last entries of a message, which
+  // may go out with the next header, wait for word b to arrive, so the read is never preempted
+  assign b_ok = word_ready[{cur_group, 1'b0} + 3'd2] | word_arriving[{cur_group, 1'b0} + 3'd2] |
+                (load_active & ~load_beyond & (load_offset == {cur_group, 1'b0} + 3'd2));
 
   always_comb begin
     for (int j = 0; j < E; j++) begin
@@ -354,7 +384,8 @@ module msg_walker #(
         win_ok = avail_small >= 8'(entry_bytes);
       end else begin
         msg_ok = length_small & (8'(j + 1) * 8'(cur_length_sat) <= left_small);
-        win_ok = length_small & (8'(j + 1) * 8'(cur_length_sat) <= avail_small);
+        win_ok = length_small & (8'(j + 1) * 8'(cur_length_sat) <= avail_small) &
+                 (8'(cursor[3:0]) + 8'(j + 1) * 8'(cur_length_sat) <= 8'd64);
       end
       entry_ok[j] = count_ok & msg_ok & (~cur_extract | win_ok) & ((j == 0) | ~cur_follow);
     end
@@ -382,7 +413,8 @@ module msg_walker #(
   logic        parent_more;
   logic        top_more;
   logic        last_group;
-  logic        end_read;
+  logic        end_ok;
+  logic        end_step;
   logic [17:0] end_avail;
   logic        end_ready;
 
@@ -391,75 +423,76 @@ module msg_walker #(
   assign top_more = 3'(top_group) + 3'(top_nested) + 3'd1 < 3'(group_total);
   assign last_group = ~nested_more & ~parent_more & ~top_more;
 
-  // the memory reads the next template speculatively while the last entries go out
-  assign end_read = (state == S_ENT) & verified & ~cur_follow & last_group & (cur_count <= 16'(E)) &
-                    (word_ready[{cur_group, 1'b0} + 3'd2] | word_arriving[{cur_group, 1'b0} + 3'd2]);
+  // the next message header can be taken with the last step of this one
+  assign end_ok = (state == S_ENT) & verified & ~cur_follow & last_group & (cur_count <= 16'(E)) &
+                  (~cur_extract | word_ready[{cur_group, 1'b0} + 3'd2] | word_arriving[{cur_group, 1'b0} + 3'd2]);
   assign end_avail = avail - 18'(left);
-  assign end_ready = end_read & ~end_avail[17] & (end_avail >= 18'd10) & (end_length >= 16'd10);
+  assign end_step = end_near & ~end_avail[17] & (end_avail >= 18'd10) & (end_length >= 16'd10);
+  assign end_ready = end_ok & end_step;
 
   // next packet, tracked as its beats arrive
-  logic [2:0]  next_first;
-  logic [3:0]  next_beats;
+  logic [3:0]  next_first;
+  logic [4:0]  next_beats;
   logic        next_end;
   logic [4:0]  next_keep;
   logic        next_valid;
 
   // rescan of the beats after the current packet, needed when a whole packet waits behind it
-  logic [7:0]  scan_hit;
-  logic [3:0]  scan_beats;
+  logic [15:0] scan_hit;
+  logic [4:0]  scan_beats;
   logic        scan_end;
   logic [4:0]  scan_keep;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      scan_hit[j] = (4'(j) < post) & slot_last[3'(next_first + 3'(j))];
+    for (int j = 0; j < 16; j++) begin
+      scan_hit[j] = (5'(j) < post) & slot_last[4'(next_first + 4'(j))];
     end
     scan_beats = post;
     scan_end = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
+    for (int j = 15; j >= 0; j--) begin
       if (scan_hit[j]) begin
-        scan_beats = 4'(j + 1);
+        scan_beats = 5'(j + 1);
         scan_end = 1'b1;
       end
     end
   end
 
-  assign scan_keep = slot_keep[2'(next_first + 3'(scan_beats) - 3'd1)];
+  assign scan_keep = slot_keep[3'(next_first + 4'(scan_beats) - 4'd1)];
 
   // the current packet's successor as the walker would take it now
   logic        next_lost;
-  logic [7:0]  next_bytes;
+  logic [8:0]  next_bytes;
   logic [17:0] next_avail;
   logic        next_end_seen;
   logic [4:0]  next_tail;
-  logic [3:0]  next_post_after;
+  logic [4:0]  next_post_after;
   logic        next_started;
-  logic [2:0]  next_first_after;
+  logic [3:0]  next_first_after;
   logic        next_rescan;
   logic        arrive_next;
 
-  assign next_lost = post >= 4'd5;
+  assign next_lost = post >= 5'd9;
   assign arrive_next = write_valid & ~next_end;
-  assign next_bytes = next_end ? (8'({next_beats, 4'd0}) - 8'd16 + 8'(next_keep)) : 8'({next_beats, 4'd0});
+  assign next_bytes = next_end ? (9'({next_beats, 4'd0}) - 9'd16 + 9'(next_keep)) : 9'({next_beats, 4'd0});
 
   always_comb begin
     next_avail = 18'(next_bytes) + 18'(arrive_next ? write_keep : 5'd0) - 18'd12;
     next_end_seen = next_end | (arrive_next & write_last);
     next_tail = next_end ? (5'd16 - next_keep) : ((arrive_next & write_last) ? (5'd16 - write_keep) : 5'd0);
-    next_started = (next_beats != 4'd0) | write_valid;
-    next_first_after = next_end ? (next_first + next_beats[2:0]) : (write_index + 3'd1);
+    next_started = (next_beats != 5'd0) | write_valid;
+    next_first_after = next_end ? (next_first + next_beats[3:0]) : (write_index + 4'd1);
     next_rescan = next_end & (post != next_beats);
-    next_post_after = next_end ? (post - next_beats + 4'(write_valid)) : 4'd0;
+    next_post_after = next_end ? (post - next_beats + 5'(write_valid)) : 5'd0;
   end
 
   // walk step
   state_t      state_n;
-  logic [5:0]  cursor_n;
-  logic [5:0]  header_pos_n;
+  logic [6:0]  cursor_n;
+  logic [6:0]  header_pos_n;
   logic [17:0] avail_n;
   logic        end_seen_n;
   logic [4:0]  tail_n;
-  logic [3:0]  post_n;
+  logic [4:0]  post_n;
   logic        started_n;
   logic [15:0] left_n;
   logic        verified_n;
@@ -472,20 +505,19 @@ module msg_walker #(
   logic [15:0] parent_length_n;
   logic        load_group;
   logic        resume_parent;
+  logic        resume_empty;
   logic [15:0] cur_count_n;
   logic [3:0]  next_num_n;
   logic        msg_take;
   logic        end_take;
-  logic [5:0]  msg_end_pos_n;
+  logic [6:0]  msg_end_pos_n;
   logic        packet_setup;
   logic        drop;
   logic        unknown;
   int          sel;
   logic        take_header;
-  logic        speculative;
   logic        parse_top;
   logic        entry_issue;
-  logic        cache_miss;
 
   always_comb begin
     state_n = state;
@@ -493,7 +525,7 @@ module msg_walker #(
     header_pos_n = header_pos;
     end_seen_n = end_seen | (arrive_current & write_last);
     tail_n = (arrive_current & write_last) ? (5'd16 - write_keep) : tail;
-    post_n = post + 4'(arrive_later);
+    post_n = post + 5'(arrive_later);
     started_n = started | arrive_current;
     verified_n = verified;
     verdict_wait_n = verdict_wait;
@@ -505,6 +537,7 @@ module msg_walker #(
     parent_length_n = parent_length;
     load_group = 1'b0;
     resume_parent = 1'b0;
+    resume_empty = 1'b0;
     cur_count_n = cur_count;
     next_num_n = next_num;
     msg_take = 1'b0;
@@ -514,10 +547,8 @@ module msg_walker #(
     drop = 1'b0;
     unknown = 1'b0;
     take_header = 1'b0;
-    speculative = 1'b0;
     parse_top = 1'b0;
     entry_issue = 1'b0;
-    cache_miss = 1'b0;
 
     case (state)
       S_MSG: begin
@@ -542,13 +573,12 @@ module msg_walker #(
             drop = 1'b1;
           end else begin
             msg_take = 1'b1;
-            cache_miss = view_template[4:0] != cache_slot;
             next_num_n = next_num + 4'd1;
             verified_n = 1'b0;
             top_group_n = 2'd0;
             in_nested_n = 1'b0;
-            header_pos_n = cursor + 6'd10 + view_root[5:0];
-            msg_end_pos_n = cursor + view_length[5:0];
+            header_pos_n = cursor + 7'd10 + view_root[6:0];
+            msg_end_pos_n = cursor + view_length[6:0];
             state_n = S_ROOT;
           end
         end
@@ -561,11 +591,13 @@ module msg_walker #(
           unknown = 1'b1;
           sel = C_LEFT;
           state_n = S_MSG;
+          end_take = end_step;
         end else if (template_known && template_short) begin
           drop = 1'b1;
         end else if (template_known && group_total == 2'd0) begin
           sel = C_LEFT;
           state_n = S_MSG;
+          end_take = end_step;
         end else if (root_step > 17'(msg_size)) begin
           if (template_known) begin
             drop = 1'b1;
@@ -576,7 +608,7 @@ module msg_walker #(
           end
         end else begin
           verified_n = template_known;
-          if (parse_word_ok && (root_step + 17'(header_bytes) <= 17'(msg_size)) &&
+          if (parse_word_ok && header_near && (root_step + 17'(header_bytes) <= 17'(msg_size)) &&
               (root_step + 17'(header_bytes) <= 17'(avail_small)) && !avail_neg) begin
             take_header = 1'b1;
           end else begin
@@ -594,11 +626,13 @@ module msg_walker #(
           unknown = 1'b1;
           sel = C_LEFT;
           state_n = S_MSG;
+          end_take = end_step;
         end else if (!verified && template_known && template_short) begin
           drop = 1'b1;
         end else if (!verified && template_known && group_total == 2'd0) begin
           sel = C_LEFT;
           state_n = S_MSG;
+          end_take = end_step;
         end else begin
           verified_n = verified | template_known;
           if (parse_word_ok) begin
@@ -615,17 +649,7 @@ module msg_walker #(
         if (overflow) begin
           drop = 1'b1;
         end else if (!verified && !template_known) begin
-          // template word on its way: entries that leave the group open may go out, and are
-          // cancelled ahead of the extractors if the template turns out unknown
-          if (word_arriving[0] && !group_done && (in_nested || top_nested_raw == 2'd0) && cur_length != 16'd0 && length_ok &&
-              !(cur_count != 16'd0 && cur_length > left) &&
-              !(cur_extract && cur_count != 16'd0 && end_seen && avail_small < 8'(entry_bytes))) begin
-            entry_issue = cur_extract && take != 3'd0;
-            speculative = entry_issue;
-            sel = int'(take);
-            header_pos_n = stay_header[take];
-            cur_count_n = count_after[take];
-          end
+          // wait for the template word
         end else if (!verified && template_unknown) begin
           unknown = 1'b1;
           sel = C_LEFT;
@@ -635,7 +659,7 @@ module msg_walker #(
         end else if (!verified && group_total == 2'd0) begin
           sel = C_LEFT;
           state_n = S_MSG;
-        end else if (!length_ok) begin
+        end else if (!length_ok || empty_short) begin
           drop = 1'b1;
         end else if (cur_count != 16'd0 && cur_length > left) begin
           drop = 1'b1;
@@ -723,11 +747,19 @@ module msg_walker #(
     // group header taken: the cursor moves past it
     if (take_header) begin
       sel = parse_format ? C_HDR4 : C_HDR3;
-      load_group = 1'b1;
-      header_pos_n = header_pos + 6'(header_bytes) + view_length[5:0];
+      header_pos_n = header_pos + 7'(header_bytes) + view_length[6:0];
       state_n = S_ENT;
       if ((state != S_ENT && !in_nested) || parse_top) begin
         top_nested_raw_n = parse_word[11:10];
+      end
+      // an empty last nested group hands straight back to its parent
+      if (in_nested_n && nested_group_n == 2'(top_group + top_nested) && parse_count == 16'd0 &&
+          parent_left_count_n != 16'd0) begin
+        resume_empty = 1'b1;
+        in_nested_n = 1'b0;
+        header_pos_n = header_pos + 7'(header_bytes) + parent_length_n[6:0];
+      end else begin
+        load_group = 1'b1;
       end
     end
 
@@ -749,13 +781,12 @@ module msg_walker #(
 
     // next message header taken with the last step of this one
     if (end_take) begin
-      cache_miss = end_template[4:0] != cache_slot;
       next_num_n = next_num + 4'd1;
       verified_n = 1'b0;
       top_group_n = 2'd0;
       in_nested_n = 1'b0;
-      header_pos_n = msg_end_pos + 6'd10 + end_root[5:0];
-      msg_end_pos_n = msg_end_pos + end_length[5:0];
+      header_pos_n = msg_end_pos + 7'd10 + end_root[6:0];
+      msg_end_pos_n = msg_end_pos + end_length[6:0];
       state_n = S_ROOT;
     end
   end
@@ -770,17 +801,26 @@ module msg_walker #(
   // registers
   logic flush;
 
+  // the block length of an empty nested group that was stepped over is checked in the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty_short <= 1'b0;
+    end else begin
+      empty_short <= resume_empty & ~((|view_length[15:8]) | (view_length[7:0] >= parse_word[7:0]));
+    end
+  end
+
   assign flush = ~active;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       state <= S_MSG;
-      cursor <= {write_index[1:0], 4'd12};
-      header_pos <= {write_index[1:0], 4'd12};
+      cursor <= {write_index[2:0], 4'd12};
+      header_pos <= {write_index[2:0], 4'd12};
       avail <= -18'sd12;
       end_seen <= 1'b0;
       tail <= 5'd0;
-      post <= 4'd0;
+      post <= 5'd0;
       started <= 1'b0;
       next_num <= 4'd0;
       verified <= 1'b0;
@@ -789,8 +829,8 @@ module msg_walker #(
       top_group <= 2'd0;
     end else if (packet_setup) begin
       state <= next_lost ? (next_end ? S_NEXT : S_DROP) : S_MSG;
-      cursor <= {next_first[1:0], 4'd12};
-      header_pos <= {next_first[1:0], 4'd12};
+      cursor <= {next_first[2:0], 4'd12};
+      header_pos <= {next_first[2:0], 4'd12};
       avail <= next_avail;
       end_seen <= next_end_seen;
       tail <= next_tail;
@@ -821,28 +861,28 @@ module msg_walker #(
   // successor bookkeeping
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      next_first <= 3'd0;
+      next_first <= 4'd0;
       next_valid <= 1'b1;
-      next_beats <= 4'd0;
+      next_beats <= 5'd0;
       next_end <= 1'b0;
     end else if (packet_setup) begin
       next_first <= next_first_after;
       next_valid <= ~next_rescan;
-      next_beats <= {3'd0, next_end & write_valid & ~next_rescan};
+      next_beats <= {4'd0, next_end & write_valid & ~next_rescan};
       next_end <= next_end & write_valid & write_last & ~next_rescan;
       next_keep <= write_keep;
     end else if (arrive_current && write_last) begin
-      next_first <= write_index + 3'd1;
+      next_first <= write_index + 4'd1;
       next_valid <= 1'b1;
-      next_beats <= 4'd0;
+      next_beats <= 5'd0;
       next_end <= 1'b0;
     end else if (!next_valid) begin
       next_valid <= 1'b1;
-      next_beats <= scan_beats + {3'd0, ~scan_end & write_valid};
+      next_beats <= scan_beats + {4'd0, ~scan_end & write_valid};
       next_end <= scan_end | (write_valid & write_last);
       next_keep <= scan_end ? scan_keep : write_keep;
     end else if (arrive_later && !next_end) begin
-      next_beats <= next_beats + 4'd1;
+      next_beats <= next_beats + 5'd1;
       next_end <= write_last;
       next_keep <= write_keep;
     end
@@ -876,6 +916,13 @@ module msg_walker #(
       cur_extract <= parse_word[9];
       cur_least <= parse_word[7:0];
       cur_offsets <= parse_word[31:12];
+    end else if (resume_empty) begin
+      cur_length <= parent_length_n;
+      cur_length_sat <= (|parent_length_n[15:6]) ? 6'd33 : ((parent_length_n[5:0] > 6'd33) ? 6'd33 : parent_length_n[5:0]);
+      cur_count <= parent_left_count_n;
+      cur_extract <= word_eff[{top_group, 1'b1}][9];
+      cur_least <= word_eff[{top_group, 1'b1}][7:0];
+      cur_offsets <= word_eff[{top_group, 1'b1}][31:12];
     end else if (resume_parent) begin
       cur_length <= parent_length;
       cur_length_sat <= (|parent_length[15:6]) ? 6'd33 : ((parent_length[5:0] > 6'd33) ? 6'd33 : parent_length[5:0]);
@@ -886,7 +933,18 @@ module msg_walker #(
     end
   end
 
-  // template loader and host access
+  // template loader: the template word first, then words a and b of each group
+  logic [4:0]  new_slot;
+  logic        new_hit;
+  logic        new_held;
+  logic [31:0] held_word;
+
+  assign new_slot = msg_take ? view_template[4:0] : end_template[4:0];
+  assign new_hit = cache_valid & (new_slot == cache_slot);
+  assign new_held = (pre_valid & (pre_slot == new_slot)) | (pre_arriving & (pre_arriving_slot == new_slot));
+  assign held_word = (pre_arriving & (pre_arriving_slot == new_slot)) ? ram_rdata : pre_word;
+  assign new_read = (msg_take | end_take) & ~new_hit;
+
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       load_active <= 1'b0;
@@ -894,33 +952,24 @@ module msg_walker #(
       word_ready <= 7'd0;
       word_arriving <= 7'd0;
       cache_slot <= 5'd0;
-      load_swapped <= 1'b0;
+      cache_valid <= 1'b0;
     end else begin
-      if (msg_take) begin
+      if (new_read) begin
         load_active <= 1'b1;
-        load_index <= 3'd1;
-        load_slot <= view_template[4:0];
-        cache_slot <= view_template[4:0];
-        word_arriving <= 7'b0000010;
-      end else if (end_take) begin
-        load_active <= 1'b1;
-        load_index <= 3'd1;
-        load_slot <= end_template[4:0];
-        cache_slot <= end_template[4:0];
-        word_arriving <= 7'b0000010;
-      end else if (load_read) begin
-        load_index <= load_index + 3'd1;
-        if (load_index == 3'd2) begin
-          load_swapped <= load_swap;
+        load_index <= new_held ? 3'd2 : 3'd1;
+        load_slot <= new_slot;
+        cache_slot <= new_slot;
+        cache_valid <= 1'b1;
+        word_arriving <= new_held ? 7'b0000010 : 7'b0000001;
+        word_ready <= {6'd0, new_held};
+      end else begin
+        if (load_read) begin
+          load_index <= load_offset + 3'd1;
+          load_active <= load_offset != 3'd6;
+        end else if (load_beyond) begin
+          load_active <= 1'b0;
         end
-        load_active <= load_index != 3'd6;
         word_arriving <= word_reading;
-      end else begin
-        word_arriving <= 7'd0;
-      end
-      if ((msg_take || end_take) && cache_miss) begin
-        word_ready <= 7'd0;
-      end else begin
         word_ready <= word_ready | word_arriving;
       end
     end
@@ -932,20 +981,75 @@ module msg_walker #(
         words[o] <= ram_rdata;
       end
     end
+    if (new_read && new_held) begin
+      words[0] <= held_word;
+    end
+  end
+
+  // read ahead: the slot byte of the message at the cursor or of the next one
+  logic        prefetch_want;
+  logic [4:0]  prefetch_slot;
+  logic        prefetch_read;
+  logic [2:0]  head_byte;
+
+  assign head_byte = 3'd4 - avail[2:0];
+
+  always_comb begin
+    prefetch_want = 1'b0;
+    prefetch_slot = view_template[4:0];
+    if (state == S_MSG) begin
+      if (!avail_neg && avail_small >= 8'd5) begin
+        prefetch_want = 1'b1;
+      end else if (!avail_neg && avail_small < 8'd5 && arrive_current && (5'(avail[2:0]) + write_keep >= 5'd5)) begin
+        prefetch_want = 1'b1;
+        prefetch_slot = write_head[head_byte * 8 +: 5];
+      end
+    end else if (state == S_ROOT || state == S_GHDR || state == S_ENT) begin
+      prefetch_slot = end_template[4:0];
+      prefetch_want = end_near & ~end_avail[17] & (end_avail >= 18'd5);
+    end
+    if ((cache_valid && prefetch_slot == cache_slot) || (pre_valid && prefetch_slot == pre_slot) ||
+        (pre_arriving && prefetch_slot == pre_arriving_slot)) begin
+      prefetch_want = 1'b0;
+    end
+  end
+
+  // an unknown message needs no more of its slot's words, so the next template word goes first
+  assign prefetch_first = prefetch_want & template_known & template_unknown & ~verified;
+  assign prefetch_read = prefetch_want & active & ~schema_req & ~new_read & ~load_read;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      pre_valid <= 1'b0;
+      pre_arriving <= 1'b0;
+    end else begin
+      pre_arriving <= prefetch_read;
+      if (pre_arriving) begin
+        pre_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pre_arriving_slot <= prefetch_slot;
+    if (pre_arriving) begin
+      pre_slot <= pre_arriving_slot;
+      pre_word <= ram_rdata;
+    end
   end
 
   always_comb begin
-    ram_ce = schema_req | (msg_take & active) | end_read | load_read;
+    ram_ce = schema_req | (new_read & active) | load_read | prefetch_read;
     ram_we = schema_req & schema_write;
     ram_wdata = schema_wdata;
     if (schema_req) begin
       ram_addr = schema_addr;
-    end else if (msg_take) begin
-      ram_addr = {view_template[4:0], 3'd1};
-    end else if (end_read) begin
-      ram_addr = {end_template[4:0], 3'd1};
-    end else begin
+    end else if (new_read) begin
+      ram_addr = {new_slot, 2'd0, new_held};
+    end else if (load_read) begin
       ram_addr = {load_slot, load_offset};
+    end else begin
+      ram_addr = {prefetch_slot, 3'd0};
     end
   end
 
@@ -983,39 +1087,26 @@ module msg_walker #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < E; j++) begin
-      issue_start[j] <= cursor + 6'(j) * cur_length[5:0];
+      issue_start[j] <= cursor[5:0] + 6'(j) * cur_length[5:0];
     end
     issue_length <= entry_bytes;
     issue_offsets_a <= cur_offsets;
     issue_group <= cur_group;
     issue_msg_num <= msg_num;
     if (state == S_ENT) begin
-      issue_window <= window;
+      issue_window <= near;
     end
   end
 
   assign issue_offsets_b = word_eff[{issue_group, 1'b0} + 3'd2][14:0];
 
-  // speculative entries of an unknown or malformed template
-  logic issue_speculative;
-  logic issue_cancel;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_speculative <= 1'b0;
-    end else begin
-      issue_speculative <= speculative & active;
-    end
-  end
-
-  assign issue_cancel = issue_speculative & (template_unknown | template_short | (group_total == 2'd0));
-  assign issue_valid = issue_raw & ~{E{issue_cancel}};
+  assign issue_valid = issue_raw;
 
   // events
   assign ev_message = (msg_take | end_take) & active;
   assign ev_dropped = active & ~reset & (drop | (packet_setup & next_lost));
 
   assign ev_unknown = unknown & active;
-  assign busy = (state != S_MSG) | started | (post != 4'd0) | load_active | (|issue_raw);
+  assign busy = (state != S_MSG) | started | (post != 5'd0) | load_active | pre_arriving | (|issue_raw);
 
 endmodule
