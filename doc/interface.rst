@@ -244,7 +244,8 @@ counted once in ``DROPPED``, when any of these holds:
   length;
 - a group's block length is below its least entry block length, or a
   group, entry or nested group runs past the end of its message;
-- the walker falls four beats behind the port.
+- the walker falls eight beats behind the port: the beat that holds its
+  next unread byte and the eight beats after it have all arrived.
 
 Records made from the packet before the point of the fault are delivered.
 The walker then starts again at the beat after ``tlast``. A feed that is
@@ -253,10 +254,21 @@ ignores the rest of that packet without counting it and starts at the next
 packet after it is enabled again. Packet boundaries are tracked on every
 beat, enabled or not, from the end of the core reset on.
 
-Throughput. With both feeds at one beat every cycle (103.1 Gb/s each),
-every entry of 16 bytes and up is delivered, for any message and group
-layout that the schema allows, as long as ``rec_ready`` is high. Two
-extractors serve each feed, so up to two entries of a feed start
+Throughput. With both feeds at one beat every cycle (103.1 Gb/s each)
+and ``rec_ready`` high, every entry is delivered for these layouts, with
+two extractors a feed:
+
+- packets of nine messages of eight 16-byte entries;
+- messages of two or more entries of 16 bytes and up;
+- messages of two or three groups of two entries;
+- parents with one or two nested entries.
+
+Layouts that need more walker cycles than beats can fall behind at line
+rate and lose the rest of a long packet: single-entry messages back to
+back (a message of 29 bytes takes two walker cycles), parents of three
+entries with empty nested groups, groups with no entries (one walker cycle
+each), and runs of short messages that each change template (a template
+takes three to seven schema reads). Up to two entries of a feed start
 extraction in one cycle.
 
 Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
@@ -377,7 +389,10 @@ it stood before the command is then in ``RES_TAG``, ``RES_SEQ`` and
      - if the entry is valid with tag ``CMD_SECID``: gap = 0 and
        recovery = 0, tag and last unchanged; otherwise none
 
-Opcode 0 is answered with ERROR and has no effect. A command is ordered
+An entry whose parity is wrong is returned by a read with ``RES_FLAGS[3]``
+set; clear flags leaves it as it is, and only an install repairs it. The
+opcode is ``CMD[1:0]``, so a write of 4 is opcode 0. Opcode 0 is answered
+with ERROR and has no effect. A command is ordered
 with the records: it takes lane 0 at the next issue cycle, ahead of any
 record not yet issued, and acts on the entry's current value, which
 includes the updates of every record issued before it. Records issued
@@ -491,15 +506,25 @@ ignore writes.
      - feed B schema words
 
 Counters are 32 bits, count from zero after a core reset, and wrap. A wrap
-of any counter sets ``IRQ_STATUS[1]``. ``ahb_irq`` is high while
+of any counter sets ``IRQ_STATUS[1]`` three cycles later. ``PACKETS``
+counts every packet whose first beat arrives while the feed is enabled and
+the table is ready, malformed ones included. ``MESSAGES`` and the message
+number count every message header with a size of 10 or more, unknown
+messages included. An unknown message that runs past ``tlast`` counts in
+``UNKNOWN`` and in ``DROPPED``. ``ENTRIES`` counts every record made,
+duplicates included. A write to a read-only register or a counter is
+accepted with OKAY and has no effect; ``CMD`` and ``RQ_POP`` read as zero. ``ahb_irq`` is high while
 (``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``) or (``IRQ_ENABLE[1]`` and
 ``IRQ_STATUS[1]``), a few cycles of each clock after the cause. A feed's
 schema words can be read and written only while the feed is disabled and
 idle (``STATUS[8]`` or ``[9]``); any other schema access is answered with
 ERROR and has no effect. A template is therefore never read half written.
 
-Every access is held in wait states while it crosses into ``clk`` and back,
-typically six to eight ``hclk`` cycles. ERROR takes the two-cycle AHB-Lite
+Every access is held in wait states while it crosses into ``clk`` and back:
+a register read takes five to six ``hclk`` cycles and a write or a schema
+access six to seven, and a write to ``CMD`` adds the sequencer's four
+cycles. A size or alignment fault is answered at once, without crossing,
+even while the core is in reset. ERROR takes the two-cycle AHB-Lite
 response. While the core is in reset or sweeping its tables
 (``STATUS[0]`` low), every access is answered with ERROR and has no effect.
 
@@ -529,10 +554,14 @@ the sweep ends 256 cycles later, feed beats are ignored (packet boundaries
 are tracked from the end of the reset on), ``rec_valid`` is low, and every
 AHB access is answered with ERROR and no effect. After the sweep every
 table entry is invalid, and the host installs its instruments again.
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY, and no transfer is taken. An access that the core side had begun
-when ``hresetn`` arrives completes in the core, and its acknowledge is
-dropped. The capture bus passes data in every state, reset included.
+While ``hresetn`` is low, masters drive IDLE; from the third ``hclk``
+edge after it falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
+and no transfer is taken. Each low and each high period of ``hresetn``
+lasts at least four ``hclk`` cycles. An access that the core side had
+begun when ``hresetn`` arrives completes in the core and its acknowledge
+is dropped; the next access after the reset waits until that one has
+finished. A transfer in the first three cycles after ``hresetn`` rises is
+held in wait states until the bridge has left reset. The capture bus passes data in every state, reset included.
 
 Requests that meet
 ------------------
@@ -560,5 +589,9 @@ Requests that meet
        cycle
      - the bit stays set
    * - disabling a feed during a packet
-     - the rest of the packet is ignored and not counted; records already
-       extracted are delivered
+     - the walker stops at once; entries whose bytes had arrived but were
+       not yet issued to an extractor are lost and not counted; records
+       already extracted are delivered
+   * - records of one instrument on both feeds
+     - applied in the order in which they reach the sequencer, which is
+       free within a few cycles; each feed's order is kept
