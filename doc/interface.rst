@@ -554,7 +554,7 @@ the sweep ends 256 cycles later, feed beats are ignored (packet boundaries
 are tracked from the end of the reset on), ``rec_valid`` is low, and every
 AHB access is answered with ERROR and no effect. After the sweep every
 table entry is invalid, and the host installs its instruments again.
-While ``hresetn`` is low, masters drive IDLE; from the third ``hclk``
+While ``hresetn`` is low, masters drive IDLE; from the sixth ``hclk``
 edge after it falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
 and no transfer is taken. Each low and each high period of ``hresetn``
 lasts at least four ``hclk`` cycles. An access that the core side had

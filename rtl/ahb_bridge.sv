@@ -62,6 +62,7 @@ module ahb_bridge (
   logic          accept;
   logic          word_access;
   logic          hold_next;
+  logic [2:0]    hold_history_q;
   logic          read_done;
 
   // clk side
@@ -149,8 +150,15 @@ module ahb_bridge (
 
   // a master may start a transfer in the first cycle after hresetn rises,
   // while the synchronized reset is still high, so that transfer is held in
-  // wait states and goes ahead once the reset ends
-  assign hold_next = accept | (state_q == FABRIC_HOLD);
+  // wait states and goes ahead once the reset ends. The hold lasts three
+  // cycles at most in reset, which covers the synchronizer's tail. Masters
+  // drive IDLE while hresetn is low, so the history of accepts clears and a
+  // hold state found at power-up drains away.
+  assign hold_next = accept | ((state_q == FABRIC_HOLD) & (hold_history_q != 3'd0));
+
+  always_ff @(posedge hclk) begin
+    hold_history_q <= {hold_history_q[1:0], accept};
+  end
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
