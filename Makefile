@@ -4,15 +4,20 @@ export FLOW_HOME
 
 CELLS_DIR = build/cells
 SYN_DIR = build/syn
+CHECKS_DIR = build/checks
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-all: synth
+all:
+	$(MAKE) --no-print-directory build
+	$(MAKE) --no-print-directory checks
 
 include tools/tools.mk
+include tools/checks.mk
 -include flow/layout.mk
 -include model/model.mk
 
-.PHONY: all cells synth check-cells signoff-validate signoff-design clean-synth
+.PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
+.PHONY: ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 
 # yield-approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -42,6 +47,22 @@ $(SYN_DIR)/cells_check.txt: $(SYN_DIR)/mdd.v scripts/check_cells.py
 check-cells: $(CELLS_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_cells.py $(or $(DESIGN),$(SYN_DIR)/mdd.v) --cells $(CELLS_DIR) --max-slvt-pct 25
 
+# every netlist of the flow and the routed DEF
+LAYOUT_NETLIST_STAGES ?= 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final 7_1_eco 7_eco
+CELL_CHECK_DESIGNS = $(SYN_DIR)/mdd.v $(foreach stage,$(LAYOUT_NETLIST_STAGES),$(LAYOUT_RESULTS)/$(stage).v) \
+  $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/7_eco.def
+
+check-cells-all: $(CELLS_DIR)/dont_use.txt
+	@mkdir -p $(CHECKS_DIR)/cell_list
+	@failed=""; for design in $(CELL_CHECK_DESIGNS); do \
+	  log=$(CHECKS_DIR)/cell_list/$$(basename $$design).txt; \
+	  if [ ! -f $$design ]; then echo "check-cells: FAIL no $$design"; failed="$$failed $$design"; continue; fi; \
+	  $(PYTHON) scripts/check_cells.py $$design --cells $(CELLS_DIR) --max-slvt-pct 25 > $$log 2>&1 \
+	    || failed="$$failed $$design"; \
+	  echo "check-cells: $$design: $$(grep -h 'off the list\|SLVT\|CELLS' $$log | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-cells: FAIL on$$failed"; exit 1; fi; echo "check-cells: PASS"
+
 # sign-off configuration
 signoff-validate:
 	signoff validate signoff/mdd.toml
@@ -51,3 +72,160 @@ signoff-design:
 
 clean-synth:
 	rm -rf $(SYN_DIR) $(CELLS_DIR)
+
+# $(1) command, $(2) log, $(3) the testbench's verdict word; only exit 0 with a PASS line and no FAIL line passes
+check_run = mkdir -p $(dir $(2)); ( $(1) ) > $(2) 2>&1; status=$$?; grep "^$(3) " $(2) | tail -n 24; \
+  if [ $$status -ne 0 ] || ! grep -q "^$(3) PASS" $(2) || grep -q "^$(3) FAIL" $(2); then \
+    grep -v "^$(3) " $(2) | tail -n 5; echo "$(3): FAIL (exit $$status, log $(2))"; exit 1; fi
+
+# kit cell models for gate-level simulation, copied for each Vt at run time
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_DIR = $(CHECKS_DIR)/cell_models
+CELL_MODELS = $(CELL_MODELS_DIR)/models.f
+
+$(CELL_MODELS):
+	rm -rf $(CELL_MODELS_DIR)
+	mkdir -p $(CELL_MODELS_DIR)
+	for file in $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v $(KIT_VERILOG)/empty.v; do \
+	  for vt in R L SL; do \
+	    copy=$(CELL_MODELS_DIR)/$${vt}_$$(basename $$file); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$${vt}/g" $$file > $$copy || exit 1; \
+	    echo $$copy >> $@.partial; \
+	  done; \
+	done
+	mv $@.partial $@
+
+# four-state reset check on the RTL and the synthesized netlist
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_TB = tb/checks/sram_check_pkg.sv tb/checks/fakeram7_256x32.sv tb/checks/fakeram7_256x34.sv tb/checks/xprop_tb.sv
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_NETLIST ?= $(SYN_DIR)/mdd.v
+
+check-xprop: $(XPROP_NETLIST) $(CELL_MODELS)
+	@status=0; \
+	echo "check-xprop: RTL"; \
+	( $(call check_run,$(call sim_four_state,xprop_tb,$(XPROP_RTL) $(XPROP_TB)),$(XPROP_DIR)/rtl.log,XPROP) ) || status=1; \
+	echo "check-xprop: $(XPROP_NETLIST)"; \
+	( $(call check_run,$(call sim_netlist,xprop_tb,$$(cat $(CELL_MODELS)) $(XPROP_NETLIST) $(XPROP_TB)),$(XPROP_DIR)/netlist.log,XPROP) ) \
+	  || status=1; \
+	exit $$status
+
+# the same check must fail on an RTL register that holds through reset and on a netlist flop without reset
+XPROP_BAD_DIR = $(CHECKS_DIR)/xprop_bad
+
+check-xprop-bad: $(SYN_DIR)/mdd.v $(CELL_MODELS)
+	rm -rf $(XPROP_BAD_DIR)
+	mkdir -p $(XPROP_BAD_DIR)
+	cp -r rtl $(XPROP_BAD_DIR)/
+	patch -s -p1 -d $(XPROP_BAD_DIR) < tests/cases/bad_inputs/rec_out_hold_in_reset.patch
+	$(PYTHON) tests/cases/bad_inputs/break_netlist.py drop-reset --netlist $(SYN_DIR)/mdd.v --out $(XPROP_BAD_DIR)/netlist.v
+	! $(MAKE) --no-print-directory check-xprop XPROP_DIR=$(XPROP_BAD_DIR) \
+	  XPROP_RTL="$(addprefix $(XPROP_BAD_DIR)/,$(RTL_FILES))" XPROP_NETLIST=$(XPROP_BAD_DIR)/netlist.v
+	grep -q "^XPROP rec_valid is " $(XPROP_BAD_DIR)/rtl.log
+	grep -q "^XPROP rec_valid is " $(XPROP_BAD_DIR)/netlist.log
+	@echo "check-xprop-bad: both bad inputs fail as they should"
+
+# scan shift through every chain of the final netlists, before and after the ECO stage, in the layout's chain order
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_TB = tb/checks/sram_check_pkg.sv tb/checks/fakeram7_256x32.sv tb/checks/fakeram7_256x34.sv tb/checks/scan_tb.sv
+SCAN_NETLISTS ?= $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/7_eco.v
+SCAN_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains.txt
+
+check-scan: $(CELL_MODELS)
+	@test -f $(SCAN_CHAINS) || { echo "check-scan: FAIL no chain report $(SCAN_CHAINS) (make layout-global-place)"; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@status=0; for netlist in $(SCAN_NETLISTS); do \
+	  run=$(SCAN_DIR)/$$(basename $$netlist .v); \
+	  echo "check-scan: $$netlist"; \
+	  if [ ! -f $$netlist ]; then echo "check-scan: FAIL no netlist $$netlist (make layout-final layout-eco)"; status=1; continue; fi; \
+	  $(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $$netlist --out $$run/scan_chains.svh \
+	    || { status=1; continue; }; \
+	  ( $(call check_run,$(call sim_netlist,scan_tb,$$(cat $(CELL_MODELS)) $$netlist $(SCAN_TB),$$run),$$run/scan.log,SCAN) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# the same check on the final netlist with one chain cut
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_bad
+
+check-scan-bad: $(CELL_MODELS)
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	$(PYTHON) tests/cases/bad_inputs/break_netlist.py cut-chain --netlist $(firstword $(SCAN_NETLISTS)) \
+	  --chains $(SCAN_CHAINS) --out $(SCAN_BAD_DIR)/netlist.v
+	! $(MAKE) --no-print-directory check-scan SCAN_DIR=$(SCAN_BAD_DIR)/run SCAN_NETLISTS=$(SCAN_BAD_DIR)/netlist.v
+	grep -q "the chain is shorter" $(SCAN_BAD_DIR)/run/netlist/scan.log
+	@echo "check-scan-bad: the cut chain fails as it should"
+
+# equivalence of the CI flow's last netlist, after global placement with the chains stitched, and the RTL
+EQUIV_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
+EQUIV_DIR = $(CHECKS_DIR)/equiv
+
+$(LAYOUT_RESULTS)/3_3_place_gp.v: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+
+equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
+	$(EQUIV_CHECK) --netlist $(EQUIV_NETLIST) --hints $(SYN_DIR)/hints --out $(EQUIV_DIR) \
+	  --remove-port scan_out --hold scan_en=0
+
+# CI: sources, bench, layout through global placement, equivalence, early sign-off on the placed DEF
+SIGNOFF_JOBS ?= 4
+# mutants join from the first landing whose bench passes: set SIGNOFF_CI_MUTANTS = 1
+SIGNOFF_CI_MUTANTS ?=
+comma := ,
+SIGNOFF_CI_CHECKS = lock,design,bench$(if $(SIGNOFF_CI_MUTANTS),$(comma)mutants)
+SIGNOFF_CI_OUT = build/signoff-ci
+SIGNOFF_EARLY_OUT = build/signoff-ci-early
+SIGNOFF_EARLY_INPUT ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
+
+signoff-ci:
+	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_OUT)
+
+signoff-early: $(SIGNOFF_EARLY_INPUT)
+	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) --early $(SIGNOFF_EARLY_INPUT) --out $(SIGNOFF_EARLY_OUT)
+
+$(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+
+# floorplan and scan targets on the placed design; layout-ci runs the same script only when its own checks pass
+check-floorplan: $(LAYOUT_RESULTS)/3_3_place_gp.def
+	$(LAYOUT_CHECK) --def $(LAYOUT_RESULTS)/3_3_place_gp.def
+
+# every step runs even after one has failed, so that one CI run shows all that fails
+CI_STEPS ?= synth signoff-ci layout-ci equiv signoff-early check-floorplan
+
+ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+# every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
+LAYOUT_BUILD_TARGETS ?= layout-final layout-eco
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check
+CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS)
+SIGNOFF_FULL_OUT = build/signoff-full
+
+build: synth
+	$(MAKE) --no-print-directory $(LAYOUT_BUILD_TARGETS)
+
+checks:
+	@failed=""; for step in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+signoff-full:
+	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL_OUT)
+
+# outside CI: the whole rebuild, the sign-off command, then the project's own scripts
+signoff: build
+	@failed=""; for step in signoff-full checks; do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "signoff: $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
