@@ -310,7 +310,9 @@ Records leave in lane 0 first; when both lanes are valid, lane 0 is the
 older. A transfer happens in each cycle with ``rec_valid[0]`` and
 ``rec_ready`` high, and takes both valid lanes. Records of one feed keep
 their packet order. Records of the two feeds interleave in any order that
-keeps each feed's order. Duplicates are never delivered.
+keeps each feed's order. Duplicates of a tracked instrument are never
+delivered; an untracked instrument has no state, so both of its copies are
+delivered with class untracked.
 
 Instrument table and classification
 -----------------------------------
@@ -358,9 +360,12 @@ Every gap record queues a recovery request of the security ID, the
 expected sequence number (last + 1) and the received one, whatever the
 recovery bit held before. A request that finds the queue full is dropped
 and counted in ``RQ_DROPPED``; the recovery bit still marks the
-instrument. The host must resynchronize every instrument whose
-recovery bit is set when ``RQ_DROPPED`` has moved, because a clear flags
-command may have erased the mark of a request that was dropped.
+instrument. When ``RQ_DROPPED`` has moved, the host must
+resynchronize every instrument whose recovery bit is set, and every
+instrument whose flags it cleared since it last saw ``RQ_DROPPED``
+unchanged, because a clear flags command may have erased the only mark of
+a request that was dropped. A host that reads ``RQ_DROPPED`` after each
+clear flags command meets the rule.
 
 Table commands
 --------------

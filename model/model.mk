@@ -1,0 +1,71 @@
+MODEL_SOURCE = model/murphi
+MODEL_DIR = build/model
+MODEL_THREADS = 2
+MODEL_TIMEOUT = 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+
+# name, model, constants set for the run, and the result expected: pass, or
+# the message that the run must stop on because it keeps a replaced rule
+define model_run
+MODEL_RUNS += $(1)
+
+$(MODEL_DIR)/$(1).result: $(MODEL_SOURCE)/$(2).m model/model.mk
+	@mkdir -p $(MODEL_DIR)
+	@cp $$< $(MODEL_DIR)/$(1).m
+	@for setting in $(3); do \
+	  name=$$$${setting%%=*}; value=$$$${setting#*=}; \
+	  sed -i "s/^\(  $$$$name: \)[0-9]*;/\1$$$$value;/" $(MODEL_DIR)/$(1).m; \
+	  grep -q "^  $$$$name: $$$$value;" $(MODEL_DIR)/$(1).m \
+	    || { echo "model $(1): FAIL no constant $$$$name in $(2).m"; exit 1; }; \
+	done
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	@start=$$$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	states=$$$$(grep -E '^[[:space:]]*[0-9]+ states, ' $(MODEL_DIR)/$(1).log | tail -1 | awk '{print $$$$1}'); \
+	if [ $$$$status -eq 124 ]; then \
+	  echo "model $(1): FAIL timed out after $(MODEL_TIMEOUT) s"; exit 1; \
+	elif [ -z "$$$$states" ]; then \
+	  echo "model $(1): FAIL no summary in $(MODEL_DIR)/$(1).log"; exit 1; \
+	elif [ "$(4)" = pass ]; then \
+	  if grep -q "No error found" $(MODEL_DIR)/$(1).log && ! grep -q "error(s) found" $(MODEL_DIR)/$(1).log; then \
+	    echo "model $(1): PASS $$$$states states $$$$seconds s" | tee $$@; \
+	  else \
+	    echo "model $(1): FAIL, see $(MODEL_DIR)/$(1).log"; exit 1; \
+	  fi; \
+	elif grep -q "$(4)" $(MODEL_DIR)/$(1).log; then \
+	  echo "model $(1): PASS stops on \"$(4)\" after $$$$states states $$$$seconds s" | tee $$@; \
+	else \
+	  echo "model $(1): FAIL did not stop on \"$(4)\""; exit 1; \
+	fi
+endef
+
+# feed, table and host protocol
+$(eval $(call model_run,protocol_collide,protocol,,pass))
+$(eval $(call model_run,protocol_split,protocol,TABLE_SIZE=2,pass))
+$(eval $(call model_run,protocol_deep,protocol,INSTRUMENTS=1 SEQS=5 FEED_DEPTH=3 QUEUE_DEPTH=2,pass))
+$(eval $(call model_run,protocol_old_request,protocol,INSTRUMENTS=1 REQUEST_EVERY_GAP=0,no record lost unflagged))
+$(eval $(call model_run,protocol_old_resync,protocol,INSTRUMENTS=1 RESYNC_CLEARED=0,no record lost unflagged))
+$(eval $(call model_run,protocol_old_clear,protocol,INSTRUMENTS=1 CLEAR_BY_COMMAND=0,clear flags rolled the sequence back))
+
+# sequencer pipeline
+$(eval $(call model_run,pipeline_data,pipeline,,pass))
+$(eval $(call model_run,pipeline_data_buffer2,pipeline,BUFFER=2 BANKS=1 INDEXES=2,pass))
+$(eval $(call model_run,pipeline_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 INDEXES=2 ADDRS=1,pass))
+$(eval $(call model_run,pipeline_progress,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4,pass))
+$(eval $(call model_run,pipeline_old_drain,pipeline,DRAIN_SKIPS_WRITTEN=0,compare saw a value other than the serial model's))
+$(eval $(call model_run,pipeline_old_forward,pipeline,FORWARD_AT_READ_REGISTER=0,read of undefined value))
+$(eval $(call model_run,pipeline_old_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 INDEXES=2 ADDRS=1 ROOM_AFTER_EDGE=0,record into a full output queue))
+$(eval $(call model_run,pipeline_old_close,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4 CLOSE_BANK=0,issue starved))
+$(eval $(call model_run,pipeline_old_ties,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4 ALTERNATE_TIES=0,issue starved))
+
+.PHONY: model model-clean
+
+model: $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).result)
+	@cat $^ > $(MODEL_DIR)/summary.txt
+	@cat $(MODEL_DIR)/summary.txt
+
+model-clean:
+	rm -rf $(MODEL_DIR)
