@@ -139,27 +139,6 @@ module msg_walker #(
     end
   end
 
-  logic        prefetch_first;
-
-  // word b of a group without extraction is stepped over, and so are the words of absent groups
-  logic        load_skip_b;
-  logic        load_beyond;
-  logic        new_read;
-
-  assign load_skip_b = (load_index[0] == 1'b0) & (load_index != 3'd0) & word_ok[load_index - 3'd1] &
-                       ~word_eff[load_index - 3'd1][9];
-  assign load_offset = load_index + 3'(load_skip_b);
-  assign load_beyond = word_ok[0] & ((load_skip_b & (load_index == 3'd6)) |
-                                     ({1'b0, load_offset} > {1'b0, word_eff[0][29:28], 1'b0}));
-  assign load_read = load_active & ~new_read & ~load_beyond & ~prefetch_first;
-
-  always_comb begin
-    word_reading = 7'd0;
-    if (load_read) begin
-      word_reading[load_offset] = 1'b1;
-    end
-  end
-
   // template verdict
   logic        template_known;
   logic        template_unknown;
@@ -171,6 +150,34 @@ module msg_walker #(
   assign template_unknown = ~words[0][31] | (words[0][15:0] != msg_template);
   assign template_short = msg_root < {4'd0, words[0][27:16]};
   assign group_total = words[0][29:28];
+
+  logic        prefetch_first;
+
+  // word b of a group without extraction is stepped over, and so are the words of absent groups
+  logic        load_skip_b;
+  logic        load_beyond;
+  logic        new_read;
+  logic [1:0]  load_groups;
+  logic        load_in_group;
+
+  // group words count only for a valid template of the message's ID, because the host need not write the
+  // others. the ID is compared from the registered word, to keep the compare off the memory output.
+  assign load_groups = word_ready[0] ? (words[0][29:28] & {2{~template_unknown}}) :
+                                       (word_eff[0][29:28] & {2{word_eff[0][31]}});
+  assign load_in_group = {1'b0, load_index} <= {1'b0, load_groups, 1'b0};
+  assign load_skip_b = (load_index[0] == 1'b0) & (load_index != 3'd0) & load_in_group & word_ok[load_index - 3'd1] &
+                       ~word_eff[load_index - 3'd1][9];
+  assign load_offset = load_index + 3'(load_skip_b);
+  assign load_beyond = word_ok[0] & ((load_skip_b & (load_index == 3'd6)) |
+                                     ({1'b0, load_offset} > {1'b0, load_groups, 1'b0}));
+  assign load_read = load_active & ~new_read & ~load_beyond & ~prefetch_first;
+
+  always_comb begin
+    word_reading = 7'd0;
+    if (load_read) begin
+      word_reading[load_offset] = 1'b1;
+    end
+  end
 
   // the four beats from the cursor beat, at their byte positions modulo 64
   logic [3:0][127:0] near;
@@ -968,6 +975,10 @@ module msg_walker #(
           load_active <= load_offset != 3'd6;
         end else if (load_beyond) begin
           load_active <= 1'b0;
+        end
+        // a load stopped for another ID of the same slot goes on where it stopped
+        if ((msg_take | end_take) & new_hit) begin
+          load_active <= 1'b1;
         end
         word_arriving <= word_reading;
         word_ready <= word_ready | word_arriving;
