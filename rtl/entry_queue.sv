@@ -200,8 +200,11 @@ module entry_queue
     end
   end
 
-  assign head_valid = head_valid_q;
-  assign head_entry = head_q;
+  // the first push stands in for a missing first head, so an entry can issue in the cycle it arrives
+  assign head_valid[0] = head_valid_q[0] | push_valid[0];
+  assign head_valid[1] = head_valid_q[1];
+  assign head_entry[0] = head_valid_q[0] ? head_q[0] : pushed[0];
+  assign head_entry[1] = head_q[1];
   assign push_room = room_q;
 
 endmodule

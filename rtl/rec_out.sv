@@ -11,8 +11,8 @@ module rec_out
   input  logic                        rec_ready
 );
 
-  // room for the ten records that can be in flight when issue looks, and two more
-  localparam int DEPTH = 12;
+  // room for the six records in flight and the two issued when issue looks
+  localparam int DEPTH = 8;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] one_hot, input logic [1:0] step);
     rotate = one_hot;
@@ -52,7 +52,6 @@ module rec_out
   logic [RECORD_BITS-1:0] queue_first;
   logic [RECORD_BITS-1:0] queue_second;
   logic [1:0]             from_queue;
-  logic [1:0]             bypassed;
   logic [4:0]             available;
 
   assign load = ~port_valid_q[0] | rec_ready;
@@ -78,17 +77,11 @@ module rec_out
 
   always_comb begin
     from_queue = '0;
-    bypassed = '0;
     if (load) begin
       if (count_q > 4'd1) begin
         from_queue = 2'd2;
       end else begin
         from_queue = 2'(count_q);
-      end
-      if (arriving > 2'd2 - from_queue) begin
-        bypassed = 2'd2 - from_queue;
-      end else begin
-        bypassed = arriving;
       end
     end
   end
@@ -119,15 +112,25 @@ module rec_out
     end
   end
 
-  // arrivals that did not go to the port enter the queue
-  logic [1:0]                  queued;
-  logic [4:0]                  count_next;
+  // arrivals that did not go to the port enter the queue. the valid bits come late, so the counts are
+  // worked out for each number of arrivals and picked at the end
   logic [1:0][RECORD_BITS-1:0] queue_in;
+  logic [2:0][1:0]             queued_for;
+  logic [2:0][4:0]             count_for;
+  logic [1:0]                  port_free;
 
-  assign queued = arriving - bypassed;
-  assign queue_in[0] = bypassed[0] ? packed_in[1] : packed_in[0];
+  // the first arrival stays out of the queue only when it joins a single queued record at the port
+  assign queue_in[0] = (from_queue == 2'd1) ? packed_in[1] : packed_in[0];
   assign queue_in[1] = packed_in[1];
-  assign count_next = 5'(count_q) - 5'(from_queue) + 5'(queued);
+  assign port_free = load ? 2'd2 - from_queue : 2'd0;
+
+  for (genvar a = 0; a < 3; a++) begin : g_arrivals
+    logic [1:0] passed;
+
+    assign passed = (2'(a) < port_free) ? 2'(a) : port_free;
+    assign queued_for[a] = 2'(a) - passed;
+    assign count_for[a] = 5'(count_q) - 5'(from_queue) + 5'(queued_for[a]);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,13 +140,14 @@ module rec_out
       room_q <= 5'(DEPTH);
     end else begin
       read_q <= rotate(read_q, from_queue);
-      write_q <= wrap(5'(write_q) + 5'(queued));
-      count_q <= count_next[3:0];
-      room_q <= 5'(DEPTH) - count_next;
+      write_q <= wrap(5'(write_q) + 5'(queued_for[arriving]));
+      count_q <= count_for[arriving][3:0];
+      room_q <= 5'(DEPTH) - count_for[arriving];
     end
   end
 
-  // consecutive records alternate between the even and odd slots
+  // consecutive records alternate between the even and odd slots. the two slots after the queued ones may
+  // take an arrival that went to the port, which is harmless since a bypass finds the queue nearly empty
   logic [1:0][RECORD_BITS-1:0] half_in;
 
   assign half_in[0] = write_q[0] ? queue_in[1] : queue_in[0];
@@ -155,7 +159,7 @@ module rec_out
     assign offset = wrap(5'(slot) + 5'(DEPTH) - 5'(write_q));
 
     always_ff @(posedge clk) begin
-      if (offset < 4'(queued)) begin
+      if (offset < 4'(arriving)) begin
         queue_q[slot] <= half_in[slot % 2];
       end
     end

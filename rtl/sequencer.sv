@@ -81,32 +81,22 @@ module sequencer
                     || (last[31:16] == seq_high_next && last[15:0] < seq[15:0]);
   endfunction
 
-  function automatic logic [1:0] first_set(input logic [3:0] bits);
-    if (bits[0]) begin
-      first_set = 2'd0;
-    end else if (bits[1]) begin
-      first_set = 2'd1;
-    end else if (bits[2]) begin
-      first_set = 2'd2;
-    end else if (bits[3]) begin
-      first_set = 2'd3;
-    end else begin
-      first_set = 2'd0;
-    end
-  endfunction
-
   // state banks
-  logic [7:0]            bank_issue_valid;
   logic [7:0]            bank_issue_read;
-  logic [7:0]            bank_issue_allocate;
-  logic [7:0][1:0]       bank_issue_entry;
-  logic [7:0][7:0]       bank_issue_addr;
-  logic [7:0][3:0]       bank_used;
-  logic [7:0][3:0][7:0]  bank_addr;
+  logic [7:0]            bank_issue_lane;
+  logic [1:0][7:0]       bank_lane_addr;
+  logic [7:0][3:0]       bank_entry_ready;
+  logic [7:0][3:0][7:0]  bank_entry_addr;
+  logic [7:0]            bank_write_due;
+  logic [7:0][7:0]       bank_next_due_addr;
+  logic [7:0]            bank_read_ok;
   state_t [7:0]          bank_read_state;
   logic [7:0]            bank_read_parity_error;
   logic [7:0]            bank_write_valid;
+  logic [7:0]            bank_write_check;
+  logic [7:0][7:0]       bank_write_addr;
   state_t [7:0]          bank_write_state;
+  logic [7:0]            bank_write_parity;
   logic [7:0]            bank_swept;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -114,17 +104,21 @@ module sequencer
       .clk               (clk),
       .reset             (reset),
       .scan_en           (scan_en),
-      .issue_valid       (bank_issue_valid[b]),
       .issue_read        (bank_issue_read[b]),
-      .issue_allocate    (bank_issue_allocate[b]),
-      .issue_entry       (bank_issue_entry[b]),
-      .issue_addr        (bank_issue_addr[b]),
-      .entry_used        (bank_used[b]),
-      .entry_addr        (bank_addr[b]),
+      .issue_lane        (bank_issue_lane[b]),
+      .lane_addr         (bank_lane_addr),
+      .entry_ready       (bank_entry_ready[b]),
+      .entry_addr        (bank_entry_addr[b]),
+      .write_due         (bank_write_due[b]),
+      .next_due_addr     (bank_next_due_addr[b]),
+      .read_ok           (bank_read_ok[b]),
       .read_state        (bank_read_state[b]),
       .read_parity_error (bank_read_parity_error[b]),
       .write_valid       (bank_write_valid[b]),
+      .write_check       (bank_write_check[b]),
+      .write_addr        (bank_write_addr[b]),
       .write_state       (bank_write_state[b]),
+      .write_parity      (bank_write_parity[b]),
       .swept             (bank_swept[b])
     );
   end
@@ -161,7 +155,7 @@ module sequencer
   logic [1:0]        compare_valid_q;
   logic [1:0]        compare_command_q;
   entry_t [1:0]      compare_entry_q;
-  logic [1:0][2:0]   compare_bank_q;
+  logic [1:0][10:0]  compare_index_q;
   logic              compare_pair_same_q;
   logic [1:0][1:0]   compare_ahead_one_q;
   view_t [1:0]       compare_base_q;
@@ -171,11 +165,11 @@ module sequencer
 
   logic [1:0]        result_valid_q;
   logic [1:0]        result_command_q;
-  entry_t [1:0]      result_entry_q;
-  logic [1:0][2:0]   result_bank_q;
+  logic [1:0][31:0]  result_sid_q;
+  logic [1:0][31:0]  result_seq_q;
+  logic [1:0][10:0]  result_index_q;
   view_t [1:0]       result_view_q;
   logic [1:0]        result_set_q;
-  logic [1:0]        result_changed_q;
   logic [1:0]        result_tracked_q;
   logic [1:0]        result_in_order_q;
   logic [1:0]        result_duplicate_q;
@@ -193,7 +187,6 @@ module sequencer
   logic [4:0]        available;
   logic [4:0][10:0]  candidate_index;
   logic [4:0][2:0]   candidate_bank;
-  logic [4:0][7:0]   candidate_addr;
 
   always_comb begin
     candidate[A0] = head_entry[0][0];
@@ -211,59 +204,21 @@ module sequencer
   assign available[B1] = head_valid[1][1];
   assign available[HOST] = cmd_valid & ~command_busy_q;
 
-  // entry check against the bank's write buffer, which picks the entry at issue
-  logic [4:0]      holds;
-  logic [4:0][1:0] held_entry;
-  logic [4:0]      allocate;
-  logic [4:0][1:0] entry_of;
-  logic [4:0]      full;
-  logic [4:0]      still_held;
+  // a bank takes a record while a read there would leave room in its write buffer
+  logic [4:0]      accept;
   logic [4:0][1:0] ahead_one;
   logic [4:0][1:0] ahead_two;
 
-  logic [2:0]      held_q;
-  logic [2:0][1:0] held_entry_q;
-
   for (genvar c = 0; c < 5; c++) begin : g_candidate
-    logic [3:0]      used;
-    logic [3:0][7:0] addrs;
-    logic [3:0]      same_addr;
-    logic [3:0]      hit;
-
     assign candidate_index[c] = table_index(candidate[c].sid);
     assign candidate_bank[c] = candidate_index[c][2:0];
-    assign candidate_addr[c] = candidate_index[c][10:3];
-    assign used = bank_used[candidate_bank[c]];
-    assign addrs = bank_addr[candidate_bank[c]];
-
-    for (genvar e = 0; e < 4; e++) begin : g_entry
-      assign same_addr[e] = addrs[e] == candidate_addr[c];
-    end
-
-    assign hit = used & same_addr;
-    assign holds[c] = hit != 4'd0;
-    assign held_entry[c] = first_set(hit);
-    assign allocate[c] = ~holds[c];
-    assign entry_of[c] = allocate[c] ? first_set(~used) : held_entry[c];
-    assign full[c] = &used;
+    assign accept[c] = bank_read_ok[candidate_bank[c]];
 
     for (genvar j = 0; j < 2; j++) begin : g_lane
       assign ahead_one[c][j] = issue_valid_q[j] & (candidate_index[c] == issue_index_q[j]);
       assign ahead_two[c][j] = read_valid_q[j] & (candidate_index[c] == read_index_q[j]);
     end
   end
-
-  // issue looks only at a full bank and at the entry check of the cycle before, kept while that entry
-  // stays in use. the full check is too slow for the issue path, so a head that finds its bank full
-  // and its address held issues one cycle later
-  logic [4:0] accept;
-
-  assign still_held[A0] = held_q[0] & bank_used[candidate_bank[A0]][held_entry_q[0]];
-  assign still_held[B0] = held_q[1] & bank_used[candidate_bank[B0]][held_entry_q[1]];
-  assign still_held[HOST] = held_q[2] & bank_used[candidate_bank[HOST]][held_entry_q[2]];
-  assign still_held[A1] = 1'b0;
-  assign still_held[B1] = 1'b0;
-  assign accept = ~full | still_held;
 
   function automatic logic same_index(input logic [10:0] x, input logic [10:0] y);
     same_index = x == y;
@@ -272,19 +227,6 @@ module sequencer
   function automatic logic clash(input logic [10:0] x, input logic [10:0] y);
     clash = (x[2:0] == y[2:0]) && (x[10:3] != y[10:3]);
   endfunction
-
-  // a head that waits for a reservation closes its bank to the other feed
-  logic blocked_a;
-  logic blocked_b;
-  logic [4:0] closed;
-
-  assign blocked_a = available[A0] & ~accept[A0];
-  assign blocked_b = available[B0] & ~accept[B0];
-  assign closed[A0] = blocked_b & (candidate_bank[A0] == candidate_bank[B0]);
-  assign closed[A1] = blocked_b & (candidate_bank[A1] == candidate_bank[B0]);
-  assign closed[B0] = blocked_a & (candidate_bank[B0] == candidate_bank[A0]);
-  assign closed[B1] = blocked_a & (candidate_bank[B1] == candidate_bank[A0]);
-  assign closed[HOST] = 1'b0;
 
   // output room for every record in flight and the ones issued now
   logic room_one;
@@ -300,27 +242,21 @@ module sequencer
   logic       tie;
   logic       host_waits;
 
-  assign ready = available & ~closed & {5{table_ready_q}};
+  assign ready = available & {5{table_ready_q}};
   assign host_waits = available[HOST];
 
-  // the second record of a pair on one index rides on the reservation of the first
-  assign ok.ab = ~host_waits & ready[A0] & accept[A0] & ready[B0]
-               & (same_index(candidate_index[A0], candidate_index[B0]) | accept[B0])
+  assign ok.ab = ~host_waits & ready[A0] & accept[A0] & ready[B0] & accept[B0]
                & ~clash(candidate_index[A0], candidate_index[B0]) & room_two;
-  assign ok.aa = ~host_waits & ready[A0] & accept[A0] & ready[A1]
-               & (same_index(candidate_index[A0], candidate_index[A1]) | accept[A1])
+  assign ok.aa = ~host_waits & ready[A0] & accept[A0] & ready[A1] & accept[A1]
                & ~clash(candidate_index[A0], candidate_index[A1]) & room_two;
-  assign ok.bb = ~host_waits & ready[B0] & accept[B0] & ready[B1]
-               & (same_index(candidate_index[B0], candidate_index[B1]) | accept[B1])
+  assign ok.bb = ~host_waits & ready[B0] & accept[B0] & ready[B1] & accept[B1]
                & ~clash(candidate_index[B0], candidate_index[B1]) & room_two;
   assign ok.a = ~host_waits & ready[A0] & accept[A0] & room_one;
   assign ok.b = ~host_waits & ready[B0] & accept[B0] & room_one;
   assign ok.c = ready[HOST] & accept[HOST];
-  assign ok.ca = ready[HOST] & accept[HOST] & ready[A0]
-               & (same_index(candidate_index[HOST], candidate_index[A0]) | accept[A0])
+  assign ok.ca = ready[HOST] & accept[HOST] & ready[A0] & accept[A0]
                & ~clash(candidate_index[HOST], candidate_index[A0]) & room_one;
-  assign ok.cb = ready[HOST] & accept[HOST] & ready[B0]
-               & (same_index(candidate_index[HOST], candidate_index[B0]) | accept[B0])
+  assign ok.cb = ready[HOST] & accept[HOST] & ready[B0] & accept[B0]
                & ~clash(candidate_index[HOST], candidate_index[B0]) & room_one;
 
   // a head passed over in the last cycle goes first, so a feed that keeps pairing cannot starve the other
@@ -402,32 +338,85 @@ module sequencer
     end
   end
 
-  assign lane_pair_same = same_index(candidate_index[lane_source[0]], candidate_index[lane_source[1]]);
+  // candidates taken in each lane, one-hot, so that what follows the pick is a select
+  logic [4:0] in_lane0;
+  logic [4:0] in_lane1;
+  logic [4:0] reads;
 
-  logic [1:0]      lane_read;
+  assign in_lane0[A0] = pick.ab | pick.aa | pick.a;
+  assign in_lane0[A1] = 1'b0;
+  assign in_lane0[B0] = pick.bb | pick.b;
+  assign in_lane0[B1] = 1'b0;
+  assign in_lane0[HOST] = pick.c | pick.ca | pick.cb;
+  assign in_lane1[A0] = pick.ca;
+  assign in_lane1[A1] = pick.aa;
+  assign in_lane1[B0] = pick.ab | pick.cb;
+  assign in_lane1[B1] = pick.bb;
+  assign in_lane1[HOST] = 1'b0;
+
+  assign lane_pair_same = (pick.ab & same_index(candidate_index[A0], candidate_index[B0]))
+                        | (pick.aa & same_index(candidate_index[A0], candidate_index[A1]))
+                        | (pick.bb & same_index(candidate_index[B0], candidate_index[B1]))
+                        | (pick.ca & same_index(candidate_index[HOST], candidate_index[A0]))
+                        | (pick.cb & same_index(candidate_index[HOST], candidate_index[B0]));
+
   logic [1:0][1:0] lane_ahead_one;
   logic [1:0][1:0] lane_ahead_two;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lane_issue
-    assign lane_ahead_one[l] = ahead_one[lane_source[l]];
-    assign lane_ahead_two[l] = ahead_two[lane_source[l]];
+  always_comb begin
+    lane_ahead_one = '0;
+    lane_ahead_two = '0;
+    for (int c = 0; c < 5; c++) begin
+      lane_ahead_one[0] = lane_ahead_one[0] | (ahead_one[c] & {2{in_lane0[c]}});
+      lane_ahead_two[0] = lane_ahead_two[0] | (ahead_two[c] & {2{in_lane0[c]}});
+      lane_ahead_one[1] = lane_ahead_one[1] | (ahead_one[c] & {2{in_lane1[c]}});
+      lane_ahead_two[1] = lane_ahead_two[1] | (ahead_two[c] & {2{in_lane1[c]}});
+    end
   end
 
-  assign lane_read[0] = lane_valid[0] & (lane_ahead_one[0] == 2'd0) & (lane_ahead_two[0] == 2'd0);
-  assign lane_read[1] = lane_valid[1] & (lane_ahead_one[1] == 2'd0) & (lane_ahead_two[1] == 2'd0) & ~lane_pair_same;
+  // bank requests. a lane 1 record on lane 0's index reads nothing, and lane 0 reads that bank already
+  // unless it is forwarded or buffered, and then so is lane 1
 
-  // bank requests
+  // a first head whose entry stays in the write buffer up to its read stage reads nothing either. a second
+  // head, which mostly pairs on the first one's index when its bank is hot, and the host command always read
+  logic [4:0] cached;
+
+  for (genvar c = 0; c < 4; c += 2) begin : g_cached
+    logic [3:0]      usable;
+    logic [3:0][7:0] addrs;
+    logic [3:0]      hit;
+
+    assign usable = bank_entry_ready[candidate_bank[c]];
+    assign addrs = bank_entry_addr[candidate_bank[c]];
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign hit[e] = usable[e] & (addrs[e] == candidate_index[c][10:3]);
+    end
+
+    assign cached[c] = hit != 4'd0;
+  end
+
+  assign cached[A1] = 1'b0;
+  assign cached[B1] = 1'b0;
+  assign cached[HOST] = 1'b0;
+
+  for (genvar c = 0; c < 5; c++) begin : g_reads
+    assign reads[c] = (ahead_one[c] == 2'd0) & (ahead_two[c] == 2'd0) & ~cached[c];
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank_issue
-    logic in_lane0;
-    logic in_lane1;
+    logic [4:0] here;
 
-    assign in_lane0 = lane_valid[0] & (candidate_bank[lane_source[0]] == 3'(b));
-    assign in_lane1 = lane_valid[1] & (candidate_bank[lane_source[1]] == 3'(b));
-    assign bank_issue_valid[b] = in_lane0 | in_lane1;
-    assign bank_issue_read[b] = (in_lane0 & lane_read[0]) | (in_lane1 & lane_read[1]);
-    assign bank_issue_allocate[b] = (in_lane0 & allocate[lane_source[0]]) | (in_lane1 & allocate[lane_source[1]]);
-    assign bank_issue_entry[b] = in_lane0 ? entry_of[lane_source[0]] : entry_of[lane_source[1]];
-    assign bank_issue_addr[b] = in_lane0 ? candidate_addr[lane_source[0]] : candidate_addr[lane_source[1]];
+    for (genvar c = 0; c < 5; c++) begin : g_here
+      assign here[c] = candidate_bank[c] == 3'(b);
+    end
+
+    assign bank_issue_read[b] = ((in_lane0 | in_lane1) & here & reads) != 5'd0;
+    assign bank_issue_lane[b] = (in_lane0 & here) == 5'd0;
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane_addr
+    assign bank_lane_addr[l] = issue_index_q[l][10:3];
   end
 
   // issue bookkeeping
@@ -435,31 +424,13 @@ module sequencer
   logic [1:0] issued_records;
   logic [1:0] issue_records;
   logic [1:0] read_records;
-  logic [1:0] compare_records;
   logic [2:0] later_records;
 
   assign host_issued = pick.c | pick.ca | pick.cb;
   assign issued_records = {1'b0, lane_valid[0] & ~host_issued} + {1'b0, lane_valid[1]};
   assign issue_records = {1'b0, issue_valid_q[0] & ~issue_command_q[0]} + {1'b0, issue_valid_q[1]};
   assign read_records = {1'b0, read_valid_q[0] & ~read_command_q[0]} + {1'b0, read_valid_q[1]};
-  assign compare_records = {1'b0, compare_valid_q[0] & ~compare_command_q[0]} + {1'b0, compare_valid_q[1]};
-  assign later_records = 3'(issue_records) + 3'(read_records) + 3'(compare_records);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_q <= '0;
-    end else begin
-      held_q[0] <= head_pop[0][0] ? (~head_pop[0][1] & available[A1] & holds[A1]) : (available[A0] & holds[A0]);
-      held_q[1] <= head_pop[1][0] ? (~head_pop[1][1] & available[B1] & holds[B1]) : (available[B0] & holds[B0]);
-      held_q[2] <= available[HOST] & holds[HOST];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    held_entry_q[0] <= head_pop[0][0] ? held_entry[A1] : held_entry[A0];
-    held_entry_q[1] <= head_pop[1][0] ? held_entry[B1] : held_entry[B0];
-    held_entry_q[2] <= held_entry[HOST];
-  end
+  assign later_records = 3'(issue_records) + 3'(read_records);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -588,9 +559,7 @@ module sequencer
       compare_stored_q <= stored_verdict;
       compare_forward_q <= forward_verdict;
       compare_pair_q <= pair_verdict;
-      for (int l = 0; l < 2; l++) begin
-        compare_bank_q[l] <= read_index_q[l][2:0];
-      end
+      compare_index_q <= read_index_q;
     end
   end
 
@@ -706,11 +675,13 @@ module sequencer
   always_ff @(posedge clk) begin
     if (compare_valid_q != 2'd0) begin
       result_command_q <= compare_command_q;
-      result_entry_q <= compare_entry_q;
-      result_bank_q <= compare_bank_q;
+      for (int l = 0; l < 2; l++) begin
+        result_sid_q[l] <= compare_entry_q[l].sid;
+        result_seq_q[l] <= compare_entry_q[l].seq;
+      end
+      result_index_q <= compare_index_q;
       result_view_q <= {updated1, updated0};
       result_set_q <= {set1, set0};
-      result_changed_q <= {set1, changed0};
       result_found_q <= found0;
       result_tracked_q <= {verdict1.tracked, verdict0.tracked};
       result_in_order_q <= {verdict1.in_order, verdict0.in_order};
@@ -720,42 +691,94 @@ module sequencer
     end
   end
 
-  // write back, the younger lane of a bank carries the newer value
-  for (genvar b = 0; b < 8; b++) begin : g_write
-    logic in_lane0;
-    logic in_lane1;
+  // write back, the younger lane of a bank carries the newer value. the bank flags are decoded a stage
+  // ahead, and the issue check, which reads them early in the cycle, has its own copy of the write flag
+  logic [7:0] write_valid_q;
+  logic [7:0] write_check_q;
+  logic [7:0] write_lane_q;
+  logic [7:0] due_q;
 
-    assign in_lane0 = result_valid_q[0] & (result_bank_q[0] == 3'(b));
-    assign in_lane1 = result_valid_q[1] & (result_bank_q[1] == 3'(b));
-    assign bank_write_valid[b] = (in_lane0 & result_changed_q[0]) | (in_lane1 & result_changed_q[1]);
-    assign bank_write_state[b] = in_lane1 ? result_view_q[1].state : result_view_q[0].state;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid_q <= '0;
+      write_check_q <= '0;
+      due_q <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        write_valid_q[b] <= (compare_valid_q[0] & changed0 & (compare_index_q[0][2:0] == 3'(b)))
+                          | (compare_valid_q[1] & set1 & (compare_index_q[1][2:0] == 3'(b)));
+        write_check_q[b] <= (compare_valid_q[0] & changed0 & (compare_index_q[0][2:0] == 3'(b)))
+                          | (compare_valid_q[1] & set1 & (compare_index_q[1][2:0] == 3'(b)));
+        due_q[b] <= (read_valid_q[0] & (read_index_q[0][2:0] == 3'(b)))
+                  | (read_valid_q[1] & (read_index_q[1][2:0] == 3'(b)));
+      end
+    end
   end
 
-  // records, events and requests
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      write_lane_q[b] <= compare_valid_q[1] & (compare_index_q[1][2:0] == 3'(b));
+    end
+  end
+
+  // parity of each lane's new entry, for the buffer and the macros
+  logic [1:0] result_parity;
+
+  for (genvar l = 0; l < 2; l++) begin : g_parity
+    assign result_parity[l] = ^result_view_q[l].state;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_write
+    assign bank_write_valid[b] = write_valid_q[b];
+    assign bank_write_check[b] = write_check_q[b];
+    assign bank_write_addr[b] = write_lane_q[b] ? result_index_q[1][10:3] : result_index_q[0][10:3];
+    assign bank_write_state[b] = write_lane_q[b] ? result_view_q[1].state : result_view_q[0].state;
+    assign bank_write_parity[b] = write_lane_q[b] ? result_parity[1] : result_parity[0];
+    assign bank_write_due[b] = due_q[b];
+    assign bank_next_due_addr[b] = (read_valid_q[1] & (read_index_q[1][2:0] == 3'(b))) ? read_index_q[1][10:3]
+                                                                                       : read_index_q[0][10:3];
+  end
+
+  // records go to the output from the compare stage
+  verdict_t [1:0] verdict;
+  view_t [1:0]    updated;
+
+  assign verdict = {verdict1, verdict0};
+  assign updated = {updated1, updated0};
+
   for (genvar l = 0; l < 2; l++) begin : g_out
-    logic record;
-    logic tracked;
+    logic       record;
+    logic       tracked;
     logic [1:0] record_class;
 
-    assign record = result_valid_q[l] & ~result_command_q[l];
-    assign tracked = result_tracked_q[l];
+    assign record = compare_valid_q[l] & ~compare_command_q[l];
+    assign tracked = verdict[l].tracked;
 
     always_comb begin
       if (!tracked) begin
         record_class = CLASS_UNTRACKED;
-      end else if (result_in_order_q[l]) begin
+      end else if (verdict[l].in_order) begin
         record_class = CLASS_IN_ORDER;
       end else begin
         record_class = CLASS_GAP;
       end
     end
 
-    assign out_valid[l] = record & ~(tracked & result_duplicate_q[l]);
-    assign out_record[l] = {result_entry_q[l].msg_num,
-                            tracked & result_view_q[l].state.recovery,
-                            result_entry_q[l].feed,
+    assign out_valid[l] = record & ~(tracked & verdict[l].duplicate);
+    assign out_record[l] = {compare_entry_q[l].msg_num,
+                            tracked & updated[l].state.recovery,
+                            compare_entry_q[l].feed,
                             record_class,
-                            result_entry_q[l][183:0]};
+                            compare_entry_q[l][183:0]};
+  end
+
+  // events and requests
+  for (genvar l = 0; l < 2; l++) begin : g_event
+    logic record;
+    logic tracked;
+
+    assign record = result_valid_q[l] & ~result_command_q[l];
+    assign tracked = result_tracked_q[l];
 
     assign ev_in_order[l] = record & tracked & result_in_order_q[l];
     assign ev_duplicate[l] = record & tracked & result_duplicate_q[l];
@@ -763,7 +786,7 @@ module sequencer
     assign ev_untracked[l] = record & ~tracked;
     assign ev_parity[l] = record & result_parity_error_q[l];
     assign rq_push[l] = ev_gap[l];
-    assign rq_data[l] = {result_entry_q[l].seq, result_last_q[l] + 32'd1, result_entry_q[l].sid};
+    assign rq_data[l] = {result_seq_q[l], result_last_q[l] + 32'd1, result_sid_q[l]};
   end
 
   // host command result
