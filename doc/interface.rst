@@ -269,7 +269,10 @@ back (a message of 29 bytes takes two walker cycles), parents of three
 entries with empty nested groups, groups with no entries (one walker cycle
 each), and runs of short messages that each change template (a template
 takes three to seven schema reads). Up to two entries of a feed start
-extraction in one cycle.
+extraction in one cycle. The throughput also needs the instruments spread
+over the table: each of the eight banks (index bits 2 to 0) makes one
+lookup a cycle, so a bank that takes more than about one record a cycle,
+such as four busy instruments of one bank, falls behind.
 
 Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
 cycle in which the entry's last byte is on the port, with ``rec_ready``

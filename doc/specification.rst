@@ -208,17 +208,18 @@ budgeted as follows.
      - 1
    * - SRAM read
      - 1
-   * - read register
+   * - compare and record
      - 1
-   * - compare
-     - 1
-   * - record and port register
+   * - port register
      - 1
    * - total
-     - 11
+     - 10
 
-The 13-cycle limit leaves two cycles in hand. The output queue is bypassed
-when it is empty and ``rec_ready`` is high. Any wait in the entry queue or
+The entry queue is bypassed when it is empty, so a record can issue in the
+cycle after its push, and the record leaves the compare stage straight for
+the output queue. The 13-cycle limit then leaves three cycles in hand for
+the schema reads that a new template costs (up to seven). The output queue
+is bypassed when it is empty and ``rec_ready`` is high. Any wait in the entry queue or
 the output queue counts against the two cycles in hand, and a bank
 conflict is outside the limit.
 
@@ -309,16 +310,28 @@ section Instrument table and classification. The recovery requests that
 gap records raise go to a queue of 16 in ``ctrl_regs``, which accepts up
 to two per cycle.
 
-Each bank has a write buffer of four entries. A write reaches the SRAM in
-a cycle when the bank is not read, and a read of a buffered address takes
-the buffered value. Space is reserved for each distinct address, and
-writes to an address that is already buffered merge. Issue to a bank stops
-while its buffered addresses plus the addresses that its records in flight
-may still write would exceed four. The records write only after issue and
-the bank cannot drain while it is read, so without the reservation a run
-of records for different addresses of one bank would overflow the buffer.
-Such a run now alternates reads and writes, and a bank conflict costs
-issue slots only.
+Each bank has a write buffer of four entries. A write goes straight to
+the SRAM in a cycle when the bank is not read, and only a write that meets
+a read of its bank is buffered; it drains in the next cycle without a
+read. An entry keeps its address after it drains, writes to a buffered
+address update it in place, and a record whose address is buffered takes
+the buffered value and skips the table read. A read is held back for one
+cycle only when it would displace a due write and the buffer has no free
+entry. No record holds buffer space from issue on, so a bank with many
+addresses in flight does not stall its feed; a run of records for
+different addresses of one bank issues at full rate unless the bank is
+read in every cycle. Each bank makes one table lookup a cycle, so the
+throughput of Interface holds while no bank takes more than about one
+looked-up record a cycle.
+
+This scheme replaced a first one in which every record reserved a buffer
+entry per distinct address from issue until its write drained. That one
+was model-checked, but with instruments spread evenly over the table the
+four entries of a bank were all held in 4.9% of bank-cycles, so a head
+waited and header-dense packets were dropped. The write-through scheme was
+checked against a serial reference in the sequencer's unit bench and by
+the top-level testbench; the pipeline model still describes the first
+scheme.
 
 Host table commands travel through the pipeline in lane 0, so they are
 ordered with the records and take part in forwarding. A command takes lane
