@@ -18,7 +18,7 @@ const
   QUEUE_DEPTH: 2;
   BUFFER: 1;
   OUT_DEPTH: 8;
-  WAIT_LIMIT: 15;
+  WAIT_LIMIT: 11;
   HOST_GAP: 8;
 
   FREE_ISSUE: 1;

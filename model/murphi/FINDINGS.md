@@ -1,10 +1,10 @@
 # Model checking of the sequencer
 
-Two Murphi models were checked with Rumur before the sequencer was closed:
-`protocol.m`, the feed, instrument table and host protocol with one step
-per record or command, and `pipeline.m`, the sequencer pipeline with one
-step per clock edge. `make model` generates each verifier with two
-threads, compiles it with `cc -O2 -mcx16` and runs it. Every run is at the
+Two Murphi models check the sequencer with Rumur: `protocol.m`, the feed,
+instrument table and host protocol with one step per record or command,
+and `pipeline.m`, the sequencer pipeline with one step per clock edge.
+`make model` generates each verifier with two threads, compiles it with
+`cc -O2 -mcx16` and runs it. Every run is at the
 smallest size at which the requests meet, and every run finishes in under
 five minutes. Each rule that the models forced is listed below with the
 counterexample that showed it, and each counterexample has a directed test
@@ -12,27 +12,42 @@ name for the testbench. Some runs keep a replaced rule (a constant set to
 0) and must stop on the error. These show that the checks fail on a bad
 design.
 
+The pipeline model describes the first sequencer scheme: four stages
+(issue, SRAM read, read register, compare) and a write buffer in which
+every address in flight holds a reservation from issue on. The sequencer
+as built writes through to the SRAM, buffers only a write that meets a
+read, and has no read register stage. That scheme is not model-checked
+here, and rules 1, 2, 5 and 8 below do not carry over to it as written.
+The hazards behind rules 3, 4, 6, 7 and 9 (a buffered entry that drains
+in the cycle it is updated, two lanes on one address, a late room figure,
+the command ahead of records, and the tie between the feeds) exist in
+both schemes, and their directed tests apply to it.
+
 ## Results
 
 Run times are wall-clock seconds on a shared machine with two threads.
 
 | run | model and size | result | states | time, s |
 |---|---|---|---|---|
-| protocol_collide | 2 instruments on one table entry, 4 sequence numbers each, feeds 2 deep, request queue 1 | pass | 10,244,956 | 111 |
-| protocol_split | 2 instruments on two entries, otherwise as above | pass | 2,708,774 | 32 |
-| protocol_deep | 1 instrument, 5 sequence numbers, feeds 3 deep, request queue 2 | pass | RUN | RUN |
-| protocol_old_request | request only when the recovery bit is clear | stops: no record lost unflagged | 425 | 0 |
-| protocol_old_resync | host resynchronizes only instruments with the recovery bit set | stops: no record lost unflagged | 725 | 0 |
-| protocol_old_clear | host clears flags by reading the entry and installing it back | stops: clear flags rolled the sequence back | 418 | 0 |
-| pipeline_data | 2 banks of 2 addresses, buffer 1, any legal issue, values tracked | pass | 1,305,013 | 215 |
-| pipeline_data_buffer2 | as above with a buffer of 2 | pass | RUN | RUN |
-| pipeline_room | 2 banks of 1 address, output queue 8, any legal issue | pass | RUN | RUN |
-| pipeline_progress | 1 bank of 2 addresses, queues 2 deep, output queue 4, pairing policy, bounded waits | pass | RUN | RUN |
-| pipeline_old_drain | the drain may take an entry that is written in the same cycle | stops: compare saw a stale value | 2,334,124 | 141 |
-| pipeline_old_forward | no forwarding into the read register | stops: read of an undefined value | 110,334 | 3 |
-| pipeline_old_room | output room taken from the count one cycle late | stops: record into a full output queue | RUN | RUN |
-| pipeline_old_close | a head that waits for a reservation does not close its bank | stops: issue starved | RUN | RUN |
-| pipeline_old_ties | ties between the feeds are broken any way | stops: issue starved | RUN | RUN |
+| protocol_collide | 2 instruments on one table entry, 4 sequence numbers each, feeds 2 deep, request queue 1 | pass | 10,244,956 | 120 |
+| protocol_split | 2 instruments on two entries, otherwise as above | pass | 2,708,774 | 37 |
+| protocol_deep | 1 instrument, 5 sequence numbers, feeds 3 deep, request queue 2 | pass | 12,165 | 0 |
+| protocol_old_request | request only when the recovery bit is clear | stops: no record lost unflagged | 600 | 0 |
+| protocol_old_resync | host resynchronizes only instruments with the recovery bit set | stops: no record lost unflagged | 1,202 | 0 |
+| protocol_old_clear | host clears flags by reading the entry and installing it back | stops: clear flags rolled the sequence back | 1,040 | 0 |
+| pipeline_data | 2 banks of 2 addresses, buffer 1, any legal issue, values tracked | pass | 1,305,013 | 216 |
+| pipeline_data_buffer2 | 1 bank of 2 addresses, buffer 2, otherwise as above | pass | 33,461 | 3 |
+| pipeline_room | 2 banks of 1 address, output queue 8, any legal issue | pass | 438,753 | 32 |
+| pipeline_progress | 1 bank of 2 addresses, queues 2 deep, output queue 4, pairing policy, bounded waits | pass | 3,892,128 | 104 |
+| pipeline_old_drain | the drain may take an entry that is written in the same cycle (1 bank) | stops: compare saw a stale value | 9,117 | 0 |
+| pipeline_old_forward | no forwarding into the read register | stops: read of an undefined value | 108,950 | 2 |
+| pipeline_old_room | output room taken from the count one cycle late | stops: record into a full output queue | 964,386 | 35 |
+| pipeline_old_close | a head that waits for a reservation does not close its bank | stops: issue starved | 2,696,917 | 41 |
+| pipeline_old_ties | ties between the feeds always go to feed A | stops: issue starved | 1,908,344 | 70 |
+
+The whole set takes about 14 minutes. With two threads the passing runs
+explore the same states every time, while a run that stops can stop after
+a different number of states and on a different trace of the same fault.
 
 ## Protocol model
 
@@ -107,15 +122,23 @@ Checks:
 - order: per-feed order and command order hold by construction in the model
   (heads leave in order, lane 0 before lane 1, one command at a time and
   ahead of every record), so they are checked only through the data check;
-- progress: a feed head never waits more than 15 cycles in which the output
-  queue has room and no command is about, and a pending command never waits
-  more than 15 cycles.
+- progress, which stands for deadlock freedom: a feed head never waits more
+  than 11 cycles in which the output queue has room and no command is
+  about, and a pending command never waits more than 11 cycles. The longest
+  wait in the checked design is 10 such cycles (the run fails with a limit
+  of 9 and passes with 10). A stalled book builder or a stream of commands
+  can hold a record back for longer, which is expected.
 
 The sizes are scaled down. A bank has two addresses, so a buffer of four
-could never fill, and the buffer is one entry (two in the second data run).
+could never fill, and the buffer is one entry. The second data run has a
+buffer of two on a single bank, which checks the drain order and merging
+with two entries.
 The output queue is eight in the data and room runs and four in the
 progress run. The progress run has a single bank, because two banks with
-queues, the policy and the wait counters did not finish in five minutes.
+queues, the policy and the wait counters did not finish in five minutes
+(more than 23 million states). The room run has two banks of one address.
+A data run with a buffer of two on two banks did not finish in five
+minutes either and is not part of `make model`.
 A host command can follow the last one 8 cycles after its result at the
 earliest, because every command is an AHB write that crosses into clk and
 back. Left out: the post-reset sweep, parity, the classification itself
@@ -162,14 +185,14 @@ keep to them or to a rule that is shown to be equivalent.
 
 | found by | what happened | rule | directed test |
 |---|---|---|---|
-| protocol_old_request | Records 1 and 3 of an instrument were lost on both feeds. Record 2 raised a request and set the recovery bit. Record 4 found the bit set and raised no request. The host handled the first request and cleared the flags, and record 3 was never asked for. | every gap queues a request whatever the recovery bit holds | gap_during_recovery |
-| protocol_old_resync | As above with a request queue of one: the first request was queued, the second dropped and counted. The host handled the first, cleared the flags, then saw RQ_DROPPED move and read the entry. The recovery bit was clear, so it skipped the instrument and record 3 was lost. | when RQ_DROPPED has moved, the host resynchronizes every instrument whose recovery bit is set and every instrument whose flags it cleared since it last read RQ_DROPPED unchanged | rq_dropped_after_clear |
-| protocol_old_clear | The host read the entry (last 2) to clear its flags, record 3 moved last to 3, and the host wrote last 2 back. | clear flags is a command on the current value | clear_flags_during_traffic |
+| protocol_old_request | Feed B lost record 1 and both feeds lost record 3. Record 2 on B raised a request for 1 and set the recovery bit. Record 4 found the bit set and raised no request. The host fetched record 1 and cleared the flags, and record 3 was never asked for. | every gap queues a request whatever the recovery bit holds | gap_during_recovery |
+| protocol_old_resync | Both feeds lost records 1 and 3. With a request queue of one, the request of record 2 was queued and the request of record 4 was dropped and counted. The host handled the first, cleared the flags, then saw RQ_DROPPED move and read the entry. The recovery bit was clear, so it skipped the instrument and record 3 was lost. | when RQ_DROPPED has moved, the host resynchronizes every instrument whose recovery bit is set and every instrument whose flags it cleared since it last read RQ_DROPPED unchanged | rq_dropped_after_clear |
+| protocol_old_clear | Record 3 raised a request. The host read the entry (last 3) to clear its flags, record 4 moved last to 4, and the host wrote last 3 back. A late copy of record 4 from feed A would then be delivered twice. | clear flags is a command on the current value | clear_flags_during_traffic |
 | pipeline_old_drain | Two records of one instrument wrote in consecutive compare cycles with their bank idle. The first write was buffered. In the next cycle the bank drained that entry while the second write merged into it, so the SRAM kept the first value and the buffer lost the second. A record three cycles later read the SRAM and saw the older value. | rule 3 | merge_during_drain |
 | pipeline_old_forward | A record issued two cycles after a record of the same index did not read the bank, and no value reached its read register. | rule 1 | forward_two_ahead |
 | pipeline_old_room | With a room figure one cycle late, issue counted room that the last compare had filled, and two records entered a full output queue while rec_ready was low. | rule 6 | output_room_burst |
-| pipeline_old_close | Feed A kept one address of a bank in flight, so feed B's head, which needed the other address, never found a free reservation. | rule 8 | bank_hog_other_feed |
-| pipeline_old_ties | With ties broken always one way, one feed's pairs kept winning and the other feed's head waited without end. | rule 9 | tie_alternation |
+| pipeline_old_close | Feed A issued a record of one address every three cycles, so that address always held the bank's only reservation, and feed B's head, which needed the other address, never found one free. | rule 8 | bank_hog_other_feed |
+| pipeline_old_ties | Both heads needed a reservation in one bank. Each time the entry came free the tie went to feed A, and feed A always had a new record, so feed B's head waited without end. | rule 9 | tie_alternation |
 | pipeline_progress, first policy | Pairs of one feed ranked above a single record of the other. Feed A had two records of the bank each cycle and feed B had one, so B's head waited without end. | rule 9 | pair_versus_single |
 | pipeline_progress, first host | The host was allowed a new command in the cycle after each result. Commands back to back held the only buffer entry and kept the records of the other address out. | commands are at least 8 cycles apart, which the AHB crossing gives | none (a limit of the host interface) |
 
