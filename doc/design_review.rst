@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. A second reading of the plan added
-cases S1 and S2. Each row gives the failing case, its severity, the change
+cases S1 and S2. Rows T1 and T2 are architecture changes that the
+testbench forced later; they were worked through in the same way before
+the change was made. Each row gives the failing case, its severity, the change
 that the specification made and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) and the model-checking
 targets of ``make model``.
@@ -23,8 +25,8 @@ targets of ``make model``.
      - serious
      - The walker hands the extractors a registered copy of the window it
        examined.
-     - ``offsets`` run: entries of 16 to 32 bytes at start offsets 0 to 15,
-       every field checked; ``model_cases`` case ``offsets``
+     - ``fields`` run: entries of 16 to 32 bytes at start offsets 0 to 15,
+       every field checked; ``model_cases`` cases ``entry_layouts_*``
    * - R2
      - Five in-order records for five addresses of one bank overflow a
        two-entry write buffer that cannot drain while the bank is read.
@@ -32,23 +34,24 @@ targets of ``make model``.
      - Four-entry buffer per bank; issue to a bank stops while its
        buffered addresses plus the addresses its records in flight may
        write would exceed four.
-     - ``bank`` run: same-bank run with late B copies; pipeline model
-       (no write into a full buffer)
+     - ``bank`` run: same-bank run with late B copies; the pipeline model
+       of the first buffer scheme (no write into a full buffer)
    * - R3
      - Clearing gap and recovery by writing a whole entry back restores a
        last sequence number that traffic has moved on.
      - serious
      - A clear-flags command by security ID through lane 0 acts on the
        entry's current value.
-     - ``host`` run: clear flags during traffic with A and B 20 records
-       apart; protocol model
+     - ``commands`` run: clear flags during traffic with A and B 20 records
+       apart; protocol model run ``protocol_old_clear``
    * - R4
      - One extractor per feed cannot recover header cycles, so
        header-dense packets fall four beats behind.
      - serious
      - The extractor count is chosen by the sustained header-dense run
        first, then by size.
-     - ``header_dense`` run; the count is recorded in the runs
+     - ``header_dense`` run; the count and its trial are recorded in the
+       runs
    * - R5
      - A core reset alone leaves the core side of the bridge toggles out
        of step with the fabric side.
@@ -56,21 +59,23 @@ targets of ``make model``.
      - Toggles and their synchronizers are reset by ``hresetn`` alone;
        the core side answers ERROR at once while the core is in reset or
        sweeping.
-     - ``resets`` run: ``rst_n`` at each cycle of a write and a read, at
-       both toggle parities, and an access in the first cycle after
+     - ``core_reset`` and ``fabric_reset`` runs: each reset at each cycle
+       of a write and a read, at both toggle parities, and an access in the
+       first cycle after
    * - R6
      - Table contents survive power-up and reset, so garbage tags match
        and lost buffered writes leave stale sequence numbers.
      - serious
      - Every bank sweeps all 256 addresses after each core reset; feeds
        are ignored and table commands answered with ERROR until it ends.
-     - ``resets`` run: core reset in mid-traffic; four-state reset check
+     - ``core_reset`` run: core reset in mid-traffic; the four-state reset
+       check (``make check-xprop``)
    * - R7
      - With duplicates at d of 2^31 and more, a sequence reset to 1 is
        dropped as a duplicate for ever.
      - serious
      - A duplicate lies at most 65535 behind; any other d but 1 is a gap.
-     - ``sequence`` run and ``model_cases`` case ``seq_edges``
+     - ``commands`` run and ``model_cases`` case ``sequence_edges``
    * - R8
      - The bands did not fit the die height, and the outline was sized
        before the scan flops were swapped in.
@@ -107,34 +112,36 @@ targets of ``make model``.
        throttles with ``rec_ready`` high.
      - minor
      - Room for eight records in flight; bypass when empty.
-     - ``latency`` run and the ``ready`` run's ``rec_ready`` patterns
+     - ``latency`` run and the ``backpressure`` run's ``rec_ready``
+       patterns
    * - R14
      - A template spans several schema words, so a live update can be read
        half written.
      - minor
      - Schema accesses only while the feed is disabled and idle; ERROR
        otherwise.
-     - ``host`` run: schema write to an enabled feed gives ERROR and
+     - ``commands`` run: schema write to an enabled feed gives ERROR and
        changes nothing
    * - R15
      - No rule for realign overflow or for lengths past the packet or
        below their minimum.
      - minor
      - The rest of the packet is dropped to ``tlast`` and counted once.
-     - ``malformed`` run and ``model_cases`` case ``malformed``
+     - ``malformed`` run and ``model_cases`` cases ``malformed_*``
    * - R16
      - Scan shift clocks the SRAMs with random enables and rewrites the
        tables.
      - minor
      - The wrappers hold chip enable low while ``scan_en`` is high.
-     - The scan shift simulation checks the SRAM contents
+     - The scan shift simulation (``make check-scan``) checks the SRAM
+       contents
    * - R17
      - Host commands could wait without limit behind records or the
        output-room check.
      - minor
      - Host commands take lane 0 at the next issue cycle and need no
        output room.
-     - ``host`` run: a table read with ``rec_ready`` low at line rate
+     - ``commands`` run: a table read with ``rec_ready`` low at line rate
    * - S1
      - Reserving a write-buffer entry per record lets one instrument issue
        one record a cycle, so 1.8 records a cycle of one instrument build
@@ -142,13 +149,32 @@ targets of ``make model``.
      - serious
      - Reservation per distinct address; writes to one buffered address
        merge.
-     - ``bank`` run: one instrument on both feeds at line rate; pipeline
-       model
+     - ``bank`` run: one instrument on both feeds at line rate
    * - S2
      - A second gap while the recovery bit is set queued no request, and
        clear flags then erased the only mark.
      - serious
      - Every gap record queues a request; the host resynchronizes when
        ``RQ_DROPPED`` moves.
-     - ``recovery`` run: second gap during recovery, then clear flags;
-       protocol model
+     - ``mixed`` run and ``model_cases`` case ``gaps_untracked``; protocol
+       model runs ``protocol_old_request`` and ``protocol_old_resync``
+   * - T1
+     - On a template change the walker waits for up to seven schema reads
+       while beats arrive, so a 90-byte packet after an unknown message
+       overran the four-beat buffer and was dropped as malformed.
+     - serious
+     - An eight-beat input buffer behind the four-beat window, the template
+       word read first and ahead of the next message.
+     - ``latency``, ``workload`` and ``malformed`` runs; the walker's unit
+       sweep of message sizes and root lengths
+   * - T2
+     - With write-buffer space held from issue to drain, a bank's four
+       entries were all held in 4.9% of bank-cycles when instruments spread
+       over the table, and header-dense packets were dropped.
+     - serious
+     - Writes go straight to the SRAM when the bank is idle; only a write
+       that meets a read is buffered, and a read waits one cycle only when
+       it would displace a due write into a full buffer.
+     - ``header_dense`` and ``bank`` runs; the sequencer's unit bench
+       against a serial reference. The pipeline model still checks the
+       first scheme, so this one has no model check.
