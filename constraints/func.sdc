@@ -14,6 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Sign-off allows 60 ps of slew at a clock pin at the typical corner. The limit stands at every corner, so that the
+# tree is built to meet it at the slow one.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan shift is off in this mode, so every scan flop captures D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -122,15 +126,58 @@ set_false_path -hold -from $fabric_request -to $core_capture
 set_max_delay 1241 -ignore_clock_latency -from $core_response -to $fabric_capture
 set_false_path -hold -from $core_response -to $fabric_capture
 
-# scan ports and chains
-# The chains and their lockup latches are stitched in the layout, so these paths exist only from then on.
-set scan_data [concat [get_pins -quiet -hierarchical */SI] [all_registers -level_sensitive -data_pins]]
-if {[llength $scan_data]} {
-  # scan_in reaches only SI pins, which no flop captures while scan_en is low
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan_out shows the last flop of a chain and is read only in shift
-  set_false_path -to [get_ports {scan_out[*]}]
-  # A chain carries nothing with scan_en low, and one that passes between clk and hclk flops through its lockup
-  # latch would otherwise be timed as a path between the asynchronous clocks.
-  set_false_path -to $scan_data
+# the clock of the flop at a scan port's end of its chain, through the port's buffer and any repeaters; clk
+# before stitching
+proc scan_port_clock {port fabric_flops} {
+  regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction index
+  if {$direction eq "in"} {
+    set pins [get_pins -quiet scan_in_buffer_$index/Y]
+    lassign {input output} toward onward
+  } else {
+    set pins [get_pins -quiet scan_out_buffer_$index/A]
+    lassign {output input} toward onward
+  }
+  for {set depth 0} {$depth < 16 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach net [get_nets -quiet -of_objects $pins] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_full_name $cell] in $fabric_flops} {
+          return hclk
+        }
+        if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == $onward"]
+        }
+      }
+    }
+    set pins $next
+  }
+  return clk
+}
+
+# scan ports
+# scan_en holds every SI pin off in this mode and scan_out is not read, so the scan ports carry no data. They keep
+# half a core period outside, as the record ports do, on the clock of the flop at their end of the chain, so that
+# the chain ends are timed like any other port path. Before the chains are stitched the ports reach nothing.
+set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
+set outside_of [dict create clk $core hclk $fabric]
+foreach port [get_ports {scan_in[*]}] {
+  set outside [dict get $outside_of [scan_port_clock $port $fabric_flops]]
+  set_input_delay {*}$outside -max 620 $port
+  set_input_delay {*}$outside -min 0 $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  set outside [dict get $outside_of [scan_port_clock $port $fabric_flops]]
+  set_output_delay {*}$outside -max 620 $port
+  set_output_delay {*}$outside -min 0 $port
+}
+
+# scan lockup latches
+# A chain that passes from hclk flops to clk flops does so through a lockup latch on hclk, whose path into the
+# next SI pin crosses between the asynchronous clocks. It is bounded to one core period like the bridge's
+# crossings and has no hold check. The chains are otherwise timed as paths of their own clock.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 1241 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
 }

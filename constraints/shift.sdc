@@ -11,6 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Sign-off allows 60 ps of slew at a clock pin at the typical corner. The limit stands at every corner, so that the
+# tree is built to meet it at the slow one.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan shift holds scan_en high, so every scan flop captures SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -36,11 +40,48 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# scan ports
-set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# the clock of the flop at a scan port's end of its chain, through the port's buffer and any repeaters; clk
+# before stitching
+proc scan_port_clock {port fabric_flops} {
+  regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction index
+  if {$direction eq "in"} {
+    set pins [get_pins -quiet scan_in_buffer_$index/Y]
+    lassign {input output} toward onward
+  } else {
+    set pins [get_pins -quiet scan_out_buffer_$index/A]
+    lassign {output input} toward onward
+  }
+  for {set depth 0} {$depth < 16 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach net [get_nets -quiet -of_objects $pins] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_full_name $cell] in $fabric_flops} {
+          return hclk
+        }
+        if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == $onward"]
+        }
+      }
+    }
+    set pins $next
+  }
+  return clk
+}
+
+# scan ports, each on the clock of the flop at its end of the chain
+set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
+set outside_of [dict create clk $core hclk $fabric]
+foreach port [get_ports {scan_in[*]}] {
+  set outside [dict get $outside_of [scan_port_clock $port $fabric_flops]]
+  set_input_delay {*}$outside -max 2500 $port
+  set_input_delay {*}$outside -min 0 $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  set outside [dict get $outside_of [scan_port_clock $port $fabric_flops]]
+  set_output_delay {*}$outside -max 2500 $port
+  set_output_delay {*}$outside -min 0 $port
+}
 
 # functional ports, held to their functional budgets
 set feed_inputs [get_ports {feed_a_* feed_b_*}]

@@ -20,14 +20,43 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# every endpoint is constrained
+# clocks, loops and generated clocks
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [sta::redirect_string_end]]
 if { $setup_log ne "" } {
   foreach line [lrange [split $setup_log "\n"] 0 19] {
     lappend failures "timing setup: $line"
   }
+}
+
+# every endpoint is constrained
+# check_setup also lists an endpoint whose only path starts at an unclocked port, such as a reset input into
+# its synchronizer, although a set_max_delay bounds it; such an endpoint passes once a bounded path to it is found.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_log [string trim [sta::redirect_string_end]]
+set unconstrained {}
+foreach line [lrange [split $endpoint_log "\n"] 1 end] {
+  set name [string trim $line]
+  set object [get_pins -quiet $name]
+  if { $object eq "" } {
+    set object [get_ports -quiet $name]
+  }
+  if { $object ne "" && [llength [find_timing_paths -to $object -path_delay max]] } {
+    puts "bounded by an exception alone: $name"
+  } else {
+    lappend unconstrained $name
+  }
+}
+if { $endpoint_log ne "" && ![regexp {unconstrained endpoints} [lindex [split $endpoint_log "\n"] 0]] } {
+  lappend failures "timing setup: unread line [lindex [split $endpoint_log "\n"] 0]"
+}
+foreach name [lrange $unconstrained 0 19] {
+  lappend failures "unconstrained endpoint: $name"
+}
+if { [llength $unconstrained] > 20 } {
+  lappend failures "[expr { [llength $unconstrained] - 20 }] more unconstrained endpoints"
 }
 
 # macros inside the core, on the grid, apart and fixed in an orientation their LEF allows

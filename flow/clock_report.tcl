@@ -93,7 +93,7 @@ proc report_port_registers {block share} {
   set die [$block getDieArea]
   set spread {}
   foreach bterm [$block getBTerms] {
-    if { [$bterm getSigType] ne "SIGNAL" || [regexp {^scan_} [$bterm getName]] } {
+    if { [$bterm getSigType] ne "SIGNAL" } {
       continue
     }
     set flop [port_register [$bterm getNet] [$bterm getIoType]]

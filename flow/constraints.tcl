@@ -1,5 +1,5 @@
-# The scan swap replaces every flop, and the exceptions on the old ones go with them. The stage's constraints
-# are written again from the committed file, read on the swapped netlist.
+# The scan swap replaces every flop and takes the exceptions on the old ones with it, and the stitching adds
+# port paths and lockup latches, so after each the stage's constraints are read again from the committed file.
 source [file dirname [info script]]/libraries.tcl
 set stage $::env(LAYOUT_STAGE)
 

@@ -3,7 +3,8 @@ source [file dirname [info script]]/clock_report.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set lead [expr { $::env(SRAM_CLOCK_LEAD) * 1000.0 }]
-set sram_driver [$db findMaster BUFx4f_ASAP7_75t_R]
+# one driver takes both SRAMs of a channel, 50 fF, within the clock slew limit at the slow corner
+set sram_driver [$db findMaster BUFx24_ASAP7_75t_R]
 
 # the constraints again, now with the tree: port budgets follow the mean arrival
 set ::clock_tree_built 1
@@ -105,44 +106,118 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# where the buffer itself eats the lead, its input moves one level up the tree
-for {set pass 0} {$pass < 10} {incr pass} {
-  set means [register_arrivals $block min]
-  set moved 0
+# clock drivers sized for the slew limit with a fifth in hand for the routed wires
+source [file dirname [info script]]/clock_drive.tcl
+set clock_aim [expr { 0.8 * [clock_slew_limit $::env(CONSTRAINTS_SDC)] }]
+repair_clock_drive $block $clock_aim placement
+
+# the first cell of a group's branch: its feed where it has one, else its driver
+proc branch_head {block key} {
+  set feed [$block findInst "sram_clock_${key}_feed"]
+  return [expr { $feed ne "NULL" ? $feed : [$block findInst "sram_clock_$key"] }]
+}
+
+# where the branch itself eats the lead, its input moves one level up the tree
+proc raise_sram_branches {block groups lead} {
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set means [register_arrivals $block min]
+    set moved 0
+    foreach {key members} $groups {
+      set input [[branch_head $block $key] findITerm A]
+      set clock [clock_port [$input getNet]]
+      set earliest 1e9
+      foreach member $members {
+        set earliest [expr { min($earliest, [pin_arrival [[lindex $member 0] findITerm clk] min]) }]
+      }
+      if { [dict get $means $clock] - $earliest >= $lead } {
+        continue
+      }
+      set driver [driver_of [$input getNet]]
+      if { $driver eq "NULL" || [string match *dbBTerm $driver] } {
+        continue
+      }
+      set parent [[$driver getInst] findITerm A]
+      if { $parent eq "NULL" || [$parent getNet] eq "NULL" } {
+        continue
+      }
+      $input connect [$parent getNet]
+      incr moved
+    }
+    estimate_parasitics -placement
+    puts "clock: pass $pass moved $moved SRAM clock branches up the tree"
+    if { $moved == 0 } {
+      break
+    }
+  }
+}
+
+# midway between two cells
+proc midpoint {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [list [expr { ([$a xMin] + [$b xMin]) / 2 }] [expr { ([$a yMin] + [$b yMin]) / 2 }]]
+}
+
+# A tap high in the tree can lie far from the channel, and that wire alone breaks the slew limit however
+# strong its driver. Such a branch gets a feed buffer midway, and the lead is taken again with it.
+proc feed_far_branches {block groups distance} {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set fed 0
   foreach {key members} $groups {
     set buffer [$block findInst "sram_clock_$key"]
     set input [$buffer findITerm A]
-    set clock [clock_port [$input getNet]]
-    set earliest 1e9
-    foreach member $members {
-      set earliest [expr { min($earliest, [pin_arrival [[lindex $member 0] findITerm clk] min]) }]
-    }
-    if { [dict get $means $clock] - $earliest >= $lead } {
+    set tap [driver_of [$input getNet]]
+    if { $tap eq "NULL" || [string match *dbBTerm $tap] } {
       continue
     }
-    set driver [driver_of [$input getNet]]
-    if { $driver eq "NULL" || [string match *dbBTerm $driver] } {
+    set a [[$tap getInst] getBBox]
+    set b [$buffer getBBox]
+    if { abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin]) < [ord::microns_to_dbu $distance] } {
       continue
     }
-    set parent [[$driver getInst] findITerm A]
-    if { $parent eq "NULL" || [$parent getNet] eq "NULL" } {
-      continue
-    }
-    $input connect [$parent getNet]
-    incr moved
+    set feed [odb::dbInst_create $block $master "sram_clock_${key}_feed"]
+    [$feed findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $block "sram_clock_${key}_feed_net"]
+    [$feed findITerm Y] connect $net
+    $input connect $net
+    $feed setLocation {*}[midpoint [$tap getInst] $buffer]
+    $feed setPlacementStatus PLACED
+    incr fed
   }
-  estimate_parasitics -placement
-  puts "clock: pass $pass moved $moved SRAM clock drivers up the tree"
-  if { $moved == 0 } {
-    break
+  puts "clock: $fed SRAM clock branches fed midway"
+}
+
+# each feed back midway once its own tap has moved
+proc center_feeds {block groups} {
+  foreach {key members} $groups {
+    set feed [$block findInst "sram_clock_${key}_feed"]
+    if { $feed eq "NULL" } {
+      continue
+    }
+    set tap [driver_of [[$feed findITerm A] getNet]]
+    if { $tap ne "NULL" && ![string match *dbBTerm $tap] } {
+      $feed setLocation {*}[midpoint [$tap getInst] [$block findInst "sram_clock_$key"]]
+    }
   }
 }
+
+raise_sram_branches $block $groups $lead
+feed_far_branches $block $groups 40.0
+global_connect
+detailed_placement
+estimate_parasitics -placement
+raise_sram_branches $block $groups $lead
+center_feeds $block $groups
+detailed_placement
+estimate_parasitics -placement
+repair_clock_drive $block $clock_aim placement
 report_sram_leads $block $lead
 
 repair_timing_helper
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+repair_clock_drive $block $clock_aim placement
+check_placement -verbose
 
 report_sram_leads $block $lead
 report_port_registers $block 0.05

@@ -3,7 +3,8 @@ LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
-PNR_THREADS ?= 4
+# every layout step runs on exactly this many threads, so that a run repeats
+LAYOUT_THREADS := 6
 PNR_DIR ?= $(LAYOUT_ROOT)/build/pnr
 LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/syn/mdd.v
 LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/func.sdc
@@ -31,7 +32,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(PNR_THREADS) \
+  NUM_CORES=$(LAYOUT_THREADS) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) \
   LAYOUT_GEOMETRY=$(LAYOUT_GEOMETRY) \
@@ -41,12 +42,13 @@ LAYOUT_ENV = cd $(LAYOUT_ROOT) && PNR_DIR=$(PNR_DIR) LAYOUT_RESULTS=$(LAYOUT_RES
   LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_GEOMETRY=$(LAYOUT_GEOMETRY) LAYOUT_SDC=$(LAYOUT_SDC) \
   FLOW_HOME=$(FLOW_HOME) LAYOUT_LEFS="$(LAYOUT_LEFS)" HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN)
 # $(1) script in flow/, $(2) stage
-layout_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/$(1)
+layout_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) $(PNR_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/$(1)
 layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(LAYOUT_ROOT)/flow/$(1)
+  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/$(1)
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-route layout-final
-.PHONY: layout-eco layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
+.PHONY: layout-eco layout-gds layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
+.PHONY: layout-timing layout-clock-slew
 
 layout-inputs:
 	@test -n "$(PNR_EXE)" || { echo "layout: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -88,12 +90,13 @@ $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call lay
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call layout_tool,write_def.tcl,3_3_place_gp)
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call layout_hooks,release_regions.tcl)
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call layout_tool,constraints.tcl,3_place)
 	$(call layout_tool,write_def.tcl,3_place)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SHIFT_SDC) \
-  $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl)
+  $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl clock_drive.tcl netlist.tcl shift_hold.tcl)
 	$(LAYOUT_FLOW) do-cts
 	$(call layout_logged,export SHIFT_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,shift_hold.tcl,4_cts),$(LAYOUT_LOGS)/4_2_shift_hold.log)
 	$(call layout_tool,write_def.tcl,4_cts)
@@ -114,6 +117,16 @@ $(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks
 $(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(LAYOUT_SHIFT_SDC)
 	$(call layout_logged,export ECO_FROM=7_1_eco ECO_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,eco.tcl,7_eco),$(LAYOUT_LOGS)/7_eco.log)
 
+# the GDS streamed from the ECO database, beside the flow's DEF so that the technology's LEF paths hold
+LAYOUT_CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_OBJECTS = $(PNR_DIR)/objects/asap7/mdd/base
+$(LAYOUT_RESULTS)/7_eco.gds: $(LAYOUT_RESULTS)/7_eco.odb
+	$(LAYOUT_FLOW) do-klayout_tech do-klayout
+	$(call layout_logged,cd $(LAYOUT_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mdd \
+	  -rd in_def=7_eco.def -rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=7_eco.gds -rd tech_file=$(LAYOUT_OBJECTS)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(LAYOUT_LOGS)/7_gds.log)
+
 layout-floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 layout-global-place: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 layout-place: $(LAYOUT_RESULTS)/3_place.odb
@@ -121,6 +134,7 @@ layout-cts: $(LAYOUT_RESULTS)/4_cts.odb
 layout-route: $(LAYOUT_RESULTS)/5_route.odb
 layout-final: $(LAYOUT_RESULTS)/6_final.odb
 layout-eco: $(LAYOUT_RESULTS)/7_eco.odb
+layout-gds: $(LAYOUT_RESULTS)/7_eco.gds
 
 # figures at global placement: utilization, bands, congestion and slow-corner slack
 layout-report: $(LAYOUT_RESULTS)/3_3_place_gp.odb
@@ -144,7 +158,30 @@ LAYOUT_CHECK_STAGE ?= 3_place
 layout-check:
 	$(LAYOUT_CHECK) --legal --def $(LAYOUT_RESULTS)/$(LAYOUT_CHECK_STAGE).def
 
+# setup and hold of a stage in each mode, at each corner alone
+LAYOUT_TIMING_STAGE ?= 7_eco
+layout-timing:
+	@mkdir -p $(LAYOUT_REPORTS)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  report=$(LAYOUT_REPORTS)/timing_$(LAYOUT_TIMING_STAGE)_$${mode}_$${corner}.txt; \
+	  ( export TIMING_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc TIMING_CORNER=$$corner; \
+	    $(call layout_tool,timing_report.tcl,$(LAYOUT_TIMING_STAGE)) ) > $$report 2>&1 || status=1; \
+	  echo "$$mode: $$(grep '^timing: ' $$report | tr '\n' ' ')"; \
+	done; done; exit $$status
+
+# slew at every pin of the clock tree, in each mode and at each corner, on the final layout
+LAYOUT_CLOCK_SLEW_STAGE ?= 7_eco
+layout-clock-slew:
+	@mkdir -p $(LAYOUT_REPORTS)
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+	  report=$(LAYOUT_REPORTS)/clock_slew_$(LAYOUT_CLOCK_SLEW_STAGE)_$${mode}_$${corner}.txt; \
+	  ( export CLOCK_SLEW_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner; \
+	    $(call layout_tool,clock_slew.tcl,$(LAYOUT_CLOCK_SLEW_STAGE)) ) > $$report 2>&1 || status=1; \
+	  grep -h '^clock slew [A-Z]' $$report || { echo "clock slew FAIL: no verdict in $$report"; status=1; }; \
+	done; done; exit $$status
+
 LAYOUT_PICTURE_STAGE ?= 3_3_place_gp
+export LAYOUT_PICTURE_WIDTH ?= 1600
 layout-picture:
 	$(call layout_open_tool,picture.tcl,$(LAYOUT_PICTURE_STAGE))
 

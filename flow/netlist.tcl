@@ -37,3 +37,36 @@ proc clock_port {net} {
   }
   return none
 }
+
+# nets from the clock ports through repeaters and clock gates down to the sinks
+proc clock_nets {block ports} {
+  set pending {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" } {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set visited {}
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" || [dict exists $visited $net] } {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CLKBUF|HB)} $master] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return [dict keys $visited]
+}

@@ -1,0 +1,69 @@
+source [file dirname [info script]]/netlist.tcl
+
+# the limit that a mode's constraints set on clock paths, in ps
+proc clock_slew_limit {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if { ![regexp -line {^set_max_transition\s+([\d.]+)\s+-clock_path} $text -> limit] } {
+    utl::error FLW 961 "clock slew: $sdc sets no slew limit on clock paths"
+  }
+  return $limit
+}
+
+# Each clock buffer or gate whose net passes the aim at some pin takes the next size of its kind. The tree
+# builder sizes by its own estimate, and the SRAM drivers hung on it later add their load, so this is done
+# once the tree stands and again on the routed wires.
+proc upsize_clock_drivers {block aim} {
+  set sizes {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    ICG {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+  }
+  set db [ord::get_db]
+  set grown 0
+  foreach net [clock_nets $block {clk hclk}] {
+    set driver NULL
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || $worst <= $aim } {
+      continue
+    }
+    if { ![regexp {^([A-Z]+)(x\w+?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> family drive flavour]
+         || ![dict exists $sizes $family] } {
+      puts "clock: [$net getName] reaches [format %.1f $worst] ps behind [[$driver getMaster] getName], not sized here"
+      continue
+    }
+    set order [dict get $sizes $family]
+    set at [lsearch -exact $order $family$drive]
+    if { $at < 0 || $at == [llength $order] - 1 } {
+      puts "clock: [$net getName] reaches [format %.1f $worst] ps behind [[$driver getMaster] getName], the largest"
+      continue
+    }
+    set bigger [$db findMaster "[lindex $order [expr { $at + 1 }]]_ASAP7_75t_$flavour"]
+    if { $bigger ne "NULL" && [$driver swapMaster $bigger] } {
+      incr grown
+    }
+  }
+  return $grown
+}
+
+# sizes up in rounds, each legalized and timed again
+proc repair_clock_drive {block aim wires} {
+  for {set round 0} {$round < 4} {incr round} {
+    set grown [upsize_clock_drivers $block $aim]
+    puts "clock: round $round sized up $grown clock drivers for [format %.1f $aim] ps"
+    if { $grown == 0 } {
+      break
+    }
+    detailed_placement
+    if { $wires eq "placement" } {
+      estimate_parasitics -placement
+    }
+  }
+}
