@@ -17,7 +17,7 @@ include tools/checks.mk
 -include model/model.mk
 
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
-.PHONY: ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
+.PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 
 # yield-approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -229,3 +229,8 @@ signoff: build
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# the README's picture: the placed design of the current layout, scaled down
+picture:
+	$(MAKE) --no-print-directory layout-picture LAYOUT_PICTURE_STAGE=3_3_place_gp LAYOUT_PICTURE_WIDTH=1600
+	convert build/pnr/mdd_3_3_place_gp.png -resize 640x -colors 32 runs/mdd_layout.png
