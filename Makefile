@@ -169,8 +169,8 @@ equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
 
 # CI: sources, bench, layout through global placement, equivalence, early sign-off on the placed DEF
 SIGNOFF_JOBS ?= 4
-# mutants join from the first landing whose bench passes: set SIGNOFF_CI_MUTANTS = 1
-SIGNOFF_CI_MUTANTS ?=
+# mutants run in CI since the first landing whose bench passes
+SIGNOFF_CI_MUTANTS ?= 1
 comma := ,
 SIGNOFF_CI_CHECKS = lock,design,bench$(if $(SIGNOFF_CI_MUTANTS),$(comma)mutants)
 SIGNOFF_CI_OUT = build/signoff-ci
