@@ -7,3 +7,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 6,2026-12-24,synth 93091 cells,7_eco,35.6,0,6.0,,0,111423,16435,"3 pins over 60 ps at SS, worst 88.6","clock drivers sized for 48 ps after the tree and 54 ps in the ECO"
 7,2026-12-24,synth 93091 cells,7_eco,56.4,0,6.1,942 adjusted / 0 full,0,110865,16420,"pass: worst 57.1 ps SS, 47.4 TT, 43.5 FF","SRAM clock branches fed midway; SRAM input hold +38.1 ps at FF, lead 48.9 ps"
 7,2026-12-24,synth 93091 cells,signoff probe power and ir,,,,,,110865,16420,,"feed points on bump pads only: IR VDD 12.37%, VSS 15.82%; on bump-row straps at 40 um: 1.26% (81 mW, test=model_cases activity)"
+7,2026-12-24,synth 93091 cells,signoff full (stopped at 45 min),,,,,,110865,16420,,"slack 36/36, ir, power, equiv, lvs, routing pass; structure (ahb_htrans[0]), crossings (shift reset entry), electrical (scan_en SE slew 482 ps at SS), rtl (older netlist), bench/coverage/mutants/gatesim (workload on the RTL of the time) fail"
