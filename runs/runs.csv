@@ -8,3 +8,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 7,2026-12-24,synth 93091 cells,7_eco,56.4,0,6.1,942 adjusted / 0 full,0,110865,16420,"pass: worst 57.1 ps SS, 47.4 TT, 43.5 FF","SRAM clock branches fed midway; SRAM input hold +38.1 ps at FF, lead 48.9 ps"
 7,2026-12-24,synth 93091 cells,signoff probe power and ir,,,,,,110865,16420,,"feed points on bump pads only: IR VDD 12.37%, VSS 15.82%; on bump-row straps at 40 um: 1.26% (81 mW, test=model_cases activity)"
 7,2026-12-24,synth 93091 cells,signoff full (stopped at 45 min),,,,,,110865,16420,,"slack 36/36, ir, power, equiv, lvs, routing pass; structure (ahb_htrans[0]), crossings (shift reset entry), electrical (scan_en SE slew 482 ps at SS), rtl (older netlist), bench/coverage/mutants/gatesim (workload on the RTL of the time) fail"
+8,2026-12-24,synth 92089 cells,7_eco,71.3,0,4.5,4475 adjusted / 0 full,0,111866,16405,"pass: worst 53.3 ps SS, 45.8 TT, 45.0 FF","RTL with the write-through buffer and the walker fixes; six threads; the layout judged by the whole sign-off run"

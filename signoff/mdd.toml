@@ -121,415 +121,411 @@ reason = "lockup latches of the layout's scan stitching, where a chain passes fr
 # to spread the current across its M9 straps. Written by flow/power_sources.py from the final DEF.
 [power]
 sources.VDD = [
-  ["M9", 242.943, 9.505],
-  ["M9", 237.543, 9.505],
-  ["M9", 232.143, 9.505],
-  ["M9", 226.743, 9.505],
-  ["M9", 221.343, 9.505],
-  ["M9", 215.943, 9.505],
-  ["M9", 210.543, 9.505],
-  ["M9", 205.143, 9.505],
-  ["M9", 199.743, 9.505],
-  ["M9", 194.343, 9.505],
-  ["M9", 188.943, 9.505],
-  ["M9", 183.543, 9.505],
-  ["M9", 178.143, 9.505],
-  ["M9", 172.743, 9.505],
-  ["M9", 167.343, 9.505],
-  ["M9", 161.943, 9.505],
-  ["M9", 156.543, 9.505],
-  ["M9", 151.143, 9.505],
-  ["M9", 145.743, 9.505],
-  ["M9", 140.343, 9.505],
-  ["M9", 134.943, 9.505],
-  ["M9", 129.543, 9.505],
-  ["M9", 124.143, 9.505],
-  ["M9", 118.743, 9.505],
-  ["M9", 113.343, 9.505],
-  ["M9", 107.943, 9.505],
-  ["M9", 102.543, 9.505],
-  ["M9", 97.143, 9.505],
-  ["M9", 91.743, 9.505],
-  ["M9", 86.343, 9.505],
-  ["M9", 80.943, 9.505],
-  ["M9", 75.543, 9.505],
-  ["M9", 70.143, 9.505],
-  ["M9", 64.743, 9.505],
-  ["M9", 59.343, 9.505],
-  ["M9", 53.943, 9.505],
-  ["M9", 48.543, 9.505],
-  ["M9", 43.143, 9.505],
-  ["M9", 37.743, 9.505],
-  ["M9", 32.343, 9.505],
-  ["M9", 26.943, 9.505],
-  ["M9", 21.543, 9.505],
-  ["M9", 16.143, 9.505],
-  ["M9", 10.743, 9.505],
-  ["M9", 5.343, 9.505],
-  ["M9", 242.943, 49.505],
-  ["M9", 237.543, 49.505],
-  ["M9", 232.143, 49.505],
-  ["M9", 226.743, 49.505],
-  ["M9", 221.343, 49.505],
-  ["M9", 215.943, 49.505],
-  ["M9", 210.543, 49.505],
-  ["M9", 205.143, 49.505],
-  ["M9", 199.743, 49.505],
-  ["M9", 194.343, 49.505],
-  ["M9", 188.943, 49.505],
-  ["M9", 183.543, 49.505],
-  ["M9", 178.143, 49.505],
-  ["M9", 172.743, 49.505],
-  ["M9", 167.343, 49.505],
-  ["M9", 161.943, 49.505],
-  ["M9", 156.543, 49.505],
-  ["M9", 151.143, 49.505],
-  ["M9", 145.743, 49.505],
-  ["M9", 140.343, 49.505],
-  ["M9", 134.943, 49.505],
-  ["M9", 129.543, 49.505],
-  ["M9", 124.143, 49.505],
-  ["M9", 118.743, 49.505],
-  ["M9", 113.343, 49.505],
-  ["M9", 107.943, 49.505],
-  ["M9", 102.543, 49.505],
-  ["M9", 97.143, 49.505],
-  ["M9", 91.743, 49.505],
-  ["M9", 86.343, 49.505],
-  ["M9", 80.943, 49.505],
-  ["M9", 75.543, 49.505],
-  ["M9", 70.143, 49.505],
-  ["M9", 64.743, 49.505],
-  ["M9", 59.343, 49.505],
-  ["M9", 53.943, 49.505],
-  ["M9", 48.543, 49.505],
-  ["M9", 43.143, 49.505],
-  ["M9", 37.743, 49.505],
-  ["M9", 32.343, 49.505],
-  ["M9", 26.943, 49.505],
-  ["M9", 21.543, 49.505],
-  ["M9", 16.143, 49.505],
-  ["M9", 10.743, 49.505],
-  ["M9", 5.343, 49.505],
-  ["M9", 242.943, 89.505],
-  ["M9", 237.543, 89.505],
-  ["M9", 232.143, 89.505],
-  ["M9", 226.743, 89.505],
-  ["M9", 221.343, 89.505],
-  ["M9", 215.943, 89.505],
-  ["M9", 210.543, 89.505],
-  ["M9", 205.143, 89.505],
-  ["M9", 199.743, 89.505],
-  ["M9", 194.343, 89.505],
-  ["M9", 188.943, 89.505],
-  ["M9", 183.543, 89.505],
-  ["M9", 178.143, 89.505],
-  ["M9", 172.743, 89.505],
-  ["M9", 167.343, 89.505],
-  ["M9", 161.943, 89.505],
-  ["M9", 156.543, 89.505],
-  ["M9", 151.143, 89.505],
-  ["M9", 145.743, 89.505],
-  ["M9", 140.343, 89.505],
-  ["M9", 134.943, 89.505],
-  ["M9", 129.543, 89.505],
-  ["M9", 124.143, 89.505],
-  ["M9", 118.743, 89.505],
-  ["M9", 113.343, 89.505],
-  ["M9", 107.943, 89.505],
-  ["M9", 102.543, 89.505],
-  ["M9", 97.143, 89.505],
-  ["M9", 91.743, 89.505],
-  ["M9", 86.343, 89.505],
-  ["M9", 80.943, 89.505],
-  ["M9", 75.543, 89.505],
-  ["M9", 70.143, 89.505],
-  ["M9", 64.743, 89.505],
-  ["M9", 59.343, 89.505],
-  ["M9", 53.943, 89.505],
-  ["M9", 48.543, 89.505],
-  ["M9", 43.143, 89.505],
-  ["M9", 37.743, 89.505],
-  ["M9", 32.343, 89.505],
-  ["M9", 26.943, 89.505],
-  ["M9", 21.543, 89.505],
-  ["M9", 16.143, 89.505],
-  ["M9", 10.743, 89.505],
-  ["M9", 5.343, 89.505],
-  ["M9", 242.943, 129.505],
-  ["M9", 237.543, 129.505],
-  ["M9", 232.143, 129.505],
-  ["M9", 226.743, 129.505],
-  ["M9", 221.343, 129.505],
-  ["M9", 215.943, 129.505],
-  ["M9", 210.543, 129.505],
-  ["M9", 205.143, 129.505],
-  ["M9", 199.743, 129.505],
-  ["M9", 194.343, 129.505],
-  ["M9", 188.943, 129.505],
-  ["M9", 183.543, 129.505],
-  ["M9", 178.143, 129.505],
-  ["M9", 172.743, 129.505],
-  ["M9", 167.343, 129.505],
-  ["M9", 161.943, 129.505],
-  ["M9", 156.543, 129.505],
-  ["M9", 151.143, 129.505],
-  ["M9", 145.743, 129.505],
-  ["M9", 140.343, 129.505],
-  ["M9", 134.943, 129.505],
-  ["M9", 129.543, 129.505],
-  ["M9", 124.143, 129.505],
-  ["M9", 118.743, 129.505],
-  ["M9", 113.343, 129.505],
-  ["M9", 107.943, 129.505],
-  ["M9", 102.543, 129.505],
-  ["M9", 97.143, 129.505],
-  ["M9", 91.743, 129.505],
-  ["M9", 86.343, 129.505],
-  ["M9", 80.943, 129.505],
-  ["M9", 75.543, 129.505],
-  ["M9", 70.143, 129.505],
-  ["M9", 64.743, 129.505],
-  ["M9", 59.343, 129.505],
-  ["M9", 53.943, 129.505],
-  ["M9", 48.543, 129.505],
-  ["M9", 43.143, 129.505],
-  ["M9", 37.743, 129.505],
-  ["M9", 32.343, 129.505],
-  ["M9", 26.943, 129.505],
-  ["M9", 21.543, 129.505],
-  ["M9", 16.143, 129.505],
-  ["M9", 10.743, 129.505],
-  ["M9", 5.343, 129.505],
-  ["M9", 242.943, 169.505],
-  ["M9", 237.543, 169.505],
-  ["M9", 232.143, 169.505],
-  ["M9", 226.743, 169.505],
-  ["M9", 221.343, 169.505],
-  ["M9", 215.943, 169.505],
-  ["M9", 210.543, 169.505],
-  ["M9", 205.143, 169.505],
-  ["M9", 199.743, 169.505],
-  ["M9", 194.343, 169.505],
-  ["M9", 188.943, 169.505],
-  ["M9", 183.543, 169.505],
-  ["M9", 178.143, 169.505],
-  ["M9", 172.743, 169.505],
-  ["M9", 167.343, 169.505],
-  ["M9", 161.943, 169.505],
-  ["M9", 156.543, 169.505],
-  ["M9", 151.143, 169.505],
-  ["M9", 145.743, 169.505],
-  ["M9", 140.343, 169.505],
-  ["M9", 134.943, 169.505],
-  ["M9", 129.543, 169.505],
-  ["M9", 124.143, 169.505],
-  ["M9", 118.743, 169.505],
-  ["M9", 113.343, 169.505],
-  ["M9", 107.943, 169.505],
-  ["M9", 102.543, 169.505],
-  ["M9", 97.143, 169.505],
-  ["M9", 91.743, 169.505],
-  ["M9", 86.343, 169.505],
-  ["M9", 80.943, 169.505],
-  ["M9", 75.543, 169.505],
-  ["M9", 70.143, 169.505],
-  ["M9", 64.743, 169.505],
-  ["M9", 59.343, 169.505],
-  ["M9", 53.943, 169.505],
-  ["M9", 48.543, 169.505],
-  ["M9", 43.143, 169.505],
-  ["M9", 37.743, 169.505],
-  ["M9", 32.343, 169.505],
-  ["M9", 26.943, 169.505],
-  ["M9", 21.543, 169.505],
-  ["M9", 16.143, 169.505],
-  ["M9", 10.743, 169.505],
-  ["M9", 5.343, 169.505],
+  ["M9", 243.402, 8.83],
+  ["M9", 238.002, 8.83],
+  ["M9", 232.602, 8.83],
+  ["M9", 227.202, 8.83],
+  ["M9", 221.802, 8.83],
+  ["M9", 216.402, 8.83],
+  ["M9", 211.002, 8.83],
+  ["M9", 205.602, 8.83],
+  ["M9", 200.202, 8.83],
+  ["M9", 194.802, 8.83],
+  ["M9", 189.402, 8.83],
+  ["M9", 184.002, 8.83],
+  ["M9", 178.602, 8.83],
+  ["M9", 173.202, 8.83],
+  ["M9", 167.802, 8.83],
+  ["M9", 162.402, 8.83],
+  ["M9", 157.002, 8.83],
+  ["M9", 151.602, 8.83],
+  ["M9", 146.202, 8.83],
+  ["M9", 140.802, 8.83],
+  ["M9", 135.402, 8.83],
+  ["M9", 130.002, 8.83],
+  ["M9", 124.602, 8.83],
+  ["M9", 119.202, 8.83],
+  ["M9", 113.802, 8.83],
+  ["M9", 108.402, 8.83],
+  ["M9", 103.002, 8.83],
+  ["M9", 97.602, 8.83],
+  ["M9", 92.202, 8.83],
+  ["M9", 86.802, 8.83],
+  ["M9", 81.402, 8.83],
+  ["M9", 76.002, 8.83],
+  ["M9", 70.602, 8.83],
+  ["M9", 65.202, 8.83],
+  ["M9", 59.802, 8.83],
+  ["M9", 54.402, 8.83],
+  ["M9", 49.002, 8.83],
+  ["M9", 43.602, 8.83],
+  ["M9", 38.202, 8.83],
+  ["M9", 32.802, 8.83],
+  ["M9", 27.402, 8.83],
+  ["M9", 22.002, 8.83],
+  ["M9", 16.602, 8.83],
+  ["M9", 11.202, 8.83],
+  ["M9", 5.802, 8.83],
+  ["M9", 243.402, 48.83],
+  ["M9", 238.002, 48.83],
+  ["M9", 232.602, 48.83],
+  ["M9", 227.202, 48.83],
+  ["M9", 221.802, 48.83],
+  ["M9", 216.402, 48.83],
+  ["M9", 211.002, 48.83],
+  ["M9", 205.602, 48.83],
+  ["M9", 200.202, 48.83],
+  ["M9", 194.802, 48.83],
+  ["M9", 189.402, 48.83],
+  ["M9", 184.002, 48.83],
+  ["M9", 178.602, 48.83],
+  ["M9", 173.202, 48.83],
+  ["M9", 167.802, 48.83],
+  ["M9", 162.402, 48.83],
+  ["M9", 157.002, 48.83],
+  ["M9", 151.602, 48.83],
+  ["M9", 146.202, 48.83],
+  ["M9", 140.802, 48.83],
+  ["M9", 135.402, 48.83],
+  ["M9", 130.002, 48.83],
+  ["M9", 124.602, 48.83],
+  ["M9", 119.202, 48.83],
+  ["M9", 113.802, 48.83],
+  ["M9", 108.402, 48.83],
+  ["M9", 103.002, 48.83],
+  ["M9", 97.602, 48.83],
+  ["M9", 92.202, 48.83],
+  ["M9", 86.802, 48.83],
+  ["M9", 81.402, 48.83],
+  ["M9", 76.002, 48.83],
+  ["M9", 70.602, 48.83],
+  ["M9", 65.202, 48.83],
+  ["M9", 59.802, 48.83],
+  ["M9", 54.402, 48.83],
+  ["M9", 49.002, 48.83],
+  ["M9", 43.602, 48.83],
+  ["M9", 38.202, 48.83],
+  ["M9", 32.802, 48.83],
+  ["M9", 27.402, 48.83],
+  ["M9", 22.002, 48.83],
+  ["M9", 16.602, 48.83],
+  ["M9", 11.202, 48.83],
+  ["M9", 5.802, 48.83],
+  ["M9", 243.402, 88.83],
+  ["M9", 238.002, 88.83],
+  ["M9", 232.602, 88.83],
+  ["M9", 227.202, 88.83],
+  ["M9", 221.802, 88.83],
+  ["M9", 216.402, 88.83],
+  ["M9", 211.002, 88.83],
+  ["M9", 205.602, 88.83],
+  ["M9", 200.202, 88.83],
+  ["M9", 194.802, 88.83],
+  ["M9", 189.402, 88.83],
+  ["M9", 184.002, 88.83],
+  ["M9", 178.602, 88.83],
+  ["M9", 173.202, 88.83],
+  ["M9", 167.802, 88.83],
+  ["M9", 162.402, 88.83],
+  ["M9", 157.002, 88.83],
+  ["M9", 151.602, 88.83],
+  ["M9", 146.202, 88.83],
+  ["M9", 140.802, 88.83],
+  ["M9", 135.402, 88.83],
+  ["M9", 130.002, 88.83],
+  ["M9", 124.602, 88.83],
+  ["M9", 119.202, 88.83],
+  ["M9", 113.802, 88.83],
+  ["M9", 108.402, 88.83],
+  ["M9", 103.002, 88.83],
+  ["M9", 97.602, 88.83],
+  ["M9", 92.202, 88.83],
+  ["M9", 86.802, 88.83],
+  ["M9", 81.402, 88.83],
+  ["M9", 76.002, 88.83],
+  ["M9", 70.602, 88.83],
+  ["M9", 65.202, 88.83],
+  ["M9", 59.802, 88.83],
+  ["M9", 54.402, 88.83],
+  ["M9", 49.002, 88.83],
+  ["M9", 43.602, 88.83],
+  ["M9", 38.202, 88.83],
+  ["M9", 32.802, 88.83],
+  ["M9", 27.402, 88.83],
+  ["M9", 22.002, 88.83],
+  ["M9", 16.602, 88.83],
+  ["M9", 11.202, 88.83],
+  ["M9", 5.802, 88.83],
+  ["M9", 243.402, 128.83],
+  ["M9", 238.002, 128.83],
+  ["M9", 232.602, 128.83],
+  ["M9", 227.202, 128.83],
+  ["M9", 221.802, 128.83],
+  ["M9", 216.402, 128.83],
+  ["M9", 211.002, 128.83],
+  ["M9", 205.602, 128.83],
+  ["M9", 200.202, 128.83],
+  ["M9", 194.802, 128.83],
+  ["M9", 189.402, 128.83],
+  ["M9", 184.002, 128.83],
+  ["M9", 178.602, 128.83],
+  ["M9", 173.202, 128.83],
+  ["M9", 167.802, 128.83],
+  ["M9", 162.402, 128.83],
+  ["M9", 157.002, 128.83],
+  ["M9", 151.602, 128.83],
+  ["M9", 146.202, 128.83],
+  ["M9", 140.802, 128.83],
+  ["M9", 135.402, 128.83],
+  ["M9", 130.002, 128.83],
+  ["M9", 124.602, 128.83],
+  ["M9", 119.202, 128.83],
+  ["M9", 113.802, 128.83],
+  ["M9", 108.402, 128.83],
+  ["M9", 103.002, 128.83],
+  ["M9", 97.602, 128.83],
+  ["M9", 92.202, 128.83],
+  ["M9", 86.802, 128.83],
+  ["M9", 81.402, 128.83],
+  ["M9", 76.002, 128.83],
+  ["M9", 70.602, 128.83],
+  ["M9", 65.202, 128.83],
+  ["M9", 59.802, 128.83],
+  ["M9", 54.402, 128.83],
+  ["M9", 49.002, 128.83],
+  ["M9", 43.602, 128.83],
+  ["M9", 38.202, 128.83],
+  ["M9", 32.802, 128.83],
+  ["M9", 27.402, 128.83],
+  ["M9", 22.002, 128.83],
+  ["M9", 16.602, 128.83],
+  ["M9", 11.202, 128.83],
+  ["M9", 5.802, 128.83],
+  ["M9", 243.402, 168.83],
+  ["M9", 238.002, 168.83],
+  ["M9", 232.602, 168.83],
+  ["M9", 227.202, 168.83],
+  ["M9", 221.802, 168.83],
+  ["M9", 216.402, 168.83],
+  ["M9", 211.002, 168.83],
+  ["M9", 205.602, 168.83],
+  ["M9", 200.202, 168.83],
+  ["M9", 194.802, 168.83],
+  ["M9", 189.402, 168.83],
+  ["M9", 184.002, 168.83],
+  ["M9", 178.602, 168.83],
+  ["M9", 173.202, 168.83],
+  ["M9", 167.802, 168.83],
+  ["M9", 162.402, 168.83],
+  ["M9", 157.002, 168.83],
+  ["M9", 151.602, 168.83],
+  ["M9", 146.202, 168.83],
+  ["M9", 140.802, 168.83],
+  ["M9", 135.402, 168.83],
+  ["M9", 130.002, 168.83],
+  ["M9", 124.602, 168.83],
+  ["M9", 119.202, 168.83],
+  ["M9", 113.802, 168.83],
+  ["M9", 108.402, 168.83],
+  ["M9", 103.002, 168.83],
+  ["M9", 97.602, 168.83],
+  ["M9", 92.202, 168.83],
+  ["M9", 86.802, 168.83],
+  ["M9", 81.402, 168.83],
+  ["M9", 76.002, 168.83],
+  ["M9", 70.602, 168.83],
+  ["M9", 65.202, 168.83],
+  ["M9", 59.802, 168.83],
+  ["M9", 54.402, 168.83],
+  ["M9", 49.002, 168.83],
+  ["M9", 43.602, 168.83],
+  ["M9", 38.202, 168.83],
+  ["M9", 32.802, 168.83],
+  ["M9", 27.402, 168.83],
+  ["M9", 22.002, 168.83],
+  ["M9", 16.602, 168.83],
+  ["M9", 11.202, 168.83],
+  ["M9", 5.802, 168.83],
 ]
 sources.VSS = [
-  ["M9", 245.643, 29.505],
-  ["M9", 240.243, 29.505],
-  ["M9", 234.843, 29.505],
-  ["M9", 229.443, 29.505],
-  ["M9", 224.043, 29.505],
-  ["M9", 218.643, 29.505],
-  ["M9", 213.243, 29.505],
-  ["M9", 207.843, 29.505],
-  ["M9", 202.443, 29.505],
-  ["M9", 197.043, 29.505],
-  ["M9", 191.643, 29.505],
-  ["M9", 186.243, 29.505],
-  ["M9", 180.843, 29.505],
-  ["M9", 175.443, 29.505],
-  ["M9", 170.043, 29.505],
-  ["M9", 164.643, 29.505],
-  ["M9", 159.243, 29.505],
-  ["M9", 153.843, 29.505],
-  ["M9", 148.443, 29.505],
-  ["M9", 143.043, 29.505],
-  ["M9", 137.643, 29.505],
-  ["M9", 132.243, 29.505],
-  ["M9", 126.843, 29.505],
-  ["M9", 121.443, 29.505],
-  ["M9", 116.043, 29.505],
-  ["M9", 110.643, 29.505],
-  ["M9", 105.243, 29.505],
-  ["M9", 99.843, 29.505],
-  ["M9", 94.443, 29.505],
-  ["M9", 89.043, 29.505],
-  ["M9", 83.643, 29.505],
-  ["M9", 78.243, 29.505],
-  ["M9", 72.843, 29.505],
-  ["M9", 67.443, 29.505],
-  ["M9", 62.043, 29.505],
-  ["M9", 56.643, 29.505],
-  ["M9", 51.243, 29.505],
-  ["M9", 45.843, 29.505],
-  ["M9", 40.443, 29.505],
-  ["M9", 35.043, 29.505],
-  ["M9", 29.643, 29.505],
-  ["M9", 24.243, 29.505],
-  ["M9", 18.843, 29.505],
-  ["M9", 13.443, 29.505],
-  ["M9", 8.043, 29.505],
-  ["M9", 2.643, 29.505],
-  ["M9", 245.643, 69.505],
-  ["M9", 240.243, 69.505],
-  ["M9", 234.843, 69.505],
-  ["M9", 229.443, 69.505],
-  ["M9", 224.043, 69.505],
-  ["M9", 218.643, 69.505],
-  ["M9", 213.243, 69.505],
-  ["M9", 207.843, 69.505],
-  ["M9", 202.443, 69.505],
-  ["M9", 197.043, 69.505],
-  ["M9", 191.643, 69.505],
-  ["M9", 186.243, 69.505],
-  ["M9", 180.843, 69.505],
-  ["M9", 175.443, 69.505],
-  ["M9", 170.043, 69.505],
-  ["M9", 164.643, 69.505],
-  ["M9", 159.243, 69.505],
-  ["M9", 153.843, 69.505],
-  ["M9", 148.443, 69.505],
-  ["M9", 143.043, 69.505],
-  ["M9", 137.643, 69.505],
-  ["M9", 132.243, 69.505],
-  ["M9", 126.843, 69.505],
-  ["M9", 121.443, 69.505],
-  ["M9", 116.043, 69.505],
-  ["M9", 110.643, 69.505],
-  ["M9", 105.243, 69.505],
-  ["M9", 99.843, 69.505],
-  ["M9", 94.443, 69.505],
-  ["M9", 89.043, 69.505],
-  ["M9", 83.643, 69.505],
-  ["M9", 78.243, 69.505],
-  ["M9", 72.843, 69.505],
-  ["M9", 67.443, 69.505],
-  ["M9", 62.043, 69.505],
-  ["M9", 56.643, 69.505],
-  ["M9", 51.243, 69.505],
-  ["M9", 45.843, 69.505],
-  ["M9", 40.443, 69.505],
-  ["M9", 35.043, 69.505],
-  ["M9", 29.643, 69.505],
-  ["M9", 24.243, 69.505],
-  ["M9", 18.843, 69.505],
-  ["M9", 13.443, 69.505],
-  ["M9", 8.043, 69.505],
-  ["M9", 2.643, 69.505],
-  ["M9", 245.643, 109.505],
-  ["M9", 240.243, 109.505],
-  ["M9", 234.843, 109.505],
-  ["M9", 229.443, 109.505],
-  ["M9", 224.043, 109.505],
-  ["M9", 218.643, 109.505],
-  ["M9", 213.243, 109.505],
-  ["M9", 207.843, 109.505],
-  ["M9", 202.443, 109.505],
-  ["M9", 197.043, 109.505],
-  ["M9", 191.643, 109.505],
-  ["M9", 186.243, 109.505],
-  ["M9", 180.843, 109.505],
-  ["M9", 175.443, 109.505],
-  ["M9", 170.043, 109.505],
-  ["M9", 164.643, 109.505],
-  ["M9", 159.243, 109.505],
-  ["M9", 153.843, 109.505],
-  ["M9", 148.443, 109.505],
-  ["M9", 143.043, 109.505],
-  ["M9", 137.643, 109.505],
-  ["M9", 132.243, 109.505],
-  ["M9", 126.843, 109.505],
-  ["M9", 121.443, 109.505],
-  ["M9", 116.043, 109.505],
-  ["M9", 110.643, 109.505],
-  ["M9", 105.243, 109.505],
-  ["M9", 99.843, 109.505],
-  ["M9", 94.443, 109.505],
-  ["M9", 89.043, 109.505],
-  ["M9", 83.643, 109.505],
-  ["M9", 78.243, 109.505],
-  ["M9", 72.843, 109.505],
-  ["M9", 67.443, 109.505],
-  ["M9", 62.043, 109.505],
-  ["M9", 56.643, 109.505],
-  ["M9", 51.243, 109.505],
-  ["M9", 45.843, 109.505],
-  ["M9", 40.443, 109.505],
-  ["M9", 35.043, 109.505],
-  ["M9", 29.643, 109.505],
-  ["M9", 24.243, 109.505],
-  ["M9", 18.843, 109.505],
-  ["M9", 13.443, 109.505],
-  ["M9", 8.043, 109.505],
-  ["M9", 2.643, 109.505],
-  ["M9", 245.643, 149.505],
-  ["M9", 240.243, 149.505],
-  ["M9", 234.843, 149.505],
-  ["M9", 229.443, 149.505],
-  ["M9", 224.043, 149.505],
-  ["M9", 218.643, 149.505],
-  ["M9", 213.243, 149.505],
-  ["M9", 207.843, 149.505],
-  ["M9", 202.443, 149.505],
-  ["M9", 197.043, 149.505],
-  ["M9", 191.643, 149.505],
-  ["M9", 186.243, 149.505],
-  ["M9", 180.843, 149.505],
-  ["M9", 175.443, 149.505],
-  ["M9", 170.043, 149.505],
-  ["M9", 164.643, 149.505],
-  ["M9", 159.243, 149.505],
-  ["M9", 153.843, 149.505],
-  ["M9", 148.443, 149.505],
-  ["M9", 143.043, 149.505],
-  ["M9", 137.643, 149.505],
-  ["M9", 132.243, 149.505],
-  ["M9", 126.843, 149.505],
-  ["M9", 121.443, 149.505],
-  ["M9", 116.043, 149.505],
-  ["M9", 110.643, 149.505],
-  ["M9", 105.243, 149.505],
-  ["M9", 99.843, 149.505],
-  ["M9", 94.443, 149.505],
-  ["M9", 89.043, 149.505],
-  ["M9", 83.643, 149.505],
-  ["M9", 78.243, 149.505],
-  ["M9", 72.843, 149.505],
-  ["M9", 67.443, 149.505],
-  ["M9", 62.043, 149.505],
-  ["M9", 56.643, 149.505],
-  ["M9", 51.243, 149.505],
-  ["M9", 45.843, 149.505],
-  ["M9", 40.443, 149.505],
-  ["M9", 35.043, 149.505],
-  ["M9", 29.643, 149.505],
-  ["M9", 24.243, 149.505],
-  ["M9", 18.843, 149.505],
-  ["M9", 13.443, 149.505],
-  ["M9", 8.043, 149.505],
-  ["M9", 2.643, 149.505],
+  ["M9", 240.702, 28.83],
+  ["M9", 235.302, 28.83],
+  ["M9", 229.902, 28.83],
+  ["M9", 224.502, 28.83],
+  ["M9", 219.102, 28.83],
+  ["M9", 213.702, 28.83],
+  ["M9", 208.302, 28.83],
+  ["M9", 202.902, 28.83],
+  ["M9", 197.502, 28.83],
+  ["M9", 192.102, 28.83],
+  ["M9", 186.702, 28.83],
+  ["M9", 181.302, 28.83],
+  ["M9", 175.902, 28.83],
+  ["M9", 170.502, 28.83],
+  ["M9", 165.102, 28.83],
+  ["M9", 159.702, 28.83],
+  ["M9", 154.302, 28.83],
+  ["M9", 148.902, 28.83],
+  ["M9", 143.502, 28.83],
+  ["M9", 138.102, 28.83],
+  ["M9", 132.702, 28.83],
+  ["M9", 127.302, 28.83],
+  ["M9", 121.902, 28.83],
+  ["M9", 116.502, 28.83],
+  ["M9", 111.102, 28.83],
+  ["M9", 105.702, 28.83],
+  ["M9", 100.302, 28.83],
+  ["M9", 94.902, 28.83],
+  ["M9", 89.502, 28.83],
+  ["M9", 84.102, 28.83],
+  ["M9", 78.702, 28.83],
+  ["M9", 73.302, 28.83],
+  ["M9", 67.902, 28.83],
+  ["M9", 62.502, 28.83],
+  ["M9", 57.102, 28.83],
+  ["M9", 51.702, 28.83],
+  ["M9", 46.302, 28.83],
+  ["M9", 40.902, 28.83],
+  ["M9", 35.502, 28.83],
+  ["M9", 30.102, 28.83],
+  ["M9", 24.702, 28.83],
+  ["M9", 19.302, 28.83],
+  ["M9", 13.902, 28.83],
+  ["M9", 8.502, 28.83],
+  ["M9", 3.102, 28.83],
+  ["M9", 240.702, 68.83],
+  ["M9", 235.302, 68.83],
+  ["M9", 229.902, 68.83],
+  ["M9", 224.502, 68.83],
+  ["M9", 219.102, 68.83],
+  ["M9", 213.702, 68.83],
+  ["M9", 208.302, 68.83],
+  ["M9", 202.902, 68.83],
+  ["M9", 197.502, 68.83],
+  ["M9", 192.102, 68.83],
+  ["M9", 186.702, 68.83],
+  ["M9", 181.302, 68.83],
+  ["M9", 175.902, 68.83],
+  ["M9", 170.502, 68.83],
+  ["M9", 165.102, 68.83],
+  ["M9", 159.702, 68.83],
+  ["M9", 154.302, 68.83],
+  ["M9", 148.902, 68.83],
+  ["M9", 143.502, 68.83],
+  ["M9", 138.102, 68.83],
+  ["M9", 132.702, 68.83],
+  ["M9", 127.302, 68.83],
+  ["M9", 121.902, 68.83],
+  ["M9", 116.502, 68.83],
+  ["M9", 111.102, 68.83],
+  ["M9", 105.702, 68.83],
+  ["M9", 100.302, 68.83],
+  ["M9", 94.902, 68.83],
+  ["M9", 89.502, 68.83],
+  ["M9", 84.102, 68.83],
+  ["M9", 78.702, 68.83],
+  ["M9", 73.302, 68.83],
+  ["M9", 67.902, 68.83],
+  ["M9", 62.502, 68.83],
+  ["M9", 57.102, 68.83],
+  ["M9", 51.702, 68.83],
+  ["M9", 46.302, 68.83],
+  ["M9", 40.902, 68.83],
+  ["M9", 35.502, 68.83],
+  ["M9", 30.102, 68.83],
+  ["M9", 24.702, 68.83],
+  ["M9", 19.302, 68.83],
+  ["M9", 13.902, 68.83],
+  ["M9", 8.502, 68.83],
+  ["M9", 3.102, 68.83],
+  ["M9", 240.702, 108.83],
+  ["M9", 235.302, 108.83],
+  ["M9", 229.902, 108.83],
+  ["M9", 224.502, 108.83],
+  ["M9", 219.102, 108.83],
+  ["M9", 213.702, 108.83],
+  ["M9", 208.302, 108.83],
+  ["M9", 202.902, 108.83],
+  ["M9", 197.502, 108.83],
+  ["M9", 192.102, 108.83],
+  ["M9", 186.702, 108.83],
+  ["M9", 181.302, 108.83],
+  ["M9", 175.902, 108.83],
+  ["M9", 170.502, 108.83],
+  ["M9", 165.102, 108.83],
+  ["M9", 159.702, 108.83],
+  ["M9", 154.302, 108.83],
+  ["M9", 148.902, 108.83],
+  ["M9", 143.502, 108.83],
+  ["M9", 138.102, 108.83],
+  ["M9", 132.702, 108.83],
+  ["M9", 127.302, 108.83],
+  ["M9", 121.902, 108.83],
+  ["M9", 116.502, 108.83],
+  ["M9", 111.102, 108.83],
+  ["M9", 105.702, 108.83],
+  ["M9", 100.302, 108.83],
+  ["M9", 94.902, 108.83],
+  ["M9", 89.502, 108.83],
+  ["M9", 84.102, 108.83],
+  ["M9", 78.702, 108.83],
+  ["M9", 73.302, 108.83],
+  ["M9", 67.902, 108.83],
+  ["M9", 62.502, 108.83],
+  ["M9", 57.102, 108.83],
+  ["M9", 51.702, 108.83],
+  ["M9", 46.302, 108.83],
+  ["M9", 40.902, 108.83],
+  ["M9", 35.502, 108.83],
+  ["M9", 30.102, 108.83],
+  ["M9", 24.702, 108.83],
+  ["M9", 19.302, 108.83],
+  ["M9", 13.902, 108.83],
+  ["M9", 8.502, 108.83],
+  ["M9", 3.102, 108.83],
+  ["M9", 240.702, 148.83],
+  ["M9", 235.302, 148.83],
+  ["M9", 229.902, 148.83],
+  ["M9", 224.502, 148.83],
+  ["M9", 219.102, 148.83],
+  ["M9", 213.702, 148.83],
+  ["M9", 208.302, 148.83],
+  ["M9", 202.902, 148.83],
+  ["M9", 197.502, 148.83],
+  ["M9", 192.102, 148.83],
+  ["M9", 186.702, 148.83],
+  ["M9", 181.302, 148.83],
+  ["M9", 175.902, 148.83],
+  ["M9", 170.502, 148.83],
+  ["M9", 165.102, 148.83],
+  ["M9", 159.702, 148.83],
+  ["M9", 154.302, 148.83],
+  ["M9", 148.902, 148.83],
+  ["M9", 143.502, 148.83],
+  ["M9", 138.102, 148.83],
+  ["M9", 132.702, 148.83],
+  ["M9", 127.302, 148.83],
+  ["M9", 121.902, 148.83],
+  ["M9", 116.502, 148.83],
+  ["M9", 111.102, 148.83],
+  ["M9", 105.702, 148.83],
+  ["M9", 100.302, 148.83],
+  ["M9", 94.902, 148.83],
+  ["M9", 89.502, 148.83],
+  ["M9", 84.102, 148.83],
+  ["M9", 78.702, 148.83],
+  ["M9", 73.302, 148.83],
+  ["M9", 67.902, 148.83],
+  ["M9", 62.502, 148.83],
+  ["M9", 57.102, 148.83],
+  ["M9", 51.702, 148.83],
+  ["M9", 46.302, 148.83],
+  ["M9", 40.902, 148.83],
+  ["M9", 35.502, 148.83],
+  ["M9", 30.102, 148.83],
+  ["M9", 24.702, 148.83],
+  ["M9", 19.302, 148.83],
+  ["M9", 13.902, 148.83],
+  ["M9", 8.502, 148.83],
+  ["M9", 3.102, 148.83],
 ]
