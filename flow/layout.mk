@@ -11,8 +11,9 @@ LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= $(LAYOUT_ROOT)/constraints/shift.sdc
 DONT_USE_LIST ?= $(LAYOUT_ROOT)/build/cells/dont_use.txt
 
-# the outline, fixed at RTL freeze; empty sizes it from the netlist
-LAYOUT_OUTLINE ?=
+# the core outline in um, fixed at RTL freeze from the netlist of that RTL at 50% utilization; empty sizes it
+# from the netlist again
+LAYOUT_OUTLINE ?= 242.784 173.34
 LAYOUT_BAND_WEIGHTS ?= 46 26 0 24
 
 LAYOUT_GEOMETRY = $(PNR_DIR)/floorplan
@@ -23,7 +24,9 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
-layout_hooks = $(addprefix $(LAYOUT_ROOT)/flow/,$(1))
+# a stage depends on copies of its scripts that change only with their content, so that a checkout laid anew
+# restarts nothing
+layout_hooks = $(addprefix $(PNR_DIR)/inputs/,$(1))
 # $(1) command, $(2) its report; the command's status survives the copy to the terminal
 layout_logged = ( $(1) ) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
@@ -48,7 +51,7 @@ layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-route layout-final
 .PHONY: layout-eco layout-gds layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
-.PHONY: layout-timing layout-clock-slew
+.PHONY: layout-timing layout-clock-slew layout-clock-arrival
 
 layout-inputs:
 	@test -n "$(PNR_EXE)" || { echo "layout: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -57,10 +60,29 @@ layout-inputs:
 	@test -s $(DONT_USE_LIST) || { echo "layout: no dont-use list $(DONT_USE_LIST)"; exit 1; }
 
 # geometry from the netlist
-$(LAYOUT_GEOMETRY)/floorplan.tcl: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_ROOT)/flow/floorplan.py
+$(PNR_DIR)/inputs/%: $(LAYOUT_ROOT)/flow/% layout-always
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
+$(PNR_DIR)/inputs/shift.sdc: $(LAYOUT_SHIFT_SDC) layout-always
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
+
+$(PNR_DIR)/inputs/floorplan_settings.txt: layout-always
+	@mkdir -p $(dir $@)
+	@echo "outline $(LAYOUT_OUTLINE) band weights $(LAYOUT_BAND_WEIGHTS)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# only the files whose content changed are replaced
+$(LAYOUT_GEOMETRY)/floorplan.tcl: $(LAYOUT_RESULTS)/1_2_yosys.v $(call layout_hooks,floorplan.py floorplan_settings.txt)
+	rm -rf $(LAYOUT_GEOMETRY)/new
 	$(PYTHON) $(LAYOUT_ROOT)/flow/floorplan.py plan --netlist $(LAYOUT_NETLIST) --lef $(LAYOUT_LEFS) \
 	  $(if $(LAYOUT_OUTLINE),--outline $(LAYOUT_OUTLINE)) --band-weights $(LAYOUT_BAND_WEIGHTS) \
-	  --out $(LAYOUT_GEOMETRY)
+	  --out $(LAYOUT_GEOMETRY)/new
+	for file in $(LAYOUT_GEOMETRY)/new/*; do \
+	  cmp -s $$file $(LAYOUT_GEOMETRY)/$$(basename $$file) || cp $$file $(LAYOUT_GEOMETRY)/; \
+	done
+	rm -rf $(LAYOUT_GEOMETRY)/new
 
 # the netlist, constraints and cell list enter the flow as its synthesis results; a copy changes only
 # with its source's content, so a rewritten but equal file restarts nothing
@@ -95,7 +117,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call layout_
 	$(call layout_tool,constraints.tcl,3_place)
 	$(call layout_tool,write_def.tcl,3_place)
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SHIFT_SDC) \
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call layout_hooks,shift.sdc) \
   $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl clock_drive.tcl netlist.tcl shift_hold.tcl)
 	$(LAYOUT_FLOW) do-cts
 	$(call layout_logged,export SHIFT_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,shift_hold.tcl,4_cts),$(LAYOUT_LOGS)/4_2_shift_hold.log)
@@ -114,7 +136,7 @@ LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYO
 $(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl)
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(call layout_logged,export ECO_FROM=6_final ECO_SDC=$(LAYOUT_SDC); $(call layout_tool,eco.tcl,7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
-$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks,shift.sdc)
 	$(call layout_logged,export ECO_FROM=7_1_eco ECO_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,eco.tcl,7_eco),$(LAYOUT_LOGS)/7_eco.log)
 
 # the GDS streamed from the ECO database, beside the flow's DEF so that the technology's LEF paths hold
@@ -179,6 +201,20 @@ layout-clock-slew:
 	    $(call layout_tool,clock_slew.tcl,$(LAYOUT_CLOCK_SLEW_STAGE)) ) > $$report 2>&1 || status=1; \
 	  grep -h '^clock slew [A-Z]' $$report || { echo "clock slew FAIL: no verdict in $$report"; status=1; }; \
 	done; done; exit $$status
+
+# insertion delay at each corner, and the SRAM clock lead, which holds at the fast corner only
+LAYOUT_CLOCK_ARRIVAL_STAGE ?= 7_eco
+LAYOUT_SRAM_LEAD_PS ?= 40
+layout-clock-arrival:
+	@mkdir -p $(LAYOUT_REPORTS)
+	@status=0; for corner in slow typical fast; do \
+	  report=$(LAYOUT_REPORTS)/clock_arrival_$(LAYOUT_CLOCK_ARRIVAL_STAGE)_$${corner}.txt; \
+	  lead=$$( [ $$corner = fast ] && echo $(LAYOUT_SRAM_LEAD_PS) || echo none ); \
+	  ( export CLOCK_ARRIVAL_CORNER=$$corner CLOCK_ARRIVAL_LEAD=$$lead; \
+	    $(call layout_tool,clock_arrival.tcl,$(LAYOUT_CLOCK_ARRIVAL_STAGE)) ) > $$report 2>&1 || status=1; \
+	  grep -h '^clock arrival: [a-z]* *[0-9]* registers\|^clock arrival [A-Z]\|not judged' $$report \
+	    || { echo "clock arrival FAIL: no verdict in $$report"; status=1; }; \
+	done; exit $$status
 
 LAYOUT_PICTURE_STAGE ?= 3_3_place_gp
 export LAYOUT_PICTURE_WIDTH ?= 1600
