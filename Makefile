@@ -18,17 +18,27 @@ include tools/checks.mk
 
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
+.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
+
+# results depend on copies of their sources that change only with their content, so that a checkout laid anew
+# over an old build/ restarts nothing
+.PHONY: content-always
+content-always: ;
+$(CELLS_DIR).inputs/% $(SYN_DIR).inputs/%: % content-always
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
 
 # yield-approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
 
-$(CELLS_DIR)/dont_use.txt: scripts/cell_list.py
+$(CELLS_DIR)/dont_use.txt: $(CELLS_DIR).inputs/scripts/cell_list.py
 	$(PYTHON) scripts/cell_list.py --out $(CELLS_DIR)
 
 # synthesis
 synth: $(SYN_DIR)/mdd.v $(SYN_DIR)/mdd.sdc $(SYN_DIR)/cells_check.txt
 
-$(SYN_DIR)/mdd.v: $(RTL_FILES) design.json constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(CELLS_DIR)/dont_use.txt
+SYNTH_SOURCES = $(RTL_FILES) design.json constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(SYN_DIR)/mdd.v: $(addprefix $(SYN_DIR).inputs/,$(SYNTH_SOURCES)) $(CELLS_DIR)/dont_use.txt
 	rm -rf $(SYN_DIR)
 	mkdir -p $(SYN_DIR)
 	$(SYNTH_RUN) $(SYN_DIR) $(CELLS_DIR) constraints/func.sdc $(SYNTH_THREADS) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
@@ -62,6 +72,22 @@ check-cells-all: $(CELLS_DIR)/dont_use.txt
 	  echo "check-cells: $$design: $$(grep -h 'off the list\|SLVT\|CELLS' $$log | tr '\n' ' ')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-cells: FAIL on$$failed"; exit 1; fi; echo "check-cells: PASS"
+
+# the same check on the bad cell netlist and on the synthesized netlist with its logic moved to SLVT
+CELLS_BAD_DIR = $(CHECKS_DIR)/cells_bad
+
+check-cells-bad: $(CELLS_DIR)/dont_use.txt $(SYN_DIR)/mdd.v
+	rm -rf $(CELLS_BAD_DIR)
+	mkdir -p $(CELLS_BAD_DIR)
+	! $(PYTHON) scripts/check_cells.py tests/cases/offlist_cells/netlist.v --cells $(CELLS_DIR) --max-slvt-pct 25 \
+	  > $(CELLS_BAD_DIR)/offlist.txt 2>&1
+	grep -q "^off the list 9 instances of 6 cells" $(CELLS_BAD_DIR)/offlist.txt
+	$(PYTHON) tests/cases/bad_inputs/break_netlist.py slvt --netlist $(SYN_DIR)/mdd.v --out $(CELLS_BAD_DIR)/slvt.v
+	! $(PYTHON) scripts/check_cells.py $(CELLS_BAD_DIR)/slvt.v --cells $(CELLS_DIR) --max-slvt-pct 25 \
+	  > $(CELLS_BAD_DIR)/slvt.txt 2>&1
+	grep -q "^SLVT share .* is over 25%" $(CELLS_BAD_DIR)/slvt.txt
+	grep -q "^off the list 0 instances" $(CELLS_BAD_DIR)/slvt.txt
+	@echo "check-cells-bad: the off-list cells and the SLVT share fail as they should"
 
 # sign-off configuration
 signoff-validate:
@@ -169,10 +195,10 @@ equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
 
 # CI: sources, bench, layout through global placement, equivalence, early sign-off on the placed DEF
 SIGNOFF_JOBS ?= 4
-# mutants run in CI since the first landing whose bench passes
+# mutants run in CI since the first landing whose bench passes, coverage since RTL freeze
 SIGNOFF_CI_MUTANTS ?= 1
 comma := ,
-SIGNOFF_CI_CHECKS = lock,design,bench$(if $(SIGNOFF_CI_MUTANTS),$(comma)mutants)
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage$(if $(SIGNOFF_CI_MUTANTS),$(comma)mutants)
 SIGNOFF_CI_OUT = build/signoff-ci
 SIGNOFF_EARLY_OUT = build/signoff-ci-early
 SIGNOFF_EARLY_INPUT ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
@@ -189,6 +215,46 @@ $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 check-floorplan: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	$(LAYOUT_CHECK) --def $(LAYOUT_RESULTS)/3_3_place_gp.def
 
+# the floorplan check on a widened core with a feed pin on the north edge
+FLOORPLAN_BAD_DIR = $(CHECKS_DIR)/floorplan_bad
+
+check-floorplan-bad: $(LAYOUT_RESULTS)/3_3_place_gp.def
+	rm -rf $(FLOORPLAN_BAD_DIR)
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	$(PYTHON) tests/cases/bad_inputs/break_floorplan.py --geometry $(LAYOUT_GEOMETRY)/floorplan.json \
+	  --def $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(FLOORPLAN_BAD_DIR)
+	! $(PYTHON) scripts/check_floorplan.py --geometry $(FLOORPLAN_BAD_DIR)/floorplan.json --config flow/config.mk \
+	  --limits signoff/mdd.limits.toml --lef $(LAYOUT_LEFS) --def $(FLOORPLAN_BAD_DIR)/placed.def \
+	  > $(FLOORPLAN_BAD_DIR)/check.txt 2>&1
+	grep -q "^FAIL outline" $(FLOORPLAN_BAD_DIR)/check.txt
+	grep -q "^FAIL utilization" $(FLOORPLAN_BAD_DIR)/check.txt
+	grep -q "^FAIL pins feed_a: .* off the south edge" $(FLOORPLAN_BAD_DIR)/check.txt
+	@echo "check-floorplan-bad: outline, utilization and pin side fail as they should"
+
+# the clock arrival check on the final layout with every SRAM clocked from a register's leaf net
+CLOCK_BAD_DIR = $(CHECKS_DIR)/clock_bad
+
+check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
+	rm -rf $(CLOCK_BAD_DIR)
+	mkdir -p $(CLOCK_BAD_DIR)/results
+	cd $(CLOCK_BAD_DIR) && LAYOUT_RESULTS=$(abspath $(LAYOUT_RESULTS)) BAD_RESULTS=results \
+	  $(PNR_EXE) -no_splash -exit $(CURDIR)/tests/cases/bad_inputs/late_sram_clock.tcl > late_sram_clock.log 2>&1
+	ln -s $(abspath $(LAYOUT_RESULTS))/7_eco.spef $(CLOCK_BAD_DIR)/results/7_eco.spef
+	! $(MAKE) --no-print-directory layout-clock-arrival LAYOUT_RESULTS=$(CLOCK_BAD_DIR)/results \
+	  LAYOUT_REPORTS=$(CLOCK_BAD_DIR) > $(CLOCK_BAD_DIR)/check.txt 2>&1
+	grep -q "^clock arrival FAIL: fast corner, 18 SRAMs" $(CLOCK_BAD_DIR)/check.txt
+	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
+
+# every project check on its bad input
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
+
+checks-bad:
+	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: FAIL in$$failed"; exit 1; fi; \
+	echo "checks-bad: PASS"
+
 # every step runs even after one has failed, so that one CI run shows all that fails
 CI_STEPS ?= synth signoff-ci layout-ci equiv signoff-early check-floorplan
 
@@ -202,9 +268,9 @@ ci:
 	echo "ci: PASS"
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
-LAYOUT_BUILD_TARGETS ?= layout-final layout-eco
-LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check
-CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS)
+LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival
+CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth

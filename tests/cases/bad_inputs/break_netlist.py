@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Bad netlists for the project's own checks: a scan chain cut at one flop, or a flop without its reset.
+"""Bad netlists for the project's own checks: a scan chain cut at one flop, a flop without its reset, or a
+netlist with too many SLVT cells.
 
 cut-chain ties the SI pin of one chain position to 0, so the chain behind it loads constants and its output
 turns known too early. drop-reset connects a flop's D pin to its own QN, so no reset value ever reaches it.
+slvt moves every RVT logic cell to its SLVT twin, which the cell list allows, so only the share is broken.
 """
 
 import argparse
@@ -39,7 +41,7 @@ def chain_member(report, chain, position):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("edit", choices=["cut-chain", "drop-reset"])
+    parser.add_argument("edit", choices=["cut-chain", "drop-reset", "slvt"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", help="the layout's chain report, for cut-chain")
@@ -50,6 +52,16 @@ def main():
 
     with open(args.netlist) as handle:
         text = handle.read()
+
+    if args.edit == "slvt":
+        logic = re.compile(r"^(\s*)(?!(?:DFF|SDF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP))(\w+)_ASAP7_75t_R(\s)", re.M)
+        text, count = logic.subn(r"\1\2_ASAP7_75t_SL\3", text)
+        if count == 0:
+            sys.exit("break_netlist: no RVT logic cell")
+        print(f"break_netlist: {count} RVT logic cells moved to SLVT")
+        with open(args.out, "w") as handle:
+            handle.write(text)
+        return
 
     if args.edit == "cut-chain":
         name = chain_member(args.chains, args.chain, args.position)
