@@ -268,7 +268,7 @@ ci:
 	echo "ci: PASS"
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
-LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds
+LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival
 CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full

@@ -40,9 +40,82 @@ Views
 Every input of the block ends, and every output starts, at a register near
 its pin, so no arc of the timing model passes through an SRAM. Internal
 paths through the SRAMs rest on the kit's typical-only views, and their
-slack is an estimate. The core outline is planned at about 208 by 148 um.
-That figure is an estimate until the first synthesis of the scan-swapped
-netlist fixes it at RTL freeze, and the LEF gives the final outline.
+slack is an estimate. The outline is fixed at RTL freeze: the die is
+247.104 by 177.66 um, with a core of 242.784 by 173.34 um, and the LEF
+gives it.
+
+Hand-off files
+--------------
+
+``make views`` writes the views from the final routed database, the one
+left by the ECO stage, into ``build/views`` (or the folder given as
+``VIEWS_DIR``). It reads each written view back before it writes
+``manifest.txt``, which lists every file with its source and corner. The
+target stops with a message when an input is missing, when the GDS is
+older than the database, or when a step or its read back fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``mdd.gds``
+     - the routed layout, a copy of the ECO stage's GDS
+   * - ``mdd.lef``
+     - the abstract of the routed block: 247.104 by 177.66 um, signal
+       pins on M4, M5 and M6 as routed, ``VDD`` and ``VSS`` on the M9
+       straps, obstructions on M1 to M9
+   * - ``mdd_slow.lib``, ``mdd_typical.lib``, ``mdd_fast.lib``
+     - the timing model at the SS, TT and FF corners of the kit
+   * - ``mdd_slow.spef``, ``mdd_typical.spef``, ``mdd_fast.spef``
+     - the parasitics of the routed block
+   * - ``mdd.v``
+     - the routed netlist, for simulation and timing, with the fill, tap
+       and decap cells but no supply
+   * - ``mdd_lvs.v``
+     - the same netlist with the ``VDD`` and ``VSS`` ports and the supply
+       pins of every cell, for LVS
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints that the block was closed with, one file a mode
+   * - ``dont_use.txt``, ``vt_counts.tsv``
+     - the yield-approved cell list and its counts for each threshold
+       voltage
+
+Each timing model is written in a session of its own, with only that
+corner's cell libraries loaded, from the extracted parasitics and the
+``func`` constraints, so that no other corner's delays can reach it. The
+constraints are read from a copy without the ``set_driving_cell`` line, so
+that the driver of the clock port counts into no arc. The SRAMs have a
+typical view only, which serves at every corner. The setup and hold values
+carry the block's own 5% derate, while the clock-to-output
+arcs and the clock insertion delays are nominal, so the chip's cell
+derate applies to them. No model is written for shift mode.
+
+The model leaves out every path exception that names a ``-to`` or
+``-through`` point. The reset inputs therefore have setup and hold
+checks, ``rst_n`` against ``clk`` and ``hresetn`` against both clocks, although each enters a synchronizer. The
+chip should treat them as asynchronous, as described under Resets.
+
+The parasitics come from the ECO stage's extraction with the kit's
+extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The kit
+gives one set of rules, so the three SPEF files are the same and the
+corners differ only in their cell libraries.
+
+The read back loads the LEF and the three models into a fresh session and
+checks that the abstract and every model have the same pins in the same
+directions. With the models in place of the block, it then reports the
+``clk`` to ``rec_valid[0]`` arc and the setup and hold of
+``feed_a_tdata[0]`` at each corner, and the same for the AHB-Lite port on
+``hclk``, into ``logs/check.log``. These figures are taken at the block's
+pins, with a zero input slew and the 5 fF output load, and a negative setup
+means that the data may arrive after the clock edge. The read back also
+links both netlists against the kit's LEF and compares their instance and
+port counts with the layout.
+
+The abstract's obstructions also cover the signal and supply pins
+themselves, and a smaller bloat of the obstructions does not change that.
+The chip's router must accept the block's obstruction over its own pins.
 
 Pin sides
 ---------

@@ -1,0 +1,72 @@
+VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
+VIEWS_STAGE ?= 7_eco
+VIEWS_CORNERS = slow typical fast
+VIEWS_CELLS = $(DONT_USE_LIST) $(dir $(DONT_USE_LIST))vt_counts.tsv
+VIEWS_SDCS = $(LAYOUT_ROOT)/constraints/func.sdc $(LAYOUT_ROOT)/constraints/shift.sdc
+VIEWS_INPUTS = $(addprefix $(LAYOUT_RESULTS)/$(VIEWS_STAGE).,odb def v gds spef) $(VIEWS_SDCS) $(VIEWS_CELLS)
+
+views_out = $(abspath $(VIEWS_DIR))
+views_source = $(patsubst $(LAYOUT_ROOT)/%,%,$(1))
+views_row = printf '%-18s %-14s %-8s %s\n'
+views_env = export VIEWS_DIR=$(views_out) VIEWS_CORNERS="$(VIEWS_CORNERS)"
+# $(1) command, $(2) log; the summary lines when it passes, the log's tail when it fails
+views_logged = ( $(1) ) > $(2) 2>&1 || { tail -n 20 $(2); echo "views FAIL: $(2)"; exit 1; }; grep -h '^views' $(2)
+# $(1) check script, $(2) log, $(3) more settings
+views_check = $(call views_logged,$(views_env) $(3); $(call layout_tool,$(1),$(VIEWS_STAGE)),$(2)); \
+  grep -q '^views PASS' $(2) || { echo "views FAIL: no verdict in $(2)"; exit 1; }
+
+.PHONY: views
+views:
+	@test -n "$(PNR_EXE)" || { echo "views: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@missing=0; for input in $(VIEWS_INPUTS); do \
+	  test -s $$input || { echo "views FAIL: missing input $$input"; missing=1; }; \
+	done; exit $$missing
+	@# the GDS is streamed from the DEF in a step of its own, so it can lag behind the database
+	@cd $(LAYOUT_RESULTS) && for later in $(VIEWS_STAGE).def:$(VIEWS_STAGE).odb $(VIEWS_STAGE).v:$(VIEWS_STAGE).odb \
+	  $(VIEWS_STAGE).gds:$(VIEWS_STAGE).def; do \
+	  test ! $${later#*:} -nt $${later%:*} || { echo "views FAIL: $${later%:*} is older than $${later#*:}"; exit 1; }; \
+	done
+	@mkdir -p $(views_out)/logs $(views_out)/work
+	@rm -f $(views_out)/manifest.txt
+
+	@# layout, netlist, constraints and cell list as they are
+	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).gds $(views_out)/mdd.gds
+	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).v $(views_out)/mdd.v
+	cp $(VIEWS_SDCS) $(VIEWS_CELLS) $(views_out)/
+	@# The kit has one set of extraction rules, so each corner gets the same parasitics.
+	for corner in $(VIEWS_CORNERS); do cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).spef $(views_out)/mdd_$$corner.spef; done
+
+	@# The model is written without the inputs' driving cell, so that the clock port's driver counts into no arc.
+	sed '/^[[:space:]]*set_driving_cell/d' $(LAYOUT_ROOT)/constraints/func.sdc > $(views_out)/work/func_model.sdc
+	@! grep -n set_driving_cell $(views_out)/work/func_model.sdc || { echo "views FAIL: driving cell left in the model's constraints"; exit 1; }
+
+	@$(call views_logged,$(views_env); $(call layout_tool,views_abstract.tcl,$(VIEWS_STAGE)),$(views_out)/logs/abstract.log)
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(call views_logged,$(views_env) VIEWS_CORNER=$$corner VIEWS_SDC=$(views_out)/work/func_model.sdc; \
+	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$$corner.log); \
+	done
+
+	@# read back
+	@$(call views_check,views_check.tcl,$(views_out)/logs/check.log)
+	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist.log,VIEWS_NETLIST=$(views_out)/mdd.v VIEWS_SUPPLY=0)
+	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist_lvs.log,VIEWS_NETLIST=$(views_out)/mdd_lvs.v VIEWS_SUPPLY=1)
+
+	@{ echo "# written by make views from $(call views_source,$(LAYOUT_RESULTS))"; \
+	  $(views_row) file view corner source; \
+	  $(views_row) mdd.gds GDS all $(VIEWS_STAGE).gds; \
+	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb, write_abstract_lef"; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(views_row) mdd_$$corner.lib Liberty $$corner "$(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef, func.sdc without set_driving_cell"; \
+	  done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(views_row) mdd_$$corner.spef SPEF $$corner "$(VIEWS_STAGE).spef"; \
+	  done; \
+	  $(views_row) mdd.v netlist all $(VIEWS_STAGE).v; \
+	  $(views_row) mdd_lvs.v "LVS netlist" all "$(VIEWS_STAGE).odb, write_verilog -include_pwr_gnd"; \
+	  $(views_row) func.sdc SDC all constraints/func.sdc; \
+	  $(views_row) shift.sdc SDC all constraints/shift.sdc; \
+	  $(views_row) dont_use.txt "cell list" all $(call views_source,$(DONT_USE_LIST)); \
+	  $(views_row) vt_counts.tsv "Vt counts" all $(call views_source,$(dir $(DONT_USE_LIST))vt_counts.tsv); \
+	} > $(views_out)/manifest.txt
+	@cat $(views_out)/manifest.txt
+	@echo "views PASS: $(views_out)"

@@ -1,0 +1,12 @@
+source [file dirname [info script]]/libraries.tcl
+set corner $::env(VIEWS_CORNER)
+
+# one corner a session, so that no other corner's delays reach the model
+read_corner_libraries $corner
+read_db $::env(LAYOUT_RESULTS)/$::env(LAYOUT_STAGE).odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+read_spef $::env(VIEWS_DIR)/mdd_$corner.spef
+
+write_timing_model -library_name mdd_$corner -cell_name mdd $::env(VIEWS_DIR)/mdd_$corner.lib
+puts "views: $corner timing model written"
