@@ -259,6 +259,11 @@ module msg_walker #(
 
   assign root_lost = overflow & (msg_root[15:4] == 12'd0) & (5'(cursor[3:0]) + 5'(msg_root[3:0]) < 5'd6);
 
+  // the next message header lies in the message start beat only for a short message
+  logic        end_lost;
+
+  assign end_lost = overflow & (msg_size[15:4] == 12'd0) & (5'(cursor[3:0]) + 5'(msg_size[3:0]) < 5'd16);
+
   // current group
   logic [1:0]  cur_group;
   logic [1:0]  groups_after;
@@ -592,19 +597,27 @@ module msg_walker #(
       end
 
       S_ROOT: begin
-        if (root_lost) begin
-          drop = 1'b1;
-        end else if (template_known && template_unknown) begin
-          unknown = 1'b1;
-          sel = C_LEFT;
-          state_n = S_MSG;
-          end_take = end_step;
+        if (template_known && template_unknown) begin
+          if (end_lost) begin
+            drop = 1'b1;
+          end else begin
+            unknown = 1'b1;
+            sel = C_LEFT;
+            state_n = S_MSG;
+            end_take = end_step;
+          end
         end else if (template_known && template_short) begin
           drop = 1'b1;
         end else if (template_known && group_total == 2'd0) begin
-          sel = C_LEFT;
-          state_n = S_MSG;
-          end_take = end_step;
+          if (end_lost) begin
+            drop = 1'b1;
+          end else begin
+            sel = C_LEFT;
+            state_n = S_MSG;
+            end_take = end_step;
+          end
+        end else if (root_lost) begin
+          drop = 1'b1;
         end else if (root_step > 17'(msg_size)) begin
           if (template_known) begin
             drop = 1'b1;

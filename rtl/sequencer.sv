@@ -259,7 +259,8 @@ module sequencer
   assign ok.cb = ready[HOST] & accept[HOST] & ready[B0] & accept[B0]
                & ~clash(candidate_index[HOST], candidate_index[B0]) & room_one;
 
-  // a head passed over in the last cycle goes first, so a feed that keeps pairing cannot starve the other
+  // a head passed over goes first until it issues, so a feed that keeps pairing cannot starve the other, also
+  // when the room check holds every issue in between
   option_t fair;
 
   always_comb begin
@@ -439,8 +440,8 @@ module sequencer
       waited_q <= '0;
       inflight_q <= '0;
     end else begin
-      waited_q[0] <= available[A0] & ~head_pop[0][0] & head_pop[1][0];
-      waited_q[1] <= available[B0] & ~head_pop[1][0] & head_pop[0][0];
+      waited_q[0] <= available[A0] & ~head_pop[0][0] & (head_pop[1][0] | waited_q[0]);
+      waited_q[1] <= available[B0] & ~head_pop[1][0] & (head_pop[0][0] | waited_q[1]);
       if (host_issued) begin
         command_busy_q <= 1'b1;
       end else if (cmd_done) begin
