@@ -201,6 +201,58 @@ proc center_feeds {block groups} {
   }
 }
 
+# A branch raised onto a tree net adds its wire to that net, whose driver may already be the largest buffer; on
+# the routed wires such a net reached 65 ps. Each tree buffer that drives SRAM branches beside its own loads gets a
+# copy beside it, on the same input, for the branches alone, so the tree keeps its depth and the register nets
+# their load.
+proc split_sram_taps {block groups} {
+  set split 0
+  set heads {}
+  foreach {key members} $groups {
+    lappend heads [[branch_head $block $key] getName]
+  }
+  foreach {key members} $groups {
+    set input [[branch_head $block $key] findITerm A]
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || [string match *dbBTerm $driver] } {
+      continue
+    }
+    set tap [$driver getInst]
+    if { ![regexp {^BUF} [[$tap getMaster] getName]] } {
+      continue
+    }
+    set branches {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [lsearch -exact $heads [[$iterm getInst] getName]] >= 0 } {
+        lappend branches $iterm
+      } else {
+        incr others
+      }
+    }
+    if { $others == 0 } {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$tap getMaster] "[$tap getName]_sram"]
+    [$copy findITerm A] connect [[$tap findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_sram"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $branches {
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$tap getLocation]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  global_connect
+  puts "clock: $split tree buffers copied for their SRAM branches"
+}
+
 raise_sram_branches $block $groups $lead
 feed_far_branches $block $groups 40.0
 global_connect
@@ -208,6 +260,7 @@ detailed_placement
 estimate_parasitics -placement
 raise_sram_branches $block $groups $lead
 center_feeds $block $groups
+split_sram_taps $block $groups
 detailed_placement
 estimate_parasitics -placement
 repair_clock_drive $block $clock_aim placement

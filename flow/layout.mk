@@ -133,7 +133,7 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(call layout_hooks
 
 # the ECO stage: timing repair on the routed database, functional mode first, then scan shift
 LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
-$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl)
+$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl clock_drive.tcl netlist.tcl)
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(call layout_logged,export ECO_FROM=6_final ECO_SDC=$(LAYOUT_SDC); $(call layout_tool,eco.tcl,7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
 $(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks,shift.sdc)
