@@ -176,5 +176,9 @@ targets of ``make model``.
        that meets a read is buffered, and a read waits one cycle only when
        it would displace a due write into a full buffer.
      - ``header_dense`` and ``bank`` runs; the sequencer's unit bench
-       against a serial reference. The pipeline model still checks the
-       first scheme, so this one has no model check.
+       against a serial reference; model runs ``pipeline_data``,
+       ``pipeline_data_buffer2``, ``pipeline_data_banks`` and the wrong-rule
+       runs ``pipeline_wrong_buffer_read``, ``pipeline_wrong_merge``,
+       ``pipeline_wrong_evict`` and ``pipeline_wrong_wait``.
+       ``pipeline_progress`` and ``pipeline_progress_queue8`` fail: one
+       feed can starve the other under output back-pressure.

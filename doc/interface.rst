@@ -267,8 +267,10 @@ Layouts that need more walker cycles than beats can fall behind at line
 rate and lose the rest of a long packet: single-entry messages back to
 back (a message of 29 bytes takes two walker cycles), parents of three
 entries with empty nested groups, groups with no entries (one walker cycle
-each), and runs of short messages that each change template (a template
-takes three to seven schema reads). Up to two entries of a feed start
+each), and runs of messages of fewer than two entries that each change
+template (a template takes three to seven schema reads). Messages of two
+entries of 16 bytes that change template every message are still
+delivered in full. Up to two entries of a feed start
 extraction in one cycle. The throughput also needs the instruments spread
 over the table: each of the eight banks (index bits 2 to 0) makes one
 lookup a cycle, so a bank that takes more than about one record a cycle,
@@ -277,6 +279,16 @@ such as four busy instruments of one bank, falls behind.
 Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
 cycle in which the entry's last byte is on the port, with ``rec_ready``
 high and no bank conflict.
+
+Fairness. A feed's head that is passed over for a pair of the other feed
+issues before any later record of that feed, so neither feed can hold the
+other back under output back-pressure. With ``rec_ready`` high in one
+cycle of every P, an entry's record is on ``rec_data`` at most
+13 + 2(5P - 1) cycles after its last byte while the other feed streams
+records into the same bank (31 cycles for P = 2, 41 for P = 3). The bound
+allows four waiting cycles of the head with output room (the pipeline
+model finds at most three with its smaller queue) and a full output queue
+ahead of the record.
 
 Records
 -------

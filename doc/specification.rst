@@ -328,10 +328,10 @@ This scheme replaced a first one in which every record reserved a buffer
 entry per distinct address from issue until its write drained. That one
 was model-checked, but with instruments spread evenly over the table the
 four entries of a bank were all held in 4.9% of bank-cycles, so a head
-waited and header-dense packets were dropped. The write-through scheme was
-checked against a serial reference in the sequencer's unit bench and by
-the top-level testbench; the pipeline model still describes the first
-scheme.
+waited and header-dense packets were dropped. The write-through scheme is
+checked against a serial reference in the sequencer's unit bench, by the
+top-level testbench and by the pipeline model (section Pipeline model
+check).
 
 Host table commands travel through the pipeline in lane 0, so they are
 ordered with the records and take part in forwarding. A command takes lane
@@ -345,6 +345,109 @@ on.
 Issue waits while the output queue lacks room for every record in flight,
 so nothing stalls after issue. The room is derived in section Output queue
 room.
+
+Pipeline model check
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline and its state banks are checked by a Murphi model that takes
+one step per clock edge. It has both lanes in the issue register (the cycle
+in which the bank is read), the read register, compare and the result
+registers, whose write reaches the bank in the cycle after compare. Each
+bank has its macro, which returns a word in the cycle after the read, and
+its write buffer with the present and dirty flag and address of every
+entry, the drain offer made a cycle ahead, the read wait and the
+registered match of the due write against the buffer. Issue decides the
+bank reads as the sequencer does: a slot that matches one in the issue or
+read register reads nothing, a first head whose address is in a ready
+entry reads nothing, and every other slot, the second entry of a feed and
+the host command included, reads its bank.
+
+A table entry is reduced to one bit, which tells whether a copy (the macro
+word, a buffer entry, a register of the pipeline) equals the value that a
+serial model of the table holds. A write at compare marks every other
+copy of that index out of date. The pipeline is in order, so the serial
+order is the order of compare. Whether a record writes is chosen freely at
+compare. A host command is a lane 0 slot that may write or not, which
+covers install (always written), clear flags (written when tracked) and
+read (never written). The data runs take any legal issue in each cycle,
+which covers every queue content and pairing policy. The progress runs
+have the entry queues and the pairing policy as built, and do not track
+values.
+
+The model checks that every compare takes the serial model's value and
+never a word that the bank did not deliver, that a store always finds an
+entry that is not dirty, that no address is buffered twice, that no
+record enters a full output queue, and that a feed head waits at most a
+stated number of cycles in which the output queue has room and no command
+is about (a pending command at most that number of cycles in all).
+
+The scheme depends on the rules below. Each has a model run that keeps a
+wrong version of the rule and must stop on its error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - rule
+     - wrong version and its error
+   * - A read of a buffered address takes the entry as it stands after the
+       read cycle, whatever the macro returns.
+     - the read register takes the macro word: a compare sees an old value
+   * - A write that merges into an entry in a cycle in which its bank is
+       read leaves the entry dirty, so that it drains later.
+     - the merge marks the entry clean: the entry is taken over by another
+       address and the macro keeps the old value
+   * - An entry that a store can take in the current cycle (the first entry
+       that is not dirty, while the bank is written and read) is not ready.
+       No first head skips its read on it, and the due write is not
+       counted as merging into it.
+     - the entry counts as ready: the due write finds every entry dirty
+   * - A slot issues into a bank only while the write due in the next cycle
+       cannot find every entry dirty or merges into a ready entry.
+     - no read wait: the due write finds every entry dirty
+   * - A record two cycles behind one of the same index takes that record's
+       result into the read register.
+     - no forwarding there: a compare takes a word that was never read
+   * - Issue uses the output room after the last edge.
+     - the room of the cycle before: a record enters a full output queue
+
+A head that is passed over for the other feed's pair keeps its mark until
+it issues, and while it is marked the other feed issues only with it. The
+model found why. With a mark that lasted one cycle, one bank holding feed
+A's head on one address and a stream of feed B pairs on another (so the
+two heads never pair), and an output queue drained by two records every
+other cycle, feed B's pair ranked above A's single record in every cycle
+with room for two, and in the next cycle the room check held all issue and
+the mark was lost, so A's head never issued. The model found this with an
+output queue of four, and with the queue of eight when each feed carries
+one address (four records then stay in the queue). The run
+``pipeline_old_mark`` keeps the one-cycle mark and must stop on ``issue
+starved``. With the mark held, the progress runs pass, and the longest
+wait with the queue of four is 3 counted cycles.
+
+With one feed and host commands, the longest wait of a head or a command
+is 2 counted cycles. Two read waits follow each other when the write that
+meets a read takes the last entry, because the drain of that entry is
+offered only in the next cycle.
+
+The sizes are scaled down. The data runs have one bank of three
+addresses with a buffer of one entry, one bank of three addresses with a
+buffer of two entries and no host commands, and two banks of one address.
+The full-buffer test is written for any buffer size (all entries dirty,
+or all but one with a store in the cycle), so these sizes reach it. A
+buffer of four entries is not modelled, because a bank would need five
+addresses to fill it. In the data runs a host command can follow the last
+one in the next cycle.
+The progress runs have one bank of two addresses, entry queues two deep
+and an output queue of four, or of eight with one address per feed. The run with host commands has one feed,
+and host commands are at least 8 cycles apart in it, as the AHB crossing
+gives. Runs with two banks of two addresses, a buffer of two with host
+commands, or two feeds with host commands did not finish in five minutes.
+Left out are the post-reset sweep, parity, record contents and the
+classification itself (only write or no write), the verdicts that are
+precomputed from the forwarded sequence numbers (only the stored value
+that compare selects is checked), and the output queue's bypass and port
+registers (only its count is kept).
 
 Control and crossings
 ---------------------

@@ -52,14 +52,19 @@ $(eval $(call model_run,protocol_old_clear,protocol,INSTRUMENTS=1 CLEAR_BY_COMMA
 
 # sequencer pipeline
 $(eval $(call model_run,pipeline_data,pipeline,,pass))
-$(eval $(call model_run,pipeline_data_buffer2,pipeline,BUFFER=2 BANKS=1 INDEXES=2,pass))
-$(eval $(call model_run,pipeline_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 INDEXES=2 ADDRS=1,pass))
-$(eval $(call model_run,pipeline_progress,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4,pass))
-$(eval $(call model_run,pipeline_old_drain,pipeline,DRAIN_SKIPS_WRITTEN=0 BANKS=1 INDEXES=2,compare saw a value other than the serial model's))
-$(eval $(call model_run,pipeline_old_forward,pipeline,FORWARD_AT_READ_REGISTER=0,read of undefined value))
-$(eval $(call model_run,pipeline_old_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 INDEXES=2 ADDRS=1 ROOM_AFTER_EDGE=0,record into a full output queue))
-$(eval $(call model_run,pipeline_old_close,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4 CLOSE_BANK=0,issue starved))
-$(eval $(call model_run,pipeline_old_ties,pipeline,FREE_ISSUE=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 BANKS=1 INDEXES=2 OUT_DEPTH=4 ALTERNATE_TIES=0,issue starved))
+$(eval $(call model_run,pipeline_data_buffer2,pipeline,BUFFER=2 HOST_COMMANDS=0,pass))
+$(eval $(call model_run,pipeline_data_banks,pipeline,BANKS=2 ADDRS=1 INDEXES=2,pass))
+$(eval $(call model_run,pipeline_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 BANKS=2 ADDRS=1 INDEXES=2,pass))
+$(eval $(call model_run,pipeline_progress,pipeline,FREE_ISSUE=0 HOST_COMMANDS=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 ADDRS=2 INDEXES=2 OUT_DEPTH=4,pass))
+$(eval $(call model_run,pipeline_progress_queue8,pipeline,FREE_ISSUE=0 HOST_COMMANDS=0 SPLIT_FEEDS=1 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 ADDRS=2 INDEXES=2,pass))
+$(eval $(call model_run,pipeline_progress_host,pipeline,FREE_ISSUE=0 FEEDS=1 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 ADDRS=2 INDEXES=2 OUT_DEPTH=4 WAIT_LIMIT=2,pass))
+$(eval $(call model_run,pipeline_wrong_buffer_read,pipeline,READ_BUFFERED=0 ADDRS=2 INDEXES=2,compare saw a value other than the serial model's))
+$(eval $(call model_run,pipeline_wrong_merge,pipeline,MERGE_STAYS_DIRTY=0 ADDRS=2 INDEXES=2,compare saw a value other than the serial model's))
+$(eval $(call model_run,pipeline_wrong_evict,pipeline,SKIP_EVICTABLE=0 ADDRS=2 INDEXES=2,write into a full buffer))
+$(eval $(call model_run,pipeline_wrong_wait,pipeline,READ_WAIT=0 ADDRS=2 INDEXES=2,write into a full buffer))
+$(eval $(call model_run,pipeline_old_forward,pipeline,FORWARD_AT_READ_REGISTER=0 ADDRS=2 INDEXES=2,read of undefined value))
+$(eval $(call model_run,pipeline_old_mark,pipeline,HOLD_PASSED_MARK=0 FREE_ISSUE=0 HOST_COMMANDS=0 TRACK_DATA=0 CHECK_OUTPUT=1 CHECK_WAIT=1 ADDRS=2 INDEXES=2 OUT_DEPTH=4,issue starved))
+$(eval $(call model_run,pipeline_old_room,pipeline,TRACK_DATA=0 CHECK_OUTPUT=1 BANKS=2 ADDRS=1 INDEXES=2 ROOM_AFTER_EDGE=0,record into a full output queue))
 
 .PHONY: model model-clean
 

@@ -1,4 +1,4 @@
--- sequencer pipeline, one rule firing per clock edge
+-- sequencer pipeline and state banks, one rule firing per clock edge
 --
 -- A stored entry value is abstracted to one bit: fresh if it equals the
 -- serial model's value of its index, stale otherwise. Every write at
@@ -12,9 +12,9 @@
 -- values are not tracked; that run checks progress.
 
 const
-  BANKS: 2;
-  ADDRS: 2;
-  INDEXES: 4;
+  BANKS: 1;
+  ADDRS: 3;
+  INDEXES: 3;
   QUEUE_DEPTH: 2;
   BUFFER: 1;
   OUT_DEPTH: 8;
@@ -22,16 +22,21 @@ const
   HOST_GAP: 8;
 
   FREE_ISSUE: 1;
+  FEEDS: 2;
+  SPLIT_FEEDS: 0;
+  HOST_COMMANDS: 1;
   TRACK_DATA: 1;
   CHECK_WAIT: 0;
   CHECK_OUTPUT: 0;
 
-  -- 1 as specified, 0 for the rules that were replaced
-  ALTERNATE_TIES: 1;
-  DRAIN_SKIPS_WRITTEN: 1;
-  ROOM_AFTER_EDGE: 1;
-  CLOSE_BANK: 1;
+  -- 1 as built, 0 for a wrong rule that the run must stop on
+  READ_BUFFERED: 1;
+  MERGE_STAYS_DIRTY: 1;
+  SKIP_EVICTABLE: 1;
+  READ_WAIT: 1;
   FORWARD_AT_READ_REGISTER: 1;
+  ROOM_AFTER_EDGE: 1;
+  HOLD_PASSED_MARK: 1;
 
   OPT_NONE: 0;
   OPT_A: 1;
@@ -59,10 +64,9 @@ type
   option_t: 0..8;
   source_t: 0..5;
   qslot_t: 0..QUEUE_DEPTH-1;
-  bslot_t: 0..BUFFER-1;
-  count_t: 0..ADDRS;
+  entry_t: 0..BUFFER-1;
 
-  kind_t: enum { K_RECORD, K_INSTALL, K_READ, K_CLEAR };
+  kind_t: enum { K_RECORD, K_COMMAND };
 
   slot_t: record
     valid: boolean;
@@ -73,20 +77,28 @@ type
 
   stage_t: array [lane_t] of slot_t;
 
-  forward_t: record
+  result_t: record
     valid: boolean;
+    kind: kind_t;
     index: index_t;
     fresh: boolean;
+    wrote: boolean;
   end;
 
-  bentry_t: record
+  buffered_t: record
+    present: boolean;
+    dirty: boolean;
     addr: addr_t;
     fresh: boolean;
   end;
 
-  buffer_t: record
-    count: 0..BUFFER;
-    item: array [bslot_t] of bentry_t;
+  bank_state_t: record
+    item: array [entry_t] of buffered_t;
+    read: boolean;
+    drain: boolean;
+    drain_entry: entry_t;
+    drain_addr: addr_t;
+    due_match: array [entry_t] of boolean;
   end;
 
   queue_t: record
@@ -94,33 +106,36 @@ type
     index: array [qslot_t] of index_t;
   end;
 
+  choice_t: record
+    option: option_t;
+    tie: boolean;
+  end;
+
   cstate_t: enum { C_NONE, C_PENDING, C_ISSUED };
 
   command_t: record
     state: cstate_t;
-    kind: kind_t;
     index: index_t;
-  end;
-
-  choice_t: record
-    best: option_t;
-    alt: option_t;
   end;
 
 var
   queue: array [feed_t] of queue_t;
   command: command_t;
-  s1: stage_t;
-  s2: stage_t;
-  s3: stage_t;
-  fwd: array [lane_t] of forward_t;
+  issue_stage: stage_t;
+  read_stage: stage_t;
+  compare_stage: stage_t;
+  result_stage: array [lane_t] of result_t;
   sram: array [index_t] of boolean;
-  buffer: array [bank_t] of buffer_t;
+  state_bank: array [bank_t] of bank_state_t;
   out_count: 0..OUT_DEPTH;
   out_seen: 0..OUT_DEPTH;
   turn: feed_t;
+  waited: array [feed_t] of boolean;
   wait: array [0..2] of 0..WAIT_LIMIT;
   host_gap: 0..HOST_GAP;
+
+  -- a function of the registers, kept to spare the rule guards
+  read_ok: array [bank_t] of boolean;
 
 function bank_of(x: index_t): bank_t;
 begin
@@ -137,75 +152,173 @@ begin
   return a * BANKS + b;
 end;
 
-function may_write(k: kind_t): boolean;
-begin
-  return k != K_READ;
-end;
-
-function writable(s: slot_t): boolean;
-begin
-  return s.valid & (s.kind = K_RECORD | s.kind = K_CLEAR);
-end;
-
--- an address holds a reservation while buffered or written by a slot in flight
-function reserved(x: index_t): boolean;
-var
-  b: bank_t;
-begin
-  b := bank_of(x);
-  for k: bslot_t do
-    if k < buffer[b].count then
-      if buffer[b].item[k].addr = addr_of(x) then
-        return true;
-      end;
-    end;
-  end;
-  for l: lane_t do
-    if s1[l].valid then
-      if may_write(s1[l].kind) & s1[l].index = x then return true; end;
-    end;
-    if s2[l].valid then
-      if may_write(s2[l].kind) & s2[l].index = x then return true; end;
-    end;
-    if s3[l].valid then
-      if may_write(s3[l].kind) & s3[l].index = x then return true; end;
-    end;
-  end;
-  return false;
-end;
-
-function reservations(b: bank_t): count_t;
-var
-  n: count_t;
-begin
-  n := 0;
-  for a: addr_t do
-    if index_of(b, a) < INDEXES then
-      if reserved(index_of(b, a)) then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
-end;
-
 function records_in_flight(): 0..6;
 var
   n: 0..6;
 begin
   n := 0;
   for l: lane_t do
-    if s1[l].valid then
-      if s1[l].kind = K_RECORD then n := n + 1; end;
+    if issue_stage[l].valid then
+      if issue_stage[l].kind = K_RECORD then n := n + 1; end;
     end;
-    if s2[l].valid then
-      if s2[l].kind = K_RECORD then n := n + 1; end;
+    if read_stage[l].valid then
+      if read_stage[l].kind = K_RECORD then n := n + 1; end;
     end;
-    if s3[l].valid then
-      if s3[l].kind = K_RECORD then n := n + 1; end;
+    if compare_stage[l].valid then
+      if compare_stage[l].kind = K_RECORD then n := n + 1; end;
     end;
   end;
   return n;
+end;
+
+-- bank write of this cycle, lane 1 carrying the newer value
+function write_valid(b: bank_t): boolean;
+begin
+  for l: lane_t do
+    if result_stage[l].valid then
+      if result_stage[l].wrote & bank_of(result_stage[l].index) = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function write_lane(b: bank_t): lane_t;
+begin
+  if result_stage[1].valid then
+    if bank_of(result_stage[1].index) = b then
+      return 1;
+    end;
+  end;
+  return 0;
+end;
+
+-- the first entry that is not dirty, entry 0 when all are
+function free_entry(b: bank_t): entry_t;
+begin
+  for e: entry_t do
+    if !state_bank[b].item[e].dirty then
+      return e;
+    end;
+  end;
+  return 0;
+end;
+
+function dirty_count(b: bank_t): 0..BUFFER;
+var
+  n: 0..BUFFER;
+begin
+  n := 0;
+  for e: entry_t do
+    if state_bank[b].item[e].dirty then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- an entry that a store may take in this cycle is not offered to issue
+function entry_ready(b: bank_t; e: entry_t): boolean;
+begin
+  if !state_bank[b].item[e].present then
+    return false;
+  end;
+  if SKIP_EVICTABLE = 1 & write_valid(b) & state_bank[b].read & free_entry(b) = e then
+    return false;
+  end;
+  return true;
+end;
+
+function cached(x: index_t): boolean;
+var
+  b: bank_t;
+begin
+  b := bank_of(x);
+  for e: entry_t do
+    if entry_ready(b, e) then
+      if state_bank[b].item[e].addr = addr_of(x) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a read issued now meets the write of the slot now at compare, which
+-- needs an entry unless it merges
+function read_allowed(b: bank_t): boolean;
+var
+  due: boolean;
+  drain_sure: boolean;
+  full_next: boolean;
+  n: 0..BUFFER;
+begin
+  if READ_WAIT = 0 then
+    return true;
+  end;
+
+  due := false;
+  for l: lane_t do
+    if compare_stage[l].valid then
+      if bank_of(compare_stage[l].index) = b then due := true; end;
+    end;
+  end;
+  if !due then
+    return true;
+  end;
+
+  n := dirty_count(b);
+  drain_sure := false;
+  if state_bank[b].drain then
+    drain_sure := state_bank[b].item[state_bank[b].drain_entry].dirty
+                  & !state_bank[b].read & !write_valid(b);
+  end;
+  full_next := (n = BUFFER & !drain_sure)
+               | (n = BUFFER - 1 & write_valid(b) & state_bank[b].read);
+  if !full_next then
+    return true;
+  end;
+
+  for e: entry_t do
+    if state_bank[b].due_match[e] & entry_ready(b, e) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- a slot matching one in the issue or read registers takes a forwarded value
+function ahead(x: index_t): boolean;
+begin
+  for l: lane_t do
+    if issue_stage[l].valid then
+      if issue_stage[l].index = x then return true; end;
+    end;
+    if read_stage[l].valid then
+      if read_stage[l].index = x then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- a slot in the issue register whose value will come from a slot ahead of
+-- it, or from lane 0 at compare; what it finds in the bank is never used
+function skips_value(l: lane_t): boolean;
+var
+  x: index_t;
+begin
+  x := issue_stage[l].index;
+  if l = 1 & issue_stage[0].valid & issue_stage[0].index = x then
+    return true;
+  end;
+  for m: lane_t do
+    if read_stage[m].valid then
+      if read_stage[m].index = x then return true; end;
+    end;
+    if compare_stage[m].valid then
+      if compare_stage[m].index = x then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 -- issue rules that hold for any pairing policy
@@ -237,15 +350,13 @@ begin
     end;
   end;
 
-  -- one buffer reservation per distinct address
-  if may_write(issue[0].kind) & !reserved(x) & reservations(bank_of(x)) >= BUFFER then
+  -- every slot needs its bank's read permission
+  if !read_ok[bank_of(x)] then
     return false;
   end;
   if issue[1].valid then
-    if x != y | !may_write(issue[0].kind) then
-      if !reserved(y) & reservations(bank_of(y)) >= BUFFER then
-        return false;
-      end;
+    if !read_ok[bank_of(y)] then
+      return false;
     end;
   end;
 
@@ -300,14 +411,6 @@ begin
   end;
 end;
 
-function feed_first(o: option_t): feed_t;
-begin
-  switch o
-  case OPT_B, OPT_BB, OPT_CB: return 1;
-  else return 0;
-  end;
-end;
-
 function src_feed(s: source_t): feed_t;
 begin
   if s = SRC_A0 | s = SRC_A1 then
@@ -350,7 +453,7 @@ begin
       s := lane1_of(o);
     end;
     if s = SRC_CMD then
-      fill_slot(st[l], command.kind, command.index);
+      fill_slot(st[l], K_COMMAND, command.index);
     elsif s != SRC_NONE then
       fill_slot(st[l], K_RECORD, queue[src_feed(s)].index[src_pos(s)]);
     end;
@@ -358,124 +461,63 @@ begin
   return st;
 end;
 
--- a feed head that waits for a reservation in a full bank
-function head_blocked(f: feed_t): boolean;
-var
-  x: index_t;
-begin
-  if queue[f].count = 0 then
-    return false;
-  end;
-  x := queue[f].index[0];
-  return !reserved(x) & reservations(bank_of(x)) >= BUFFER;
-end;
-
 function option_ok(o: option_t): boolean;
-var
-  st: stage_t;
-  s: source_t;
-  f: feed_t;
 begin
   if o = OPT_NONE | !src_available(lane0_of(o)) | !src_available(lane1_of(o)) then
     return false;
   end;
-  st := option_stage(o);
-  if !legal(st) then
-    return false;
-  end;
-
-  -- a bank in which the other feed's head waits for a reservation takes no record
-  if CLOSE_BANK = 1 then
-    for l: lane_t do
-      if l = 0 then
-        s := lane0_of(o);
-      else
-        s := lane1_of(o);
-      end;
-      if s != SRC_NONE & s != SRC_CMD then
-        f := 1 - src_feed(s);
-        if head_blocked(f) then
-          if bank_of(queue[f].index[0]) = bank_of(st[l].index) then
-            return false;
-          end;
-        end;
-      end;
-    end;
-  end;
-  return true;
+  return legal(option_stage(o));
 end;
 
--- both heads first; otherwise the feeds alternate, each taking its first
--- two when it can and its head alone when it cannot
-function candidates(): choice_t;
+-- a head passed over goes first, then the command, then
+-- both heads, then the first two of one feed, then one head; a tie between
+-- the feeds goes to the feed whose turn it is
+function pick_option(): choice_t;
 var
   ok: array [option_t] of boolean;
   c: choice_t;
-  mine: option_t;
 begin
   for o: option_t do
     ok[o] := option_ok(o);
   end;
-  c.best := OPT_NONE;
-  c.alt := OPT_NONE;
-  if ok[OPT_AB] then
-    c.best := OPT_AB;
-  elsif ok[OPT_CA] | ok[OPT_CB] then
-    if ok[OPT_CA] then
-      c.best := OPT_CA;
-      if ok[OPT_CB] then
-        c.alt := OPT_CB;
-      end;
+  if waited[1] & (ok[OPT_AB] | ok[OPT_BB] | ok[OPT_B]) then
+    ok[OPT_AA] := false;
+    ok[OPT_A] := false;
+  end;
+  if waited[0] & (ok[OPT_AB] | ok[OPT_AA] | ok[OPT_A]) then
+    ok[OPT_BB] := false;
+    ok[OPT_B] := false;
+  end;
+
+  c.option := OPT_NONE;
+  c.tie := false;
+  if ok[OPT_CA] | ok[OPT_CB] then
+    c.tie := ok[OPT_CA] & ok[OPT_CB];
+    if ok[OPT_CA] & (!ok[OPT_CB] | turn = 0) then
+      c.option := OPT_CA;
     else
-      c.best := OPT_CB;
+      c.option := OPT_CB;
     end;
   elsif ok[OPT_C] then
-    c.best := OPT_C;
-  else
-    for f: feed_t do
-      mine := OPT_NONE;
-      if f = 0 then
-        if ok[OPT_AA] then mine := OPT_AA; elsif ok[OPT_A] then mine := OPT_A; end;
-      else
-        if ok[OPT_BB] then mine := OPT_BB; elsif ok[OPT_B] then mine := OPT_B; end;
-      end;
-      if mine != OPT_NONE then
-        if c.best = OPT_NONE then
-          c.best := mine;
-        else
-          c.alt := mine;
-        end;
-      end;
+    c.option := OPT_C;
+  elsif ok[OPT_AB] then
+    c.option := OPT_AB;
+  elsif ok[OPT_AA] | ok[OPT_BB] then
+    c.tie := ok[OPT_AA] & ok[OPT_BB];
+    if ok[OPT_AA] & (!ok[OPT_BB] | turn = 0) then
+      c.option := OPT_AA;
+    else
+      c.option := OPT_BB;
+    end;
+  elsif ok[OPT_A] | ok[OPT_B] then
+    c.tie := ok[OPT_A] & ok[OPT_B];
+    if ok[OPT_A] & (!ok[OPT_B] | turn = 0) then
+      c.option := OPT_A;
+    else
+      c.option := OPT_B;
     end;
   end;
   return c;
-end;
-
-function choose(c: choice_t; pick: 0..1): option_t;
-begin
-  if c.alt = OPT_NONE then
-    return c.best;
-  end;
-  if ALTERNATE_TIES = 1 then
-    if feed_first(c.best) = turn then
-      return c.best;
-    else
-      return c.alt;
-    end;
-  end;
-  if pick = 0 then
-    return c.best;
-  else
-    return c.alt;
-  end;
-end;
-
-function tied(): boolean;
-var
-  c: choice_t;
-begin
-  c := candidates();
-  return c.alt != OPT_NONE;
 end;
 
 procedure pop_queue(f: feed_t);
@@ -491,244 +533,322 @@ end;
 
 -- a write at compare leaves every other copy of the index behind
 procedure make_stale(x: index_t);
+var
+  b: bank_t;
 begin
   if TRACK_DATA = 1 then
+    b := bank_of(x);
     sram[x] := false;
-    for k: bslot_t do
-      if k < buffer[bank_of(x)].count then
-        if buffer[bank_of(x)].item[k].addr = addr_of(x) then
-          buffer[bank_of(x)].item[k].fresh := false;
+    for e: entry_t do
+      if state_bank[b].item[e].present then
+        if state_bank[b].item[e].addr = addr_of(x) then
+          state_bank[b].item[e].fresh := false;
         end;
       end;
     end;
     for l: lane_t do
-      if s2[l].valid then
-        if s2[l].index = x & !isundefined(s2[l].fresh) then s2[l].fresh := false; end;
+      if read_stage[l].valid then
+        if read_stage[l].index = x & !isundefined(read_stage[l].fresh) then
+          read_stage[l].fresh := false;
+        end;
       end;
-      if s3[l].valid then
-        if s3[l].index = x & !isundefined(s3[l].fresh) then s3[l].fresh := false; end;
+      if compare_stage[l].valid then
+        if compare_stage[l].index = x & !isundefined(compare_stage[l].fresh) then
+          compare_stage[l].fresh := false;
+        end;
       end;
-      if fwd[l].valid then
-        if fwd[l].index = x then fwd[l].fresh := false; end;
+      if result_stage[l].valid then
+        if result_stage[l].index = x then
+          result_stage[l].fresh := false;
+        end;
       end;
     end;
   end;
 end;
 
--- one clock edge: compare, sram read, drain, shift, output, host
-procedure clock(issue: stage_t; w0: boolean; w1: boolean);
+-- one clock edge: issue reads, compare, bank, shift, output
+procedure clock(issue: stage_t; w0: boolean; w1: boolean; second: boolean);
 var
-  result: array [lane_t] of boolean;
-  next_fwd: array [lane_t] of forward_t;
-  before: boolean;
+  reads: array [bank_t] of boolean;
+  head: boolean;
+  found: boolean;
+  pair: boolean;
   writes: boolean;
+  result: array [lane_t] of boolean;
+  wrote: array [lane_t] of boolean;
   pushes: 0..2;
-  wr_valid: array [bank_t] of boolean;
-  wr_addr: array [bank_t] of addr_t;
-  read_bank: array [bank_t] of boolean;
-  noread: array [lane_t] of boolean;
-  drain: array [bank_t] of 0..BUFFER;
-  merge: 0..BUFFER;
-  drained: bentry_t;
-  hit: boolean;
-  b: bank_t;
+  wv: boolean;
+  wa: addr_t;
+  wf: boolean;
+  rd: boolean;
+  free: entry_t;
+  merge: boolean;
+  merge_entry: entry_t;
+  through: boolean;
+  store: boolean;
+  drain_now: boolean;
+  allocated: array [entry_t] of boolean;
+  written: array [entry_t] of boolean;
+  drained: array [entry_t] of boolean;
+  offered: array [entry_t] of boolean;
+  hits: 0..BUFFER;
+  due: boolean;
+  due_addr: addr_t;
+  next_read: array [lane_t] of slot_t;
+  next_compare: stage_t;
+  next_result: array [lane_t] of result_t;
 begin
   if host_gap > 0 then
     host_gap := host_gap - 1;
   end;
 
-  -- compare: lane 0 of this cycle, then the last compare, then the read register
-  pushes := 0;
+  -- bank reads requested at issue; only a first head may use a ready entry
   for c: bank_t do
-    wr_valid[c] := false;
-    undefine wr_addr[c];
+    reads[c] := false;
   end;
+  for l: lane_t do
+    if issue[l].valid then
+      if l = 0 then
+        head := issue[0].kind = K_RECORD;
+      else
+        head := issue[0].kind != K_RECORD | !second;
+      end;
+      if !ahead(issue[l].index) & !(head & cached(issue[l].index)) then
+        reads[bank_of(issue[l].index)] := true;
+      end;
+    end;
+  end;
+
+  -- compare: lane 0 of this cycle, then the result registers, then the base
+  pushes := 0;
   for l: lane_t do
     undefine result[l];
+    wrote[l] := false;
   end;
   for l: lane_t do
-    if s3[l].valid then
+    if compare_stage[l].valid then
+      pair := l = 1 & compare_stage[0].valid & compare_stage[0].index = compare_stage[1].index;
       if TRACK_DATA = 1 then
-        if l = 1 & s3[0].valid & s3[0].index = s3[1].index then
-          before := result[0];
-        elsif fwd[1].valid & fwd[1].index = s3[l].index then
-          before := fwd[1].fresh;
-        elsif fwd[0].valid & fwd[0].index = s3[l].index then
-          before := fwd[0].fresh;
+        if pair then
+          found := result[0];
+        elsif result_stage[1].valid & result_stage[1].index = compare_stage[l].index then
+          found := result_stage[1].fresh;
+        elsif result_stage[0].valid & result_stage[0].index = compare_stage[l].index then
+          found := result_stage[0].fresh;
         else
-          before := s3[l].fresh;
+          found := compare_stage[l].fresh;
         end;
-        assert before "compare saw a value other than the serial model's";
+        assert found "compare saw a value other than the serial model's";
       end;
 
-      writes := s3[l].kind = K_INSTALL | (writable(s3[l]) & ((l = 0 & w0) | (l = 1 & w1)));
+      writes := (l = 0 & w0) | (l = 1 & w1);
+      wrote[l] := writes;
       if writes then
-        make_stale(s3[l].index);
+        make_stale(compare_stage[l].index);
         if TRACK_DATA = 1 then
-          if l = 1 & s3[0].valid & s3[0].index = s3[1].index then
+          if pair then
             result[0] := false;
           end;
           result[l] := true;
         end;
-        b := bank_of(s3[l].index);
-        if wr_valid[b] then
-          assert wr_addr[b] = addr_of(s3[l].index) "two lanes write two addresses of one bank";
-        end;
-        wr_valid[b] := true;
-        wr_addr[b] := addr_of(s3[l].index);
       elsif TRACK_DATA = 1 then
-        result[l] := before;
+        result[l] := found;
       end;
 
-      if s3[l].kind = K_RECORD then
+      if compare_stage[l].kind = K_RECORD then
         pushes := pushes + 1;
-      else
-        assert command.state = C_ISSUED "command result without a command";
-        command.state := C_NONE;
-        if CHECK_WAIT = 1 then
-          host_gap := HOST_GAP;
-        end;
-        undefine command.kind;
-        undefine command.index;
       end;
     end;
   end;
 
-  -- a slot that matched one in flight at issue reads nothing and takes a
-  -- forwarded value; those slots are now in the next two stages
+  -- read stage: the result two cycles ahead, else the predecessor's
+  -- value at compare, else the bank
   for l: lane_t do
-    noread[l] := false;
-    if s1[l].valid then
-      for m: lane_t do
-        if s2[m].valid then
-          if s2[m].index = s1[l].index then noread[l] := true; end;
-        end;
-        if s3[m].valid then
-          if s3[m].index = s1[l].index then noread[l] := true; end;
-        end;
+    next_compare[l] := read_stage[l];
+    if read_stage[l].valid & TRACK_DATA = 1 then
+      if FORWARD_AT_READ_REGISTER = 1 & result_stage[1].valid & result_stage[1].index = read_stage[l].index then
+        next_compare[l].fresh := result_stage[1].fresh;
+      elsif FORWARD_AT_READ_REGISTER = 1 & result_stage[0].valid & result_stage[0].index = read_stage[l].index then
+        next_compare[l].fresh := result_stage[0].fresh;
+      elsif (compare_stage[0].valid & compare_stage[0].index = read_stage[l].index)
+            | (compare_stage[1].valid & compare_stage[1].index = read_stage[l].index) then
+        undefine next_compare[l].fresh;
+      end;
+      if l = 1 & read_stage[0].valid & read_stage[0].index = read_stage[1].index then
+        undefine next_compare[l].fresh;
       end;
     end;
   end;
-  if s1[0].valid & s1[1].valid then
-    if s1[0].index = s1[1].index then
-      noread[1] := true;
-    end;
-  end;
 
-  -- sram read: a slot reads its bank unless forwarded or found in the buffer
+  -- banks: the read wins the port over the write, the write over the drain
+  for l: lane_t do
+    next_read[l] := issue_stage[l];
+  end;
   for c: bank_t do
-    read_bank[c] := false;
-  end;
-  for l: lane_t do
-    if s1[l].valid then
-      b := bank_of(s1[l].index);
-      hit := false;
-      for k: bslot_t do
-        if k < buffer[b].count then
-          if buffer[b].item[k].addr = addr_of(s1[l].index) then
-            hit := true;
-            if TRACK_DATA = 1 then
-              s1[l].fresh := buffer[b].item[k].fresh;
+    wv := write_valid(c);
+    undefine wa;
+    undefine wf;
+    if wv then
+      wa := addr_of(result_stage[write_lane(c)].index);
+      if TRACK_DATA = 1 then
+        wf := result_stage[write_lane(c)].fresh;
+      end;
+    end;
+    rd := state_bank[c].read;
+    free := free_entry(c);
+
+    merge := false;
+    undefine merge_entry;
+    if wv then
+      for e: entry_t do
+        if state_bank[c].item[e].present then
+          if state_bank[c].item[e].addr = wa then
+            merge := true;
+            merge_entry := e;
+          end;
+        end;
+      end;
+    end;
+    through := wv & !rd;
+    store := wv & !merge & rd;
+    drain_now := false;
+    if state_bank[c].drain & !rd & !wv then
+      drain_now := state_bank[c].item[state_bank[c].drain_entry].dirty;
+    end;
+    if store then
+      assert !state_bank[c].item[free].dirty "write into a full buffer";
+    end;
+
+    for e: entry_t do
+      allocated[e] := store & free = e;
+      written[e] := allocated[e];
+      if merge then
+        if merge_entry = e then written[e] := true; end;
+      end;
+      drained[e] := false;
+      if drain_now then
+        drained[e] := state_bank[c].drain_entry = e;
+      end;
+      offered[e] := state_bank[c].item[e].dirty & !drained[e];
+    end;
+
+    -- macro port
+    if through then
+      if TRACK_DATA = 1 then
+        sram[index_of(c, wa)] := wf;
+      end;
+    elsif drain_now then
+      if TRACK_DATA = 1 then
+        sram[index_of(c, state_bank[c].drain_addr)] := state_bank[c].item[state_bank[c].drain_entry].fresh;
+      end;
+    end;
+
+    -- the issue register's slots of this bank take the buffer as it stands
+    -- after this edge, else the macro when it was read
+    for l: lane_t do
+      if issue_stage[l].valid & !skips_value(l) then
+        if bank_of(issue_stage[l].index) = c then
+          undefine next_read[l].fresh;
+          hits := 0;
+          for e: entry_t do
+            if (allocated[e] & wa = addr_of(issue_stage[l].index))
+               | (!allocated[e] & state_bank[c].item[e].present
+                  & state_bank[c].item[e].addr = addr_of(issue_stage[l].index)) then
+              hits := hits + 1;
+              if TRACK_DATA = 1 & (READ_BUFFERED = 1 | !rd) then
+                if written[e] then
+                  next_read[l].fresh := wf;
+                else
+                  next_read[l].fresh := state_bank[c].item[e].fresh;
+                end;
+              end;
             end;
           end;
-        end;
-      end;
-      if noread[l] then
-        undefine s1[l].fresh;
-      elsif !hit then
-        if TRACK_DATA = 1 then
-          s1[l].fresh := sram[s1[l].index];
-        end;
-        read_bank[b] := true;
-      end;
-    end;
-  end;
-
-  -- drain the oldest entry of a bank that is not read
-  for c: bank_t do
-    drain[c] := BUFFER;
-    if !read_bank[c] then
-      for k: bslot_t do
-        if drain[c] = BUFFER & k < buffer[c].count then
-          if DRAIN_SKIPS_WRITTEN = 0 | !wr_valid[c] then
-            drain[c] := k;
-          elsif buffer[c].item[k].addr != wr_addr[c] then
-            drain[c] := k;
+          assert hits <= 1 "address buffered twice";
+          if rd & TRACK_DATA = 1 & (hits = 0 | READ_BUFFERED = 0) then
+            next_read[l].fresh := sram[issue_stage[l].index];
           end;
         end;
       end;
     end;
-  end;
 
-  -- buffer write merges by address; a drained entry leaves at the same edge
-  for c: bank_t do
-    merge := BUFFER;
-    undefine drained;
-    if drain[c] < BUFFER then
-      drained := buffer[c].item[drain[c]];
+    -- due write of the next cycle, from the read stage
+    due := false;
+    undefine due_addr;
+    if read_stage[1].valid & bank_of(read_stage[1].index) = c then
+      due := true;
+      due_addr := addr_of(read_stage[1].index);
+    elsif read_stage[0].valid & bank_of(read_stage[0].index) = c then
+      due := true;
+      due_addr := addr_of(read_stage[0].index);
     end;
-    if wr_valid[c] then
-      for k: bslot_t do
-        if k < buffer[c].count then
-          if buffer[c].item[k].addr = wr_addr[c] then
-            merge := k;
-          end;
-        end;
+
+    -- buffer and interface registers
+    state_bank[c].drain := false;
+    undefine state_bank[c].drain_entry;
+    undefine state_bank[c].drain_addr;
+    for e: entry_t do
+      if offered[e] & !state_bank[c].drain then
+        state_bank[c].drain := true;
+        state_bank[c].drain_entry := e;
+        state_bank[c].drain_addr := state_bank[c].item[e].addr;
       end;
-      if merge = BUFFER then
-        assert buffer[c].count < BUFFER "write into a full buffer";
-        buffer[c].item[buffer[c].count].addr := wr_addr[c];
+    end;
+
+    for e: entry_t do
+      if written[e] then
+        state_bank[c].item[e].dirty := !through & (MERGE_STAYS_DIRTY = 1 | allocated[e]);
         if TRACK_DATA = 1 then
-          buffer[c].item[buffer[c].count].fresh := true;
+          state_bank[c].item[e].fresh := wf;
         end;
-        buffer[c].count := buffer[c].count + 1;
-      elsif TRACK_DATA = 1 then
-        buffer[c].item[merge].fresh := true;
+      elsif drained[e] then
+        state_bank[c].item[e].dirty := false;
+      end;
+      if allocated[e] then
+        state_bank[c].item[e].present := true;
+        state_bank[c].item[e].addr := wa;
+      end;
+
+      state_bank[c].due_match[e] := false;
+      if due & state_bank[c].item[e].present then
+        state_bank[c].due_match[e] := state_bank[c].item[e].addr = due_addr;
       end;
     end;
-    if drain[c] < BUFFER then
-      assert !read_bank[c] "bank read and written in one cycle";
-      if TRACK_DATA = 1 then
-        sram[index_of(c, drained.addr)] := drained.fresh;
-      end;
-      for k: bslot_t do
-        if k >= drain[c] & k < buffer[c].count - 1 then
-          buffer[c].item[k] := buffer[c].item[k + 1];
-        end;
-      end;
-      undefine buffer[c].item[buffer[c].count - 1];
-      buffer[c].count := buffer[c].count - 1;
-    end;
+    state_bank[c].read := reads[c];
   end;
 
-  -- compare results go to the forwarding register
+  -- compare results go to the result registers
   for l: lane_t do
-    undefine next_fwd[l];
-    next_fwd[l].valid := false;
-    if s3[l].valid then
-      next_fwd[l].valid := true;
-      next_fwd[l].index := s3[l].index;
+    undefine next_result[l];
+    next_result[l].valid := false;
+    if compare_stage[l].valid then
+      next_result[l].valid := true;
+      next_result[l].kind := compare_stage[l].kind;
+      next_result[l].index := compare_stage[l].index;
+      next_result[l].wrote := wrote[l];
       if TRACK_DATA = 1 then
-        next_fwd[l].fresh := result[l];
+        next_result[l].fresh := result[l];
       end;
     end;
   end;
 
-  -- read register takes a forwarded value when it matches
-  for l: lane_t do
-    s3[l] := s2[l];
-    if s3[l].valid & FORWARD_AT_READ_REGISTER = 1 & TRACK_DATA = 1 then
-      if fwd[1].valid & fwd[1].index = s3[l].index then
-        s3[l].fresh := fwd[1].fresh;
-      elsif fwd[0].valid & fwd[0].index = s3[l].index then
-        s3[l].fresh := fwd[0].fresh;
+  -- the command is done when its result is registered
+  if result_stage[0].valid then
+    if result_stage[0].kind != K_RECORD then
+      assert command.state = C_ISSUED "command result without a command";
+      command.state := C_NONE;
+      if CHECK_WAIT = 1 then
+        host_gap := HOST_GAP;
       end;
+      undefine command.index;
     end;
   end;
+
   for l: lane_t do
-    s2[l] := s1[l];
-    s1[l] := issue[l];
-    fwd[l] := next_fwd[l];
+    result_stage[l] := next_result[l];
+    compare_stage[l] := next_compare[l];
+    read_stage[l] := next_read[l];
+    issue_stage[l] := issue[l];
   end;
 
   -- output queue
@@ -742,6 +862,11 @@ begin
 
   if issue[0].valid & issue[0].kind != K_RECORD then
     command.state := C_ISSUED;
+    undefine command.index;
+  end;
+
+  for c: bank_t do
+    read_ok[c] := read_allowed(c);
   end;
 end;
 
@@ -751,17 +876,18 @@ begin
   undefine command;
   for f: feed_t do
     queue[f].count := 0;
+    waited[f] := false;
   end;
   for w: 0..2 do
     wait[w] := 0;
   end;
   command.state := C_NONE;
   for l: lane_t do
-    empty_slot(s1[l]);
-    empty_slot(s2[l]);
-    empty_slot(s3[l]);
-    undefine fwd[l];
-    fwd[l].valid := false;
+    empty_slot(issue_stage[l]);
+    empty_slot(read_stage[l]);
+    empty_slot(compare_stage[l]);
+    undefine result_stage[l];
+    result_stage[l].valid := false;
   end;
   undefine sram;
   if TRACK_DATA = 1 then
@@ -769,14 +895,23 @@ begin
       sram[x] := true;
     end;
   end;
-  undefine buffer;
+  undefine state_bank;
   for b: bank_t do
-    buffer[b].count := 0;
+    for e: entry_t do
+      state_bank[b].item[e].present := false;
+      state_bank[b].item[e].dirty := false;
+      state_bank[b].due_match[e] := false;
+    end;
+    state_bank[b].read := false;
+    state_bank[b].drain := false;
   end;
   out_count := 0;
   out_seen := 0;
   turn := 0;
   host_gap := 0;
+  for b: bank_t do
+    read_ok[b] := true;
+  end;
 end;
 
 function free_stage(lane0: 0..INDEXES+1; lane1: 0..INDEXES): stage_t;
@@ -787,7 +922,7 @@ begin
     empty_slot(st[l]);
   end;
   if lane0 = INDEXES + 1 then
-    fill_slot(st[0], command.kind, command.index);
+    fill_slot(st[0], K_COMMAND, command.index);
   elsif lane0 > 0 then
     fill_slot(st[0], K_RECORD, lane0 - 1);
   end;
@@ -798,13 +933,12 @@ begin
 end;
 
 -- the host, the book builder and the feeds act between clock edges
-ruleset kind: kind_t; x: index_t do
+ruleset x: index_t do
   rule "host command"
-    kind != K_RECORD & command.state = C_NONE & host_gap = 0
+    HOST_COMMANDS = 1 & command.state = C_NONE & host_gap = 0
   ==>
   begin
     command.state := C_PENDING;
-    command.kind := kind;
     command.index := x;
   end;
 endruleset;
@@ -820,7 +954,8 @@ endruleset;
 
 ruleset f: feed_t; x: index_t do
   rule "record arrives"
-    FREE_ISSUE = 0 & queue[f].count < QUEUE_DEPTH
+    FREE_ISSUE = 0 & f < FEEDS & queue[f].count < QUEUE_DEPTH
+    & (SPLIT_FEEDS = 0 | x = (f + 1) % INDEXES)
   ==>
   begin
     queue[f].index[queue[f].count] := x;
@@ -828,28 +963,29 @@ ruleset f: feed_t; x: index_t do
   end;
 endruleset;
 
--- any legal issue, records of any index
-ruleset lane0: 0..INDEXES+1; lane1: 0..INDEXES; w0: boolean; w1: boolean do
+-- any legal issue, records of any index; second marks a lane 1 record that
+-- is the second entry of lane 0's feed, which always reads its bank
+ruleset lane0: 0..INDEXES+1; lane1: 0..INDEXES; w0: boolean; w1: boolean; second: boolean do
   rule "clock, free issue"
     FREE_ISSUE = 1
     & (lane1 = 0 | lane0 > 0)
+    & (!second | (lane1 > 0 & lane0 <= INDEXES & !ahead(lane1 - 1) & cached(lane1 - 1)))
     & (lane0 != INDEXES + 1 | command.state = C_PENDING)
-    & (!w0 | writable(s3[0]))
-    & (!w1 | writable(s3[1]))
+    & (!w0 | compare_stage[0].valid)
+    & (!w1 | compare_stage[1].valid)
     & legal(free_stage(lane0, lane1))
   ==>
   begin
-    clock(free_stage(lane0, lane1), w0, w1);
+    clock(free_stage(lane0, lane1), w0, w1, second);
   end;
 endruleset;
 
 -- entry queues and the pairing policy
-ruleset w0: boolean; w1: boolean; pick: 0..1 do
+ruleset w0: boolean; w1: boolean do
   rule "clock, queues"
     FREE_ISSUE = 0
-    & (!w0 | writable(s3[0]))
-    & (!w1 | writable(s3[1]))
-    & (pick = 0 | (ALTERNATE_TIES = 0 & tied()))
+    & (!w0 | compare_stage[0].valid)
+    & (!w1 | compare_stage[1].valid)
   ==>
   var
     choice: choice_t;
@@ -857,20 +993,22 @@ ruleset w0: boolean; w1: boolean; pick: 0..1 do
     p: source_t;
     q: source_t;
     issued: array [feed_t] of boolean;
+    available: array [feed_t] of boolean;
     waiting: array [0..2] of boolean;
     room_limited: boolean;
     command_active: boolean;
   begin
-    choice := candidates();
-    opt := choose(choice, pick);
+    choice := pick_option();
+    opt := choice.option;
     p := lane0_of(opt);
     q := lane1_of(opt);
     room_limited := OUT_DEPTH - out_count < records_in_flight() + 1;
     command_active := command.state != C_NONE;
-    clock(option_stage(opt), w0, w1);
+    clock(option_stage(opt), w0, w1, opt = OPT_AA | opt = OPT_BB);
 
     for f: feed_t do
       issued[f] := false;
+      available[f] := queue[f].count > 0;
     end;
     if p != SRC_NONE & p != SRC_CMD then
       issued[src_feed(p)] := true;
@@ -880,24 +1018,35 @@ ruleset w0: boolean; w1: boolean; pick: 0..1 do
       issued[src_feed(q)] := true;
       pop_queue(src_feed(q));
     end;
+    -- the mark of a passed head lasts until it issues
+    if HOLD_PASSED_MARK = 1 then
+      waited[0] := available[0] & !issued[0] & (issued[1] | waited[0]);
+      waited[1] := available[1] & !issued[1] & (issued[0] | waited[1]);
+    else
+      waited[0] := available[0] & !issued[0] & issued[1];
+      waited[1] := available[1] & !issued[1] & issued[0];
+    end;
 
     -- progress: a feed head counts the cycles it waits with output room and
     -- no command about, a command every cycle it waits
-    waiting[0] := queue[0].count > 0 & !issued[0];
-    waiting[1] := queue[1].count > 0 & !issued[1];
+    waiting[0] := available[0] & !issued[0];
+    waiting[1] := available[1] & !issued[1];
     waiting[2] := command.state = C_PENDING;
     for w: 0..2 do
       if !waiting[w] | CHECK_WAIT = 0 then
         wait[w] := 0;
-      elsif w = 2 | (!room_limited & !command_active & (ALTERNATE_TIES = 1 | opt = OPT_NONE)) then
+      elsif w = 2 | (!room_limited & !command_active) then
         assert wait[w] < WAIT_LIMIT "issue starved";
         wait[w] := wait[w] + 1;
       end;
     end;
 
-    if choice.alt != OPT_NONE & ALTERNATE_TIES = 1 then
-      turn := 1 - feed_first(opt);
+    if choice.tie then
+      if opt = OPT_CA | opt = OPT_AA | opt = OPT_A then
+        turn := 1;
+      else
+        turn := 0;
+      end;
     end;
   end;
 endruleset;
-
