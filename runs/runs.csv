@@ -9,3 +9,10 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 7,2026-12-24,synth 93091 cells,signoff probe power and ir,,,,,,110865,16420,,"feed points on bump pads only: IR VDD 12.37%, VSS 15.82%; on bump-row straps at 40 um: 1.26% (81 mW, test=model_cases activity)"
 7,2026-12-24,synth 93091 cells,signoff full (stopped at 45 min),,,,,,110865,16420,,"slack 36/36, ir, power, equiv, lvs, routing pass; structure (ahb_htrans[0]), crossings (shift reset entry), electrical (scan_en SE slew 482 ps at SS), rtl (older netlist), bench/coverage/mutants/gatesim (workload on the RTL of the time) fail"
 8,2026-12-24,synth 92089 cells,7_eco,71.3,0,4.5,4475 adjusted / 0 full,0,111866,16405,"pass: worst 53.3 ps SS, 45.8 TT, 45.0 FF","RTL with the write-through buffer and the walker fixes; six threads; the layout judged by the whole sign-off run"
+9,2026-12-24,synth 92089 cells,7_eco,80.3,0,4.9,,0,111866,16405,"pass: worst 53.3 ps SS","clean checkout of commit 560d0ea with make signoff: 7_eco.def equal, byte for byte, to a second build; sign-off FAIL on drc and lvs (make built no GDS) and record (no runs/signoff.csv), mutants 25 of 30 open"
+10,2026-12-24,synth 92089 cells,7_eco,,,5.8,,0,111891,,,"HOLD_SLACK_MARGIN 25 ps in place of 15: flow hold 5.76 ps against 5.80, 231 hold buffers in the last pass; not kept"
+11,2026-12-24,synth 91718 cells,7_eco,41.3,0,6.5,,0,110696,16256,"FAIL: 3 pins over 60 ps at SS, worst 65.4 ps at clkbuf_2_1_0_clk/A","walker S_ROOT fix; two SRAM feeds raised onto the 97.5 um net clknet_1_0_0_clk behind a BUFx24"
+12,2026-12-24,synth 91718 cells,7_eco,37.9,0,-0.6,,0,,,"FAIL: 4 pins over 60 ps at SS, worst 71.3 ps","run 11 with the 49 upper tree nets at twice the width and spacing: the wire capacitance grew more than its resistance fell; not kept"
+13,2026-12-24,synth 91718 cells,7_eco,56.5,0,6.5,,0,,,"pass: worst 57.5 ps SS, 52.8 TT, 52.4 FF","run 11 with a copy of each tree buffer that drives SRAM branches beside its own loads (6 copies); SRAM lead 50.0 ps at FF"
+14,2026-12-24,synth 92529 cells,7_eco,124.5,0,4.6,,0,111363,,"FAIL: 3 pins over 60 ps at SS, worst 62.9 ps at clkbuf_leaf_0_u_sequencer_g_bank_7__u_bank__0043_/A","final RTL (walker and sequencer fixes) with the tap copies; three gated nets of bank 7 behind an ICGx8DC span 114 um; SRAM lead 45.9 ps at FF"
+15,2026-12-24,synth 92529 cells,7_eco,124.5,0,4.6,,0,111369,,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","run 14 with the clock drive repair on the extracted wires in the ECO stage: three repeaters; 0 router violations"
