@@ -24,7 +24,10 @@ include tools/checks.mk
 # over an old build/ restarts nothing
 .PHONY: content-always
 content-always: ;
-$(CELLS_DIR).inputs/% $(SYN_DIR).inputs/%: % content-always
+$(CELLS_DIR).inputs/%: % content-always
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
+$(SYN_DIR).inputs/%: % content-always
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
 
