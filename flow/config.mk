@@ -38,6 +38,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/case_ports.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -34,6 +34,7 @@ global_route -start_incremental
 # clock drivers sized again on the extracted wires, with a tenth of the slew limit in hand
 source [file dirname [info script]]/clock_drive.tcl
 repair_clock_drive [ord::get_db_block] [expr { 0.9 * [clock_slew_limit $::env(ECO_SDC)] }] extracted
+source [file dirname [info script]]/case_ports.tcl
 
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -112,7 +112,7 @@ $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call lay
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call layout_tool,write_def.tcl,3_3_place_gp)
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call layout_hooks,release_regions.tcl)
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call layout_hooks,release_regions.tcl case_ports.tcl)
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call layout_tool,constraints.tcl,3_place)
 	$(call layout_tool,write_def.tcl,3_place)
@@ -133,7 +133,7 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(call layout_hooks
 
 # the ECO stage: timing repair on the routed database, functional mode first, then scan shift
 LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
-$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl clock_drive.tcl netlist.tcl)
+$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl clock_drive.tcl netlist.tcl case_ports.tcl)
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(call layout_logged,export ECO_FROM=6_final ECO_SDC=$(LAYOUT_SDC); $(call layout_tool,eco.tcl,7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
 $(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks,shift.sdc)
