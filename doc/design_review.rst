@@ -173,8 +173,8 @@ targets of ``make model``.
        over the table, and header-dense packets were dropped.
      - serious
      - Writes go straight to the SRAM when the bank is idle; only a write
-       that meets a read is buffered, and a read waits one cycle only when
-       it would displace a due write into a full buffer.
+       that meets a read is buffered, and a read waits only in a cycle in
+       which it would displace a due write into a full buffer.
      - ``header_dense`` and ``bank`` runs; the sequencer's unit bench
        against a serial reference; model runs ``pipeline_data``,
        ``pipeline_data_buffer2``, ``pipeline_data_banks`` and the wrong-rule

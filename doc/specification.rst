@@ -315,9 +315,10 @@ the SRAM in a cycle when the bank is not read, and only a write that meets
 a read of its bank is buffered; it drains in the next cycle without a
 read. An entry keeps its address after it drains, writes to a buffered
 address update it in place, and a record whose address is buffered takes
-the buffered value and skips the table read. A read is held back for one
-cycle only when it would displace a due write and the buffer has no free
-entry. No record holds buffer space from issue on, so a bank with many
+the buffered value and skips the table read. A read is held back only in a
+cycle in which it would displace a due write and the buffer has no free
+entry. Two such cycles can follow each other, when the write that meets a
+read takes the last entry. No record holds buffer space from issue on, so a bank with many
 addresses in flight does not stall its feed; a run of records for
 different addresses of one bank issues at full rate unless the bank is
 read in every cycle. Each bank makes one table lookup a cycle, so the
