@@ -16,3 +16,5 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 13,2026-12-24,synth 91718 cells,7_eco,56.5,0,6.5,,0,,,"pass: worst 57.5 ps SS, 52.8 TT, 52.4 FF","run 11 with a copy of each tree buffer that drives SRAM branches beside its own loads (6 copies); SRAM lead 50.0 ps at FF"
 14,2026-12-24,synth 92529 cells,7_eco,124.5,0,4.6,,0,111363,,"FAIL: 3 pins over 60 ps at SS, worst 62.9 ps at clkbuf_leaf_0_u_sequencer_g_bank_7__u_bank__0043_/A","final RTL (walker and sequencer fixes) with the tap copies; three gated nets of bank 7 behind an ICGx8DC span 114 um; SRAM lead 45.9 ps at FF"
 15,2026-12-24,synth 92529 cells,7_eco,124.5,0,4.6,,0,111369,,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","run 14 with the clock drive repair on the extracted wires in the ECO stage: three repeaters; 0 router violations"
+16,2026-12-24,synth 92529 cells,7_eco,,,,,0,111369,,"pass: worst 52.8 ps SS","clean checkout of commit d0b7c72 with make signoff SIGNOFF_RECORD=1, layout equal byte for byte to run 15; sign-off electrical FAIL: 38 SE pins over 320 ps at SS, worst 347 ps (scan_en held by case analysis, so unrepaired); stopped after rtl, with every other check that had reported passing"
+17,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit 317d0f7 (scan_en repair), make signoff SIGNOFF_RECORD=1: SIGNOFF FAIL on gatesim only (synthesized netlist from seed 2: the testbench checked hreadyout from the fourth hclk edge of hresetn against the specification's sixth); 27 checks passed; IR 1.56%, 99.2 mW; project checks and bad inputs pass"
