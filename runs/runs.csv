@@ -18,3 +18,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 15,2026-12-24,synth 92529 cells,7_eco,124.5,0,4.6,,0,111369,,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","run 14 with the clock drive repair on the extracted wires in the ECO stage: three repeaters; 0 router violations"
 16,2026-12-24,synth 92529 cells,7_eco,,,,,0,111369,,"pass: worst 52.8 ps SS","clean checkout of commit d0b7c72 with make signoff SIGNOFF_RECORD=1, layout equal byte for byte to run 15; sign-off electrical FAIL: 38 SE pins over 320 ps at SS, worst 347 ps (scan_en held by case analysis, so unrepaired); stopped after rtl, with every other check that had reported passing"
 17,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit 317d0f7 (scan_en repair), make signoff SIGNOFF_RECORD=1: SIGNOFF FAIL on gatesim only (synthesized netlist from seed 2: the testbench checked hreadyout from the fourth hclk edge of hresetn against the specification's sixth); 27 checks passed; IR 1.56%, 99.2 mW; project checks and bad inputs pass"
+18,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit 8547222, make signoff SIGNOFF_RECORD=1: SIGNOFF PASS (28 passed, 6 not applicable), project checks and bad inputs pass; layout equal byte for byte to run 17; IR 1.56%, 99.2 mW"
