@@ -13,3 +13,6 @@ sim_four_state = $(SIM_EXE) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) $(if
 # The kit's cell models have zero-delay specify blocks only, so these are switched off. Without delays a flop
 # behind clock buffers or a clock gate still takes the data of before the edge in this simulator.
 sim_netlist = $(SIM_EXE) sim -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) $(if $(3),-I $(3)) --top $(1) $(2)
+
+# one run of the top-level testbench on RTL, $(1) test, $(2) files
+sim_bench = $(SIM_EXE) sim --seed $(SIM_SEED) --threads 1 --top mdd_tb $(2) +test=$(1)
