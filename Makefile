@@ -16,6 +16,7 @@ include tools/checks.mk
 -include flow/layout.mk
 -include model/model.mk
 
+.PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
@@ -91,6 +92,38 @@ check-cells-bad: $(CELLS_DIR)/dont_use.txt $(SYN_DIR)/mdd.v
 	grep -q "^SLVT share .* is over 25%" $(CELLS_BAD_DIR)/slvt.txt
 	grep -q "^off the list 0 instances" $(CELLS_BAD_DIR)/slvt.txt
 	@echo "check-cells-bad: the off-list cells and the SLVT share fail as they should"
+
+# extractor trial: synthesis and the header-dense and workload runs at other extractor counts, with the flow's
+# settings unchanged; the trial copies the RTL and changes only the top's default
+TRIAL_COUNTS ?= 1 3
+TRIAL_TESTS = header_dense workload
+TRIAL_DIR = build/trial
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+extractor-trial: $(CELLS_DIR)/dont_use.txt
+	@rm -f $(TRIAL_DIR)/summary.txt
+	@for count in $(TRIAL_COUNTS); do \
+	  dir=$(TRIAL_DIR)/x$$count; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	  sed -i "s/parameter int EXTRACTORS = 2$$/parameter int EXTRACTORS = $$count/" $$dir/rtl/mdd.sv; \
+	  grep -q "parameter int EXTRACTORS = $$count$$" $$dir/rtl/mdd.sv || { echo "trial: FAIL no EXTRACTORS default in mdd"; exit 1; }; \
+	  files="$(addprefix $$dir/,$(RTL_FILES))"; \
+	  $(MAKE) --no-print-directory synth SYN_DIR=$$dir/syn RTL_FILES="$$files" > $$dir/synth.log 2>&1 \
+	    || { tail -5 $$dir/synth.log; echo "trial: FAIL synthesis at $$count"; exit 1; }; \
+	  totals=$$(awk -F'\t' '$$1 == "all" { print $$2 " cells, " $$3 " flops" }' $$dir/syn/units.tsv); \
+	  test -n "$$totals" || { echo "trial: FAIL no totals in $$dir/syn/units.tsv"; exit 1; }; \
+	  for test in $(TRIAL_TESTS); do \
+	    $(call sim_bench,$$test,$$files $(BENCH_FILES)) > $$dir/$$test.log 2>&1; \
+	    verdict=$$(grep -h "^BENCH " $$dir/$$test.log | tail -n 1); \
+	    test -n "$$verdict" || { echo "trial: FAIL no verdict in $$dir/$$test.log"; exit 1; }; \
+	    result=$$(grep -h "^test $$test:" $$dir/$$test.log | tail -n 1); \
+	    echo "extractors $$count: $$totals; $$result; $$verdict" | tee -a $(TRIAL_DIR)/summary.txt; \
+	  done; \
+	done
+
+# placed instances of the final layout by class, against the specification's size
+layout-size:
+	@test -s $(LAYOUT_RESULTS)/7_eco.def || { echo "layout-size: FAIL no $(LAYOUT_RESULTS)/7_eco.def"; exit 1; }
+	$(PYTHON) scripts/placed_classes.py $(LAYOUT_RESULTS)/7_eco.def --report $(LAYOUT_REPORTS)/placed_classes.txt
 
 # sign-off configuration
 signoff-validate:
@@ -272,7 +305,7 @@ ci:
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
-LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
 CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
