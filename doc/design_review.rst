@@ -50,8 +50,9 @@ targets of ``make model``.
      - serious
      - The extractor count is chosen by the sustained header-dense run
        first, then by size.
-     - ``header_dense`` run; the count and its trial are recorded in the
-       runs
+     - ``make extractor-trial`` (runs 20 and 21): one extractor a feed
+       drops 18 of 110 header-dense packets on each feed, two and three
+       lose none, so the count is two
    * - R5
      - A core reset alone leaves the core side of the bridge toggles out
        of step with the fabric side.

@@ -51,8 +51,10 @@ Targets
      - at most 13 cycles from an entry's last beat to its record, without
        bank conflict
    * - size
-     - about 50,000 placed instances (fill, decap and tap cells not
-       counted) and 18 SRAM macros, with a ceiling of 100,000 instances
+     - 92,511 cells at synthesis and 111,410 placed instances (fill,
+       decap and tap cells not counted) with two extractors a feed, and
+       18 SRAM macros; the estimate before the RTL was about 50,000
+       placed instances (section Size and extractor count)
    * - outline
      - a 1.4:1 rectangle, long side west to east, at 50% utilization at
        the floorplan, fixed at RTL freeze
@@ -675,33 +677,116 @@ section IR drop.
 Size and extractor count
 ------------------------
 
+``EXTRACTORS`` is chosen by throughput first. A count is accepted only if
+the header-dense run and the sustained workload run lose no entry at that
+count. Among the counts that pass, the smallest is kept. Entries arrive at
+fewer than one a cycle, because headers take input bytes too, so the
+arrival rate alone does not rule out one extractor a feed. The trial
+(``make extractor-trial``, runs 20 and 21) synthesized the RTL at one and
+three extractors with the flow's settings unchanged and ran both runs at
+each count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extractors a feed
+     - cells
+     - flops
+     - header-dense run
+     - workload run
+   * - 1
+     - 80,251
+     - 22,006
+     - 18 of 110 packets dropped on each feed, 14,400 of 15,840 records
+     - no loss, 103.14 Gb/s
+   * - 2 (the design)
+     - 92,511
+     - 22,992
+     - no loss
+     - no loss, 103.14 Gb/s
+   * - 3
+     - 114,232
+     - 23,978
+     - no loss
+     - no loss, 103.14 Gb/s
+
+One extractor a feed loses entries, so the count is two. The size of the
+design at that count replaces the estimate that the plan made before the
+RTL existed. The synthesized cells of each unit (run 19, the same netlist
+as run 18) against that estimate:
+
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells, estimate
-   * - two feed inputs and walkers
-     - 9,000
-   * - four extractors
-     - 20,000
+     - cells, synthesized
+     - flops
+   * - two feed inputs, walkers and four extractors
+     - 29,000
+     - 38,020
+     - 6,574
    * - two entry queues
      - 5,000
+     - 16,531
+     - 6,098
    * - sequencer and bank interfaces
      - 8,000
-   * - records, capture, bridge, registers
+     - 19,949
+     - 4,707
+   * - records, capture, bridge, registers and reset synchronizers
      - 7,000
+     - 15,975
+     - 5,613
+   * - top-level glue
+     - 0
+     - 2,036
+     - 0
    * - total at synthesis
      - 49,000
+     - 92,511
+     - 22,992
 
-Repair buffers and the clock tree come on top of the synthesized count.
-``EXTRACTORS`` is chosen by throughput first. A count is accepted only if
-the sustained line-rate run with header-dense packets loses no entry at
-that count. One extractor per feed takes at most one 16-byte entry per
-cycle, which is the arrival rate, so it cannot make up a header cycle and
-fails that run. Among the counts that pass, the one whose placed design
-lies nearest 50,000 instances, counted without fill, decap and tap cells,
-is kept. The sign-off configuration allows 100,000 instances, twice the
-estimate, as a ceiling.
+The estimate counted logic and left out the storage that the pipeline
+needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
+1,942 and the two capture stages 1,104. Every flop is a scan flop, which
+on ASAP7 has an inverted output only. The placed instances of the final
+layout by class (``make layout-size``, run 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+   * - logic
+     - 63,243
+   * - flops and the lockup latch
+     - 22,993
+   * - inverters on flop outputs
+     - 3,795
+   * - clock gates
+     - 1,187
+   * - clock tree
+     - 1,801
+   * - port buffers
+     - 1,696
+   * - hold buffers
+     - 7,685
+   * - other repair buffers
+     - 9,010
+   * - placed instances
+     - 111,410
+   * - SRAM macros
+     - 18
+   * - tap cells (not counted)
+     - 3,003
+   * - decap and fill cells (not counted)
+     - 124,585
+
+The 111,410 placed instances that sign-off reports count neither the tap
+cells nor the macros, decap and fill. The limits bound the synthesized
+netlist by ``cells`` (100,000), and the sign-off size check allows 1.5
+times that figure. They set no ceiling on placed instances.
 
 Cell list and Vt
 ----------------

@@ -19,3 +19,6 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 16,2026-12-24,synth 92529 cells,7_eco,,,,,0,111369,,"pass: worst 52.8 ps SS","clean checkout of commit d0b7c72 with make signoff SIGNOFF_RECORD=1, layout equal byte for byte to run 15; sign-off electrical FAIL: 38 SE pins over 320 ps at SS, worst 347 ps (scan_en held by case analysis, so unrepaired); stopped after rtl, with every other check that had reported passing"
 17,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit 317d0f7 (scan_en repair), make signoff SIGNOFF_RECORD=1: SIGNOFF FAIL on gatesim only (synthesized netlist from seed 2: the testbench checked hreadyout from the fourth hclk edge of hresetn against the specification's sixth); 27 checks passed; IR 1.56%, 99.2 mW; project checks and bad inputs pass"
 18,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit 8547222, make signoff SIGNOFF_RECORD=1: SIGNOFF PASS (28 passed, 6 not applicable), project checks and bad inputs pass; layout equal byte for byte to run 17; IR 1.56%, 99.2 mW"
+19,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,,,"make synth layout-gds views of commit 6354548 on a new machine: 7_eco.def equal byte for byte to runs 17 and 18 (SHA-256 d4a91e9e...); make layout-size: 111,410 placed instances without 3,003 taps, 18 macros and 124,585 decap and fill cells"
+20,2026-12-24,synth 80251 cells (1 extractor a feed),synth,,,,,,,18156,,"make extractor-trial: 22,006 flops; header_dense BENCH FAIL, 18 of 110 packets dropped on each feed (14,400 of 15,840 records); workload BENCH PASS at 103.14 Gb/s"
+21,2026-12-24,synth 114232 cells (3 extractors a feed),synth,,,,,,,21320,,"make extractor-trial: 23,978 flops; header_dense and workload BENCH PASS, 103.14 Gb/s; two extractors a feed stay"
