@@ -22,3 +22,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 19,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,,,"make synth layout-gds views of commit 6354548 on a new machine: 7_eco.def equal byte for byte to runs 17 and 18 (SHA-256 d4a91e9e...); make layout-size: 111,410 placed instances without 3,003 taps, 18 macros and 124,585 decap and fill cells"
 20,2026-12-24,synth 80251 cells (1 extractor a feed),synth,,,,,,,18156,,"make extractor-trial: 22,006 flops; header_dense BENCH FAIL, 18 of 110 packets dropped on each feed (14,400 of 15,840 records); workload BENCH PASS at 103.14 Gb/s"
 21,2026-12-24,synth 114232 cells (3 extractors a feed),synth,,,,,,,21320,,"make extractor-trial: 23,978 flops; header_dense and workload BENCH PASS, 103.14 Gb/s; two extractors a feed stay"
+22,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,,111410,,,"signoff --only slack on the layout of run 19: hold +16.8 SS, +7.1 TT, +3.0 FF in func and shift; worst FF paths: scan_in[2] into a chain head SI at +3.0, ahb_haddr[2..5] at +5.4 to +6.1, clk queue shifts from +7.7; no flow change"
