@@ -46,6 +46,14 @@ views:
 	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$$corner.log); \
 	done
 
+	@# the committed copies name the make target that wrote them, so the writer's own header line is replaced
+	sed -i '1s|^# generated-by:.*|# written by make views from $(VIEWS_STAGE).odb|' $(views_out)/mdd.lef
+	for corner in $(VIEWS_CORNERS); do \
+	  sed -i '1s|^/\* generated-by:.*|/* written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef */|' $(views_out)/mdd_$$corner.lib; \
+	done
+	@! grep -l "generated-by" $(views_out)/mdd.lef $(foreach corner,$(VIEWS_CORNERS),$(views_out)/mdd_$(corner).lib) \
+	  || { echo "views FAIL: a writer's header is left in a committed view"; exit 1; }
+
 	@# read back
 	@$(call views_check,views_check.tcl,$(views_out)/logs/check.log)
 	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist.log,VIEWS_NETLIST=$(views_out)/mdd.v VIEWS_SUPPLY=0)

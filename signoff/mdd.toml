@@ -546,3 +546,12 @@ build = "python3 tests/faults/offlist_eco.py build/pnr/results/asap7/mdd/base/7_
 command = "make check-cells DESIGN=build/pnr/results/asap7/mdd/base/7_eco.def"
 says = "off the list 1 instances"
 needs = ["build/pnr/results/asap7/mdd/base/7_eco.def"]
+
+# hand-off views that integration reads without a build
+[[rebuilt]]
+committed = "views/mdd.lef"
+built = "build/views/mdd.lef"
+
+[[rebuilt]]
+committed = "views/mdd_*.lib"
+built = "build/views/mdd_*.lib"
