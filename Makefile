@@ -319,9 +319,9 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 
-# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed
+# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed; SIGNOFF_RELEASE=1 adds the release bars
 signoff-full:
-	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_FULL_OUT)
+	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) --out $(SIGNOFF_FULL_OUT)
 
 # outside CI: the whole rebuild, the sign-off command, then the project's own scripts
 signoff: build
