@@ -1,14 +1,14 @@
-# timing views of one corner: every Vt of the kit's cells, then the SRAMs
-proc read_corner_libraries {corner} {
+# timing views of one corner: every Vt of the kit's cells, then the SRAMs; with -corner NAME, into that corner
+proc read_corner_libraries {corner args} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach family {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]] 0]
+      read_liberty {*}$args [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]] 0]
     }
   }
-  read_liberty $lib_dir/fakeram7_256x34.lib
-  read_liberty $lib_dir/fakeram7_256x32.lib
+  read_liberty {*}$args $lib_dir/fakeram7_256x34.lib
+  read_liberty {*}$args $lib_dir/fakeram7_256x32.lib
 }
 
 proc read_layout_lefs {} {

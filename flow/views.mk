@@ -1,6 +1,7 @@
 VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
 VIEWS_STAGE ?= 7_eco
 VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
 VIEWS_CELLS = $(DONT_USE_LIST) $(dir $(DONT_USE_LIST))vt_counts.tsv
 VIEWS_SDCS = $(LAYOUT_ROOT)/constraints/func.sdc $(LAYOUT_ROOT)/constraints/shift.sdc
 VIEWS_INPUTS = $(addprefix $(LAYOUT_RESULTS)/$(VIEWS_STAGE).,odb def v gds spef) $(VIEWS_SDCS) $(VIEWS_CELLS)
@@ -32,19 +33,25 @@ views:
 	@# layout, netlist, constraints and cell list as they are
 	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).gds $(views_out)/mdd.gds
 	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).v $(views_out)/mdd.v
-	cp $(VIEWS_SDCS) $(VIEWS_CELLS) $(views_out)/
+	cp $(VIEWS_CELLS) $(views_out)/
+	rm -f $(views_out)/func.sdc $(views_out)/shift.sdc $(addprefix $(views_out)/mdd_,$(addsuffix .lib,$(VIEWS_CORNERS)))
 	@# The kit has one set of extraction rules, so each corner gets the same parasitics.
 	for corner in $(VIEWS_CORNERS); do cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).spef $(views_out)/mdd_$$corner.spef; done
 
-	@# The model is written without the inputs' driving cell, so that the clock port's driver counts into no arc.
-	sed '/^[[:space:]]*set_driving_cell/d' $(LAYOUT_ROOT)/constraints/func.sdc > $(views_out)/work/func_model.sdc
-	@! grep -n set_driving_cell $(views_out)/work/func_model.sdc || { echo "views FAIL: driving cell left in the model's constraints"; exit 1; }
+	@# resolved constraints of each mode, and the copy that the models are written from
+	@for mode in $(VIEWS_MODES); do \
+	  $(call views_logged,$(views_env) VIEWS_MODE=$$mode VIEWS_PROJECT_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc \
+	    VIEWS_SDC_OUT=$(views_out)/mdd_$$mode.sdc VIEWS_MODEL_SDC_OUT=$(views_out)/work/$${mode}_model.sdc; \
+	    $(call layout_tool,views_sdc.tcl,$(VIEWS_STAGE)),$(views_out)/logs/sdc_$$mode.log); \
+	  ! grep -n '^source\|^set_driving_cell' $(views_out)/work/$${mode}_model.sdc || { echo "views FAIL: $$mode model constraints"; exit 1; }; \
+	  ! grep -n '^source\|at_mean_arrival' $(views_out)/mdd_$$mode.sdc || { echo "views FAIL: mdd_$$mode.sdc sources a file"; exit 1; }; \
+	 done
 
 	@$(call views_logged,$(views_env); $(call layout_tool,views_abstract.tcl,$(VIEWS_STAGE)),$(views_out)/logs/abstract.log)
-	@for corner in $(VIEWS_CORNERS); do \
-	  $(call views_logged,$(views_env) VIEWS_CORNER=$$corner VIEWS_SDC=$(views_out)/work/func_model.sdc; \
-	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$$corner.log); \
-	done
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  $(call views_logged,$(views_env) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner; \
+	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$${mode}_$$corner.log); \
+	done; done
 
 	@# read back
 	@$(call views_check,views_check.tcl,$(views_out)/logs/check.log)
@@ -55,16 +62,17 @@ views:
 	  $(views_row) file view corner source; \
 	  $(views_row) mdd.gds GDS all $(VIEWS_STAGE).gds; \
 	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb, write_abstract_lef"; \
-	  for corner in $(VIEWS_CORNERS); do \
-	    $(views_row) mdd_$$corner.lib Liberty $$corner "$(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef, func.sdc without set_driving_cell"; \
-	  done; \
+	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    $(views_row) mdd_$${mode}_$$corner.lib Liberty $$corner "$(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef, $${mode}_model.sdc"; \
+	  done; done; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    $(views_row) mdd_$$corner.spef SPEF $$corner "$(VIEWS_STAGE).spef"; \
 	  done; \
 	  $(views_row) mdd.v netlist all $(VIEWS_STAGE).v; \
 	  $(views_row) mdd_lvs.v "LVS netlist" all "$(VIEWS_STAGE).odb, write_verilog -include_pwr_gnd"; \
-	  $(views_row) func.sdc SDC all constraints/func.sdc; \
-	  $(views_row) shift.sdc SDC all constraints/shift.sdc; \
+	  for mode in $(VIEWS_MODES); do \
+	    $(views_row) mdd_$$mode.sdc SDC all "constraints/$$mode.sdc resolved on $(VIEWS_STAGE).odb"; \
+	  done; \
 	  $(views_row) dont_use.txt "cell list" all $(call views_source,$(DONT_USE_LIST)); \
 	  $(views_row) vt_counts.tsv "Vt counts" all $(call views_source,$(dir $(DONT_USE_LIST))vt_counts.tsv); \
 	} > $(views_out)/manifest.txt

@@ -91,7 +91,7 @@ close $out
 # timing models, one a corner
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/mdd_$corner.lib
+  read_liberty -corner $corner $views/mdd_func_$corner.lib
 }
 read_verilog $top_file
 link_design views_top
@@ -99,7 +99,7 @@ link_design views_top
 # the same pins, in the same directions, in the abstract and in each model
 foreach corner $corners {
   set model_pins {}
-  foreach pin [get_lib_pins mdd_$corner/mdd/*] {
+  foreach pin [get_lib_pins mdd_func_$corner/mdd/*] {
     dict set model_pins [get_name $pin] [get_property $pin direction]
   }
   foreach name $signal_pins {
