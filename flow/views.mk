@@ -55,10 +55,10 @@ views:
 
 	@# the committed copies name the make target that wrote them, so the writer's own header line is replaced
 	sed -i '1s|^# generated-by:.*|# written by make views from $(VIEWS_STAGE).odb|' $(views_out)/mdd.lef
-	for corner in $(VIEWS_CORNERS); do \
-	  sed -i '1s|^/\* generated-by:.*|/* written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef */|' $(views_out)/mdd_$$corner.lib; \
-	done
-	@! grep -l "generated-by" $(views_out)/mdd.lef $(foreach corner,$(VIEWS_CORNERS),$(views_out)/mdd_$(corner).lib) \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  sed -i '1s|^/\* generated-by:.*|/* written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef */|' $(views_out)/mdd_$${mode}_$$corner.lib; \
+	done; done
+	@! grep -l "generated-by" $(views_out)/mdd.lef $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(views_out)/mdd_$(mode)_$(corner).lib)) \
 	  || { echo "views FAIL: a writer's header is left in a committed view"; exit 1; }
 
 	@# read back

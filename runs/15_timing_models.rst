@@ -4,11 +4,7 @@ Run 15: timing models and hand-off constraints
 The timing models of the hand-off views were written from a copy of
 ``constraints/func.sdc`` without its ``set_driving_cell`` line. The model
 writer of the layout tool keeps no exception that names a ``-to`` or
-``-through`` point, and says so in every model log::
-
-  [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
-
-The reset exceptions were therefore lost, and ``rst_n`` had a setup and a
+``-through`` point, and warns of it in every model log. The reset exceptions were therefore lost, and ``rst_n`` had a setup and a
 hold arc against ``clk``, and ``hresetn`` against both clocks, although
 each enters only the first stage of a synchronizer. No model was written
 for shift mode, and the hand-off SDC files were plain copies of the
@@ -76,7 +72,8 @@ Commands
 
   make views LAYOUT_THREADS=2
 
-The views were written from a copy of the layout of sign-off run 18.
+The views were written from a copy of the layout of run 19, which is equal
+byte for byte to that of sign-off run 18.
 The log is ``build/views/logs/sdc_MODE.log`` and
 ``build/views/logs/timing_MODE_CORNER.log``.
 
@@ -90,5 +87,5 @@ project's constraints were not run, for lack of time. The claim that the
 exceptions left out by the writer touch no port path therefore rests on
 their endpoints, which are register pins, and on the ``-from`` clocks of
 the toggle exceptions, which could in principle also launch from an AHB
-input. Whether writing the views twice gives identical files was not
-checked.
+input. Writing the views twice from the same layout gave identical
+files (the LEF, the six models and the two SDC files).
