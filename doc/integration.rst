@@ -66,8 +66,10 @@ older than the database, or when a step or its read back fails.
      - the abstract of the routed block: 247.104 by 177.66 um, signal
        pins on M4, M5 and M6 as routed, ``VDD`` and ``VSS`` on the M9
        straps, obstructions on M1 to M9
-   * - ``mdd_slow.lib``, ``mdd_typical.lib``, ``mdd_fast.lib``
-     - the timing model at the SS, TT and FF corners of the kit
+   * - ``mdd_func_slow.lib``, ``mdd_func_typical.lib``, ``mdd_func_fast.lib``
+     - the timing model of functional mode at the SS, TT and FF corners
+   * - ``mdd_shift_slow.lib``, ``mdd_shift_typical.lib``, ``mdd_shift_fast.lib``
+     - the timing model of scan shift at the same corners
    * - ``mdd_slow.spef``, ``mdd_typical.spef``, ``mdd_fast.spef``
      - the parasitics of the routed block
    * - ``mdd.v``
@@ -76,33 +78,37 @@ older than the database, or when a step or its read back fails.
    * - ``mdd_lvs.v``
      - the same netlist with the ``VDD`` and ``VSS`` ports and the supply
        pins of every cell, for LVS
-   * - ``func.sdc``, ``shift.sdc``
-     - the constraints that the block was closed with, one file a mode
+   * - ``mdd_func.sdc``, ``mdd_shift.sdc``
+     - the constraints that the block was closed with, one file a mode,
+       resolved on the routed block so that they source no file
    * - ``dont_use.txt``, ``vt_counts.tsv``
      - the yield-approved cell list and its counts for each threshold
        voltage
 
 Each timing model is written in a session of its own, with only that
 corner's cell libraries loaded, from the extracted parasitics and the
-``func`` constraints, so that no other corner's delays can reach it. The
-constraints are read from a copy without the ``set_driving_cell`` line, so
-that the driver of the clock port counts into no arc. The SRAMs have a
+mode's resolved constraints, so that no other corner's delays can reach it.
+Those constraints leave out ``set_driving_cell``, so that the driver of the
+clock port counts into no arc. The SRAMs have a
 typical view only, which serves at every corner. The setup and hold values
 carry the block's own 5% derate, while the clock-to-output
 arcs and the clock insertion delays are nominal, so the chip's cell
-derate applies to them. No model is written for shift mode.
+derate applies to them.
 
-The model leaves out every path exception that names a ``-to`` or
-``-through`` point. The reset inputs therefore have setup and hold
-checks, ``rst_n`` against ``clk`` and ``hresetn`` against both clocks, although each enters a synchronizer. The
-chip should treat them as asynchronous, as described under Resets.
+The model writer keeps no path exception that names a ``-to`` or
+``-through`` point. Each exception from a reset port is therefore given to
+it as a false path from that port, so ``rst_n`` and ``hresetn`` carry no
+arc, and the chip must treat them as asynchronous, as described under
+Resets. The bridge's crossing exceptions end on registers inside the block
+and are left out. The models have not been compared with the block's own
+timing for each port group.
 
 The parasitics come from the ECO stage's extraction with the kit's
 extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The kit
 gives one set of rules, so the three SPEF files are the same and the
 corners differ only in their cell libraries.
 
-The read back loads the LEF and the three models into a fresh session and
+The read back loads the LEF and the three functional models into a fresh session and
 checks that the abstract and every model have the same pins in the same
 directions. With the models in place of the block, it then reports the
 ``clk`` to ``rec_valid[0]`` arc and the setup and hold of
