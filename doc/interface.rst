@@ -250,9 +250,7 @@ counted once in ``DROPPED``, when any of these holds:
 Records made from the packet before the point of the fault are delivered.
 ``MESSAGES`` counts each message whose header the walker took before the
 fault, and ``UNKNOWN`` each unknown message among them. No header after the
-fault is counted. For the faults of the packet's own contents, the point
-of the fault is fixed by the packet, so the counts are too. For a packet
-that falls eight beats behind, the point depends on how many walker cycles
+fault is counted. For a packet that falls eight beats behind, the point depends on how many walker cycles
 each message, group and schema read takes, which this specification does
 not give cycle by cycle, so the counts of such a packet are not determined
 at the ports and can be checked only within bounds.
