@@ -10,41 +10,39 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** The figures below come from run 23 ([runs/17_release_run23.rst](runs/17_release_run23.rst)): `make signoff
-SIGNOFF_RELEASE=1` in a clean checkout of commit eadd658, which synthesized the RTL to 92,511 cells, placed,
-clock-tree built, routed and repaired it by the scripted ECO stage, wrote the GDS and the hand-off views, ran the
-whole `signoff run signoff/mdd.toml --release` and then the project's own checks. Its layout is equal byte for byte
-to that of run 18, the last run that gave SIGNOFF PASS. When this was written run 23 had not finished: 21 checks
-had passed and none had failed, and the timing audits, gate-level simulation, DRC, mutants, faults, goals and
-record check had not reported. Figures of checks that had not reported come from run 18 on the same layout
-and are marked so. The size is no longer held open: the extractor trial settled the count at two and the
-specification now gives the measured size.
+**Status.** Signed off. The figures below come from run 23 ([runs/17_release_run23.rst](runs/17_release_run23.rst)):
+`make signoff SIGNOFF_RELEASE=1` in a clean checkout of commit eadd658, which synthesized the RTL to 92,511 cells,
+placed, clock-tree built, routed and repaired it by the scripted ECO stage, wrote the GDS and the hand-off views,
+ran the whole `signoff run signoff/mdd.toml --release` and then the project's own checks. The sign-off command gave
+SIGNOFF PASS with the release bars (31 checks passed, 3 not applicable), with nothing pending, and every project check passed on the design and failed on its bad input.
+Release 1.0 is that commit, eadd658. Its layout is equal byte for byte to that of run 18. The open items below
+are weaknesses of the verification and of the hand-off views that sign-off does not judge.
 
 ## Targets and results
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +139.0 ps at SS (clk), met at TT and FF; the same in shift mode | sign-off slack, run 23 (passed), figures of run 18 on the same layout |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +16.8 ps at SS, +3.0 ps at FF | sign-off slack, run 23 (passed), figures of run 18 on the same layout |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 23 (passed), figures of run 18 on the same layout |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; port registers within 30 ps of the mean arrival | sign-off sdc and clocks, run 18 (not yet reported by run 23) |
-| clock-path slew | 60 ps | worst 52.8 ps SS, 44.0 ps TT, 41.9 ps FF | `make layout-clock-slew`, run 18 (not yet reported by run 23) |
-| SRAM clock lead at FF | at least 40 ps | 45.9 ps smallest | `make layout-clock-arrival`, run 18 (not yet reported by run 23) |
-| SLVT share | <= 25% of instances | 3.3% (LVT 6.2%, RVT 90.5%) | `scripts/check_cells.py` on the routed DEF, run 18 (not yet reported by run 23) |
-| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 18 (not yet reported by run 23) |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.56% (10.9 mV) at 99.2 mW of the workload | sign-off power and ir, run 23 (passed), figures of run 18 on the same layout |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +139.0 ps at SS (clk), met at TT and FF; the same in shift mode | sign-off slack, run 23 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +16.8 ps at SS, +3.0 ps at FF | sign-off slack, run 23 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 23 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; port registers within 30 ps of the mean arrival | sign-off sdc and clocks, run 23 |
+| clock-path slew | 60 ps | worst 52.8 ps SS, 44.0 ps TT, 41.9 ps FF | `make layout-clock-slew`, run 23 |
+| SRAM clock lead at FF | at least 40 ps | 45.9 ps smallest | `make layout-clock-arrival`, run 23 |
+| SLVT share | <= 25% of instances | 3.3% (LVT 6.2%, RVT 90.5%) | `scripts/check_cells.py` on the routed DEF, run 23 |
+| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 23 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.56% (10.9 mV) at 99.2 mW of the workload | sign-off power and ir, run 23 |
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 23 |
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 23 |
 | scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | scan stitching report; `make check-scan` |
 | throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload` |
 | decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency` |
 | capture bus | exactly two cycles | two cycles in every state, resets included | bench runs |
-| coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | sign-off coverage, run 23 (passed), figures of run 18 on the same layout |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants, run 18 (not yet reported by run 23) |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | `signoff run --only faults` on the build of run 19 with the faults of commit 30ed878; not yet reported by run 23 |
+| coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | sign-off coverage, run 23 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants, run 23 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 23 |
 | hand-off views | equal to a fresh build | LEF and timing models in [views/](views/README.rst) | sign-off rebuilt, run 23 (release views) |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 111,410 placed instances without taps, decap and fill | sign-off size and placement, run 23; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations; DRC and LVS pass | sign-off routing and drc, run 18 (not yet reported by run 23) |
+| routing | no violation | 0 router violations; DRC and LVS pass | sign-off routing and drc, run 23 |
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
@@ -76,7 +74,7 @@ bad input, which `make checks-bad` repeats.
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
-project has no check of its own for them. The insertion delay is reported, with no limit: in run 18 (the same layout as run 23) the clk
+project has no check of its own for them. The insertion delay is reported, with no limit: in run 23 the clk
 registers are clocked 344 to 420 ps after the port at SS and 196 to 244 ps at FF, and the 102 hclk registers
 89 to 91 ps and 46 to 49 ps.
 
