@@ -151,12 +151,21 @@ module state_bank (
     end
   end
 
+`ifndef SYNTHESIS
+  // the flags start at random in simulation, so the check holds only from the end of the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
   // the issue check leaves an entry for every store
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!store || (free & dirty_q) == 4'd0);
     end
   end
+`endif
 
   assign offered = dirty_q & ~drained;
 
