@@ -54,7 +54,8 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 12 \
   -root_buf BUFx12f_ASAP7_75t_R -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R"
 export SRAM_CLOCK_LEAD = 0.045
-export HOLD_SLACK_MARGIN = 0.015
+# repair margins are in the constraints' time unit, which is ps on this kit
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.0
 export CONSTRAINTS_SDC = $(LAYOUT_SDC)
 
