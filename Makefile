@@ -19,7 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
-.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
+.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
 # over an old build/ restarts nothing
@@ -281,8 +281,24 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	grep -q "^clock arrival FAIL: fast corner, 18 SRAMs" $(CLOCK_BAD_DIR)/check.txt
 	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
 
+# the views' netlist check on the netlist with its taps, decap and fill given as the one without them, and the
+# Vt count check on the counts of the final stage against the DEF of the stage before the ECO
+VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
+
+check-views-bad: $(CELLS_DIR)/dont_use.txt
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	test -s $(VIEWS_DIR)/mdd_physical.v -a -s $(VIEWS_DIR)/vt_counts.tsv || { echo "check-views-bad: FAIL run make views first"; exit 1; }
+	! ( export VIEWS_NETLIST=$(abspath $(VIEWS_DIR))/mdd_physical.v VIEWS_SUPPLY=0 VIEWS_PHYSICAL=0; \
+	  $(call layout_tool,views_netlist.tcl,$(VIEWS_STAGE)) ) > $(VIEWS_BAD_DIR)/netlist.log 2>&1
+	grep -q "^views FAIL: [0-9]* physical-only instances in .*mdd_physical.v$$" $(VIEWS_BAD_DIR)/netlist.log
+	! $(PYTHON) scripts/check_vt_counts.py $(LAYOUT_RESULTS)/6_final.def --cells $(CELLS_DIR) \
+	  --vt-counts $(VIEWS_DIR)/vt_counts.tsv --cell-counts $(VIEWS_DIR)/cells.tsv > $(VIEWS_BAD_DIR)/vt_counts.txt 2>&1
+	grep -q "^vt counts FAIL: [0-9]* figures differ" $(VIEWS_BAD_DIR)/vt_counts.txt
+	@echo "check-views-bad: the physical cells in the logic netlist and the counts of another stage fail as they should"
+
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \

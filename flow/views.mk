@@ -2,7 +2,7 @@ VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
 VIEWS_STAGE ?= 7_eco
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
-VIEWS_CELLS = $(DONT_USE_LIST) $(dir $(DONT_USE_LIST))vt_counts.tsv
+VIEWS_CELLS = $(DONT_USE_LIST)
 VIEWS_SDCS = $(LAYOUT_ROOT)/constraints/func.sdc $(LAYOUT_ROOT)/constraints/shift.sdc
 VIEWS_INPUTS = $(addprefix $(LAYOUT_RESULTS)/$(VIEWS_STAGE).,odb def v gds spef) $(VIEWS_SDCS) $(VIEWS_CELLS)
 
@@ -32,8 +32,9 @@ views:
 
 	@# layout, netlist, constraints and cell list as they are
 	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).gds $(views_out)/mdd.gds
-	cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).v $(views_out)/mdd.v
 	cp $(VIEWS_CELLS) $(views_out)/
+	@$(call views_logged,$(views_env); $(call layout_tool,views_verilog.tcl,$(VIEWS_STAGE)),$(views_out)/logs/verilog.log)
+	@$(call views_logged,$(views_env); $(call layout_tool,views_cells.tcl,$(VIEWS_STAGE)),$(views_out)/logs/cells.log)
 	rm -f $(views_out)/func.sdc $(views_out)/shift.sdc $(addprefix $(views_out)/mdd_,$(addsuffix .lib,$(VIEWS_CORNERS)))
 	@# The kit has one set of extraction rules, so each corner gets the same parasitics.
 	for corner in $(VIEWS_CORNERS); do cp $(LAYOUT_RESULTS)/$(VIEWS_STAGE).spef $(views_out)/mdd_$$corner.spef; done
@@ -63,8 +64,13 @@ views:
 
 	@# read back
 	@$(call views_check,views_check.tcl,$(views_out)/logs/check.log)
-	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist.log,VIEWS_NETLIST=$(views_out)/mdd.v VIEWS_SUPPLY=0)
-	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist_lvs.log,VIEWS_NETLIST=$(views_out)/mdd_lvs.v VIEWS_SUPPLY=1)
+	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist.log,VIEWS_NETLIST=$(views_out)/mdd.v VIEWS_SUPPLY=0 VIEWS_PHYSICAL=0)
+	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist_physical.log,VIEWS_NETLIST=$(views_out)/mdd_physical.v VIEWS_SUPPLY=0 VIEWS_PHYSICAL=1)
+	@$(call views_check,views_netlist.tcl,$(views_out)/logs/netlist_lvs.log,VIEWS_NETLIST=$(views_out)/mdd_lvs.v VIEWS_SUPPLY=1 VIEWS_PHYSICAL=1)
+	@$(PYTHON) $(LAYOUT_ROOT)/scripts/check_vt_counts.py $(LAYOUT_RESULTS)/$(VIEWS_STAGE).def --cells $(dir $(DONT_USE_LIST)) \
+	  --vt-counts $(views_out)/vt_counts.tsv --cell-counts $(views_out)/cells.tsv > $(views_out)/logs/vt_counts.log 2>&1 \
+	  || { cat $(views_out)/logs/vt_counts.log; echo "views FAIL: $(views_out)/logs/vt_counts.log"; exit 1; }
+	@tail -n 1 $(views_out)/logs/vt_counts.log
 
 	@{ echo "# written by make views from $(call views_source,$(LAYOUT_RESULTS))"; \
 	  $(views_row) file view corner source; \
@@ -76,13 +82,15 @@ views:
 	  for corner in $(VIEWS_CORNERS); do \
 	    $(views_row) mdd_$$corner.spef SPEF $$corner "$(VIEWS_STAGE).spef"; \
 	  done; \
-	  $(views_row) mdd.v netlist all $(VIEWS_STAGE).v; \
+	  $(views_row) mdd.v netlist all "$(VIEWS_STAGE).odb without taps, decap and fill"; \
+	  $(views_row) mdd_physical.v netlist all "$(VIEWS_STAGE).odb"; \
 	  $(views_row) mdd_lvs.v "LVS netlist" all "$(VIEWS_STAGE).odb, write_verilog -include_pwr_gnd"; \
 	  for mode in $(VIEWS_MODES); do \
 	    $(views_row) mdd_$$mode.sdc SDC all "constraints/$$mode.sdc resolved on $(VIEWS_STAGE).odb"; \
 	  done; \
 	  $(views_row) dont_use.txt "cell list" all $(call views_source,$(DONT_USE_LIST)); \
-	  $(views_row) vt_counts.tsv "Vt counts" all $(call views_source,$(dir $(DONT_USE_LIST))vt_counts.tsv); \
+	  $(views_row) vt_counts.tsv "Vt counts" all "$(VIEWS_STAGE).odb"; \
+	  $(views_row) cells.tsv "cell counts" all "$(VIEWS_STAGE).odb"; \
 	} > $(views_out)/manifest.txt
 	@cat $(views_out)/manifest.txt
 	@echo "views PASS: $(views_out)"
