@@ -1,5 +1,6 @@
-# clock arrival at one corner on the final layout: insertion delay at the registers of each clock, and the lead
-# of each SRAM's clock pin over its registers' mean, which gives the macros' inputs their hold margin
+# clock arrival at one corner on the final layout: insertion delay at the registers and SRAMs of each clock, early
+# and late, and the lead of each SRAM's clock pin over its registers' mean, which gives the macros' inputs their
+# hold margin
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/clock_report.tcl
 set stage $::env(LAYOUT_STAGE)
@@ -17,18 +18,38 @@ if { ![file exists $::env(LAYOUT_RESULTS)/$stage.spef] } {
 read_spef $::env(LAYOUT_RESULTS)/$stage.spef
 set block [ord::get_db_block]
 
-# insertion delay at the registers
-set arrivals {}
-foreach inst [$block getInsts] {
-  if { [is_register $inst] } {
-    dict lappend arrivals [clock_port [[$inst findITerm CLK] getNet]] [clock_pin_arrival $inst max]
-  }
-}
-dict for {clock values} $arrivals {
+# insertion delay at the registers and at the SRAM clock pins, early and late
+proc report_spread {clock what kind values corner} {
   set values [lsort -real $values]
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  puts [format "clock arrival: %-5s %6d registers, insertion %.1f to %.1f ps, mean %.1f ps, %s corner" \
-    $clock [llength $values] [lindex $values 0] [lindex $values end] $mean $corner]
+  puts [format "clock arrival: %-5s %6d %s, %-5s %.1f to %.1f ps, mean %.1f ps, %s corner" \
+    $clock [llength $values] $what $kind [lindex $values 0] [lindex $values end] $mean $corner]
+}
+
+set arrivals {}
+set sram_arrivals {}
+foreach inst [$block getInsts] {
+  if { [is_register $inst] } {
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    foreach kind {min max} {
+      dict lappend arrivals $clock $kind [clock_pin_arrival $inst $kind]
+    }
+  } elseif { [[$inst getMaster] isBlock] } {
+    set clock [clock_port [[$inst findITerm clk] getNet]]
+    set pin [get_pins "[$inst getName]/clk"]
+    foreach kind {min max} {
+      dict lappend sram_arrivals $clock $kind [get_property $pin arrival_${kind}_rise]
+    }
+  }
+}
+foreach {table what} [list $arrivals registers $sram_arrivals SRAMs] {
+  foreach clock [lsort [dict keys $table]] {
+    set values [dict get $table $clock]
+    set early [lmap {kind value} $values { if { $kind ne "min" } continue; set value }]
+    set late [lmap {kind value} $values { if { $kind ne "max" } continue; set value }]
+    report_spread $clock $what early $early $corner
+    report_spread $clock $what late $late $corner
+  }
 }
 
 # sram leads

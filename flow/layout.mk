@@ -212,7 +212,7 @@ layout-clock-arrival:
 	  lead=$$( [ $$corner = fast ] && echo $(LAYOUT_SRAM_LEAD_PS) || echo none ); \
 	  ( export CLOCK_ARRIVAL_CORNER=$$corner CLOCK_ARRIVAL_LEAD=$$lead; \
 	    $(call layout_tool,clock_arrival.tcl,$(LAYOUT_CLOCK_ARRIVAL_STAGE)) ) > $$report 2>&1 || status=1; \
-	  grep -h '^clock arrival: [a-z]* *[0-9]* registers\|^clock arrival [A-Z]\|not judged' $$report \
+	  grep -h '^clock arrival: [a-z]* *[0-9]* \(registers\|SRAMs\)\|^clock arrival [A-Z]\|not judged' $$report \
 	    || { echo "clock arrival FAIL: no verdict in $$report"; status=1; }; \
 	done; exit $$status
 
