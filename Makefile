@@ -19,7 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
-.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad checks-bad
+.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
 # over an old build/ restarts nothing
@@ -297,8 +297,22 @@ check-views-bad: $(CELLS_DIR)/dont_use.txt
 	grep -q "^vt counts FAIL: [0-9]* figures differ" $(VIEWS_BAD_DIR)/vt_counts.txt
 	@echo "check-views-bad: the physical cells in the logic netlist and the counts of another stage fail as they should"
 
+# the port timing report on the functional constraints without their port delays
+PORT_TIMING_BAD_DIR = $(CHECKS_DIR)/port_timing_bad
+
+check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
+	rm -rf $(PORT_TIMING_BAD_DIR)
+	mkdir -p $(PORT_TIMING_BAD_DIR)
+	sed '/set_input_delay\|set_output_delay/d' constraints/func.sdc > $(PORT_TIMING_BAD_DIR)/func.sdc
+	! $(MAKE) --no-print-directory layout-port-timing LAYOUT_PORT_TIMING_MODES=func \
+	  LAYOUT_PORT_TIMING_SDC=$(abspath $(PORT_TIMING_BAD_DIR))/func.sdc LAYOUT_REPORTS=$(abspath $(PORT_TIMING_BAD_DIR)) \
+	  > $(PORT_TIMING_BAD_DIR)/check.txt 2>&1
+	grep -q "^port timing FAIL: 10 port groups without a timed path in func at the fast corner" $(PORT_TIMING_BAD_DIR)/check.txt
+	@echo "check-port-timing-bad: the ports without delays fail as they should"
+
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad \
+  check-port-timing-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -321,7 +335,7 @@ ci:
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
-LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
 CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 

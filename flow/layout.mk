@@ -51,7 +51,7 @@ layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-route layout-final
 .PHONY: layout-eco layout-gds layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
-.PHONY: layout-timing layout-clock-slew layout-clock-arrival
+.PHONY: layout-timing layout-clock-slew layout-clock-arrival layout-port-timing
 
 layout-inputs:
 	@test -n "$(PNR_EXE)" || { echo "layout: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -215,6 +215,19 @@ layout-clock-arrival:
 	  grep -h '^clock arrival: [a-z]* *[0-9]* \(registers\|SRAMs\)\|^clock arrival [A-Z]\|not judged' $$report \
 	    || { echo "clock arrival FAIL: no verdict in $$report"; status=1; }; \
 	done; exit $$status
+
+# worst setup and hold slack of each port group, in each mode and at each corner, on the final layout
+LAYOUT_PORT_TIMING_STAGE ?= 7_eco
+LAYOUT_PORT_TIMING_MODES ?= func shift
+layout-port-timing:
+	@mkdir -p $(LAYOUT_REPORTS)
+	@status=0; for mode in $(LAYOUT_PORT_TIMING_MODES); do for corner in slow typical fast; do \
+	  report=$(LAYOUT_REPORTS)/port_timing_$(LAYOUT_PORT_TIMING_STAGE)_$${mode}_$${corner}.txt; \
+	  sdc=$(or $(LAYOUT_PORT_TIMING_SDC),$(LAYOUT_ROOT)/constraints/$$mode.sdc); \
+	  ( export PORT_TIMING_SDC=$$sdc PORT_TIMING_MODE=$$mode PORT_TIMING_CORNER=$$corner; \
+	    $(call layout_tool,port_timing.tcl,$(LAYOUT_PORT_TIMING_STAGE)) ) > $$report 2>&1 || status=1; \
+	  grep -h '^port timing' $$report || { echo "port timing FAIL: no figures in $$report"; status=1; }; \
+	done; done; exit $$status
 
 LAYOUT_PICTURE_STAGE ?= 3_3_place_gp
 export LAYOUT_PICTURE_WIDTH ?= 1600
