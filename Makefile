@@ -120,6 +120,11 @@ extractor-trial: $(CELLS_DIR)/dont_use.txt
 	  done; \
 	done
 
+# the pin map of the committed abstract, for the integration notes
+.PHONY: pinmap
+pinmap:
+	$(PYTHON) scripts/pin_map.py --lef views/mdd.lef --out doc/pinmap.csv
+
 # placed instances of the final layout by class, against the specification's size
 layout-size:
 	@test -s $(LAYOUT_RESULTS)/7_eco.def || { echo "layout-size: FAIL no $(LAYOUT_RESULTS)/7_eco.def"; exit 1; }
