@@ -279,7 +279,7 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	rm -rf $(CLOCK_BAD_DIR)
 	mkdir -p $(CLOCK_BAD_DIR)/results
 	cd $(CLOCK_BAD_DIR) && LAYOUT_RESULTS=$(abspath $(LAYOUT_RESULTS)) BAD_RESULTS=results \
-	  $(PNR_EXE) -no_splash -exit $(CURDIR)/tests/cases/bad_inputs/late_sram_clock.tcl > late_sram_clock.log 2>&1
+	  $(PNR_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit $(CURDIR)/tests/cases/bad_inputs/late_sram_clock.tcl > late_sram_clock.log 2>&1
 	ln -s $(abspath $(LAYOUT_RESULTS))/7_eco.spef $(CLOCK_BAD_DIR)/results/7_eco.spef
 	! $(MAKE) --no-print-directory layout-clock-arrival LAYOUT_RESULTS=$(CLOCK_BAD_DIR)/results \
 	  LAYOUT_REPORTS=$(CLOCK_BAD_DIR) > $(CLOCK_BAD_DIR)/check.txt 2>&1
