@@ -125,6 +125,16 @@ extractor-trial: $(CELLS_DIR)/dont_use.txt
 pinmap:
 	$(PYTHON) scripts/pin_map.py --lef views/mdd.lef --out doc/pinmap.csv
 
+# every figure of the integration notes; the pin map reads the committed abstract, so a new one must be copied
+# into views/ first
+.PHONY: integration-figures
+integration-figures:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory layout-clock-arrival
+	$(MAKE) --no-print-directory layout-port-timing
+	$(MAKE) --no-print-directory check-scan SCAN_NETLISTS=$(VIEWS_DIR)/mdd.v
+	$(MAKE) --no-print-directory pinmap
+
 # placed instances of the final layout by class, against the specification's size
 layout-size:
 	@test -s $(LAYOUT_RESULTS)/7_eco.def || { echo "layout-size: FAIL no $(LAYOUT_RESULTS)/7_eco.def"; exit 1; }
