@@ -55,6 +55,11 @@ Results
    * - ``make check-xprop XPROP_NETLIST=build/views/mdd.v``
      - XPROP PASS on the RTL and on ``mdd.v``
      - ``build/checks/xprop``
+   * - ``make integration-figures``
+     - the views, clock arrival, port slack, scan shift of ``mdd.v`` and
+       pin map again in 297 s, with the same figures and an unchanged
+       ``doc/pinmap.csv``
+     - ``build/views/logs``, the reports above
    * - ``make checks-bad``
      - PASS, all seven bad inputs fail as they should, in 123 s
      - ``build/checks/*_bad``
