@@ -13,7 +13,7 @@ The figures below come from the current layout, that of runs 18 and 23,
 and each table names the make target that printed it. Run 30 produced the
 views, the clock arrival, port slack and pin map figures on that layout.
 Power and IR drop come from the sign-off run 23. ``make
-integration-figures`` prints every figure of the notes again, after the
+integration-figures`` prints every other figure of the notes again, after the
 new abstract has been copied into ``views/``.
 
 Hand-off views
