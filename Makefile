@@ -19,7 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
-.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
+.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
 # over an old build/ restarts nothing
@@ -119,6 +119,21 @@ extractor-trial: $(CELLS_DIR)/dont_use.txt
 	    echo "extractors $$count: $$totals; $$result; $$verdict" | tee -a $(TRIAL_DIR)/summary.txt; \
 	  done; \
 	done
+
+# the pin map of the committed abstract, for the integration notes
+.PHONY: pinmap
+pinmap:
+	$(PYTHON) scripts/pin_map.py --lef views/mdd.lef --out doc/pinmap.csv
+
+# every figure of the integration notes; the pin map reads the committed abstract, so a new one must be copied
+# into views/ first
+.PHONY: integration-figures
+integration-figures:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory layout-clock-arrival
+	$(MAKE) --no-print-directory layout-port-timing
+	$(MAKE) --no-print-directory check-scan SCAN_NETLISTS=$(VIEWS_DIR)/mdd.v
+	$(MAKE) --no-print-directory pinmap
 
 # placed instances of the final layout by class, against the specification's size
 layout-size:
@@ -274,15 +289,45 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	rm -rf $(CLOCK_BAD_DIR)
 	mkdir -p $(CLOCK_BAD_DIR)/results
 	cd $(CLOCK_BAD_DIR) && LAYOUT_RESULTS=$(abspath $(LAYOUT_RESULTS)) BAD_RESULTS=results \
-	  $(PNR_EXE) -no_splash -exit $(CURDIR)/tests/cases/bad_inputs/late_sram_clock.tcl > late_sram_clock.log 2>&1
+	  $(PNR_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit $(CURDIR)/tests/cases/bad_inputs/late_sram_clock.tcl > late_sram_clock.log 2>&1
 	ln -s $(abspath $(LAYOUT_RESULTS))/7_eco.spef $(CLOCK_BAD_DIR)/results/7_eco.spef
 	! $(MAKE) --no-print-directory layout-clock-arrival LAYOUT_RESULTS=$(CLOCK_BAD_DIR)/results \
 	  LAYOUT_REPORTS=$(CLOCK_BAD_DIR) > $(CLOCK_BAD_DIR)/check.txt 2>&1
 	grep -q "^clock arrival FAIL: fast corner, 18 SRAMs" $(CLOCK_BAD_DIR)/check.txt
 	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
 
+# the views' netlist check on the netlist with its taps, decap and fill given as the one without them, and the
+# Vt count check on the counts of the final stage against the DEF of the stage before the ECO
+VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
+
+check-views-bad: $(CELLS_DIR)/dont_use.txt
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	test -s $(VIEWS_DIR)/mdd_physical.v -a -s $(VIEWS_DIR)/vt_counts.tsv || { echo "check-views-bad: FAIL run make views first"; exit 1; }
+	! ( export VIEWS_NETLIST=$(abspath $(VIEWS_DIR))/mdd_physical.v VIEWS_SUPPLY=0 VIEWS_PHYSICAL=0; \
+	  $(call layout_tool,views_netlist.tcl,$(VIEWS_STAGE)) ) > $(VIEWS_BAD_DIR)/netlist.log 2>&1
+	grep -q "^views FAIL: [0-9]* physical-only instances in .*mdd_physical.v$$" $(VIEWS_BAD_DIR)/netlist.log
+	! $(PYTHON) scripts/check_vt_counts.py $(LAYOUT_RESULTS)/6_final.def --cells $(CELLS_DIR) \
+	  --vt-counts $(VIEWS_DIR)/vt_counts.tsv --cell-counts $(VIEWS_DIR)/cells.tsv > $(VIEWS_BAD_DIR)/vt_counts.txt 2>&1
+	grep -q "^vt counts FAIL: [0-9]* figures differ" $(VIEWS_BAD_DIR)/vt_counts.txt
+	@echo "check-views-bad: the physical cells in the logic netlist and the counts of another stage fail as they should"
+
+# the port timing report on the functional constraints without their port delays
+PORT_TIMING_BAD_DIR = $(CHECKS_DIR)/port_timing_bad
+
+check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
+	rm -rf $(PORT_TIMING_BAD_DIR)
+	mkdir -p $(PORT_TIMING_BAD_DIR)
+	sed '/set_input_delay\|set_output_delay/d' constraints/func.sdc > $(PORT_TIMING_BAD_DIR)/func.sdc
+	! $(MAKE) --no-print-directory layout-port-timing LAYOUT_PORT_TIMING_MODES=func \
+	  LAYOUT_PORT_TIMING_SDC=$(abspath $(PORT_TIMING_BAD_DIR))/func.sdc LAYOUT_REPORTS=$(abspath $(PORT_TIMING_BAD_DIR)) \
+	  > $(PORT_TIMING_BAD_DIR)/check.txt 2>&1
+	grep -q "^port timing FAIL: 10 port groups without a timed path in func at the fast corner" $(PORT_TIMING_BAD_DIR)/check.txt
+	@echo "check-port-timing-bad: the ports without delays fail as they should"
+
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad \
+  check-port-timing-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -305,7 +350,7 @@ ci:
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
-LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
 CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
