@@ -19,6 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
+.PHONY: check-scenarios check-scenarios-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -219,6 +220,26 @@ check-scan-bad: $(CELL_MODELS)
 	grep -q "the chain is shorter" $(SCAN_BAD_DIR)/run/netlist/scan.log
 	@echo "check-scan-bad: the cut chain fails as it should"
 
+# the models' counterexamples with the probes bound that count each scenario in the design; sign-off's bench runs
+# the same test without them, because they reach inside the design
+SCENARIO_DIR = $(CHECKS_DIR)/scenarios
+SCENARIO_PROBES = tb/checks/scenario_probes.sv
+
+SCENARIO_LOG = $(SCENARIO_DIR)/counterexamples.log
+
+check-scenarios:
+	@$(call check_run,$(call sim_bench,counterexamples $(SCENARIO_ARGS),$(RTL_FILES) $(BENCH_FILES) \
+	  $(SCENARIO_PROBES)),$(SCENARIO_LOG),BENCH)
+	@test $$(grep -c ": seen [0-9]* times$$" $(SCENARIO_LOG)) -eq 8 \
+	  || { echo "check-scenarios: FAIL not every scenario was counted"; exit 1; }
+	@grep "times$$" $(SCENARIO_LOG) | sed "s/^.*cycle [0-9]*: /check-scenarios: /"
+
+# the same run with no scenario driven must fail on every probe
+check-scenarios-bad:
+	! $(MAKE) --no-print-directory check-scenarios SCENARIO_DIR=$(CHECKS_DIR)/scenarios_bad SCENARIO_ARGS=+scenario_off
+	test $$(grep -c "the scenario never happened" $(CHECKS_DIR)/scenarios_bad/counterexamples.log) -eq 8
+	@echo "check-scenarios-bad: all eight probes fail as they should"
+
 # equivalence of the CI flow's last netlist, after global placement with the chains stitched, and the RTL
 EQUIV_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
 EQUIV_DIR = $(CHECKS_DIR)/equiv
@@ -282,7 +303,8 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
 
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
+  check-scenarios-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -306,7 +328,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
+CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth
