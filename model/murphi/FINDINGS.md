@@ -83,6 +83,18 @@ depth of 16 are left out.
 | protocol_old_resync | Both feeds lost records 1 and 3. With a request queue of one, the request of record 2 was queued and the request of record 4 was dropped and counted. The host handled the first, cleared the flags, then saw RQ_DROPPED move and read the entry. The recovery bit was clear, so it skipped the instrument and record 3 was lost. | when RQ_DROPPED has moved, the host resynchronizes every instrument whose recovery bit is set and every instrument whose flags it cleared since it last read RQ_DROPPED unchanged | rq_dropped_after_clear |
 | protocol_old_clear | Record 3 raised a request. The host read the entry (last 3) to clear its flags, record 4 moved last to 4, and the host wrote last 3 back. A late copy of record 4 from feed A would then be delivered twice. | clear flags is a command on the current value | clear_flags_during_traffic |
 
+The first two are scenarios of the testbench's `counterexamples` test.
+`gap_during_recovery` sends two gaps of one instrument, adjacent and six
+records apart, and the reference model expects a request for each.
+`rq_dropped_after_clear` fills the recovery queue so that the second
+request of one instrument is dropped, clears the instrument's flags after
+its first request, and checks that RQ_DROPPED has moved by one, that the
+clear returned the last sequence number of the dropped gap and that the
+recovery bit is clear. The rule itself belongs to the host, so the test
+shows only that the block gives the host what the rule needs.
+`clear_flags_during_traffic` has no test of its own and is exercised by the
+`commands` run.
+
 ## Decisions for the specification
 
 - Untracked records are delivered from both feeds, so the statement that
