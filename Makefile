@@ -230,9 +230,9 @@ SCENARIO_LOG = $(SCENARIO_DIR)/counterexamples.log
 check-scenarios:
 	@$(call check_run,$(call sim_bench,counterexamples $(SCENARIO_ARGS),$(RTL_FILES) $(BENCH_FILES) \
 	  $(SCENARIO_PROBES)),$(SCENARIO_LOG),BENCH)
-	@test $$(grep -c ": seen [0-9]* times$$" $(SCENARIO_LOG)) -eq 8 \
+	@test $$(grep -c ": counted [0-9]*$$" $(SCENARIO_LOG)) -eq 8 \
 	  || { echo "check-scenarios: FAIL not every scenario was counted"; exit 1; }
-	@grep "times$$" $(SCENARIO_LOG) | sed "s/^.*cycle [0-9]*: /check-scenarios: /"
+	@grep ": counted [0-9]*$$" $(SCENARIO_LOG) | sed "s/^.*cycle [0-9]*: /check-scenarios: /"
 
 # the same run with no scenario driven must fail on every probe
 check-scenarios-bad:

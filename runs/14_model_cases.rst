@@ -283,7 +283,10 @@ Bad inputs
 ``make check-scenarios-bad`` runs the test with ``+scenario_off``, which
 drives none of the scenarios. All eight probe checks fail ("the scenario
 never happened in the design"), and the target passes only then. It is part
-of ``make checks-bad``.
+of ``make checks-bad``. Run without the probe file
+(``make check-scenarios SCENARIO_PROBES=``), the test passes with its
+scenarios not counted and ``make check-scenarios`` fails on the missing
+counts.
 
 Two more bad inputs were run on a copy of the testbench that is not
 committed. With the two records of ``write_meets_read`` 6 to 9 records
