@@ -26,3 +26,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 23,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit eadd658, make signoff SIGNOFF_RELEASE=1: SIGNOFF PASS with the release bars (31 passed, 3 not applicable) in 6,042 s; faults 3 of 3, rebuilt 4 of 4, record 17 of 17; project checks and bad inputs pass; layout equal byte for byte to run 18; release 1.0"
 26,2026-12-24,rtl,bench,,,,,,,,,"counterexamples test, eight model counterexample scenarios in the bank run (+then): signoff --only design,bench,coverage,mutants PASS (bench 16 of 16, lines 98.7%, branches 97.9%, mutants 26 of 30 and 19 of 20); make check-scenarios counts 9, 36, 7, 9, 36, 6, 2, 1; check-scenarios-bad fails on all eight; each wrong model rule in an RTL copy fails the test"
 30,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,16227,,"make views layout-clock-arrival layout-port-timing pinmap checks-bad on the layout of runs 18 and 23, no layout change: mdd.v 111,428 instances without 127,588 taps, decap and fill, mdd_physical.v 239,016; Vt counts from 7_eco.odb LVT 6,964, RVT 100,770, SLVT 3,676 (3.3%); clk insertion 165.6 to 419.6 ps over FF to SS, hclk 38.8 to 91.0 ps; worst port hold at FF +4.6 ps at scan_in[2], +6.6 ps at ahb_haddr[2] in the layout tool; SRAM lead 45.9 ps at FF"
+31,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,,"hold margin given as 15 (ps, the constraints' unit) in place of 0.015; layout from the floorplan in 7 min 55 s, 7_eco.def SHA-256 15853a5e... in two builds; signoff --only slack,electrical: hold +16.1 FF, +26.8 TT, +39.0 SS in func and shift, no FF hold endpoint under 15 ps, setup +116.5 SS (shift +952.9), electrical 13 of 13; 17,108 hold buffers"
