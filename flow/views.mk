@@ -48,13 +48,17 @@ views:
 	 done
 
 	@$(call views_logged,$(views_env); $(call layout_tool,views_abstract.tcl,$(VIEWS_STAGE)),$(views_out)/logs/abstract.log)
+	@# the writer's obstructions cover the pins, so they are cut back around each signal pin
+	@$(call views_logged,$(PYTHON) $(LAYOUT_ROOT)/flow/abstract_access.py $(views_out)/work/mdd_written.lef \
+	  --tech $(firstword $(LAYOUT_LEFS)) --def $(LAYOUT_RESULTS)/$(VIEWS_STAGE).def -o $(views_out)/mdd.lef \
+	  --header "written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).def by write_abstract_lef and flow/abstract_access.py" \
+	  && echo "views: abstract cut back around its signal pins",$(views_out)/logs/abstract_access.log)
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  $(call views_logged,$(views_env) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner; \
 	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$${mode}_$$corner.log); \
 	done; done
 
 	@# the committed copies name the make target that wrote them, so the writer's own header line is replaced
-	sed -i '1s|^# generated-by:.*|# written by make views from $(VIEWS_STAGE).odb|' $(views_out)/mdd.lef
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  sed -i '1s|^/\* generated-by:.*|/* written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef */|' $(views_out)/mdd_$${mode}_$$corner.lib; \
 	done; done
@@ -69,7 +73,7 @@ views:
 	@{ echo "# written by make views from $(call views_source,$(LAYOUT_RESULTS))"; \
 	  $(views_row) file view corner source; \
 	  $(views_row) mdd.gds GDS all $(VIEWS_STAGE).gds; \
-	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb, write_abstract_lef"; \
+	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb and .def, write_abstract_lef, abstract_access.py"; \
 	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    $(views_row) mdd_$${mode}_$$corner.lib Liberty $$corner "$(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef, $${mode}_model.sdc"; \
 	  done; done; \
