@@ -90,3 +90,51 @@ views:
 	} > $(views_out)/manifest.txt
 	@cat $(views_out)/manifest.txt
 	@echo "views PASS: $(views_out)"
+
+# trial top: the abstract as a macro, each signal pin routed to a top port on its side and layer, and the M9
+# supply pins under top straps; the block sits 11.52 um inside the die, a multiple of every track pitch
+TRIAL_TOP_DIR ?= $(LAYOUT_ROOT)/build/trial_top
+TRIAL_TOP_LEF ?= $(views_out)/mdd.lef
+# ports on the pins' own tracks, and moved by three M6 or four M4 and M5 tracks so that every route jogs
+TRIAL_TOP_SHIFTS ?= 0 0.192
+TRIAL_TOP_THREADS = 4
+# $(1) folder, $(2) abstract, $(3) shift of the ports along the edge in um
+trial_top_route = export TRIAL_DIR=$(1) TRIAL_LEF=$(2) TRIAL_SHIFT=$(3) TRIAL_MARGIN=11.52 TRIAL_LAYERS=M2-M7; \
+  $(LAYOUT_ENV) $(PNR_EXE) -threads $(TRIAL_TOP_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/trial_top.tcl
+trial_top_check = $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_check.py $(1)/trial_top.def --tech $(firstword $(LAYOUT_LEFS)) \
+  --abstract $(2) --drc $(1)/drc.rpt
+
+.PHONY: trial-top trial-top-bad
+trial-top:
+	@test -n "$(PNR_EXE)" || { echo "trial top: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -s $(TRIAL_TOP_LEF) || { echo "trial top FAIL: no abstract $(TRIAL_TOP_LEF) (make views)"; exit 1; }
+	@status=0; for shift in $(TRIAL_TOP_SHIFTS); do \
+	  dir=$(TRIAL_TOP_DIR)/shift_$$shift; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	  ( $(call trial_top_route,$$dir,$(abspath $(TRIAL_TOP_LEF)),$$shift) ) > $$dir/route.log 2>&1 \
+	    || { tail -n 5 $$dir/route.log; echo "trial top FAIL: the route stopped, $$dir/route.log"; status=1; continue; }; \
+	  echo "trial top: ports shifted by $$shift um, routed in $$(( $$(date +%s) - start )) s, $$dir"; \
+	  $(call trial_top_check,$$dir,$(TRIAL_TOP_LEF)) > $$dir/check.txt 2>&1 || status=1; \
+	  cat $$dir/check.txt; \
+	done; exit $$status
+
+# the rewrite on a DEF of another design, the check on a cut net, and the trial top on the writer's own abstract
+TRIAL_TOP_BAD_DIR = $(TRIAL_TOP_DIR)/bad
+
+trial-top-bad:
+	@test -s $(TRIAL_TOP_DIR)/shift_0/trial_top.def || { echo "trial top FAIL: no routed trial top (make trial-top)"; exit 1; }
+	rm -rf $(TRIAL_TOP_BAD_DIR)
+	mkdir -p $(TRIAL_TOP_BAD_DIR)
+	! $(PYTHON) $(LAYOUT_ROOT)/flow/abstract_access.py $(views_out)/work/mdd_written.lef --tech $(firstword $(LAYOUT_LEFS)) \
+	  --def $(TRIAL_TOP_DIR)/shift_0/trial_top.def -o $(TRIAL_TOP_BAD_DIR)/mdd.lef > $(TRIAL_TOP_BAD_DIR)/rewrite.txt 2>&1
+	grep -q "^abstract FAIL: .* does not match the abstract: die area" $(TRIAL_TOP_BAD_DIR)/rewrite.txt
+	test ! -e $(TRIAL_TOP_BAD_DIR)/mdd.lef
+	mkdir -p $(TRIAL_TOP_BAD_DIR)/cut
+	$(PYTHON) $(LAYOUT_ROOT)/tests/cases/bad_inputs/cut_route.py $(TRIAL_TOP_DIR)/shift_0/trial_top.def \
+	  --out $(TRIAL_TOP_BAD_DIR)/cut/trial_top.def
+	cp $(TRIAL_TOP_DIR)/shift_0/drc.rpt $(TRIAL_TOP_BAD_DIR)/cut/
+	! $(call trial_top_check,$(TRIAL_TOP_BAD_DIR)/cut,$(TRIAL_TOP_LEF)) > $(TRIAL_TOP_BAD_DIR)/cut/check.txt 2>&1
+	grep -q "^trial top FAIL: 1 open nets$$" $(TRIAL_TOP_BAD_DIR)/cut/check.txt
+	! $(MAKE) --no-print-directory trial-top TRIAL_TOP_DIR=$(TRIAL_TOP_BAD_DIR)/written \
+	  TRIAL_TOP_LEF=$(views_out)/work/mdd_written.lef TRIAL_TOP_SHIFTS=0 > $(TRIAL_TOP_BAD_DIR)/written.txt 2>&1
+	grep -q "^trial top FAIL: [1-9][0-9]* DRC violations$$" $(TRIAL_TOP_BAD_DIR)/written.txt
+	@echo "trial-top-bad: the mismatched DEF, the cut net and the writer's abstract fail as they should"
