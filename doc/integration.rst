@@ -65,7 +65,7 @@ older than the database, or when a step or its read back fails.
    * - ``mdd.lef``
      - the abstract of the routed block: 247.104 by 177.66 um, signal
        pins on M4, M5 and M6 as routed, ``VDD`` and ``VSS`` on the M9
-       straps, obstructions on M1 to M9
+       straps, obstructions on M1 to M8
    * - ``mdd_func_slow.lib``, ``mdd_func_typical.lib``, ``mdd_func_fast.lib``
      - the timing model of functional mode at the SS, TT and FF corners
    * - ``mdd_shift_slow.lib``, ``mdd_shift_typical.lib``, ``mdd_shift_fast.lib``
@@ -119,9 +119,27 @@ means that the data may arrive after the clock edge. The read back also
 links both netlists against the kit's LEF and compares their instance and
 port counts with the layout.
 
-The abstract's obstructions also cover the signal and supply pins
-themselves, and a smaller bloat of the obstructions does not change that.
-The chip's router must accept the block's obstruction over its own pins.
+The layout tool's abstract writer covers the pins with its obstructions,
+so ``make views`` cuts them back from the routed DEF. M1 to M7 are
+obstructed over the whole block, less a cut around each signal pin on the
+pin's layer, grown by 0.072 um (the largest spacing of M4 to M7, because
+the router can take an obstruction for wide metal). On the layer above, a
+cut grown by that layer's spacing and half its width gives room for a via
+anywhere on the pin, but only where no other net's metal lies in it. In
+the current layout that leaves a via from above open to 195 of the 807 M5
+pins and 12 of the 552 M6 pins, and to none of the M4 pins, so most pins
+are reached on their own layer. Metal of other nets inside a cut is
+obstructed again. M8 keeps the writer's obstructions,
+and M9 has none beside the ``VDD`` and ``VSS`` straps, so the chip's M9
+straps can lie on them.
+
+``make trial-top`` shows that a chip can route to the abstract. It places
+the block 11.52 um inside a die, gives each signal pin a port on the die
+edge on the same layer and track, and once more with the ports moved by
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 28
+both routes ended with no violation in the router's report and no open
+net, where the writer's own abstract left 15 and 16 M5 spacing
+violations.
 
 Pin sides
 ---------
