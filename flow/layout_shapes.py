@@ -73,7 +73,7 @@ def read_tech(path):
             continue
         if line.startswith("LAYER ") and name is None:
             name = words[1]
-            layers[name] = {"type": None, "width": 0, "spacing": 0}
+            layers[name] = {"type": None, "width": 0, "spacing": 0, "min_spacing": 0}
             order.append(name)
             in_table = False
             continue
@@ -89,12 +89,14 @@ def read_tech(path):
             layer["width"] = to_units(words[1])
         elif words[0] == "SPACING" and words[2:] == [";"]:
             layer["spacing"] = max(layer["spacing"], to_units(words[1]))
+            layer["min_spacing"] = layer["min_spacing"] or to_units(words[1])
         elif words[0] == "SPACINGTABLE":
             in_table = True
         elif in_table and words[0] == "WIDTH":
             # every spacing of the table, since the router can take an obstruction for wide metal
             for value in (word for word in words[2:] if word != ";"):
                 layer["spacing"] = max(layer["spacing"], to_units(value))
+                layer["min_spacing"] = layer["min_spacing"] or to_units(value)
             if words[-1] == ";":
                 in_table = False
     routing = [layer for layer in order if layers[layer]["type"] == "ROUTING"]

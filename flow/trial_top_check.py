@@ -6,6 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
+from abstract_access import binned, check_match, edge_metal, near
 from layout_shapes import (InputError, read_component, read_def_via, read_lines, read_macro, read_net, read_pin,
                            read_tech, statements, touches, place)
 
@@ -48,6 +49,38 @@ def connected(terminals, net):
     return len(roots) == 1
 
 
+def gap(a, b):
+    dx = max(0, b[0] - a[2], a[0] - b[2])
+    dy = max(0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def block_conflicts(nets, block_metal, block_pin_nets, instance, origin, layers):
+    """Top metal that overlaps, or comes nearer than the layer's least spacing to, the block's own metal of another
+    net, with the block's metal read from its routed DEF and placed as the instance is."""
+    by_layer = {}
+    for net, layer, rect in block_metal:
+        placed = (rect[0] + origin[0], rect[1] + origin[1], rect[2] + origin[0], rect[3] + origin[1])
+        by_layer.setdefault(layer, []).append((net, placed))
+    bins = {layer: binned([rect for _, rect in shapes]) for layer, shapes in by_layer.items()}
+    conflicts = []
+    for net in nets:
+        if net["special"]:
+            continue
+        own = {block_pin_nets.get(pin) for component, pin in net["pins"] if component == instance}
+        metal = net["wires"] + [shape for via in net["vias"] for shape in via]
+        for layer, rect in metal:
+            if layer not in by_layer:
+                continue
+            spacing = layers[layer]["min_spacing"]
+            area = (rect[0] - spacing, rect[1] - spacing, rect[2] + spacing, rect[3] + spacing)
+            for index in sorted(near(bins[layer], area)):
+                other, shape = by_layer[layer][index]
+                if other not in own and gap(rect, shape) < spacing:
+                    conflicts.append((net["name"], other, layer, shape))
+    return conflicts
+
+
 def router_violations(path):
     text = "\n".join(read_lines(path))
     return len(re.findall(r"^violation type:", text, re.MULTILINE))
@@ -60,11 +93,13 @@ def main():
     parser.add_argument("--abstract", required=True, help="LEF abstract of the block")
     parser.add_argument("--drc", required=True, help="the router's final violation report")
     parser.add_argument("--instance", default="u_mdd")
+    parser.add_argument("--block-def", help="routed DEF of the block, whose metal near its edge the top must clear")
+    parser.add_argument("--whole", default="M7", help="highest layer whose block metal is read")
     args = parser.parse_args()
 
     try:
         layers, routing, vias = read_tech(args.tech)
-        _, _, macro_pins, _, _ = read_macro(read_lines(args.abstract))
+        _, size, macro_pins, _, _ = read_macro(read_lines(args.abstract))
         widths = {layer: layers[layer]["width"] for layer in routing}
         header = {}
         ports = {}
@@ -85,6 +120,17 @@ def main():
             raise InputError(f"{args.routed}: no placed instance {args.instance}")
         _, origin, orient = placed[args.instance]
         violations = router_violations(args.drc)
+        conflicts = None
+        if args.block_def:
+            # the block's metal within 2 um of its edge, which holds every cut and the trial top's routes into them
+            reach = (2000, 2000, size[0] - 2000, size[1] - 2000)
+            die, block_pins, block_pin_nets, block_metal = edge_metal(args.block_def, routing,
+                                                                      routing.index(args.whole), layers, dict(vias),
+                                                                      reach)
+            check_match(args.block_def, die, size, macro_pins, block_pins)
+            block_metal += [(block_pin_nets.get(pin), layer, tuple(rect)) for pin, shapes in block_pins.items()
+                            for layer, rect in shapes]
+            conflicts = block_conflicts(nets, block_metal, block_pin_nets, args.instance, origin, layers)
     except InputError as error:
         print(f"trial top FAIL: {error}")
         return 2
@@ -132,6 +178,12 @@ def main():
           f"{len(unrouted)} nets unrouted, {len(opens)} open")
     print(f"trial top: {supply_reached} of {supply_shapes} supply pin shapes of the block under a top strap")
     print(f"trial top: {violations} violations in the router's report {args.drc}")
+    if conflicts is None:
+        print("trial top: the block's own metal was not read")
+    else:
+        print(f"trial top: {len(conflicts)} top shapes short to or too near the block's metal of another net")
+        for name, other, layer, shape in conflicts[:10]:
+            print(f"trial top: {name} against block net {other} on {layer} at {shape}")
     for name in missing[:10]:
         print(f"trial top: block pin {name} is on no top net")
     for name in (unrouted + opens)[:10]:
@@ -146,6 +198,8 @@ def main():
         failures.append(f"{supply_shapes - supply_reached} of {supply_shapes} supply pin shapes without a strap")
     if violations:
         failures.append(f"{violations} DRC violations")
+    if conflicts:
+        failures.append(f"{len(conflicts)} conflicts with the block's metal")
     if failures:
         print(f"trial top FAIL: {', '.join(failures)}")
         return 1

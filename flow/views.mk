@@ -102,7 +102,7 @@ TRIAL_TOP_THREADS = 4
 trial_top_route = export TRIAL_DIR=$(1) TRIAL_LEF=$(2) TRIAL_SHIFT=$(3) TRIAL_MARGIN=11.52 TRIAL_LAYERS=M2-M7; \
   $(LAYOUT_ENV) $(PNR_EXE) -threads $(TRIAL_TOP_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/trial_top.tcl
 trial_top_check = $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_check.py $(1)/trial_top.def --tech $(firstword $(LAYOUT_LEFS)) \
-  --abstract $(2) --drc $(1)/drc.rpt
+  --abstract $(2) --drc $(1)/drc.rpt --block-def $(LAYOUT_RESULTS)/$(VIEWS_STAGE).def
 
 .PHONY: trial-top trial-top-bad
 trial-top:
@@ -117,7 +117,8 @@ trial-top:
 	  cat $$dir/check.txt; \
 	done; exit $$status
 
-# the rewrite on a DEF of another design, the check on a cut net, and the trial top on the writer's own abstract
+# the rewrite on a DEF of another design, the check on a cut net and on a wire laid over another pin, and the
+# trial top on the writer's own abstract
 TRIAL_TOP_BAD_DIR = $(TRIAL_TOP_DIR)/bad
 
 trial-top-bad:
@@ -128,13 +129,17 @@ trial-top-bad:
 	  --def $(TRIAL_TOP_DIR)/shift_0/trial_top.def -o $(TRIAL_TOP_BAD_DIR)/mdd.lef > $(TRIAL_TOP_BAD_DIR)/rewrite.txt 2>&1
 	grep -q "^abstract FAIL: .* does not match the abstract: die area" $(TRIAL_TOP_BAD_DIR)/rewrite.txt
 	test ! -e $(TRIAL_TOP_BAD_DIR)/mdd.lef
-	mkdir -p $(TRIAL_TOP_BAD_DIR)/cut
-	$(PYTHON) $(LAYOUT_ROOT)/tests/cases/bad_inputs/cut_route.py $(TRIAL_TOP_DIR)/shift_0/trial_top.def \
-	  --out $(TRIAL_TOP_BAD_DIR)/cut/trial_top.def
-	cp $(TRIAL_TOP_DIR)/shift_0/drc.rpt $(TRIAL_TOP_BAD_DIR)/cut/
-	! $(call trial_top_check,$(TRIAL_TOP_BAD_DIR)/cut,$(TRIAL_TOP_LEF)) > $(TRIAL_TOP_BAD_DIR)/cut/check.txt 2>&1
+	@for mode in cut stray; do \
+	  mkdir -p $(TRIAL_TOP_BAD_DIR)/$$mode; \
+	  $(PYTHON) $(LAYOUT_ROOT)/tests/cases/bad_inputs/break_trial_top.py $$mode $(TRIAL_TOP_DIR)/shift_0/trial_top.def \
+	    --out $(TRIAL_TOP_BAD_DIR)/$$mode/trial_top.def || exit 1; \
+	  cp $(TRIAL_TOP_DIR)/shift_0/drc.rpt $(TRIAL_TOP_BAD_DIR)/$$mode/; \
+	  ! $(call trial_top_check,$(TRIAL_TOP_BAD_DIR)/$$mode,$(TRIAL_TOP_LEF)) > $(TRIAL_TOP_BAD_DIR)/$$mode/check.txt 2>&1 \
+	    || { echo "trial-top-bad: the $$mode net passed"; exit 1; }; \
+	done
 	grep -q "^trial top FAIL: 1 open nets$$" $(TRIAL_TOP_BAD_DIR)/cut/check.txt
+	grep -q "^trial top FAIL: [1-9][0-9]* conflicts with the block's metal$$" $(TRIAL_TOP_BAD_DIR)/stray/check.txt
 	! $(MAKE) --no-print-directory trial-top TRIAL_TOP_DIR=$(TRIAL_TOP_BAD_DIR)/written \
 	  TRIAL_TOP_LEF=$(views_out)/work/mdd_written.lef TRIAL_TOP_SHIFTS=0 > $(TRIAL_TOP_BAD_DIR)/written.txt 2>&1
 	grep -q "^trial top FAIL: [1-9][0-9]* DRC violations$$" $(TRIAL_TOP_BAD_DIR)/written.txt
-	@echo "trial-top-bad: the mismatched DEF, the cut net and the writer's abstract fail as they should"
+	@echo "trial-top-bad: the mismatched DEF, the cut net, the stray wire and the writer's abstract fail as they should"
