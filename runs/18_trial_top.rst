@@ -33,7 +33,10 @@ its own layer and track, and in a second route the ports are moved 0.192 um
 along the edge so that every route jogs. A top M9 strap is laid on each of
 the 90 supply pin shapes. Global and detailed routing run on M2 to M7 with
 four threads. ``flow/trial_top_check.py`` then joins each net's wires, vias
-and pin shapes and counts the entries of the router's final report.
+and pin shapes and counts the entries of the router's final report. It
+also reads the block's routed metal within 2 um of its edge from
+``7_eco.def``, pins included, and fails where a top shape overlaps or
+comes nearer than the layer's least spacing to block metal of another net.
 
 Results
 -------
@@ -45,29 +48,35 @@ Results
      - ports moved
      - router violations
      - open nets
+     - conflicts with block metal
      - route time
    * - writer's own (``work/mdd_written.lef``)
      - 0
      - 15 (M5 spacing)
+     - 0
      - 0
      - 15 s
    * - writer's own
      - 0.192 um
      - 16 (M5 spacing)
      - 0
+     - 0
      - 15 s
    * - first rewrite, every via cut kept (scratch)
      - 0
      - 82
-     - not checked
+     - 0
+     - 8 (M5 and M7)
      - 14 s
    * - rewrite (``views/mdd.lef``)
+     - 0
      - 0
      - 0
      - 0
      - 2 s
    * - rewrite
      - 0.192 um
+     - 0
      - 0
      - 0
      - 2 s
@@ -79,7 +88,13 @@ edge, all on M5. The check's summary of the committed abstract::
   trial top: 1911 signal pins of the block, 1911 on top nets, 0 nets unrouted, 0 open
   trial top: 90 of 90 supply pin shapes of the block under a top strap
   trial top: 0 violations in the router's report .../shift_0/drc.rpt
+  trial top: 0 top shapes short to or too near the block's metal of another net
   trial top PASS
+
+The first rewrite's conflicts lie at the west capture bus, for example
+``cap_in[374]`` against the block's ``cap_in[372]`` on M5. The reading of
+the block's DEF takes about 42 s a check, so ``make trial-top`` took 96 s
+for both routes.
 
 The rewrite took 46 s in a run of its own, most of it reading the DEF, and
 the whole of ``make views`` 190 s. Run twice on the same inputs, it wrote
@@ -87,11 +102,12 @@ the same file byte for byte. The same steps on the layout before the ECO
 stage (``6_final``) also routed with 0 violations and 0 opens at both port
 positions.
 
-``make trial-top-bad`` showed the three bad inputs failing. The rewrite
+``make trial-top-bad`` showed the four bad inputs failing. The rewrite
 stopped on the trial top's own DEF (``does not match the abstract: die
-area``), the check found the one open net that ``cut_route.py`` made
-(``cap_in[106]``), and the trial top on the writer's abstract failed with
-15 violations.
+area``). The check found the one open net that ``break_trial_top.py cut``
+made (``cap_in[106]``) and two conflicts where ``break_trial_top.py stray``
+laid the wiring of ``ahb_haddr[10]`` into ``ahb_haddr[0]``. The trial top
+on the writer's abstract failed with 15 violations.
 
 Commands
 --------
@@ -111,15 +127,18 @@ The layout was a copy of that of run 19, whose ``7_eco.def`` has SHA-256
 Not checked
 -----------
 
-- The router judges the top's wires against the abstract only. The block's
-  GDS was not merged with the trial top's routes, and no DRC ran on the
-  merged layout.
+- The block's GDS was not merged with the trial top's routes, and no DRC
+  deck ran on a merged layout. The check against the block's DEF metal
+  covers shorts and the least spacing only, not end-of-line, corner or via
+  rules, and it reads no cell or SRAM shapes.
 - The router does not judge the top's supply straps. The check only finds
   that each strap touches its supply pin. The writer's M9 obstructions,
   which lay on those straps, gave no violation either.
-- Metal of a pin's own net inside its cut is left open. A chip wire of
-  another net that enters the cut beside the pin could meet it unseen.
-  The trial top's routes end on their own pins, so they cannot show this.
+- Metal of a pin's own net inside its cut is left open in the abstract. A
+  chip router cannot see it, so a chip wire of another net that enters the
+  cut beside the pin could meet it. The check against the block's metal
+  would find that on a trial top, but the trial top's routes end on their
+  own pins and did not test it.
 - Cells and SRAMs are not read. They sit at least 2.16 um inside the die,
   and the deepest cut reaches 0.288 um.
 - End-of-line, corner and keep-out rules are taken to be covered by the
