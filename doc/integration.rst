@@ -137,9 +137,9 @@ straps can lie on them.
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
 0.192 um, lays a top M9 strap on each supply pin, and routes. In run 28
-both routes ended with no violation in the router's report and no open
-net, where the writer's own abstract left 15 and 16 M5 spacing
-violations.
+both routes ended with no violation in the router's report, no open net
+and no top metal on or too near the block's routed metal of another net,
+where the writer's own abstract left 15 and 16 M5 spacing violations.
 
 Pin sides
 ---------
