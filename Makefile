@@ -348,7 +348,7 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad \
-  check-port-timing-bad check-scenarios-bad
+  check-port-timing-bad check-scenarios-bad trial-top-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -372,7 +372,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
+CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth

@@ -37,7 +37,7 @@ or when a read back fails.
      - the routed layout, merged with the kit's cell layouts
    * - ``mdd.lef``
      - the abstract, 247.104 by 177.66 um, with the signal pins as routed,
-       ``VDD`` and ``VSS`` on the M9 straps and obstructions on M1 to M9
+       ``VDD`` and ``VSS`` on the M9 straps and obstructions on M1 to M8
    * - ``mdd_func_slow.lib``, ``mdd_func_typical.lib``, ``mdd_func_fast.lib``
      - the timing model of functional mode at SS, TT and FF
    * - ``mdd_shift_slow.lib``, ``mdd_shift_typical.lib``, ``mdd_shift_fast.lib``
@@ -188,8 +188,27 @@ The capture pins alternate between M4 and M6 tracks, and the two spans lie
 at the same height, so the chip's capture bus can run straight through the
 block. The chip should place the MAC cluster to the south and west, the
 host DMA engine to the east, the book builder to the north and the AHB
-fabric to the south. The abstract's obstructions also cover the block's
-own pins, so the chip's router must accept an obstruction over each pin.
+fabric to the south.
+
+The layout tool's abstract writer covers the pins with its obstructions,
+so ``make views`` cuts them back from the routed DEF. M1 to M7 are
+obstructed over the whole block, less a cut around each signal pin on the
+pin's layer, grown by 0.072 um (the largest spacing of M4 to M7, because
+the router can take an obstruction for wide metal). On the layer above, a
+cut grown by that layer's spacing and half its width gives room for a via
+anywhere on the pin, but only where no other net's metal lies in it, so
+most pins are reached on their own layer and no M4 pin is reached from
+above. Metal of other nets inside a cut is obstructed again. M8 keeps the
+writer's obstructions, and M9 has none beside the ``VDD`` and ``VSS``
+straps, so the chip's M9 straps can lie on them.
+
+``make trial-top`` shows that a chip can route to the abstract. It places
+the block 11.52 um inside a die, gives each signal pin a port on the die
+edge on the same layer and track, and once more with the ports moved by
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 28
+both routes ended with no violation in the router's report, no open net
+and no top metal on or too near the block's routed metal of another net,
+where the writer's own abstract left 15 and 16 M5 spacing violations.
 
 Clocks
 ------
@@ -608,8 +627,10 @@ Open points
 
 - The timing models have not been compared with the block's own timing
   for each port group.
-- The abstract's obstructions cover the block's own pins, and no trial
-  top has routed the block clean.
+- The trial top routes one short wire to each pin and nothing else. Its
+  metal check covers shorts and spacing to the block's routed metal, not
+  end-of-line, corner or via rules, and no DRC deck has run on the block
+  merged with a top. A pin's own metal inside its cut is not obstructed.
 - The clock window above rests on the layout tool's port slack, which
   reads hold 1.2 to 1.6 ps better than sign-off at FF. Sign-off's report
   lists only the worst paths of each clock group, so it gives no figure

@@ -49,13 +49,17 @@ views:
 	 done
 
 	@$(call views_logged,$(views_env); $(call layout_tool,views_abstract.tcl,$(VIEWS_STAGE)),$(views_out)/logs/abstract.log)
+	@# the writer's obstructions cover the pins, so they are cut back around each signal pin
+	@$(call views_logged,$(PYTHON) $(LAYOUT_ROOT)/flow/abstract_access.py $(views_out)/work/mdd_written.lef \
+	  --tech $(firstword $(LAYOUT_LEFS)) --def $(LAYOUT_RESULTS)/$(VIEWS_STAGE).def -o $(views_out)/mdd.lef \
+	  --header "written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).def by write_abstract_lef and flow/abstract_access.py" \
+	  && echo "views: abstract cut back around its signal pins",$(views_out)/logs/abstract_access.log)
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  $(call views_logged,$(views_env) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner; \
 	    $(call layout_tool,views_timing.tcl,$(VIEWS_STAGE)),$(views_out)/logs/timing_$${mode}_$$corner.log); \
 	done; done
 
 	@# the committed copies name the make target that wrote them, so the writer's own header line is replaced
-	sed -i '1s|^# generated-by:.*|# written by make views from $(VIEWS_STAGE).odb|' $(views_out)/mdd.lef
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  sed -i '1s|^/\* generated-by:.*|/* written by make views from $(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef */|' $(views_out)/mdd_$${mode}_$$corner.lib; \
 	done; done
@@ -75,7 +79,7 @@ views:
 	@{ echo "# written by make views from $(call views_source,$(LAYOUT_RESULTS))"; \
 	  $(views_row) file view corner source; \
 	  $(views_row) mdd.gds GDS all $(VIEWS_STAGE).gds; \
-	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb, write_abstract_lef"; \
+	  $(views_row) mdd.lef LEF all "$(VIEWS_STAGE).odb and .def, write_abstract_lef, abstract_access.py"; \
 	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    $(views_row) mdd_$${mode}_$$corner.lib Liberty $$corner "$(VIEWS_STAGE).odb and $(VIEWS_STAGE).spef, $${mode}_model.sdc"; \
 	  done; done; \
@@ -94,3 +98,56 @@ views:
 	} > $(views_out)/manifest.txt
 	@cat $(views_out)/manifest.txt
 	@echo "views PASS: $(views_out)"
+
+# trial top: the abstract as a macro, each signal pin routed to a top port on its side and layer, and the M9
+# supply pins under top straps; the block sits 11.52 um inside the die, a multiple of every track pitch
+TRIAL_TOP_DIR ?= $(LAYOUT_ROOT)/build/trial_top
+TRIAL_TOP_LEF ?= $(views_out)/mdd.lef
+# ports on the pins' own tracks, and moved by three M6 or four M4 and M5 tracks so that every route jogs
+TRIAL_TOP_SHIFTS ?= 0 0.192
+TRIAL_TOP_THREADS = 4
+# $(1) folder, $(2) abstract, $(3) shift of the ports along the edge in um
+trial_top_route = export TRIAL_DIR=$(1) TRIAL_LEF=$(2) TRIAL_SHIFT=$(3) TRIAL_MARGIN=11.52 TRIAL_LAYERS=M2-M7; \
+  $(LAYOUT_ENV) $(PNR_EXE) -threads $(TRIAL_TOP_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/trial_top.tcl
+trial_top_check = $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_check.py $(1)/trial_top.def --tech $(firstword $(LAYOUT_LEFS)) \
+  --abstract $(2) --drc $(1)/drc.rpt --block-def $(LAYOUT_RESULTS)/$(VIEWS_STAGE).def
+
+.PHONY: trial-top trial-top-bad
+trial-top:
+	@test -n "$(PNR_EXE)" || { echo "trial top: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -s $(TRIAL_TOP_LEF) || { echo "trial top FAIL: no abstract $(TRIAL_TOP_LEF) (make views)"; exit 1; }
+	@status=0; for shift in $(TRIAL_TOP_SHIFTS); do \
+	  dir=$(TRIAL_TOP_DIR)/shift_$$shift; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	  ( $(call trial_top_route,$$dir,$(abspath $(TRIAL_TOP_LEF)),$$shift) ) > $$dir/route.log 2>&1 \
+	    || { tail -n 5 $$dir/route.log; echo "trial top FAIL: the route stopped, $$dir/route.log"; status=1; continue; }; \
+	  echo "trial top: ports shifted by $$shift um, routed in $$(( $$(date +%s) - start )) s, $$dir"; \
+	  $(call trial_top_check,$$dir,$(TRIAL_TOP_LEF)) > $$dir/check.txt 2>&1 || status=1; \
+	  cat $$dir/check.txt; \
+	done; exit $$status
+
+# the rewrite on a DEF of another design, the check on a cut net and on a wire laid over another pin, and the
+# trial top on the writer's own abstract
+TRIAL_TOP_BAD_DIR = $(TRIAL_TOP_DIR)/bad
+
+trial-top-bad:
+	@test -s $(TRIAL_TOP_DIR)/shift_0/trial_top.def || { echo "trial top FAIL: no routed trial top (make trial-top)"; exit 1; }
+	rm -rf $(TRIAL_TOP_BAD_DIR)
+	mkdir -p $(TRIAL_TOP_BAD_DIR)
+	! $(PYTHON) $(LAYOUT_ROOT)/flow/abstract_access.py $(views_out)/work/mdd_written.lef --tech $(firstword $(LAYOUT_LEFS)) \
+	  --def $(TRIAL_TOP_DIR)/shift_0/trial_top.def -o $(TRIAL_TOP_BAD_DIR)/mdd.lef > $(TRIAL_TOP_BAD_DIR)/rewrite.txt 2>&1
+	grep -q "^abstract FAIL: .* does not match the abstract: die area" $(TRIAL_TOP_BAD_DIR)/rewrite.txt
+	test ! -e $(TRIAL_TOP_BAD_DIR)/mdd.lef
+	@for mode in cut stray; do \
+	  mkdir -p $(TRIAL_TOP_BAD_DIR)/$$mode; \
+	  $(PYTHON) $(LAYOUT_ROOT)/tests/cases/bad_inputs/break_trial_top.py $$mode $(TRIAL_TOP_DIR)/shift_0/trial_top.def \
+	    --out $(TRIAL_TOP_BAD_DIR)/$$mode/trial_top.def || exit 1; \
+	  cp $(TRIAL_TOP_DIR)/shift_0/drc.rpt $(TRIAL_TOP_BAD_DIR)/$$mode/; \
+	  ! $(call trial_top_check,$(TRIAL_TOP_BAD_DIR)/$$mode,$(TRIAL_TOP_LEF)) > $(TRIAL_TOP_BAD_DIR)/$$mode/check.txt 2>&1 \
+	    || { echo "trial-top-bad: the $$mode net passed"; exit 1; }; \
+	done
+	grep -q "^trial top FAIL: 1 open nets$$" $(TRIAL_TOP_BAD_DIR)/cut/check.txt
+	grep -q "^trial top FAIL: [1-9][0-9]* conflicts with the block's metal$$" $(TRIAL_TOP_BAD_DIR)/stray/check.txt
+	! $(MAKE) --no-print-directory trial-top TRIAL_TOP_DIR=$(TRIAL_TOP_BAD_DIR)/written \
+	  TRIAL_TOP_LEF=$(views_out)/work/mdd_written.lef TRIAL_TOP_SHIFTS=0 > $(TRIAL_TOP_BAD_DIR)/written.txt 2>&1
+	grep -q "^trial top FAIL: [1-9][0-9]* DRC violations$$" $(TRIAL_TOP_BAD_DIR)/written.txt
+	@echo "trial-top-bad: the mismatched DEF, the cut net, the stray wire and the writer's abstract fail as they should"
