@@ -219,6 +219,46 @@ check-scan-bad: $(CELL_MODELS)
 	grep -q "the chain is shorter" $(SCAN_BAD_DIR)/run/netlist/scan.log
 	@echo "check-scan-bad: the cut chain fails as it should"
 
+# Every run of the bench on RTL, with assertions bound into the walker and the register block on the branches
+# that no input reaches. The sign-off bench may not reach inside the design, so the assertions stay out of it.
+BRANCH_DIR = $(CHECKS_DIR)/branches
+BRANCH_CHECKS = tb/checks/branch_checks.sv
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+check-branches:
+	@rm -rf $(BRANCH_DIR)
+	@status=0; for test in $(BENCH_TESTS); do \
+	  echo "check-branches: $$test"; \
+	  ( $(call check_run,$(call sim_bench,$$test,$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS)),$(BRANCH_DIR)/$$test.log,BENCH) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# each assertion with one signal forced into the state it rules out, and the malformed run with a drop switched off
+BRANCH_BAD_DIR = $(CHECKS_DIR)/branches_bad
+
+check-branches-bad:
+	@rm -rf $(BRANCH_BAD_DIR)
+	@mkdir -p $(BRANCH_BAD_DIR)
+	@status=0; for fault in 1 2 3 4 5 6; do \
+	  test=workload; \
+	  case $$fault in \
+	    1) says="verdict wait without the template word";; \
+	    2) says="entries of an unverified template";; \
+	    3) says="unused state code";; \
+	    4) says="request at misaligned address";; \
+	    *) says="a drop or successor loss was never reached"; test=malformed;; \
+	  esac; \
+	  log=$(BRANCH_BAD_DIR)/fault$$fault.log; \
+	  if $(call sim_bench,$$test,$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS) tb/checks/branch_faults.sv) \
+	    +branch_fault=$$fault > $$log 2>&1; then \
+	    echo "check-branches-bad: FAIL fault $$fault passed ($$log)"; status=1; \
+	  elif ! grep -q "$$says" $$log; then \
+	    echo "check-branches-bad: FAIL fault $$fault failed without \"$$says\" ($$log)"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "check-branches-bad: every forced state fails as it should"
+
 # equivalence of the CI flow's last netlist, after global placement with the chains stitched, and the RTL
 EQUIV_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
 EQUIV_DIR = $(CHECKS_DIR)/equiv
@@ -282,7 +322,7 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
 
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -306,7 +346,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
+CHECK_TARGETS ?= equiv check-scan check-xprop check-branches check-cells-all $(LAYOUT_SIGNOFF_CHECKS) checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth
