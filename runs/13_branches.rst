@@ -144,8 +144,12 @@ Branches
 Weaknesses and what was not run
 -------------------------------
 
-- Fault 6 passes the bench. With ``next_lost`` held at 0 the walker parses the lost successors, and the bounds of
-  the possibly dropped packets accept what comes out. Only the count in ``make check-branches`` catches it.
+- Fault 6 passes the bench, and only the count in ``make check-branches`` catches it. With ``next_lost`` held at
+  0 the walker still drops a lost successor that has not ended, one cycle later, because the overflow check of
+  ``S_MSG`` sees the same nine beats. A lost successor of one beat is taken as an empty packet without a drop.
+  A scratch probe of the ``malformed`` run (not committed) found the same 7,179 records and the same message
+  count in feed B as without the fault, and 238 drops against 243. The bench bounds the drop count of these
+  packets from 0 to 1 each, so it cannot see the difference.
 - The successor loop depends on the walker's pace, which the specification does not fix. A walker that falls
   behind more slowly or faster can move the losses out of lags 20 to 31. The coverage figure and the count
   would then show it, but the sign-off bench would still pass.
