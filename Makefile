@@ -19,7 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
-.PHONY: check-scenarios check-scenarios-bad
+.PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -255,6 +255,47 @@ check-scenarios-bad:
 	test $$(grep -c "the scenario never happened" $(CHECKS_DIR)/scenarios_bad/counterexamples.log) -eq 8
 	@echo "check-scenarios-bad: all eight probes fail as they should"
 
+# Every run of the bench on RTL, with assertions bound into the walker and the register block on the branches
+# that no input reaches. The sign-off bench may not reach inside the design, so the assertions stay out of it.
+BRANCH_DIR = $(CHECKS_DIR)/branches
+BRANCH_CHECKS = tb/checks/branch_checks.sv
+# a bench entry may hold more plusargs after its test, joined here by commas
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1].replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+check-branches:
+	@rm -rf $(BRANCH_DIR)
+	@status=0; for test in $(BENCH_TESTS); do \
+	  name=$${test%%,*}; echo "check-branches: $$name"; \
+	  ( $(call check_run,$(call sim_bench,$$(echo $$test | tr , ' '),$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS)),$(BRANCH_DIR)/$$name.log,BENCH) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# each assertion with one signal forced into the state it rules out, and the malformed run with a drop switched off
+BRANCH_BAD_DIR = $(CHECKS_DIR)/branches_bad
+
+check-branches-bad:
+	@rm -rf $(BRANCH_BAD_DIR)
+	@mkdir -p $(BRANCH_BAD_DIR)
+	@status=0; for fault in 1 2 3 4 5 6; do \
+	  test=workload; \
+	  case $$fault in \
+	    1) says="verdict wait without the template word";; \
+	    2) says="entries of an unverified template";; \
+	    3) says="unused state code";; \
+	    4) says="request at misaligned address";; \
+	    *) says="a drop or successor loss was never reached"; test=malformed;; \
+	  esac; \
+	  log=$(BRANCH_BAD_DIR)/fault$$fault.log; \
+	  if $(call sim_bench,$$test,$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS) tb/checks/branch_faults.sv) \
+	    +branch_fault=$$fault > $$log 2>&1; then \
+	    echo "check-branches-bad: FAIL fault $$fault passed ($$log)"; status=1; \
+	  elif ! grep -q "$$says" $$log; then \
+	    echo "check-branches-bad: FAIL fault $$fault failed without \"$$says\" ($$log)"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "check-branches-bad: every forced state fails as it should"
+
 # equivalence of the CI flow's last netlist, after global placement with the chains stitched, and the RTL
 EQUIV_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
 EQUIV_DIR = $(CHECKS_DIR)/equiv
@@ -347,8 +388,8 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	@echo "check-port-timing-bad: the ports without delays fail as they should"
 
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad \
-  check-port-timing-bad check-scenarios-bad trial-top-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
+  check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -372,7 +413,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top checks-bad
+CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth
