@@ -224,3 +224,4 @@ layout-picture:
 layout-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(LAYOUT_GEOMETRY)
 -include $(LAYOUT_ROOT)/flow/views.mk
+-include $(LAYOUT_ROOT)/flow/views_compare.mk
