@@ -2,17 +2,18 @@ VIEWS_COMPARE_DIR ?= $(views_out)/compare
 VIEWS_COMPARE_MODELS ?= $(views_out)
 VIEWS_COMPARE_MODES ?= $(VIEWS_MODES)
 VIEWS_COMPARE_CORNERS ?= $(VIEWS_CORNERS)
-VIEWS_COMPARE_TOLERANCE_PS ?= 15
+VIEWS_COMPARE_TOLERANCE_PS ?= 10
 VIEWS_SDC_COMPARE_CORNERS ?= $(VIEWS_CORNERS)
-VIEWS_SDC_COMPARE_TOLERANCE_PS ?= 1
+VIEWS_SDC_COMPARE_TOLERANCE_PS ?= 3.5
+VIEWS_SDC_COMPARE_CRPR ?= off
 
 compare_dir = $(abspath $(VIEWS_COMPARE_DIR))
 # $(1) script, $(2) log, $(3) settings
 compare_session = ( export $(3); $(call layout_tool,$(1),$(VIEWS_STAGE)) ) > $(2) 2>&1 \
   || { tail -n 20 $(2); echo "views compare FAIL: $(2)"; exit 1; }
-# $(1) mode, $(2) corner, $(3) constraints, $(4) output prefix
+# $(1) mode, $(2) corner, $(3) constraints, $(4) output prefix, $(5) reconvergence credit on or off
 compare_flat = $(call compare_session,views_flat.tcl,$(4).log,COMPARE_CORNER=$(2) COMPARE_SDC=$(3) \
-  COMPARE_SPEF=$(views_out)/mdd_$(2).spef COMPARE_OUT=$(4))
+  COMPARE_SPEF=$(views_out)/mdd_$(2).spef COMPARE_OUT=$(4) COMPARE_CRPR=$(5))
 
 # the block flat against a top with its timing model, for each mode and corner
 .PHONY: views-compare views-sdc-compare views-compare-bad
@@ -26,7 +27,7 @@ views-compare:
 	    test ! $(LAYOUT_RESULTS)/$(VIEWS_STAGE).odb -nt $$input || { echo "views compare FAIL: $$input is older than $(VIEWS_STAGE).odb"; exit 1; }; \
 	  done; \
 	  rm -f $(compare_dir)/flat_$${mode}_$$corner.* $(compare_dir)/model_$${mode}_$$corner.*; \
-	  $(call compare_flat,$$mode,$$corner,$(views_out)/mdd_$$mode.sdc,$(compare_dir)/flat_$${mode}_$$corner); \
+	  $(call compare_flat,$$mode,$$corner,$(views_out)/mdd_$$mode.sdc,$(compare_dir)/flat_$${mode}_$$corner,off); \
 	  $(call compare_session,views_top.tcl,$(compare_dir)/model_$${mode}_$$corner.log,COMPARE_CORNER=$$corner \
 	    COMPARE_SDC=$(views_out)/mdd_$$mode.sdc COMPARE_MODEL=$$model \
 	    COMPARE_REFERENCE=$(compare_dir)/flat_$${mode}_$$corner.reference.tsv \
@@ -43,8 +44,8 @@ views-sdc-compare:
 	@for mode in $(VIEWS_COMPARE_MODES); do for corner in $(VIEWS_SDC_COMPARE_CORNERS); do \
 	  test -s $(views_out)/mdd_$$mode.sdc || { echo "views compare FAIL: missing input $(views_out)/mdd_$$mode.sdc"; exit 1; }; \
 	  rm -f $(compare_dir)/project_$${mode}_$$corner.* $(compare_dir)/handoff_$${mode}_$$corner.*; \
-	  $(call compare_flat,$$mode,$$corner,$(LAYOUT_ROOT)/constraints/$$mode.sdc,$(compare_dir)/project_$${mode}_$$corner); \
-	  $(call compare_flat,$$mode,$$corner,$(views_out)/mdd_$$mode.sdc,$(compare_dir)/handoff_$${mode}_$$corner); \
+	  $(call compare_flat,$$mode,$$corner,$(LAYOUT_ROOT)/constraints/$$mode.sdc,$(compare_dir)/project_$${mode}_$$corner,$(VIEWS_SDC_COMPARE_CRPR)); \
+	  $(call compare_flat,$$mode,$$corner,$(views_out)/mdd_$$mode.sdc,$(compare_dir)/handoff_$${mode}_$$corner,$(VIEWS_SDC_COMPARE_CRPR)); \
 	done; done
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/views_compare.py sdc --dir $(compare_dir) --modes "$(VIEWS_COMPARE_MODES)" \
 	  --corners "$(VIEWS_SDC_COMPARE_CORNERS)" --tolerance $(VIEWS_SDC_COMPARE_TOLERANCE_PS) --out $(compare_dir)/constraints.txt

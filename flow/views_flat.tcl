@@ -7,11 +7,18 @@ set out $::env(COMPARE_OUT)
 # the block flat, one corner a session
 read_corner_libraries $corner
 read_db $::env(LAYOUT_RESULTS)/$::env(LAYOUT_STAGE).odb
+# the project's constraints pick their reference pins from the arrivals, so the wires come first
+read_spef $::env(COMPARE_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $::env(COMPARE_SPEF)
 
-set rows [concat [port_group_rows] [clock_group_rows]]
+# An output delay from a register clock pin gets credit for the clock path that the launching register shares
+# with that pin, which a top with the model cannot give, and which changes with the pin. The port groups can
+# be timed without it. The path groups keep it, as they hold the paths between the block's own registers.
+set sta_crpr_enabled [expr { $::env(COMPARE_CRPR) ne "off" }]
+set port_rows [port_group_rows]
+set sta_crpr_enabled 1
+set rows [concat $port_rows [clock_group_rows]]
 write_rows $out.tsv $rows
 foreach row $rows {
   puts "views compare: flat $corner [join $row { }]"

@@ -138,9 +138,13 @@ proc top::constrain {command words} {
       ::$command {*}$words
     }
     set_timing_derate {
-      # the model's arcs carry the block's derates already, and the top has no cells or wires of its own
-      dict incr dropped "$command, already in the model"
-      return
+      # The model's clock-to-output arcs come without the block's derates, so the top applies them as the block
+      # does. The derates of the SRAM cells name cells inside the block.
+      if { [names_inside $words] } {
+        dict incr dropped "$command inside the block"
+        return
+      }
+      ::$command {*}$words
     }
     default {
       error "views compare: $command is not handled"
