@@ -282,7 +282,7 @@ check-clock-arrival-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	@echo "check-clock-arrival-bad: the late SRAM clocks fail as they should"
 
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad views-compare-bad
+BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad views-compare-bad views-sdc-compare-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -306,7 +306,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) views-compare checks-bad
+CHECK_TARGETS ?= equiv check-scan check-xprop check-cells-all $(LAYOUT_SIGNOFF_CHECKS) views-compare views-sdc-compare checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
 build: synth
