@@ -24,3 +24,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 21,2026-12-24,synth 114232 cells (3 extractors a feed),synth,,,,,,,21320,,"make extractor-trial: 23,978 flops; header_dense and workload BENCH PASS, 103.14 Gb/s; two extractors a feed stay"
 22,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,,111410,,,"signoff --only slack on the layout of run 19: hold +16.8 SS, +7.1 TT, +3.0 FF in func and shift; worst FF paths: scan_in[2] into a chain head SI at +3.0, ahb_haddr[2..5] at +5.4 to +6.1, clk queue shifts from +7.7; no flow change"
 23,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit eadd658, make signoff SIGNOFF_RELEASE=1: SIGNOFF PASS with the release bars (31 passed, 3 not applicable) in 6,042 s; faults 3 of 3, rebuilt 4 of 4, record 17 of 17; project checks and bad inputs pass; layout equal byte for byte to run 18; release 1.0"
+29,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,,,"make views-compare on the layout of run 19: six timing models against the flat block per port group, largest difference 8.5 ps (cap_ inputs setup, model pessimistic), tolerance 10 ps, PASS, with the top applying the block's derates and the port groups timed without the reference-pin clock credit; make views-sdc-compare: hand-off against project constraints within 3.2 ps, tolerance 3.5 ps, PASS, 23.4 ps on rec_ outputs with the credit kept; bad inputs fail"
