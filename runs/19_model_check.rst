@@ -46,10 +46,11 @@ The model cannot give these figures. Its clock tree path arcs for clk at the slo
 168 to 378 ps, so a top that took the shortest as the early reference would shift every hold budget by about
 140 ps.
 
-The resets have no arc in the models by design (record "Run 15: timing models and hand-off constraints"), and the resolved constraints give them no input
-delay. The top therefore sets a zero input delay on ``rst_n`` and ``hresetn`` against each clock, and the check
-requires that the model then shows no path from them, and that the flat view has the reset's maximum-delay path
-and no hold path. Every other group must have a setup and a hold path in both views.
+The resets have no arc in the models by design (record "Run 15: timing models and hand-off constraints"), and
+the resolved constraints give them no input delay. The top therefore sets a zero input delay on ``rst_n`` and
+``hresetn`` against each clock, and the check requires that the model then shows no path from them, and that
+the flat view has the reset's maximum-delay path and no hold path. Every other group must have a setup and a
+hold path in both views.
 
 Cause and fix
 -------------
