@@ -27,5 +27,6 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 25,2026-12-24,RTL,bench,,,,,,,,,"signoff --only design,bench,coverage on commit 97f26b0: 12 of 12 runs pass, branches 555 of 562 (98.754%, from 550 on a8c3b70), lines 1,374 of 1,388; make check-branches passes all 12 runs with the branch assertions, make check-branches-bad fails on each of 6 forced faults"
 26,2026-12-24,rtl,bench,,,,,,,,,"counterexamples test, eight model counterexample scenarios in the bank run (+then): signoff --only design,bench,coverage,mutants PASS (bench 16 of 16, lines 98.7%, branches 97.9%, mutants 26 of 30 and 19 of 20); make check-scenarios counts 9, 36, 7, 9, 36, 6, 2, 1; check-scenarios-bad fails on all eight; each wrong model rule in an RTL copy fails the test"
 28,2026-12-24,synth 92511 cells,7_eco,,,,,0,,,,"make views and make trial-top on the layout of run 19: the rewritten abstract (M1 to M7 obstructed less a cut around each signal pin) routed to 1911 top ports with 0 router violations, 0 open nets and no top metal on the block's metal of another net, ports on their tracks and moved 0.192 um; the writer's own abstract left 15 and 16 M5 spacing violations; trial-top-bad fails on its four bad inputs"
+29,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,,,"make views-compare on the layout of run 19: six timing models against the flat block per port group, largest difference 8.5 ps (cap_ inputs setup, model pessimistic), tolerance 10 ps, PASS, with the top applying the block's derates and the port groups timed without the reference-pin clock credit; make views-sdc-compare: hand-off against project constraints within 3.2 ps, tolerance 3.5 ps, PASS, 23.4 ps on rec_ outputs with the credit kept; bad inputs fail"
 30,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,16227,,"make views layout-clock-arrival layout-port-timing pinmap checks-bad on the layout of runs 18 and 23, no layout change: mdd.v 111,428 instances without 127,588 taps, decap and fill, mdd_physical.v 239,016; Vt counts from 7_eco.odb LVT 6,964, RVT 100,770, SLVT 3,676 (3.3%); clk insertion 165.6 to 419.6 ps over FF to SS, hclk 38.8 to 91.0 ps; worst port hold at FF +4.6 ps at scan_in[2], +6.6 ps at ahb_haddr[2] in the layout tool; SRAM lead 45.9 ps at FF"
 31,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,,"hold margin given as 15 (ps, the constraints' unit) in place of 0.015; layout from the floorplan in 7 min 55 s, 7_eco.def SHA-256 15853a5e... in two builds; signoff --only slack,electrical: hold +16.1 FF, +26.8 TT, +39.0 SS in func and shift, no FF hold endpoint under 15 ps, setup +116.5 SS (shift +952.9), electrical 13 of 13; 17,108 hold buffers"
