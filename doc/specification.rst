@@ -51,7 +51,7 @@ Targets
      - at most 13 cycles from an entry's last beat to its record, without
        bank conflict
    * - size
-     - 92,511 cells at synthesis and 111,410 placed instances (fill,
+     - 92,511 cells at synthesis and 120,779 placed instances (fill,
        decap and tap cells not counted) with two extractors a feed, and
        18 SRAM macros; the estimate before the RTL was about 50,000
        placed instances (section Size and extractor count)
@@ -751,7 +751,7 @@ The estimate counted logic and left out the storage that the pipeline
 needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
 1,942 and the two capture stages 1,104. Every flop is a scan flop, which
 on ASAP7 has an inverted output only. The placed instances of the final
-layout by class (``make layout-size``, run 19):
+layout by class (``make layout-size``, run 31):
 
 .. list-table::
    :header-rows: 1
@@ -759,32 +759,34 @@ layout by class (``make layout-size``, run 19):
    * - class
      - instances
    * - logic
-     - 63,243
+     - 63,225
    * - flops and the lockup latch
      - 22,993
    * - inverters on flop outputs
-     - 3,795
+     - 3,806
    * - clock gates
      - 1,187
    * - clock tree
-     - 1,801
+     - 1,803
    * - port buffers
      - 1,696
    * - hold buffers
-     - 7,685
+     - 17,108
    * - other repair buffers
-     - 9,010
+     - 8,961
    * - placed instances
-     - 111,410
+     - 120,779
    * - SRAM macros
      - 18
    * - tap cells (not counted)
      - 3,003
    * - decap and fill cells (not counted)
-     - 124,585
+     - 126,415
 
-The 111,410 placed instances that sign-off reports count neither the tap
-cells nor the macros, decap and fill. The limits bound the synthesized
+The 120,779 placed instances that sign-off reports count neither the tap
+cells nor the macros, decap and fill. Hold buffers are the largest repair
+class, because every hold repair keeps 15 ps of margin at each corner,
+and the repair after the clock tree works on estimated wires. The limits bound the synthesized
 netlist by ``cells`` (100,000), and the sign-off size check allows 1.5
 times that figure. They set no ceiling on placed instances.
 
@@ -868,7 +870,10 @@ while the skew of a port register against the mean (up to 62 ps) does.
 For an input the budget holds the wire and cells up to the port register
 and its setup. For an output it holds the register's clock to output and
 the wire to the pin. Hold is checked with a zero external delay and 8 ps
-of uncertainty. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded
+of uncertainty. Every hold repair of the layout aims 15 ps above that, at
+every corner, which covers the 1 to 2 ps by which the layout tool's view
+of a path differs from sign-off's and leaves the chip a margin at the
+block's inputs. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded
 with 5 fF.
 
 .. list-table::
