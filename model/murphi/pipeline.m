@@ -38,6 +38,11 @@ const
   ROOM_AFTER_EDGE: 1;
   HOLD_PASSED_MARK: 1;
 
+  -- 1 stores each state with the two indexes swapped when the first one
+  -- found in it is 1; exact for one bank of two addresses with no values
+  -- tracked and no split feeds, where indexes are only compared for equality
+  CANONICAL_INDEXES: 0;
+
   OPT_NONE: 0;
   OPT_A: 1;
   OPT_B: 2;
@@ -870,6 +875,79 @@ begin
   end;
 end;
 
+function swapped(x: index_t): index_t;
+begin
+  return 1 - x;
+end;
+
+procedure swap_slot(var s: slot_t);
+begin
+  if s.valid then
+    s.index := swapped(s.index);
+  end;
+end;
+
+-- the order of the search depends only on what is valid, which a swap keeps
+function first_index(): 0..INDEXES;
+begin
+  for f: feed_t do
+    if queue[f].count > 0 then
+      return queue[f].index[0];
+    end;
+  end;
+  if !isundefined(command.index) then
+    return command.index;
+  end;
+  for l: lane_t do
+    if issue_stage[l].valid then return issue_stage[l].index; end;
+    if read_stage[l].valid then return read_stage[l].index; end;
+    if compare_stage[l].valid then return compare_stage[l].index; end;
+    if result_stage[l].valid then return result_stage[l].index; end;
+  end;
+  for b: bank_t do
+    for e: entry_t do
+      if state_bank[b].item[e].present then
+        return state_bank[b].item[e].addr;
+      end;
+    end;
+  end;
+  return INDEXES;
+end;
+
+procedure canonicalize();
+begin
+  if CANONICAL_INDEXES = 1 & first_index() = 1 then
+    for f: feed_t do
+      for k: qslot_t do
+        if k < queue[f].count then
+          queue[f].index[k] := swapped(queue[f].index[k]);
+        end;
+      end;
+    end;
+    if !isundefined(command.index) then
+      command.index := swapped(command.index);
+    end;
+    for l: lane_t do
+      swap_slot(issue_stage[l]);
+      swap_slot(read_stage[l]);
+      swap_slot(compare_stage[l]);
+      if result_stage[l].valid then
+        result_stage[l].index := swapped(result_stage[l].index);
+      end;
+    end;
+    for b: bank_t do
+      for e: entry_t do
+        if state_bank[b].item[e].present then
+          state_bank[b].item[e].addr := swapped(state_bank[b].item[e].addr);
+        end;
+      end;
+      if state_bank[b].drain then
+        state_bank[b].drain_addr := swapped(state_bank[b].drain_addr);
+      end;
+    end;
+  end;
+end;
+
 startstate
 begin
   undefine queue;
@@ -912,6 +990,12 @@ begin
   for b: bank_t do
     read_ok[b] := true;
   end;
+
+  if CANONICAL_INDEXES = 1
+     & (BANKS != 1 | ADDRS != 2 | INDEXES != 2 | SPLIT_FEEDS != 0
+        | TRACK_DATA != 0 | FREE_ISSUE != 0) then
+    error "index swap outside its scope";
+  end;
 end;
 
 function free_stage(lane0: 0..INDEXES+1; lane1: 0..INDEXES): stage_t;
@@ -940,6 +1024,7 @@ ruleset x: index_t do
   begin
     command.state := C_PENDING;
     command.index := x;
+    canonicalize();
   end;
 endruleset;
 
@@ -960,6 +1045,7 @@ ruleset f: feed_t; x: index_t do
   begin
     queue[f].index[queue[f].count] := x;
     queue[f].count := queue[f].count + 1;
+    canonicalize();
   end;
 endruleset;
 
@@ -1048,5 +1134,7 @@ ruleset w0: boolean; w1: boolean do
         turn := 0;
       end;
     end;
+
+    canonicalize();
   end;
 endruleset;
