@@ -293,7 +293,7 @@ cycle of every P, an entry's record is on ``rec_data`` at most
 13 + 2(5P - 1) cycles after its last byte while the other feed streams
 records into the same bank (31 cycles for P = 2, 41 for P = 3). The bound
 allows four waiting cycles of the head with output room (the pipeline
-model finds at most three with its smaller queue) and a full output queue
+model finds at most three at the block's queue depth) and a full output queue
 ahead of the record.
 
 Records

@@ -428,6 +428,34 @@ one address (four records then stay in the queue). The run
 starved``. With the mark held, the progress runs pass, and the longest
 wait with the queue of four is 3 counted cycles.
 
+The longest wait is 3 counted cycles at the RTL's output queue too, eight
+deep with both addresses on each feed (run 27). The entry queues (two
+entries of sixteen), the one bank of two addresses and its buffer of one
+entry stay as small as in the other progress runs. There
+``pipeline_progress_size`` passes with a limit of 3, one below the four
+waiting cycles that the fairness bound of the Interface specification
+allows, and ``pipeline_progress_size_wait2`` stops on ``issue starved``
+with a limit of 2. With a limit of 4 the run finds the same states as with
+3, so no head reaches a fourth counted cycle.
+
+At this size the progress model has 12,443,814 states, which take about
+eleven minutes with two threads (run 27). The run in ``make model``
+therefore stores each state with the two indexes swapped when the first
+index found in it is 1 (``CANONICAL_INDEXES``), which halves the states to
+6,221,916 and the time to about five minutes. The run without the swap is
+kept as ``pipeline_progress_size_unreduced`` and gives the same result.
+The swap is exact in the progress configuration. With one bank, the bank
+of an index is constant and its address is the index itself, and without
+tracked values or split feeds every rule and every assertion uses an index
+only in tests for equality. The swap of a trace is therefore a trace that
+fires the same assertions, and because the search for the first index
+depends only on which fields are valid, a state and its swap are stored
+alike. The model stops with an error when the swap is set outside this
+scope. A trace printed by a run with the swap can show the two indexes
+exchanged from one step to the next. A trial that only fixed the first
+record's index at 0 saved nothing (12,443,815 states), because the other
+order of the indexes is reached again once the first record has left.
+
 With one feed and host commands, the longest wait of a head or a command
 is 2 counted cycles. Two read waits follow each other when the write that
 meets a read takes the last entry, because the drain of that entry is
@@ -441,8 +469,9 @@ or all but one with a store in the cycle), so these sizes reach it. A
 buffer of four entries is not modelled, because a bank would need five
 addresses to fill it. In the data runs a host command can follow the last
 one in the next cycle.
-The progress runs have one bank of two addresses, entry queues two deep
-and an output queue of four, or of eight with one address per feed. The run with host commands has one feed,
+The progress runs have one bank of two addresses and entry queues two
+deep, with an output queue of four, or of eight with both addresses on
+each feed or with one address per feed. The run with host commands has one feed,
 and host commands are at least 8 cycles apart in it, as the AHB crossing
 gives. Runs with two banks of two addresses, a buffer of two with host
 commands, or two feeds with host commands did not finish in five minutes.
