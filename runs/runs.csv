@@ -24,3 +24,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 21,2026-12-24,synth 114232 cells (3 extractors a feed),synth,,,,,,,21320,,"make extractor-trial: 23,978 flops; header_dense and workload BENCH PASS, 103.14 Gb/s; two extractors a feed stay"
 22,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,,111410,,,"signoff --only slack on the layout of run 19: hold +16.8 SS, +7.1 TT, +3.0 FF in func and shift; worst FF paths: scan_in[2] into a chain head SI at +3.0, ahb_haddr[2..5] at +5.4 to +6.1, clk queue shifts from +7.7; no flow change"
 23,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit eadd658, make signoff SIGNOFF_RELEASE=1: SIGNOFF PASS with the release bars (31 passed, 3 not applicable) in 6,042 s; faults 3 of 3, rebuilt 4 of 4, record 17 of 17; project checks and bad inputs pass; layout equal byte for byte to run 18; release 1.0"
+27,2026-12-24,pipeline model,model,,,,,,,,,"make model at the RTL's output queue of eight with both addresses on each feed: longest wait 3 counted cycles against the specification's 4; pipeline_progress_size PASS with WAIT_LIMIT 3 (index swap) 6,221,916 states 284 s; unreduced 12,443,814 states 652 s at 4 and 621 s at 3 (609 s by make model-long); WAIT_LIMIT 2 stops on issue starved; make model 22 of 22 pass"
