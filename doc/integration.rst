@@ -9,12 +9,15 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of runs 18 and 23,
-and each table names the make target that printed it. Run 30 produced the
-views, the clock arrival, port slack and pin map figures on that layout.
-Power and IR drop come from the sign-off run 23. ``make
-integration-figures`` prints every other figure of the notes again, after the
-new abstract has been copied into ``views/``.
+The figures below come from the current layout, that of run 31, in which
+the hold repair keeps its margin in ps. Each table names the make target
+that printed it. Run 32 produced the views, cell counts, clock arrival,
+port slack, model comparison, trial top and pin map figures on that
+layout. Power and IR drop come from the sign-off run 23, which was made on
+the layout before the hold margin change, and have not been measured on
+the current one. ``make integration-figures`` prints every other figure
+of the notes again, after the new abstract has been copied into
+``views/``.
 
 Hand-off views
 --------------
@@ -63,7 +66,10 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. ``mdd.v`` must hold none
+instances with the components of the final DEF. In run 32 ``mdd.v`` held
+120,797 instances (120,779 cells and the 18 SRAMs), and ``mdd_physical.v``
+and ``mdd_lvs.v`` held 250,215, of which 129,418 are taps, decap and fill.
+``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
 ``mdd_lvs.v`` must hold all of them. The cell counts are recounted from
@@ -76,8 +82,9 @@ Each timing model is written in a session of its own, with only its
 corner's libraries loaded, from the extracted parasitics and the mode's
 resolved constraints without ``set_driving_cell``, so that the clock
 port's driver counts into no arc. The setup and hold values carry the
-block's own 5% derate, while the clock-to-output arcs and the insertion
-delays are nominal, so the chip's derate applies to them. The SRAMs have a
+block's own 5% derate, while the clock-to-output arcs and the clock tree
+path arcs are nominal. The chip must therefore apply the block's derates
+(0.95 early, 1.05 late) to the model's instance. The SRAMs have a
 typical view only, which serves at every corner. The model writer keeps no
 exception that names a ``-to`` or ``-through`` point. The reset exceptions
 are therefore given to it as false paths from ``rst_n`` and ``hresetn``,
@@ -88,7 +95,7 @@ three SPEF files are the same.
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 30)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 32)
    :header-rows: 1
 
    * - Vt
@@ -97,30 +104,32 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 6,964
-     - 6.3%
-     - 1,080.4
-     - 6.7%
+     - 6,789
+     - 5.6%
+     - 1,047.6
+     - 6.2%
    * - RVT
-     - 100,770
-     - 90.4%
-     - 14,840.3
-     - 91.5%
+     - 110,008
+     - 91.1%
+     - 15,406.1
+     - 91.8%
    * - SLVT
-     - 3,676
+     - 3,982
      - 3.3%
-     - 306.5
-     - 1.9%
+     - 331.8
+     - 2.0%
    * - all
-     - 111,410
+     - 120,779
      - 100%
-     - 16,227.3
+     - 16,785.5
      - 100%
 
 The specification's limit on SLVT is 25% of the instances. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 127,588 taps, decap
-and fill cells (13,735.0 um2, of which 3,003 are taps). No instance lies
-off the cell list (``make check-cells-all``, run 23).
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 129,418 taps, decap
+and fill cells (13,176.8 um2, of which 3,003 are taps). Of the standard
+cells, 17,108 are hold buffers. ``make check-cells-all`` found no instance
+off the cell list on the layout of run 23 and has not been run on the
+current layout.
 
 Pins
 ----
@@ -130,7 +139,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 30)
+.. list-table:: Pin groups (``make pinmap``, run 32)
    :header-rows: 1
 
    * - ports
@@ -205,10 +214,11 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 28
-both routes ended with no violation in the router's report, no open net
-and no top metal on or too near the block's routed metal of another net,
-where the writer's own abstract left 15 and 16 M5 spacing violations.
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 32,
+on the abstract of the current layout, both routes ended with no violation
+in the router's report, no open net and no top metal on or too near the
+block's routed metal of another net. On the earlier layout the writer's
+own abstract left 15 and 16 M5 spacing violations (run 28).
 
 Clocks
 ------
@@ -226,7 +236,7 @@ figures come from the minimum analysis with the 0.95 early derate and late
 figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 30)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 32)
    :header-rows: 1
 
    * - clock pins
@@ -237,79 +247,105 @@ reads them, on the final layout's extracted wires.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 287.6 to 353.9
-     - 311.0
-     - 344.0 to 419.6
-     - 373.2
+     - 288.6 to 356.5
+     - 313.3
+     - 346.5 to 422.2
+     - 375.9
    * -
      - TT
-     - 210.1 to 260.7
-     - 227.5
-     - 249.2 to 308.1
-     - 271.7
+     - 213.1 to 262.7
+     - 229.9
+     - 255.0 to 310.2
+     - 274.5
    * -
      - FF
-     - 165.6 to 206.9
-     - 180.2
-     - 195.5 to 244.0
-     - 214.1
+     - 169.2 to 208.7
+     - 182.5
+     - 201.1 to 246.8
+     - 216.9
    * - 18 SRAMs on ``clk``
      - SS
-     - 177.2 to 224.1
-     - 195.3
-     - 206.2 to 263.3
-     - 228.6
+     - 178.2 to 223.8
+     - 197.2
+     - 207.2 to 262.9
+     - 230.7
    * -
      - TT
-     - 129.9 to 167.0
-     - 145.2
-     - 151.1 to 196.3
-     - 169.9
+     - 130.5 to 166.8
+     - 146.9
+     - 151.7 to 196.0
+     - 171.9
    * -
      - FF
-     - 102.9 to 134.4
-     - 116.4
-     - 119.4 to 157.3
-     - 135.9
+     - 103.3 to 134.2
+     - 118.0
+     - 119.8 to 157.1
+     - 137.8
    * - 102 ``hclk`` registers
      - SS
      - 72.6 to 74.4
      - 73.7
-     - 88.6 to 91.0
+     - 88.6 to 90.9
      - 90.0
    * -
      - TT
-     - 51.0 to 52.9
-     - 52.0
-     - 61.6 to 64.0
+     - 51.0 to 52.8
+     - 52.1
+     - 61.6 to 63.9
      - 62.9
    * -
      - FF
-     - 38.8 to 40.7
-     - 39.7
-     - 46.2 to 48.8
-     - 47.5
+     - 38.7 to 40.6
+     - 39.8
+     - 46.2 to 48.7
+     - 47.6
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 86.8 ps at SS, 60.5 ps at TT and 45.9 ps at FF, where at least
+mean is 89.5 ps at SS, 63.0 ps at TT and 48.3 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
-registers, and the timing models carry that arrival as the insertion delay
-of each clock pin. The chip's tree must clock its own registers that face
-the block at the block's clock pin arrival plus this mean, at every corner.
-The window that it must meet around that target is set by the hold slack
-of the ports at FF, given under Port timing below. A chip register clocked
-early takes from the hold of the block's inputs, and one clocked late
-takes from the hold of the block's outputs. With the chip's own paths at
-the budgets, the window is 17.6 ps early to 27.8 ps late for ``clk`` and
-6.6 ps early to 50.5 ps late for ``hclk``, by the layout tool's figures.
-The scan ports are left out, because their data is not read in
-functional mode.
-Sign-off read the AHB inputs 1.2 ps tighter in run 23, so the ``hclk``
-window should be taken as 5.4 ps early. Setup leaves more room at SS on
-either side (at least 138.4 ps on ``clk``).
+registers. The chip's tree must clock its own registers that face the
+block at the block's clock pin arrival plus this mean, at every corner.
+The mean must be taken from the table above and not from the timing
+models, whose clock tree path arcs span the earliest to the latest sink
+(169.3 to 380.2 ps for ``clk`` at SS and zero slew in
+``mdd_func_slow.lib``).
+
+The window that the tree must meet around that target is set by the hold
+slack of the ports at FF. A chip register clocked early takes from the
+hold of the block's inputs, and one clocked late takes from the hold of
+the block's outputs. The table gives the window with the chip's own paths
+at the budgets, once from the layout tool's port slack under Port timing
+below and once from the flat timing of the model check, which leaves out
+the clock credit described under Timing models below. The scan ports are
+left out, because their data is not read in functional mode.
+
+.. list-table:: Clock window at FF in ps, run 32
+   :header-rows: 1
+
+   * - clock
+     - early, ``make layout-port-timing``
+     - late, ``make layout-port-timing``
+     - early, ``make views-compare``
+     - late, ``make views-compare``
+   * - ``clk``
+     - 28.3 (``feed_b_*``)
+     - 27.2 (``cap_out``)
+     - 23.0 (``feed_a_*``, ``feed_b_*``)
+     - 22.5 (``cap_out``)
+   * - ``hclk``
+     - 18.7 (``ahb_*`` inputs)
+     - 51.0 (``ahb_*`` outputs)
+     - 17.7 (``ahb_*`` inputs)
+     - 48.5 (``ahb_*`` outputs)
+
+A top timed with the models gets no clock credit, so the chip's tree must
+meet the narrower window of the model check. Sign-off read the worst AHB
+input at +16.6 ps (``ahb_haddr[9]``) in run 31, 2.1 ps below the layout
+tool, so the ``hclk`` window should be taken as 16.6 ps early. Setup
+leaves more room at SS on either side (at least 114.7 ps on ``clk``).
 
 Port timing
 -----------
@@ -367,11 +403,11 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. The layout tool reads the worst hold 1.2 to 1.6 ps better than
-sign-off, which gave +3.0 ps on ``scan_in[2]`` and +5.4 ps on
-``ahb_haddr[2]`` at FF in run 23.
+slack. Sign-off read the worst port hold at FF as +16.6 ps on
+``ahb_haddr[9]`` in run 31, where the layout tool reads +18.7 ps on
+``ahb_haddr[8]``.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 30)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 32)
    :header-rows: 1
 
    * - ports
@@ -380,73 +416,95 @@ sign-off, which gave +3.0 ps on ``scan_in[2]`` and +5.4 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +211.0
-     - +29.3
-     - +24.9
-     - ``feed_a_tdata[25]``
+     - +225.1
+     - +40.1
+     - +32.4
+     - ``feed_a_tdata[85]``
    * - ``feed_b_*``
-     - +262.6
-     - +23.0
-     - +17.6
-     - ``feed_b_tdata[37]``
+     - +227.2
+     - +39.0
+     - +28.3
+     - ``feed_b_tdata[0]``
    * - ``rec_ready``
-     - +138.4
-     - +41.6
-     - +42.7
+     - +114.7
+     - +42.6
+     - +42.4
      - ``rec_ready``
    * - ``cap_in``
-     - +160.8
-     - +29.9
-     - +26.3
-     - ``cap_in[518]``
+     - +152.9
+     - +41.5
+     - +32.9
+     - ``cap_in[246]``
    * - ``ahb_*`` inputs
-     - +651.8
-     - +13.0
-     - +6.6
-     - ``ahb_haddr[2]``
+     - +652.3
+     - +30.2
+     - +18.7
+     - ``ahb_haddr[8]``
    * - ``scan_in``
-     - +224.1
-     - +9.6
-     - +4.6
+     - +205.1
+     - +41.6
+     - +26.4
      - ``scan_in[2]``
    * - ``rst_n``, ``hresetn``
-     - +1,161.2 against 1,241
+     - +1,161.1 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +149.3
-     - +72.9
-     - +46.3
-     - ``rec_data[320]``
+     - +151.2
+     - +69.1
+     - +45.6
+     - ``rec_data[339]``
    * - ``cap_out``
-     - +161.5
-     - +48.5
-     - +27.8
+     - +144.0
+     - +47.6
+     - +27.2
      - ``cap_out[551]``
    * - ``ahb_*`` outputs
-     - +927.0
-     - +75.0
-     - +50.5
+     - +925.8
+     - +75.7
+     - +51.0
      - ``ahb_hrdata[26]``
    * - ``scan_out``
-     - +170.0
-     - +55.4
-     - +41.0
+     - +181.4
+     - +55.2
+     - +41.5
      - ``scan_out[3]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The inputs whose minimum delay is zero bind hold at FF. ``scan_in[2]``
-reaches the head of its chain through one port buffer, and the
-``ahb_haddr`` bits enter the bridge's address register in the same way,
-so the block keeps only a few picoseconds beyond the budget there (see
-the table above). The chip must therefore keep at least a zero minimum
-delay at every input, measured from the block's mean register arrival,
-and add its own margin for the scan and AHB inputs. An ECO that buffers
-these port nets will widen the margin, and the table is then printed again
-by ``make layout-port-timing``.
+Every hold repair of the layout aims 15 ps above the zero minimum delay
+and the 8 ps uncertainty, at every corner (Specification, section Port
+budgets). The inputs still bind hold at FF, with the AHB address bits
+and ``scan_in[2]`` the worst of them in the table above. This margin
+belongs to the block. The chip must still keep at least a zero minimum
+delay at every input, measured from the block's mean register arrival.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make views-compare`` times every port group through the six models in
+a top and compares it with the block's flat timing. With the block's
+derates applied to the model, every group agreed within 8.6 ps in run 32,
+against a tolerance of 10 ps. Without them the outputs arrived about 5%
+early (up to 38.8 ps at SS on the earlier layout, run 29).
+
+The largest differences are on ``cap_in``, where the model is 8.4 to
+8.6 ps pessimistic for setup and up to 3.7 ps optimistic for hold, and on
+the feeds, where it is up to 3.1 ps optimistic for hold at FF. On
+``cap_in`` the model sees the port's wire as a lumped load on the chip's
+driver (run 29). The cause on the feeds was not looked into.
+
+The block's own timing, and the port slack table above, give a port path
+credit for the clock path that its register shares with the reference
+register of the port delay. A top with the models cannot give that credit.
+The flat timing of the model check leaves it out, and reads up to 5.3 ps
+less hold at FF on the ``clk`` ports and up to 16.2 ps less setup at SS on
+the outputs than the table above. The clock window under Clocks is taken
+from these figures. The resolved ``mdd_func.sdc`` and ``mdd_shift.sdc``
+agree with the project's constraints within 0.6 ps on every group when
+the credit is left out (``make views-sdc-compare``, run 32).
 
 Resets
 ------
@@ -509,7 +567,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 30)
+.. list-table:: Chains (``make check-scan``, run 32)
    :header-rows: 1
 
    * - chains
@@ -531,7 +589,7 @@ the lockup latch ``scan_lockup_2`` (``DLLx1`` on ``hclk``), which holds its
 bit for half a shift cycle. The order of every chain and its inversions
 are in the netlist. The RTL ties ``scan_out`` to zero, because the chains
 are stitched in the layout, so a chip simulation on the RTL sees no scan
-data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` in run 30.
+data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` in run 32.
 
 Supply
 ------
@@ -566,6 +624,10 @@ sign-off configuration.
    * - ``VSS``
      - 28.83, 68.83, 108.83, 148.83
      - 180
+
+The power and IR drop below were measured by the sign-off run 23, on the
+layout before the hold repair margin was given in ps. The current layout
+has 9,369 more placed instances, most of them hold buffers.
 
 .. list-table:: Power and IR drop (sign-off power and ir, run 23)
    :header-rows: 1
@@ -625,15 +687,15 @@ was removing.
 Open points
 -----------
 
-- The timing models have not been compared with the block's own timing
-  for each port group.
 - The trial top routes one short wire to each pin and nothing else. Its
   metal check covers shorts and spacing to the block's routed metal, not
   end-of-line, corner or via rules, and no DRC deck has run on the block
   merged with a top. A pin's own metal inside its cut is not obstructed.
-- The clock window above rests on the layout tool's port slack, which
-  reads hold 1.2 to 1.6 ps better than sign-off at FF. Sign-off's report
-  lists only the worst paths of each clock group, so it gives no figure
-  for each port group.
+- The clock window above rests on the layout tool's timing, which read
+  the worst AHB input 2.1 ps better than sign-off at FF on the current
+  layout. Sign-off's report lists only the worst paths of each clock
+  group, so it gives no figure for each port group.
+- The power and IR figures come from the layout before the hold margin
+  change, and the cell list check from the same layout.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.
