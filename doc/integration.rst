@@ -128,8 +128,7 @@ The specification's limit on SLVT is 25% of the instances. Besides these
 cells the layout holds the 18 SRAMs (6,703.2 um2) and 129,418 taps, decap
 and fill cells (13,176.8 um2, of which 3,003 are taps). Of the standard
 cells, 17,108 are hold buffers. ``make check-cells-all`` found no instance
-off the cell list on the layout of run 23 and has not been run on the
-current layout.
+off the cell list in any netlist or DEF of the current layout (run 33).
 
 Pins
 ----
@@ -696,6 +695,6 @@ Open points
   layout. Sign-off's report lists only the worst paths of each clock
   group, so it gives no figure for each port group.
 - The power and IR figures come from the layout before the hold margin
-  change, and the cell list check from the same layout.
+  change.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.

@@ -32,3 +32,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 30,2026-12-24,synth 92511 cells,7_eco,,,,,,111410,16227,,"make views layout-clock-arrival layout-port-timing pinmap checks-bad on the layout of runs 18 and 23, no layout change: mdd.v 111,428 instances without 127,588 taps, decap and fill, mdd_physical.v 239,016; Vt counts from 7_eco.odb LVT 6,964, RVT 100,770, SLVT 3,676 (3.3%); clk insertion 165.6 to 419.6 ps over FF to SS, hclk 38.8 to 91.0 ps; worst port hold at FF +4.6 ps at scan_in[2], +6.6 ps at ahb_haddr[2] in the layout tool; SRAM lead 45.9 ps at FF"
 31,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,,"hold margin given as 15 (ps, the constraints' unit) in place of 0.015; layout from the floorplan in 7 min 55 s, 7_eco.def SHA-256 15853a5e... in two builds; signoff --only slack,electrical: hold +16.1 FF, +26.8 TT, +39.0 SS in func and shift, no FF hold endpoint under 15 ps, setup +116.5 SS (shift +952.9), electrical 13 of 13; 17,108 hold buffers"
 32,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make integration-figures views-compare views-sdc-compare trial-top on the layout of run 31, no layout change: mdd.v 120,797 instances without 129,418 taps, decap and fill, mdd_physical.v 250,215; Vt counts LVT 6,789, RVT 110,008, SLVT 3,982 (3.3%); clk insertion 169.2 to 422.2 ps over FF to SS, hclk 38.7 to 90.9 ps; SRAM lead 48.3 ps at FF; worst port hold at FF +18.7 ps at ahb_haddr[8] in the layout tool; models within 8.6 ps of the flat block, tolerance 10 ps, PASS; hand-off constraints within 0.6 ps of the project's, PASS; trial top 0 router violations and 0 open nets in both routes; doc/pinmap.csv unchanged"
+33,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make checks on the layout of run 31: equiv, check-scan, check-xprop, check-scenarios, check-branches, check-cells-all (0 off-list instances, SLVT 3.3% in 7_eco.def), layout-ci, layout-check, layout-clock-slew, layout-clock-arrival, layout-port-timing, layout-size, trial-top, views-compare, views-sdc-compare and checks-bad (every bad input fails as it should): checks PASS in 17 min"
