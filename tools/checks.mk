@@ -4,6 +4,11 @@ EQUIV_BUDGET_S ?= 1800
 EQUIV_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(PYTHON) tools/equiv_job.py \
   --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
 
+# a mutant's netlist against the unchanged RTL, both from reset with free registers
+EQUIV_MUTANT_BUDGET_S ?= 1200
+EQUIV_MUTANT_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(PYTHON) tools/equiv_job.py \
+  --threads $(EQUIV_THREADS) --budget $(EQUIV_MUTANT_BUDGET_S) --from-reset
+
 # four-state simulation of the reset and scan testbenches
 # $(1) top, $(2) files, $(3) include folder
 SIM_SEED ?= 1

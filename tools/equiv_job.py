@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Prove a netlist equal to the RTL with eqcheck, after writing the reference with gatesyn ref.
 
+With --from-reset the netlist is that of a changed copy of the RTL (a mutant), and the proof runs in mode
+reset: both designs start from the resets of design.json, registers are free, and a difference is written
+as waves to difference.vcd.
+
 Exit status: 0 only when eqcheck exits 0 with an EQUIVALENT verdict, 1 otherwise.
 """
 
@@ -11,6 +15,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 SYNTH_EXE = os.environ.get("SYNTH_EXE", "gatesyn")
 EQUIV_EXE = os.environ.get("EQUIV_EXE", "eqcheck")
@@ -100,6 +105,9 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the proof")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall seconds")
+    parser.add_argument("--from-reset", action="store_true",
+                        help="mode reset with the resets of design.json, registers free, for a netlist of changed RTL")
+    parser.add_argument("--reset-cycles", type=int, default=1)
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -164,7 +172,20 @@ def main():
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {yaml_list(libraries)}",
-        "mode: replace",
+    ]
+    if args.from_reset:
+        resets = [design["reset"], *design.get("more_resets", [])]
+        if any(reset["sync"] for reset in resets):
+            fail("a synchronous reset in design.json, which this job does not hold")
+        levels = {reset["port"]: 0 if reset["active"] == "low" else 1 for reset in resets}
+        job += [
+            "mode: reset",
+            "reset: {" + ", ".join(f"{port}: {value}" for port, value in levels.items()) + "}",
+            f"reset_cycles: {args.reset_cycles}",
+        ]
+    else:
+        job.append("mode: replace")
+    job += [
         f"golden_x: {'dont_care' if dont_care else 'free'}",
         "coarse_cells: true",
         f"clock: {yaml_list(clocks)}",
@@ -180,11 +201,13 @@ def main():
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
+        "trace_vcd: 'difference.vcd'",
     ]
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
     print(f"equiv: {args.netlist} against the RTL of {top}, clocks {', '.join(clocks)}, in {work}")
+    start = time.monotonic()
     try:
         with open(os.path.join(work, "eqcheck.out"), "w") as log:
             status = subprocess.run([EQUIV_EXE, "--config", "job.yaml"], cwd=work, stdout=log,
@@ -195,6 +218,7 @@ def main():
         verdicts = [line.strip() for line in handle if "Verdict:" in line]
     for line in verdicts:
         print("equiv: " + line[line.index("Verdict:"):])
+    print(f"equiv: {time.monotonic() - start:.0f} s")
     if status != 0:
         fail(f"eqcheck exit {status}: {EQUIV_EXIT.get(status, 'unknown status')} (see {work}/eqcheck.out)")
     if not verdicts or "EQUIVALENT (exit 0)" not in verdicts[-1]:
