@@ -19,6 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
+.PHONY: equiv-mutant equiv-mutants equiv-mutants-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -228,6 +229,46 @@ $(LAYOUT_RESULTS)/3_3_place_gp.v: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
 	$(EQUIV_CHECK) --netlist $(EQUIV_NETLIST) --hints $(SYN_DIR)/hints --out $(EQUIV_DIR) \
 	  --remove-port scan_out --hold scan_en=0
+
+# survivors of the mutants check: each mutant is a patch of a copy of the RTL, and its netlist must prove equal
+# to the unchanged RTL from reset
+MUTANTS ?= 3 9 26 28 109
+MUTANTS_DIR = build/mutants
+MUTANT_CHECKS_DIR = $(CHECKS_DIR)/mutants
+
+equiv-mutant: $(CELLS_DIR)/dont_use.txt
+	@test -f tests/mutants/mutant_$(MUTANT).patch || { echo "equiv-mutant: FAIL no patch for mutant '$(MUTANT)'"; exit 1; }
+	rm -rf $(MUTANTS_DIR)/$(MUTANT)
+	mkdir -p $(MUTANTS_DIR)/$(MUTANT)
+	cp -r rtl $(MUTANTS_DIR)/$(MUTANT)/
+	patch -s -p1 -d $(MUTANTS_DIR)/$(MUTANT) < tests/mutants/mutant_$(MUTANT).patch
+	$(MAKE) --no-print-directory synth SYN_DIR=$(MUTANTS_DIR)/$(MUTANT)/syn \
+	  RTL_FILES="$(addprefix $(MUTANTS_DIR)/$(MUTANT)/,$(RTL_FILES))" > $(MUTANTS_DIR)/$(MUTANT)/synth.log 2>&1 \
+	  || { tail -5 $(MUTANTS_DIR)/$(MUTANT)/synth.log; echo "equiv-mutant: FAIL synthesis of mutant $(MUTANT)"; exit 1; }
+	$(EQUIV_MUTANT_CHECK) --netlist $(MUTANTS_DIR)/$(MUTANT)/syn/mdd.v --hints $(MUTANTS_DIR)/$(MUTANT)/syn/hints \
+	  --out $(MUTANT_CHECKS_DIR)/$(MUTANT)
+
+equiv-mutants: $(CELLS_DIR)/dont_use.txt
+	@mkdir -p $(MUTANT_CHECKS_DIR)
+	@failed=""; for mutant in $(MUTANTS); do \
+	  log=$(MUTANT_CHECKS_DIR)/mutant_$$mutant.log; \
+	  $(MAKE) --no-print-directory equiv-mutant MUTANT=$$mutant > $$log 2>&1 || failed="$$failed $$mutant"; \
+	  echo "equiv-mutants: mutant $$mutant: $$(grep -h '^equiv: ' $$log | tail -n 3 | cut -c 1-160 | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equiv-mutants: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants: PASS"
+
+# the same proof on a mutant that the bench kills must end not equivalent
+MUTANT_BAD ?= 0
+MUTANTS_BAD_DIR = $(CHECKS_DIR)/mutants_bad
+
+equiv-mutants-bad: $(CELLS_DIR)/dont_use.txt
+	rm -rf $(MUTANTS_BAD_DIR)
+	mkdir -p $(MUTANTS_BAD_DIR)
+	! $(MAKE) --no-print-directory equiv-mutant MUTANT=$(MUTANT_BAD) MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
+	  > $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log 2>&1
+	grep "^equiv: " $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log
+	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log
+	@echo "equiv-mutants-bad: mutant $(MUTANT_BAD) is not equivalent, as it should be"
 
 # CI: sources, bench, layout through global placement, equivalence, early sign-off on the placed DEF
 SIGNOFF_JOBS ?= 4
