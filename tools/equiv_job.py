@@ -98,8 +98,8 @@ def yaml_list(items):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True, help="folder written by write_hints")
+    parser.add_argument("--netlist")
+    parser.add_argument("--hints", help="folder written by write_hints")
     parser.add_argument("--out", required=True)
     parser.add_argument("--remove-port", action="append", default=[], help="output of the layout, off both sides")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the proof")
@@ -108,14 +108,25 @@ def main():
     parser.add_argument("--from-reset", action="store_true",
                         help="mode reset with the resets of design.json, registers free, for a netlist of changed RTL")
     parser.add_argument("--reset-cycles", type=int, default=1)
+    parser.add_argument("--unit", help="one module of the RTL instead of the top, from reset")
+    parser.add_argument("--unit-source", help="changed source of the unit, synthesized here")
+    parser.add_argument("--unit-parameter", action="append", default=[], help="NAME=VALUE of the changed unit")
+    parser.add_argument("--unit-clock", action="append", default=[])
+    parser.add_argument("--unit-reset", action="append", default=[], help="PORT=VALUE")
     args = parser.parse_args()
+    if args.unit:
+        if not (args.unit_source and args.unit_clock and args.unit_reset):
+            fail("--unit needs --unit-source, --unit-clock and --unit-reset")
+        args.from_reset = True
+    elif not (args.netlist and args.hints):
+        fail("--netlist and --hints are needed")
 
     with open(args.design) as handle:
         design = json.load(handle)
-    top = design["top"]
-    clocks = [clock["port"] for clock in design["clocks"]]
+    top = args.unit or design["top"]
+    clocks = args.unit_clock or [clock["port"] for clock in design["clocks"]]
     rtl_files = design["files"]
-    for path in [args.netlist, *rtl_files]:
+    for path in [args.netlist or args.unit_source, *rtl_files]:
         if not os.path.isfile(path):
             fail(f"missing {path}")
 
@@ -152,14 +163,28 @@ def main():
     for kind in dont_care:
         print(f"equiv: note: the reference has {kind} at {', '.join(kinds[kind])}; golden_x is dont_care")
 
-    # netlist without the layout's scan outputs
-    with open(args.netlist) as handle:
-        netlist = handle.read()
-    with open(os.path.join(inputs, "netlist.v"), "w") as handle:
-        handle.write(strip_ports(netlist, top, args.remove_port))
-
-    shutil.copytree(args.hints, os.path.join(inputs, "hints"))
-    extra = hint_keys(args.hints)
+    if args.unit:
+        # the changed unit alone, by flags, with its stages as hints
+        command = [SYNTH_EXE, "--top", top, "--threads", str(args.threads), "--same-polarity",
+                   "--stages", os.path.join(inputs, "hints"), "-o", os.path.join(inputs, "netlist.v")]
+        for library in libraries:
+            command += ["--lib", library]
+        for item in args.unit_parameter:
+            command += ["-G", item]
+        command.append(args.unit_source)
+        with open(os.path.join(work, "synth.log"), "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            fail(f"the unit was not synthesized (exit {status}, see {work}/synth.log)")
+        extra = {}
+    else:
+        # netlist without the layout's scan outputs
+        with open(args.netlist) as handle:
+            netlist = handle.read()
+        with open(os.path.join(inputs, "netlist.v"), "w") as handle:
+            handle.write(strip_ports(netlist, top, args.remove_port))
+        shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+        extra = hint_keys(args.hints)
 
     held = {}
     for item in args.hold:
@@ -173,11 +198,14 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {yaml_list(libraries)}",
     ]
-    if args.from_reset:
+    if args.unit:
+        levels = dict(item.split("=", 1) for item in args.unit_reset)
+    elif args.from_reset:
         resets = [design["reset"], *design.get("more_resets", [])]
         if any(reset["sync"] for reset in resets):
             fail("a synchronous reset in design.json, which this job does not hold")
         levels = {reset["port"]: 0 if reset["active"] == "low" else 1 for reset in resets}
+    if args.from_reset:
         job += [
             "mode: reset",
             "reset: {" + ", ".join(f"{port}: {value}" for port, value in levels.items()) + "}",
@@ -206,7 +234,7 @@ def main():
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
-    print(f"equiv: {args.netlist} against the RTL of {top}, clocks {', '.join(clocks)}, in {work}")
+    print(f"equiv: {args.netlist or args.unit_source} against the RTL of {top}, clocks {', '.join(clocks)}, in {work}")
     start = time.monotonic()
     try:
         with open(os.path.join(work, "eqcheck.out"), "w") as log:
