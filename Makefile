@@ -19,7 +19,7 @@ include tools/checks.mk
 .PHONY: extractor-trial layout-size
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
-.PHONY: equiv-mutant equiv-mutants equiv-mutants-bad
+.PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -236,12 +236,12 @@ MUTANTS ?= 3 9 26 28 109
 MUTANTS_DIR = build/mutants
 MUTANT_CHECKS_DIR = $(CHECKS_DIR)/mutants
 
+# $(1) mutant, $(2) folder of the patched copy
+mutant_copy = test -f tests/mutants/mutant_$(1).patch || { echo "equiv-mutant: FAIL no patch for mutant '$(1)'"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ && patch -s -p1 -d $(2) < tests/mutants/mutant_$(1).patch
+
 equiv-mutant: $(CELLS_DIR)/dont_use.txt
-	@test -f tests/mutants/mutant_$(MUTANT).patch || { echo "equiv-mutant: FAIL no patch for mutant '$(MUTANT)'"; exit 1; }
-	rm -rf $(MUTANTS_DIR)/$(MUTANT)
-	mkdir -p $(MUTANTS_DIR)/$(MUTANT)
-	cp -r rtl $(MUTANTS_DIR)/$(MUTANT)/
-	patch -s -p1 -d $(MUTANTS_DIR)/$(MUTANT) < tests/mutants/mutant_$(MUTANT).patch
+	$(call mutant_copy,$(MUTANT),$(MUTANTS_DIR)/$(MUTANT))
 	$(MAKE) --no-print-directory synth SYN_DIR=$(MUTANTS_DIR)/$(MUTANT)/syn \
 	  RTL_FILES="$(addprefix $(MUTANTS_DIR)/$(MUTANT)/,$(RTL_FILES))" > $(MUTANTS_DIR)/$(MUTANT)/synth.log 2>&1 \
 	  || { tail -5 $(MUTANTS_DIR)/$(MUTANT)/synth.log; echo "equiv-mutant: FAIL synthesis of mutant $(MUTANT)"; exit 1; }
@@ -256,6 +256,33 @@ equiv-mutants: $(CELLS_DIR)/dont_use.txt
 	  echo "equiv-mutants: mutant $$mutant: $$(grep -h '^equiv: ' $$log | tail -n 3 | cut -c 1-160 | tr '\n' ' ')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "equiv-mutants: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants: PASS"
+
+# a walker mutant at the walker's own ports, every input free, so that a proof holds wherever the walker sits
+WALKER_MUTANTS ?= 26 28 109
+
+equiv-mutant-walker:
+	$(call mutant_copy,$(MUTANT),$(MUTANTS_DIR)/walker_$(MUTANT))
+	$(EQUIV_MUTANT_CHECK) --unit msg_walker --unit-source $(MUTANTS_DIR)/walker_$(MUTANT)/rtl/msg_walker.sv \
+	  --unit-parameter MUTANT=1 --unit-clock clk --unit-reset reset=1 --out $(MUTANT_CHECKS_DIR)/walker_$(MUTANT)
+
+equiv-mutants-walker:
+	@mkdir -p $(MUTANT_CHECKS_DIR)
+	@failed=""; for mutant in $(WALKER_MUTANTS); do \
+	  log=$(MUTANT_CHECKS_DIR)/walker_$$mutant.log; \
+	  $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=$$mutant > $$log 2>&1 || failed="$$failed $$mutant"; \
+	  echo "equiv-mutants-walker: mutant $$mutant: $$(grep -h '^equiv: ' $$log | tail -n 3 | cut -c 1-160 | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equiv-mutants-walker: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants-walker: PASS"
+
+# the walker proof on mutant 19, which the bench kills, must end not equivalent
+equiv-mutants-walker-bad:
+	rm -rf $(MUTANTS_BAD_DIR)/walker_19
+	mkdir -p $(MUTANTS_BAD_DIR)
+	! $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=19 MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
+	  > $(MUTANTS_BAD_DIR)/walker_19.log 2>&1
+	grep "^equiv: " $(MUTANTS_BAD_DIR)/walker_19.log
+	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/walker_19.log
+	@echo "equiv-mutants-walker-bad: mutant 19 is not equivalent at the walker's ports, as it should be"
 
 # the same proof on a mutant that the bench kills must end not equivalent
 MUTANT_BAD ?= 0
