@@ -274,15 +274,16 @@ equiv-mutants-walker:
 	done; \
 	if [ -n "$$failed" ]; then echo "equiv-mutants-walker: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants-walker: PASS"
 
-# the walker proof on mutant 19, which the bench kills, must end not equivalent
+# the walker proof on a walker mutant that the bench kills must end not equivalent
+WALKER_MUTANT_BAD ?= 29
 equiv-mutants-walker-bad:
-	rm -rf $(MUTANTS_BAD_DIR)/walker_19
+	rm -rf $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD)
 	mkdir -p $(MUTANTS_BAD_DIR)
-	! $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=19 MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
-	  > $(MUTANTS_BAD_DIR)/walker_19.log 2>&1
-	grep "^equiv: " $(MUTANTS_BAD_DIR)/walker_19.log
-	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/walker_19.log
-	@echo "equiv-mutants-walker-bad: mutant 19 is not equivalent at the walker's ports, as it should be"
+	! $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=$(WALKER_MUTANT_BAD) MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
+	  > $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log 2>&1
+	grep "^equiv: " $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
+	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
+	@echo "equiv-mutants-walker-bad: mutant $(WALKER_MUTANT_BAD) is not equivalent at the walker's ports, as it should be"
 
 # the same proof on a mutant that the bench kills must end not equivalent
 MUTANT_BAD ?= 0
