@@ -24,3 +24,7 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 21,2026-12-24,synth 114232 cells (3 extractors a feed),synth,,,,,,,21320,,"make extractor-trial: 23,978 flops; header_dense and workload BENCH PASS, 103.14 Gb/s; two extractors a feed stay"
 22,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,,111410,,,"signoff --only slack on the layout of run 19: hold +16.8 SS, +7.1 TT, +3.0 FF in func and shift; worst FF paths: scan_in[2] into a chain head SI at +3.0, ahb_haddr[2..5] at +5.4 to +6.1, clk queue shifts from +7.7; no flow change"
 23,2026-12-24,synth 92511 cells,7_eco,139.0,0,3.0,,0,111410,16227,"pass: worst 52.8 ps SS, 44.0 TT, 41.9 FF","clean checkout of commit eadd658, make signoff SIGNOFF_RELEASE=1: SIGNOFF PASS with the release bars (31 passed, 3 not applicable) in 6,042 s; faults 3 of 3, rebuilt 4 of 4, record 17 of 17; project checks and bad inputs pass; layout equal byte for byte to run 18; release 1.0"
+24,2026-12-24,synth of mutant 0,equiv,,,,,,,,,"make equiv-mutants-bad on commit c2942a1: mutant 0 not equivalent at ahb_hreadyout after 511 s, target passes in 634 s (runs/12_mutant_proofs.rst)"
+24a,2026-12-24,synth of each survivor,equiv,,,,,,,,,"make equiv-mutants, 900 s a mutant, 3 threads: mutants 3 (62 s) and 9 (51 s) proved equivalent from reset; 26 (901 s), 28 (856 s) and 109 (894 s) no answer; target FAIL in 3203 s"
+24b,2026-12-24,msg_walker of mutants 26 and 28,equiv,,,,,,,,,"make equiv-mutants-walker WALKER_MUTANTS=""26 28"", 420 s a mutant: mutant 28 proved equivalent at the walker's ports in 140 s; 26 no answer in 414 s; target FAIL in 565 s; a scratch run of 109 had no answer in 594 s"
+24c,2026-12-24,msg_walker of mutants 19 and 29,equiv,,,,,,,,,"walker bad inputs, 420 s: mutant 19 no answer in 414 s; make equiv-mutants-walker-bad with mutant 29 not equivalent at busy after 48 s, target passes"
