@@ -26,18 +26,14 @@ the feed never gives, so a counterexample there would still have to be replayed 
 
 Each target was seen to fail on a bad input. ``make equiv-mutants-bad`` runs the same proof on mutant 0 (the
 transfer-type test of ``accept`` inverted), which the bench kills in ``+test=latency``. The checker answered not
-equivalent at ``ahb_hreadyout`` after 511 s, so the target passed (634 s with the synthesis)::
-
-    [info] [eqcheck] Found difference for PO: ahb_hreadyout (index 0)
-    [info] [eqcheck] diagnosis: suspect: u_ahb_bridge._0491_ (AND4x1_ASAP7_75t_R) net u_ahb_bridge._0203_
-    equiv: FAIL eqcheck exit 1: not equivalent
+equivalent at ``ahb_hreadyout`` after 511 s and named an AND4 cell of ``u_ahb_bridge`` as the suspect, so the
+target passed (634 s with the synthesis).
 
 Mutant 19 was tried first as the bad input at the top. It had no answer after 540 s and was stopped by hand.
 Its difference needs a packet nine beats behind the feed. At the walker's ports it had no answer within 420 s
 either (414 s, ``build/checks/mutants_bad/walker_19.log``). ``make equiv-mutants-walker-bad`` therefore runs
 mutant 29 (``arrive_current`` with ``write_valid`` held at 0, in ``u_feed_b.u_walker``), which the bench kills in
-``+test=latency``. The checker answered not
-equivalent at ``busy`` after 48 s, so that target passed.
+``+test=latency``. The checker answered not equivalent at ``busy`` after 48 s, so that target passed.
 
 Results
 -------
@@ -92,7 +88,7 @@ Results
      - walker, scratch script
      - no answer, no relation between the registers found
      - 594 s
-     - not kept in the repository's build folders
+     - ``build/unit/m109/eqcheck.out``
    * - 26 (all)
      - as above
      - walker, ``make equiv-mutants-walker``
@@ -103,14 +99,15 @@ Results
 The whole ``make equiv-mutants`` took 3,203 s with three threads, including five syntheses of about two minutes,
 and failed on mutants 26, 28 and 109. Its budget was 900 s a mutant (``EQUIV_MUTANT_BUDGET_S=900``) against the
 default of 1,200 s. ``make equiv-mutants-walker WALKER_MUTANTS="26 28"`` had 420 s a mutant and took 565 s,
-and the scratch run of mutant 109 had 600 s. A first scratch run of mutant 28 at the walker's ports gave the same proof in 148 s. The scratch script wrote the same
-job as ``equiv_job.py --unit``, with the reference written from ``msg_walker.sv`` alone.
+and the scratch run of mutant 109 had 600 s. A first scratch run of mutant 28 at the walker's ports gave the
+same proof in 148 s. The scratch script wrote the same job as ``equiv_job.py --unit``, with the reference written
+from ``msg_walker.sv`` alone.
 
 Mutants 3 and 9 change combinational logic alone. The proofs agree with run 11: the changed offset of mutant 3
 is always 2 or more, above the push count, and the compare of mutant 9 with 8 never reads bit 0. Mutant 28 needs
 the invariant that ``in_nested`` is 0 while ``verdict_wait`` is 1. At the top the checker found no relation
-between the registers in its budget, and at the walker's ports it proved the mutant in 140 s. Mutant 28 is
-therefore settled as equivalent, and mutants 3 and 9 as well.
+between the registers in its budget, and at the walker's ports it proved the mutant in 140 s. Mutants 3, 9 and
+28 are therefore settled as equivalent.
 
 Open
 ----
