@@ -20,6 +20,7 @@ include tools/checks.mk
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
+.PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -305,6 +306,74 @@ $(LAYOUT_RESULTS)/3_3_place_gp.v: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
 	$(EQUIV_CHECK) --netlist $(EQUIV_NETLIST) --hints $(SYN_DIR)/hints --out $(EQUIV_DIR) \
 	  --remove-port scan_out --hold scan_en=0
+
+# survivors of the mutants check: each mutant is a patch of a copy of the RTL, and its netlist must prove equal
+# to the unchanged RTL from reset
+MUTANTS ?= 3 9 26 28 109
+MUTANTS_DIR = build/mutants
+MUTANT_CHECKS_DIR = $(CHECKS_DIR)/mutants
+
+# $(1) mutant, $(2) folder of the patched copy
+mutant_copy = test -f tests/mutants/mutant_$(1).patch || { echo "equiv-mutant: FAIL no patch for mutant '$(1)'"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ && patch -s -p1 -d $(2) < tests/mutants/mutant_$(1).patch
+
+equiv-mutant: $(CELLS_DIR)/dont_use.txt
+	$(call mutant_copy,$(MUTANT),$(MUTANTS_DIR)/$(MUTANT))
+	$(MAKE) --no-print-directory synth SYN_DIR=$(MUTANTS_DIR)/$(MUTANT)/syn \
+	  RTL_FILES="$(addprefix $(MUTANTS_DIR)/$(MUTANT)/,$(RTL_FILES))" > $(MUTANTS_DIR)/$(MUTANT)/synth.log 2>&1 \
+	  || { tail -5 $(MUTANTS_DIR)/$(MUTANT)/synth.log; echo "equiv-mutant: FAIL synthesis of mutant $(MUTANT)"; exit 1; }
+	$(EQUIV_MUTANT_CHECK) --netlist $(MUTANTS_DIR)/$(MUTANT)/syn/mdd.v --hints $(MUTANTS_DIR)/$(MUTANT)/syn/hints \
+	  --out $(MUTANT_CHECKS_DIR)/$(MUTANT)
+
+equiv-mutants: $(CELLS_DIR)/dont_use.txt
+	@mkdir -p $(MUTANT_CHECKS_DIR)
+	@failed=""; for mutant in $(MUTANTS); do \
+	  log=$(MUTANT_CHECKS_DIR)/mutant_$$mutant.log; \
+	  $(MAKE) --no-print-directory equiv-mutant MUTANT=$$mutant > $$log 2>&1 || failed="$$failed $$mutant"; \
+	  echo "equiv-mutants: mutant $$mutant: $$(grep -h '^equiv: ' $$log | tail -n 3 | cut -c 1-160 | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equiv-mutants: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants: PASS"
+
+# a walker mutant at the walker's own ports, every input free, so that a proof holds wherever the walker sits
+WALKER_MUTANTS ?= 26 28 109
+
+equiv-mutant-walker:
+	$(call mutant_copy,$(MUTANT),$(MUTANTS_DIR)/walker_$(MUTANT))
+	$(EQUIV_MUTANT_CHECK) --unit msg_walker --unit-source $(MUTANTS_DIR)/walker_$(MUTANT)/rtl/msg_walker.sv \
+	  --unit-parameter MUTANT=1 --unit-clock clk --unit-reset reset=1 --out $(MUTANT_CHECKS_DIR)/walker_$(MUTANT)
+
+equiv-mutants-walker:
+	@mkdir -p $(MUTANT_CHECKS_DIR)
+	@failed=""; for mutant in $(WALKER_MUTANTS); do \
+	  log=$(MUTANT_CHECKS_DIR)/walker_$$mutant.log; \
+	  $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=$$mutant > $$log 2>&1 || failed="$$failed $$mutant"; \
+	  echo "equiv-mutants-walker: mutant $$mutant: $$(grep -h '^equiv: ' $$log | tail -n 3 | cut -c 1-160 | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equiv-mutants-walker: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants-walker: PASS"
+
+# the walker proof on a walker mutant that the bench kills must end not equivalent
+WALKER_MUTANT_BAD ?= 29
+equiv-mutants-walker-bad:
+	rm -rf $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD)
+	mkdir -p $(MUTANTS_BAD_DIR)
+	! $(MAKE) --no-print-directory equiv-mutant-walker MUTANT=$(WALKER_MUTANT_BAD) MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
+	  > $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log 2>&1
+	grep "^equiv: " $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
+	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
+	@echo "equiv-mutants-walker-bad: mutant $(WALKER_MUTANT_BAD) is not equivalent at the walker's ports, as it should be"
+
+# the same proof on a mutant that the bench kills must end not equivalent
+MUTANT_BAD ?= 0
+MUTANTS_BAD_DIR = $(CHECKS_DIR)/mutants_bad
+
+equiv-mutants-bad: $(CELLS_DIR)/dont_use.txt
+	rm -rf $(MUTANTS_BAD_DIR)
+	mkdir -p $(MUTANTS_BAD_DIR)
+	! $(MAKE) --no-print-directory equiv-mutant MUTANT=$(MUTANT_BAD) MUTANT_CHECKS_DIR=$(MUTANTS_BAD_DIR) \
+	  > $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log 2>&1
+	grep "^equiv: " $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log
+	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/mutant_$(MUTANT_BAD).log
+	@echo "equiv-mutants-bad: mutant $(MUTANT_BAD) is not equivalent, as it should be"
 
 # CI: sources, bench, layout through global placement, equivalence, early sign-off on the placed DEF
 SIGNOFF_JOBS ?= 4
