@@ -10,50 +10,50 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Signed off. The figures below come from run 23 ([runs/17_release_run23.rst](runs/17_release_run23.rst)):
-`make signoff SIGNOFF_RELEASE=1` in a clean checkout of commit eadd658, which synthesized the RTL to 92,511 cells,
-placed, clock-tree built, routed and repaired it by the scripted ECO stage, wrote the GDS and the hand-off views,
-ran the whole `signoff run signoff/mdd.toml --release` and then the project's own checks. The sign-off command gave
-SIGNOFF PASS with the release bars (31 checks passed, 3 not applicable), with nothing pending, and every project check passed on the design and failed on its bad input.
-Release 1.0 is that commit, eadd658. Its layout is equal byte for byte to that of run 18. The open items below
-are weaknesses of the verification and of the hand-off views that sign-off does not judge.
+**Status.** The layout of release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold
+repair margin was written in ns while the repair reads it in ps. With the margin in ps every hold repair keeps
+15 ps, and the layout of run 31 holds +16.1 ps at FF ([runs/21_hold_margin.rst](runs/21_hold_margin.rst)). The
+figures below come from that layout: timing from `signoff run --only slack,electrical` (run 31), the project's
+checks from `make checks` (run 33), and power, IR drop, coverage and mutants from the last whole sign-off run on
+the earlier layout (run 23) until the whole run on this commit is recorded. Release 1.0 remains commit eadd658.
 
 ## Targets and results
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +139.0 ps at SS (clk), met at TT and FF; the same in shift mode | sign-off slack, run 23 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +16.8 ps at SS, +3.0 ps at FF | sign-off slack, run 23 |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 23 |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; port registers within 30 ps of the mean arrival | sign-off sdc and clocks, run 23 |
-| clock-path slew | 60 ps | worst 52.8 ps SS, 44.0 ps TT, 41.9 ps FF | `make layout-clock-slew`, run 23 |
-| SRAM clock lead at FF | at least 40 ps | 45.9 ps smallest | `make layout-clock-arrival`, run 23 |
-| SLVT share | <= 25% of instances | 3.3% (LVT 6.2%, RVT 90.5%) | `scripts/check_cells.py` on the routed DEF, run 23 |
-| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 23 |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.56% (10.9 mV) at 99.2 mW of the workload | sign-off power and ir, run 23 |
-| outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 23 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +116.5 ps at SS (clk), met at TT and FF; +952.9 ps in shift mode | sign-off slack, run 31 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, repaired to 15 ps | +39.0 ps at SS, +26.8 ps at TT, +16.1 ps at FF, in both modes | sign-off slack, run 31 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 31 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +16.6 ps (`ahb_haddr[9]`) | sign-off slack, run 31; `make layout-port-timing`, run 32 |
+| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 31 |
+| SRAM clock lead at FF | at least 40 ps | 48.3 ps smallest | `make layout-clock-arrival`, run 32 |
+| SLVT share | <= 25% of instances | 3.3% (LVT 5.6%, RVT 91.1%) | `make views` cell counts from the routed database, run 32 |
+| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 33 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.56% (10.9 mV) at 99.2 mW of the workload, on the layout before the margin change | sign-off power and ir, run 23 |
+| outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 23 |
-| scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | scan stitching report; `make check-scan` |
+| scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | `make check-scan`, run 33 |
 | throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload` |
 | decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency` |
 | capture bus | exactly two cycles | two cycles in every state, resets included | bench runs |
-| coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | sign-off coverage, run 23 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants, run 23 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 25 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants, runs 25 and 26 |
 | faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 23 |
-| hand-off views | equal to a fresh build | LEF and timing models in [views/](views/README.rst) | sign-off rebuilt, run 23 (release views) |
-| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 111,410 placed instances without taps, decap and fill | sign-off size and placement, run 23; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations; DRC and LVS pass | sign-off routing and drc, run 23 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst) | `make views`, run 32 |
+| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 120,779 placed instances without taps, decap and fill, 17,108 of them hold buffers | `make layout-size`, run 31; `make extractor-trial`, runs 20 and 21 |
+| routing | no violation | 0 router violations | router report, run 31 |
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
 
 ## RTL freeze
 
-The RTL is frozen at commit f184d01, the last commit that changed `rtl/`. The outline is a die of
-247.104 x 177.66 um with a core of 242.784 x 173.34 um (1.40:1), fixed as `LAYOUT_OUTLINE` in `flow/layout.mk`;
-the specification's limits hold it as a die-area goal of 43,900 to 43,901 um2, and the netlist of the frozen RTL
-fills 50.1% of the core at the floorplan. An RTL change now needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit f184d01. Since then one commit has changed `rtl/`: the state bank's entry assertion
+now holds only from the end of the first reset, because it fired from a random start in simulation; it is built
+only in simulation, and the synthesized netlist is unchanged. The outline is a die of 247.104 x 177.66 um with a
+core of 242.784 x 173.34 um (1.40:1), fixed as `LAYOUT_OUTLINE` in `flow/layout.mk`; the specification's limits
+hold it as a die-area goal of 43,900 to 43,901 um2, and the netlist fills 50.1% of the core at the floorplan. An
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Project checks
 
@@ -69,44 +69,56 @@ bad input, which `make checks-bad` repeats.
 | clock-path slew at every pin of the trees, each mode and corner | `make layout-clock-slew` | runs 3 to 6, 11, 12 and 14 of the layout, with pins over 60 ps |
 | clock insertion delay and SRAM clock lead at FF | `make layout-clock-arrival` | every SRAM clocked from a register leaf net (lead -100.3 ps) |
 | placed instances by class on the routed DEF | `make layout-size` | a DEF cut off inside its component list |
+| worst setup and hold slack of each port group, each mode and corner | `make layout-port-timing` | the functional constraints without their port delays |
+| views' netlists without and with physical cells, and Vt counts from the routed database | `make views` | `mdd_physical.v` given as `mdd.v`; the counts checked against the DEF before the ECO |
+| the models' eight counterexample scenarios, each counted in the design by bound probes | `make check-scenarios` | the test with nothing driven, where all eight probes fail |
+| branches that no input reaches, as assertions in every bench run on RTL | `make check-branches` | each asserted signal forced into the state that it rules out; the flat-template drop and the successor loss switched off |
+| the abstract routed from a trial top level: every signal pin to a port, no router violation, no open net | `make trial-top` | the rewrite given another design's DEF; a cut net; a wire laid over another net's pin; the writer's own abstract (15 M5 spacing violations) |
+| each timing model against the block's flat timing, per port group, mode and corner (10 ps) | `make views-compare` | the fast model read as the slow one |
+| the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
-project has no check of its own for them. The insertion delay is reported, with no limit: in run 23 the clk
-registers are clocked 344 to 420 ps after the port at SS and 196 to 244 ps at FF, and the 102 hclk registers
-89 to 91 ps and 46 to 49 ps.
+project has no check of its own for them. The insertion delay is reported, with no limit: in run 32 the clk
+registers are clocked 347 to 422 ps after the port at SS (late) and 169 to 209 ps at FF (early), and the 102 hclk
+registers 89 to 91 ps and 39 to 41 ps; the integration notes give every corner.
 
 ## Hand-off
 
 A chip team takes the LEF abstract `views/mdd.lef` and the timing models `views/mdd_func_slow.lib`,
 `views/mdd_func_typical.lib`, `views/mdd_func_fast.lib` and their `mdd_shift_*` twins from the checkout; every
 sign-off run checks that they equal a fresh build. `make views` writes the rest into `build/views`: the GDS
-`mdd.gds`, the netlists `mdd.v` and `mdd_lvs.v` (with supply pins), the SPEF for each corner, the resolved
-constraints `mdd_func.sdc` and `mdd_shift.sdc`, which source no file, and the cell list `dont_use.txt` with its
-per-Vt counts `vt_counts.tsv`. The integration notes are in [doc/integration.rst](doc/integration.rst).
+`mdd.gds`, the netlists `mdd.v` (without taps, decap and fill), `mdd_physical.v` (with them) and `mdd_lvs.v`
+(with supply pins), the SPEF for each corner, the resolved constraints `mdd_func.sdc` and `mdd_shift.sdc`, which
+source no file, the cell list `dont_use.txt`, and its per-Vt and per-cell counts `vt_counts.tsv` and `cells.tsv`
+from the routed database. The integration notes in [doc/integration.rst](doc/integration.rst) give the insertion
+delays, the clock window for the chip's tree, port timing, resets, scan, supply and the pin map
+([doc/pinmap.csv](doc/pinmap.csv)).
 
-Release 1.0 is commit eadd658, judged by run 23; its views are the LEF and three functional models in
-which the resets still carry setup and hold arcs. The six models of both modes and the resolved constraints came
-after it ([runs/15_timing_models.rst](runs/15_timing_models.rst)): `make views` wrote them twice identically, and
-`signoff run --only rebuilt` found all seven committed views equal to a fresh build, but no whole sign-off run has
-read them yet. The views' known defects are listed under Open items.
+The abstract obstructs M1 to M7 over the block less a cut around each signal pin, so that a chip router can
+reach every pin; a trial top level routed all 1,911 signal pins to ports with no router violation and no open net,
+where the abstract writer's own LEF gave 15 M5 spacing violations (runs 28 and 32,
+[runs/18_trial_top.rst](runs/18_trial_top.rst)). Each timing model is written in a session with its corner alone
+and without a driving cell, and agrees with the block's flat timing within 8.6 ps for every port group once the
+top applies the block's derates, which the models' clock-to-output arcs do not carry (runs 29 and 32,
+[runs/19_model_check.rst](runs/19_model_check.rst)). The resets carry no arc.
+
+Release 1.0 is commit eadd658, judged by run 23; its views are the LEF whose obstructions cover the pins and
+three functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold
+at FF.
 
 ## Open items
 
-- Hold at FF is +3.0 ps, +7.1 ps at TT and +16.8 ps at SS (run 23), met but under the flow's 15 ps repair
-  margin. The worst paths are input ports whose minimum input delay is zero at the mean hclk arrival:
-  `scan_in[2]` into the chain head `u_ahb_bridge.fabric_addr_q[6]` at +3.0 ps, then `ahb_haddr[2]` to `[5]` at
-  +5.4 to +6.1 ps; clk register-to-register paths start at +7.7 ps (run 22,
-  [runs/10_fast_hold.rst](runs/10_fast_hold.rst)). The flow's repair ends at +4.6 ps on that endpoint in its own
-  view and leaves the port nets unbuffered; why was not found, and no fix has been tried. The chip must keep at
-  least the block's own hold margin at its inputs.
-- Mutant survivors 3, 9, 26 and 28 (and 109 in the control draw) change no output with two extractors a feed by
-  the argument in [runs/11_mutant_survivors.rst](runs/11_mutant_survivors.rst); none is proved equivalent or
-  killed by a test, and 26 is not settled by the argument either. The test of a group header read from a lost
-  beat now catches mutant 19 at every packet length, but it relies on the walker taking one short message a
-  cycle.
+- Mutant survivors 3 and 9 are proved equivalent to the RTL from reset for the whole design, and 28 at the
+  walker's ports, which holds for the whole design because the walker is the only change (`make equiv-mutants`,
+  `make equiv-mutants-walker`, runs 24 to 24c, [runs/12_mutant_proofs.rst](runs/12_mutant_proofs.rst)). Mutants 26
+  and 109 (control) are neither killed nor proved: the equivalence checker gave no answer within its budget at
+  either level. Mutant 26 moves the schema RAM's address while no read is made, which the proof compares at the
+  RAM's pins. Both targets therefore fail today, take about an hour, and are not part of `make checks`. The test of
+  a group header read from a lost beat catches mutant 19 at every packet length, but relies on the walker taking
+  one short message a cycle.
 - For packets that fall behind, the testbench checks the MESSAGES and UNKNOWN counters only within bounds. The
   interface specification states the rule (a message counts when its header was taken before the drop) and why
   the count is not determined at the ports: where the drop falls depends on the walker's pace, which it does not
@@ -116,25 +128,29 @@ read them yet. The views' known defects are listed under Open items.
   walker fall eight beats behind and drop the rest of a packet, as the specification states. One header-dense
   seed (3) with two busy instruments in one bank drops packets, as the one-lookup-a-cycle bank limit allows.
 - The fairness bound of the interface specification (13 + 2(5P - 1) cycles) allows four waiting cycles of a
-  head; the pipeline model gives at most three with an output queue of four and was not run at the queue of
-  eight with two addresses a feed. Of the models' counterexamples only the fairness one has a directed test;
-  eight others (`write_meets_read`, `merge_beside_read`, `due_write_after_evict`, `buffer_full_read_wait`,
-  `forward_two_ahead`, `output_room_burst`, `gap_during_recovery`, `rq_dropped_after_clear`) have none, and
-  `clear_flags_during_traffic` is exercised by the `commands` run.
-- Uncovered branches that no input reaches are listed with their reasons in runs/08_signoff_run18.rst; none has
-  a test or an assertion yet, and the walker's drop of a known template without groups whose next header lies
-  in the overwritten beat (line 612) has no directed test.
-- The state bank's buffer assertion fires from a random start before the reset has acted (Verilator seed 11);
-  it is not yet gated by the end of reset. Netlists carry no assertion.
-- Hand-off views: the LEF abstract's obstructions cover the block's own pins (a trial route of a top made two
-  M5 spacing errors at two feed pins), and no trial top has routed it clean. The timing models were not compared
-  with the block's own timing for each port group, and the resolved constraints were not read back in plain
-  OpenROAD against the project's constraints. The bridge's crossing exceptions end inside the block and are
-  left out of the models. `mdd.v` still holds the physical cells, and the per-Vt counts come from the cell list
-  build, not from the routed database. The three SPEF files are equal because the kit has one set of
+  head. The pipeline model gives at most three with the RTL's output queue of eight and both addresses on each
+  feed (run 27, [runs/16_models_at_size.rst](runs/16_models_at_size.rst)); its entry queues, banks and buffer stay
+  scaled down, and the run needs an exact swap of the model's two indexes, argued in the specification and not
+  checked by a tool, to finish in five minutes (`make model-long` runs it without the swap in ten).
+- Every counterexample of the models has a directed test: the fairness one in the `backpressure` run, the other
+  eight as scenarios of the `counterexamples` test, which the sign-off bench runs after the `bank` test
+  ([runs/14_model_cases.rst](runs/14_model_cases.rst), run 26). The probes that show each scenario happened reach
+  inside the design, so they run in `make check-scenarios` and not in the sign-off bench, which would not notice
+  a scenario that stopped happening. `clear_flags_during_traffic` is exercised by the `commands` run only.
+- The branches that run 18 left unreached: the walker's drop of a template without groups whose next header lies
+  in the overwritten beat (line 612) and the loss of a successor packet behind a slow one now have directed tests;
+  the seven that no input reaches are assertions in `make check-branches` (run 25,
+  [runs/13_branches.rst](runs/13_branches.rst)), outside the sign-off bench for the same reason, and none is
+  proved. The bench passes with the successor loss switched off; only the reach count of that check fails.
+- The state bank's entry assertion, like every assertion, is in the RTL only; netlists carry none.
+- Hand-off views: the trial top is a best case (one short route a pin, no other top logic); the block's GDS was
+  not merged with it for a DRC deck, and its metal check covers shorts and spacing only. A top that reads the
+  models gets no clock reconvergence credit from the reference registers, so the resolved constraints read up to
+  23.4 ps more setup on the `rec_` outputs than a top does (run 29). The bridge's crossing exceptions end inside
+  the block and are left out of the models. The three SPEF files are equal because the kit has one set of
   extraction rules.
-- The integration notes do not yet give the insertion delay at every corner, the clock window for the chip
-  tree, the port timing, the supply the chip must give the M8 and M9 straps, or the pin map.
+- The hold repair after the clock tree works on estimated wires and inserts 8,308 hold buffers, more than routing
+  needs; a margin applied only after routing was not tried.
 - The IR-drop result assumes the chip's redistribution straps cross the block's M9 straps every 40 um on each
   rail; the block has no horizontal supply layer of its own outside the SRAM row.
 
@@ -146,13 +162,17 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 
 | command | what it does | time on 15 cores |
 |---|---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check | about 15 minutes |
-| `make` | every result from committed files: cell list, synthesis, layout to GDS with its ECO stage, the hand-off views in `build/views`, and the project's checks | about 20 minutes |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the counterexample scenario check | about 15 minutes |
+| `make` | every result from committed files: cell list, synthesis, layout to GDS with its ECO stage, the hand-off views in `build/views`, and the project's checks | about 30 minutes |
 | `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars | about 75 minutes |
-| `make views` | GDS, LEF, a timing model per mode and corner, SPEF, netlists, the resolved SDC of each mode, the cell list and its per-Vt counts; the LEF and the timing models are committed in `views/` | about three minutes |
+| `make views` | GDS, LEF, a timing model per mode and corner, SPEF, netlists, the resolved SDC of each mode, the cell list and its per-Vt counts; the LEF and the timing models are committed in `views/` | about two minutes |
+| `make integration-figures` | every figure of the integration notes but power and IR drop: views, clock arrival, port timing, scan shift of `mdd.v`, pin map | about five minutes |
+| `make views-compare`, `make views-sdc-compare` | the timing models against the block flat per port group, and the resolved constraints against the project's, at every corner | about one minute each |
+| `make trial-top` | the abstract placed in a trial top level and routed to ports, with its check | under two minutes |
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
-| `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 15 minutes |
+| `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
+| `make model-long` | the pipeline progress run at the output queue of eight without the index swap | about 10 minutes |
 
 `build/` holds every result and is not committed. The documents are in [doc/](doc/index.rst): the
 specification, the interface, the integration notes and the design review. Runs that decided something are
