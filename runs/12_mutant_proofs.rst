@@ -88,7 +88,7 @@ Results
      - walker, scratch script
      - no answer, no relation between the registers found
      - 594 s
-     - ``build/unit/m109/eqcheck.out``
+     - ``build/unit/m109/`` (the checker's output)
    * - 26 (all)
      - as above
      - walker, ``make equiv-mutants-walker``
