@@ -496,8 +496,10 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 
-# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed; SIGNOFF_RELEASE=1 adds the release bars
+# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, which is then committed; SIGNOFF_RELEASE=1 adds the release bars.
+# The sign-off command takes the two only in runs of their own, since a release compares its figures with the record.
 signoff-full:
+	@test -z "$(SIGNOFF_RECORD)" -o -z "$(SIGNOFF_RELEASE)" || { echo "signoff: record and release need runs of their own"; exit 1; }
 	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) --out $(SIGNOFF_FULL_OUT)
 
 # outside CI: the whole rebuild, the sign-off command, then the project's own scripts

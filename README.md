@@ -164,7 +164,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 |---|---|---|
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the counterexample scenario check | about 15 minutes |
 | `make` | every result from committed files: cell list, synthesis, layout to GDS with its ECO stage, the hand-off views in `build/views`, and the project's checks | about 30 minutes |
-| `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars | about 75 minutes |
+| `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars, each in a run of its own | about 75 minutes |
 | `make views` | GDS, LEF, a timing model per mode and corner, SPEF, netlists, the resolved SDC of each mode, the cell list and its per-Vt counts; the LEF and the timing models are committed in `views/` | about two minutes |
 | `make integration-figures` | every figure of the integration notes but power and IR drop: views, clock arrival, port timing, scan shift of `mdd.v`, pin map | about five minutes |
 | `make views-compare`, `make views-sdc-compare` | the timing models against the block flat per port group, and the resolved constraints against the project's, at every corner | about one minute each |
