@@ -21,6 +21,7 @@ include tools/checks.mk
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
+.PHONY: prove-mutants prove-mutants-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -361,6 +362,43 @@ equiv-mutants-walker-bad:
 	grep "^equiv: " $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
 	grep -q "^equiv: FAIL .* exit 1: not equivalent" $(MUTANTS_BAD_DIR)/walker_$(WALKER_MUTANT_BAD).log
 	@echo "equiv-mutants-walker-bad: mutant $(WALKER_MUTANT_BAD) is not equivalent at the walker's ports, as it should be"
+
+# walker invariants and walker mutants proved with SymbiYosys from one cycle of reset, every input free.
+# a proof passes, and a counterexample, a timeout or an error fails.
+MUTANT_PROOFS_DIR = $(CHECKS_DIR)/mutant_proofs
+PROVE_MUTANTS ?= 26
+PROVE_MUTANT_BAD ?= 29
+
+# $(1) mutant: its patched walker, renamed so that it sits beside the unchanged one
+walker_mutant_source = $(call mutant_copy,$(1),$(MUTANTS_DIR)/proof_$(1)); mkdir -p $(MUTANT_PROOFS_DIR)/source; \
+  sed 's/^module msg_walker \#(/module msg_walker_mutant \#(/' $(MUTANTS_DIR)/proof_$(1)/rtl/msg_walker.sv \
+  > $(MUTANT_PROOFS_DIR)/source/msg_walker_mutant.sv
+
+# $(1) task, $(2) run folder
+mutant_proof = sby -f -d $(2) tests/formal/mutant_proofs.sby $(1) > $(2).log 2>&1; \
+  grep -h "summary: engine_0\|DONE" $(2).log | sed 's/^SBY [0-9:]* //'
+
+prove-mutants:
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	@failed=""; \
+	$(call mutant_proof,entries,$(MUTANT_PROOFS_DIR)/entries); \
+	grep -q "DONE (PASS, rc=0)" $(MUTANT_PROOFS_DIR)/entries.log || failed="$$failed entries"; \
+	for mutant in $(PROVE_MUTANTS); do \
+	  $(call walker_mutant_source,$$mutant); \
+	  $(call mutant_proof,mutant,$(MUTANT_PROOFS_DIR)/mutant_$$mutant); \
+	  grep -q "DONE (PASS, rc=0)" $(MUTANT_PROOFS_DIR)/mutant_$$mutant.log || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "prove-mutants: FAIL on$$failed"; exit 1; fi; echo "prove-mutants: PASS"
+
+# the invariant asked of S_GHDR, where verified can be low, and a walker mutant that the bench kills must both fail
+prove-mutants-bad:
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	$(call mutant_proof,entries_ghdr,$(MUTANT_PROOFS_DIR)/entries_ghdr)
+	grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOFS_DIR)/entries_ghdr.log
+	$(call walker_mutant_source,$(PROVE_MUTANT_BAD))
+	$(call mutant_proof,mutant,$(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD))
+	grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD).log
+	@echo "prove-mutants-bad: both bad inputs fail as they should"
 
 # the same proof on a mutant that the bench kills must end not equivalent
 MUTANT_BAD ?= 0
