@@ -129,3 +129,125 @@ pins, or the address compared only while ``ram_ce`` is 1, and neither was tried.
 No bench test was written, because no run gave a counterexample for a survivor. The survivors that stay open
 stay listed as survivors of the mutants check. The runs were not repeated with larger budgets, and the
 equivalence checker's hints were not used to supply the invariants by hand.
+
+Run 35: walker proofs with SymbiYosys
+-------------------------------------
+
+``make prove-mutants`` runs SymbiYosys 0.68 (Yosys 0.69) with ABC's ``pdr`` on ``msg_walker`` alone, read with Yosys's
+``read_slang``. The walker starts from one cycle of ``reset`` and every input is free in every cycle, including
+``active``, so a flush can fall anywhere. Registers without a reset start from any value. An x of the RTL (an index
+past the end) becomes a free value in every cycle. A proof passes, and a counterexample, an error or the end of
+the budget fails the target. The files are in ``tests/formal``.
+
+Mutant 109
+~~~~~~~~~~
+
+``walker_entries_verified.sv`` asserts the invariant that ``entries_verified`` states in the bench, that
+``verified`` is 1 whenever ``state`` is ``S_ENT``. It is proved for every cycle after the reset cycle::
+
+    [build/checks/mutant_proofs/entries] summary: engine_0 (abc pdr) returned PASS
+    [build/checks/mutant_proofs/entries] DONE (PASS, rc=0)
+
+The run took 15 s (``build/checks/mutant_proofs/entries.log``). A scratch copy of the wrapper that asserts
+``state`` is never ``S_ENT`` failed with a trace that reaches ``S_ENT`` in cycle 5, so the invariant is not
+vacuous.
+
+This settles mutant 109 without a proof of its own. The mutant's change lies only inside the arm of ``S_ENT``
+taken when ``!verified && template_short`` holds after the overflow, ``!template_known`` and
+``template_unknown`` arms. In every other state and arm the mutated walker computes the same next state and the
+same outputs as the RTL. Both walkers start from the same reset and power-up values and see the same inputs, so
+they stay in the same state for as long as that arm is not taken. By the invariant the RTL never takes it, because ``verified`` is 1 in
+``S_ENT``, so the mutant never takes it either, by induction over the cycles. The two walkers are then equal for
+every input sequence, and by the argument of the method above no output of ``mdd`` can differ. Mutant 109 is
+therefore equivalent, and the arms of lines 671 to 679 of ``msg_walker.sv`` are never taken from reset with any
+inputs of the walker.
+
+Mutant 26
+~~~~~~~~~
+
+``walker_miter.sv`` places the unchanged walker beside the patched one (``msg_walker_mutant``, ``MUTANT`` at 1) on
+the same inputs and compares their outputs where the rest of the design reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - compared
+     - reason
+   * - ``ram_addr``
+     - while ``ram_ce`` is 1
+     - the schema RAM reads only with its enable and holds its output otherwise
+   * - ``schema_rdata``
+     - while ``schema_done`` is 1
+     - ``ctrl_regs`` loads the word while it waits and answers the bus in the cycle of ``schema_done``
+   * - ``issue_start`` of an extractor
+     - while its ``issue_valid`` is 1
+     - the extractor registers its inputs every cycle and delays ``issue_valid`` beside them
+   * - ``issue_length``, ``issue_offsets_a``, ``issue_offsets_b``, ``issue_msg_num``, ``issue_window``
+     - while any ``issue_valid`` is 1
+     - as above
+   * - every other output
+     - always
+     -
+
+The qualified outputs rest on a reading of the RTL that was not proved, and the bus side of ``ctrl_regs`` was not
+read beyond the load of its read data. An entry that an extractor gives without
+``out_valid`` is written to the entry queue's store only under ``push_count``, and a head register taken from it
+is marked valid only when the count covers it. The sequencer uses a head only through ``available``. A first bounded
+run compared every output always and failed at step 1 on registers without a reset (``schema_rdata`` and the issue
+outputs of the two walkers start from different values), which is why the valid signals qualify them.
+
+The run on mutant 26 had no answer in its budget of 1,800 s (``build/checks/mutant_proofs/mutant_26.log``), so the
+target fails, as it should for an undecided proof::
+
+    [build/checks/mutant_proofs/mutant_26] DONE (TIMEOUT, rc=8)
+    prove-mutants: FAIL on 26
+
+ABC had proved 3 of the 18 asserted outputs at frame 7 when it was stopped. The whole target took 30 min 18 s. A scratch run of the same miter, started 16 minutes
+earlier, was stopped by its 1,800 s limit with 3 of the 18 asserted outputs proved. A scratch bounded search with
+ABC's ``bmc3`` found no difference in cycles 0 to 4 and then spent more than 10 minutes on cycle 5 without an
+answer, after which it was stopped. A bounded search with Yices through ``yosys-smtbmc`` found no difference in
+cycles 0 to 4 either and was stopped in cycle 5. A third, with ``active`` and ``push_room`` held at 1 and
+``schema_req`` at 0, also passed cycle 4 and reached its limit of 900 s in cycle 5. The drop of mutant 26 is made in ``S_ENT``, which the walker
+first reached in cycle 5 in the scratch run described under mutant 109, so both searches stopped before the first
+cycle in which the mutant can act. No counterexample was found to turn into a bench test.
+
+Reading the RTL gives the reason to expect a proof. In the cycle of the short block drop, the mutant takes the
+group header as well. Its ``sel`` then moves ``cursor``, ``avail`` and ``left``, its ``header_pos`` follows the
+header, and ``load_group`` loads the group registers (``cur_length`` to ``cur_offsets``), or ``resume_empty`` sets
+``empty_short``. ``drop`` still sends both walkers to ``S_DROP``, and the state, ``verified``, the nesting and the
+successor bookkeeping are the same. ``S_DROP`` leaves only through ``packet_setup`` or a flush, and both load
+``cursor``, ``header_pos`` and ``avail``. ``left`` is read only in ``S_ROOT``, ``S_GHDR`` and ``S_ENT``, and it is
+loaded with the message. The group registers are read only in ``S_ENT``, and every entry into ``S_ENT`` from
+another state takes a group header with ``in_nested`` at 0, which loads them. ``empty_short`` lasts one cycle
+and the state after a drop is never ``S_ENT``. What remains visible is ``ram_addr`` in ``S_DROP`` while no read is
+made, and the issue outputs while ``issue_valid`` is 0, which the miter does not compare. Mutant 26 stays open until
+a prover confirms this.
+
+Bad inputs
+~~~~~~~~~~
+
+``make prove-mutants-bad`` runs two proofs that must fail, and both did (1 min 12 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+     - run time
+   * - the invariant asked of ``S_GHDR`` in place of ``S_ENT`` (``CHECKED_STATE=2``), where ``verified`` can be 0
+     - counterexample in cycle 5
+     - 17 s
+   * - the miter on mutant 29, which the bench kills
+     - counterexample in cycle 2 at ``busy``
+     - 52 s
+
+The logs are ``build/checks/mutant_proofs/entries_ghdr.log`` and ``build/checks/mutant_proofs/mutant_29.log``,
+with the traces in ``engine_0/trace.vcd`` of each run folder.
+
+Not run
+~~~~~~~
+
+The miter of mutant 109 was started and stopped after 3 minutes, since the invariant settles it. No bench test was
+added, and the bench was not run. ``make prove-mutants`` is not part of ``make checks``. No prover was given more
+than 1,800 s on mutant 26, and no invariants were supplied to it by hand.
