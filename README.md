@@ -37,7 +37,7 @@ the earlier layout (run 23) until the whole run on this commit is recorded. Rele
 | decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency` |
 | capture bus | exactly two cycles | two cycles in every state, resets included | bench runs |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 25 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants, runs 25 and 26 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; of the survivors 3, 9, 28 and 109 proved equivalent, 26 open | sign-off mutants, runs 25 and 26 |
 | faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 23 |
 | hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst) | `make views`, run 32 |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 120,779 placed instances without taps, decap and fill, 17,108 of them hold buffers | `make layout-size`, run 31; `make extractor-trial`, runs 20 and 21 |
@@ -113,10 +113,12 @@ at FF.
 
 - Mutant survivors 3 and 9 are proved equivalent to the RTL from reset for the whole design, and 28 at the
   walker's ports, which holds for the whole design because the walker is the only change (`make equiv-mutants`,
-  `make equiv-mutants-walker`, runs 24 to 24c, [runs/12_mutant_proofs.rst](runs/12_mutant_proofs.rst)). Mutants 26
-  and 109 (control) are neither killed nor proved: the equivalence checker gave no answer within its budget at
-  either level. Mutant 26 moves the schema RAM's address while no read is made, which the proof compares at the
-  RAM's pins. Both targets therefore fail today, take about an hour, and are not part of `make checks`. The test of
+  `make equiv-mutants-walker`, runs 24 to 24c, [runs/12_mutant_proofs.rst](runs/12_mutant_proofs.rst)). Mutant 109
+  (control) is settled by an invariant of the walker, proved from reset with every input free: `verified` is 1 in
+  `S_ENT`, so the arm that the mutant changes is never taken (`make prove-mutants`, run 35). Mutant 26 is neither
+  killed nor proved: the comparison of the two walkers had no answer in 1,800 s, bounded searches reached only
+  cycle 4, and the reading that it only moves registers reloaded before they are read is not proved.
+  `make equiv-mutants` and `make prove-mutants` therefore fail today and are not part of `make checks`. The test of
   a group header read from a lost beat catches mutant 19 at every packet length, but relies on the walker taking
   one short message a cycle.
 - For packets that fall behind, the testbench checks the MESSAGES and UNKNOWN counters only within bounds. The
