@@ -142,8 +142,9 @@ at FF.
 - The branches that run 18 left unreached: the walker's drop of a template without groups whose next header lies
   in the overwritten beat (line 612) and the loss of a successor packet behind a slow one now have directed tests;
   the seven that no input reaches are assertions in `make check-branches` (run 25,
-  [runs/13_branches.rst](runs/13_branches.rst)), outside the sign-off bench for the same reason, and none is
-  proved. The bench passes with the successor loss switched off; only the reach count of that check fails.
+  [runs/13_branches.rst](runs/13_branches.rst)), outside the sign-off bench for the same reason. The invariant
+  that proves mutant 109 also proves the `!verified` arms of `S_ENT` (lines 671 to 679) unreachable; the other
+  assertions are not proved. The bench passes with the successor loss switched off; only the reach count of that check fails.
 - The state bank's entry assertion, like every assertion, is in the RTL only; netlists carry none.
 - Hand-off views: the trial top is a best case (one short route a pin, no other top logic); the block's GDS was
   not merged with it for a DRC deck, and its metal check covers shorts and spacing only. A top that reads the
