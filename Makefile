@@ -368,6 +368,7 @@ equiv-mutants-walker-bad:
 MUTANT_PROOFS_DIR = $(CHECKS_DIR)/mutant_proofs
 PROVE_MUTANTS ?= 26
 PROVE_MUTANT_BAD ?= 29
+PROVE_MUTANT_DROP ?= 26
 
 # $(1) mutant: its patched walker, renamed so that it sits beside the unchanged one
 walker_mutant_source = $(call mutant_copy,$(1),$(MUTANTS_DIR)/proof_$(1)); mkdir -p $(MUTANT_PROOFS_DIR)/source; \
@@ -390,7 +391,8 @@ prove-mutants:
 	done; \
 	if [ -n "$$failed" ]; then echo "prove-mutants: FAIL on$$failed"; exit 1; fi; echo "prove-mutants: PASS"
 
-# the invariant asked of S_GHDR, where verified can be low, and a walker mutant that the bench kills must both fail
+# must all fail: the invariant asked of S_GHDR, where verified can be low, a walker mutant that the bench kills
+# (at an output), and the walkers' positions asked equal in S_DROP too, where mutant 26 moves them
 prove-mutants-bad:
 	@mkdir -p $(MUTANT_PROOFS_DIR)
 	$(call mutant_proof,entries_ghdr,$(MUTANT_PROOFS_DIR)/entries_ghdr)
@@ -398,7 +400,14 @@ prove-mutants-bad:
 	$(call walker_mutant_source,$(PROVE_MUTANT_BAD))
 	$(call mutant_proof,mutant,$(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD))
 	grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD).log
-	@echo "prove-mutants-bad: both bad inputs fail as they should"
+	grep "failed assertion" $(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD).log | sed 's/^SBY [0-9:]* //'
+	grep -q "failed assertion walker_miter.busy " $(MUTANT_PROOFS_DIR)/mutant_$(PROVE_MUTANT_BAD).log
+	$(call walker_mutant_source,$(PROVE_MUTANT_DROP))
+	$(call mutant_proof,mutant_position,$(MUTANT_PROOFS_DIR)/position_$(PROVE_MUTANT_DROP))
+	grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOFS_DIR)/position_$(PROVE_MUTANT_DROP).log
+	grep "failed assertion" $(MUTANT_PROOFS_DIR)/position_$(PROVE_MUTANT_DROP).log | sed 's/^SBY [0-9:]* //'
+	grep -q "failed assertion walker_miter.same_position .* step " $(MUTANT_PROOFS_DIR)/position_$(PROVE_MUTANT_DROP).log
+	@echo "prove-mutants-bad: the three bad inputs fail as they should"
 
 # the same proof on a mutant that the bench kills must end not equivalent
 MUTANT_BAD ?= 0
