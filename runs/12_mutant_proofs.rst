@@ -251,3 +251,135 @@ Not run
 The miter of mutant 109 was started and stopped after 3 minutes, since the invariant settles it. No bench test was
 added, and the bench was not run. ``make prove-mutants`` is not part of ``make checks``. No prover was given more
 than 1,800 s on mutant 26, and no invariants were supplied to it by hand.
+
+Run 39: mutant 26 by k-induction
+--------------------------------
+
+``make prove-mutants`` proves mutant 26 equivalent at the walker's ports. The miter of run 35 is kept with its
+output comparisons and their qualification, and relational invariants are asserted beside them. The engine is now
+``yosys-smtbmc`` with Yices in prove mode at depth 3. The base case checks cycles 0 to 2 from reset, and the
+induction step assumes every assertion in three consecutive cycles and checks them in the next. Every invariant is
+an assertion proved in the same run. The only assumption is the reset in the first cycle, and the invariant of
+mutant 109 (``verified`` in ``S_ENT``) is not used.
+
+Invariants
+~~~~~~~~~~
+
+The invariants put the reading of the RTL under mutant 26 into assertions. Registers without a reset start from
+independent values in the two walkers, so their equality counts from their first load. In the miter
+``message_loaded`` records that a message header was taken and ``word_written`` that each template word was
+written, both counted from the cycle after the first reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of the two walkers
+     - asserted equal
+   * - ``state``, ``end_seen``, ``tail``, ``post``, ``started``, ``next_num``, ``verified``, ``verdict_wait``,
+       ``top_group``, the successor bookkeeping, the template loader's state and flags, ``pre_valid``,
+       ``pre_arriving``, ``host_pending``, ``host_answer``, ``issue_raw``
+     - always
+   * - ``cursor``, ``header_pos``, ``avail``, ``in_nested``
+     - outside ``S_DROP``
+   * - ``left``
+     - in ``S_ROOT``, ``S_GHDR`` and ``S_ENT``
+   * - ``cur_length`` to ``cur_offsets``, ``cur_count``, ``empty_short``
+     - in ``S_ENT``
+   * - ``top_nested_raw``
+     - in ``S_ENT``, and in ``S_GHDR`` while ``in_nested`` is 1
+   * - ``nested_group``, ``parent_left_count``, ``parent_length``
+     - while ``in_nested`` is 1
+   * - the issue registers and ``issue_window``
+     - while ``issue_raw`` is not 0
+   * - ``msg_size``, ``msg_root``, ``msg_template``, ``msg_num``, ``msg_end_pos``
+     - after the first message header
+   * - each template word
+     - after its first write
+   * - ``load_slot``, ``pre_slot`` and ``pre_word``, ``pre_arriving_slot``, ``host_data``, ``next_keep``
+     - while ``cache_valid``, ``pre_valid``, ``pre_arriving``, ``host_answer`` and ``next_end`` are 1
+
+A register that may differ is thus asked equal only in the states that read it. The relation needs some facts of
+the unchanged walker alone, also asserted and proved:
+
+* ``top_group`` is never 3, so word a of the top group lies inside the template words.
+* In ``S_ROOT``, ``in_nested`` and ``top_group`` are 0, and ``in_nested`` at 1 implies ``verified``.
+* ``verified`` implies the template word is ready, a group word ready or arriving implies the same, and any
+  activity of the loader implies ``cache_valid``, which in turn implies the template word ready or arriving.
+* In ``S_ENT`` and while ``in_nested`` is 1, word a of the top group is ready.
+* A message header has been taken whenever the state is ``S_ROOT``, ``S_GHDR`` or ``S_ENT``, or ``verdict_wait``,
+  ``cache_valid`` or ``issue_raw`` is set.
+* A ready word has been written since reset, and while ``issue_raw`` is not 0 word b of ``issue_group`` has been
+  written or is arriving.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   [build/checks/mutant_proofs/entries] DONE (PASS, rc=0)
+   [build/checks/mutant_proofs/mutant_26] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [build/checks/mutant_proofs/mutant_26] summary: engine_0 (smtbmc yices) returned pass for induction
+   [build/checks/mutant_proofs/mutant_26] DONE (PASS, rc=0)
+   prove-mutants: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - run 35
+     - run 39
+   * - ``verified`` in ``S_ENT``
+     - pass, 15 s
+     - pass, 10 s
+   * - mutant 26
+     - no answer in 1,800 s (ABC ``pdr``, outputs only)
+     - pass, 139 s (k-induction, outputs and invariants)
+   * - whole target
+     - 30 min 18 s, FAIL
+     - 2 min 31 s, PASS
+
+Mutant 26 is therefore equivalent at the walker's ports under the miter's output qualification, and by the
+argument of the method no output of ``mdd`` differs, as far as the qualified outputs are read as described under
+Mutant 26 above. That reading of ``ram_addr``, ``schema_rdata`` and the issue outputs is still a reading of the
+RTL, not a proof. The difference that the mutant does make stays where the record expected it. A scratch cover run
+on the mutated walker alone reached the extra group header in a drop from ``S_ENT`` in cycle 5, with ``active`` at 1
+and no ``packet_setup``, in 6 s.
+
+With the same engine and depth, the miter of run 35 without the invariants passed the base case and failed the
+induction step at ``ev_message`` (unknown, 12 s, a scratch run), so the invariants are what closes the proof.
+
+Bad inputs
+~~~~~~~~~~
+
+``make prove-mutants-bad`` now runs three proofs that must fail, and all three did (2 min 30 s in all). The
+mutant 29 case requires a failure at ``busy`` and the position case a failure of ``same_position`` in the base case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+     - run time
+   * - the invariant asked of ``S_GHDR`` in place of ``S_ENT``
+     - counterexample
+     - 11 s
+   * - the strengthened miter on mutant 29
+     - counterexample in cycle 2 at ``busy``, ``ev_dropped`` and ``same_progress``
+     - 13 s
+   * - the strengthened miter on mutant 26 with the positions asked equal in ``S_DROP`` too
+       (``POSITION_IN_EVERY_STATE``)
+     - counterexample in cycle 6 at ``same_position``
+     - 123 s
+
+In the trace of the third input the walkers pass ``S_ENT`` in cycle 5 with ``length_ok`` at 0, and in cycle 6 both
+are in ``S_DROP`` with ``cursor`` at 0x35 against 0x45 and ``header_pos`` at 0x42 against 0x4d in the mutant. No
+compared output fails in that cycle. The logs are ``build/checks/mutant_proofs/mutant_29.log`` and
+``build/checks/mutant_proofs/position_26.log``.
+
+Not run
+~~~~~~~
+
+The invariants are written for mutant 26. Another mutant in ``PROVE_MUTANTS`` would fail them wherever it changes
+these registers, and would need its own. ABC's ``pdr`` was not run on the strengthened miter. No bench test was
+added, since no run gave a difference at a compared output, and the bench was not run. The equivalence checker's
+targets were not repeated, and ``make prove-mutants`` is still not part of ``make checks``.
