@@ -505,7 +505,7 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
-  check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad
+  check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -529,7 +529,7 @@ ci:
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
 LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
-CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top \
+CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches prove-mutants check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top \
   views-compare views-sdc-compare checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
