@@ -13,11 +13,10 @@ The figures below come from the current layout, that of run 31, in which
 the hold repair keeps its margin in ps. Each table names the make target
 that printed it. Run 32 produced the views, cell counts, clock arrival,
 port slack, model comparison, trial top and pin map figures on that
-layout. Power and IR drop come from the sign-off run 23, which was made on
-the layout before the hold margin change, and have not been measured on
-the current one. ``make integration-figures`` prints every other figure
-of the notes again, after the new abstract has been copied into
-``views/``.
+layout, and the whole sign-off run 38 measured power and IR drop on it.
+``make integration-figures`` prints every figure of the notes again but
+power and IR drop, which only the sign-off command's power and ir checks
+give.
 
 Hand-off views
 --------------
@@ -624,21 +623,24 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
-The power and IR drop below were measured by the sign-off run 23, on the
-layout before the hold repair margin was given in ps. The current layout
-has 9,369 more placed instances, most of them hold buffers.
+The power and IR drop below were measured by the sign-off run 38 on the
+final layout.
 
-.. list-table:: Power and IR drop (sign-off power and ir, run 23)
+.. list-table:: Power and IR drop (sign-off power and ir, run 38)
    :header-rows: 1
 
    * - figure
      - value
    * - power at TT, functional mode, with the activity of the bench's workload run on the final netlist
-     - 99.2 mW, about 142 mA at 0.7 V
+     - 99.4 mW, about 142 mA at 0.7 V
    * - of which the 18 SRAMs (Liberty's internal power and 0.9 mW added to each)
-     - 57.7 mW (run 18, same layout)
+     - 57.7 mW
+   * - of which the clock network
+     - 10.1 mW
+   * - of which leakage
+     - 2.4 mW
    * - static IR drop from the feed points, worse rail
-     - 1.56%, 10.9 mV
+     - 1.55%, 10.8 mV
    * - the specification's limit
      - 3% a rail, 21 mV at 0.7 V
 
@@ -694,7 +696,5 @@ Open points
   the worst AHB input 2.1 ps better than sign-off at FF on the current
   layout. Sign-off's report lists only the worst paths of each clock
   group, so it gives no figure for each port group.
-- The power and IR figures come from the layout before the hold margin
-  change.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.

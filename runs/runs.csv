@@ -37,5 +37,9 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 31,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,,"hold margin given as 15 (ps, the constraints' unit) in place of 0.015; layout from the floorplan in 7 min 55 s, 7_eco.def SHA-256 15853a5e... in two builds; signoff --only slack,electrical: hold +16.1 FF, +26.8 TT, +39.0 SS in func and shift, no FF hold endpoint under 15 ps, setup +116.5 SS (shift +952.9), electrical 13 of 13; 17,108 hold buffers"
 32,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make integration-figures views-compare views-sdc-compare trial-top on the layout of run 31, no layout change: mdd.v 120,797 instances without 129,418 taps, decap and fill, mdd_physical.v 250,215; Vt counts LVT 6,789, RVT 110,008, SLVT 3,982 (3.3%); clk insertion 169.2 to 422.2 ps over FF to SS, hclk 38.7 to 90.9 ps; SRAM lead 48.3 ps at FF; worst port hold at FF +18.7 ps at ahb_haddr[8] in the layout tool; models within 8.6 ps of the flat block, tolerance 10 ps, PASS; hand-off constraints within 0.6 ps of the project's, PASS; trial top 0 router violations and 0 open nets in both routes; doc/pinmap.csv unchanged"
 33,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make checks on the layout of run 31: equiv, check-scan, check-xprop, check-scenarios, check-branches, check-cells-all (0 off-list instances, SLVT 3.3% in 7_eco.def), layout-ci, layout-check, layout-clock-slew, layout-clock-arrival, layout-port-timing, layout-size, trial-top, views-compare, views-sdc-compare and checks-bad (every bad input fails as it should): checks PASS in 17 min"
+34,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 in a clean checkout of 669b16e: build and every project check and bad input PASS, 7_eco.def SHA-256 15853a5e... as in run 31; the sign-off command refused the record and release options together, so make signoff now stops on the pair (Whole sign-off of the layout with the hold margin in ps, run 34)"
 35,2026-12-24,msg_walker RTL,formal,,,,,,,,,"make prove-mutants with SymbiYosys and ABC pdr on msg_walker from reset, inputs free: verified is 1 in S_ENT, proved in 15 s, so mutant 109 is equivalent; mutant 26 against the RTL with ram_addr compared under ram_ce and the issue data under issue_valid, no answer in 1,800 s, target FAIL; bmc3 and Yices searches found no difference in cycles 0 to 4; make prove-mutants-bad: S_GHDR invariant and mutant 29 both fail (Equivalence runs on the mutant survivors, run 35)"
+36,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,,"signoff run --only design,size,placement,routing,slack,power --record on the build of run 34, 29 min: 6 of 6 PASS; runs/signoff.csv renewed (cell area 16,785.5 um2, hold +16.1 ps, setup +116.5 ps, power 99.4 mW, wire 1.258 m)"
+37,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make signoff-full SIGNOFF_RELEASE=1 on the build of run 34 at a13d281: cut off by a stop of the machine after the lvs check, no verdict"
+38,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,pass: worst 53.0 ps SS,"make signoff SIGNOFF_RELEASE=1 in a clean checkout of ff55d89: 7_eco.def SHA-256 15853a5e..., SIGNOFF PASS with the release bars (31 passed, 4,329 s at -j 4, record 17 of 17), power 99.4 mW, IR drop 1.55% (10.8 mV), coverage 99.0/98.8%, mutants 26 of 30 and 19 of 20, faults 3 of 3, rebuilt 7 of 7; checks PASS in 492 s (Whole sign-off of the layout with the hold margin in ps, run 38)"
 39,2026-12-24,msg_walker RTL,formal,,,,,,,,,"make prove-mutants with the miter of run 35 and relational invariants asserted beside its outputs, yosys-smtbmc with Yices at depth 3: verified in S_ENT proved in 10 s, mutant 26 proved by k-induction in 139 s, target PASS in 2 min 31 s, so mutant 26 is equivalent under the miter's output qualification; make prove-mutants-bad: S_GHDR invariant, mutant 29 (cycle 2 at busy) and mutant 26 with the positions asked equal in S_DROP (cycle 6 at same_position) all fail, 2 min 30 s (Equivalence runs on the mutant survivors, run 39)"
