@@ -13,7 +13,8 @@ The figures below come from the current layout, that of run 31, in which
 the hold repair keeps its margin in ps. Each table names the make target
 that printed it. Run 32 produced the views, cell counts, clock arrival,
 port slack, model comparison, trial top and pin map figures on that
-layout, and the whole sign-off run 38 measured power and IR drop on it.
+layout, and the whole sign-off runs 38 and 40 measured power and IR drop
+on it.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -624,7 +625,7 @@ sign-off configuration.
      - 180
 
 The power and IR drop below were measured by the sign-off run 38 on the
-final layout.
+final layout, and run 40 gave the same figures.
 
 .. list-table:: Power and IR drop (sign-off power and ir, run 38)
    :header-rows: 1

@@ -382,4 +382,5 @@ Not run
 The invariants are written for mutant 26. Another mutant in ``PROVE_MUTANTS`` would fail them wherever it changes
 these registers, and would need its own. ABC's ``pdr`` was not run on the strengthened miter. No bench test was
 added, since no run gave a difference at a compared output, and the bench was not run. The equivalence checker's
-targets were not repeated, and ``make prove-mutants`` is still not part of ``make checks``.
+targets were not repeated. ``make prove-mutants`` was not part of ``make checks`` in this run. Commit 023753e
+added it there, and its bad inputs to ``make checks-bad``, and the whole sign-off run 40 passed both.

@@ -1,7 +1,7 @@
 Whole sign-off of the layout with the hold margin in ps
 =======================================================
 
-Runs 34 to 38 judge the layout of run 31, in which every hold repair keeps 15 ps. Each builds it afresh in a clean
+Runs 34 to 40 judge the layout of run 31, in which every hold repair keeps 15 ps. Each builds it afresh in a clean
 checkout with an empty build folder (synthesis, layout to GDS with the ECO stage, the hand-off views), and each
 build gave a routed DEF equal byte for byte to that of run 31 (SHA-256 15853a5e...).
 
@@ -122,12 +122,43 @@ The project's checks then passed on the design and failed on each bad input::
     checks: PASS
     signoff: PASS
 
+Run 40
+------
+
+Run 40 is ``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 023753e, which adds to ff55d89 the proof
+of mutant 26 (run 39) and runs ``make prove-mutants`` in ``make checks`` and its three bad inputs in
+``make checks-bad``. The build took about 8 minutes, the sign-off command 4,450 s on four jobs and the project's
+checks 851 s. The routed DEF is again equal to that of run 31. The sign-off command gave the same verdicts and
+figures as run 38, to the last digit of its report::
+
+    PASS  rebuilt      7 of 7 items passed, 26 s
+    PASS  slack        36 of 36 items passed, 980 s
+    PASS  power        4 of 4 items passed, 1109 s
+    PASS  ir           2 of 2 items passed, 1549 s
+    PASS  gatesim      24 of 24 items passed, 3272 s
+    PASS  drc          3 of 3 items passed, 3972 s
+    PASS  mutants      2 of 2 items passed, 4321 s
+    PASS  faults       3 of 3 items passed, 114 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mdd: 31 passed; not applicable: frozen, antenna, levels
+
+The project's checks passed, the walker proofs among them::
+
+    prove-mutants: PASS
+    prove-mutants-bad: the three bad inputs fail as they should
+    checks-bad: PASS
+    checks: PASS
+    signoff: PASS
+
+Release 1.1 is commit 023753e, the commit of this run.
+
 Not run
 -------
 
 The mutants check counts survivors and proves none. Of its five survivors, runs 24 to 24c prove 3, 9 and 28
 equivalent and run 35 settles 109 by an invariant of the walker. Run 39 proves 26 at the walker's ports with
 outputs compared only where the rest of the design reads them, a qualification that rests on a reading of the
-RTL. These runs are outside the sign-off command. ``make model``
-and ``make extractor-trial`` were not run again, since neither the RTL nor the flow changed. No chip-level timing
+RTL. None of these is part of the sign-off command. Run 40 repeated the walker proofs of runs 35 and 39 in
+``make checks``, and the equivalence runs of runs 24 to 24c were not repeated. ``make model`` and
+``make extractor-trial`` were not run again, since neither the RTL nor the flow changed. No chip-level timing
 run read the hand-off views.

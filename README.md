@@ -10,38 +10,39 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** The layout of release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold
-repair margin was written in ns while the repair reads it in ps. With the margin in ps every hold repair keeps
-15 ps, and the layout of run 31 holds +16.1 ps at FF ([runs/21_hold_margin.rst](runs/21_hold_margin.rst)). The
-figures below come from that layout: timing from `signoff run --only slack,electrical` (run 31), the project's
-checks from `make checks` (run 33), and power, IR drop, coverage and mutants from the last whole sign-off run on
-the earlier layout (run 23) until the whole run on this commit is recorded. Release 1.0 remains commit eadd658.
+**Status.** Release 1.1 is commit 023753e. The whole sign-off run 40, `make signoff SIGNOFF_RELEASE=1` in a clean
+checkout of that commit, gave SIGNOFF PASS with the release bars, and the project's checks passed on the design and
+failed on each bad input ([runs/23_release_run40.rst](runs/23_release_run40.rst)). Its layout is that of run 31, in
+which every hold repair keeps 15 ps ([runs/21_hold_margin.rst](runs/21_hold_margin.rst)), and each build from run 31
+to run 40 gave the same routed DEF byte for byte. The figures below come from run 40 where no other run is named.
+Release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold repair margin was written in
+ns while the repair reads it in ps. The commits after 023753e change only records and documents.
 
 ## Targets and results
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +116.5 ps at SS (clk), met at TT and FF; +952.9 ps in shift mode | sign-off slack, run 31 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, repaired to 15 ps | +39.0 ps at SS, +26.8 ps at TT, +16.1 ps at FF, in both modes | sign-off slack, run 31 |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 31 |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +16.6 ps (`ahb_haddr[9]`) | sign-off slack, run 31; `make layout-port-timing`, run 32 |
-| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 31 |
-| SRAM clock lead at FF | at least 40 ps | 48.3 ps smallest | `make layout-clock-arrival`, run 32 |
-| SLVT share | <= 25% of instances | 3.3% (LVT 5.6%, RVT 91.1%) | `make views` cell counts from the routed database, run 32 |
-| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 33 |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.56% (10.9 mV) at 99.2 mW of the workload, on the layout before the margin change | sign-off power and ir, run 23 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +116.5 ps at SS (clk), met at TT and FF; +952.9 ps in shift mode | sign-off slack, run 40 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, repaired to 15 ps | +39.0 ps at SS, +26.8 ps at TT, +16.1 ps at FF, in both modes | sign-off slack, run 40 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 40 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +16.6 ps (`ahb_haddr[9]`) | sign-off slack, run 40; `make layout-port-timing`, run 32 |
+| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 40 |
+| SRAM clock lead at FF | at least 40 ps | 48.3 ps smallest | `make layout-clock-arrival`, run 40 |
+| SLVT share | <= 25% of instances | 3.3% (LVT 5.6%, RVT 91.1%) | `make views` cell counts from the routed database, run 40 |
+| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 40 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.55% (10.8 mV) at 99.4 mW of the workload | sign-off power and ir, run 40 |
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
-| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 23 |
-| scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | `make check-scan`, run 33 |
-| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload` |
-| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency` |
-| capture bus | exactly two cycles | two cycles in every state, resets included | bench runs |
-| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 25 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; of the survivors 3, 9, 28 and 109 proved equivalent, 26 open | sign-off mutants, runs 25 and 26 |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 23 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst) | `make views`, run 32 |
-| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 120,779 placed instances without taps, decap and fill, 17,108 of them hold buffers | `make layout-size`, run 31; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations | router report, run 31 |
+| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 40 |
+| scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | `make check-scan`, run 40 |
+| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload`, sign-off bench, run 40 |
+| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency`, sign-off bench, run 40 |
+| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 40 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 40 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; the five survivors 3, 9, 26, 28 and 109 proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 40; runs 24 to 24c, 35 and 39 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 40 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 40 |
+| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 120,779 placed instances without taps, decap and fill, 17,108 of them hold buffers | `make layout-size`, runs 31 and 40; `make extractor-trial`, runs 20 and 21 |
+| routing | no violation | 0 router violations | sign-off routing, run 40 |
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
@@ -73,6 +74,7 @@ bad input, which `make checks-bad` repeats.
 | views' netlists without and with physical cells, and Vt counts from the routed database | `make views` | `mdd_physical.v` given as `mdd.v`; the counts checked against the DEF before the ECO |
 | the models' eight counterexample scenarios, each counted in the design by bound probes | `make check-scenarios` | the test with nothing driven, where all eight probes fail |
 | branches that no input reaches, as assertions in every bench run on RTL | `make check-branches` | each asserted signal forced into the state that it rules out; the flat-template drop and the successor loss switched off |
+| the walker's `verified` invariant in `S_ENT`, and mutant 26 against the walker at its ports | `make prove-mutants` | the invariant asked of `S_GHDR`; mutant 29, which the bench kills; mutant 26 with the walkers' positions asked equal in `S_DROP` too |
 | the abstract routed from a trial top level: every signal pin to a port, no router violation, no open net | `make trial-top` | the rewrite given another design's DEF; a cut net; a wire laid over another net's pin; the writer's own abstract (15 M5 spacing violations) |
 | each timing model against the block's flat timing, per port group, mode and corner (10 ps) | `make views-compare` | the fast model read as the slow one |
 | the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
@@ -105,9 +107,9 @@ and without a driving cell, and agrees with the block's flat timing within 8.6 p
 top applies the block's derates, which the models' clock-to-output arcs do not carry (runs 29 and 32,
 [runs/19_model_check.rst](runs/19_model_check.rst)). The resets carry no arc.
 
-Release 1.0 is commit eadd658, judged by run 23; its views are the LEF whose obstructions cover the pins and
-three functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold
-at FF.
+Release 1.1 is commit 023753e, judged by run 40, and its views are those in `views/` at that commit. Release 1.0
+was commit eadd658, judged by run 23. Its views were the LEF whose obstructions cover the pins and three
+functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold at FF.
 
 ## Open items
 
@@ -115,10 +117,14 @@ at FF.
   walker's ports, which holds for the whole design because the walker is the only change (`make equiv-mutants`,
   `make equiv-mutants-walker`, runs 24 to 24c, [runs/12_mutant_proofs.rst](runs/12_mutant_proofs.rst)). Mutant 109
   (control) is settled by an invariant of the walker, proved from reset with every input free: `verified` is 1 in
-  `S_ENT`, so the arm that the mutant changes is never taken (`make prove-mutants`, run 35). Mutant 26 is neither
-  killed nor proved: the comparison of the two walkers had no answer in 1,800 s, bounded searches reached only
-  cycle 4, and the reading that it only moves registers reloaded before they are read is not proved.
-  `make equiv-mutants` and `make prove-mutants` therefore fail today and are not part of `make checks`. The test of
+  `S_ENT`, so the arm that the mutant changes is never taken (`make prove-mutants`, run 35). Mutant 26 is proved
+  at the walker's ports by k-induction, with relational invariants between the two walkers asserted and proved
+  beside the outputs (`make prove-mutants`, run 39). That miter compares the schema RAM's address only under its
+  enable, the schema read data only in the cycle that answers the host, and the issue outputs only under their
+  valid signals, and that qualification rests on a reading
+  of the RTL around the walker, not on a proof. `make prove-mutants` is part of `make checks`.
+  `make equiv-mutants` and `make equiv-mutants-walker` still fail on the survivors that the equivalence checker
+  leaves undecided (26, 28 and 109 at the top level, 26 and 109 at the walker) and are not part of it. The test of
   a group header read from a lost beat catches mutant 19 at every packet length, but relies on the walker taking
   one short message a cycle.
 - For packets that fall behind, the testbench checks the MESSAGES and UNKNOWN counters only within bounds. The
@@ -167,7 +173,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 |---|---|---|
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the counterexample scenario check | about 15 minutes |
 | `make` | every result from committed files: cell list, synthesis, layout to GDS with its ECO stage, the hand-off views in `build/views`, and the project's checks | about 30 minutes |
-| `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars, each in a run of its own | about 75 minutes |
+| `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars, each in a run of its own | about 90 minutes |
 | `make views` | GDS, LEF, a timing model per mode and corner, SPEF, netlists, the resolved SDC of each mode, the cell list and its per-Vt counts; the LEF and the timing models are committed in `views/` | about two minutes |
 | `make integration-figures` | every figure of the integration notes but power and IR drop: views, clock arrival, port timing, scan shift of `mdd.v`, pin map | about five minutes |
 | `make views-compare`, `make views-sdc-compare` | the timing models against the block flat per port group, and the resolved constraints against the project's, at every corner | about one minute each |
