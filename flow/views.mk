@@ -151,3 +151,70 @@ trial-top-bad:
 	  TRIAL_TOP_LEF=$(views_out)/work/mdd_written.lef TRIAL_TOP_SHIFTS=0 > $(TRIAL_TOP_BAD_DIR)/written.txt 2>&1
 	grep -q "^trial top FAIL: [1-9][0-9]* DRC violations$$" $(TRIAL_TOP_BAD_DIR)/written.txt
 	@echo "trial-top-bad: the mismatched DEF, the cut net, the stray wire and the writer's abstract fail as they should"
+
+# the kit's deck on the trial top merged with the block's GDS, over a band from the die edge to 2 um inside the
+# block; a marker counts against the top where neither the block alone nor the top's routes alone have it
+TRIAL_TOP_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+TRIAL_TOP_DRC_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+TRIAL_TOP_DRC_SHIFTS ?= $(TRIAL_TOP_SHIFTS)
+# The band stops short of the first cell row (2.16 um inside), since the deck's checks on cells in a cut-out band
+# ran for over half an hour.
+TRIAL_TOP_DRC_INSIDE ?= 2
+# The deck asks for eight threads of its own, so it is held to four processors.
+TRIAL_TOP_DRC_CPUS ?= 0-3
+KLAYOUT ?= klayout
+# $(1) folder of the routed DEF, $(2) output folder
+trial_top_stream = $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_gds.py $(1)/trial_top.def --tech-file $(TRIAL_TOP_DRC_TECH) \
+  --tech-lef $(firstword $(LAYOUT_LEFS)) --abstract $(abspath $(TRIAL_TOP_LEF)) --block-gds $(views_out)/mdd.gds \
+  --inside $(TRIAL_TOP_DRC_INSIDE) --merged $(2)/merged.gds --band $(2)/band.gds --alone $(2)/alone.gds \
+  --routes $(2)/routes.gds
+# $(1) GDS, $(2) report
+trial_top_deck = taskset -c $(TRIAL_TOP_DRC_CPUS) $(KLAYOUT) -b -r $(TRIAL_TOP_DRC_DECK) -rd in_gds=$(1) -rd report_file=$(2)
+# $(1) folder of the routed DEF, $(2) output folder
+trial_top_drc_run = rm -rf $(2); mkdir -p $(2); start=$$(date +%s); \
+  $(call trial_top_stream,$(1),$(2)) > $(2)/stream.log 2>&1 \
+    || { tail -n 5 $(2)/stream.log; echo "trial top drc FAIL: the stream stopped, $(2)/stream.log"; exit 1; }; \
+  grep -h '^trial top gds' $(2)/stream.log; \
+  for part in band alone routes; do \
+    ( $(call trial_top_deck,$(2)/$$part.gds,$(2)/$$part.lyrdb) ) > $(2)/$$part.log 2>&1 \
+      || { tail -n 5 $(2)/$$part.log; echo "trial top drc FAIL: the deck stopped, $(2)/$$part.log"; exit 1; }; \
+  done; \
+  $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_drc.py --merged $(2)/band.lyrdb --alone $(2)/alone.lyrdb \
+    --routes $(2)/routes.lyrdb > $(2)/compare.txt 2>&1; \
+  verdict=$$?; awk '!($$NF == 0 && $$(NF-1) == 0 && $$(NF-2) == "0" && $$(NF-3) == "0")' $(2)/compare.txt; \
+  echo "trial top drc: $(2) in $$(( $$(date +%s) - start )) s"; \
+  [ $$verdict = 0 ] && grep -q '^trial top drc PASS$$' $(2)/compare.txt
+
+.PHONY: trial-top-drc trial-top-drc-bad
+trial-top-drc:
+	@for input in $(views_out)/mdd.gds $(TRIAL_TOP_LEF) $(TRIAL_TOP_DRC_DECK) $(TRIAL_TOP_DRC_TECH) \
+	  $(foreach shift,$(TRIAL_TOP_DRC_SHIFTS),$(TRIAL_TOP_DIR)/shift_$(shift)/trial_top.def); do \
+	  test -s $$input || { echo "trial top drc FAIL: missing $$input (make views trial-top)"; exit 1; }; \
+	done
+	@status=0; for shift in $(TRIAL_TOP_DRC_SHIFTS); do \
+	  ( $(call trial_top_drc_run,$(TRIAL_TOP_DIR)/shift_$$shift,$(TRIAL_TOP_DIR)/shift_$$shift/drc) ) || status=1; \
+	done; exit $$status
+
+# a top wire moved three quarters of a track off its pin, 12 nm from it, the stream without the technology LEF's vias,
+# and a report cut off halfway
+TRIAL_TOP_DRC_BAD_DIR = $(TRIAL_TOP_DIR)/bad_drc
+
+trial-top-drc-bad:
+	@test -s $(TRIAL_TOP_DIR)/shift_0/drc/band.lyrdb || { echo "trial top drc FAIL: no judged trial top (make trial-top-drc)"; exit 1; }
+	rm -rf $(TRIAL_TOP_DRC_BAD_DIR)
+	mkdir -p $(TRIAL_TOP_DRC_BAD_DIR)/crowd $(TRIAL_TOP_DRC_BAD_DIR)/no_vias $(TRIAL_TOP_DRC_BAD_DIR)/cut_report
+	$(PYTHON) $(LAYOUT_ROOT)/tests/cases/bad_inputs/break_trial_top.py crowd $(TRIAL_TOP_DIR)/shift_0/trial_top.def \
+	  --out $(TRIAL_TOP_DRC_BAD_DIR)/crowd/trial_top.def
+	! ( $(call trial_top_drc_run,$(TRIAL_TOP_DRC_BAD_DIR)/crowd,$(TRIAL_TOP_DRC_BAD_DIR)/crowd/drc) )
+	grep -q "^trial top drc FAIL: [1-9][0-9]* markers where top metal meets block metal, on .*M5" \
+	  $(TRIAL_TOP_DRC_BAD_DIR)/crowd/drc/compare.txt
+	! $(subst --tech-lef $(firstword $(LAYOUT_LEFS)),--tech-lef $(abspath $(TRIAL_TOP_LEF)),$(call trial_top_stream,$(TRIAL_TOP_DIR)/shift_0,$(TRIAL_TOP_DRC_BAD_DIR)/no_vias)) \
+	  > $(TRIAL_TOP_DRC_BAD_DIR)/no_vias/stream.log 2>&1
+	grep -q "^trial top gds FAIL: .* vias not streamed as placed: VIA23" $(TRIAL_TOP_DRC_BAD_DIR)/no_vias/stream.log
+	head -c $$(( $$(stat -c %s $(TRIAL_TOP_DIR)/shift_0/drc/band.lyrdb) / 2 )) $(TRIAL_TOP_DIR)/shift_0/drc/band.lyrdb \
+	  > $(TRIAL_TOP_DRC_BAD_DIR)/cut_report/band.lyrdb
+	! $(PYTHON) $(LAYOUT_ROOT)/flow/trial_top_drc.py --merged $(TRIAL_TOP_DRC_BAD_DIR)/cut_report/band.lyrdb \
+	  --alone $(TRIAL_TOP_DIR)/shift_0/drc/alone.lyrdb --routes $(TRIAL_TOP_DIR)/shift_0/drc/routes.lyrdb \
+	  > $(TRIAL_TOP_DRC_BAD_DIR)/cut_report/compare.txt 2>&1
+	grep -q "^trial top drc FAIL: " $(TRIAL_TOP_DRC_BAD_DIR)/cut_report/compare.txt
+	@echo "trial-top-drc-bad: the wire beside its pin, the lost vias and the report cut off fail as they should"

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Bad routed DEFs of the trial top: cut keeps only the first piece of the first net routed in several, and stray
-lays a copy of the second routed net's wiring, which ends on its block pin, into the first routed net."""
+"""Bad routed DEFs of the trial top: cut keeps only the first piece of the first net routed in several, stray
+lays a copy of the second routed net's wiring, which ends on its block pin, into the first routed net, and crowd
+moves the first net routed by one upright wire alone sideways by three quarters of a track, 12 nm from its own pin
+on M5."""
 
 import argparse
 import sys
@@ -55,16 +57,31 @@ def stray(lines):
     return f"{names[0]} with the wiring of {names[1]}"
 
 
+def crowd(lines, offset=36):
+    for first, last in nets(lines):
+        if last != first + 1:
+            continue
+        words = lines[last].split()
+        # + ROUTED layer ( x y ) ( * y ) ;
+        if len(words) != 12 or words[:2] != ["+", "ROUTED"] or words[8] != "*":
+            continue
+        x = int(words[4])
+        words[4] = str(x + offset)
+        lines[last] = "      " + " ".join(words)
+        return f"{lines[first].split()[1]} on {words[2]} from x {x} to {x + offset}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["cut", "stray"])
+    parser.add_argument("mode", choices=["cut", "stray", "crowd"])
     parser.add_argument("routed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.routed) as handle:
         lines = handle.read().splitlines()
-    changed = cut(lines) if args.mode == "cut" else stray(lines)
+    changed = {"cut": cut, "stray": stray, "crowd": crowd}[args.mode](lines)
     if changed is None:
         print(f"break_trial_top: nothing to {args.mode}", file=sys.stderr)
         return 1
