@@ -43,3 +43,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 37,2026-12-24,synth 92511 cells,7_eco,,,,,,120779,16785,,"make signoff-full SIGNOFF_RELEASE=1 on the build of run 34 at a13d281: cut off by a stop of the machine after the lvs check, no verdict"
 38,2026-12-24,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,pass: worst 53.0 ps SS,"make signoff SIGNOFF_RELEASE=1 in a clean checkout of ff55d89: 7_eco.def SHA-256 15853a5e..., SIGNOFF PASS with the release bars (31 passed, 4,329 s at -j 4, record 17 of 17), power 99.4 mW, IR drop 1.55% (10.8 mV), coverage 99.0/98.8%, mutants 26 of 30 and 19 of 20, faults 3 of 3, rebuilt 7 of 7; checks PASS in 492 s (Whole sign-off of the layout with the hold margin in ps, run 38)"
 39,2026-12-24,msg_walker RTL,formal,,,,,,,,,"make prove-mutants with the miter of run 35 and relational invariants asserted beside its outputs, yosys-smtbmc with Yices at depth 3: verified in S_ENT proved in 10 s, mutant 26 proved by k-induction in 139 s, target PASS in 2 min 31 s, so mutant 26 is equivalent under the miter's output qualification; make prove-mutants-bad: S_GHDR invariant, mutant 29 (cycle 2 at busy) and mutant 26 with the positions asked equal in S_DROP (cycle 6 at same_position) all fail, 2 min 30 s (Equivalence runs on the mutant survivors, run 39)"
+41,2026-12-24,synth 92511 cells,7_eco,,,,,,,,,"make trial-top-drc on a fresh build (7_eco.def SHA-256 15853a5e..., views/mdd.lef unchanged): both trial tops streamed with build/views/mdd.gds in place of the abstract (1,248 and 5,062 vias checked), the kit's asap7.lydrc on a band from the die edge to 2 um inside the block, M1 to M9: 2,372 and 4,158 markers merged, 1,868 with the block alone, 504 and 2,290 with the top's routes alone (M4.S.5, M5.S.5, V5.M6.AUX.2), 0 in neither, PASS in 98 s; make trial-top-drc-bad fails on a wire 12 nm from its pin (4 markers on M5.S.1 and M5.S.5), lost vias and a report cut off; a 4 um band with the cell rows did not finish in 31 min (Run 41: the kit's deck on the block merged with the trial top)"
