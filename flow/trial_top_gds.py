@@ -159,7 +159,8 @@ def main():
         return 1
 
     inner = outline.enlarged(-args.inside, -args.inside)
-    band_boxes = [db.DBox(die.left, die.bottom, inner.left, die.top), db.DBox(inner.right, die.bottom, die.right, die.top),
+    band_boxes = [db.DBox(die.left, die.bottom, inner.left, die.top),
+                  db.DBox(inner.right, die.bottom, die.right, die.top),
                   db.DBox(inner.left, die.bottom, inner.right, inner.bottom),
                   db.DBox(inner.left, inner.top, inner.right, die.top)]
     boxes = [box.to_itype(layout.dbu) for box in band_boxes]
