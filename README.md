@@ -16,7 +16,8 @@ failed on each bad input ([runs/23_release_run40.rst](runs/23_release_run40.rst)
 which every hold repair keeps 15 ps ([runs/21_hold_margin.rst](runs/21_hold_margin.rst)), and each build from run 31
 to run 40 gave the same routed DEF byte for byte. The figures below come from run 40 where no other run is named.
 Release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold repair margin was written in
-ns while the repair reads it in ps. The commits after 023753e change only records and documents.
+ns while the repair reads it in ps. The commits after 023753e change only records and documents, and add
+`make trial-top-drc`, which neither the build nor `make signoff` runs.
 
 ## Targets and results
 
@@ -81,6 +82,12 @@ bad input, which `make checks-bad` repeats.
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
+
+`make trial-top-drc` streams the routed trial top with the block's GDS in place of its abstract and runs the
+kit's DRC deck on the band where top metal meets block metal; it fails on a marker that neither the block alone
+nor the top's routes alone has, and `make trial-top-drc-bad` shows it failing on a top wire 12 nm from its pin, a
+stream that loses its vias and a report cut off halfway (run 41, [runs/18_trial_top.rst](runs/18_trial_top.rst)).
+It is not part of `make checks` or of release 1.1.
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
 project has no check of its own for them. The insertion delay is reported, with no limit: in run 32 the clk
@@ -152,8 +159,11 @@ functional models in which the resets still carry setup and hold arcs, on the la
   that proves mutant 109 also proves the `!verified` arms of `S_ENT` (lines 671 to 679) unreachable; the other
   assertions are not proved. The bench passes with the successor loss switched off; only the reach count of that check fails.
 - The state bank's entry assertion, like every assertion, is in the RTL only; netlists carry none.
-- Hand-off views: the trial top is a best case (one short route a pin, no other top logic); the block's GDS was
-  not merged with it for a DRC deck, and its metal check covers shorts and spacing only. A top that reads the
+- Hand-off views: the trial top is a best case (one short route a pin, no other top logic). The kit's DRC deck
+  on the trial top merged with the block's GDS judges only a band from the die edge to 2 um inside the block, no
+  cell rows, and no antenna or LVS check ran on the merged layout (run 41). The top's own routes break the deck's
+  M4.S.5, M5.S.5 and V5.M6.AUX.2 rules, as the block's routes do, so markers of the routes alone are counted and
+  not failed; the target fails only on a marker that neither the block alone nor the routes alone has. A top that reads the
   models gets no clock reconvergence credit from the reference registers, so the resolved constraints read up to
   23.4 ps more setup on the `rec_` outputs than a top does (run 29). The bridge's crossing exceptions end inside
   the block and are left out of the models. The three SPEF files are equal because the kit has one set of
@@ -178,6 +188,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make integration-figures` | every figure of the integration notes but power and IR drop: views, clock arrival, port timing, scan shift of `mdd.v`, pin map | about five minutes |
 | `make views-compare`, `make views-sdc-compare` | the timing models against the block flat per port group, and the resolved constraints against the project's, at every corner | about one minute each |
 | `make trial-top` | the abstract placed in a trial top level and routed to ports, with its check | under two minutes |
+| `make trial-top-drc` | the routed trial top streamed with the block's GDS, and the kit's DRC deck on the band where the two meet | under two minutes |
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
