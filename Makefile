@@ -21,7 +21,7 @@ include tools/checks.mk
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
-.PHONY: prove-mutants prove-mutants-bad
+.PHONY: prove-mutants prove-mutants-bad prove-mutant-feed prove-mutant-feed-bad
 .PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
@@ -369,11 +369,24 @@ MUTANT_PROOFS_DIR = $(CHECKS_DIR)/mutant_proofs
 PROVE_MUTANTS ?= 26
 PROVE_MUTANT_BAD ?= 29
 PROVE_MUTANT_DROP ?= 26
+PROVE_MUTANT_FEED ?= 26
 
 # $(1) mutant: its patched walker, renamed so that it sits beside the unchanged one
 walker_mutant_source = $(call mutant_copy,$(1),$(MUTANTS_DIR)/proof_$(1)); mkdir -p $(MUTANT_PROOFS_DIR)/source; \
   sed 's/^module msg_walker \#(/module msg_walker_mutant \#(/' $(MUTANTS_DIR)/proof_$(1)/rtl/msg_walker.sv \
   > $(MUTANT_PROOFS_DIR)/source/msg_walker_mutant.sv
+
+# $(1) mutant: its feed front around the renamed walker, with the schema RAM of the reference copy
+feed_mutant_source = $(call walker_mutant_source,$(1)); \
+  sed -e 's/^module feed_front$$/module feed_front_mutant/' -e 's/^  msg_walker \#(/  msg_walker_mutant \#(/' \
+  -e 's/^  sram_schema u_schema (/  sram_schema_shared u_schema (/' -e 's/^  feed_in u_feed_in (/  feed_in_shared u_feed_in (/' \
+  $(MUTANTS_DIR)/proof_$(1)/rtl/feed_front.sv \
+  > $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv; \
+  grep -q "^module feed_front_mutant" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv && \
+  grep -q "^  msg_walker_mutant \#(" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv && \
+  grep -q "^  sram_schema_shared u_schema (" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv && \
+  grep -q "^  feed_in_shared u_feed_in (" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv || \
+  { echo "feed_mutant_source: FAIL renaming the feed front of mutant $(1)"; exit 1; }
 
 # $(1) task, $(2) run folder
 mutant_proof = sby -f -d $(2) tests/formal/mutant_proofs.sby $(1) > $(2).log 2>&1; \
@@ -390,6 +403,24 @@ prove-mutants:
 	  grep -q "DONE (PASS, rc=0)" $(MUTANT_PROOFS_DIR)/mutant_$$mutant.log || failed="$$failed $$mutant"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "prove-mutants: FAIL on$$failed"; exit 1; fi; echo "prove-mutants: PASS"
+
+# mutant 26 at feed_front: both copies whole, the schema RAM shared, every output compared
+prove-mutant-feed:
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	@$(call feed_mutant_source,$(PROVE_MUTANT_FEED)); \
+	$(call mutant_proof,mutant_feed,$(MUTANT_PROOFS_DIR)/feed_$(PROVE_MUTANT_FEED)); \
+	grep -q "DONE (PASS, rc=0)" $(MUTANT_PROOFS_DIR)/feed_$(PROVE_MUTANT_FEED).log \
+	  || { echo "prove-mutant-feed: FAIL on $(PROVE_MUTANT_FEED)"; exit 1; }; echo "prove-mutant-feed: PASS"
+
+# the feed-level miter on a walker mutant that the bench kills must fail. the feed front's active is registered
+# after reset, so the base case is taken to cycle 5 to reach the cycle where the walkers part
+prove-mutant-feed-bad:
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	$(call feed_mutant_source,$(PROVE_MUTANT_BAD))
+	$(call mutant_proof,mutant_feed_deep,$(MUTANT_PROOFS_DIR)/feed_$(PROVE_MUTANT_BAD))
+	grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOFS_DIR)/feed_$(PROVE_MUTANT_BAD).log
+	grep "failed assertion" $(MUTANT_PROOFS_DIR)/feed_$(PROVE_MUTANT_BAD).log | sed 's/^SBY [0-9:]* //'
+	@echo "prove-mutant-feed-bad: mutant $(PROVE_MUTANT_BAD) fails at the feed front, as it should"
 
 # must all fail: the invariant asked of S_GHDR, where verified can be low, a walker mutant that the bench kills
 # (at an output), and the walkers' positions asked equal in S_DROP too, where mutant 26 moves them
