@@ -379,8 +379,8 @@ walker_mutant_source = $(call mutant_copy,$(1),$(MUTANTS_DIR)/proof_$(1)); mkdir
 # $(1) mutant: its feed front around the renamed walker, with the schema RAM of the reference copy
 feed_mutant_source = $(call walker_mutant_source,$(1)); \
   sed -e 's/^module feed_front$$/module feed_front_mutant/' -e 's/^  msg_walker \#(/  msg_walker_mutant \#(/' \
-  -e 's/^  sram_schema u_schema (/  sram_schema_shared u_schema (/' -e 's/^  feed_in u_feed_in (/  feed_in_shared u_feed_in (/' \
-  $(MUTANTS_DIR)/proof_$(1)/rtl/feed_front.sv \
+  -e 's/^  sram_schema u_schema (/  sram_schema_shared u_schema (/' \
+  -e 's/^  feed_in u_feed_in (/  feed_in_shared u_feed_in (/' $(MUTANTS_DIR)/proof_$(1)/rtl/feed_front.sv \
   > $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv; \
   grep -q "^module feed_front_mutant" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv && \
   grep -q "^  msg_walker_mutant \#(" $(MUTANT_PROOFS_DIR)/source/feed_front_mutant.sv && \
