@@ -384,3 +384,176 @@ these registers, and would need its own. ABC's ``pdr`` was not run on the streng
 added, since no run gave a difference at a compared output, and the bench was not run. The equivalence checker's
 targets were not repeated. ``make prove-mutants`` was not part of ``make checks`` in this run. Commit 023753e
 added it there, and its bad inputs to ``make checks-bad``, and the whole sign-off run 40 passed both.
+
+Run 42: mutant 26 at the feed front
+-----------------------------------
+
+The walker proof of run 39 compares ``ram_addr``, ``schema_rdata`` and the issue outputs only under a qualifier.
+Run 42 moves the comparison one level up. ``tests/formal/feed_miter.sv`` places the unchanged ``feed_front`` beside
+``feed_front_mutant``, which ``make prove-mutant-feed`` writes by ``sed`` from the patched copy of
+``feed_front.sv``, with its walker renamed to ``msg_walker_mutant`` and ``MUTANT`` at 1. Both copies take the same
+inputs, every input is free, and reset is assumed in the first cycle only. The engine is ``yosys-smtbmc`` with Yices
+in prove mode at depth 3, as in run 39.
+
+Schema RAM
+~~~~~~~~~~
+
+``sram_schema`` holds the 256-word, 32-bit macro (``fakeram7_256x32``). The 34-bit macro belongs to the state
+banks and is not part of ``feed_front``. The miter uses ``tb/models/fakeram7_256x32.sv``. It has the six pins of the
+macro's Liberty and LEF views (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``), registers
+``rd_out`` on the rising edge while ``ce_in`` is 1 and shows the old word during a write. The copy in
+``tb/checks`` has the same two-valued behaviour, and adds the scan test's load and compare of the whole array and
+a random key, which are not behaviour of the macro and which Yosys does not read. The model's x checks are switched
+off with ``corrupt_mem_on_X_p`` at 0, and its ``===`` and ``!==`` are read as ``==`` and ``!=``. Otherwise
+``setundef`` turns the comparisons with a constant x into free values, and the dead branch that fills the array
+with x into 256 further write ports.
+
+The two copies share one macro. The mutant copy's ``sram_schema`` is replaced by a module whose ``rdata`` is the
+reference copy's, and the mutant walker's RAM ports are only compared. This is sound for equivalence because
+``ram_ce``, ``ram_we`` and ``ram_wdata`` are asserted equal in every cycle and ``ram_addr`` while ``ram_ce`` is 1,
+and ``scan_en`` is a shared input. Two macros that start alike therefore see the same reads and writes and keep
+the same array and output register up to the first cycle in which a port assertion fails, and that cycle fails
+the proof in the shared model as well. The shared macro assumes that both macros power up with the same contents.
+Two unchanged feed fronts with independent contents also differ, since the walker reads the template words of any
+message ID whether the host wrote them or not.
+
+Realign buffer
+~~~~~~~~~~~~~~
+
+``feed_in`` registers ``window`` and ``slot_keep`` without a reset. With each copy reading its own buffer, the
+induction step failed at ``same_message`` and ``same_words`` (a scratch run): the walkers read slots of the window
+that the invariants do not tie to a write. The mutant copy therefore keeps its own ``feed_in``, asserted equal to
+the reference copy's, but its walker reads the reference copy's ``window`` and ``slot_keep``. Each slot of the
+mutant's own buffer is asserted equal to the reference slot from its first write. As with the macro, this assumes
+that unwritten slots power up alike in both copies.
+
+Compared outputs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - output of ``feed_front``
+     - compared
+     - reason
+   * - ``idle``, ``ev_packet``, ``ev_message``, ``ev_entries``, ``ev_dropped``, ``ev_unknown``, ``schema_done``,
+       ``push_valid``
+     - always
+     -
+   * - ``schema_rdata``
+     - while ``schema_done`` is 1
+     - ``ctrl_regs`` loads ``bus_rdata_q`` from it in every cycle of ``schema_wait_q`` and raises ``bus_ack`` in the
+       cycle after ``schema_done``. The bus bridge takes ``bus_rdata`` only with ``bus_ack`` (``finish``).
+   * - ``push_entry`` of an extractor
+     - while its ``push_valid`` is 1
+     - ``entry_queue`` writes a store slot only under ``push_count``, and a head counts only through
+       ``head_valid``. The miter also asserts that ``push_valid[1]`` implies ``push_valid[0]``, on which the store
+       relies.
+
+The qualifiers rest on a reading of ``ctrl_regs``, the bus bridge's read path and ``entry_queue``. The sequencer
+takes every head into ``candidate`` and ``candidate_index`` and was read only as far as ``available``, so whether
+an invalid head reaches a state bank address, as ``ram_addr`` did here, is not settled.
+
+Invariants
+~~~~~~~~~~
+
+Every invariant is an assertion of the same run. The walker outputs and the relational invariants of run 39 are
+kept word for word, pointed at the two walkers inside the copies. Added are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of the two copies
+     - asserted equal
+   * - ``active``, ``port_valid``, ``at_start``, ``writing``, ``write_index``, ``slot_last`` of ``feed_in``
+     - always
+   * - ``port_data``, ``port_keep``, ``port_last``
+     - from the cycle after reset
+   * - each slot of ``window`` and ``slot_keep``
+     - after its first write
+   * - ``stage_valid``, ``out_valid`` of each extractor
+     - always
+   * - ``stage_bytes``, ``stage_offsets_a``, ``stage_offsets_b``, ``stage_msg_num``
+     - while ``stage_valid`` is 1
+   * - ``out_entry``
+     - while ``out_valid`` is 1
+
+The walkers' ``cursor``, ``header_pos``, ``avail`` and ``in_nested`` are asked equal from the third cycle on. In the
+reset cycle the walker loads its position from ``write_index``, which ``feed_in`` resets in the same edge, so the
+two copies load different values. ``active`` is still 0 in the next cycle and the flush reloads them. With the
+position asked from the second cycle, the first run failed in the base case at ``same_position`` in cycle 1 (41 s).
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   [build/checks/mutant_proofs/feed_26] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [build/checks/mutant_proofs/feed_26] summary: engine_0 did not produce any traces
+   [build/checks/mutant_proofs/feed_26] DONE (TIMEOUT, rc=8)
+   prove-mutant-feed: FAIL on 26
+
+The base case passed cycles 0 to 2 in 6 s. The induction step reached its last query after 44 s and had no answer
+when the limit of 1,800 s stopped the run (1,801 s in SymbiYosys, 30 min 3 s for the target). Mutant 26 therefore
+stays unproved at the feed front, and ``make prove-mutant-feed`` fails. It is a target of its own and not part of
+``make prove-mutants``, which passed unchanged in 2 min 38 s on the same branch. In the scratch runs with the
+reference copy's ``feed_in`` driving both walkers, the position is asked from the cycle after reset, since both
+walkers then load the same ``write_index``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make prove-mutant-feed``, feed-level miter as committed
+     - base case pass, induction undecided
+     - 1,800 s (limit)
+   * - the same, each walker reading its own realign buffer (scratch)
+     - induction fails at ``same_message`` and ``same_words``
+     - 129 s of processor time
+   * - scratch, ``feed_in`` of the reference copy driving both walkers whole
+     - base case pass, induction undecided
+     - 1,800 s (limit)
+   * - scratch, as above with the macro replaced by an output register loaded with a free word on each read
+     - induction fails at ``same_left``, ``same_parent`` and ``same_position``
+     - 52 s
+   * - scratch, the free read word at depth 5
+     - induction fails at ``same_left``, ``same_parent`` and ``same_position``
+     - 58 s
+   * - ``make prove-mutants`` (run 39's targets)
+     - PASS
+     - 2 min 38 s
+
+The scratch runs with the free read word give the walkers the same inputs as the walker miter of run 39, which
+passes. The induction trace at depth 3 shows the walkers parting in cycle 2 at ``nested_more`` and ``sel`` while every walker register that the trace
+shows is equal, so the difference lies in a register or a free value that the trace does not show. It was not
+followed further.
+
+Bad input
+~~~~~~~~~
+
+``make prove-mutant-feed-bad`` runs the feed-level miter on mutant 29, which the bench kills, and requires a
+counterexample. At depth 3 the base case passed and the induction failed, an undecided result: ``active`` is
+registered in ``feed_front``, so the walkers start a cycle later than in the walker miter, and cycle 2 is too early
+for the mutant to act. The target therefore runs the task ``mutant_feed_deep`` at depth 6, which failed as it
+should in 43 s:
+
+.. code-block:: text
+
+   summary:   failed assertion feed_miter.same_progress at feed_miter.sv:290.7-291.144 step 3
+   summary:   failed assertion feed_miter.walker_events at feed_miter.sv:184.7-187.79 step 3
+
+The failure lies at the walkers' ``busy`` and progress registers. A compared output of ``feed_front`` was not asked
+for, because the base case stops at the first failing assertion. The target is not in ``make prove-mutants-bad``,
+since the proof it guards does not pass.
+
+Still open
+~~~~~~~~~~
+
+The feed-level proof of mutant 26 did not close in 1,800 s. What it needs is not known: the scratch run with a free
+read word found a counterexample to induction that the walker miter does not have, and the run with the whole
+macro had no answer. Runs longer than 1,800 s, a deeper induction with the whole macro and ABC's ``pdr`` were not
+tried. The shared macro and realign
+buffer assume equal contents at power-up in both copies. The sequencer's use of heads without ``head_valid`` was not
+read. Mutant 26 remains equivalent at the walker's ports under run 39's qualification, and no more than that.
