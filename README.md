@@ -17,7 +17,7 @@ which every hold repair keeps 15 ps ([runs/21_hold_margin.rst](runs/21_hold_marg
 to run 40 gave the same routed DEF byte for byte. The figures below come from run 40 where no other run is named.
 Release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold repair margin was written in
 ns while the repair reads it in ps. The commits after 023753e change only records and documents, and add
-`make trial-top-drc`, which neither the build nor `make signoff` runs.
+`make trial-top-drc` and `make prove-mutant-feed`, which neither the build nor `make signoff` runs.
 
 ## Targets and results
 
@@ -129,7 +129,9 @@ functional models in which the resets still carry setup and hold arcs, on the la
   beside the outputs (`make prove-mutants`, run 39). That miter compares the schema RAM's address only under its
   enable, the schema read data only in the cycle that answers the host, and the issue outputs only under their
   valid signals, and that qualification rests on a reading
-  of the RTL around the walker, not on a proof. `make prove-mutants` is part of `make checks`.
+  of the RTL around the walker, not on a proof. A miter one level up, at the feed front with the schema RAM's
+  model and every output compared, passes its base case but has no answer in its induction step within 1,800 s,
+  so `make prove-mutant-feed` fails and is a listed miss (run 42). `make prove-mutants` is part of `make checks`.
   `make equiv-mutants` and `make equiv-mutants-walker` still fail on the survivors that the equivalence checker
   leaves undecided (26, 28 and 109 at the top level, 26 and 109 at the walker) and are not part of it. The test of
   a group header read from a lost beat catches mutant 19 at every packet length, but relies on the walker taking
