@@ -51,7 +51,7 @@ layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-route layout-final
 .PHONY: layout-eco layout-gds layout-global-place layout-ci layout-report layout-picture layout-check layout-clean
-.PHONY: layout-timing layout-clock-slew layout-clock-arrival layout-port-timing
+.PHONY: layout-census layout-timing layout-clock-slew layout-clock-arrival layout-port-timing
 
 layout-inputs:
 	@test -n "$(PNR_EXE)" || { echo "layout: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -190,6 +190,28 @@ layout-timing:
 	    $(call layout_tool,timing_report.tcl,$(LAYOUT_TIMING_STAGE)) ) > $$report 2>&1 || status=1; \
 	  echo "$$mode: $$(grep '^timing: ' $$report | tr '\n' ' ')"; \
 	done; done; exit $$status
+
+# hold cells by the stage that inserted them and the class of their endpoint, repair buffers by their nets and
+# scan neighbours by clock net, on the final layout in each mode at each corner
+CENSUS_DIR = $(PNR_DIR)/census
+CENSUS_STAGES = 3_place 4_1_cts 4_cts 5_1_grt 6_final 7_1_eco 7_eco
+layout-census:
+	@rm -rf $(CENSUS_DIR)
+	@mkdir -p $(CENSUS_DIR)
+	@for stage in $(CENSUS_STAGES); do \
+	  ( export CENSUS_OUT=$(CENSUS_DIR)/$$stage; $(call layout_tool,hold_census.tcl,$$stage) ) \
+	    > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -n 5 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
+	done
+	@for mode in func shift; do for corner in fast typical slow; do \
+	  ( export CENSUS_OUT=$(CENSUS_DIR)/$${mode}_$$corner CENSUS_TIMING=1 \
+	      TIMING_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc TIMING_CORNER=$$corner; \
+	    $(call layout_tool,hold_census.tcl,7_eco) ) > $(CENSUS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CENSUS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^census:' $(CENSUS_DIR)/$${mode}_$$corner.log; \
+	done; done
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_census.py --dir $(CENSUS_DIR) --stages $(CENSUS_STAGES) \
+	  --margin $(LAYOUT_HOLD_MARGIN) > $(CENSUS_DIR)/census.rst
+	@cat $(CENSUS_DIR)/census.rst
 
 # slew at every pin of the clock tree, in each mode and at each corner, on the final layout
 LAYOUT_CLOCK_SLEW_STAGE ?= 7_eco
