@@ -25,7 +25,7 @@ inputs are all inverted and whose select comes with its own inverter. An
 inverter is removable when every load takes it. A port, an SRAM pin, a clock
 gate enable and the D pin of another flop cannot take it. A D pin could only
 do so if that flop held the complement, which the register polarity rule
-forbids. The tables are from run N::
+forbids. The tables are from run 44::
 
   python3 scripts/flop_inverters.py build/syn/mdd.v --cells build/cells
   python3 scripts/flop_inverters.py build/pnr/results/asap7/mdd/base/7_eco.v --cells build/cells
@@ -151,7 +151,7 @@ polarity, and no flop that the logic reads directly: the one Q-output flop is
 off the cell list because the scan swap has no twin for it. Its weights on
 pin load and on wire, which price signals read in both phases, and its area
 goal were run against the current script at three threads, with two further
-random draws of the current script to show the spread (run N). The slacks
+random draws of the current script to show the spread (run 44). The slacks
 are those that synthesis reports, with ideal clocks before repair, and its
 estimate of the layout, which counts wires, the clock tree and port buffers.
 
