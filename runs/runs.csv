@@ -46,3 +46,5 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 40,2026-12-25,synth 92511 cells,7_eco,116.5,0,16.1,,0,120779,16785,pass: worst 53.0 ps SS,"make signoff SIGNOFF_RELEASE=1 in a clean checkout of 023753e (release 1.1): 7_eco.def SHA-256 15853a5e..., SIGNOFF PASS with the release bars (31 passed, 4,450 s at -j 4, record 17 of 17), figures equal to run 38: power 99.4 mW, IR drop 1.55% (10.8 mV), coverage 99.0/98.8%, mutants 26 of 30 and 19 of 20, faults 3 of 3, rebuilt 7 of 7; checks PASS in 851 s with prove-mutants and its three bad inputs (Whole sign-off of the layout with the hold margin in ps, run 40)"
 41,2026-12-24,synth 92511 cells,7_eco,,,,,,,,,"make trial-top-drc on a fresh build (7_eco.def SHA-256 15853a5e..., views/mdd.lef unchanged): both trial tops streamed with build/views/mdd.gds in place of the abstract (1,248 and 5,062 vias checked), the kit's asap7.lydrc on a band from the die edge to 2 um inside the block, M1 to M9: 2,372 and 4,158 markers merged, 1,868 with the block alone, 504 and 2,290 with the top's routes alone (M4.S.5, M5.S.5, V5.M6.AUX.2), 0 in neither, PASS in 98 s; make trial-top-drc-bad fails on a wire 12 nm from its pin (4 markers on M5.S.1 and M5.S.5), lost vias and a report cut off; a 4 um band with the cell rows did not finish in 31 min (Run 41: the kit's deck on the block merged with the trial top)"
 42,2026-12-25,feed_front RTL,formal,,,,,,,,,"make prove-mutant-feed: unchanged feed_front beside the one with walker mutant 26, every input free, one cycle of reset, schema RAM model (tb/models fakeram7_256x32) shared by both copies, run 39's walker invariants plus feed_in and extractor equalities, yosys-smtbmc with Yices at depth 3: base case pass in 6 s, induction undecided at the 1,800 s limit, target FAIL in 30 min 3 s, so mutant 26 stays unproved at the feed front; scratch runs: own realign buffers give an induction counterexample (same_message, same_words), a free read word in place of the macro one at depth 3 and 5 (same_left, same_parent, same_position, 52 s and 58 s), feed_in shared whole undecided at 1,800 s; make prove-mutant-feed-bad: mutant 29 fails at depth 6 in cycle 3 (walker_events, same_progress), 43 s; make prove-mutants unchanged PASS in 2 min 38 s (Run 42: mutant 26 at the feed front)"
+43,2026-12-25,synth 92511 cells,7_eco,111.4,0,17.1,,0,120779,16785,,"make layout-census on a fresh build of the release 1.1 layout (7_eco.def SHA-256 15853a5e..., equal to runs 31 and 40), each mode at each corner alone on the extracted wires: 17,108 hold cells, 14,553 in front of SI pins (85%); by stage 8,308 after the tree, 84 shift pass, 3,800 after global routing, 2,506 and 2,410 in the ECO passes; 3,420 of the post-tree cells not needed by the routed paths; 18,852 of 22,992 scan neighbours on two clock nets; runs of 2, 3 and 4 cells hold 9,315 cells; repair buffers 8,961 (6,343 from timing-driven placement); make layout-timing reads setup 111.4 ps at SS and hold 17.1 ps at FF (Run 43: hold cells and repair buffers of release 1.1)"
+44,2026-12-25,synth 92511 cells,syn,,,,,,,,,"scripts/flop_inverters.py on the synthesized and the routed release 1.1 netlists: 4,750 and 4,297 inverters on flop QN, 14 and 19 removable at the kept register polarity; synthesis settings (seeds, two pricing figures, area goal, polarity off) move the count within the spread of the draws, so the synthesis script stays (Run 44: inverters on flop outputs)"
