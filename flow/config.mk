@@ -54,9 +54,15 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 12 \
   -root_buf BUFx12f_ASAP7_75t_R -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R"
 export SRAM_CLOCK_LEAD = 0.045
-# repair margins are in the constraints' time unit, which is ps on this kit
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0.0
+# Hold repair before routing mends only the paths that miss, on estimated wires, and the ECO stage keeps the
+# margin on the extracted routed wires. Margins are in the constraints' time unit, which is ps on this kit. At zero
+# the repair still pads paths that meet narrowly, and just under zero it pads none.
+export HOLD_SLACK_MARGIN = -0.01
+export ECO_HOLD_MARGIN = 15
+export ECO_MERGE_HOLD_RUNS = 1
+# every setup repair aims past the worst functional slack that the layout has reached at the slow corner
+export SETUP_SLACK_MARGIN = 125
+export ECO_SETUP_MARGIN = 125
 export CONSTRAINTS_SDC = $(LAYOUT_SDC)
 
 # routing

@@ -36,10 +36,55 @@ source [file dirname [info script]]/clock_drive.tcl
 repair_clock_drive [ord::get_db_block] [expr { 0.9 * [clock_slew_limit $::env(ECO_SDC)] }] extracted
 source [file dirname [info script]]/case_ports.tcl
 
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The margin rides on the hold uncertainty and the repair aims just under zero, so that it pads no path that
+# already keeps the margin. Runs of hold cells in series then become single cells, and a second repair mends any
+# path that the merge left short.
+set sdc_handle [open $::env(ECO_SDC)]
+set hold_lines [regexp -all -inline -line {^set_clock_uncertainty\s+-hold\s+\S+\s+.*$} [read $sdc_handle]]
+close $sdc_handle
+if { ![llength $hold_lines] } {
+  utl::error FLW 972 "eco: $::env(ECO_SDC) sets no hold uncertainty"
+}
+proc hold_uncertainty {lines extra} {
+  foreach line $lines {
+    regexp {^set_clock_uncertainty\s+-hold\s+(\S+)\s+(.*)$} $line -> value objects
+    eval set_clock_uncertainty -hold [expr { $value + $extra }] $objects
+  }
+}
+set hold_extra [expr { $::env(ECO_HOLD_MARGIN) + 0.01 }]
+
+hold_uncertainty $hold_lines $hold_extra
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin -0.01
+if { $::env(ECO_MERGE_HOLD_RUNS) } {
+  source [file dirname [info script]]/hold_runs.tcl
+  merge_hold_runs 50
+  repair_timing -hold -hold_margin -0.01
+}
+hold_uncertainty $hold_lines 0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(LAYOUT_REPORTS)/${stage}_drc.rpt
+
+# A net that the repair touched is routed again, and a detour that its old route made can go, so the paths
+# through it lose delay. Each round times the new routes and mends what fell under the margin.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_both_corners $platform $::env(LAYOUT_RESULTS)/${stage}_round.spef
+  hold_uncertainty $hold_lines $hold_extra
+  set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+  if { $worst >= -0.01 } {
+    hold_uncertainty $hold_lines 0
+    puts [format "eco: routed hold keeps the margin after round %d (%.2f ps over it)" [expr { $round - 1 }] $worst]
+    break
+  }
+  puts [format "eco: round %d, routed hold %.2f ps under the margin" $round [expr { -$worst }]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin -0.01
+  hold_uncertainty $hold_lines 0
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(LAYOUT_REPORTS)/${stage}_drc.rpt
+}
+file delete $::env(LAYOUT_RESULTS)/${stage}_round.spef
 filler_placement {DECAP* FILLER*}
 global_connect
 

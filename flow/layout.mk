@@ -43,7 +43,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_ENV = cd $(LAYOUT_ROOT) && PNR_DIR=$(PNR_DIR) LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
   LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_GEOMETRY=$(LAYOUT_GEOMETRY) LAYOUT_SDC=$(LAYOUT_SDC) \
-  FLOW_HOME=$(FLOW_HOME) LAYOUT_LEFS="$(LAYOUT_LEFS)" HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN)
+  FLOW_HOME=$(FLOW_HOME) LAYOUT_LEFS="$(LAYOUT_LEFS)" HOLD_SLACK_MARGIN=$(LAYOUT_FLOW_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN)
 # $(1) script in flow/, $(2) stage
 layout_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) $(PNR_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit $(LAYOUT_ROOT)/flow/$(1)
 layout_open_tool = $(LAYOUT_ENV) LAYOUT_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
@@ -131,13 +132,21 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(call layout_hooks
 	$(LAYOUT_FLOW) do-finish
 	$(call layout_tool,write_def.tcl,6_final)
 
-# the ECO stage: timing repair on the routed database, functional mode first, then scan shift
-LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
-$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl clock_drive.tcl netlist.tcl case_ports.tcl)
+# The ECO stage: timing repair on the routed database in the functional mode, then in scan shift, then in the
+# functional mode again, since a net that the shift pass routes anew can shorten a functional path.
+LAYOUT_FLOW_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+LAYOUT_ECO_SETUP_MARGIN = $(shell sed -n 's/^export ECO_SETUP_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+LAYOUT_ECO_MERGE = $(shell sed -n 's/^export ECO_MERGE_HOLD_RUNS *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+eco_pass = export ECO_FROM=$(1) ECO_SDC=$(2) ECO_SETUP_MARGIN=$(LAYOUT_ECO_SETUP_MARGIN) \
+  ECO_MERGE_HOLD_RUNS=$(LAYOUT_ECO_MERGE); $(call layout_tool,eco.tcl,$(3))
+$(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl hold_runs.tcl clock_drive.tcl netlist.tcl case_ports.tcl)
 	@mkdir -p $(LAYOUT_REPORTS)
-	$(call layout_logged,export ECO_FROM=6_final ECO_SDC=$(LAYOUT_SDC); $(call layout_tool,eco.tcl,7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
-$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks,shift.sdc)
-	$(call layout_logged,export ECO_FROM=7_1_eco ECO_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,eco.tcl,7_eco),$(LAYOUT_LOGS)/7_eco.log)
+	$(call layout_logged,$(call eco_pass,6_final,$(LAYOUT_SDC),7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
+$(LAYOUT_RESULTS)/7_2_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks,shift.sdc)
+	$(call layout_logged,$(call eco_pass,7_1_eco,$(LAYOUT_SHIFT_SDC),7_2_eco),$(LAYOUT_LOGS)/7_2_eco.log)
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_2_eco.odb
+	$(call layout_logged,$(call eco_pass,7_2_eco,$(LAYOUT_SDC),7_eco),$(LAYOUT_LOGS)/7_eco.log)
 
 # the GDS streamed from the ECO database, beside the flow's DEF so that the technology's LEF paths hold
 LAYOUT_CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -194,7 +203,7 @@ layout-timing:
 # hold cells by the stage that inserted them and the class of their endpoint, repair buffers by their nets and
 # scan neighbours by clock net, on the final layout in each mode at each corner
 CENSUS_DIR = $(PNR_DIR)/census
-CENSUS_STAGES = 3_place 4_1_cts 4_cts 5_1_grt 6_final 7_1_eco 7_eco
+CENSUS_STAGES = 3_place 4_1_cts 4_cts 5_1_grt 6_final 7_1_eco 7_2_eco 7_eco
 layout-census:
 	@rm -rf $(CENSUS_DIR)
 	@mkdir -p $(CENSUS_DIR)
