@@ -9,6 +9,7 @@ set sram_driver [$db findMaster BUFx24_ASAP7_75t_R]
 # the constraints again, now with the tree: port budgets follow the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+source [file dirname [info script]]/scan_reorder.tcl
 estimate_parasitics -placement
 
 # nets of the built tree below one root, through its buffers and inverters, each with its driver pin

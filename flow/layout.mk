@@ -118,7 +118,8 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call layout_
 	$(call layout_tool,write_def.tcl,3_place)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call layout_hooks,shift.sdc) \
-  $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl clock_drive.tcl netlist.tcl shift_hold.tcl)
+  $(call layout_hooks,cts_setup.tcl cts_repair.tcl clock_report.tcl clock_drive.tcl netlist.tcl shift_hold.tcl \
+  scan_reorder.tcl)
 	$(LAYOUT_FLOW) do-cts
 	$(call layout_logged,export SHIFT_SDC=$(LAYOUT_SHIFT_SDC); $(call layout_tool,shift_hold.tcl,4_cts),$(LAYOUT_LOGS)/4_2_shift_hold.log)
 	$(call layout_tool,write_def.tcl,4_cts)
