@@ -98,8 +98,13 @@ proc split_far_loads {block} {
         set far_end $at
       }
     }
-    set repeater [odb::dbInst_create $block $master "clock_repeater_$split"]
-    set far_net [odb::dbNet_create $block "clock_repeater_${split}_net"]
+    # the shift pass of the ECO stage finds the repeaters of the functional pass, so numbering goes on after them
+    set index $split
+    while { [$block findInst "clock_repeater_$index"] ne "NULL" } {
+      incr index
+    }
+    set repeater [odb::dbInst_create $block $master "clock_repeater_$index"]
+    set far_net [odb::dbNet_create $block "clock_repeater_${index}_net"]
     $far_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $far_net
