@@ -566,7 +566,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run N)
+.. list-table:: Chains (``make check-scan``, run 49)
    :header-rows: 1
 
    * - chains
@@ -596,14 +596,14 @@ buffer or at the output of a clock gate, and the 22,992 scan flops sit on
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 21 flops. In run N, 20,621 of the 22,976
+is why the lengths differ by up to 21 flops. In run 49, 20,621 of the 22,976
 neighbour pairs share a leaf, where the earlier order by location alone
 gave 4,124, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
 no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run N.
+of the layout's final and ECO netlists in run 49.
 
 Supply
 ------

@@ -1,7 +1,7 @@
 Scan chains ordered by clock leaf
 =================================
 
-Run N built the block twice from the same netlist, once with the chains in the order of the stitch at global
+Run 49 built the block twice from the same netlist, once with the chains in the order of the stitch at global
 placement and once reordered by clock leaf after the clock tree. The first build gave the ``7_eco.def`` of
 release 1.1 again (SHA-256 ``15853a5e...``), so its figures are those of the release. Each build took about 10
 minutes at six threads.
