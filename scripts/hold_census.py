@@ -14,9 +14,11 @@ STAGE_NAMES = {
     "5_1_grt": "after global routing",
     "6_final": "detailed routing",
     "7_1_eco": "ECO, functional",
-    "7_eco": "ECO, shift",
+    "7_2_eco": "ECO, shift",
+    "7_eco": "ECO, functional again",
 }
-STAGE_MODES = {"4_1_cts": "func", "4_cts": "shift", "5_1_grt": "func", "7_1_eco": "func", "7_eco": "shift"}
+STAGE_MODES = {"4_1_cts": "func", "4_cts": "shift", "5_1_grt": "func", "7_1_eco": "func", "7_2_eco": "shift",
+               "7_eco": "func"}
 SESSIONS = [f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("fast", "typical", "slow")]
 CLASSES = [
     "input port",
