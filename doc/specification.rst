@@ -543,7 +543,9 @@ Test and scan
 The block has full scan. After the floorplan every flip-flop is replaced
 by its scan flop, the capture stages and the reset synchronizers included,
 so capture controls the reset. Placement stitches the scan flops into 16
-chains that are balanced within 10%. ``SDFHx1`` has only a QN output, so
+chains that are balanced within 10%, and once the clock tree is built the
+chains are ordered again by clock leaf, so that neighbours share a leaf or
+a clock gate and a shift path between them sees no skew. ``SDFHx1`` has only a QN output, so
 the data inverts from flop to flop along a chain, and the scan shift
 simulation accounts for that. Where a chain passes from ``hclk`` flops to
 ``clk`` flops it goes through a lockup latch (``DLLx1``). No chain ends on
@@ -557,8 +559,9 @@ their wrappers keep them disabled during shift.
 The scan swap adds 0.0729 um2 for each flop (``SDFHx1`` at 0.3645 um2
 against ``DFFHQNx1`` at 0.2916 um2). The estimated 1,000 um2 of scan swap
 in the outline therefore stands for about 13,700 flops, or about 860 flops
-per chain, which take 8.6 us per load at 100 MHz. The real figures come
-from the stitched netlist.
+per chain, which take 8.6 us per load at 100 MHz. The stitched netlist
+has 22,992 scan flops in chains of 1,422 to 1,445 flops (14.5 us a load at
+most), as the integration notes give them.
 
 Floorplan
 ---------
@@ -585,33 +588,40 @@ band from west to east, clear of the extractors and the bank crossbar.
           south edge: feed A (west half), AHB, clocks, resets, scan,
           feed B (east half)
 
-The core outline is planned at about 208 by 148 um, an estimate that the
-first synthesis of the scan-swapped netlist corrects before RTL freeze
-(section Outline). The bands are these.
+The core outline was planned at about 208 by 148 um from the estimate, and
+the first synthesis of the scan-swapped netlist set it at 242.784 by 173.34
+um before RTL freeze (section Outline). The bands are these.
 
 .. list-table::
    :header-rows: 1
 
    * - band
-     - height, um
+     - planned height, um
+     - frozen height, um
      - contents
    * - south
      - 46
+     - 61.02
      - feed inputs, walkers, extractors, schema SRAMs, ``ahb_bridge``
-   * - SRAM row
-     - 46
-     - the 16 state SRAMs with halos and channels, no standard cells
    * - street
      - 26
+     - 35.10
      - bank interfaces, entry queues, ``sequencer``
+   * - SRAM row
+     - 46
+     - 46.17
+     - the 16 state SRAMs with halos and channels, no standard cells
    * - north
      - 24
+     - 31.05
      - capture channel and stages, record port registers, ``ctrl_regs``
    * - margin
      - 6
-     - shared out among the bands after the first placement
+     - 0
+     - shared out among the bands
    * - total
      - 148
+     - 173.34
      -
 
 The floorplan script reports the height and density of each band and the
@@ -780,7 +790,7 @@ The estimate counted logic and left out the storage that the pipeline
 needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
 1,942 and the two capture stages 1,104. Every flop is a scan flop, which
 on ASAP7 has an inverted output only. The placed instances of the final
-layout by class (``make layout-size``, run 31):
+layout by class (``make layout-size``, run 51):
 
 .. list-table::
    :header-rows: 1
@@ -788,34 +798,34 @@ layout by class (``make layout-size``, run 31):
    * - class
      - instances
    * - logic
-     - 63,225
+     - 63,167
    * - flops and the lockup latch
      - 22,993
    * - inverters on flop outputs
-     - 3,806
+     - 3,852
    * - clock gates
      - 1,187
    * - clock tree
-     - 1,803
+     - 1,784
    * - port buffers
-     - 1,696
+     - 1,673
    * - hold buffers
-     - 17,108
+     - 2,150
    * - other repair buffers
-     - 8,961
+     - 8,885
    * - placed instances
-     - 120,779
+     - 105,691
    * - SRAM macros
      - 18
    * - tap cells (not counted)
      - 3,003
    * - decap and fill cells (not counted)
-     - 126,415
+     - 123,706
 
-The 120,779 placed instances that sign-off reports count neither the tap
-cells nor the macros, decap and fill. Hold buffers are the largest repair
-class, because every hold repair keeps 15 ps of margin at each corner,
-and the repair after the clock tree works on estimated wires. The limits bound the synthesized
+The 105,691 placed instances that sign-off reports count neither the tap
+cells nor the macros, decap and fill. The scan chains are ordered by clock
+leaf once the tree is built, so that a shift path between neighbours sees
+no skew, and the hold margin is taken on the routed wires only. The limits bound the synthesized
 netlist by ``cells`` (100,000), and the sign-off size check allows 1.5
 times that figure. They set no ceiling on placed instances.
 
@@ -851,34 +861,113 @@ Outline
 
 The 16 state SRAMs take 16 times 8.93 by 42.0 um, which is 6,001 um2, and
 the two schema SRAMs take 2 times 8.36 by 42.0 um, which is 702 um2, so
-the macros cover 6,703 um2. The standard cells are estimated at 8,700 um2
-with the scan flops swapped in, of which about 1,000 um2 is the swap. At
-50% utilization the core needs (8,700 + 6,703) / 0.5 = 30,806 um2. A 1.4:1
-rectangle of that area is 207.7 by 148.3 um, which is rounded to 208 by
-148 um (30,784 um2, 50.0%). The cell area is the estimate, and the outline
-is taken again from the first synthesis of the scan-swapped netlist before
-it is fixed at RTL freeze.
+the macros cover 6,703 um2. The synthesized netlist of the frozen RTL holds
+92,511 standard cells of 12,685 um2, and the scan swap of its 22,992 flops
+adds 1,676 um2, so the standard cells need 14,361 um2. At 50% utilization
+the core needs (14,361 + 6,703) / 0.5 = 42,128 um2. A 1.4:1 rectangle of
+that area is 242.9 by 173.5 um, which is snapped to whole sites and rows as
+242.784 by 173.34 um (42,084 um2, 50.1%). A ring of 2.16 um makes the die
+247.104 by 177.66 um, 43,900.5 um2. This outline is frozen. The estimate
+made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
+148 um, and the table keeps it beside the netlist and the routed layout
+(``flow/floorplan.py``, run 51).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate before the RTL
+     - synthesized netlist
+     - routed layout
+   * - standard cells
+     - 49,000
+     - 92,511
+     - 105,691 placed instances
+   * - standard cell area, um2
+     - 8,700
+     - 14,361 with the scan swap
+     - 15,881
+   * - macros, um2
+     - 6,703
+     - 6,703
+     - 6,703
+   * - core, um
+     - 208 by 148
+     - 242.784 by 173.34
+     - 242.784 by 173.34
+   * - utilization
+     - 50.0%
+     - 50.1%
+     - 53.7%
 
 Bands
 ~~~~~
 
-The south band and the SRAM row are each 46 um, the 42 um height of the
-macros with a 2 um halo above and below. The mean cell of the size
-estimate is 8,700 / 49,000 = 0.178 um2. The feed front ends and extractors
-(29,000 cells) then take about 5,150 um2 of the south band, which leaves
-8,600 um2 beside the schema SRAMs and their halos, so the band is near 60%
-before the bridge is added. It is the densest band. The row of eight SRAM
-pairs is 16 times 8.93 um plus 8 channels of 5 um, 182.9 um, which leaves
-25.1 um of the width for the gaps between pairs and at the ends.
+The band table gives the south band and the SRAM row 46 um each, the 42
+um height of the macros with a 2 um halo above and below, the street 26 um
+and the north band 24 um, 142 um in all. The 31.34 um of the frozen core
+above that floor are shared out in the ratio 46 : 26 : 0 : 24, and the SRAM
+row is then snapped to whole rows around the macros. The bands are south
+61.02 um, street 35.10 um, SRAM row 46.17 um and north 31.05 um. The
+estimate put the feed front ends and extractors at 29,000 cells of about
+5,150 um2, near 60% of the south band, and the street's 13,000 cells at
+about 43%. The density below is cell area over the band's area less that
+of its macros, at global placement and on the routed layout (``make
+layout-report`` and ``flow/floorplan.py report``, run 51).
 
-The street is 26 um. Its 13,000 cells come to about 2,300 um2, 43% of its
-5,408 um2, which leaves room for the wiring between the eight bank
-interfaces and the lanes. The north band is 24 um. The 552 capture wires on
-every M4 track (48 nm) and every M6 track (64 nm) need 552 / (1 / 0.048 + 1
-/ 0.064) = 15.1 um, which is 63% of the horizontal M4 and M6 tracks in the
-band. Below the wires the band holds the capture stages, the record port
-registers (387 flops) and ``ctrl_regs``. The margin of 6 um brings the
-total to 148 um.
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height, um
+     - cells placed
+     - cell area placed, um2
+     - density placed
+     - cells routed
+     - cell area routed, um2
+     - density routed
+   * - south
+     - 61.02
+     - 59,853
+     - 9,057
+     - 64.2%
+     - 62,071
+     - 9,528
+     - 67.5%
+   * - street
+     - 35.10
+     - 31,157
+     - 4,076
+     - 47.8%
+     - 30,526
+     - 4,198
+     - 49.3%
+   * - SRAM row
+     - 46.17
+     - 228
+     - 13
+     - -
+     - 0
+     - 0
+     - -
+   * - north
+     - 31.05
+     - 9,986
+     - 1,803
+     - 23.9%
+     - 13,094
+     - 2,156
+     - 28.6%
+
+The south band stays the densest, as estimated, and every band other than
+the SRAM row keeps under the 70% that the floorplan script allows. The row
+of eight SRAM pairs is 16 times 8.93 um plus 8 channels of 5 um, 182.9 um,
+which leaves 59.9 um of the width for the gaps between pairs and at the
+ends. The 552 capture wires on every M4 track (48 nm) and every M6 track
+(64 nm) need 552 / (1 / 0.048 + 1 / 0.064) = 15.1 um, which is 49% of the
+horizontal M4 and M6 tracks of the north band. Below the wires the band
+holds the capture stages, the record port registers (387 flops) and
+``ctrl_regs``.
 
 Capture pin span
 ~~~~~~~~~~~~~~~~
@@ -886,8 +975,8 @@ Capture pin span
 The capture pins are placed on every second M4 track (96 nm) and every
 second M6 track (128 nm), which gives 1 / 0.096 + 1 / 0.128 = 18.2 pins
 per um of edge. The 552 pins of one edge then need 552 / 18.2 = 30.3 um,
-about 315 pins on M4 and 237 on M6. The span reaches about 6 um below the
-north band's 24 um unless the margin goes to that band.
+about 315 pins on M4 and 237 on M6. The pins of each edge span 29.04 um
+(run 51), inside the north band's 31.05 um.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -899,11 +988,16 @@ while the skew of a port register against the mean (up to 62 ps) does.
 For an input the budget holds the wire and cells up to the port register
 and its setup. For an output it holds the register's clock to output and
 the wire to the pin. Hold is checked with a zero external delay and 8 ps
-of uncertainty. Every hold repair of the layout aims 15 ps above that, at
-every corner, which covers the 1 to 2 ps by which the layout tool's view
-of a path differs from sign-off's and leaves the chip a margin at the
-block's inputs. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded
-with 5 fF.
+of uncertainty. The layout's hold repair keeps 15 ps above that on the
+extracted routed wires, at the slow and the fast corner in both modes,
+which covers the 1 to 2 ps by which the layout tool's view of a path
+differs from sign-off's and leaves the chip a margin at the block's inputs.
+The repairs before routing mend only the paths that miss, because their
+wires are estimates and routing slows most short paths anyway. Every class
+of endpoint keeps the same 15 ps (ports, SRAM pins, scan shift and register
+to register): no recorded run measures the difference between the layout's
+and sign-off's hold slack class by class, so no class is given less. Every
+port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
