@@ -178,8 +178,10 @@ pass found nothing under the margin. The make targets read:
 
 In run 51, 20,602 of the 22,976 neighbour pairs share a clock net, 99 of
 the 1,183 cells from after the clock tree would not be needed on the routed
-wires, and 242 runs of two cells remain, where the setup slack through them
-was under 50 ps or two cells are the fewest that give the delay. The cells
+wires, and 242 runs of two cells remain. A run stays where the setup slack
+through it is under 50 ps or where two cells are the fewest that give its
+delay, and the repair after the merge can put a second cell behind a merged
+one; which of these holds for each run was not read. The cells
 are ``HB1xp67`` (1,325), ``HB2xp67`` (250), ``HB3xp67`` (348), ``HB4xp67``
 (226) and one ``BUFx2``.
 
