@@ -25,6 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # floorplan; pins go in as a footprint script, so the flow's own pin placer leaves them where they are
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_repair.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

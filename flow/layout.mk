@@ -103,7 +103,8 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 	$(LAYOUT_FLOW) do-1_synth
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_GEOMETRY)/floorplan.tcl \
-  $(call layout_hooks,config.mk pins.tcl scan_swap.tcl constraints.tcl macros.tcl tapcell.tcl pdn.tcl routing.tcl)
+  $(call layout_hooks,config.mk floorplan_repair.tcl pins.tcl scan_swap.tcl constraints.tcl macros.tcl tapcell.tcl \
+  pdn.tcl routing.tcl)
 	$(LAYOUT_FLOW) do-2_1_floorplan
 	$(call layout_tool,constraints.tcl,2_1_floorplan)
 	$(LAYOUT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
