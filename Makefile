@@ -65,7 +65,7 @@ check-cells: $(CELLS_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_cells.py $(or $(DESIGN),$(SYN_DIR)/mdd.v) --cells $(CELLS_DIR) --max-slvt-pct 25
 
 # every netlist of the flow and the routed DEF
-LAYOUT_NETLIST_STAGES ?= 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final 7_1_eco 7_eco
+LAYOUT_NETLIST_STAGES ?= 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final 7_1_eco 7_2_eco 7_eco
 CELL_CHECK_DESIGNS = $(SYN_DIR)/mdd.v $(foreach stage,$(LAYOUT_NETLIST_STAGES),$(LAYOUT_RESULTS)/$(stage).v) \
   $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/7_eco.def
 
