@@ -99,19 +99,33 @@ Results
      - +15.8
      - 5.4%
    * - 51
-     - the committed flow of run 48, built from the floorplan
+     - run 48's flow built from the floorplan (withdrawn, off-list cells)
      - 2,150
      - 105,691
      - 15,881
      - +176.9
      - +15.8
      - 5.0%
+   * - 54
+     - run 51 with the floorplan repair kept to the cell list at zero margin
+     - 2,303
+     - 107,300
+     - 16,098
+     - +145.5
+     - +15.8
+     - 5.4%
 
 Runs 47 and 48 started from the placement of release 1.1. Run 51 built
 the committed flow from the floorplan at six threads. The setup aim also
-reaches the repair in the floorplan stage and the timing-driven placement,
-so run 51 placed the cells anew, and its figures, not run 48's, are those of
-release 1.2. Runs 45 and 46 ran at four threads, which draws another placement, so
+reached the setup repair of the floorplan stage, which runs before that
+stage reads the cell list and before any wire exists: it resized 35,830
+cells, and 22,307 instances of xp33 cells, which the list removes, stayed to
+the routed layout. ``make check-cells-all`` failed on it, and the layout was
+withdrawn. That repair now reads the list and aims at zero
+(``flow/floorplan_repair.tcl``), as it did in release 1.1, where it found no
+path to repair. Run 54 built the flow again from the floorplan and gave run
+48's layout byte for byte (``7_eco.def`` SHA-256 ``68bb0e91...``), with
+every netlist and DEF on the list. Runs 45 and 46 ran at four threads, which draws another placement, so
 their setup figures do not compare with the others, which ran at six from
 the placement of release 1.1. Run 46 set ``GPL_KEEP_OVERFLOW = 0``: the
 timing-driven placement then keeps none of its own buffers, and the repair
@@ -132,7 +146,7 @@ pass found nothing under the margin. The make targets read:
   func: fast corner, extracted wires, worst setup 344.4 ps, worst hold 15.8 ps
   shift: fast corner, extracted wires, worst setup 1095.2 ps, worst hold 15.8 ps
 
-.. list-table:: Hold cells of run 51 by the stage that inserted them and by class
+.. list-table:: Hold cells of run 54 by the stage that inserted them and by class
    :header-rows: 1
 
    * - class
@@ -141,49 +155,49 @@ pass found nothing under the margin. The make targets read:
      - ECO
      - all
    * - input ports
-     - 403
-     - 50
-     - 144
-     - 597
+     - 456
+     - 79
+     - 69
+     - 604
    * - scan shift into SI
-     - 450
-     - 38
-     - 525
-     - 1,013
+     - 400
+     - 84
+     - 548
+     - 1,032
    * - recovery-queue shift
-     - 87
-     - 3
-     - 74
      - 164
-   * - record-queue and entry-queue shift
-     - 10
-     - 5
-     - 3
      - 18
-   * - other register to register
-     - 233
-     - 75
+     - 60
+     - 242
+   * - record-queue shift
+     - 30
+     - 18
+     - 2
      - 50
-     - 358
-   * - SRAM pins, output ports
+   * - other register to register
+     - 163
+     - 130
+     - 82
+     - 375
+   * - SRAM pins, output ports, entry-queue shift
      - 0
      - 0
      - 0
      - 0
    * - all
-     - 1,183
-     - 171
-     - 796
-     - 2,150
+     - 1,213
+     - 329
+     - 761
+     - 2,303
 
-In run 51, 20,602 of the 22,976 neighbour pairs share a clock net, 99 of
-the 1,183 cells from after the clock tree would not be needed on the routed
-wires, and 242 runs of two cells remain. A run stays where the setup slack
+In run 54, 20,621 of the 22,976 neighbour pairs share a clock net, 129 of
+the 1,213 cells from after the clock tree would not be needed on the routed
+wires, and 214 runs of two cells remain. A run stays where the setup slack
 through it is under 50 ps or where two cells are the fewest that give its
 delay, and the repair after the merge can put a second cell behind a merged
-one; which of these holds for each run was not read. The cells
-are ``HB1xp67`` (1,325), ``HB2xp67`` (250), ``HB3xp67`` (348), ``HB4xp67``
-(226) and one ``BUFx2``.
+one; which of these holds for each run was not read. The cells are
+``HB1xp67`` (1,358), ``HB2xp67`` (216), ``HB3xp67`` (475), ``HB4xp67``
+(250) and four ``BUFx2``.
 
 Costs and what was not checked
 ------------------------------
@@ -191,13 +205,13 @@ Costs and what was not checked
 In run 48 the setup aim made the repair after the clock tree swap 25,459
 cells to another threshold voltage and add buffers: SLVT rose from 3.3% to
 5.4% of the placed instances, against the 25% cap, and the other repair
-buffers from 8,961 to 10,003 (8,885 in run 51). The scan shift class keeps 1,032 cells, mostly at the
+buffers from 8,961 to 10,003. The scan shift class keeps 1,032 cells, mostly at the
 2,355 jumps between clock nets that the chain order cannot avoid. The
 inverters on flop outputs stay (run 44). No class of endpoint was given a
 margin under 15 ps. Hold at the typical corner is not repaired by the flow
 and is read by sign-off only. A sign-off run on the layout of run 48 (run
 50, slack, electrical, power and clocks) was stopped before it ended, once
-run 51 had replaced that layout, so run 48 has no sign-off figures. Run 51
-gave 2,150 hold cells (1,197 after the clock tree, 259 after global routing
-and the rest in the ECO's first pass, with 239 runs merged), SLVT 5.0% and
-no router violation.
+run 51 had replaced that layout, and the record run on run 51's layout (run
+52) was stopped after its placement, electrical and slack checks had passed,
+once the off-list cells were found. Sign-off figures of the release 1.2
+layout come from the record run 55.
