@@ -1,4 +1,4 @@
-Runs 45 to 48: hold repair where the routed block needs it
+Runs 45 to 54: hold repair where the routed block needs it
 ==========================================================
 
 Run 43 found that 85% of release 1.1's 17,108 hold cells pad scan shift

@@ -48,3 +48,13 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 42,2026-12-25,feed_front RTL,formal,,,,,,,,,"make prove-mutant-feed: unchanged feed_front beside the one with walker mutant 26, every input free, one cycle of reset, schema RAM model (tb/models fakeram7_256x32) shared by both copies, run 39's walker invariants plus feed_in and extractor equalities, yosys-smtbmc with Yices at depth 3: base case pass in 6 s, induction undecided at the 1,800 s limit, target FAIL in 30 min 3 s, so mutant 26 stays unproved at the feed front; scratch runs: own realign buffers give an induction counterexample (same_message, same_words), a free read word in place of the macro one at depth 3 and 5 (same_left, same_parent, same_position, 52 s and 58 s), feed_in shared whole undecided at 1,800 s; make prove-mutant-feed-bad: mutant 29 fails at depth 6 in cycle 3 (walker_events, same_progress), 43 s; make prove-mutants unchanged PASS in 2 min 38 s (Run 42: mutant 26 at the feed front)"
 43,2026-12-25,synth 92511 cells,7_eco,111.4,0,17.1,,0,120779,16785,,"make layout-census on a fresh build of the release 1.1 layout (7_eco.def SHA-256 15853a5e..., equal to runs 31 and 40), each mode at each corner alone on the extracted wires: 17,108 hold cells, 14,553 in front of SI pins (85%); by stage 8,308 after the tree, 84 shift pass, 3,800 after global routing, 2,506 and 2,410 in the ECO passes; 3,420 of the post-tree cells not needed by the routed paths; 18,852 of 22,992 scan neighbours on two clock nets; runs of 2, 3 and 4 cells hold 9,315 cells; repair buffers 8,961 (6,343 from timing-driven placement); make layout-timing reads setup 111.4 ps at SS and hold 17.1 ps at FF (Run 43: hold cells and repair buffers of release 1.1)"
 44,2026-12-25,synth 92511 cells,syn,,,,,,,,,"scripts/flop_inverters.py on the synthesized and the routed release 1.1 netlists: 4,750 and 4,297 inverters on flop QN, 14 and 19 removable at the kept register polarity; synthesis settings (seeds, two pricing figures, area goal, polarity off) move the count within the spread of the draws, so the synthesis script stays (Run 44: inverters on flop outputs)"
+45,2026-12-25,synth 92511 cells,7_eco,57.4,0,17.0,,0,118853,16634,,"scratch build at four threads (another placement draw): hold margin 0 before routing, 15 ps in the ECO with the repair's padding: 14,978 hold cells; make layout-timing and make layout-census (Runs 45 to 54: hold repair where the routed block needs it)"
+46,2026-12-25,synth 92511 cells,7_eco,62.5,0,10.7,,0,115007,16510,,"run 45 with GPL_KEEP_OVERFLOW = 0 at four threads: 13,032 hold cells, 6,776 repair buffers against 9,186; not taken, since it moves the placement (Runs 45 to 54)"
+47,2026-12-25,synth 92511 cells,7_eco,95.9,0,0.4,,0,113286,16350,,"six threads from release 1.1's placement: margin -0.01 ps before routing, ECO margin as hold uncertainty, runs of hold cells merged: 9,593 hold cells; the shift pass rerouted input571's net straight and cut cap_in[67] to west_q[67] from +22.5 to +0.4 ps at FF (Runs 45 to 54)"
+48,2026-12-25,synth 92511 cells,7_eco,145.5,0,15.8,,0,107300,16098,,"run 47 with the scan order by clock leaf, repair rounds after routing, a third ECO pass and a 125 ps setup aim: 2,303 hold cells, SLVT 5.4%, 0 router violations, 7_eco.def SHA-256 68bb0e91... (Runs 45 to 54)"
+49,2026-12-25,synth 92511 cells,7_eco,56.5,0,17.5,,0,109807,,,"two builds of release 1.1's flow, with and without the scan order by clock leaf: 20,621 of 22,976 neighbour pairs on one leaf instead of 4,124, 5,034 hold buffers instead of 17,108, make check-scan PASS (Scan chains ordered by clock leaf)"
+50,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"signoff --only slack,electrical,power,clocks on run 48's layout, stopped after 30 minutes once run 51 replaced that layout; no figures (Runs 45 to 54)"
+51,2026-12-25,synth 92511 cells,7_eco,176.9,0,15.8,,0,105691,15881,,"the committed flow from the floorplan: the 125 ps aim reached the floorplan stage's repair, which reads no cell list, and 22,307 xp33 instances reached the routed layout; make check-cells-all FAIL, layout withdrawn (Runs 45 to 54)"
+52,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"signoff --record --only ... on run 51's layout, stopped after placement 4/4, electrical 13/13 and slack 36/36 passed, once the off-list cells were found; runs/signoff.csv not written (Runs 45 to 54)"
+53,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"release 1.1 built again from a clean clone at commit 023753e: make build in 6 min 28 s, 7_eco.def SHA-256 15853a5e... as in runs 31 and 40, views PASS"
+54,2026-12-25,synth 92511 cells,7_eco,145.5,0,15.8,,0,107300,16098,,"the committed flow from the floorplan with the floorplan repair kept to the cell list at zero margin: make build in 6 min 19 s, 7_eco.def SHA-256 68bb0e91... equal to run 48, make check-cells-all PASS on every netlist and DEF, SLVT 5.4%, 2,303 hold cells (Runs 45 to 54)"
