@@ -37,6 +37,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+# regions.tcl buffers the ports itself, before the regions take their groups
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/case_ports.tcl

@@ -102,6 +102,49 @@ if { [llength $control] == 0 } {
   utl::error FLW 932 "regions: no cell of u_ctrl_regs"
 }
 
+# The regions cover the north band, and global placement keeps every cell outside their groups out of it, so the
+# buffers of the north band's ports and the record port registers join the group beside their pins. The port
+# buffers are put in here, ahead of the placer's own step, and stay dont_touch until release_regions.tcl, so that
+# the timing-driven placement does not take them out again.
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [is_repeater $inst] && [regexp {^(input|output)\d+$} [$inst getName]] } {
+      dict set port_buffers [$inst getName] [$bterm getName]
+    }
+  }
+}
+foreach name [dict keys $port_buffers] {
+  [$block findInst $name] setDoNotTouch 1
+}
+set record_flops {}
+dict for {name port} $port_buffers {
+  set inst [$block findInst $name]
+  if { [string match {cap_in*} $port] } {
+    lappend stage1 $inst
+  } elseif { [string match {cap_out*} $port] } {
+    lappend stage2 $inst
+  } elseif { [string match {rec_*} $port] } {
+    lappend control $inst
+    if { [regexp {^output} $name] } {
+      set flop [flop_before [[$inst findITerm A] getNet] 0]
+      if { $flop ne "NULL" } {
+        lappend record_flops $flop
+      }
+    }
+  }
+}
+set record_flops [lsort -unique $record_flops]
+lappend control {*}$record_flops
+puts "regions: [dict size $port_buffers] port buffers, [llength $record_flops] record port registers join the north band"
+
 make_region $block capture_stage1 [dict get $floorplan::regions capture_stage1] $stage1
 make_region $block capture_stage2 [dict get $floorplan::regions capture_stage2] $stage2
 make_region $block control [dict get $floorplan::regions control] $control

@@ -11,3 +11,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "regions: released [join $released {, }]"
+set freed 0
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [regexp {^(input|output)\d+$} [$inst getName]] } {
+    $inst setDoNotTouch 0
+    incr freed
+  }
+}
+puts "regions: $freed port buffers free to the repairs again"
