@@ -61,7 +61,8 @@ export SRAM_CLOCK_LEAD = 0.045
 # margin on the extracted routed wires. Margins are in the constraints' time unit, which is ps on this kit. At zero
 # the repair still pads paths that meet narrowly, and just under zero it pads none.
 export HOLD_SLACK_MARGIN = -0.01
-export ECO_HOLD_MARGIN = 15
+# Sign-off must read 15 ps of hold at every corner, and it read 1 ps less than the layout tool on one path.
+export ECO_HOLD_MARGIN = 17
 export ECO_MERGE_HOLD_RUNS = 1
 # every setup repair aims past the worst functional slack that the layout has reached at the slow corner
 export SETUP_SLACK_MARGIN = 125

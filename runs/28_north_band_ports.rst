@@ -1,0 +1,120 @@
+Runs 55 to 58: the north band's ports
+=====================================
+
+``make views-compare`` failed on the layout of run 54: the functional model
+read 16.5 ps less setup on ``cap_in`` at SS than the flat block (tolerance
+10 ps, 8.6 ps in release 1.1), worst at ``cap_in[175]``, whose pin carried
+24.9 fF against 15.1 fF before. The model lumps the wire from the pin to the
+first cell onto the chip's driver, so the error grows with that wire. The
+record run on the layout of run 54 (run 55, stopped once this was found)
+also read 101.94 mW of power against 99.37 mW in release 1.1 (run 57, the
+power check alone on release 1.1 built again in run 53).
+
+Cause
+-----
+
+The north band holds three regions, the two capture stages and
+``ctrl_regs``, which together cover it from edge to edge. Global placement
+keeps every cell outside a region's group out of the region's box, and the
+port buffers come after the regions are made, so no port buffer of the
+band's 1,491 ports could be placed in it. In run 54, 345 of the 552
+``cap_in`` buffers stood between 74 and 140 um high, 50 to 80 um south of
+their pins and of the stage 1 flops that they feed, and ``cap_in[175]``'s
+wire also took a detour that release 1.1's routes had not. The record port
+registers were in no region either, and all 384 of them stood outside the
+band, so every ``rec_data`` path crossed the SRAM row twice. The repair
+buffers on these long nets took 2.3 mW more than in release 1.1.
+
+Fix
+---
+
+``flow/regions.tcl`` now buffers the ports itself, before it makes the
+regions, and puts the ``cap_in`` buffers into the stage 1 group, the
+``cap_out`` buffers into the stage 2 group, and the ``rec_`` buffers with
+the record port registers behind them into the ``ctrl_regs`` group. The
+buffers stay ``dont_touch`` through global placement, whose timing-driven
+mode would take them out and put its own in again, and
+``release_regions.tcl`` frees them with the regions.
+``DONT_BUFFER_PORTS = 1`` keeps the flow from buffering the ports a second
+time. Run 56 built this in a scratch folder and run 58 from the committed
+files, with the same ``7_eco.def`` (SHA-256 ``25e97d9e...``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run 54
+     - run 58
+   * - ``cap_in`` buffers more than 4 um south of the band
+     - not read
+     - 345 of 552
+     - 0
+   * - record port registers in the north band
+     - 0 of 384
+     - not read
+     - 384 of 384
+   * - models against the flat block, largest difference
+     - 8.6 ps
+     - 16.5 ps (fail)
+     - 2.5 ps
+   * - power at the workload (sign-off power)
+     - 99.37 mW
+     - 101.94 mW
+     - 97.67 mW
+   * - of which port buffers
+     - 2.53 mW
+     - 2.70 mW
+     - 1.09 mW
+   * - of which repair buffers
+     - 5.83 mW
+     - 8.11 mW
+     - 6.12 mW
+   * - of which clock tree, SRAM clock drivers and clock gates
+     - 10.16 mW
+     - 10.20 mW
+     - 10.00 mW
+   * - smallest SRAM clock lead at FF (at least 40 ps)
+     - 48.3 ps
+     - 47.7 ps
+     - 50.0 ps
+   * - hold cells
+     - 17,108
+     - 2,303
+     - 2,812
+   * - placed instances
+     - 120,779
+     - 107,300
+     - 106,947
+   * - cell area
+     - 16,785.5 um2
+     - 16,097.7 um2
+     - 15,979 um2
+   * - setup at SS, functional (``make layout-timing``)
+     - +111.4 ps
+     - +145.5 ps
+     - +137.7 ps
+   * - hold at FF, both modes (``make layout-timing``)
+     - +17.1 ps
+     - +15.8 ps
+     - +15.8 ps
+
+The power rows add up the sign-off power check's instance table by cell
+class, with the 18 SRAMs' 0.9 mW each on top of their Liberty figures, which
+gives the check's own total. The input ports' paths are now short, so hold
+repair pads them more: 1,442 of the 2,812 hold cells serve input ports,
+against 604 in run 54, and 898 of the 1,738 cells from after the clock tree
+lie on paths that would keep the margin without them on the routed wires.
+That repair works on estimated wires and was left as it is, since the
+hold cells stay well under the target.
+
+Not checked
+-----------
+
+The placement changed everywhere, so every figure of the layout is new.
+The split of the repair buffers' power between slew, fanout and setup
+repair was not read. Whether the scan ports' buffers, which stay at the
+south edge, would gain from the same treatment was not looked at.
