@@ -988,13 +988,17 @@ while the skew of a port register against the mean (up to 62 ps) does.
 For an input the budget holds the wire and cells up to the port register
 and its setup. For an output it holds the register's clock to output and
 the wire to the pin. Hold is checked with a zero external delay and 8 ps
-of uncertainty. The layout's hold repair keeps 15 ps above that on the
-extracted routed wires, at the slow and the fast corner in both modes,
-which covers the 1 to 2 ps by which the layout tool's view of a path
-differs from sign-off's and leaves the chip a margin at the block's inputs.
-The repairs before routing mend only the paths that miss, because their
-wires are estimates and routing slows most short paths anyway. Every class
-of endpoint keeps the same 15 ps (ports, SRAM pins, scan shift and register
+of uncertainty. Every path must keep 15 ps above that at sign-off, at
+every corner and in both modes, which leaves the chip a margin at the
+block's inputs and covers paths inside the block against the difference
+between the block's timing and the chip's. The layout's hold repair aims 17
+ps above it on the extracted routed wires, at the slow and the fast corner
+in both modes, because the layout tool's view of a path can read more than
+sign-off's: on the layout of run 58 sign-off read 14.8 ps at FF on a
+register path where the layout tool read at least 15.8 ps (run 59). The
+repairs before routing mend only the paths that miss, because their wires
+are estimates and routing slows most short paths anyway. Every class of
+endpoint keeps the same margin (ports, SRAM pins, scan shift and register
 to register): no recorded run measures the difference between the layout's
 and sign-off's hold slack class by class, so no class is given less. Every
 port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.

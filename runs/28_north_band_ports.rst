@@ -1,4 +1,4 @@
-Runs 55 to 58: the north band's ports
+Runs 55 to 60: the north band's ports
 =====================================
 
 ``make views-compare`` failed on the layout of run 54: the functional model
@@ -110,6 +110,23 @@ against 604 in run 54, and 898 of the 1,738 cells from after the clock tree
 lie on paths that would keep the margin without them on the routed wires.
 That repair works on estimated wires and was left as it is, since the
 hold cells stay well under the target.
+
+Hold at sign-off
+----------------
+
+The sign-off slack and electrical checks on run 58's layout (run 59, 450 s)
+passed, with setup +147.4 ps at SS, but read the functional hold at FF as
++14.83 ps, from ``u_sequencer.issue_entry_q[212]`` to
+``read_entry_q[212]/D``, where the layout tool's worst path at FF was +15.84
+ps. The ECO repair had aimed at 15 ps, so sign-off fell under the 15 ps that
+it must read. ``ECO_HOLD_MARGIN`` is now 17 ps, and run 60 built the flow
+again with it.
+
+::
+
+  hold/func/FF    0.014831 ns (at least 0), u_sequencer.issue_entry_q[212]$_DFF_P_/QN to u_sequencer.read_entry_q[212]$_DFFE_PP_/D
+  hold/func/TT    0.022188 ns (at least 0), u_ctrl_regs.u_recovery_queue.entry_q[1147]$_DFFE_PP_/QN to ...entry_q[1051]$_DFFE_PP_/D
+  setup/func/SS   0.14742 ns (at least 0), u_feed_a.u_walker.state[2]$_SDFFE_PP0P_/QN to u_feed_a.u_walker.avail[17]$_SDFF_PP1_/D
 
 Not checked
 -----------
