@@ -560,7 +560,7 @@ The scan swap adds 0.0729 um2 for each flop (``SDFHx1`` at 0.3645 um2
 against ``DFFHQNx1`` at 0.2916 um2). The estimated 1,000 um2 of scan swap
 in the outline therefore stands for about 13,700 flops, or about 860 flops
 per chain, which take 8.6 us per load at 100 MHz. The stitched netlist
-has 22,992 scan flops in chains of 1,428 to 1,449 flops (14.5 us a load at
+has 22,992 scan flops in chains of 1,425 to 1,443 flops (14.5 us a load at
 most), as the integration notes give them.
 
 Floorplan
@@ -790,7 +790,7 @@ The estimate counted logic and left out the storage that the pipeline
 needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
 1,942 and the two capture stages 1,104. Every flop is a scan flop, which
 on ASAP7 has an inverted output only. The placed instances of the final
-layout by class (``make layout-size``, run 54):
+layout by class (``make layout-size``, run 60):
 
 .. list-table::
    :header-rows: 1
@@ -798,31 +798,31 @@ layout by class (``make layout-size``, run 54):
    * - class
      - instances
    * - logic
-     - 63,540
+     - 63,165
    * - flops and the lockup latch
      - 22,993
    * - inverters on flop outputs
-     - 3,769
+     - 3,867
    * - clock gates
      - 1,187
    * - clock tree
-     - 1,831
+     - 1,698
    * - port buffers
-     - 1,674
+     - 1,874
    * - hold buffers
-     - 2,303
+     - 3,246
    * - other repair buffers
-     - 10,003
+     - 9,351
    * - placed instances
-     - 107,300
+     - 107,381
    * - SRAM macros
      - 18
    * - tap cells (not counted)
      - 3,003
    * - decap and fill cells (not counted)
-     - 124,220
+     - 123,625
 
-The 107,300 placed instances that sign-off reports count neither the tap
+The 107,381 placed instances that sign-off reports count neither the tap
 cells nor the macros, decap and fill. The scan chains are ordered by clock
 leaf once the tree is built, so that a shift path between neighbours sees
 no skew, and the hold margin is taken on the routed wires only. The limits bound the synthesized
@@ -870,7 +870,7 @@ that area is 242.9 by 173.5 um, which is snapped to whole sites and rows as
 247.104 by 177.66 um, 43,900.5 um2. This outline is frozen. The estimate
 made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
 148 um, and the table keeps it beside the netlist and the routed layout
-(``flow/floorplan.py``, run 54).
+(``flow/floorplan.py``, run 60).
 
 .. list-table::
    :header-rows: 1
@@ -882,11 +882,11 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - standard cells
      - 49,000
      - 92,511
-     - 107,300 placed instances
+     - 107,381 placed instances
    * - standard cell area, um2
      - 8,700
      - 14,361 with the scan swap
-     - 16,098
+     - 16,006
    * - macros, um2
      - 6,703
      - 6,703
@@ -898,7 +898,7 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - utilization
      - 50.0%
      - 50.1%
-     - 54.2%
+     - 54.0%
 
 Bands
 ~~~~~
@@ -913,7 +913,7 @@ estimate put the feed front ends and extractors at 29,000 cells of about
 5,150 um2, near 60% of the south band, and the street's 13,000 cells at
 about 43%. The density below is cell area over the band's area less that
 of its macros, at global placement and on the routed layout (``make
-layout-report`` and ``flow/floorplan.py report``, run 54).
+layout-report`` and ``flow/floorplan.py report``, run 60).
 
 .. list-table::
    :header-rows: 1
@@ -928,36 +928,36 @@ layout-report`` and ``flow/floorplan.py report``, run 54).
      - density routed
    * - south
      - 61.02
-     - 60,126
-     - 9,022
-     - 63.9%
-     - 62,145
-     - 9,473
-     - 67.1%
+     - 59,020
+     - 8,920
+     - 63.2%
+     - 61,129
+     - 9,379
+     - 66.5%
    * - street
      - 35.10
-     - 30,882
-     - 4,113
-     - 48.3%
-     - 32,537
-     - 4,464
-     - 52.4%
+     - 30,016
+     - 3,988
+     - 46.8%
+     - 30,199
+     - 4,147
+     - 48.7%
    * - SRAM row
      - 46.17
-     - 239
-     - 14
+     - 348
+     - 17
      - -
      - 0
      - 0
      - -
    * - north
      - 31.05
-     - 10,046
-     - 1,807
-     - 24.0%
-     - 12,618
-     - 2,161
-     - 28.7%
+     - 12,007
+     - 2,037
+     - 27.0%
+     - 16,053
+     - 2,480
+     - 32.9%
 
 The south band stays the densest, as estimated, and every band other than
 the SRAM row keeps under the 70% that the floorplan script allows. The row
@@ -976,7 +976,7 @@ The capture pins are placed on every second M4 track (96 nm) and every
 second M6 track (128 nm), which gives 1 / 0.096 + 1 / 0.128 = 18.2 pins
 per um of edge. The 552 pins of one edge then need 552 / 18.2 = 30.3 um,
 about 315 pins on M4 and 237 on M6. The pins of each edge span 29.04 um
-(run 54), inside the north band's 31.05 um.
+(run 60), inside the north band's 31.05 um.
 
 Port budgets
 ~~~~~~~~~~~~
