@@ -58,3 +58,9 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 52,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"signoff --record --only ... on run 51's layout, stopped after placement 4/4, electrical 13/13 and slack 36/36 passed, once the off-list cells were found; runs/signoff.csv not written (Runs 45 to 54)"
 53,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"release 1.1 built again from a clean clone at commit 023753e: make build in 6 min 28 s, 7_eco.def SHA-256 15853a5e... as in runs 31 and 40, views PASS"
 54,2026-12-25,synth 92511 cells,7_eco,145.5,0,15.8,,0,107300,16098,,"the committed flow from the floorplan with the floorplan repair kept to the cell list at zero margin: make build in 6 min 19 s, 7_eco.def SHA-256 68bb0e91... equal to run 48, make check-cells-all PASS on every netlist and DEF, SLVT 5.4%, 2,303 hold cells (Runs 45 to 54)"
+55,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"signoff --record --only ... on run 54's layout, stopped after placement, electrical, slack, power (101.94 mW against 99.37), routing and ir had passed, once make views-compare failed on that layout (cap_in setup at SS 16.5 ps off the flat block); runs/signoff.csv not written (Runs 55 to 60: the north band's ports)"
+56,2026-12-25,synth 92511 cells,7_eco,137.7,0,15.8,,0,106947,15979,,"scratch build with the north band's port buffers and record port registers in the regions beside their pins: 0 of 552 cap_in buffers south of the band (345 in run 54), 384 of 384 record port registers in the band, make views-compare PASS at 2.5 ps, SRAM lead 50.0 ps at FF, 2,812 hold cells (Runs 55 to 60)"
+57,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"signoff --only power on release 1.1 built again (run 53): 99.37 mW, clock 10.10 mW, equal to run 40; instance table kept for the comparison by cell class (Runs 55 to 60)"
+58,2026-12-25,synth 92511 cells,7_eco,137.7,0,15.8,,0,106947,15979,,"run 56's flow from committed files: 7_eco.def SHA-256 25e97d9e... equal to run 56, make check-cells-all PASS, signoff --only power 97.67 mW (Runs 55 to 60)"
+59,2026-12-25,synth 92511 cells,7_eco,147.4,0,14.8,,,,,,"signoff --only slack,electrical on run 58's layout: both pass, setup +147.4 ps at SS, hold +14.83 ps at FF from u_sequencer.issue_entry_q[212] to read_entry_q[212] where the layout tool's worst was +15.84 ps, so under the 15 ps that sign-off must read (Runs 55 to 60)"
+60,2026-12-25,synth 92511 cells,7_eco,137.8,0,17.8,,0,107381,16006,,"the flow with ECO_HOLD_MARGIN = 17 from committed files, make build in 5 min 36 s: 7_eco.def SHA-256 7296c9c9..., 3,246 hold cells, SLVT 5.4%, 16 chains of 1,425 to 1,443 flops with 20,635 of 22,976 neighbour pairs on one clock net, make check-cells-all PASS, 0 router violations; make layout-timing reads setup +137.8 ps at SS and hold +17.8 ps at FF (Runs 55 to 60)"
