@@ -9,12 +9,14 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of run 31, in which
-the hold repair keeps its margin in ps. Each table names the make target
-that printed it. Run 32 produced the views, cell counts, clock arrival,
-port slack, model comparison, trial top and pin map figures on that
-layout, and the whole sign-off runs 38 and 40 measured power and IR drop
-on it.
+The figures below come from the current layout, that of run 60
+(release 1.2), in which the scan chains are ordered by clock leaf, the
+hold repair pads only the routed paths that need it and the north band's
+port buffers stand beside their pins. Each table names the make target
+that printed it. Run 60 gave the views, cell counts, clock arrival, port
+slack, model comparison, trial top, pin map and scan figures. Power and IR
+drop are still those of the release 1.1 layout, measured by the whole
+sign-off runs 38 and 40.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -66,9 +68,9 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. In run 32 ``mdd.v`` held
-120,797 instances (120,779 cells and the 18 SRAMs), and ``mdd_physical.v``
-and ``mdd_lvs.v`` held 250,215, of which 129,418 are taps, decap and fill.
+instances with the components of the final DEF. In run 60 ``mdd.v`` held
+107,399 instances (107,381 cells and the 18 SRAMs), and ``mdd_physical.v``
+and ``mdd_lvs.v`` held 234,027, of which 126,628 are taps, decap and fill.
 ``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
@@ -95,7 +97,7 @@ three SPEF files are the same.
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 32)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 60)
    :header-rows: 1
 
    * - Vt
@@ -104,31 +106,34 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 6,789
-     - 5.6%
-     - 1,047.6
-     - 6.2%
+     - 9,823
+     - 9.1%
+     - 1,515.3
+     - 9.5%
    * - RVT
-     - 110,008
-     - 91.1%
-     - 15,406.1
-     - 91.8%
+     - 91,789
+     - 85.5%
+     - 14,009.3
+     - 87.5%
    * - SLVT
-     - 3,982
-     - 3.3%
-     - 331.8
-     - 2.0%
+     - 5,769
+     - 5.4%
+     - 481.8
+     - 3.0%
    * - all
-     - 120,779
+     - 107,381
      - 100%
-     - 16,785.5
+     - 16,006.4
      - 100%
 
 The specification's limit on SLVT is 25% of the instances. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 129,418 taps, decap
-and fill cells (13,176.8 um2, of which 3,003 are taps). Of the standard
-cells, 17,108 are hold buffers. ``make check-cells-all`` found no instance
-off the cell list in any netlist or DEF of the current layout (run 33).
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 126,628 taps, decap
+and fill cells (13,955.9 um2, of which 3,003 are taps).
+
+Of the standard cells, 3,246 are hold buffers (``HB1xp67`` to ``HB4xp67``)
+and 9,351 are setup, slew and capacitance repair buffers (``make
+layout-size``). ``make check-cells-all`` found no instance off the cell
+list in any netlist or DEF of the current layout (run 60).
 
 Pins
 ----
