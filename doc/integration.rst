@@ -143,7 +143,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 32)
+.. list-table:: Pin groups (``make pinmap``, run 60)
    :header-rows: 1
 
    * - ports
@@ -218,10 +218,11 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 32,
-on the abstract of the current layout, both routes ended with no violation
-in the router's report, no open net and no top metal on or too near the
-block's routed metal of another net. On the earlier layout the writer's
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 60,
+on the abstract of the current layout, both routes reached all 1,911
+signal pins and ended with no violation in the router's report, no open
+net and no top metal on or too near the block's routed metal of another
+net, and every one of the 90 supply pin shapes lay under a top strap. On the earlier layout the writer's
 own abstract left 15 and 16 M5 spacing violations (run 28).
 
 Clocks
