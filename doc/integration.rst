@@ -241,7 +241,7 @@ figures come from the minimum analysis with the 0.95 early derate and late
 figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 32)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 60)
    :header-rows: 1
 
    * - clock pins
@@ -252,62 +252,62 @@ reads them, on the final layout's extracted wires.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 288.6 to 356.5
-     - 313.3
-     - 346.5 to 422.2
-     - 375.9
+     - 287.6 to 350.7
+     - 305.8
+     - 344.8 to 424.3
+     - 366.9
    * -
      - TT
-     - 213.1 to 262.7
-     - 229.9
-     - 255.0 to 310.2
-     - 274.5
+     - 206.0 to 255.5
+     - 220.3
+     - 245.8 to 307.6
+     - 262.5
    * -
      - FF
-     - 169.2 to 208.7
-     - 182.5
-     - 201.1 to 246.8
-     - 216.9
+     - 159.4 to 202.3
+     - 172.5
+     - 188.7 to 242.1
+     - 204.3
    * - 18 SRAMs on ``clk``
      - SS
-     - 178.2 to 223.8
-     - 197.2
-     - 207.2 to 262.9
-     - 230.7
+     - 164.4 to 208.8
+     - 194.4
+     - 191.5 to 244.6
+     - 227.2
    * -
      - TT
-     - 130.5 to 166.8
-     - 146.9
-     - 151.7 to 196.0
-     - 171.9
+     - 121.1 to 153.5
+     - 142.2
+     - 140.9 to 179.6
+     - 165.9
    * -
      - FF
-     - 103.3 to 134.2
-     - 118.0
-     - 119.8 to 157.1
-     - 137.8
+     - 96.7 to 122.5
+     - 113.0
+     - 112.1 to 142.7
+     - 131.2
    * - 102 ``hclk`` registers
      - SS
-     - 72.6 to 74.4
-     - 73.7
-     - 88.6 to 90.9
-     - 90.0
+     - 89.6 to 91.9
+     - 90.9
+     - 108.6 to 111.7
+     - 110.4
    * -
      - TT
-     - 51.0 to 52.8
-     - 52.1
-     - 61.6 to 63.9
-     - 62.9
+     - 62.9 to 64.7
+     - 63.9
+     - 75.3 to 77.7
+     - 76.7
    * -
      - FF
-     - 38.7 to 40.6
-     - 39.8
-     - 46.2 to 48.7
-     - 47.6
+     - 47.8 to 49.3
+     - 48.7
+     - 56.6 to 58.7
+     - 57.8
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 89.5 ps at SS, 63.0 ps at TT and 48.3 ps at FF, where at least
+mean is 96.9 ps at SS, 66.8 ps at TT and 50.0 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -315,7 +315,7 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(169.3 to 380.2 ps for ``clk`` at SS and zero slew in
+(159.3 to 386.9 ps for ``clk`` at SS and zero slew in
 ``mdd_func_slow.lib``).
 
 The window that the tree must meet around that target is set by the hold
@@ -327,7 +327,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 32
+.. list-table:: Clock window at FF in ps, run 60
    :header-rows: 1
 
    * - clock
@@ -336,21 +336,21 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 28.3 (``feed_b_*``)
-     - 27.2 (``cap_out``)
-     - 23.0 (``feed_a_*``, ``feed_b_*``)
-     - 22.5 (``cap_out``)
+     - 25.3 (``feed_b_*``)
+     - 30.2 (``cap_out``)
+     - 21.1 (``feed_a_*``, ``feed_b_*``)
+     - 27.0 (``cap_out``)
    * - ``hclk``
-     - 18.7 (``ahb_*`` inputs)
-     - 51.0 (``ahb_*`` outputs)
-     - 17.7 (``ahb_*`` inputs)
-     - 48.5 (``ahb_*`` outputs)
+     - 19.2 (``ahb_*`` inputs)
+     - 56.8 (``ahb_*`` outputs)
+     - 18.9 (``ahb_*`` inputs)
+     - 53.4 (``ahb_*`` outputs)
 
 A top timed with the models gets no clock credit, so the chip's tree must
-meet the narrower window of the model check. Sign-off read the worst AHB
-input at +16.6 ps (``ahb_haddr[9]``) in run 31, 2.1 ps below the layout
-tool, so the ``hclk`` window should be taken as 16.6 ps early. Setup
-leaves more room at SS on either side (at least 114.7 ps on ``clk``).
+meet the narrower window of the model check, which is narrower in every
+column. The models themselves read the inputs up to 0.4 ps lower still
+(20.9 ps on the feeds and 18.5 ps on the AHB inputs). Setup leaves more
+room at SS on either side (at least 179.9 ps on ``clk``).
 
 Port timing
 -----------
