@@ -348,7 +348,7 @@ left out, because their data is not read in functional mode.
 
 A top timed with the models gets no clock credit, so the chip's tree must
 meet the narrower window of the model check, which is narrower in every
-column. The models themselves read the inputs up to 0.4 ps lower still
+column. The models themselves read the inputs a little lower still
 (20.9 ps on the feeds and 18.5 ps on the AHB inputs). Setup leaves more
 room at SS on either side (at least 179.9 ps on ``clk``).
 
