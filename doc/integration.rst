@@ -408,11 +408,11 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. Sign-off read the worst port hold at FF as +16.6 ps on
-``ahb_haddr[9]`` in run 31, where the layout tool reads +18.7 ps on
-``ahb_haddr[8]``.
+slack. The layout tool reads the worst port hold at FF as +17.8 ps on
+``scan_out[1]``, and +19.2 ps on ``ahb_haddr[4]`` for the functional
+ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 32)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 60)
    :header-rows: 1
 
    * - ports
@@ -421,68 +421,72 @@ slack. Sign-off read the worst port hold at FF as +16.6 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +225.1
-     - +40.1
-     - +32.4
-     - ``feed_a_tdata[85]``
+     - +204.8
+     - +43.3
+     - +28.1
+     - ``feed_a_tdata[103]``
    * - ``feed_b_*``
-     - +227.2
-     - +39.0
-     - +28.3
-     - ``feed_b_tdata[0]``
+     - +268.7
+     - +36.8
+     - +25.3
+     - ``feed_b_tdata[97]``
    * - ``rec_ready``
-     - +114.7
-     - +42.6
-     - +42.4
+     - +179.9
+     - +63.3
+     - +56.2
      - ``rec_ready``
    * - ``cap_in``
-     - +152.9
-     - +41.5
-     - +32.9
-     - ``cap_in[246]``
+     - +273.1
+     - +51.4
+     - +33.8
+     - ``cap_in[435]``
    * - ``ahb_*`` inputs
-     - +652.3
-     - +30.2
-     - +18.7
-     - ``ahb_haddr[8]``
+     - +745.4
+     - +28.5
+     - +19.2
+     - ``ahb_haddr[4]``
    * - ``scan_in``
-     - +205.1
-     - +41.6
-     - +26.4
-     - ``scan_in[2]``
+     - +239.8
+     - +37.4
+     - +22.1
+     - ``scan_in[0]``
    * - ``rst_n``, ``hresetn``
-     - +1,161.1 against 1,241
+     - +1,154.2 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +151.2
-     - +69.1
-     - +45.6
-     - ``rec_data[339]``
+     - +220.7
+     - +54.5
+     - +32.0
+     - ``rec_data[264]``
    * - ``cap_out``
-     - +144.0
-     - +47.6
-     - +27.2
-     - ``cap_out[551]``
+     - +232.1
+     - +47.9
+     - +30.2
+     - ``cap_out[527]``
    * - ``ahb_*`` outputs
-     - +925.8
-     - +75.7
-     - +51.0
-     - ``ahb_hrdata[26]``
+     - +950.4
+     - +83.5
+     - +56.8
+     - ``ahb_hrdata[28]``
    * - ``scan_out``
-     - +181.4
-     - +55.2
-     - +41.5
-     - ``scan_out[3]``
+     - +247.9
+     - +37.4
+     - +17.8
+     - ``scan_out[1]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every hold repair of the layout aims 15 ps above the zero minimum delay
-and the 8 ps uncertainty, at every corner (Specification, section Port
-budgets). The inputs still bind hold at FF, with the AHB address bits
-and ``scan_in[2]`` the worst of them in the table above. This margin
+Sign-off must read every path 15 ps above the zero minimum delay and the
+8 ps uncertainty, at every corner and in both modes. The hold repairs
+before routing mend only the paths that miss on estimated wires. The ECO
+stage aims 17 ps above the same reference on the extracted routed wires,
+at the slow and the fast corner in both modes, because sign-off can read
+a path lower than the layout tool (Specification, section Port budgets).
+Hold binds at FF, where ``scan_out[1]``, the AHB address bits and
+``scan_in[0]`` are the worst ports in the table above. This margin
 belongs to the block. The chip must still keep at least a zero minimum
 delay at every input, measured from the block's mean register arrival.
 
@@ -491,25 +495,29 @@ Timing models
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 8.6 ps in run 32,
+derates applied to the model, every group agreed within 0.7 ps in run 60,
 against a tolerance of 10 ps. Without them the outputs arrived about 5%
-early (up to 38.8 ps at SS on the earlier layout, run 29).
+early (up to 38.8 ps at SS on an earlier layout, run 29).
 
-The largest differences are on ``cap_in``, where the model is 8.4 to
-8.6 ps pessimistic for setup and up to 3.7 ps optimistic for hold, and on
-the feeds, where it is up to 3.1 ps optimistic for hold at FF. On
-``cap_in`` the model sees the port's wire as a lumped load on the chip's
-driver (run 29). The cause on the feeds was not looked into.
+The model is at most 0.7 ps pessimistic for setup (the feeds and
+``scan_out`` at SS) and at most 0.3 ps optimistic for hold (the AHB
+outputs at FF). The model sees a port's wire as a lumped load on the
+chip's driver, so its error grows with the wire from the pin to the first
+cell (run 29). The north band's port buffers are placed beside their
+pins, so the ``cap_in`` model agrees within 0.1 ps.
 
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads up to 5.3 ps
-less hold at FF on the ``clk`` ports and up to 16.2 ps less setup at SS on
-the outputs than the table above. The clock window under Clocks is taken
-from these figures. The resolved ``mdd_func.sdc`` and ``mdd_shift.sdc``
-agree with the project's constraints within 0.6 ps on every group when
-the credit is left out (``make views-sdc-compare``, run 32).
+The flat timing of the model check leaves it out, and reads up to 4.3 ps
+less hold at FF on the ``clk`` ports and up to 25.8 ps less setup at SS on
+the outputs (21.7 ps on the ``clk`` outputs) than the table above. The
+clock window under Clocks is taken from these figures. On the inputs the
+table reads setup at SS up to 2.7 ps lower than the flat timing. Without
+the credit, ``scan_out`` keeps +14.7 ps of hold at FF. The resolved
+``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
+constraints within 0.8 ps on every group when the credit is left out
+(``make views-sdc-compare``, run 60).
 
 Resets
 ------
