@@ -580,7 +580,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 49)
+.. list-table:: Chains (``make check-scan``, run 60)
    :header-rows: 1
 
    * - chains
@@ -588,36 +588,37 @@ a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
      - clock
      - load at 100 MHz
    * - 0
-     - 1,432 (102 on ``hclk``, then the lockup latch, then 1,330 on ``clk``)
+     - 1,430 (102 on ``hclk``, then the lockup latch, then 1,328 on ``clk``)
      - ``hclk``, then ``clk``
-     - 14.32 us
+     - 14.30 us
    * - 1 to 15
-     - 1,428 to 1,449
+     - 1,425 to 1,443
      - ``clk``
-     - 14.28 to 14.49 us
+     - 14.25 to 14.43 us
 
-A full load of all chains in parallel takes 1,449 shift cycles, the length
-of chain 12. ``SDFHx1`` has only a QN output, so the data inverts from flop
-to flop along a chain. Chain 0 passes from ``hclk`` flops to ``clk`` flops
-through the lockup latch ``scan_lockup_0`` (``DLLx1`` on ``hclk``), which
-holds its bit for half a shift cycle. No chain ends on the first stage of a
-synchronizer.
+A full load of all chains in parallel takes 1,443 shift cycles, the length
+of chains 6 and 8. ``SDFHx1`` has only a QN output, so the data inverts
+from flop to flop along a chain. Chain 0 passes from ``hclk`` flops to
+``clk`` flops through the lockup latch ``scan_lockup_0``
+(``DLLx3_ASAP7_75t_L`` on ``hclk``), which holds its bit for half a shift
+cycle. No chain ends on the first stage of a synchronizer.
 
 The chains are ordered by clock leaf once the clock tree is built. A leaf
 is the net that drives a flop's clock pin, either below the tree's last
 buffer or at the output of a clock gate, and the 22,992 scan flops sit on
-2,371 leaves, 1,019 of them clock gate outputs. The leaves are taken along
+2,357 leaves, 1,023 of them clock gate outputs. The leaves are taken along
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 21 flops. In run 49, 20,621 of the 22,976
-neighbour pairs share a leaf, where the earlier order by location alone
-gave 4,124, so the shift path from one flop's QN to the next flop's SI
+is why the lengths differ by up to 18 flops. In run 60, 20,635 of the
+22,976 neighbour pairs share a leaf, where the order by location alone
+gave 4,277, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
 no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run 49.
+of the layout's final and ECO netlists in run 60, in 2,902 shift cycles
+each.
 
 Supply
 ------
