@@ -655,9 +655,10 @@ sign-off configuration.
      - 180
 
 The power and IR drop below were measured by the sign-off run 38 on the
-final layout, and run 40 gave the same figures.
+release 1.1 layout, and run 40 gave the same figures. They have not yet
+been measured on the current layout of run 60.
 
-.. list-table:: Power and IR drop (sign-off power and ir, run 38)
+.. list-table:: Power and IR drop on the release 1.1 layout (sign-off power and ir, run 38)
    :header-rows: 1
 
    * - figure
@@ -723,9 +724,10 @@ Open points
   metal check covers shorts and spacing to the block's routed metal, not
   end-of-line, corner or via rules, and no DRC deck has run on the block
   merged with a top. A pin's own metal inside its cut is not obstructed.
-- The clock window above rests on the layout tool's timing, which read
-  the worst AHB input 2.1 ps better than sign-off at FF on the current
-  layout. Sign-off's report lists only the worst paths of each clock
+- The clock window above rests on the layout tool's timing and the flat
+  timing of the model check. Sign-off can read a path lower than the
+  layout tool, and its report lists only the worst paths of each clock
   group, so it gives no figure for each port group.
+- The power and IR drop figures are those of the release 1.1 layout.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.
