@@ -9,12 +9,14 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of run 31, in which
-the hold repair keeps its margin in ps. Each table names the make target
-that printed it. Run 32 produced the views, cell counts, clock arrival,
-port slack, model comparison, trial top and pin map figures on that
-layout, and the whole sign-off runs 38 and 40 measured power and IR drop
-on it.
+The figures below come from the current layout, that of run 60
+(release 1.2), in which the scan chains are ordered by clock leaf, the
+hold repair pads only the routed paths that need it and the north band's
+port buffers stand beside their pins. Each table names the make target
+that printed it. Run 60 gave the views, cell counts, clock arrival, port
+slack, model comparison, trial top, pin map and scan figures. Power and IR
+drop are still those of the release 1.1 layout, measured by the whole
+sign-off runs 38 and 40.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -66,9 +68,9 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. In run 32 ``mdd.v`` held
-120,797 instances (120,779 cells and the 18 SRAMs), and ``mdd_physical.v``
-and ``mdd_lvs.v`` held 250,215, of which 129,418 are taps, decap and fill.
+instances with the components of the final DEF. In run 60 ``mdd.v`` held
+107,399 instances (107,381 cells and the 18 SRAMs), and ``mdd_physical.v``
+and ``mdd_lvs.v`` held 234,027, of which 126,628 are taps, decap and fill.
 ``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
@@ -95,7 +97,7 @@ three SPEF files are the same.
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 32)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 60)
    :header-rows: 1
 
    * - Vt
@@ -104,31 +106,34 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 6,789
-     - 5.6%
-     - 1,047.6
-     - 6.2%
+     - 9,823
+     - 9.1%
+     - 1,515.3
+     - 9.5%
    * - RVT
-     - 110,008
-     - 91.1%
-     - 15,406.1
-     - 91.8%
+     - 91,789
+     - 85.5%
+     - 14,009.3
+     - 87.5%
    * - SLVT
-     - 3,982
-     - 3.3%
-     - 331.8
-     - 2.0%
+     - 5,769
+     - 5.4%
+     - 481.8
+     - 3.0%
    * - all
-     - 120,779
+     - 107,381
      - 100%
-     - 16,785.5
+     - 16,006.4
      - 100%
 
 The specification's limit on SLVT is 25% of the instances. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 129,418 taps, decap
-and fill cells (13,176.8 um2, of which 3,003 are taps). Of the standard
-cells, 17,108 are hold buffers. ``make check-cells-all`` found no instance
-off the cell list in any netlist or DEF of the current layout (run 33).
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 126,628 taps, decap
+and fill cells (13,955.9 um2, of which 3,003 are taps).
+
+Of the standard cells, 3,246 are hold buffers (``HB1xp67`` to ``HB4xp67``)
+and 9,351 are setup, slew and capacitance repair buffers (``make
+layout-size``). ``make check-cells-all`` found no instance off the cell
+list in any netlist or DEF of the current layout (run 60).
 
 Pins
 ----
@@ -138,7 +143,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 32)
+.. list-table:: Pin groups (``make pinmap``, run 60)
    :header-rows: 1
 
    * - ports
@@ -213,10 +218,11 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 32,
-on the abstract of the current layout, both routes ended with no violation
-in the router's report, no open net and no top metal on or too near the
-block's routed metal of another net. On the earlier layout the writer's
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 60,
+on the abstract of the current layout, both routes reached all 1,911
+signal pins and ended with no violation in the router's report, no open
+net and no top metal on or too near the block's routed metal of another
+net, and every one of the 90 supply pin shapes lay under a top strap. On the earlier layout the writer's
 own abstract left 15 and 16 M5 spacing violations (run 28).
 
 Clocks
@@ -235,7 +241,7 @@ figures come from the minimum analysis with the 0.95 early derate and late
 figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 32)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 60)
    :header-rows: 1
 
    * - clock pins
@@ -246,62 +252,62 @@ reads them, on the final layout's extracted wires.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 288.6 to 356.5
-     - 313.3
-     - 346.5 to 422.2
-     - 375.9
+     - 287.6 to 350.7
+     - 305.8
+     - 344.8 to 424.3
+     - 366.9
    * -
      - TT
-     - 213.1 to 262.7
-     - 229.9
-     - 255.0 to 310.2
-     - 274.5
+     - 206.0 to 255.5
+     - 220.3
+     - 245.8 to 307.6
+     - 262.5
    * -
      - FF
-     - 169.2 to 208.7
-     - 182.5
-     - 201.1 to 246.8
-     - 216.9
+     - 159.4 to 202.3
+     - 172.5
+     - 188.7 to 242.1
+     - 204.3
    * - 18 SRAMs on ``clk``
      - SS
-     - 178.2 to 223.8
-     - 197.2
-     - 207.2 to 262.9
-     - 230.7
+     - 164.4 to 208.8
+     - 194.4
+     - 191.5 to 244.6
+     - 227.2
    * -
      - TT
-     - 130.5 to 166.8
-     - 146.9
-     - 151.7 to 196.0
-     - 171.9
+     - 121.1 to 153.5
+     - 142.2
+     - 140.9 to 179.6
+     - 165.9
    * -
      - FF
-     - 103.3 to 134.2
-     - 118.0
-     - 119.8 to 157.1
-     - 137.8
+     - 96.7 to 122.5
+     - 113.0
+     - 112.1 to 142.7
+     - 131.2
    * - 102 ``hclk`` registers
      - SS
-     - 72.6 to 74.4
-     - 73.7
-     - 88.6 to 90.9
-     - 90.0
+     - 89.6 to 91.9
+     - 90.9
+     - 108.6 to 111.7
+     - 110.4
    * -
      - TT
-     - 51.0 to 52.8
-     - 52.1
-     - 61.6 to 63.9
-     - 62.9
+     - 62.9 to 64.7
+     - 63.9
+     - 75.3 to 77.7
+     - 76.7
    * -
      - FF
-     - 38.7 to 40.6
-     - 39.8
-     - 46.2 to 48.7
-     - 47.6
+     - 47.8 to 49.3
+     - 48.7
+     - 56.6 to 58.7
+     - 57.8
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 89.5 ps at SS, 63.0 ps at TT and 48.3 ps at FF, where at least
+mean is 96.9 ps at SS, 66.8 ps at TT and 50.0 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -309,7 +315,7 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(169.3 to 380.2 ps for ``clk`` at SS and zero slew in
+(159.3 to 386.9 ps for ``clk`` at SS and zero slew in
 ``mdd_func_slow.lib``).
 
 The window that the tree must meet around that target is set by the hold
@@ -321,7 +327,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 32
+.. list-table:: Clock window at FF in ps, run 60
    :header-rows: 1
 
    * - clock
@@ -330,21 +336,21 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 28.3 (``feed_b_*``)
-     - 27.2 (``cap_out``)
-     - 23.0 (``feed_a_*``, ``feed_b_*``)
-     - 22.5 (``cap_out``)
+     - 25.3 (``feed_b_*``)
+     - 30.2 (``cap_out``)
+     - 21.1 (``feed_a_*``, ``feed_b_*``)
+     - 27.0 (``cap_out``)
    * - ``hclk``
-     - 18.7 (``ahb_*`` inputs)
-     - 51.0 (``ahb_*`` outputs)
-     - 17.7 (``ahb_*`` inputs)
-     - 48.5 (``ahb_*`` outputs)
+     - 19.2 (``ahb_*`` inputs)
+     - 56.8 (``ahb_*`` outputs)
+     - 18.9 (``ahb_*`` inputs)
+     - 53.4 (``ahb_*`` outputs)
 
 A top timed with the models gets no clock credit, so the chip's tree must
-meet the narrower window of the model check. Sign-off read the worst AHB
-input at +16.6 ps (``ahb_haddr[9]``) in run 31, 2.1 ps below the layout
-tool, so the ``hclk`` window should be taken as 16.6 ps early. Setup
-leaves more room at SS on either side (at least 114.7 ps on ``clk``).
+meet the narrower window of the model check, which is narrower in every
+column. The models themselves read the inputs a little lower still
+(20.9 ps on the feeds and 18.5 ps on the AHB inputs). Setup leaves more
+room at SS on either side (at least 179.9 ps on ``clk``).
 
 Port timing
 -----------
@@ -402,11 +408,11 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. Sign-off read the worst port hold at FF as +16.6 ps on
-``ahb_haddr[9]`` in run 31, where the layout tool reads +18.7 ps on
-``ahb_haddr[8]``.
+slack. The layout tool reads the worst port hold at FF as +17.8 ps on
+``scan_out[1]``, and +19.2 ps on ``ahb_haddr[4]`` for the functional
+ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 32)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 60)
    :header-rows: 1
 
    * - ports
@@ -415,68 +421,72 @@ slack. Sign-off read the worst port hold at FF as +16.6 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +225.1
-     - +40.1
-     - +32.4
-     - ``feed_a_tdata[85]``
+     - +204.8
+     - +43.3
+     - +28.1
+     - ``feed_a_tdata[103]``
    * - ``feed_b_*``
-     - +227.2
-     - +39.0
-     - +28.3
-     - ``feed_b_tdata[0]``
+     - +268.7
+     - +36.8
+     - +25.3
+     - ``feed_b_tdata[97]``
    * - ``rec_ready``
-     - +114.7
-     - +42.6
-     - +42.4
+     - +179.9
+     - +63.3
+     - +56.2
      - ``rec_ready``
    * - ``cap_in``
-     - +152.9
-     - +41.5
-     - +32.9
-     - ``cap_in[246]``
+     - +273.1
+     - +51.4
+     - +33.8
+     - ``cap_in[435]``
    * - ``ahb_*`` inputs
-     - +652.3
-     - +30.2
-     - +18.7
-     - ``ahb_haddr[8]``
+     - +745.4
+     - +28.5
+     - +19.2
+     - ``ahb_haddr[4]``
    * - ``scan_in``
-     - +205.1
-     - +41.6
-     - +26.4
-     - ``scan_in[2]``
+     - +239.8
+     - +37.4
+     - +22.1
+     - ``scan_in[0]``
    * - ``rst_n``, ``hresetn``
-     - +1,161.1 against 1,241
+     - +1,154.2 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +151.2
-     - +69.1
-     - +45.6
-     - ``rec_data[339]``
+     - +220.7
+     - +54.5
+     - +32.0
+     - ``rec_data[264]``
    * - ``cap_out``
-     - +144.0
-     - +47.6
-     - +27.2
-     - ``cap_out[551]``
+     - +232.1
+     - +47.9
+     - +30.2
+     - ``cap_out[527]``
    * - ``ahb_*`` outputs
-     - +925.8
-     - +75.7
-     - +51.0
-     - ``ahb_hrdata[26]``
+     - +950.4
+     - +83.5
+     - +56.8
+     - ``ahb_hrdata[28]``
    * - ``scan_out``
-     - +181.4
-     - +55.2
-     - +41.5
-     - ``scan_out[3]``
+     - +247.9
+     - +37.4
+     - +17.8
+     - ``scan_out[1]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every hold repair of the layout aims 15 ps above the zero minimum delay
-and the 8 ps uncertainty, at every corner (Specification, section Port
-budgets). The inputs still bind hold at FF, with the AHB address bits
-and ``scan_in[2]`` the worst of them in the table above. This margin
+Sign-off must read every path 15 ps above the zero minimum delay and the
+8 ps uncertainty, at every corner and in both modes. The hold repairs
+before routing mend only the paths that miss on estimated wires. The ECO
+stage aims 17 ps above the same reference on the extracted routed wires,
+at the slow and the fast corner in both modes, because sign-off can read
+a path lower than the layout tool (Specification, section Port budgets).
+Hold binds at FF, where ``scan_out[1]``, the AHB address bits and
+``scan_in[0]`` are the worst ports in the table above. This margin
 belongs to the block. The chip must still keep at least a zero minimum
 delay at every input, measured from the block's mean register arrival.
 
@@ -485,25 +495,29 @@ Timing models
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 8.6 ps in run 32,
+derates applied to the model, every group agreed within 0.7 ps in run 60,
 against a tolerance of 10 ps. Without them the outputs arrived about 5%
-early (up to 38.8 ps at SS on the earlier layout, run 29).
+early (up to 38.8 ps at SS on an earlier layout, run 29).
 
-The largest differences are on ``cap_in``, where the model is 8.4 to
-8.6 ps pessimistic for setup and up to 3.7 ps optimistic for hold, and on
-the feeds, where it is up to 3.1 ps optimistic for hold at FF. On
-``cap_in`` the model sees the port's wire as a lumped load on the chip's
-driver (run 29). The cause on the feeds was not looked into.
+The model is at most 0.7 ps pessimistic for setup (the feeds and
+``scan_out`` at SS) and at most 0.3 ps optimistic for hold (the AHB
+outputs at FF). The model sees a port's wire as a lumped load on the
+chip's driver, so its error grows with the wire from the pin to the first
+cell (run 29). The north band's port buffers are placed beside their
+pins, so the ``cap_in`` model agrees within 0.1 ps.
 
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads up to 5.3 ps
-less hold at FF on the ``clk`` ports and up to 16.2 ps less setup at SS on
-the outputs than the table above. The clock window under Clocks is taken
-from these figures. The resolved ``mdd_func.sdc`` and ``mdd_shift.sdc``
-agree with the project's constraints within 0.6 ps on every group when
-the credit is left out (``make views-sdc-compare``, run 32).
+The flat timing of the model check leaves it out, and reads up to 4.3 ps
+less hold at FF on the ``clk`` ports and up to 25.8 ps less setup at SS on
+the outputs (21.7 ps on the ``clk`` outputs) than the table above. The
+clock window under Clocks is taken from these figures. On the inputs the
+table reads setup at SS up to 2.7 ps lower than the flat timing. Without
+the credit, ``scan_out`` keeps +14.7 ps of hold at FF. The resolved
+``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
+constraints within 0.8 ps on every group when the credit is left out
+(``make views-sdc-compare``, run 60).
 
 Resets
 ------
@@ -566,7 +580,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 49)
+.. list-table:: Chains (``make check-scan``, run 60)
    :header-rows: 1
 
    * - chains
@@ -574,36 +588,37 @@ a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
      - clock
      - load at 100 MHz
    * - 0
-     - 1,432 (102 on ``hclk``, then the lockup latch, then 1,330 on ``clk``)
+     - 1,430 (102 on ``hclk``, then the lockup latch, then 1,328 on ``clk``)
      - ``hclk``, then ``clk``
-     - 14.32 us
+     - 14.30 us
    * - 1 to 15
-     - 1,428 to 1,449
+     - 1,425 to 1,443
      - ``clk``
-     - 14.28 to 14.49 us
+     - 14.25 to 14.43 us
 
-A full load of all chains in parallel takes 1,449 shift cycles, the length
-of chain 12. ``SDFHx1`` has only a QN output, so the data inverts from flop
-to flop along a chain. Chain 0 passes from ``hclk`` flops to ``clk`` flops
-through the lockup latch ``scan_lockup_0`` (``DLLx1`` on ``hclk``), which
-holds its bit for half a shift cycle. No chain ends on the first stage of a
-synchronizer.
+A full load of all chains in parallel takes 1,443 shift cycles, the length
+of chains 6 and 8. ``SDFHx1`` has only a QN output, so the data inverts
+from flop to flop along a chain. Chain 0 passes from ``hclk`` flops to
+``clk`` flops through the lockup latch ``scan_lockup_0``
+(``DLLx3_ASAP7_75t_L`` on ``hclk``), which holds its bit for half a shift
+cycle. No chain ends on the first stage of a synchronizer.
 
 The chains are ordered by clock leaf once the clock tree is built. A leaf
 is the net that drives a flop's clock pin, either below the tree's last
 buffer or at the output of a clock gate, and the 22,992 scan flops sit on
-2,371 leaves, 1,019 of them clock gate outputs. The leaves are taken along
+2,357 leaves, 1,023 of them clock gate outputs. The leaves are taken along
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 21 flops. In run 49, 20,621 of the 22,976
-neighbour pairs share a leaf, where the earlier order by location alone
-gave 4,124, so the shift path from one flop's QN to the next flop's SI
+is why the lengths differ by up to 18 flops. In run 60, 20,635 of the
+22,976 neighbour pairs share a leaf, where the order by location alone
+gave 4,277, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
 no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run 49.
+of the layout's final and ECO netlists in run 60, in 2,902 shift cycles
+each.
 
 Supply
 ------
@@ -640,9 +655,10 @@ sign-off configuration.
      - 180
 
 The power and IR drop below were measured by the sign-off run 38 on the
-final layout, and run 40 gave the same figures.
+release 1.1 layout, and run 40 gave the same figures. They have not yet
+been measured on the current layout of run 60.
 
-.. list-table:: Power and IR drop (sign-off power and ir, run 38)
+.. list-table:: Power and IR drop on the release 1.1 layout (sign-off power and ir, run 38)
    :header-rows: 1
 
    * - figure
@@ -708,9 +724,10 @@ Open points
   metal check covers shorts and spacing to the block's routed metal, not
   end-of-line, corner or via rules, and no DRC deck has run on the block
   merged with a top. A pin's own metal inside its cut is not obstructed.
-- The clock window above rests on the layout tool's timing, which read
-  the worst AHB input 2.1 ps better than sign-off at FF on the current
-  layout. Sign-off's report lists only the worst paths of each clock
+- The clock window above rests on the layout tool's timing and the flat
+  timing of the model check. Sign-off can read a path lower than the
+  layout tool, and its report lists only the worst paths of each clock
   group, so it gives no figure for each port group.
+- The power and IR drop figures are those of the release 1.1 layout.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.
