@@ -51,7 +51,7 @@ Targets
      - at most 13 cycles from an entry's last beat to its record, without
        bank conflict
    * - size
-     - 92,511 cells at synthesis and 120,779 placed instances (fill,
+     - 92,511 cells at synthesis and 107,381 placed instances (fill,
        decap and tap cells not counted) with two extractors a feed, and
        18 SRAM macros; the estimate before the RTL was about 50,000
        placed instances (section Size and extractor count)
