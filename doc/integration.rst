@@ -14,9 +14,8 @@ The figures below come from the current layout, that of run 60
 hold repair pads only the routed paths that need it and the north band's
 port buffers stand beside their pins. Each table names the make target
 that printed it. Run 60 gave the views, cell counts, clock arrival, port
-slack, model comparison, trial top, pin map and scan figures. Power and IR
-drop are still those of the release 1.1 layout, measured by the whole
-sign-off runs 38 and 40.
+slack, model comparison, trial top, pin map and scan figures. The sign-off
+record run 61 gave power and IR drop on the same layout.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -654,25 +653,24 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
-The power and IR drop below were measured by the sign-off run 38 on the
-release 1.1 layout, and run 40 gave the same figures. They have not yet
-been measured on the current layout of run 60.
+The power and IR drop below were measured by the sign-off record run 61
+on the layout of run 60.
 
-.. list-table:: Power and IR drop on the release 1.1 layout (sign-off power and ir, run 38)
+.. list-table:: Power and IR drop (sign-off power and ir, run 61)
    :header-rows: 1
 
    * - figure
      - value
    * - power at TT, functional mode, with the activity of the bench's workload run on the final netlist
-     - 99.4 mW, about 142 mA at 0.7 V
+     - 97.7 mW, about 140 mA at 0.7 V
    * - of which the 18 SRAMs (Liberty's internal power and 0.9 mW added to each)
      - 57.7 mW
    * - of which the clock network
-     - 10.1 mW
+     - 10.0 mW
    * - of which leakage
      - 2.4 mW
    * - static IR drop from the feed points, worse rail
-     - 1.55%, 10.8 mV
+     - 1.27% on ``VSS`` (8.9 mV), 1.11% on ``VDD`` (7.8 mV)
    * - the specification's limit
      - 3% a rail, 21 mV at 0.7 V
 
@@ -722,12 +720,13 @@ Open points
 
 - The trial top routes one short wire to each pin and nothing else. Its
   metal check covers shorts and spacing to the block's routed metal, not
-  end-of-line, corner or via rules, and no DRC deck has run on the block
-  merged with a top. A pin's own metal inside its cut is not obstructed.
+  end-of-line, corner or via rules. The kit's DRC deck ran on the release
+  1.1 block merged with a trial top over a band at the block's edge only
+  (run 41), and not on this layout. A pin's own metal inside its cut is
+  not obstructed.
 - The clock window above rests on the layout tool's timing and the flat
   timing of the model check. Sign-off can read a path lower than the
   layout tool, and its report lists only the worst paths of each clock
   group, so it gives no figure for each port group.
-- The power and IR drop figures are those of the release 1.1 layout.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.

@@ -1,4 +1,4 @@
-Runs 55 to 60: the north band's ports
+Runs 55 to 61: the north band's ports
 =====================================
 
 ``make views-compare`` failed on the layout of run 54: the functional model
@@ -127,6 +127,25 @@ again with it.
   hold/func/FF    0.014831 ns (at least 0), u_sequencer.issue_entry_q[212]$_DFF_P_/QN to u_sequencer.read_entry_q[212]$_DFFE_PP_/D
   hold/func/TT    0.022188 ns (at least 0), u_ctrl_regs.u_recovery_queue.entry_q[1147]$_DFFE_PP_/QN to ...entry_q[1051]$_DFFE_PP_/D
   setup/func/SS   0.14742 ns (at least 0), u_feed_a.u_walker.state[2]$_SDFFE_PP0P_/QN to u_feed_a.u_walker.avail[17]$_SDFF_PP1_/D
+
+Run 60 and the record run 61
+-----------------------------
+
+Run 60 gave 3,246 hold cells (1,451 of them on input ports), 107,381
+placed instances and 16,006 um2 of cells, and ``make layout-timing`` read
++137.8 ps of setup at SS and +17.8 ps of hold at FF. The record run 61
+(``signoff run --record --only placement,routing,slack,power,ir,exceptions,
+constrained,electrical,clocks``, 2,760 s) passed every check and renewed
+runs/signoff.csv::
+
+  setup/func/SS    0.14745 ns (at least 0), u_feed_a.u_walker.state[2]$_SDFFE_PP0P_/QN to u_feed_a.u_walker.avail[17]$_SDFF_PP1_/D
+  hold/func/FF     0.016849 ns (at least 0), u_ctrl_regs.u_recovery_queue.entry_q[172]$_DFFE_PP_/QN to ...entry_q[67]$_DFFE_PP_/SI
+  output_hold/func/FF  0.044593 ns (at least 0), u_queue_b.store_q[2524]$_DFFE_PP_/QN to scan_out[1]
+  total            97.69 mW on the run test=workload, mode func, corner TT
+  drop/VSS         1.268 % (at most 3), 8.88 mV
+
+Hold is +36.9, +25.5 and +16.8 ps at SS, TT and FF in both modes, the
+clock network takes 9.98 mW of the power and leakage 2.39 mW.
 
 Not checked
 -----------
