@@ -20,7 +20,12 @@ Margin on routed wires only
   pads paths that meet narrowly. The ECO stage keeps the 15 ps
   (``ECO_HOLD_MARGIN``) on the extracted routed wires. It raises each
   clock's hold uncertainty by the margin for its repair and aims just under
-  zero, so that it pads nothing that keeps the margin already.
+  zero, so that it pads nothing that keeps the margin already. Just under
+  zero the padding did not stop entirely before routing: after global
+  routing in run 47, 12 endpoints missed and the repair inserted 1,434
+  cells, against 2,407 for 73 endpoints at zero in run 45. The config
+  file's comment says that it pads none, which these counts do not bear
+  out. (The ECO's margin was later raised to 17 ps, runs/28_north_band_ports.rst.)
 
 Runs of cells in series
   After the ECO's repair, ``flow/hold_runs.tcl`` turns each run of hold
