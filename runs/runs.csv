@@ -65,4 +65,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 59,2026-12-25,synth 92511 cells,7_eco,147.4,0,14.8,,,,,,"signoff --only slack,electrical on run 58's layout: both pass, setup +147.4 ps at SS, hold +14.83 ps at FF from u_sequencer.issue_entry_q[212] to read_entry_q[212] where the layout tool's worst was +15.84 ps, so under the 15 ps that sign-off must read (Runs 55 to 60)"
 60,2026-12-25,synth 92511 cells,7_eco,137.8,0,17.8,,0,107381,16006,,"the flow with ECO_HOLD_MARGIN = 17 from committed files, make build in 5 min 36 s: 7_eco.def SHA-256 7296c9c9..., 3,246 hold cells, SLVT 5.4%, 16 chains of 1,425 to 1,443 flops with 20,635 of 22,976 neighbour pairs on one clock net, make check-cells-all PASS, 0 router violations; make layout-timing reads setup +137.8 ps at SS and hold +17.8 ps at FF (Runs 55 to 60)"
 61,2026-12-25,synth 92511 cells,7_eco,147.5,0,16.8,,0,107381,16006,,"signoff --record --only placement,routing,slack,power,ir,exceptions,constrained,electrical,clocks on run 60's layout, 2,760 s: all 9 pass; setup +147.5 ps at SS, hold +36.9 / +25.5 / +16.8 ps at SS / TT / FF in both modes, output hold +44.6 ps at FF (scan_out[1]), power 97.69 mW (clock 9.98, SRAMs 57.65, leakage 2.39), IR drop 1.27% VSS (8.9 mV), 1.11% VDD, 0 router violations, wire 1.138 m; runs/signoff.csv renewed (Runs 55 to 60: the north band's ports)"
-63,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"make checks on run 60's build in /work/main (7_eco.def SHA-256 7296c9c9...): every project check passes and every bad input fails as it should, checks PASS in 9 min 47 s"
+63,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"make checks on run 60's build (7_eco.def SHA-256 7296c9c9...): every project check passes and every bad input fails as it should, checks PASS in 9 min 47 s"
