@@ -66,3 +66,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 60,2026-12-25,synth 92511 cells,7_eco,137.8,0,17.8,,0,107381,16006,,"the flow with ECO_HOLD_MARGIN = 17 from committed files, make build in 5 min 36 s: 7_eco.def SHA-256 7296c9c9..., 3,246 hold cells, SLVT 5.4%, 16 chains of 1,425 to 1,443 flops with 20,635 of 22,976 neighbour pairs on one clock net, make check-cells-all PASS, 0 router violations; make layout-timing reads setup +137.8 ps at SS and hold +17.8 ps at FF (Runs 55 to 60)"
 61,2026-12-25,synth 92511 cells,7_eco,147.5,0,16.8,,0,107381,16006,,"signoff --record --only placement,routing,slack,power,ir,exceptions,constrained,electrical,clocks on run 60's layout, 2,760 s: all 9 pass; setup +147.5 ps at SS, hold +36.9 / +25.5 / +16.8 ps at SS / TT / FF in both modes, output hold +44.6 ps at FF (scan_out[1]), power 97.69 mW (clock 9.98, SRAMs 57.65, leakage 2.39), IR drop 1.27% VSS (8.9 mV), 1.11% VDD, 0 router violations, wire 1.138 m; runs/signoff.csv renewed (Runs 55 to 60: the north band's ports)"
 63,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"make checks on run 60's build (7_eco.def SHA-256 7296c9c9...): every project check passes and every bad input fails as it should, checks PASS in 9 min 47 s"
+62,2026-12-25,synth 92511 cells,7_eco,147.5,0,16.8,,0,107381,16006,,"make signoff SIGNOFF_RELEASE=1 in a clean clone of b1bbaba (release 1.2) with an empty build folder, 68 min 14 s: 7_eco.def SHA-256 7296c9c9... equal to run 60, SIGNOFF PASS with the release bars (31 passed, 3 not applicable, 3,235 s at -j 4, record 17 of 17), mutants 27 of 30 and 20 of 20, faults 3 of 3, rebuilt 7 of 7; checks PASS in 531 s (Run 62: whole sign-off of release 1.2)"

@@ -10,40 +10,69 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.1 is commit 023753e. The whole sign-off run 40, `make signoff SIGNOFF_RELEASE=1` in a clean
-checkout of that commit, gave SIGNOFF PASS with the release bars, and the project's checks passed on the design and
-failed on each bad input ([runs/23_release_run40.rst](runs/23_release_run40.rst)). Its layout is that of run 31, in
-which every hold repair keeps 15 ps ([runs/21_hold_margin.rst](runs/21_hold_margin.rst)), and each build from run 31
-to run 40 gave the same routed DEF byte for byte. The figures below come from run 40 where no other run is named.
-Release 1.0 (commit eadd658, run 23) kept only +3.0 ps of hold at FF, because the hold repair margin was written in
-ns while the repair reads it in ps. The commits after 023753e change only records and documents, and add
-`make trial-top-drc` and `make prove-mutant-feed`, which neither the build nor `make signoff` runs.
+**Status.** Release 1.2 is commit b1bbaba. The whole sign-off run 62, `make signoff SIGNOFF_RELEASE=1` in a clean
+checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars, and the project's
+checks passed on the design and failed on each bad input, in 68 minutes
+([runs/30_release_run62.rst](runs/30_release_run62.rst)). Release 1.2 changes only the layout flow, and the
+figures below come from it, from run 61 (the record of its figures) or from run 60 (the build of the same
+layout) where no other run is named. Each build from run 60 on gave the same routed DEF (SHA-256 `7296c9c9...`).
+The commits after b1bbaba change only records, documents and the layout pictures.
+
+- The scan chains are ordered again by clock leaf once the clock tree is built, so that 20,635 of the 22,976
+  neighbour pairs share a clock net, where the order stitched at placement gave 4,277 (4,124 in release 1.1)
+  ([runs/26_scan_leaf_order.rst](runs/26_scan_leaf_order.rst)).
+- Hold repair keeps its margin on the routed wires only: the repairs before routing mend only what misses, the
+  ECO stage aims at 17 ps through the hold uncertainty, merges runs of hold cells in series into the kit's larger
+  hold buffers, and repairs what its own routes left short; setup repairs aim at 125 ps
+  ([runs/27_hold_repair.rst](runs/27_hold_repair.rst)).
+- The buffers of the north band's ports and the record port registers are placed beside their pins, where the
+  band's regions had kept them out ([runs/28_north_band_ports.rst](runs/28_north_band_ports.rst)).
+- The reading behind these changes is in [runs/24_hold_reading.rst](runs/24_hold_reading.rst) (run 43) and
+  [runs/25_flop_inverters.rst](runs/25_flop_inverters.rst) (run 44).
+
+Release 1.1 is commit 023753e (run 40). `git checkout 023753e && make build` still builds it: run 53 did so in a
+clean clone in 6 min 28 s and gave its routed DEF byte for byte (SHA-256 `15853a5e...`). Release 1.0 was commit
+eadd658 (run 23).
+
+| figure | target of release 1.2 | release 1.1 (run 40) | release 1.2 |
+|---|---|---|---|
+| hold buffers | at most 8,500 | 17,108 | 3,246 |
+| placed instances without taps, decap and fill | at most 110,000 | 120,779 | 107,381 |
+| cell area | at most 16,300 um2 | 16,785.5 um2 | 16,006.4 um2 |
+| power at the workload | at most 99.4 mW | 99.4 mW | 97.7 mW |
+| clock power (sign-off power check) | at most 10.1 mW | 10.1 mW | 9.98 mW |
+| setup at SS, functional | at least +116.5 ps | +116.5 ps | +147.5 ps |
+| hold at SS, TT and FF, both modes | at least 15 ps on every path | +39.0, +26.8, +16.1 ps | +36.9, +25.5, +16.8 ps |
+| hold of the ports at FF | at least 15 ps | +16.6 ps (`ahb_haddr[9]`) | at least +16.8 ps on the inputs, +44.6 ps on the outputs (`scan_out[1]`) |
+| other repair buffers | none | 8,961 | 9,351 |
+| inverters on flop outputs | none | 3,806 | 3,867 |
+| SLVT share | at most 25% | 3.3% | 5.4% |
 
 ## Targets and results
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +116.5 ps at SS (clk), met at TT and FF; +952.9 ps in shift mode | sign-off slack, run 40 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, repaired to 15 ps | +39.0 ps at SS, +26.8 ps at TT, +16.1 ps at FF, in both modes | sign-off slack, run 40 |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 40 |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +16.6 ps (`ahb_haddr[9]`) | sign-off slack, run 40; `make layout-port-timing`, run 32 |
-| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 40 |
-| SRAM clock lead at FF | at least 40 ps | 48.3 ps smallest | `make layout-clock-arrival`, run 40 |
-| SLVT share | <= 25% of instances | 3.3% (LVT 5.6%, RVT 91.1%) | `make views` cell counts from the routed database, run 40 |
-| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 40 |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.55% (10.8 mV) at 99.4 mW of the workload | sign-off power and ir, run 40 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +147.5 ps at SS (clk), met at TT and FF; +878.9 ps in shift mode | sign-off slack, run 61 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 15 ps kept | +36.9 ps at SS, +25.5 ps at TT, +16.8 ps at FF, in both modes | sign-off slack, run 61 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 61 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +17.8 ps (`scan_out[1]`) and +19.2 ps on the AHB inputs in the layout tool's timing | sign-off slack, run 61; `make layout-port-timing`, run 60 |
+| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 61 |
+| SRAM clock lead at FF | at least 40 ps | 50.0 ps smallest | `make layout-clock-arrival`, run 60 |
+| SLVT share | <= 25% of instances | 5.4% (LVT 9.1%, RVT 85.5%) | `make views` cell counts from the routed database, run 60 |
+| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 60 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.27% (8.9 mV) at 97.7 mW of the workload | sign-off power and ir, run 61 |
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
-| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 40 |
-| scan | 16 chains within 10% | 16 chains of 1,437 flops, one lockup latch | `make check-scan`, run 40 |
-| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload`, sign-off bench, run 40 |
-| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency`, sign-off bench, run 40 |
-| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 40 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 40 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; the five survivors 3, 9, 26, 28 and 109 proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 40; runs 24 to 24c, 35 and 39 |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 40 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 40 |
-| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 120,779 placed instances without taps, decap and fill, 17,108 of them hold buffers | `make layout-size`, runs 31 and 40; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations | sign-off routing, run 40 |
+| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 61 |
+| scan | 16 chains within 10% | 16 chains of 1,425 to 1,443 flops, one lockup latch | `make check-scan`, run 60 |
+| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload`, sign-off bench, run 62 |
+| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency`, sign-off bench, run 62 |
+| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 62 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 62 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (one other proved equivalent), 20 of 20 in control (three others proved equivalent); run 40 gave 26 of 30 and 19 of 20, whose survivors 3, 9, 26, 28 and 109 are proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 62; runs 24 to 24c, 35 and 39 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 62 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 62 |
+| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 107,381 placed instances without taps, decap and fill, 3,246 of them hold buffers | `make layout-size`, run 60; `make extractor-trial`, runs 20 and 21 |
+| routing | no violation | 0 router violations | sign-off routing, run 61 |
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
@@ -87,12 +116,12 @@ workload runs at each count; it fails where synthesis, a count or a verdict is m
 kit's DRC deck on the band where top metal meets block metal; it fails on a marker that neither the block alone
 nor the top's routes alone has, and `make trial-top-drc-bad` shows it failing on a top wire 12 nm from its pin, a
 stream that loses its vias and a report cut off halfway (run 41, [runs/18_trial_top.rst](runs/18_trial_top.rst)).
-It is not part of `make checks` or of release 1.1.
+It is not part of `make checks` or of a release, and was run on release 1.1 only.
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
-project has no check of its own for them. The insertion delay is reported, with no limit: in run 32 the clk
-registers are clocked 347 to 422 ps after the port at SS (late) and 169 to 209 ps at FF (early), and the 102 hclk
-registers 89 to 91 ps and 39 to 41 ps; the integration notes give every corner.
+project has no check of its own for them. The insertion delay is reported, with no limit: in run 60 the clk
+registers are clocked 345 to 424 ps after the port at SS (late) and 159 to 202 ps at FF (early); the integration
+notes give every corner and the hclk registers.
 
 ## Hand-off
 
@@ -109,12 +138,14 @@ delays, the clock window for the chip's tree, port timing, resets, scan, supply 
 The abstract obstructs M1 to M7 over the block less a cut around each signal pin, so that a chip router can
 reach every pin; a trial top level routed all 1,911 signal pins to ports with no router violation and no open net,
 where the abstract writer's own LEF gave 15 M5 spacing violations (runs 28 and 32,
-[runs/18_trial_top.rst](runs/18_trial_top.rst)). Each timing model is written in a session with its corner alone
-and without a driving cell, and agrees with the block's flat timing within 8.6 ps for every port group once the
-top applies the block's derates, which the models' clock-to-output arcs do not carry (runs 29 and 32,
-[runs/19_model_check.rst](runs/19_model_check.rst)). The resets carry no arc.
+[runs/18_trial_top.rst](runs/18_trial_top.rst)); run 60 repeated it on the release 1.2 abstract. Each timing model
+is written in a session with its corner alone and without a driving cell, and agrees with the block's flat timing
+within 0.7 ps for every port group once the top applies the block's derates, which the models' clock-to-output arcs
+do not carry (run 60, [runs/29_integration_run60.rst](runs/29_integration_run60.rst); 8.6 ps on release 1.1). The
+resets carry no arc.
 
-Release 1.1 is commit 023753e, judged by run 40, and its views are those in `views/` at that commit. Release 1.0
+Release 1.2's views are those in `views/` at its commit. Release 1.1 is commit 023753e, judged by run 40, and its
+views are those in `views/` at that commit. Release 1.0
 was commit eadd658, judged by run 23. Its views were the LEF whose obstructions cover the pins and three
 functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold at FF.
 
@@ -170,8 +201,24 @@ functional models in which the resets still carry setup and hold arcs, on the la
   23.4 ps more setup on the `rec_` outputs than a top does (run 29). The bridge's crossing exceptions end inside
   the block and are left out of the models. The three SPEF files are equal because the kit has one set of
   extraction rules.
-- The hold repair after the clock tree works on estimated wires and inserts 8,308 hold buffers, more than routing
-  needs; a margin applied only after routing was not tried.
+- Release 1.2 gives no endpoint class a hold margin under the 15 ps that sign-off must read: that would need, for
+  each class, the largest difference between the layout's and sign-off's hold slack from a recorded run, and none
+  was measured class by class. The layout aims at 17 ps because sign-off read 1 ps less than the layout tool on one
+  register path (run 59).
+- The repairs before routing still pad paths that routing would slow anyway: 769 of the 1,736 hold cells inserted
+  after the clock tree on the layout of run 60 would not be needed on its routed wires to keep 17 ps, most of them
+  on input ports (`make layout-census`). A margin just under zero cut that padding but did not end it (runs 45 and
+  47), though the comment in `flow/config.mk` says that it pads none. 718 runs of two hold cells in series remain after the merge; why each
+  stays was not read.
+- The 3,867 inverters on flop outputs stay: at the kept register polarity synthesis could fold 14 of them, and no
+  synthesis setting did better than the spread of its draws (run 44,
+  [runs/25_flop_inverters.rst](runs/25_flop_inverters.rst)).
+- The repair buffers (9,351) come mostly from timing-driven global placement's own repair. Keeping them out of
+  placement (`GPL_KEEP_OVERFLOW = 0`) cut them by about 2,400 in a scratch run at another thread count (run 46) but
+  moves the placement, and was not taken. Their split between slew, fanout and setup repair was not read.
+- The flow repairs hold at the slow and the fast corner only; the typical corner is read by sign-off.
+- The ECO stage repairs what its own routes left under the margin for up to three rounds and then stops; a layout
+  that still missed after three would show it only in the stage's report and at sign-off.
 - The IR-drop result assumes the chip's redistribution straps cross the block's M9 straps every 40 um on each
   rail; the block has no horizontal supply layer of its own outside the SRAM row.
 
@@ -193,6 +240,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make trial-top-drc` | the routed trial top streamed with the block's GDS, and the kit's DRC deck on the band where the two meet | under two minutes |
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
+| `make layout-census` | hold cells of the final layout by the stage that inserted them and by endpoint class, with what leaves each class short, repair buffers by the repair that made them, and scan neighbours by clock net | about a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
 | `make model-long` | the pipeline progress run at the output queue of eight without the index swap | about 10 minutes |
 
