@@ -194,7 +194,8 @@ functional models in which the resets still carry setup and hold arcs, on the la
 - The state bank's entry assertion, like every assertion, is in the RTL only; netlists carry none.
 - Hand-off views: the trial top is a best case (one short route a pin, no other top logic). The kit's DRC deck
   on the trial top merged with the block's GDS judges only a band from the die edge to 2 um inside the block, no
-  cell rows, and no antenna or LVS check ran on the merged layout (run 41). The top's own routes break the deck's
+  cell rows, and no antenna or LVS check ran on the merged layout (run 41, on release 1.1's GDS; it was not run on
+  release 1.2's). The top's own routes break the deck's
   M4.S.5, M5.S.5 and V5.M6.AUX.2 rules, as the block's routes do, so markers of the routes alone are counted and
   not failed; the target fails only on a marker that neither the block alone nor the routes alone has. A top that reads the
   models gets no clock reconvergence credit from the reference registers, so the resolved constraints read up to
@@ -217,6 +218,9 @@ functional models in which the resets still carry setup and hold arcs, on the la
   placement (`GPL_KEEP_OVERFLOW = 0`) cut them by about 2,400 in a scratch run at another thread count (run 46) but
   moves the placement, and was not taken. Their split between slew, fanout and setup repair was not read.
 - The flow repairs hold at the slow and the fast corner only; the typical corner is read by sign-off.
+- Without the clock reconvergence credit, as a top that reads the timing models sees it, `scan_out` keeps +14.7 ps
+  of hold at FF in functional mode, under the 15 ps that sign-off reads (+44.6 ps) and the layout tool reads
+  (+17.8 ps) in the block (run 60, the integration notes).
 - The ECO stage repairs what its own routes left under the margin for up to three rounds and then stops; a layout
   that still missed after three would show it only in the stage's report and at sign-off.
 - The IR-drop result assumes the chip's redistribution straps cross the block's M9 straps every 40 um on each
