@@ -115,7 +115,7 @@ extractor-trial: $(CELLS_DIR)/dont_use.txt
 	  totals=$$(awk -F'\t' '$$1 == "all" { print $$2 " cells, " $$3 " flops" }' $$dir/syn/units.tsv); \
 	  test -n "$$totals" || { echo "trial: FAIL no totals in $$dir/syn/units.tsv"; exit 1; }; \
 	  for test in $(TRIAL_TESTS); do \
-	    $(call sim_bench,$$test,$$files $(BENCH_FILES)) > $$dir/$$test.log 2>&1; \
+	    $(call sim_bench,$$test,$$files $(RTL_CELL_MODELS) $(BENCH_FILES)) > $$dir/$$test.log 2>&1; \
 	    verdict=$$(grep -h "^BENCH " $$dir/$$test.log | tail -n 1); \
 	    test -n "$$verdict" || { echo "trial: FAIL no verdict in $$dir/$$test.log"; exit 1; }; \
 	    result=$$(grep -h "^test $$test:" $$dir/$$test.log | tail -n 1); \
@@ -160,6 +160,8 @@ check_run = mkdir -p $(dir $(2)); ( $(1) ) > $(2) 2>&1; status=$$?; grep "^$(3) 
 
 # kit cell models for gate-level simulation, copied for each Vt at run time
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# the RTL instantiates the metal revision's tie cells
+RTL_CELL_MODELS = $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 CELL_MODELS_DIR = $(CHECKS_DIR)/cell_models
 CELL_MODELS = $(CELL_MODELS_DIR)/models.f
 
@@ -184,7 +186,7 @@ XPROP_NETLIST ?= $(SYN_DIR)/mdd.v
 check-xprop: $(XPROP_NETLIST) $(CELL_MODELS)
 	@status=0; \
 	echo "check-xprop: RTL"; \
-	( $(call check_run,$(call sim_four_state,xprop_tb,$(XPROP_RTL) $(XPROP_TB)),$(XPROP_DIR)/rtl.log,XPROP) ) || status=1; \
+	( $(call check_run,$(call sim_four_state,xprop_tb,$(XPROP_RTL) $(RTL_CELL_MODELS) $(XPROP_TB)),$(XPROP_DIR)/rtl.log,XPROP) ) || status=1; \
 	echo "check-xprop: $(XPROP_NETLIST)"; \
 	( $(call check_run,$(call sim_netlist,xprop_tb,$$(cat $(CELL_MODELS)) $(XPROP_NETLIST) $(XPROP_TB)),$(XPROP_DIR)/netlist.log,XPROP) ) \
 	  || status=1; \
@@ -245,7 +247,7 @@ SCENARIO_PROBES = tb/checks/scenario_probes.sv
 SCENARIO_LOG = $(SCENARIO_DIR)/counterexamples.log
 
 check-scenarios:
-	@$(call check_run,$(call sim_bench,counterexamples $(SCENARIO_ARGS),$(RTL_FILES) $(BENCH_FILES) \
+	@$(call check_run,$(call sim_bench,counterexamples $(SCENARIO_ARGS),$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) \
 	  $(SCENARIO_PROBES)),$(SCENARIO_LOG),BENCH)
 	@test $$(grep -c ": counted [0-9]*$$" $(SCENARIO_LOG)) -eq 8 \
 	  || { echo "check-scenarios: FAIL not every scenario was counted"; exit 1; }
@@ -268,7 +270,7 @@ check-branches:
 	@rm -rf $(BRANCH_DIR)
 	@status=0; for test in $(BENCH_TESTS); do \
 	  name=$${test%%,*}; echo "check-branches: $$name"; \
-	  ( $(call check_run,$(call sim_bench,$$(echo $$test | tr , ' '),$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS)),$(BRANCH_DIR)/$$name.log,BENCH) ) \
+	  ( $(call check_run,$(call sim_bench,$$(echo $$test | tr , ' '),$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) $(BRANCH_CHECKS)),$(BRANCH_DIR)/$$name.log,BENCH) ) \
 	    || status=1; \
 	done; \
 	exit $$status
@@ -289,7 +291,7 @@ check-branches-bad:
 	    *) says="a drop or successor loss was never reached"; test=malformed;; \
 	  esac; \
 	  log=$(BRANCH_BAD_DIR)/fault$$fault.log; \
-	  if $(call sim_bench,$$test,$(RTL_FILES) $(BENCH_FILES) $(BRANCH_CHECKS) tb/checks/branch_faults.sv) \
+	  if $(call sim_bench,$$test,$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) $(BRANCH_CHECKS) tb/checks/branch_faults.sv) \
 	    +branch_fault=$$fault > $$log 2>&1; then \
 	    echo "check-branches-bad: FAIL fault $$fault passed ($$log)"; status=1; \
 	  elif ! grep -q "$$says" $$log; then \

@@ -442,7 +442,8 @@ ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D44_0100
+     - [31:8] 0x4D4401, the block and its release line; [7:0] metal
+       revision, 0x00 as built, moved only by a change to the metal layers
    * - 0x0004
      - ``CTRL``
      - RW

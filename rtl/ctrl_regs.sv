@@ -49,6 +49,14 @@ module ctrl_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4D44_0100;
 
+  // ID[7:0] is the metal revision. Each bit is a net of its own from a tie cell, with the opposite tie placed
+  // beside it by the layout, so that a change to the metal layers alone can move the bit.
+  logic [7:0] metal_revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_metal_revision
+    (* keep *) TIELOx1_ASAP7_75t_R u_tie (.L(metal_revision[index]));
+  end
+
   // word indices in the low page
   localparam logic [4:0] WORD_ID = 5'd0;
   localparam logic [4:0] WORD_CTRL = 5'd1;
@@ -363,7 +371,7 @@ module ctrl_regs (
   always_comb begin
     register_read = '0;
     case (word_q)
-      WORD_ID: register_read = ID_VALUE;
+      WORD_ID: register_read = {ID_VALUE[31:8], metal_revision};
       WORD_CTRL: register_read[1:0] = feed_enable_q;
       WORD_STATUS: register_read[9:0] = {feed_idle_q, rq_count, rq_count == 5'd16, rq_not_empty, table_ready};
       WORD_IRQ_ENABLE: register_read[1:0] = irq_enable_q;
