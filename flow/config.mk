@@ -57,9 +57,10 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 12 \
   -root_buf BUFx12f_ASAP7_75t_R -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R"
 export SRAM_CLOCK_LEAD = 0.045
-# Hold repair before routing mends only the paths that miss, on estimated wires, and the ECO stage keeps the
-# margin on the extracted routed wires. Margins are in the constraints' time unit, which is ps on this kit. At zero
-# the repair still pads paths that meet narrowly, and just under zero it pads none.
+# Hold repair before routing aims just under zero on estimated wires, and the ECO stage keeps the margin on the
+# extracted routed wires. Margins are in the constraints' time unit, which is ps on this kit. At zero the repair
+# also pads paths that meet narrowly. Just under zero it still pads some: after global routing in run 47, 12
+# endpoints missed and the repair inserted 1,434 cells, against 2,407 for 73 endpoints at zero in run 45.
 export HOLD_SLACK_MARGIN = -0.01
 # Sign-off must read 15 ps of hold at every corner, and it read 1 ps less than the layout tool on one path.
 export ECO_HOLD_MARGIN = 17
