@@ -16,7 +16,7 @@ include tools/checks.mk
 -include flow/layout.mk
 -include model/model.mk
 
-.PHONY: extractor-trial layout-size
+.PHONY: extractor-trial layout-size layout-spares check-spares-bad
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
@@ -142,6 +142,28 @@ integration-figures:
 layout-size:
 	@test -s $(LAYOUT_RESULTS)/7_eco.def || { echo "layout-size: FAIL no $(LAYOUT_RESULTS)/7_eco.def"; exit 1; }
 	$(PYTHON) scripts/placed_classes.py $(LAYOUT_RESULTS)/7_eco.def --report $(LAYOUT_REPORTS)/placed_classes.txt
+
+# spare cells and the revision's ties at each stage against the floorplan that placed them, and the distance from
+# every standard cell to the nearest spare of each function on the routed layout
+SPARE_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final 7_1_eco 7_2_eco 7_eco
+layout-spares:
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/spare_census.py --distances $(foreach stage,$(SPARE_STAGES),$(LAYOUT_RESULTS)/$(stage).def) \
+	  > $(LAYOUT_REPORTS)/spares.txt 2>&1; status=$$?; cat $(LAYOUT_REPORTS)/spares.txt; exit $$status
+
+# the routed DEF with one spare taken out and another moved
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+
+check-spares-bad: $(LAYOUT_RESULTS)/7_eco.def
+	rm -rf $(SPARES_BAD_DIR)
+	mkdir -p $(SPARES_BAD_DIR)
+	sed -e '/^ *- spare_010_nand2_0 /d' -e 's/^\( *- spare_020_dff0 [^ ]* + FIXED ( \)[0-9]*/\1999999/' \
+	  $(LAYOUT_RESULTS)/7_eco.def > $(SPARES_BAD_DIR)/7_eco.def
+	! $(PYTHON) scripts/spare_census.py $(LAYOUT_RESULTS)/2_floorplan.def $(SPARES_BAD_DIR)/7_eco.def \
+	  > $(SPARES_BAD_DIR)/check.txt 2>&1
+	grep -q "^spare census: 7_eco: spare_010_nand2_0 is gone" $(SPARES_BAD_DIR)/check.txt
+	grep -q "^spare census: 7_eco: spare_020_dff0 moved" $(SPARES_BAD_DIR)/check.txt
+	@echo "check-spares-bad: the lost and the moved spare fail as they should"
 
 # sign-off configuration
 signoff-validate:
@@ -538,7 +560,8 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
-  check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad
+  check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
+  check-spares-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -561,7 +584,8 @@ ci:
 
 # every result from the committed files: netlists, layout to GDS with its ECO stage, and the project's checks
 LAYOUT_BUILD_TARGETS ?= layout-final layout-eco layout-gds views
-LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size
+LAYOUT_SIGNOFF_CHECKS ?= layout-ci layout-check layout-clock-slew layout-clock-arrival layout-port-timing layout-size \
+  layout-spares
 CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches prove-mutants check-cells-all $(LAYOUT_SIGNOFF_CHECKS) trial-top \
   views-compare views-sdc-compare checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full

@@ -563,6 +563,103 @@ per chain, which take 8.6 us per load at 100 MHz. The stitched netlist
 has 22,992 scan flops in chains of 1,425 to 1,443 flops (14.5 us a load at
 most), as the integration notes give them.
 
+Spares and metal revision
+-------------------------
+
+Once the chip's base layers are fixed, a change to this block must be
+made in the metal and via layers alone. The base layers therefore carry a
+set of spare gates and registers, and the revision field of ``ID`` (bits
+7:0, interface section Registers) is set by tie cells that a metal change
+can swap.
+
+Each revision bit is a ``TIELOx1`` cell instantiated in ``ctrl_regs``
+(``g_metal_revision[i].u_tie``), whose net feeds one gate of the read
+logic. The RTL gives the cells a ``keep`` attribute, and the layout marks
+the cells and their nets dont_touch before the floorplan's tie repair, so
+that no repair buffers, merges or replaces them. The layout places the
+eight ties at the centre of the north band with a ``TIEHIx1`` cell
+(``revision_tiehi_<i>``) abutting each on its right. A bit is set to 1 by
+moving its net from the low tie's ``L`` pin to the high tie's ``H`` pin.
+
+The spare set is sized for the changes that a block of this kind takes
+after tape-out: a control or status bit, a counter bit or a change to a
+classification. A control bit needs a register, its write enable and hold
+(two AOI22 or OAI22 gates), an inverter for the register's QN and one gate
+into the read logic. A counter bit needs a register, an XOR for its sum,
+a NAND and a NOR for its carry and a read gate. A classification change
+replaces a compare term or adds one, a tree of NAND2, NOR2, AOI22 and OAI22
+gates of four to eight cells. One group therefore holds these cells, so
+that a control or counter change fits in the group nearest to it and a
+classification change in two neighbouring groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per group
+   * - register
+     - ``SDFHx1``
+     - 2
+   * - NAND2
+     - ``NAND2xp5``
+     - 2
+   * - NOR2
+     - ``NOR2xp67``
+     - 2
+   * - inverter
+     - ``INVx2``
+     - 2
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - AOI22
+     - ``AOI22xp5``
+     - 2
+   * - OAI22
+     - ``OAI22xp5``
+     - 2
+   * - XOR2
+     - ``XOR2xp5``
+     - 1
+   * - tie low, tie high
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+
+Every input of a group, the registers' ``D``, ``SI``, ``SE`` and ``CLK``
+included, is on the group's own low tie (net ``spare_<n>_tie0``), and every
+output is open. The high tie is open too, for a change that needs a 1. The
+spare registers are out of the scan chains and unclocked. A clocked spare
+would load the clock tree with 392 idle pins, and a chain that held spares
+would lose its balance when one is taken. A metal change that uses a
+register connects its ``CLK`` to the nearest leaf net of its clock, so a
+spare register serves ``clk`` and ``hclk`` alike, and leaves ``SE`` and
+``SI`` tied. The register so added is not scanned.
+
+A change costs the paths that it makes the delay of its spare gates and of
+their wires, and no repair by cells follows it. Setup at the slow corner
+aims at 125 ps of slack in the functional mode. A ``NAND2xp5`` or
+``AOI22xp5`` with a light load takes about 25 to 35 ps there, and a wire
+on M2 to M4 driven by such a gate adds about 1 ps per um. A path that takes
+two spare gates keeps 55 ps for three wires, about 18 um each. Every
+standard cell must therefore lie within 18 um (x plus y) of a spare of each
+function. A square grid of 13.5 um puts every point within 13.5 um of a
+group's centre, which leaves room for the bands' edges and the macros,
+where the grid's lines are cut.
+
+The groups are 16 cells in two rows, 3.78 by 0.54 um, placed on that grid
+over each band of standard cells: five lines in the south band, three in
+the street and two in the north band, 18 columns each, 180 groups. One more
+group sits at each mouth of the eight SRAM pair channels, above and below
+the SRAM row, for changes at the SRAM pins, 16 groups. The 196 groups and
+the eight high ties are 3,144 cells of 348.99 um2, 2.2% of the standard
+cell area. They are inserted after the power grid and before global
+placement, FIXED and dont_touch, so that placement, scan stitching, the
+clock tree, every repair, routing and fill work around them.
+``make layout-spares`` counts them at each stage of the layout and gives
+the farthest standard cell from a spare of each function on the routed
+layout.
+
 Floorplan
 ---------
 

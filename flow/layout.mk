@@ -15,6 +15,8 @@ DONT_USE_LIST ?= $(LAYOUT_ROOT)/build/cells/dont_use.txt
 # from the netlist again
 LAYOUT_OUTLINE ?= 242.784 173.34
 LAYOUT_BAND_WEIGHTS ?= 46 26 0 24
+# spare groups on a square grid over each band of standard cells, in um
+LAYOUT_SPARE_PITCH ?= 13.5
 
 LAYOUT_GEOMETRY = $(PNR_DIR)/floorplan
 LAYOUT_RESULTS = $(PNR_DIR)/results/asap7/mdd/base
@@ -74,6 +76,12 @@ $(PNR_DIR)/inputs/floorplan_settings.txt: layout-always
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+$(PNR_DIR)/inputs/spare_settings.txt: layout-always
+	@mkdir -p $(dir $@)
+	@echo "spare pitch $(LAYOUT_SPARE_PITCH)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 # only the files whose content changed are replaced
 $(LAYOUT_GEOMETRY)/floorplan.tcl: $(LAYOUT_RESULTS)/1_2_yosys.v $(call layout_hooks,floorplan.py floorplan_settings.txt)
 	rm -rf $(LAYOUT_GEOMETRY)/new
@@ -104,10 +112,11 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_GEOMETRY)/floorplan.tcl \
   $(call layout_hooks,config.mk floorplan_repair.tcl pins.tcl scan_swap.tcl constraints.tcl macros.tcl tapcell.tcl \
-  pdn.tcl routing.tcl)
+  pdn.tcl routing.tcl spares.tcl spare_settings.txt)
 	$(LAYOUT_FLOW) do-2_1_floorplan
 	$(call layout_tool,constraints.tcl,2_1_floorplan)
 	$(LAYOUT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call layout_logged,export SPARE_PITCH=$(LAYOUT_SPARE_PITCH); $(call layout_tool,spares.tcl,2_floorplan),$(LAYOUT_LOGS)/2_5_spares.log)
 	$(call layout_tool,write_def.tcl,2_floorplan)
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call layout_hooks,regions.tcl scan_stitch.tcl)

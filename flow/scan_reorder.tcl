@@ -96,7 +96,7 @@ set leaf_of {}
 set domain {}
 set port_of_net {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
+  if { ![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

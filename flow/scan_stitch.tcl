@@ -45,7 +45,7 @@ proc scan_output {block inst pin} {
 set flops {}
 set domain {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
+  if { ![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -14,6 +14,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
+# spare cells are out of the chains and unclocked until a metal change uses them
+SPARE = re.compile(r"^(spare_|revision_tiehi_)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 CLOCK_PASS = {"CLK": "GCLK", "A": "Y"}
 
@@ -312,7 +314,7 @@ def trace_scan(check, design, masters, chains_wanted, async_inputs, enable_port,
             net = net_of.get((source[0], through))
         return None
 
-    flops = [n for n, c in components.items() if FLOP.match(c["master"])]
+    flops = [n for n, c in components.items() if FLOP.match(c["master"]) and not SPARE.match(n)]
     plain = [n for n in flops if not SCAN_FLOP.match(components[n]["master"])]
     check.expect(not plain, "full scan", f"{len(flops)} flops, {len(plain)} without scan"
                  + (f", such as {plain[0]}" if plain else ""))

@@ -13,6 +13,7 @@ CLASSES = [
     ("port buffers", "buffers on input, output and scan ports"),
     ("hold buffers", "inserted by hold repair"),
     ("repair buffers", "inserted by setup, slew and capacitance repair"),
+    ("spare cells", "spare groups and the high ties of the metal revision"),
     ("macros", "SRAMs"),
     ("tap cells", "well taps and end caps"),
     ("decap cells", "decoupling capacitors"),
@@ -26,6 +27,8 @@ pin_pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def master_class(name, master):
+    if name.startswith(("spare_", "revision_tiehi_")):
+        return "spare cells"
     if master.startswith("TAPCELL"):
         return "tap cells"
     if master.startswith("DECAP"):
@@ -113,7 +116,7 @@ def main():
         report.write(f"# written by scripts/placed_classes.py from {args.def_file}\n")
         for name, meaning in CLASSES:
             report.write(f"{name:24s} {counts[name]:8d}  {meaning}\n")
-        report.write(f"{'placed instances':24s} {counted:8d}  without macros, taps, decap and fill\n")
+        report.write(f"{'placed instances':24s} {counted:8d}  without macros, spares, taps, decap and fill\n")
         report.write(f"{'all components':24s} {len(masters):8d}\n")
     with open(args.report) as report:
         print(report.read(), end="")

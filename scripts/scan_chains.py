@@ -91,7 +91,9 @@ def main():
     twice = [name for name, count in seen.items() if count > 1]
     if twice:
         stop(f"{len(twice)} flops stand on more than one chain position, such as {twice[0]}")
-    unchained = [name for name, master in cells.items() if master.startswith(scan_prefix) and name not in seen]
+    # spare registers stay out of the chains until a metal change uses them
+    unchained = [name for name, master in cells.items()
+                 if master.startswith(scan_prefix) and name not in seen and not name.startswith("spare_")]
     if unchained:
         stop(f"{len(unchained)} scan flops of the netlist are on no chain, such as {unchained[0]}")
     for c, names in lockups.items():
