@@ -141,7 +141,8 @@ integration-figures:
 # placed instances of the final layout by class, against the specification's size
 layout-size:
 	@test -s $(LAYOUT_RESULTS)/7_eco.def || { echo "layout-size: FAIL no $(LAYOUT_RESULTS)/7_eco.def"; exit 1; }
-	$(PYTHON) scripts/placed_classes.py $(LAYOUT_RESULTS)/7_eco.def --report $(LAYOUT_REPORTS)/placed_classes.txt
+	$(PYTHON) scripts/placed_classes.py $(LAYOUT_RESULTS)/7_eco.def --report $(LAYOUT_REPORTS)/placed_classes.txt \
+	  --lef $(LAYOUT_LEFS)
 
 # spare cells and the revision's ties at each stage against the floorplan that placed them, and the distance from
 # every standard cell to the nearest spare of each function on the routed layout

@@ -23,6 +23,8 @@ COUNTED = ["logic", "flops", "flop output inverters", "clock gates", "clock tree
            "hold buffers", "repair buffers"]
 
 component_line = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+macro_line = re.compile(r"^MACRO\s+(\S+)")
+size_line = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
 pin_pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -89,10 +91,27 @@ def read_def(path):
     return masters, nets
 
 
+def read_areas(paths):
+    areas = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                macro = macro_line.match(line)
+                if macro:
+                    master = macro.group(1)
+                size = size_line.match(line)
+                if size and master:
+                    areas[master] = float(size.group(1)) * float(size.group(2))
+                    master = None
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser(description="placed instances of a DEF by class")
     parser.add_argument("def_file")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the area of each class")
     args = parser.parse_args()
 
     try:
@@ -112,11 +131,24 @@ def main():
 
     counts = Counter(classes.values())
     counted = sum(counts[name] for name in COUNTED)
+    areas = Counter()
+    if args.lef:
+        try:
+            sizes = read_areas(args.lef)
+        except OSError as error:
+            sys.exit(f"placed classes: FAIL {error}")
+        unknown = sorted({master for master in masters.values() if master not in sizes})
+        if unknown:
+            sys.exit(f"placed classes: FAIL no size for {len(unknown)} masters, such as {unknown[0]}")
+        for name, master in masters.items():
+            areas[classes[name]] += sizes[master]
     with open(args.report, "w") as report:
         report.write(f"# written by scripts/placed_classes.py from {args.def_file}\n")
         for name, meaning in CLASSES:
-            report.write(f"{name:24s} {counts[name]:8d}  {meaning}\n")
-        report.write(f"{'placed instances':24s} {counted:8d}  without macros, spares, taps, decap and fill\n")
+            area = f"{areas[name]:10.1f} um2" if args.lef else ""
+            report.write(f"{name:24s} {counts[name]:8d}{area}  {meaning}\n")
+        cell_area = f"{sum(areas[name] for name in COUNTED):10.1f} um2" if args.lef else ""
+        report.write(f"{'placed instances':24s} {counted:8d}{cell_area}  without macros, spares, taps, decap and fill\n")
         report.write(f"{'all components':24s} {len(masters):8d}\n")
     with open(args.report) as report:
         print(report.read(), end="")
