@@ -22,12 +22,35 @@ foreach line [split $sdc_log "\n"] {
 
 # clocks, loops and generated clocks
 sta::redirect_string_begin
-check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -loops -generated_clocks
 set setup_log [string trim [sta::redirect_string_end]]
 if { $setup_log ne "" } {
   foreach line [lrange [split $setup_log "\n"] 0 19] {
     lappend failures "timing setup: $line"
   }
+}
+
+# every register clocked, but for the spare registers, whose clock pins are tied
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_log [string trim [sta::redirect_string_end]]
+set unclocked {}
+set tied 0
+foreach line [lrange [split $clock_log "\n"] 1 end] {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1} } {
+    incr tied
+  } else {
+    lappend unclocked $name
+  }
+}
+if { $clock_log ne "" && ![regexp {unclocked register/latch pins} [lindex [split $clock_log "\n"] 0]] } {
+  lappend failures "timing setup: unread line [lindex [split $clock_log "\n"] 0]"
+}
+puts "register clock pins tied to a constant: $tied"
+foreach name [lrange $unclocked 0 19] {
+  lappend failures "unclocked register: $name"
 }
 
 # every endpoint is constrained
