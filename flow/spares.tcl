@@ -166,13 +166,13 @@ proc add_group {number x y} {
 # a grid over each band of standard cells, and a group at both mouths of each SRAM pair's channel
 lassign $floorplan::core core_lx core_ly core_ux core_uy
 set core_width [expr { [ord::microns_to_dbu $core_ux] - [ord::microns_to_dbu $core_lx] }]
-set columns [expr { max(1, round(double($core_width) / $pitch)) }]
+set columns [expr { $pitch > 0 ? max(1, round(double($core_width) / $pitch)) : 1 }]
 set points {}
 foreach band {south street north} {
   lassign [dict get $floorplan::bands $band] band_ly band_uy
   set low [ord::microns_to_dbu $band_ly]
   set high [ord::microns_to_dbu $band_uy]
-  set lines [expr { max(1, round(double($high - $low) / $pitch)) }]
+  set lines [expr { $pitch > 0 ? max(1, round(double($high - $low) / $pitch)) : 1 }]
   for { set line 0 } { $line < $lines } { incr line } {
     set y [expr { $low + round(($line + 0.5) * ($high - $low) / $lines) }]
     for { set column 0 } { $column < $columns } { incr column } {
@@ -187,8 +187,9 @@ foreach channel $floorplan::channels {
   lappend points [list $x [ord::microns_to_dbu [expr { $keep_ly - 1.0 }]]]
   lappend points [list $x [ord::microns_to_dbu [expr { $keep_uy + 1.0 }]]]
 }
+# a pitch of 0 leaves the groups out, for a layout that measures what they cost
 set number 0
-foreach point $points {
+foreach point [expr { $pitch > 0 ? $points : {} }] {
   add_group $number {*}$point
   incr number
 }
