@@ -45,6 +45,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/case_ports.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement keeps none of its own buffers. It planned them while cells still moved, and its trees
+# took in inverters of the netlist, which no later repair can take out; the repair after placement buffers the
+# final places instead.
+export GPL_KEEP_OVERFLOW = 0
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 16
 export ASYNC_INPUT_PORTS = rst_n hresetn

@@ -270,6 +270,43 @@ report_sram_leads $block $lead
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# The setup repair sizes cells after it buffers, and the slew repair after placement buffered for the sizes of
+# before, so many repair buffers end up on nets that keep far more setup slack than the aim. Those whose driver
+# keeps 175 ps over the aim go, and the repairs run again at the present sizes. Nets under case analysis (INF)
+# stay, since the slew repair leaves them alone.
+set idle_room [expr { $::env(SETUP_SLACK_MARGIN) + 175 }]
+set idle {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(rebuffer|load_slew|max_[a-z]+)\d+$} [$inst getName]]
+       || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  if { $driver eq "NULL" || [string match *dbBTerm $driver] } {
+    continue
+  }
+  set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+  if { [string is double -strict $slack] && $slack >= $idle_room } {
+    lappend idle [$inst getName]
+  }
+}
+# an empty or unmatched list would take out every buffer of the design, the clock tree too
+set idle_cells [get_cells -quiet $idle]
+if { [llength $idle] && [llength $idle_cells] == [llength $idle] } {
+  remove_buffers $idle_cells
+  puts "repairs: [llength $idle] repair buffers on nets with $idle_room ps of setup slack taken out"
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  estimate_parasitics -placement
+} elseif { [llength $idle] } {
+  utl::error FLW 954 "repairs: [llength $idle_cells] of [llength $idle] idle buffers found, none taken out"
+}
 repair_clock_drive $block $clock_aim placement
 check_placement -verbose
 
