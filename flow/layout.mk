@@ -232,6 +232,38 @@ layout-census:
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_census.py --dir $(CENSUS_DIR) --stages $(CENSUS_STAGES) \
 	  --margin $(LAYOUT_HOLD_MARGIN) > $(CENSUS_DIR)/census.rst
 	@cat $(CENSUS_DIR)/census.rst
+	@$(MAKE) --no-print-directory layout-repair-census
+
+# repair buffers by the stage that put them in (each after the stage before it) and the reason for each, read on
+# that stage's database and on the final layout
+REPAIR_CENSUS_PAIRS = 3_2_place_iop:3_3_place_gp 3_3_place_gp:3_4_place_resized 3_place:4_1_cts 4_cts:5_1_grt \
+  6_final:7_1_eco
+REPAIR_CENSUS_STAGES = 3_2_place_iop 3_3_place_gp 3_4_place_resized $(CENSUS_STAGES)
+REPAIR_CENSUS_REPAIRS = $(foreach pair,$(REPAIR_CENSUS_PAIRS),$(lastword $(subst :, ,$(pair))))
+REPAIR_CENSUS_FINAL = $(lastword $(CENSUS_STAGES))
+LAYOUT_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+.PHONY: layout-repair-census
+layout-repair-census:
+	@mkdir -p $(CENSUS_DIR)
+	@for stage in $(REPAIR_CENSUS_STAGES); do \
+	  test -f $(CENSUS_DIR)/$$stage.insts && continue; \
+	  ( export CENSUS_OUT=$(CENSUS_DIR)/$$stage; $(call layout_tool,hold_census.tcl,$$stage) ) \
+	    > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -n 5 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
+	done
+	@for pair in $(REPAIR_CENSUS_PAIRS); do \
+	  before=$${pair%%:*}; stage=$${pair##*:}; \
+	  for database in $$stage $(REPAIR_CENSUS_FINAL); do \
+	    out=$(CENSUS_DIR)/repairs_$$stage$$( [ $$database = $$stage ] || echo _$$database ); \
+	    ( export CENSUS_DIR=$(CENSUS_DIR) CENSUS_OUT=$$out.trees REPAIR_FROM=$$stage REPAIR_BEFORE=$$before \
+	        TIMING_SDC=$(LAYOUT_SDC); $(call layout_tool,repair_census.tcl,$$database) ) > $$out.log 2>&1 \
+	      || { tail -n 5 $$out.log; exit 1; }; \
+	    grep '^repair census:' $$out.log || { echo "repair census: no result in $$out.log"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/repair_census.py --dir $(CENSUS_DIR) --logs $(LAYOUT_LOGS) \
+	  --stages $(REPAIR_CENSUS_STAGES) --repairs $(REPAIR_CENSUS_REPAIRS) --margin $(LAYOUT_SETUP_MARGIN) \
+	  > $(CENSUS_DIR)/repairs.rst
+	@cat $(CENSUS_DIR)/repairs.rst
 
 # slew at every pin of the clock tree, in each mode and at each corner, on the final layout
 LAYOUT_CLOCK_SLEW_STAGE ?= 7_eco

@@ -326,13 +326,14 @@ def main():
         ("rebuffer", "4_1_cts"): "setup repair after the clock tree",
         ("load_slew", "5_1_grt"): "slew repair after global routing",
         ("load_slew", "7_1_eco"): "slew repair in the ECO stage",
+        ("max_cap", "4_1_cts"): "capacitance repair after the clock tree",
     }
     repair = collections.Counter()
     module = collections.defaultdict(collections.Counter)
     family = collections.defaultdict(collections.Counter)
     for name, entry in buffers.items():
         prefix = re.sub(r"[\d_]+$", "", name)
-        if prefix not in ("rebuffer", "load_slew", "split", "wire", "max_") or name not in final_names:
+        if not re.match(r"(rebuffer|load_slew|split|wire|max_[a-z]+)$", prefix) or name not in final_names:
             continue
         key = (prefix, first_stage[name])
         repair[key] += 1
