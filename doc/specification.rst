@@ -658,7 +658,9 @@ placement, FIXED and dont_touch, so that placement, scan stitching, the
 clock tree, every repair, routing and fill work around them.
 ``make layout-spares`` counts them at each stage of the layout and gives
 the farthest standard cell from a spare of each function on the routed
-layout.
+layout. In run 68 all 3,144 stay unchanged over the nine stages, and the
+farthest standard cell lies 14.3 um from a spare register and 14.5 to
+15.4 um from a spare of each gate function (x plus y), within the 18 um.
 
 Floorplan
 ---------

@@ -79,9 +79,12 @@ estimates, because the macros have typical timing views only; sign-off derates t
 
 ## RTL freeze
 
-The RTL was frozen at commit f184d01. Since then one commit has changed `rtl/`: the state bank's entry assertion
+The RTL was frozen at commit f184d01. Since then two commits have changed `rtl/`. The state bank's entry assertion
 now holds only from the end of the first reset, because it fired from a random start in simulation; it is built
-only in simulation, and the synthesized netlist is unchanged. The outline is a die of 247.104 x 177.66 um with a
+only in simulation, and the synthesized netlist is unchanged. For release 1.3, `ctrl_regs` takes `ID[7:0]`, the
+metal revision, from eight tie cells that it instantiates, one for each bit, because synthesis folded the constant
+into the read logic, where no change to the metal layers alone could reach it. `ID` still reads 0x4D44_0100, and
+the netlist is proved equal to the RTL. The outline is a die of 247.104 x 177.66 um with a
 core of 242.784 x 173.34 um (1.40:1), fixed as `LAYOUT_OUTLINE` in `flow/layout.mk`; the specification's limits
 hold it as a die-area goal of 43,900 to 43,901 um2, and the netlist fills 50.1% of the core at the floorplan. An
 RTL change needs a reason from a report, a review or a failing test.
