@@ -123,6 +123,43 @@ extractor-trial: $(CELLS_DIR)/dont_use.txt
 	  done; \
 	done
 
+# metal-only ECO trial on the routed release: the change's RTL patch applied to a copy of the RTL, synthesized
+# into its own folder, and its description applied to the release by make layout-metal-eco
+ECO_CHANGE ?= revision
+ECO_TRIAL_DIR = build/eco/$(ECO_CHANGE)
+ECO_TRIAL_FILES = $(addprefix $(ECO_TRIAL_DIR)/,$(RTL_FILES))
+
+.PHONY: metal-eco-trial metal-eco-synth signoff-metal-eco metal-eco-bad
+metal-eco-synth: $(CELLS_DIR)/dont_use.txt
+	rm -rf $(ECO_TRIAL_DIR)
+	mkdir -p $(ECO_TRIAL_DIR)/rtl
+	cp rtl/*.sv $(ECO_TRIAL_DIR)/rtl/
+	patch -d $(ECO_TRIAL_DIR) -p1 < tests/eco/$(ECO_CHANGE).patch
+	$(MAKE) --no-print-directory synth SYN_DIR=$(ECO_TRIAL_DIR)/syn RTL_FILES="$(ECO_TRIAL_FILES)" \
+	  > $(ECO_TRIAL_DIR)/synth.log 2>&1 || { tail -5 $(ECO_TRIAL_DIR)/synth.log; exit 1; }
+
+metal-eco-trial: metal-eco-synth
+	$(MAKE) --no-print-directory layout-metal-eco ECO=tests/eco/$(ECO_CHANGE).eco ECO_VARIANT=$(ECO_CHANGE)
+
+# sign-off of one trial change against the release it started from
+signoff-metal-eco:
+	signoff run signoff/mdd_metal_eco.toml -D change=$(ECO_CHANGE) -j $(SIGNOFF_JOBS) \
+	  --only frozen,equiv,routing,slack,electrical --out build/signoff-eco-$(ECO_CHANGE)
+
+# a description with an unknown action, and the revision change with the changeable layers cut to M1 and M2, under
+# which its tie net's old wiring can't be taken up
+ECO_BAD_DIR = $(CHECKS_DIR)/metal_eco_bad
+metal-eco-bad:
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	! $(PYTHON) scripts/metal_eco.py plan tests/eco/bad_description.eco --out $(ECO_BAD_DIR)/plan.tcl \
+	  > $(ECO_BAD_DIR)/plan.txt 2>&1
+	grep -q "^metal eco: FAIL line 3: unknown action swap" $(ECO_BAD_DIR)/plan.txt
+	! $(MAKE) --no-print-directory layout-metal-eco ECO=tests/eco/revision.eco ECO_VARIANT=bad_layers \
+	  ECO_LAYERS="M1 V1 M2" > $(ECO_BAD_DIR)/layers.txt 2>&1
+	grep -q "^metal eco: FAIL net .* has old wiring on [MV][0-9], which the ECO may not change" $(ECO_BAD_DIR)/layers.txt
+	@echo "metal-eco-bad: the bad description and the cut layers fail as they should"
+
 # the pin map of the committed abstract, for the integration notes
 .PHONY: pinmap
 pinmap:
@@ -562,7 +599,7 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
-  check-spares-bad
+  check-spares-bad metal-eco-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \

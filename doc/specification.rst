@@ -1207,3 +1207,109 @@ register therefore lets issue run in every cycle. With less, issue would
 throttle with ``rec_ready`` high. When ``rec_ready`` falls, the eight
 records in flight fill the queue and issue stops. Host commands make no
 record and need no room.
+
+Metal-only ECO
+--------------
+
+A released layout can be changed without new base layers by wiring up
+the spare groups that stand over the standard-cell area. Every cell keeps
+its place, orientation and name, fill included, and so do the pins and
+the outline. The change may alter the signal layers, M1 to M7, and the
+via layers V1 to V6. The supply layers M8 and M9 and the vias V7 to V9
+stay as released.
+
+The spare and tie pins are on M1 and are reached through V1. The nets
+that a change taps or cuts run on any layer from M2 to M7, and the long
+ones, such as the write data from the bridge in the south band to
+``ctrl_regs`` in the north band, on M6 and M7. The router lays a net anew
+whole, so a change that may not alter M6 and M7 could not tap them. The
+supply grid and its drop stay those of the release. The sign-off
+configuration of a change holds M8, M9 and V7 to V9 against the release's
+routed DEF, with its base layers, pins and outline.
+
+A change is written as a description, a text file with one action a
+line. Text after ``#`` is a comment. Nets and instances go by their names
+in the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - form
+     - effect
+   * - new net
+     - ``net NAME``
+     - adds an empty net
+   * - new gate
+     - ``gate LABEL FUNCTION PIN=NET ...``
+     - takes a free spare of the function and puts each named pin on its
+       net; every input must be given, and ``tie0`` and ``tie1`` name the
+       ties of the spare's own group (the net of the high tie is made when
+       it is first used)
+   * - new register
+     - ``register LABEL dff D=NET QN=NET clock=CLOCK``
+     - takes a free spare register; its CLK goes to the nearest leaf net
+       of the clock, and SE and SI stay tied low
+   * - disconnect
+     - ``disconnect INSTANCE/PIN``
+     - takes a pin of an existing cell off its net
+   * - connect
+     - ``connect INSTANCE/PIN NET``
+     - puts an unconnected pin of an existing cell on a net
+
+.. list-table:: Spare functions
+   :header-rows: 1
+
+   * - function
+     - cell
+     - pins
+   * - ``dff``
+     - ``SDFHx1``
+     - D, QN (CLK, SE and SI are set by the stage)
+   * - ``nand2``, ``nor2``, ``xor2``
+     - ``NAND2xp5``, ``NOR2xp67``, ``XOR2xp5``
+     - A, B, Y
+   * - ``inv``, ``buf``
+     - ``INVx2``, ``BUFx2``
+     - A, Y
+   * - ``aoi22``, ``oai22``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - A1, A2, B1, B2, Y
+
+A description names functions, never spare instances. The disconnects
+and connects of existing cells are made first. Each new gate or register
+then takes the free spare of its function whose centre is nearest, by
+the sum of the x and y distances, to the centroid of the pins on its
+nets. A cell whose nets join only other new cells is placed after them.
+A spare is free while its output is unconnected and every input is on
+its group's low tie. A register's leaf net is driven by a buffer or
+inverter of the clock tree with no clock gate between it and the clock
+port, and its wiring lies on the layers that the change may alter. The
+one with the register clock pin nearest to the spare is taken. Note that
+this leaf net is routed again whole, so the registers already on it see
+a new wire.
+
+Every net whose pins change is routed again whole, on M2 to M7 (clock
+nets on M4 to M7, as in the release), while every other net is held as
+fixed wiring, because the router otherwise moves neighbours and clock
+trunks. The router can fail to reach the close pins of a spare past the
+held wires. The held nets with wiring on M1 or M2 within 0.2 um of each
+violation are then routed again with the touched nets, in up to three
+router calls. The stage stops if a net to be routed again has wiring on
+a layer that must stay, if a net ends with other than one driver, or if
+a router violation or an antenna violation is left. The layout is then
+extracted and timed at the slow and the fast corner in the functional
+and the shift mode. Each path through a net routed again must keep its
+setup slack at or above zero and its hold slack at or above the layout's
+aim of 17 ps (section Port budgets), and no pin may exceed the slew or
+capacitance limit. Most spares are of the weakest drive sizes (xp5 and
+xp67), so a long new wire shows first as slew. The stage makes no timing
+repair of its own. A path or pin that misses fails it, and the
+description is changed, for example to take a buffer spare on the long
+wire.
+
+The stage writes the database, DEF, netlist, parasitics and GDS of the
+change into a folder of its own beside the release's, with the spares it
+took and the number of each function left. A change is signed off against
+the netlist synthesized from its own RTL, which the equivalence check
+compares register by register with the changed layout.

@@ -312,3 +312,42 @@ layout-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(LAYOUT_GEOMETRY)
 -include $(LAYOUT_ROOT)/flow/views.mk
 -include $(LAYOUT_ROOT)/flow/views_compare.mk
+
+# Metal-only ECO on the routed release: make layout-metal-eco ECO=FILE ECO_VARIANT=NAME. The description maps onto
+# free spares, the touched nets are routed again on ECO_LAYERS alone, and the result goes to its own folder.
+ECO_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+LAYOUT_ROUTING_LAYERS = $(foreach name,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+  $(name)=$(shell sed -n 's/^export $(name) *= *//p' $(LAYOUT_ROOT)/flow/config.mk))
+ECO_START ?= $(LAYOUT_RESULTS)/7_eco.odb
+ECO_RESULTS = $(PNR_DIR)/results/asap7/mdd/$(ECO_VARIANT)
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/mdd/$(ECO_VARIANT)
+ECO_LOGS = $(PNR_DIR)/logs/asap7/mdd/$(ECO_VARIANT)
+eco_tool = export ECO_PHASE=$(1) ECO_MODE=$(2) ECO_SDC=$(LAYOUT_ROOT)/constraints/$(2).sdc \
+  ECO_FROM=$(abspath $(ECO_START)) ECO_PLAN=$(ECO_RESULTS)/plan.tcl ECO_OUT=$(ECO_RESULTS) \
+  ECO_REPORTS=$(ECO_REPORTS) ECO_VARIANT=$(ECO_VARIANT) ECO_LAYERS="$(ECO_LAYERS)" \
+  ECO_HOLD_TARGET=$(LAYOUT_HOLD_MARGIN) $(LAYOUT_ROUTING_LAYERS); $(call layout_tool,metal_eco.tcl,$(ECO_VARIANT))
+
+.PHONY: layout-metal-eco
+layout-metal-eco:
+	@test -n "$(ECO)" -a -n "$(ECO_VARIANT)" || { echo "metal eco: give ECO=FILE and ECO_VARIANT=NAME"; exit 1; }
+	@test "$(ECO_VARIANT)" != base || { echo "metal eco: the variant may not be base"; exit 1; }
+	@test -s $(ECO_START) || { echo "metal eco: no routed release $(ECO_START)"; exit 1; }
+	@test -s $(LAYOUT_OBJECTS)/klayout.lyt || { echo "metal eco: no $(LAYOUT_OBJECTS)/klayout.lyt, make layout-gds first"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(ECO) $(ECO_RESULTS)/description.eco
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/metal_eco.py plan $(ECO) --out $(ECO_RESULTS)/plan.tcl
+	$(call layout_logged,$(call eco_tool,route,func),$(ECO_LOGS)/1_route.log)
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/metal_eco.py splice --base $(ECO_RESULTS)/edited.def \
+	  --routed $(ECO_RESULTS)/routed_scratch.def --nets $(ECO_RESULTS)/touched_nets.txt \
+	  --out $(ECO_RESULTS)/$(ECO_VARIANT).def
+	$(call layout_logged,$(call eco_tool,finish,func),$(ECO_LOGS)/2_finish.log)
+	$(call layout_logged,cd $(ECO_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mdd \
+	  -rd in_def=$(ECO_VARIANT).def -rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(ECO_VARIANT).gds -rd tech_file=$(LAYOUT_OBJECTS)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_LOGS)/3_gds.log)
+	@status=0; for mode in func shift; do \
+	  ( $(call eco_tool,timing,$$mode) ) > $(ECO_REPORTS)/timing_$$mode.txt 2>&1 || status=1; \
+	  grep -h '^timing: \|^electrical: \|^metal eco: ' $(ECO_REPORTS)/timing_$$mode.txt \
+	    || { echo "metal eco: FAIL no timing in $(ECO_REPORTS)/timing_$$mode.txt"; status=1; }; \
+	done; cat $(ECO_REPORTS)/spares.txt; exit $$status
