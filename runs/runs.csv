@@ -67,3 +67,13 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 61,2026-12-25,synth 92511 cells,7_eco,147.5,0,16.8,,0,107381,16006,,"signoff --record --only placement,routing,slack,power,ir,exceptions,constrained,electrical,clocks on run 60's layout, 2,760 s: all 9 pass; setup +147.5 ps at SS, hold +36.9 / +25.5 / +16.8 ps at SS / TT / FF in both modes, output hold +44.6 ps at FF (scan_out[1]), power 97.69 mW (clock 9.98, SRAMs 57.65, leakage 2.39), IR drop 1.27% VSS (8.9 mV), 1.11% VDD, 0 router violations, wire 1.138 m; runs/signoff.csv renewed (Runs 55 to 60: the north band's ports)"
 63,2026-12-25,synth 92511 cells,7_eco,,,,,,,,,"make checks on run 60's build (7_eco.def SHA-256 7296c9c9...): every project check passes and every bad input fails as it should, checks PASS in 9 min 47 s"
 62,2026-12-25,synth 92511 cells,7_eco,147.5,0,16.8,,0,107381,16006,,"make signoff SIGNOFF_RELEASE=1 in a clean clone of b1bbaba (release 1.2) with an empty build folder, 68 min 14 s: 7_eco.def SHA-256 7296c9c9... equal to run 60, SIGNOFF PASS with the release bars (31 passed, 3 not applicable, 3,235 s at -j 4, record 17 of 17), mutants 27 of 30 and 20 of 20, faults 3 of 3, rebuilt 7 of 7; checks PASS in 531 s (Run 62: whole sign-off of release 1.2)"
+70,2026-12-25,synth 92511 cells,metal eco,,,,,0,,,,"make layout-metal-eco on a copy of release 1.2 with ten spare groups laid by tests/eco/scratch_spares.tcl, a register and a gate: 5 nets routed again, 0 router violations; signoff --only frozen with M1 to M5 under [frozen] layers reported every new via as a change, so that list names the layers that must stay (Runs 70 to 79, on ee3dc5b with the stage)"
+71,2026-12-25,synth 92511 cells,metal eco,137.8,,17.8,,0,,,,"the command-done interrupt on release 1.2's nets with the scratch spares: stopped first on a tapped net with M6 wiring while the ECO layers were M1 to M5; with M1 to M7, 6 end-of-line violations at adjacent inputs of AOI22xp5 and OAI22xp5 spares, cleared by routing again the 7 held nets within 0.2 um of them; 40 nets routed again (Runs 70 to 79)"
+72,2026-12-25,synth 92511 cells,metal eco,,,,,,,,,"signoff --only frozen,equiv on run 71's layout against the netlist of the patched RTL: both pass, 207 s (Runs 70 to 79)"
+73,2026-12-25,synth 92511 cells,metal eco,147.5,,16.9,,0,,,,"signoff --only routing,slack,electrical on run 71's layout: routing and slack pass, electrical fails with 4 pins over the slew limit, worst spare_000_aoi220/A2 0.4287 ns (at most 0.32), on wires between spares 40 to 60 um apart; the stage now fails on slew and capacitance (Runs 70 to 79)"
+74,2026-12-25,synth 92842 cells,metal eco,155.5,,17.8,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.3 (136931b with the stage): bit 0 of the revision moved to its high tie, 1 net routed again, 0 router violations, 1 min 39 s with synthesis, revision.def SHA-256 b2790f4e... (Runs 70 to 79)"
+75,2026-12-25,synth 92842 cells,metal eco,167.7,,15.3,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 74's layout against release 1.3's routed DEF: all 5 pass in 12 min 37 s, nets_rerouted 1, M8, M9 and V7 to V9 unchanged (Runs 70 to 79)"
+76,2026-12-25,synth 91843 cells,metal eco,155.5,,17.8,,0,,,,"make metal-eco-trial ECO_CHANGE=irq_done on release 1.3: IRQ_STATUS[2] and IRQ_ENABLE[2] on 2 spare flops and 13 spare gates of groups 152 and 153, 30 nets routed again, 0 router violations, through them setup +284.4 ps at SS and hold +35.0 ps at FF, 1 min 30 s with synthesis, irq_done.def SHA-256 1f93aacb... (Runs 70 to 79)"
+77,2026-12-25,synth 91843 cells,metal eco,167.7,,15.4,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 76's layout: all 5 pass in 12 min 33 s, 22,994 registers proved, nets_rerouted 30 (Runs 70 to 79)"
+78,2026-12-25,,,,,,,,,,,"make metal-eco-bad: a description with an unknown action and the revision change with the ECO layers cut to M1, V1 and M2 fail as they should (Runs 70 to 79)"
+79,2026-12-25,synth 91843 cells,metal eco,,,,,,,,,"signoff --only drc,lvs,antenna on run 76's layout, 15 min 25 s: lvs passes (metal and vias traced to the cells' pins), drc passes with the GDS equal to the database and the deck on 90 of the die's 450 windows drawn at random (whether one held the ECO's spares was not checked), antenna not applicable on the kit (Runs 70 to 79)"

@@ -111,9 +111,16 @@ bad input, which `make checks-bad` repeats.
 | the abstract routed from a trial top level: every signal pin to a port, no router violation, no open net | `make trial-top` | the rewrite given another design's DEF; a cut net; a wire laid over another net's pin; the writer's own abstract (15 M5 spacing violations) |
 | each timing model against the block's flat timing, per port group, mode and corner (10 ps) | `make views-compare` | the fast model read as the slow one |
 | the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
+| metal-only ECO: every line of the description read, old wiring of the nets routed again only on the ECO layers, one driver a net, no router violation, slack, slew and capacitance of the routed nets | `make layout-metal-eco` | a description with an unknown action; the revision change with the ECO layers cut to M1, V1 and M2 |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
+
+`make metal-eco-trial ECO_CHANGE=revision` (or `irq_done`) applies a change's RTL patch from `tests/eco/` to a copy
+of the RTL, synthesizes it into `build/eco/`, and applies the change's description to the routed release with `make
+layout-metal-eco`; `make signoff-metal-eco` signs the result off against the release. Both changes, the revision
+0x01 and a command-done interrupt bit, passed frozen, equiv, routing, slack and electrical on release 1.3 (runs 74
+to 77, [runs/31_metal_eco_trial.rst](runs/31_metal_eco_trial.rst)). Neither is part of a release.
 
 `make trial-top-drc` streams the routed trial top with the block's GDS in place of its abstract and runs the
 kit's DRC deck on the band where top metal meets block metal; it fails on a marker that neither the block alone
