@@ -9,13 +9,16 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of run 60
-(release 1.2), in which the scan chains are ordered by clock leaf, the
-hold repair pads only the routed paths that need it and the north band's
-port buffers stand beside their pins. Each table names the make target
-that printed it. Run 60 gave the views, cell counts, clock arrival, port
-slack, model comparison, trial top, pin map and scan figures. The sign-off
-record run 61 gave power and IR drop on the same layout.
+The figures below come from the current layout, that of run 68
+(release 1.3), which adds the spare groups and the metal revision ties and
+keeps fewer repair buffers than release 1.2. Each table names the make
+target that printed it. Run 68 gave the views, cell counts, clock arrival,
+port slack, model comparison, trial top, pin map, scan and spare figures.
+
+.. POWER-TODO: power and IR drop of the run 68 layout from the sign-off record run 80
+
+Power and IR drop are still those that the sign-off record run 61
+measured on the release 1.2 layout of run 60.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -67,9 +70,10 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. In run 60 ``mdd.v`` held
-107,399 instances (107,381 cells and the 18 SRAMs), and ``mdd_physical.v``
-and ``mdd_lvs.v`` held 234,027, of which 126,628 are taps, decap and fill.
+instances with the components of the final DEF. In run 68 ``mdd.v`` held
+109,424 instances (109,406 cells, the 3,144 spare cells among them, and the
+18 SRAMs), and ``mdd_physical.v`` and ``mdd_lvs.v`` held 234,135, of which
+124,711 are taps, decap and fill.
 ``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
@@ -96,7 +100,7 @@ three SPEF files are the same.
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 60)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 68)
    :header-rows: 1
 
    * - Vt
@@ -105,34 +109,35 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 9,823
-     - 9.1%
-     - 1,515.3
-     - 9.5%
+     - 8,217
+     - 7.5%
+     - 1,326.6
+     - 8.1%
    * - RVT
-     - 91,789
-     - 85.5%
-     - 14,009.3
+     - 95,728
      - 87.5%
+     - 14,584.8
+     - 89.1%
    * - SLVT
-     - 5,769
-     - 5.4%
-     - 481.8
-     - 3.0%
+     - 5,461
+     - 5.0%
+     - 459.3
+     - 2.8%
    * - all
-     - 107,381
+     - 109,406
      - 100%
-     - 16,006.4
+     - 16,370.7
      - 100%
 
-The specification's limit on SLVT is 25% of the instances. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 126,628 taps, decap
-and fill cells (13,955.9 um2, of which 3,003 are taps).
+The specification's limit on SLVT is 25% of the instances. The counts
+include the 3,144 spare cells (349.0 um2), which are all RVT. Besides these
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 124,711 taps, decap
+and fill cells (13,591.5 um2, of which 3,003 are taps).
 
-Of the standard cells, 3,246 are hold buffers (``HB1xp67`` to ``HB4xp67``)
-and 9,351 are setup, slew and capacitance repair buffers (``make
+Of the standard cells, 3,601 are hold buffers (``HB1xp67`` to ``HB4xp67``)
+and 7,051 are setup, slew and capacitance repair buffers (``make
 layout-size``). ``make check-cells-all`` found no instance off the cell
-list in any netlist or DEF of the current layout (run 60).
+list in any netlist or DEF of the current layout (run 68).
 
 Pins
 ----
@@ -142,7 +147,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 60)
+.. list-table:: Pin groups (``make pinmap``, run 68)
    :header-rows: 1
 
    * - ports
@@ -217,7 +222,7 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 60,
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 68,
 on the abstract of the current layout, both routes reached all 1,911
 signal pins and ended with no violation in the router's report, no open
 net and no top metal on or too near the block's routed metal of another
@@ -238,9 +243,10 @@ clock ports are driven by the 100 MHz shift clock.
 The insertion delay runs from the clock port to the clock pins. Early
 figures come from the minimum analysis with the 0.95 early derate and late
 figures from the maximum analysis with the 1.05 late derate, as sign-off
-reads them, on the final layout's extracted wires.
+reads them, on the final layout's extracted wires. The 392 spare registers
+have no clock and are left out.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 60)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 68)
    :header-rows: 1
 
    * - clock pins
@@ -251,62 +257,62 @@ reads them, on the final layout's extracted wires.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 287.6 to 350.7
-     - 305.8
-     - 344.8 to 424.3
-     - 366.9
+     - 285.1 to 344.1
+     - 309.3
+     - 340.1 to 408.4
+     - 369.9
    * -
      - TT
-     - 206.0 to 255.5
-     - 220.3
-     - 245.8 to 307.6
-     - 262.5
+     - 208.4 to 247.4
+     - 225.3
+     - 247.2 to 292.8
+     - 267.9
    * -
      - FF
-     - 159.4 to 202.3
-     - 172.5
-     - 188.7 to 242.1
-     - 204.3
+     - 162.5 to 193.6
+     - 177.9
+     - 191.9 to 227.8
+     - 210.4
    * - 18 SRAMs on ``clk``
      - SS
-     - 164.4 to 208.8
-     - 194.4
-     - 191.5 to 244.6
-     - 227.2
+     - 179.2 to 221.2
+     - 201.1
+     - 209.2 to 257.8
+     - 235.4
    * -
      - TT
-     - 121.1 to 153.5
-     - 142.2
-     - 140.9 to 179.6
-     - 165.9
+     - 135.5 to 162.8
+     - 149.0
+     - 158.0 to 189.4
+     - 174.2
    * -
      - FF
-     - 96.7 to 122.5
-     - 113.0
-     - 112.1 to 142.7
-     - 131.2
+     - 109.9 to 129.5
+     - 119.5
+     - 128.1 to 150.4
+     - 139.3
    * - 102 ``hclk`` registers
      - SS
-     - 89.6 to 91.9
-     - 90.9
-     - 108.6 to 111.7
-     - 110.4
+     - 75.4 to 76.7
+     - 76.0
+     - 91.6 to 93.2
+     - 92.4
    * -
      - TT
-     - 62.9 to 64.7
-     - 63.9
-     - 75.3 to 77.7
-     - 76.7
+     - 52.6 to 53.8
+     - 53.2
+     - 63.3 to 64.8
+     - 64.1
    * -
      - FF
-     - 47.8 to 49.3
-     - 48.7
-     - 56.6 to 58.7
-     - 57.8
+     - 39.6 to 40.8
+     - 40.3
+     - 47.1 to 48.7
+     - 48.0
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 96.9 ps at SS, 66.8 ps at TT and 50.0 ps at FF, where at least
+mean is 88.1 ps at SS, 62.5 ps at TT and 48.4 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -314,7 +320,7 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(159.3 to 386.9 ps for ``clk`` at SS and zero slew in
+(175.0 to 371.9 ps for ``clk`` at SS and zero slew in
 ``mdd_func_slow.lib``).
 
 The window that the tree must meet around that target is set by the hold
@@ -326,7 +332,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 60
+.. list-table:: Clock window at FF in ps, run 68
    :header-rows: 1
 
    * - clock
@@ -335,21 +341,24 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 25.3 (``feed_b_*``)
-     - 30.2 (``cap_out``)
-     - 21.1 (``feed_a_*``, ``feed_b_*``)
-     - 27.0 (``cap_out``)
+     - 19.4 (``feed_b_*``)
+     - 28.8 (``rec_data``)
+     - 26.3 (``feed_a_*``, ``feed_b_*``)
+     - 14.4 (``rec_data``)
    * - ``hclk``
-     - 19.2 (``ahb_*`` inputs)
-     - 56.8 (``ahb_*`` outputs)
-     - 18.9 (``ahb_*`` inputs)
-     - 53.4 (``ahb_*`` outputs)
+     - 20.7 (``ahb_*`` inputs)
+     - 42.8 (``ahb_*`` outputs)
+     - 20.7 (``ahb_*`` inputs)
+     - 38.7 (``ahb_*`` outputs)
 
-A top timed with the models gets no clock credit, so the chip's tree must
-meet the narrower window of the model check, which is narrower in every
-column. The models themselves read the inputs a little lower still
-(20.9 ps on the feeds and 18.5 ps on the AHB inputs). Setup leaves more
-room at SS on either side (at least 179.9 ps on ``clk``).
+A top timed with the models gets no clock credit, so the model check is
+expected to give the narrower window. On this layout it does so on the
+outputs only, and the layout tool reads the hold of the ``clk`` inputs
+6.9 ps lower (Open points). The chip's tree must therefore meet the narrower figure of
+each column, 19.4 ps early and 14.4 ps late on ``clk``, and 20.7 ps early
+and 38.7 ps late on ``hclk``. The models read the AHB inputs a little lower
+still (20.5 ps) and the feeds the same (26.3 ps). Setup leaves more room
+at SS on either side (at least 173.6 ps on ``clk``).
 
 Port timing
 -----------
@@ -407,11 +416,10 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. The layout tool reads the worst port hold at FF as +17.8 ps on
-``scan_out[1]``, and +19.2 ps on ``ahb_haddr[4]`` for the functional
-ports.
+slack. The layout tool reads the worst port hold at FF as +19.4 ps on
+``feed_b_tdata[21]``, and +20.3 ps on ``scan_in[0]`` for the scan ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 60)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 68)
    :header-rows: 1
 
    * - ports
@@ -420,60 +428,60 @@ ports.
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +204.8
-     - +43.3
-     - +28.1
-     - ``feed_a_tdata[103]``
+     - +215.6
+     - +48.6
+     - +20.0
+     - ``feed_a_tdata[108]``
    * - ``feed_b_*``
-     - +268.7
-     - +36.8
-     - +25.3
-     - ``feed_b_tdata[97]``
+     - +246.9
+     - +46.7
+     - +19.4
+     - ``feed_b_tdata[21]``
    * - ``rec_ready``
-     - +179.9
-     - +63.3
-     - +56.2
+     - +173.6
+     - +68.8
+     - +45.3
      - ``rec_ready``
    * - ``cap_in``
      - +273.1
-     - +51.4
-     - +33.8
-     - ``cap_in[435]``
+     - +62.6
+     - +26.5
+     - ``cap_in[441]``
    * - ``ahb_*`` inputs
-     - +745.4
-     - +28.5
-     - +19.2
-     - ``ahb_haddr[4]``
+     - +858.0
+     - +26.6
+     - +20.7
+     - ``ahb_hwdata[27]``
    * - ``scan_in``
-     - +239.8
-     - +37.4
-     - +22.1
+     - +195.3
+     - +35.2
+     - +20.3
      - ``scan_in[0]``
    * - ``rst_n``, ``hresetn``
-     - +1,154.2 against 1,241
+     - +1,153.2 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +220.7
-     - +54.5
-     - +32.0
-     - ``rec_data[264]``
+     - +257.9
+     - +19.4
+     - +28.8
+     - ``rec_data[80]``
    * - ``cap_out``
-     - +232.1
-     - +47.9
-     - +30.2
-     - ``cap_out[527]``
+     - +237.9
+     - +26.6
+     - +34.5
+     - ``cap_out[549]``
    * - ``ahb_*`` outputs
-     - +950.4
-     - +83.5
-     - +56.8
-     - ``ahb_hrdata[28]``
+     - +1,006.0
+     - +62.5
+     - +42.8
+     - ``ahb_hrdata[19]``
    * - ``scan_out``
-     - +247.9
-     - +37.4
-     - +17.8
-     - ``scan_out[1]``
+     - +214.7
+     - +58.5
+     - +46.6
+     - ``scan_out[3]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,8 +492,10 @@ before routing mend only the paths that miss on estimated wires. The ECO
 stage aims 17 ps above the same reference on the extracted routed wires,
 at the slow and the fast corner in both modes, because sign-off can read
 a path lower than the layout tool (Specification, section Port budgets).
-Hold binds at FF, where ``scan_out[1]``, the AHB address bits and
-``scan_in[0]`` are the worst ports in the table above. This margin
+Hold binds at FF on the inputs, where ``feed_b_tdata[21]``,
+``feed_a_tdata[108]``, ``scan_in[0]`` and ``ahb_hwdata[27]`` are the worst
+ports in the table above. The record outputs read lower hold at TT than at
+FF (+19.4 ps on ``rec_data[80]``). This margin
 belongs to the block. The chip must still keep at least a zero minimum
 delay at every input, measured from the block's mean register arrival.
 
@@ -494,29 +504,30 @@ Timing models
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 0.7 ps in run 60,
+derates applied to the model, every group agreed within 1.5 ps in run 68,
 against a tolerance of 10 ps. Without them the outputs arrived about 5%
 early (up to 38.8 ps at SS on an earlier layout, run 29).
 
-The model is at most 0.7 ps pessimistic for setup (the feeds and
-``scan_out`` at SS) and at most 0.3 ps optimistic for hold (the AHB
-outputs at FF). The model sees a port's wire as a lumped load on the
-chip's driver, so its error grows with the wire from the pin to the first
+The model is at most 1.0 ps pessimistic for setup (the feeds at SS) and
+at most 0.2 ps optimistic (the AHB inputs at TT and FF). For hold it is at
+most 1.5 ps optimistic (the feeds at SS) and 0.3 ps elsewhere. The model
+sees a port's wire as a lumped load on the chip's driver, so its error
+grows with the wire from the pin to the first
 cell (run 29). The north band's port buffers are placed beside their
 pins, so the ``cap_in`` model agrees within 0.1 ps.
 
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads up to 4.3 ps
-less hold at FF on the ``clk`` ports and up to 25.8 ps less setup at SS on
-the outputs (21.7 ps on the ``clk`` outputs) than the table above. The
-clock window under Clocks is taken from these figures. On the inputs the
-table reads setup at SS up to 2.7 ps lower than the flat timing. Without
-the credit, ``scan_out`` keeps +14.7 ps of hold at FF. The resolved
-``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
-constraints within 0.8 ps on every group when the credit is left out
-(``make views-sdc-compare``, run 60).
+The flat timing of the model check leaves it out, and reads 14.4 ps less
+hold at FF on the ``clk`` outputs and up to 12.0 ps less setup at SS on
+the outputs than the table above. On the ``clk`` inputs it reads 6.9 ps
+more hold at FF, and the table reads setup at SS up to 2.7 ps lower than
+the flat timing. The clock window under Clocks is taken from both.
+Without the credit, ``rec_data[80]`` keeps +14.4 ps of hold at FF. The
+resolved ``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
+constraints within 0.9 ps on every group when the credit is left out
+(``make views-sdc-compare``, run 68).
 
 Resets
 ------
@@ -579,7 +590,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 60)
+.. list-table:: Chains (``make check-scan``, run 68)
    :header-rows: 1
 
    * - chains
@@ -587,16 +598,16 @@ a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
      - clock
      - load at 100 MHz
    * - 0
-     - 1,430 (102 on ``hclk``, then the lockup latch, then 1,328 on ``clk``)
+     - 1,434 (102 on ``hclk``, then the lockup latch, then 1,332 on ``clk``)
      - ``hclk``, then ``clk``
-     - 14.30 us
+     - 14.34 us
    * - 1 to 15
-     - 1,425 to 1,443
+     - 1,428 to 1,449
      - ``clk``
-     - 14.25 to 14.43 us
+     - 14.28 to 14.49 us
 
-A full load of all chains in parallel takes 1,443 shift cycles, the length
-of chains 6 and 8. ``SDFHx1`` has only a QN output, so the data inverts
+A full load of all chains in parallel takes 1,449 shift cycles, the length
+of chain 2. ``SDFHx1`` has only a QN output, so the data inverts
 from flop to flop along a chain. Chain 0 passes from ``hclk`` flops to
 ``clk`` flops through the lockup latch ``scan_lockup_0``
 (``DLLx3_ASAP7_75t_L`` on ``hclk``), which holds its bit for half a shift
@@ -605,19 +616,19 @@ cycle. No chain ends on the first stage of a synchronizer.
 The chains are ordered by clock leaf once the clock tree is built. A leaf
 is the net that drives a flop's clock pin, either below the tree's last
 buffer or at the output of a clock gate, and the 22,992 scan flops sit on
-2,357 leaves, 1,023 of them clock gate outputs. The leaves are taken along
+2,419 leaves, 1,009 of them clock gate outputs. The leaves are taken along
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 18 flops. In run 60, 20,635 of the
+is why the lengths differ by up to 21 flops. In run 68, 20,573 of the
 22,976 neighbour pairs share a leaf, where the order by location alone
-gave 4,277, so the shift path from one flop's QN to the next flop's SI
+gave 3,887, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
 no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run 60, in 2,902 shift cycles
-each.
+of the layout's final and ECO netlists in run 68, in 2,914 shift cycles
+each. The spare registers are on no chain.
 
 Supply
 ------
@@ -653,8 +664,12 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
+.. POWER-TODO: the sign-off record run 80 on the run 68 layout replaces run 61 here
+
 The power and IR drop below were measured by the sign-off record run 61
 on the layout of run 60.
+
+.. POWER-TODO: power, its shares and the IR drop from run 80
 
 .. list-table:: Power and IR drop (sign-off power and ir, run 61)
    :header-rows: 1
@@ -715,6 +730,70 @@ repeated. A repeated ``RQ_POP`` would remove a second request, so before
 it pops again the host checks ``RQ_SECID`` against the request that it
 was removing.
 
+Spares and metal revision
+-------------------------
+
+The base layers of the block carry 196 spare groups and the ties of a
+metal revision field, so that a change after the chip's base layers are
+fixed can be made in the metal and via layers alone. The contents of a
+group and the reasons for its size and pitch are given in Specification,
+section Spares and metal revision.
+
+Each group is 16 cells in two rows, 3.78 by 0.54 um, named
+``spare_<n>_*``. The groups stand in rows of 18 across the core, with 16
+more at the ends of the eight SRAM pair channels, below and above the SRAM
+row. Every standard cell of run 68 lies within 15.4 um (x plus y) of a
+spare of each function (``make layout-spares``).
+
+.. list-table:: Spare groups (``make layout-spares`` and ``7_eco.def``, run 68)
+   :header-rows: 1
+
+   * - place
+     - lower edge of each row, y in um
+     - groups
+   * - south band
+     - 8.10, 20.25, 32.40, 44.82, 56.97
+     - 90
+   * - street
+     - 68.85, 80.46, 92.34
+     - 54
+   * - SRAM channel ends, below the row
+     - 97.20
+     - 8
+   * - SRAM channel ends, above the row
+     - 145.26
+     - 8
+   * - north band
+     - 152.01, 167.67
+     - 36
+
+The spare cells are placed FIXED and dont_touch before global placement,
+and ``make layout-spares`` found all 3,144 of them (the groups and the
+revision's eight high ties) unchanged at each of the nine stages of run 68.
+Every input of a group, the registers' ``CLK``, ``D``, ``SE`` and ``SI``
+included, is tied to the group's own ``TIELOx1`` (net ``spare_<n>_tie0``),
+and every output is open. The spare registers are therefore unclocked and
+on no scan chain, and the timing models have no arc through a spare.
+
+``ID[7:0]`` is the metal revision, and it reads 0x00 in this release
+(Interface, section Registers). Each bit is driven by a ``TIELOx1``
+(``u_ctrl_regs.g_metal_revision[i].u_tie``) with a ``TIEHIx1``
+(``revision_tiehi_<i>``) abutting it on its right. The eight pairs stand
+in one row at the centre of the north band, x 120.80 to 125.66 um at
+y 159.84 um. A bit is set to 1 by moving its net from the low tie's ``L``
+pin to the high tie's ``H`` pin, so every metal change of the block also
+sets its revision in the metal.
+
+A metal-only change of the block leaves the LEF abstract as it is. The
+outline, the pins and the obstructions stay, because M1 to M7 are
+obstructed over the whole block. This holds as long as the change keeps its
+new metal on M1 to M7 and out of the cuts around the signal pins (Pins).
+The change gives a new ``mdd.gds``, routed DEF and netlists (``mdd.v``,
+``mdd_physical.v``, ``mdd_lvs.v``) on the same base layers, which the chip
+must take in full. The parasitics and the six timing models are written
+again from the changed layout, because the spares and their wires enter
+timed paths, and the chip must be timed again with them.
+
 Open points
 -----------
 
@@ -724,6 +803,12 @@ Open points
   1.1 block merged with a trial top over a band at the block's edge only
   (run 41), and not on this layout. A pin's own metal inside its cut is
   not obstructed.
+- ``make layout-port-timing`` reads the project's constraints before the
+  extracted wires, while the model check reads them after. The constraints
+  pick their reference registers from the clock arrivals, so the two
+  analyses can count from different registers. On run 68 this puts the
+  layout tool's hold at FF on every ``clk`` input 6.9 ps below the model
+  check's, although only the layout tool gives the clock credit.
 - The clock window above rests on the layout tool's timing and the flat
   timing of the model check. Sign-off can read a path lower than the
   layout tool, and its report lists only the worst paths of each clock

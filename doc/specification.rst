@@ -560,8 +560,9 @@ The scan swap adds 0.0729 um2 for each flop (``SDFHx1`` at 0.3645 um2
 against ``DFFHQNx1`` at 0.2916 um2). The estimated 1,000 um2 of scan swap
 in the outline therefore stands for about 13,700 flops, or about 860 flops
 per chain, which take 8.6 us per load at 100 MHz. The stitched netlist
-has 22,992 scan flops in chains of 1,425 to 1,443 flops (14.5 us a load at
-most), as the integration notes give them.
+has 22,992 scan flops in chains of 1,428 to 1,449 flops (14.5 us a load at
+most, run 68), as the integration notes give them. The 392 spare registers
+are on no chain.
 
 Spares and metal revision
 -------------------------
@@ -643,9 +644,10 @@ aims at 125 ps of slack in the functional mode. A ``NAND2xp5`` or
 on M2 to M4 driven by such a gate adds about 1 ps per um. A path that takes
 two spare gates keeps 55 ps for three wires, about 18 um each. Every
 standard cell must therefore lie within 18 um (x plus y) of a spare of each
-function. A square grid of 13.5 um puts every point within 13.5 um of a
-group's centre, which leaves room for the bands' edges and the macros,
-where the grid's lines are cut.
+function. The groups stand in 18 columns 13.5 um apart, and in lines
+spread evenly over each band's height, 12.2 um apart in the south band,
+11.7 um in the street and 15.5 um in the north band, so that every point
+lies within about 15 um of a group's centre.
 
 The groups are 16 cells in two rows, 3.78 by 0.54 um, placed on that grid
 over each band of standard cells: five lines in the south band, three in
@@ -653,7 +655,7 @@ the street and two in the north band, 18 columns each, 180 groups. One more
 group sits at each mouth of the eight SRAM pair channels, above and below
 the SRAM row, for changes at the SRAM pins, 16 groups. The 196 groups and
 the eight high ties are 3,144 cells of 348.99 um2, 2.2% of the standard
-cell area. They are inserted after the power grid and before global
+cell area without them (16,021.8 um2 in run 68). They are inserted after the power grid and before global
 placement, FIXED and dont_touch, so that placement, scan stitching, the
 clock tree, every repair, routing and fill work around them.
 ``make layout-spares`` counts them at each stage of the layout and gives
@@ -889,7 +891,7 @@ The estimate counted logic and left out the storage that the pipeline
 needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
 1,942 and the two capture stages 1,104. Every flop is a scan flop, which
 on ASAP7 has an inverted output only. The placed instances of the final
-layout by class (``make layout-size``, run 60):
+layout by class (``make layout-size``, run 68):
 
 .. list-table::
    :header-rows: 1
@@ -897,31 +899,33 @@ layout by class (``make layout-size``, run 60):
    * - class
      - instances
    * - logic
-     - 63,165
+     - 63,123
    * - flops and the lockup latch
      - 22,993
    * - inverters on flop outputs
-     - 3,867
+     - 4,451
    * - clock gates
-     - 1,187
+     - 1,190
    * - clock tree
-     - 1,698
+     - 1,955
    * - port buffers
-     - 1,874
+     - 1,898
    * - hold buffers
-     - 3,246
+     - 3,601
    * - other repair buffers
-     - 9,351
+     - 7,051
    * - placed instances
-     - 107,381
+     - 106,262
+   * - spare cells (not counted)
+     - 3,144
    * - SRAM macros
      - 18
    * - tap cells (not counted)
      - 3,003
    * - decap and fill cells (not counted)
-     - 123,625
+     - 121,708
 
-The 107,381 placed instances that sign-off reports count neither the tap
+The 106,262 placed instances count neither the spare cells and the tap
 cells nor the macros, decap and fill. The scan chains are ordered by clock
 leaf once the tree is built, so that a shift path between neighbours sees
 no skew, and the hold margin is taken on the routed wires only. The limits bound the synthesized
@@ -969,7 +973,7 @@ that area is 242.9 by 173.5 um, which is snapped to whole sites and rows as
 247.104 by 177.66 um, 43,900.5 um2. This outline is frozen. The estimate
 made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
 148 um, and the table keeps it beside the netlist and the routed layout
-(``flow/floorplan.py``, run 60).
+(``flow/floorplan.py`` and ``make layout-size``, run 68).
 
 .. list-table::
    :header-rows: 1
@@ -981,11 +985,11 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - standard cells
      - 49,000
      - 92,511
-     - 107,381 placed instances
+     - 106,262 placed instances and 3,144 spare cells
    * - standard cell area, um2
      - 8,700
      - 14,361 with the scan swap
-     - 16,006
+     - 16,371 with the spares (349)
    * - macros, um2
      - 6,703
      - 6,703
@@ -997,7 +1001,7 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - utilization
      - 50.0%
      - 50.1%
-     - 54.0%
+     - 54.8%
 
 Bands
 ~~~~~
@@ -1012,7 +1016,9 @@ estimate put the feed front ends and extractors at 29,000 cells of about
 5,150 um2, near 60% of the south band, and the street's 13,000 cells at
 about 43%. The density below is cell area over the band's area less that
 of its macros, at global placement and on the routed layout (``make
-layout-report`` and ``flow/floorplan.py report``, run 60).
+layout-report`` and ``flow/floorplan.py report``, run 68). The counts
+include the spare cells, 1,440 in the south band, 992 in the street and
+712 in the north band.
 
 .. list-table::
    :header-rows: 1
@@ -1027,36 +1033,36 @@ layout-report`` and ``flow/floorplan.py report``, run 60).
      - density routed
    * - south
      - 61.02
-     - 59,020
-     - 8,920
-     - 63.2%
-     - 61,129
-     - 9,379
-     - 66.5%
+     - 55,592
+     - 8,515
+     - 60.3%
+     - 60,191
+     - 9,200
+     - 65.2%
    * - street
      - 35.10
-     - 30,016
-     - 3,988
-     - 46.8%
-     - 30,199
-     - 4,147
-     - 48.7%
+     - 28,277
+     - 4,136
+     - 48.5%
+     - 31,864
+     - 4,587
+     - 53.8%
    * - SRAM row
      - 46.17
-     - 348
-     - 17
+     - 402
+     - 18
      - -
      - 0
      - 0
      - -
    * - north
      - 31.05
-     - 12,007
-     - 2,037
-     - 27.0%
-     - 16,053
-     - 2,480
-     - 32.9%
+     - 12,915
+     - 2,116
+     - 28.1%
+     - 17,351
+     - 2,584
+     - 34.3%
 
 The south band stays the densest, as estimated, and every band other than
 the SRAM row keeps under the 70% that the floorplan script allows. The row
