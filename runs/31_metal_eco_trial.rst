@@ -1,12 +1,12 @@
-Runs 70 to 79: metal-only ECO trial on release 1.3
-===================================================
+Runs 70 to 79 and 84 to 87: metal-only ECO trial on release 1.3
+================================================================
 
-Release 1.3 (commit 136931b) places 196 spare groups over the standard-cell
+Release 1.3 places 196 spare groups over the standard-cell
 area and builds ID[7:0] from eight low ties, each with a high tie beside
 it. ``make layout-metal-eco`` applies a change to the routed release
 without moving, adding or removing a cell, as the specification's section
 Metal-only ECO describes. Two changes were tried on a scratch build of
-release 1.3, each from the release's routed database, each with its RTL
+release 1.3's first layout with spares (commit 136931b, run 64), each from the release's routed database, each with its RTL
 patch synthesized into its own folder (``make metal-eco-trial``), and each
 signed off with ``signoff/mdd_metal_eco.toml`` against the release's routed
 DEF. Neither change is part of a release. Runs 70 to 73 came first, on a
@@ -192,3 +192,73 @@ a session of its own. The stage makes no timing repair of its own, with
 wires or otherwise: none was needed here. A register's clock leaf net is
 routed again whole, which moves the wire of the registers already on it
 (on the interrupt change the layout tool's worst hold stayed at 17.8 ps).
+
+On the release layout
+---------------------
+
+Runs 74 to 79 ran on the first layout with spares (run 64). The release's
+layout is that of run 68, whose repair buffers differ, and runs 84 to 87
+tried both changes on it again from committed files, in the release's own
+build folder.
+
+The revision change needed no edit (run 84, 1 min 34 s): one net routed
+again, no router violation, timing as the release's. The interrupt
+description named two nets of run 64's repair trees. ``net12360`` (the
+reset term, an even number of inverters after ``_1632_``) is
+``net57630`` on run 68, found as the net of the same gate pin
+(``u_ctrl_regs._2441_/C``). ``_3923_`` (write data bit 2) drives only an
+SRAM input on run 68, and its ``ctrl_regs`` loads hang on ``net51705``, a
+copy of the same polarity. With the first net renamed and ``_3923_`` kept,
+the stage took a NAND2 29 um from its pins, drawn south by the SRAM's pin,
+and failed on 7 pins over the slew limit (worst 629 ps at
+``spare_132_nand2_1/A``, limit 320 ps), so its slew check has been seen to
+fail. With both renamed (run 86, 1 min 25 s) it took the same kinds of spares as
+before, all from groups 151 to 153, at most 15.8 um from their pins, and
+routed 31 nets again with no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (runs 68, 69)
+     - revision 0x01 (runs 84, 85)
+     - command-done interrupt (runs 86, 87)
+   * - spares taken
+     -
+     - none (the bit's own high tie)
+     - 2 ``dff``, 4 ``inv``, 3 ``aoi22``, 2 ``nand2``, 2 ``nor2``, 2 ``oai22``
+   * - nets routed again, router violations
+     -
+     - 1, 0
+     - 31, 0
+   * - layout tool, through the routed nets, setup SS / hold FF, ps
+     -
+     - no timed path
+     - 262.7 / 41.8
+   * - sign-off setup SS / hold FF, ps
+     - 149.5 / 16.7
+     - 149.5 / 16.7
+     - 149.5 / 16.7
+   * - sign-off frozen: cells added, removed, moved, resized
+     -
+     - 1, 1, 0, 0
+     - 2, 0, 0, 0
+   * - routed DEF, SHA-256
+     - ``2250de73...``
+     - ``ab42b5ce...``
+     - ``abb2312d...``
+
+Run 85 (17 min 20 s at -j 3) and run 87 (15 min 3 s) passed frozen, equiv,
+routing, slack and electrical, each against the release's routed DEF and
+the netlist synthesized from its patched RTL::
+
+    PASS  frozen       8 of 8 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 581 s
+    PASS  electrical   13 of 13 items passed, 594 s
+    PASS  slack        36 of 36 items passed, 595 s
+    PASS  routing      6 of 6 items passed, 898 s
+    SIGNOFF PARTIAL mdd-eco-irq_done (not signed off): 5 passed
+
+The decks did not run on either change on the release layout. A
+description names the nets of one release's routed database, so it has to
+be read again against each rebuilt release, as this one was.
