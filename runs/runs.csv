@@ -77,3 +77,17 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 77,2026-12-25,synth 91843 cells,metal eco,167.7,,15.4,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 76's layout: all 5 pass in 12 min 33 s, 22,994 registers proved, nets_rerouted 30 (Runs 70 to 79)"
 78,2026-12-25,,,,,,,,,,,"make metal-eco-bad: a description with an unknown action and the revision change with the ECO layers cut to M1, V1 and M2 fail as they should (Runs 70 to 79)"
 79,2026-12-25,synth 91843 cells,metal eco,,,,,,,,,"signoff --only drc,lvs,antenna on run 76's layout, 15 min 25 s: lvs passes (metal and vias traced to the cells' pins), drc passes with the GDS equal to the database and the deck on 90 of the die's 450 windows drawn at random (whether one held the ECO's spares was not checked), antenna not applicable on the kit (Runs 70 to 79)"
+64,2026-12-25,synth 92364 cells,7_eco,155.5,0,16.0,,0,107896,16019,,"the first layout with spares and the revision ties (136931b), make build in 6 min 15 s: make layout-spares PASS (3,144 cells unchanged over 9 stages), 3,312 hold cells, 9,619 repair cells, check-scan, layout-check, trial-top and trial-top-drc pass (Runs 64 to 69)"
+65,2026-12-25,synth 92364 cells,7_eco,167.7,0,15.3,,,,,,"signoff --only structure,equiv,crossings,slack,electrical,placement on run 64's layout: all 6 pass with no entry for the spares; hold +15.3 ps at FF on a scan path into u_ctrl_regs.u_recovery_queue.entry_q[40] (Runs 64 to 69)"
+66,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"signoff --only power on run 64's layout: 97.38 mW, of which the 3,144 spare cells 0.28 uW (Runs 64 to 69)"
+67,2026-12-25,synth 92511 cells,7_eco,,,,,0,107381,16006,,"release 1.2 rebuilt: git checkout b1bbaba and make build in a clean clone, 6 min 12 s; 7_eco.def SHA-256 7296c9c9... equal to run 60 (Runs 64 to 69)"
+68,2026-12-25,synth 92364 cells,7_eco,136.6,0,17.8,,0,106262,16022,,"release 1.3's layout (4176c4b: spares, GPL_KEEP_OVERFLOW = 0, idle repair buffers out after the tree), make build in 6 min 16 s: 7_eco.def SHA-256 2250de73..., 3,601 hold cells, 7,051 repair cells (census), spares 3,144 cells of 349.0 um2 unchanged over 9 stages, SLVT 5.0% (Runs 64 to 69)"
+69,2026-12-25,synth 92364 cells,7_eco,149.5,0,16.7,,,,,,"signoff --only slack,electrical on run 68's layout: both pass, setup +149.5 ps at SS, hold +16.7 ps at FF (Runs 64 to 69)"
+81,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make checks on run 68's build: every project check passes and every bad input fails as it should, check-spares-bad and metal-eco-bad among them; checks PASS in 34 min 25 s on a machine loaded by runs 80 and 83 (Runs 64 to 69)"
+82,2026-12-25,synth 92364 cells,7_eco,166.9,0,17.7,,0,106316,16042,,"the release 1.3 flow with LAYOUT_SPARE_PITCH = 0 (no spare groups, the revision's ties kept) in a scratch folder, to measure what the spares cost: 3,257 hold cells, 7,158 repair cells (placed classes); make layout-timing setup +166.9 ps at SS, hold +17.7 ps at FF (Runs 64 to 69)"
+83,2026-12-25,synth 92364 cells,7_eco,175.0,0,15.9,,,,,,"signoff --only slack,power on run 82's layout: both pass, setup +175.0 ps at SS, hold +15.9 ps at FF, power 98.23 mW (Runs 64 to 69)"
+84,2026-12-25,synth 92364 cells,metal eco,136.6,,17.8,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.3's layout (run 68): 1 net routed again, 0 router violations, 1 min 34 s (Runs 70 to 79 and 84 to 87)"
+85,2026-12-25,synth 92364 cells,metal eco,149.5,,16.7,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 84's layout against run 68's routed DEF: all 5 pass in 17 min 20 s at -j 3, 1 cell added and 1 removed in the netlist, 0 moved or resized, 1 net rerouted (Runs 70 to 79 and 84 to 87)"
+86,2026-12-25,synth 92364 cells,metal eco,136.6,,17.8,,0,,,,"make metal-eco-trial ECO_CHANGE=irq_done on run 68's layout with two nets of the description renamed for its repair trees: 2 spare flops and 13 spare gates of groups 151 to 153, 31 nets routed again, 0 router violations, through them setup +262.7 ps at SS and hold +41.8 ps at FF; the first try, with one net not renamed, failed the stage's slew check (7 pins, worst 629 ps) (Runs 70 to 79 and 84 to 87)"
+87,2026-12-25,synth 92364 cells,metal eco,149.5,,16.7,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 86's layout: all 5 pass in 15 min 3 s, 2 cells added, 0 moved or resized, 31 nets rerouted (Runs 70 to 79 and 84 to 87)"
+88,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make trial-top-drc on run 68's GDS: the first pin shift passes, the second FAILs with 2 M4.S.5 markers where a top M4 stub beside cap_in[275] and a block wire on the adjacent track overlap by 12 nm; make trial-top-drc-bad passes (Runs 64 to 69)"
