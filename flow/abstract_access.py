@@ -170,6 +170,39 @@ def hidden_metal(cuts, shapes, pin_nets):
     return metal, counts
 
 
+# The kit's deck asks two wires on adjacent tracks of these layers to run side by side for 44 nm or not at all
+# (M4.S.5, M5.S.5), which neither the LEF nor the router knows.
+PARALLEL_RUN = {"M4": "0.044", "M5": "0.044"}
+
+
+def parallel_run_guards(metal, pins, layers, die):
+    """Obstructions on the tracks beside each piece of block metal that is obstructed again inside a cut, over its
+    first and last 44 nm, so that a top wire there either runs beside it that far or stops short of it. Pins stay
+    open: a top wire joins a pin beside such a piece over the pin's whole length."""
+    guards = defaultdict(set)
+    for layer, length in PARALLEL_RUN.items():
+        if layer not in layers or not metal.get(layer):
+            continue
+        length = to_units(length)
+        pitch = layers[layer]["width"] + layers[layer]["min_spacing"]
+        horizontal = layers[layer]["direction"] == "HORIZONTAL"
+        pin_rects = [rect for pin in pins for pin_layer, rect in pin["shapes"] if pin_layer == layer]
+        for x1, y1, x2, y2 in metal[layer]:
+            if horizontal:
+                ends = [(x1, y1, min(x2, x1 + length), y2), (max(x1, x2 - length), y1, x2, y2)]
+                beside = [(0, -pitch), (0, pitch)]
+            else:
+                ends = [(x1, y1, x2, min(y2, y1 + length)), (x1, max(y1, y2 - length), x2, y2)]
+                beside = [(-pitch, 0), (pitch, 0)]
+            for end in ends:
+                for dx, dy in beside:
+                    guard = (max(die[0], end[0] + dx), max(die[1], end[1] + dy),
+                             min(die[2], end[2] + dx), min(die[3], end[3] + dy))
+                    if guard[0] < guard[2] and guard[1] < guard[3]:
+                        guards[layer].update(subtract(guard, pin_rects))
+    return guards
+
+
 def rewrite(obstructions, order, pins, cuts, metal, routing, whole, die, layers):
     supply = defaultdict(list)
     for pin in pins:
@@ -224,6 +257,10 @@ def main():
         def_die, def_pins, pin_nets, shapes = edge_metal(args.routed, routing, whole, layers, vias, reach)
         check_match(args.routed, def_die, size, pins, def_pins)
         metal, counts = hidden_metal(cuts, shapes, pin_nets)
+        again = sum(len(rects) for rects in metal.values())
+        guards = parallel_run_guards(metal, pins, layers, die)
+        for layer, rects in guards.items():
+            metal[layer] |= rects
         written = rewrite(obstructions, order, pins, cuts, metal, routing, whole, die, layers)
     except InputError as error:
         print(f"abstract FAIL: {error}", file=sys.stderr)
@@ -250,9 +287,11 @@ def main():
     print(f"abstract: {counts['dropped']} cuts for a via left out, each holding another net's metal")
     for layer, rects in written:
         print(f"abstract: {layer}, {len(obstructions.get(layer, []))} obstructions written, {len(rects)} now")
+    print(f"abstract: {sum(len(rects) for rects in guards.values())} guards on the tracks beside that metal, "
+          f"for the parallel-run rule of {', '.join(sorted(guards))}")
     print(f"abstract: routed shapes inside the cuts: {counts['own']} of the pin's own net, left open, "
           f"{counts['other pin']} of another pin's net and {counts['internal']} of internal nets, "
-          f"obstructed again as {sum(len(rects) for rects in metal.values())} rectangles")
+          f"obstructed again as {again} rectangles")
     return 0
 
 

@@ -73,7 +73,7 @@ def read_tech(path):
             continue
         if line.startswith("LAYER ") and name is None:
             name = words[1]
-            layers[name] = {"type": None, "width": 0, "spacing": 0, "min_spacing": 0}
+            layers[name] = {"type": None, "width": 0, "spacing": 0, "min_spacing": 0, "direction": None}
             order.append(name)
             in_table = False
             continue
@@ -85,6 +85,8 @@ def read_tech(path):
         layer = layers[name]
         if words[0] == "TYPE":
             layer["type"] = words[1]
+        elif words[0] == "DIRECTION":
+            layer["direction"] = words[1]
         elif words[0] == "WIDTH" and len(words) == 3 and not in_table:
             layer["width"] = to_units(words[1])
         elif words[0] == "SPACING" and words[2:] == [";"]:
