@@ -45,10 +45,6 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/case_ports.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Timing-driven placement keeps none of its own buffers. It planned them while cells still moved, and its trees
-# took in inverters of the netlist, which no later repair can take out; the repair after placement buffers the
-# final places instead.
-export GPL_KEEP_OVERFLOW = 0
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 16
 export ASYNC_INPUT_PORTS = rst_n hresetn
@@ -66,8 +62,9 @@ export SRAM_CLOCK_LEAD = 0.045
 # also pads paths that meet narrowly. Just under zero it still pads some: after global routing in run 47, 12
 # endpoints missed and the repair inserted 1,434 cells, against 2,407 for 73 endpoints at zero in run 45.
 export HOLD_SLACK_MARGIN = -0.01
-# Sign-off must read 15 ps of hold at every corner, and it read 1 ps less than the layout tool on one path.
-export ECO_HOLD_MARGIN = 17
+# Sign-off must read 15 ps of hold at every corner. On the feed inputs it read 13.8 ps where the ECO stage aimed
+# at 17 (run 90). An aim of 20 took 4,230 hold cells (run 91), over the 4,000 allowed, and 19 keeps 2.2 ps more than 17.
+export ECO_HOLD_MARGIN = 19
 export ECO_MERGE_HOLD_RUNS = 1
 # every setup repair aims past the worst functional slack that the layout has reached at the slow corner
 export SETUP_SLACK_MARGIN = 125
