@@ -8,8 +8,8 @@ net eco_enable_next_n
 net eco_enable_d
 register enable dff D=eco_enable_d QN=eco_enable_qn clock=clk
 gate enable_true inv A=eco_enable_qn Y=eco_enable
-gate enable_next_n aoi22 A1=net51705 A2=u_ctrl_regs._1272_ B1=eco_enable B2=u_ctrl_regs._1271_ Y=eco_enable_next_n
-gate enable_d nor2 A=net57630 B=eco_enable_next_n Y=eco_enable_d
+gate enable_next_n aoi22 A1=_3923_ A2=u_ctrl_regs._1272_ B1=eco_enable B2=u_ctrl_regs._1271_ Y=eco_enable_next_n
+gate enable_d nor2 A=net12360 B=eco_enable_next_n Y=eco_enable_d
 
 # IRQ_STATUS[2]: next = ~reset & (set | (q & ~clear)), set = cmd_valid & cmd_done, clear = write of 1 to bit 2
 net eco_done_qn
@@ -19,9 +19,9 @@ net eco_keep_n
 net eco_done_d
 register done dff D=eco_done_d QN=eco_done_qn clock=clk
 gate done_true inv A=eco_done_qn Y=eco_done
-gate clear_n nand2 A=u_ctrl_regs._1024_ B=net51705 Y=eco_clear_n
+gate clear_n nand2 A=u_ctrl_regs._1024_ B=_3923_ Y=eco_clear_n
 gate keep_n oai22 A1=eco_clear_n A2=u_ctrl_regs._0923_ B1=eco_done B2=tie0 Y=eco_keep_n
-gate done_d aoi22 A1=u_ctrl_regs._1140_ A2=eco_keep_n B1=net57630 B2=tie1 Y=eco_done_d
+gate done_d aoi22 A1=u_ctrl_regs._1140_ A2=eco_keep_n B1=net12360 B2=tie1 Y=eco_done_d
 
 # irq_level: the old terms or IRQ_ENABLE[2] & IRQ_STATUS[2], ahead of the reset gate
 net eco_level_n
