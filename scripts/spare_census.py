@@ -32,7 +32,7 @@ def read_def(path):
     if not os.path.isfile(path):
         stop(f"no DEF {path}")
     components, nets, units = {}, {}, None
-    section, statement = None, ""
+    section, statement, wiring = None, "", False
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
@@ -49,9 +49,14 @@ def read_def(path):
                 continue
             if section is None or not stripped:
                 continue
-            statement += " " + stripped
+            # a net's wiring is not read, only its pins ahead of it
+            if section == "nets" and stripped.startswith("+"):
+                wiring = True
+            if not wiring:
+                statement += " " + stripped
             if not stripped.endswith(";"):
                 continue
+            wiring = False
             statement = statement.strip()
             if section == "components":
                 match = COMPONENT.match(statement)
@@ -126,12 +131,16 @@ def main():
 
         # every spare input on its group's low tie, and nothing else on that tie
         rewired = 0
+        spare_pins = defaultdict(list)
+        for (inst, pin), net in net_of.items():
+            if inst in spares:
+                spare_pins[inst].append((pin, net))
         for name in spares:
             match = SPARE.match(name)
             if not match:
                 continue
             tie = f"spare_{match.group(1)}_tie0"
-            for (inst, pin), net in ((k, v) for k, v in net_of.items() if k[0] == name):
+            for pin, net in spare_pins[name]:
                 if pin in ("QN", "Y", "H", "L", "CON", "SN"):
                     continue
                 if net != tie:
