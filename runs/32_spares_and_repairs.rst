@@ -1,5 +1,5 @@
-Runs 64 to 69: spares, the metal revision and the repair buffers
-================================================================
+Runs 64 to 69 and 80 to 93: spares, the metal revision and the repair buffers
+=============================================================================
 
 Release 1.2 had no spare cells, and synthesis folded the constant of
 ``ID`` into the read logic, so that no change to the metal layers alone
@@ -126,7 +126,7 @@ command's slack and electrical checks on it, both passing.
      - +16.0 / +15.3 ps
      - +17.8 / +16.7 ps
 
-The repair buffers stay 51 over the aim of 7,000. By the census, 3,175 of
+On run 68 the repair buffers stayed 51 over the aim of 7,000. By the census, 3,175 of
 them hold a slew or capacitance limit and 1,272 the setup aim; of the 2,577
 needed for neither, 1,637 come from the setup repair behind the clock tree
 and 664 from its slew repair after the clean-out, which buffers for a margin
@@ -134,6 +134,79 @@ for routing. A second clean-out after global routing might take some of them
 and was not tried. The census reads estimated wires, takes each stage's trees
 out at once and keys a tree by its first cell's reason, so its columns are
 estimates.
+
+Clock power and the final layout
+--------------------------------
+
+The record run on run 68's layout (run 80, ``--record`` with the layout,
+power and timing checks, 48 min 38 s) passed all 11 checks, but read 10.88
+mW of clock power, over the 10.1 mW that release 1.3 allows (9.98 mW in
+release 1.2, 9.97 mW on run 64). The same flow without spares (run 82,
+``LAYOUT_SPARE_PITCH = 0``, sign-off run 83) read 10.40 mW, so the rise came
+with the placement that keeps none of the placer's buffers: its clock tree
+had 1,955 cells against 1,771 on run 64 (``make layout-size``), and 286 of
+its clock gates were ``ICGx8DC`` against 251. ``GPL_KEEP_OVERFLOW = 0`` therefore went out again,
+and the clean-out after the clock tree stayed.
+
+On that layout (run 89) sign-off read 9.97 mW of clock power but +13.8 ps
+of hold at FF, from ``feed_a_tdata[26]`` into its port register, where the
+ECO stage had aimed at 17 ps and the layout tool read 16.0 ps (run 90). An
+aim of 20 ps took 4,230 hold cells, over the 4,000 allowed (run 91). The
+release keeps an aim of 19 ps (run 92, sign-off run 93).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 68
+     - run 89
+     - run 91
+     - run 92 (release 1.3)
+   * - ``GPL_KEEP_OVERFLOW``, ECO hold aim
+     - 0, 17 ps
+     - flow default, 17 ps
+     - flow default, 20 ps
+     - flow default, 19 ps
+   * - repair buffers (placed classes)
+     - 7,051
+     - 8,246
+     - 8,246
+     - 8,246
+   * - hold buffers
+     - 3,601
+     - 3,233
+     - 4,230
+     - 3,662
+   * - clock tree cells
+     - 1,955
+     - 1,783
+     - 1,783
+     - 1,783
+   * - cell area without spares, um2
+     - 16,021.8
+     - 16,011.5
+     - 16,074.3
+     - 16,039.4
+   * - setup at SS, layout tool / sign-off, ps
+     - +136.6 / +149.5
+     - +175.3 / +174.6
+     - +166.3 / not run
+     - +177.9 / +186.8
+   * - hold at FF, layout tool / sign-off, ps
+     - +17.8 / +16.7
+     - +16.0 / +13.8
+     - +19.0 / not run
+     - +17.9 / +17.3
+   * - power, clock power, mW
+     - 98.01, 10.88 (run 80)
+     - 97.65, 9.97 (run 90)
+     - not run
+     - 97.67, 9.97 (run 93)
+
+The repair buffers of the release therefore stay at 8,246, over the aim of
+7,000, and the placement's kept buffers are most of the difference: the
+census of run 68 shows what keeping them out gains, and the clock power
+that it cost.
 
 Release 1.2 builds still: run 67 checked out b1bbaba in a clean clone and
 ran ``make build`` in 6 min 12 s, and its ``7_eco.def`` is that of run 60
