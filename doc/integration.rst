@@ -489,7 +489,7 @@ Hold margin at the ports
 Sign-off must read every path 15 ps above the zero minimum delay and the
 8 ps uncertainty, at every corner and in both modes. The hold repairs
 before routing mend only the paths that miss on estimated wires. The ECO
-stage aims 17 ps above the same reference on the extracted routed wires,
+stage aims 19 ps above the same reference on the extracted routed wires,
 at the slow and the fast corner in both modes, because sign-off can read
 a path lower than the layout tool (Specification, section Port budgets).
 Hold binds at FF on the inputs, where ``feed_b_tdata[21]``,

@@ -1096,11 +1096,13 @@ the wire to the pin. Hold is checked with a zero external delay and 8 ps
 of uncertainty. Every path must keep 15 ps above that at sign-off, at
 every corner and in both modes, which leaves the chip a margin at the
 block's inputs and covers paths inside the block against the difference
-between the block's timing and the chip's. The layout's hold repair aims 17
+between the block's timing and the chip's. The layout's hold repair aims 19
 ps above it on the extracted routed wires, at the slow and the fast corner
 in both modes, because the layout tool's view of a path can read more than
 sign-off's: on the layout of run 58 sign-off read 14.8 ps at FF on a
-register path where the layout tool read at least 15.8 ps (run 59). The
+register path where the layout tool read at least 15.8 ps (run 59), and on
+that of run 89 it read 13.8 ps on the feed inputs where the repair had
+aimed at 17 ps (run 90). The
 repairs before routing mend only the paths that miss, because their wires
 are estimates and routing slows most short paths anyway. Every class of
 endpoint keeps the same margin (ports, SRAM pins, scan shift and register
@@ -1307,7 +1309,7 @@ a router violation or an antenna violation is left. The layout is then
 extracted and timed at the slow and the fast corner in the functional
 and the shift mode. Each path through a net routed again must keep its
 setup slack at or above zero and its hold slack at or above the layout's
-aim of 17 ps (section Port budgets), and no pin may exceed the slew or
+aim of 19 ps (section Port budgets), and no pin may exceed the slew or
 capacitance limit. Most spares are of the weakest drive sizes (xp5 and
 xp67), so a long new wire shows first as slew. The stage makes no timing
 repair of its own. A path or pin that misses fails it, and the

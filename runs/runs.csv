@@ -91,3 +91,9 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 86,2026-12-25,synth 92364 cells,metal eco,136.6,,17.8,,0,,,,"make metal-eco-trial ECO_CHANGE=irq_done on run 68's layout with two nets of the description renamed for its repair trees: 2 spare flops and 13 spare gates of groups 151 to 153, 31 nets routed again, 0 router violations, through them setup +262.7 ps at SS and hold +41.8 ps at FF; the first try, with one net not renamed, failed the stage's slew check (7 pins, worst 629 ps) (Runs 70 to 79 and 84 to 87)"
 87,2026-12-25,synth 92364 cells,metal eco,149.5,,16.7,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 86's layout: all 5 pass in 15 min 3 s, 2 cells added, 0 moved or resized, 31 nets rerouted (Runs 70 to 79 and 84 to 87)"
 88,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make trial-top-drc on run 68's GDS: the first pin shift passes, the second FAILs with 2 M4.S.5 markers where a top M4 stub beside cap_in[275] and a block wire on the adjacent track overlap by 12 nm; make trial-top-drc-bad passes (Runs 64 to 69)"
+80,2026-12-25,synth 92364 cells,7_eco,149.5,0,16.7,,0,106262,16022,,"signoff --record --only size,placement,routing,slack,power,ir,exceptions,constrained,electrical,clocks,sdc on run 68's layout, 48 min 38 s: all 11 pass, power 98.01 mW but clock power 10.88 mW, over the 10.1 mW of release 1.3; its record was not committed (Runs 64 to 69 and 80 to 93)"
+89,2026-12-25,synth 92364 cells,7_eco,175.3,0,16.0,,0,106454,16012,,"the release 1.3 flow with placement's own buffers kept again, make build in 5 min 19 s: 3,233 hold cells, 8,246 repair cells, clock tree 1,783 cells; both trial changes of the ECO stage ran with their first descriptions; trial-top and trial-top-drc pass at both shifts (Runs 64 to 69 and 80 to 93)"
+90,2026-12-25,synth 92364 cells,7_eco,174.6,0,13.8,,,,,,"signoff --only power,slack,electrical on run 89's layout: all pass, power 97.65 mW, clock power 9.97 mW, but hold +13.8 ps at FF from feed_a_tdata[26] into its port register, where the ECO aimed at 17 ps (Runs 64 to 69 and 80 to 93)"
+91,2026-12-25,synth 92364 cells,7_eco,166.3,0,19.0,,0,107451,16074,,"run 89's flow with ECO_HOLD_MARGIN = 20, make build in 5 min 10 s: 4,230 hold cells, over the 4,000 of release 1.3 (Runs 64 to 69 and 80 to 93)"
+92,2026-12-25,synth 92364 cells,7_eco,177.9,0,17.9,,0,106883,16039,,"release 1.3's layout (db0eeae) with ECO_HOLD_MARGIN = 19, make build in 5 min 15 s: 7_eco.def SHA-256 301ff0f9..., 3,662 hold cells, 8,246 repair cells (census: 3,442 for a limit, 1,571 for setup, 3,223 for neither), 3,144 spares unchanged over 9 stages, farthest standard cell 14.6 to 15.9 um from a spare of each function, SLVT 5.0% (Runs 64 to 69 and 80 to 93)"
+93,2026-12-25,synth 92364 cells,7_eco,186.8,0,17.3,,,,,,"signoff --only power,slack,electrical on run 92's layout: all pass, setup +186.8 ps at SS, hold +42.3 / +27.0 / +17.3 ps at SS / TT / FF, output hold +49.2 ps at FF, power 97.67 mW, clock power 9.97 mW (Runs 64 to 69 and 80 to 93)"
