@@ -9,13 +9,13 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of run 68
+The figures below come from the current layout, that of run 92
 (release 1.3), which adds the spare groups and the metal revision ties and
 keeps fewer repair buffers than release 1.2. Each table names the make
-target that printed it. Run 68 gave the views, cell counts, clock arrival,
+target that printed it. Run 92 gave the views, cell counts, clock arrival,
 port slack, model comparison, trial top, pin map, scan and spare figures.
 
-.. POWER-TODO: power and IR drop of the run 68 layout from the sign-off record run 80
+.. POWER-TODO: power and IR drop of the run 92 layout from the sign-off record run 94
 
 Power and IR drop are still those that the sign-off record run 61
 measured on the release 1.2 layout of run 60.
@@ -70,10 +70,10 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. In run 68 ``mdd.v`` held
-109,424 instances (109,406 cells, the 3,144 spare cells among them, and the
-18 SRAMs), and ``mdd_physical.v`` and ``mdd_lvs.v`` held 234,135, of which
-124,711 are taps, decap and fill.
+instances with the components of the final DEF. In run 92 ``mdd.v`` held
+110,045 instances (110,027 cells, the 3,144 spare cells among them, and the
+18 SRAMs), and ``mdd_physical.v`` and ``mdd_lvs.v`` held 233,861, of which
+123,816 are taps, decap and fill.
 ``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
@@ -100,7 +100,7 @@ three SPEF files are the same.
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 68)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 92)
    :header-rows: 1
 
    * - Vt
@@ -109,35 +109,35 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 8,217
-     - 7.5%
-     - 1,326.6
-     - 8.1%
+     - 9,421
+     - 8.6%
+     - 1,478.4
+     - 9.0%
    * - RVT
-     - 95,728
-     - 87.5%
-     - 14,584.8
-     - 89.1%
+     - 95,132
+     - 86.5%
+     - 14,445.0
+     - 88.1%
    * - SLVT
-     - 5,461
+     - 5,474
      - 5.0%
-     - 459.3
+     - 465.1
      - 2.8%
    * - all
-     - 109,406
+     - 110,027
      - 100%
-     - 16,370.7
+     - 16,388.4
      - 100%
 
 The specification's limit on SLVT is 25% of the instances. The counts
 include the 3,144 spare cells (349.0 um2), which are all RVT. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 124,711 taps, decap
-and fill cells (13,591.5 um2, of which 3,003 are taps).
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 123,816 taps, decap
+and fill cells (13,573.8 um2, of which 3,003 are taps).
 
-Of the standard cells, 3,601 are hold buffers (``HB1xp67`` to ``HB4xp67``)
-and 7,051 are setup, slew and capacitance repair buffers (``make
+Of the standard cells, 3,662 are hold buffers (``HB1xp67`` to ``HB4xp67``)
+and 8,246 are setup, slew and capacitance repair buffers (``make
 layout-size``). ``make check-cells-all`` found no instance off the cell
-list in any netlist or DEF of the current layout (run 68).
+list in any netlist or DEF of the current layout (run 92).
 
 Pins
 ----
@@ -147,7 +147,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 68)
+.. list-table:: Pin groups (``make pinmap``, run 92)
    :header-rows: 1
 
    * - ports
@@ -222,7 +222,7 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 68,
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 92,
 on the abstract of the current layout, both routes reached all 1,911
 signal pins and ended with no violation in the router's report, no open
 net and no top metal on or too near the block's routed metal of another
@@ -246,7 +246,7 @@ figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires. The 392 spare registers
 have no clock and are left out.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 68)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 92)
    :header-rows: 1
 
    * - clock pins
@@ -257,62 +257,62 @@ have no clock and are left out.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 285.1 to 344.1
-     - 309.3
-     - 340.1 to 408.4
-     - 369.9
+     - 287.0 to 331.2
+     - 305.3
+     - 341.8 to 389.4
+     - 365.6
    * -
      - TT
-     - 208.4 to 247.4
-     - 225.3
-     - 247.2 to 292.8
-     - 267.9
+     - 206.7 to 238.6
+     - 219.9
+     - 245.5 to 280.7
+     - 261.7
    * -
      - FF
-     - 162.5 to 193.6
-     - 177.9
-     - 191.9 to 227.8
-     - 210.4
+     - 159.9 to 187.1
+     - 172.0
+     - 189.0 to 219.7
+     - 203.6
    * - 18 SRAMs on ``clk``
      - SS
-     - 179.2 to 221.2
-     - 201.1
-     - 209.2 to 257.8
-     - 235.4
+     - 170.6 to 218.9
+     - 198.7
+     - 197.5 to 252.5
+     - 230.6
    * -
      - TT
-     - 135.5 to 162.8
-     - 149.0
-     - 158.0 to 189.4
-     - 174.2
+     - 124.5 to 162.2
+     - 146.2
+     - 144.1 to 187.2
+     - 169.6
    * -
      - FF
-     - 109.9 to 129.5
-     - 119.5
-     - 128.1 to 150.4
-     - 139.3
+     - 98.3 to 129.5
+     - 116.4
+     - 113.5 to 149.3
+     - 134.6
    * - 102 ``hclk`` registers
      - SS
-     - 75.4 to 76.7
-     - 76.0
-     - 91.6 to 93.2
-     - 92.4
+     - 87.9 to 89.7
+     - 89.0
+     - 106.8 to 109.3
+     - 108.4
    * -
      - TT
-     - 52.6 to 53.8
-     - 53.2
-     - 63.3 to 64.8
-     - 64.1
+     - 61.8 to 63.1
+     - 62.6
+     - 74.1 to 76.0
+     - 75.3
    * -
      - FF
-     - 39.6 to 40.8
-     - 40.3
-     - 47.1 to 48.7
-     - 48.0
+     - 47.0 to 48.1
+     - 47.6
+     - 55.8 to 57.4
+     - 56.7
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 88.1 ps at SS, 62.5 ps at TT and 48.4 ps at FF, where at least
+mean is 86.4 ps at SS, 57.7 ps at TT and 42.6 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -320,7 +320,7 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(175.0 to 371.9 ps for ``clk`` at SS and zero slew in
+(165.1 to 353.0 ps for ``clk`` at SS and zero slew in
 ``mdd_func_slow.lib``).
 
 The window that the tree must meet around that target is set by the hold
@@ -332,7 +332,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 68
+.. list-table:: Clock window at FF in ps, run 92
    :header-rows: 1
 
    * - clock
@@ -341,24 +341,25 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 19.4 (``feed_b_*``)
-     - 28.8 (``rec_data``)
-     - 26.3 (``feed_a_*``, ``feed_b_*``)
-     - 14.4 (``rec_data``)
+     - 18.1 (``feed_b_*``)
+     - 36.0 (``cap_out``)
+     - 19.3 (``feed_a_*``, ``feed_b_*``)
+     - 26.2 (``cap_out``)
    * - ``hclk``
-     - 20.7 (``ahb_*`` inputs)
-     - 42.8 (``ahb_*`` outputs)
-     - 20.7 (``ahb_*`` inputs)
-     - 38.7 (``ahb_*`` outputs)
+     - 21.2 (``ahb_*`` inputs)
+     - 56.8 (``ahb_*`` outputs)
+     - 20.9 (``ahb_*`` inputs)
+     - 52.8 (``ahb_*`` outputs)
 
 A top timed with the models gets no clock credit, so the model check is
-expected to give the narrower window. On this layout it does so on the
-outputs only, and the layout tool reads the hold of the ``clk`` inputs
-6.9 ps lower (Open points). The chip's tree must therefore meet the narrower figure of
-each column, 19.4 ps early and 14.4 ps late on ``clk``, and 20.7 ps early
-and 38.7 ps late on ``hclk``. The models read the AHB inputs a little lower
-still (20.5 ps) and the feeds the same (26.3 ps). Setup leaves more room
-at SS on either side (at least 173.6 ps on ``clk``).
+expected to give the narrower window. On this layout it does so in every
+column but the early one of ``clk``, where the layout tool reads the hold
+of the ``clk`` inputs 1.2 ps lower (Open points). The chip's tree must
+therefore meet the narrower figure of each column, 18.1 ps early and
+26.2 ps late on ``clk``, and 20.9 ps early and 52.8 ps late on ``hclk``.
+The models read the AHB inputs a little lower still (20.6 ps) and the
+feeds the same (19.3 ps). Setup leaves more room at SS on either side (at
+least 185.1 ps on ``clk``).
 
 Port timing
 -----------
@@ -416,10 +417,10 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. The layout tool reads the worst port hold at FF as +19.4 ps on
-``feed_b_tdata[21]``, and +20.3 ps on ``scan_in[0]`` for the scan ports.
+slack. The layout tool reads the worst port hold at FF as +18.1 ps on
+``feed_b_tdata[89]``, and +17.9 ps on ``scan_in[10]`` for the scan ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 68)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 92)
    :header-rows: 1
 
    * - ports
@@ -428,60 +429,60 @@ slack. The layout tool reads the worst port hold at FF as +19.4 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +215.6
-     - +48.6
-     - +20.0
-     - ``feed_a_tdata[108]``
+     - +289.8
+     - +31.8
+     - +19.0
+     - ``feed_a_tdata[84]``
    * - ``feed_b_*``
-     - +246.9
-     - +46.7
-     - +19.4
-     - ``feed_b_tdata[21]``
+     - +257.6
+     - +27.6
+     - +18.1
+     - ``feed_b_tdata[89]``
    * - ``rec_ready``
-     - +173.6
-     - +68.8
-     - +45.3
+     - +185.7
+     - +68.9
+     - +58.5
      - ``rec_ready``
    * - ``cap_in``
-     - +273.1
-     - +62.6
-     - +26.5
-     - ``cap_in[441]``
+     - +290.2
+     - +38.8
+     - +25.0
+     - ``cap_in[320]``
    * - ``ahb_*`` inputs
-     - +858.0
-     - +26.6
-     - +20.7
-     - ``ahb_hwdata[27]``
+     - +698.6
+     - +30.8
+     - +21.2
+     - ``ahb_hwdata[22]``
    * - ``scan_in``
-     - +195.3
-     - +35.2
-     - +20.3
-     - ``scan_in[0]``
+     - +294.4
+     - +26.7
+     - +17.9
+     - ``scan_in[10]``
    * - ``rst_n``, ``hresetn``
-     - +1,153.2 against 1,241
+     - +1,149.4 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +257.9
-     - +19.4
-     - +28.8
-     - ``rec_data[80]``
+     - +225.8
+     - +60.5
+     - +39.1
+     - ``rec_data[134]``
    * - ``cap_out``
-     - +237.9
-     - +26.6
-     - +34.5
-     - ``cap_out[549]``
+     - +233.8
+     - +51.5
+     - +36.0
+     - ``cap_out[251]``
    * - ``ahb_*`` outputs
-     - +1,006.0
-     - +62.5
-     - +42.8
-     - ``ahb_hrdata[19]``
+     - +960.7
+     - +83.7
+     - +56.8
+     - ``ahb_hrdata[31]``
    * - ``scan_out``
-     - +214.7
-     - +58.5
-     - +46.6
-     - ``scan_out[3]``
+     - +252.1
+     - +57.1
+     - +36.0
+     - ``scan_out[2]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,42 +493,42 @@ before routing mend only the paths that miss on estimated wires. The ECO
 stage aims 19 ps above the same reference on the extracted routed wires,
 at the slow and the fast corner in both modes, because sign-off can read
 a path lower than the layout tool (Specification, section Port budgets).
-Hold binds at FF on the inputs, where ``feed_b_tdata[21]``,
-``feed_a_tdata[108]``, ``scan_in[0]`` and ``ahb_hwdata[27]`` are the worst
-ports in the table above. The record outputs read lower hold at TT than at
-FF (+19.4 ps on ``rec_data[80]``). This margin
-belongs to the block. The chip must still keep at least a zero minimum
-delay at every input, measured from the block's mean register arrival.
+Hold binds at FF on the inputs, where ``feed_b_tdata[89]``,
+``feed_a_tdata[84]``, ``scan_in[10]`` and ``ahb_hwdata[22]`` are the worst
+ports in the table above. This margin belongs to the block. The chip must
+still keep at least a zero minimum delay at every input, measured from the
+block's mean register arrival.
 
 Timing models
 ~~~~~~~~~~~~~
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 1.5 ps in run 68,
+derates applied to the model, every group agreed within 2.5 ps in run 92,
 against a tolerance of 10 ps. Without them the outputs arrived about 5%
 early (up to 38.8 ps at SS on an earlier layout, run 29).
 
-The model is at most 1.0 ps pessimistic for setup (the feeds at SS) and
-at most 0.2 ps optimistic (the AHB inputs at TT and FF). For hold it is at
-most 1.5 ps optimistic (the feeds at SS) and 0.3 ps elsewhere. The model
+The model is at most 2.5 ps pessimistic for setup (the feeds at SS) and
+at most 0.2 ps optimistic (the record outputs at SS). For hold it is at
+most 0.9 ps optimistic on ``scan_in`` and 0.8 ps on the feeds, and 0.2 ps
+elsewhere. The model
 sees a port's wire as a lumped load on the chip's driver, so its error
 grows with the wire from the pin to the first
 cell (run 29). The north band's port buffers are placed beside their
-pins, so the ``cap_in`` model agrees within 0.1 ps.
+pins, so the ``cap_in`` model agrees within 0.2 ps.
 
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads 14.4 ps less
-hold at FF on the ``clk`` outputs and up to 12.0 ps less setup at SS on
-the outputs than the table above. On the ``clk`` inputs it reads 6.9 ps
-more hold at FF, and the table reads setup at SS up to 2.7 ps lower than
-the flat timing. The clock window under Clocks is taken from both.
-Without the credit, ``rec_data[80]`` keeps +14.4 ps of hold at FF. The
-resolved ``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
-constraints within 0.9 ps on every group when the credit is left out
-(``make views-sdc-compare``, run 68).
+The flat timing of the model check leaves it out, and reads up to 9.9 ps
+less hold at FF on the ``clk`` outputs and up to 21.0 ps less setup at SS
+on the outputs than the table above. On the ``clk`` inputs it reads 1.2 ps
+more hold at FF and up to 0.6 ps less setup at SS. The clock window under
+Clocks is taken from both. Without the credit, ``scan_out[2]`` keeps
++19.7 ps of hold at FF, the least of the outputs. The resolved
+``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
+constraints within 0.7 ps on every group when the credit is left out
+(``make views-sdc-compare``, run 92).
 
 Resets
 ------
@@ -590,7 +591,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 68)
+.. list-table:: Chains (``make check-scan``, run 92)
    :header-rows: 1
 
    * - chains
@@ -598,16 +599,16 @@ a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
      - clock
      - load at 100 MHz
    * - 0
-     - 1,434 (102 on ``hclk``, then the lockup latch, then 1,332 on ``clk``)
+     - 1,442 (102 on ``hclk``, then the lockup latch, then 1,340 on ``clk``)
      - ``hclk``, then ``clk``
-     - 14.34 us
+     - 14.42 us
    * - 1 to 15
-     - 1,428 to 1,449
+     - 1,431 to 1,443
      - ``clk``
-     - 14.28 to 14.49 us
+     - 14.31 to 14.43 us
 
-A full load of all chains in parallel takes 1,449 shift cycles, the length
-of chain 2. ``SDFHx1`` has only a QN output, so the data inverts
+A full load of all chains in parallel takes 1,443 shift cycles, the length
+of chain 6. ``SDFHx1`` has only a QN output, so the data inverts
 from flop to flop along a chain. Chain 0 passes from ``hclk`` flops to
 ``clk`` flops through the lockup latch ``scan_lockup_0``
 (``DLLx3_ASAP7_75t_L`` on ``hclk``), which holds its bit for half a shift
@@ -616,18 +617,18 @@ cycle. No chain ends on the first stage of a synchronizer.
 The chains are ordered by clock leaf once the clock tree is built. A leaf
 is the net that drives a flop's clock pin, either below the tree's last
 buffer or at the output of a clock gate, and the 22,992 scan flops sit on
-2,419 leaves, 1,009 of them clock gate outputs. The leaves are taken along
+2,395 leaves, 1,014 of them clock gate outputs. The leaves are taken along
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 21 flops. In run 68, 20,573 of the
+is why the lengths differ by up to 12 flops. In run 92, 20,597 of the
 22,976 neighbour pairs share a leaf, where the order by location alone
-gave 3,887, so the shift path from one flop's QN to the next flop's SI
+gave 4,086, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
 no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run 68, in 2,914 shift cycles
+of the layout's final and ECO netlists in run 92, in 2,902 shift cycles
 each. The spare registers are on no chain.
 
 Supply
@@ -664,12 +665,12 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
-.. POWER-TODO: the sign-off record run 80 on the run 68 layout replaces run 61 here
+.. POWER-TODO: the sign-off record run 94 on the run 92 layout replaces run 61 here
 
 The power and IR drop below were measured by the sign-off record run 61
 on the layout of run 60.
 
-.. POWER-TODO: power, its shares and the IR drop from run 80
+.. POWER-TODO: power, its shares and the IR drop from run 94
 
 .. list-table:: Power and IR drop (sign-off power and ir, run 61)
    :header-rows: 1
@@ -742,10 +743,10 @@ section Spares and metal revision.
 Each group is 16 cells in two rows, 3.78 by 0.54 um, named
 ``spare_<n>_*``. The groups stand in rows of 18 across the core, with 16
 more at the ends of the eight SRAM pair channels, below and above the SRAM
-row. Every standard cell of run 68 lies within 15.4 um (x plus y) of a
+row. Every standard cell of run 92 lies within 15.9 um (x plus y) of a
 spare of each function (``make layout-spares``).
 
-.. list-table:: Spare groups (``make layout-spares`` and ``7_eco.def``, run 68)
+.. list-table:: Spare groups (``make layout-spares`` and ``7_eco.def``, run 92)
    :header-rows: 1
 
    * - place
@@ -769,7 +770,7 @@ spare of each function (``make layout-spares``).
 
 The spare cells are placed FIXED and dont_touch before global placement,
 and ``make layout-spares`` found all 3,144 of them (the groups and the
-revision's eight high ties) unchanged at each of the nine stages of run 68.
+revision's eight high ties) unchanged at each of the nine stages of run 92.
 Every input of a group, the registers' ``CLK``, ``D``, ``SE`` and ``SI``
 included, is tied to the group's own ``TIELOx1`` (net ``spare_<n>_tie0``),
 and every output is open. The spare registers are therefore unclocked and
@@ -806,8 +807,8 @@ Open points
 - ``make layout-port-timing`` reads the project's constraints before the
   extracted wires, while the model check reads them after. The constraints
   pick their reference registers from the clock arrivals, so the two
-  analyses can count from different registers. On run 68 this puts the
-  layout tool's hold at FF on every ``clk`` input 6.9 ps below the model
+  analyses can count from different registers. On run 92 this puts the
+  layout tool's hold at FF on every ``clk`` input 1.2 ps below the model
   check's, although only the layout tool gives the clock credit.
 - The clock window above rests on the layout tool's timing and the flat
   timing of the model check. Sign-off can read a path lower than the

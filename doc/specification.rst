@@ -560,8 +560,8 @@ The scan swap adds 0.0729 um2 for each flop (``SDFHx1`` at 0.3645 um2
 against ``DFFHQNx1`` at 0.2916 um2). The estimated 1,000 um2 of scan swap
 in the outline therefore stands for about 13,700 flops, or about 860 flops
 per chain, which take 8.6 us per load at 100 MHz. The stitched netlist
-has 22,992 scan flops in chains of 1,428 to 1,449 flops (14.5 us a load at
-most, run 68), as the integration notes give them. The 392 spare registers
+has 22,992 scan flops in chains of 1,431 to 1,443 flops (14.4 us a load at
+most, run 92), as the integration notes give them. The 392 spare registers
 are on no chain.
 
 Spares and metal revision
@@ -647,7 +647,7 @@ standard cell must therefore lie within 18 um (x plus y) of a spare of each
 function. The groups stand in 18 columns 13.5 um apart, and in lines
 spread evenly over each band's height, 12.2 um apart in the south band,
 11.7 um in the street and 15.5 um in the north band, so that every point
-lies within about 15 um of a group's centre.
+lies within about 16 um of a group's centre.
 
 The groups are 16 cells in two rows, 3.78 by 0.54 um, placed on that grid
 over each band of standard cells: five lines in the south band, three in
@@ -655,14 +655,14 @@ the street and two in the north band, 18 columns each, 180 groups. One more
 group sits at each mouth of the eight SRAM pair channels, above and below
 the SRAM row, for changes at the SRAM pins, 16 groups. The 196 groups and
 the eight high ties are 3,144 cells of 348.99 um2, 2.2% of the standard
-cell area without them (16,021.8 um2 in run 68). They are inserted after the power grid and before global
+cell area without them (16,039.4 um2 in run 92). They are inserted after the power grid and before global
 placement, FIXED and dont_touch, so that placement, scan stitching, the
 clock tree, every repair, routing and fill work around them.
 ``make layout-spares`` counts them at each stage of the layout and gives
 the farthest standard cell from a spare of each function on the routed
-layout. In run 68 all 3,144 stay unchanged over the nine stages, and the
-farthest standard cell lies 14.3 um from a spare register and 14.5 to
-15.4 um from a spare of each gate function (x plus y), within the 18 um.
+layout. In run 92 all 3,144 stay unchanged over the nine stages, and the
+farthest standard cell lies 14.6 um from a spare register and 14.7 to
+15.9 um from a spare of each gate function (x plus y), within the 18 um.
 
 Floorplan
 ---------
@@ -891,7 +891,7 @@ The estimate counted logic and left out the storage that the pipeline
 needs at 805.664 MHz: the entry queues hold 6,098 flops, the output queue
 1,942 and the two capture stages 1,104. Every flop is a scan flop, which
 on ASAP7 has an inverted output only. The placed instances of the final
-layout by class (``make layout-size``, run 68):
+layout by class (``make layout-size``, run 92):
 
 .. list-table::
    :header-rows: 1
@@ -899,23 +899,23 @@ layout by class (``make layout-size``, run 68):
    * - class
      - instances
    * - logic
-     - 63,123
+     - 63,041
    * - flops and the lockup latch
      - 22,993
    * - inverters on flop outputs
-     - 4,451
+     - 4,096
    * - clock gates
      - 1,190
    * - clock tree
-     - 1,955
+     - 1,783
    * - port buffers
-     - 1,898
+     - 1,872
    * - hold buffers
-     - 3,601
+     - 3,662
    * - other repair buffers
-     - 7,051
+     - 8,246
    * - placed instances
-     - 106,262
+     - 106,883
    * - spare cells (not counted)
      - 3,144
    * - SRAM macros
@@ -923,9 +923,9 @@ layout by class (``make layout-size``, run 68):
    * - tap cells (not counted)
      - 3,003
    * - decap and fill cells (not counted)
-     - 121,708
+     - 120,813
 
-The 106,262 placed instances count neither the spare cells and the tap
+The 106,883 placed instances count neither the spare cells and the tap
 cells nor the macros, decap and fill. The scan chains are ordered by clock
 leaf once the tree is built, so that a shift path between neighbours sees
 no skew, and the hold margin is taken on the routed wires only. The limits bound the synthesized
@@ -973,7 +973,7 @@ that area is 242.9 by 173.5 um, which is snapped to whole sites and rows as
 247.104 by 177.66 um, 43,900.5 um2. This outline is frozen. The estimate
 made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
 148 um, and the table keeps it beside the netlist and the routed layout
-(``flow/floorplan.py`` and ``make layout-size``, run 68).
+(``flow/floorplan.py`` and ``make layout-size``, run 92).
 
 .. list-table::
    :header-rows: 1
@@ -985,11 +985,11 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - standard cells
      - 49,000
      - 92,511
-     - 106,262 placed instances and 3,144 spare cells
+     - 106,883 placed instances and 3,144 spare cells
    * - standard cell area, um2
      - 8,700
      - 14,361 with the scan swap
-     - 16,371 with the spares (349)
+     - 16,388 with the spares (349)
    * - macros, um2
      - 6,703
      - 6,703
@@ -1001,7 +1001,7 @@ made before the RTL, 49,000 cells of 8,700 um2 with the swap, gave 208 by
    * - utilization
      - 50.0%
      - 50.1%
-     - 54.8%
+     - 54.9%
 
 Bands
 ~~~~~
@@ -1016,7 +1016,7 @@ estimate put the feed front ends and extractors at 29,000 cells of about
 5,150 um2, near 60% of the south band, and the street's 13,000 cells at
 about 43%. The density below is cell area over the band's area less that
 of its macros, at global placement and on the routed layout (``make
-layout-report`` and ``flow/floorplan.py report``, run 68). The counts
+layout-report`` and ``flow/floorplan.py report``, run 92). The counts
 include the spare cells, 1,440 in the south band, 992 in the street and
 712 in the north band.
 
@@ -1033,36 +1033,36 @@ include the spare cells, 1,440 in the south band, 992 in the street and
      - density routed
    * - south
      - 61.02
-     - 55,592
-     - 8,515
-     - 60.3%
-     - 60,191
-     - 9,200
-     - 65.2%
+     - 60,838
+     - 9,056
+     - 64.2%
+     - 62,628
+     - 9,530
+     - 67.5%
    * - street
      - 35.10
-     - 28,277
-     - 4,136
-     - 48.5%
-     - 31,864
-     - 4,587
-     - 53.8%
+     - 30,726
+     - 4,117
+     - 48.3%
+     - 30,451
+     - 4,282
+     - 50.2%
    * - SRAM row
      - 46.17
-     - 402
-     - 18
+     - 351
+     - 17
      - -
      - 0
      - 0
      - -
    * - north
      - 31.05
-     - 12,915
-     - 2,116
+     - 12,719
+     - 2,119
      - 28.1%
-     - 17,351
-     - 2,584
-     - 34.3%
+     - 16,948
+     - 2,577
+     - 34.2%
 
 The south band stays the densest, as estimated, and every band other than
 the SRAM row keeps under the 70% that the floorplan script allows. The row
