@@ -15,10 +15,7 @@ keeps fewer repair buffers than release 1.2. Each table names the make
 target that printed it. Run 92 gave the views, cell counts, clock arrival,
 port slack, model comparison, trial top, pin map, scan and spare figures.
 
-.. POWER-TODO: power and IR drop of the run 92 layout from the sign-off record run 94
-
-Power and IR drop are still those that the sign-off record run 61
-measured on the release 1.2 layout of run 60.
+The sign-off record run 94 gave power and IR drop on the same layout.
 ``make integration-figures`` prints every figure of the notes again but
 power and IR drop, which only the sign-off command's power and ir checks
 give.
@@ -665,14 +662,10 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
-.. POWER-TODO: the sign-off record run 94 on the run 92 layout replaces run 61 here
+The power and IR drop below were measured by the sign-off record run 94
+on the layout of run 92.
 
-The power and IR drop below were measured by the sign-off record run 61
-on the layout of run 60.
-
-.. POWER-TODO: power, its shares and the IR drop from run 94
-
-.. list-table:: Power and IR drop (sign-off power and ir, run 61)
+.. list-table:: Power and IR drop (sign-off power and ir, run 94)
    :header-rows: 1
 
    * - figure
@@ -682,11 +675,11 @@ on the layout of run 60.
    * - of which the 18 SRAMs (Liberty's internal power and 0.9 mW added to each)
      - 57.7 mW
    * - of which the clock network
-     - 10.0 mW
+     - 9.97 mW
    * - of which leakage
      - 2.4 mW
    * - static IR drop from the feed points, worse rail
-     - 1.27% on ``VSS`` (8.9 mV), 1.11% on ``VDD`` (7.8 mV)
+     - 1.29% on ``VSS`` (9.1 mV), 1.11% on ``VDD`` (7.8 mV)
    * - the specification's limit
      - 3% a rail, 21 mV at 0.7 V
 
@@ -800,10 +793,10 @@ Open points
 
 - The trial top routes one short wire to each pin and nothing else. Its
   metal check covers shorts and spacing to the block's routed metal, not
-  end-of-line, corner or via rules. The kit's DRC deck ran on the release
-  1.1 block merged with a trial top over a band at the block's edge only
-  (run 41), and not on this layout. A pin's own metal inside its cut is
-  not obstructed.
+  end-of-line, corner or via rules. The kit's DRC deck runs on the block
+  merged with a trial top over a band at the block's edge only
+  (``make trial-top-drc``, which passed on this layout at both pin shifts,
+  run 100). A pin's own metal inside its cut is not obstructed.
 - ``make layout-port-timing`` reads the project's constraints before the
   extracted wires, while the model check reads them after. The constraints
   pick their reference registers from the clock arrivals, so the two

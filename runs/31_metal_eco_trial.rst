@@ -1,5 +1,5 @@
-Runs 70 to 79 and 84 to 87: metal-only ECO trial on release 1.3
-================================================================
+Runs 70 to 79, 84 to 87 and 96 to 99: metal-only ECO trial on release 1.3
+=========================================================================
 
 Release 1.3 places 196 spare groups over the standard-cell
 area and builds ID[7:0] from eight low ties, each with a high tie beside
@@ -262,3 +262,22 @@ the netlist synthesized from its patched RTL::
 The decks did not run on either change on the release layout. A
 description names the nets of one release's routed database, so it has to
 be read again against each rebuilt release, as this one was.
+
+On the final layout
+-------------------
+
+The release's final layout (run 92) keeps placement's own buffers again,
+so its placement repairs are those of run 64, and both descriptions ran as
+first written, ``net12360`` and ``_3923_`` included (runs 96 and 98). The
+revision change routed one net again; the interrupt took 2 ``dff``, 4
+``inv``, 3 ``aoi22``, 2 ``nand2``, 2 ``nor2`` and 2 ``oai22`` spares of
+groups 152 and 153, at most 14.3 um from their pins, and routed 30 nets
+again, with no router violation, +292.0 ps of setup at SS and +36.2 ps of
+hold at FF through them. Runs 97 (17 min 16 s at -j 3) and 99 (16 min
+43 s) passed frozen, equiv, routing, slack and electrical against run 92's
+routed DEF and the netlists of the patched RTL, with +186.8 ps of setup
+at SS in both and +17.3 and +17.9 ps of hold at FF. The frozen figures are one cell added and
+one removed for the revision (the netlist's view of the tie that drives bit
+0) and two added for the interrupt (the spare registers that the netlist
+now reaches), with no cell moved or resized in either. The decks did not
+run on these two layouts.

@@ -203,6 +203,12 @@ release keeps an aim of 19 ps (run 92, sign-off run 93).
      - not run
      - 97.67, 9.97 (run 93)
 
+The record run on run 92's layout (run 94, 55 min 9 s) passed all 11 of its
+checks, read 97.67 mW of power with 9.97 mW in the clock network and 1.29%
+of IR drop on VSS, and renewed runs/signoff.csv. On that build ``make
+checks`` passed in 13 min 3 s (run 95), and ``make trial-top-drc`` passed at
+both pin shifts with the guarded abstract (run 100).
+
 The repair buffers of the release therefore stay at 8,246, over the aim of
 7,000, and the placement's kept buffers are most of the difference: the
 census of run 68 shows what keeping them out gains, and the clock power

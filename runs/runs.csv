@@ -97,3 +97,10 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 91,2026-12-25,synth 92364 cells,7_eco,166.3,0,19.0,,0,107451,16074,,"run 89's flow with ECO_HOLD_MARGIN = 20, make build in 5 min 10 s: 4,230 hold cells, over the 4,000 of release 1.3 (Runs 64 to 69 and 80 to 93)"
 92,2026-12-25,synth 92364 cells,7_eco,177.9,0,17.9,,0,106883,16039,,"release 1.3's layout (db0eeae) with ECO_HOLD_MARGIN = 19, make build in 5 min 15 s: 7_eco.def SHA-256 301ff0f9..., 3,662 hold cells, 8,246 repair cells (census: 3,442 for a limit, 1,571 for setup, 3,223 for neither), 3,144 spares unchanged over 9 stages, farthest standard cell 14.6 to 15.9 um from a spare of each function, SLVT 5.0% (Runs 64 to 69 and 80 to 93)"
 93,2026-12-25,synth 92364 cells,7_eco,186.8,0,17.3,,,,,,"signoff --only power,slack,electrical on run 92's layout: all pass, setup +186.8 ps at SS, hold +42.3 / +27.0 / +17.3 ps at SS / TT / FF, output hold +49.2 ps at FF, power 97.67 mW, clock power 9.97 mW (Runs 64 to 69 and 80 to 93)"
+95,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make checks on run 92's build: every project check passes and every bad input fails as it should, checks PASS in 13 min 3 s; SRAM lead 42.6 ps at FF, 16 chains of 1,431 to 1,443 flops, models within 2.5 ps and constraints within 0.7 ps of the flat block (Runs 64 to 69 and 80 to 93)"
+96,2026-12-25,synth 92364 cells,metal eco,177.9,,19.8,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.3's layout (run 92): 1 net routed again, 0 router violations, 1 min 41 s (Runs 70 to 79, 84 to 87 and 96 to 99)"
+97,2026-12-25,synth 92364 cells,metal eco,186.8,,17.3,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 96's layout against run 92's routed DEF: all 5 pass in 17 min 16 s at -j 3, 1 cell added and 1 removed in the netlist, 0 moved or resized, 1 net rerouted (Runs 70 to 79, 84 to 87 and 96 to 99)"
+98,2026-12-25,synth 92364 cells,metal eco,177.9,,19.1,,0,,,,"make metal-eco-trial ECO_CHANGE=irq_done on run 92's layout with the first description: 2 spare flops and 13 spare gates of groups 152 and 153, at most 14.3 um from their pins, 30 nets routed again, 0 router violations, through them setup +292.0 ps at SS and hold +36.2 ps at FF, 1 min 36 s (Runs 70 to 79, 84 to 87 and 96 to 99)"
+100,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make trial-top-drc on run 92's GDS with the guarded abstract: PASS at both pin shifts, 0 markers that neither the block nor the top's routes have alone (Runs 64 to 69 and 80 to 93)"
+99,2026-12-25,synth 92364 cells,metal eco,186.8,,17.9,,0,,,,"signoff --only frozen,equiv,routing,slack,electrical on run 98's layout: all 5 pass in 16 min 43 s at -j 3, 2 cells added, 0 moved or resized, 30 nets rerouted (Runs 70 to 79, 84 to 87 and 96 to 99)"
+94,2026-12-25,synth 92364 cells,7_eco,186.8,0,17.3,,0,106883,16039,,"signoff --record --only size,placement,routing,slack,power,ir,exceptions,constrained,electrical,clocks,sdc on run 92's layout, 55 min 9 s: all 11 pass; setup +186.8 ps at SS, hold +42.3 / +27.0 / +17.3 ps at SS / TT / FF in both modes, power 97.67 mW (clock 9.97, SRAMs 57.65, leakage 2.39), IR drop 1.29% VSS (9.1 mV), 1.11% VDD, wire 1.156 m; the audits of constrained, clocks, exceptions and sdc took 3,304 s; runs/signoff.csv renewed (Runs 64 to 69 and 80 to 93)"
