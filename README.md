@@ -10,69 +10,81 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.2 is commit b1bbaba. The whole sign-off run 62, `make signoff SIGNOFF_RELEASE=1` in a clean
-checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars, and the project's
-checks passed on the design and failed on each bad input, in 68 minutes
-([runs/30_release_run62.rst](runs/30_release_run62.rst)). Release 1.2 changes only the layout flow, and the
-figures below come from it, from run 61 (the record of its figures) or from run 60 (the build of the same
-layout) where no other run is named. Each build from run 60 on gave the same routed DEF (SHA-256 `7296c9c9...`).
-The commits after b1bbaba change only records, documents and the layout pictures.
+**Status.** Release 1.3 is commit dd251d8; the commits after it change only the README and records. The whole sign-off run 101, `make signoff SIGNOFF_RELEASE=1` in a clean
+checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars (31 passed, 3 not
+applicable, record 17 of 17, 3,986 s at -j 4), on the routed DEF of run 92 byte for byte (SHA-256 `301ff0f9...`),
+and every project check then passed and every bad input failed as it should (932 s), in 88 min 47 s in all
+([runs/33_release_run101.rst](runs/33_release_run101.rst)). Release 1.3 puts spare cells and a metal-programmable
+revision into the base layers and adds the stage that uses them; the figures below come from the build of its
+layout (run 92), from sign-off run 93 or from the record run 94 where no other run is named.
 
-- The scan chains are ordered again by clock leaf once the clock tree is built, so that 20,635 of the 22,976
-  neighbour pairs share a clock net, where the order stitched at placement gave 4,277 (4,124 in release 1.1)
-  ([runs/26_scan_leaf_order.rst](runs/26_scan_leaf_order.rst)).
-- Hold repair keeps its margin on the routed wires only: the repairs before routing mend only what misses, the
-  ECO stage aims at 17 ps through the hold uncertainty, merges runs of hold cells in series into the kit's larger
-  hold buffers, and repairs what its own routes left short; setup repairs aim at 125 ps
-  ([runs/27_hold_repair.rst](runs/27_hold_repair.rst)).
-- The buffers of the north band's ports and the record port registers are placed beside their pins, where the
-  band's regions had kept them out ([runs/28_north_band_ports.rst](runs/28_north_band_ports.rst)).
-- The reading behind these changes is in [runs/24_hold_reading.rst](runs/24_hold_reading.rst) (run 43) and
-  [runs/25_flop_inverters.rst](runs/25_flop_inverters.rst) (run 44).
+- 196 spare groups of 16 cells, 3,144 cells with the revision's high ties, stand in 18 columns 13.5 um apart over
+  the standard-cell area and at the mouths of the SRAM pair channels, fixed and dont_touch from the floorplan to
+  the routed layout; `make layout-spares` counts them at each of the nine stages. Every standard cell lies within
+  15.9 um (x plus y) of a spare of each function. Sign-off's structure and equivalence checks take them as they
+  are, with no entry in the sign-off file (run 65). The specification's section Spares and metal revision derives the
+  mix, the count and the pattern, and why the spare registers are unclocked and out of the chains.
+- `ID[7:0]` is the metal revision: eight tie cells in `ctrl_regs`, each on a net of its own with the opposite tie
+  beside it, kept by synthesis and every repair. `ID` still reads 0x4D44_0100.
+- `make layout-metal-eco` applies an ECO description (specification, section Metal-only ECO) to a release's
+  routed database on spares alone, reroutes only the touched nets on M1 to M7, and writes the database, DEF and GDS
+  as a flow variant. The revision 0x01 and a command-done interrupt bit passed frozen, equiv, routing, slack and
+  electrical on the release layout (runs 96 to 99, [runs/31_metal_eco_trial.rst](runs/31_metal_eco_trial.rst)).
+- Repair buffers that keep 175 ps over the setup aim after the clock tree are taken out and repaired again, and
+  `make layout-repair-census` reads every repair cell by the limit that it holds
+  ([runs/32_spares_and_repairs.rst](runs/32_spares_and_repairs.rst)). Keeping placement's own buffers out cut
+  them to 7,051 but raised clock power to 10.88 mW, so the release keeps them (8,246).
+- The ECO stage aims at 19 ps of hold, since sign-off read 13.8 ps on the feed inputs with an aim of 17 (run 90).
+- The abstract guards the tracks beside block metal inside a pin's cut, for the kit's parallel-run rule on M4 and
+  M5; the trial top's DRC band had two M4.S.5 markers without it (run 88) and passes at both pin shifts with it.
+- The sign-off command's time-outs are tripled (`patience = 3`): the timing audit of func at SS took 35 of its 60
+  minutes in run 62 and ran out on a host 1.9 times slower. Run 101 gives each long check's time.
 
-Release 1.1 is commit 023753e (run 40). `git checkout 023753e && make build` still builds it: run 53 did so in a
-clean clone in 6 min 28 s and gave its routed DEF byte for byte (SHA-256 `15853a5e...`). Release 1.0 was commit
-eadd658 (run 23).
+Release 1.2 is commit b1bbaba (run 62). `git checkout b1bbaba && make build` still builds it: run 67 did so in a
+clean clone in 6 min 12 s and gave its routed DEF byte for byte (SHA-256 `7296c9c9...`). Release 1.1 is commit
+023753e (run 40, rebuilt by run 53), and release 1.0 was commit eadd658 (run 23).
 
-| figure | target of release 1.2 | release 1.1 (run 40) | release 1.2 |
+| figure | target of release 1.3 | release 1.2 (runs 60 to 62) | release 1.3 |
 |---|---|---|---|
-| hold buffers | at most 8,500 | 17,108 | 3,246 |
-| placed instances without taps, decap and fill | at most 110,000 | 120,779 | 107,381 |
-| cell area | at most 16,300 um2 | 16,785.5 um2 | 16,006.4 um2 |
-| power at the workload | at most 99.4 mW | 99.4 mW | 97.7 mW |
-| clock power (sign-off power check) | at most 10.1 mW | 10.1 mW | 9.98 mW |
-| setup at SS, functional | at least +116.5 ps | +116.5 ps | +147.5 ps |
-| hold at SS, TT and FF, both modes | at least 15 ps on every path | +39.0, +26.8, +16.1 ps | +36.9, +25.5, +16.8 ps |
-| hold of the ports at FF | at least 15 ps | +16.6 ps (`ahb_haddr[9]`) | at least +16.8 ps on the inputs, +44.6 ps on the outputs (`scan_out[1]`) |
-| other repair buffers | none | 8,961 | 9,351 |
-| inverters on flop outputs | none | 3,806 | 3,867 |
-| SLVT share | at most 25% | 3.3% | 5.4% |
+| spare cells and revision ties, lost or changed from insertion to the routed layout | none | no spares | 3,144 cells, none lost, moved or rewired over nine stages |
+| cell area without spares | at most 16,300 um2 | 16,006.4 um2 | 16,039.4 um2 (spares 349.0 um2 more) |
+| placed instances without taps, decap, fill and spares | at most 110,000 | 107,381 | 106,883 |
+| hold buffers | at most 4,000 | 3,246 | 3,662 |
+| power at the workload | at most 99.4 mW | 97.7 mW | 97.67 mW |
+| clock power (sign-off power check) | at most 10.1 mW | 9.98 mW | 9.97 mW |
+| setup at SS, functional | at least +125 ps | +147.5 ps | +186.8 ps |
+| hold at SS, TT and FF, both modes | at least 15 ps on every path | +36.9, +25.5, +16.8 ps | +42.3, +27.0, +17.3 ps |
+| hold of the ports at FF | at least 15 ps | +16.8 ps on the inputs, +44.6 ps on the outputs | +17.3 ps on the inputs (`feed_a_tdata[125]`), +49.2 ps on the outputs (`scan_out[2]`) |
+| repair buffers (census) | at most 7,000, or the best figure with what keeps the rest | 9,351 | 8,246; 7,051 without placement's own buffers, at 10.88 mW of clock power |
+| inverters on flop outputs | none | 3,867 | 4,100 |
+| SLVT share | at most 25% | 5.4% | 5.0% |
+| cost of the spares | about 1 to 3% of the cell area | | 349.0 um2 (2.2%); 0.28 uW of leakage; the same flow without them read 98.23 mW and +175.0 ps on run 68's flow (runs 82, 83), against 98.01 mW and +149.5 ps with them (runs 69, 80) |
 
 ## Targets and results
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +147.5 ps at SS (clk), met at TT and FF; +878.9 ps in shift mode | sign-off slack, run 61 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 15 ps kept | +36.9 ps at SS, +25.5 ps at TT, +16.8 ps at FF, in both modes | sign-off slack, run 61 |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 61 |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +17.8 ps (`scan_out[1]`) and +19.2 ps on the AHB inputs in the layout tool's timing | sign-off slack, run 61; `make layout-port-timing`, run 60 |
-| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 61 |
-| SRAM clock lead at FF | at least 40 ps | 50.0 ps smallest | `make layout-clock-arrival`, run 60 |
-| SLVT share | <= 25% of instances | 5.4% (LVT 9.1%, RVT 85.5%) | `make views` cell counts from the routed database, run 60 |
-| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 60 |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.27% (8.9 mV) at 97.7 mW of the workload | sign-off power and ir, run 61 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +186.8 ps at SS (clk), met at TT and FF; +953.8 ps in shift mode | sign-off slack, run 94 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 15 ps kept | +42.3 ps at SS, +27.0 ps at TT, +17.3 ps at FF, in both modes | sign-off slack, run 94 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 94 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +17.3 ps (`feed_a_tdata[125]`) | sign-off slack, run 94 |
+| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 94 |
+| SRAM clock lead at FF | at least 40 ps | 42.6 ps smallest | `make layout-clock-arrival`, run 95 |
+| SLVT share | <= 25% of instances | 5.0% (LVT 8.6%, RVT 86.5%), spares included | `make views` cell counts from the routed database, run 92 |
+| cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 95 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.29% (9.1 mV on VSS) at 97.67 mW of the workload | sign-off power and ir, run 94 |
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
-| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 61 |
-| scan | 16 chains within 10% | 16 chains of 1,425 to 1,443 flops, one lockup latch | `make check-scan`, run 60 |
-| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload`, sign-off bench, run 62 |
-| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency`, sign-off bench, run 62 |
-| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 62 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 62 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (one other proved equivalent), 20 of 20 in control (three others proved equivalent); run 40 gave 26 of 30 and 19 of 20, whose survivors 3, 9, 26, 28 and 109 are proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 62; runs 24 to 24c, 35 and 39 |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 62 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 62 |
-| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,511 cells at synthesis, under the limit of 1.5 times 100,000; 107,381 placed instances without taps, decap and fill, 3,246 of them hold buffers | `make layout-size`, run 60; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations | sign-off routing, run 61 |
+| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 94 |
+| scan | 16 chains within 10% | 16 chains of 1,431 to 1,443 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 95 |
+| throughput | 100 Gb/s on each feed | 103.14 Gb/s (`FIGURE feed_gbps`) | bench run `workload`, sign-off bench, run 101 |
+| decode latency | <= 13 cycles | 11 cycles (`FIGURE latency_cycles`) | bench run `latency`, sign-off bench, run 101 |
+| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 101 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 101 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (two others proved equivalent); run 62 gave 27 of 30 and 20 of 20, run 40 gave 26 of 30 and 19 of 20, whose survivors 3, 9, 26, 28 and 109 are proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 101; runs 24 to 24c, 35 and 39 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 101 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 101 |
+| size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,364 cells at synthesis, under the limit of 1.5 times 100,000; 106,883 placed instances without spares, taps, decap and fill, 3,662 of them hold buffers | `make layout-size`, run 92; `make extractor-trial`, runs 20 and 21 |
+| routing | no violation | 0 router violations | sign-off routing, run 94 |
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
@@ -103,6 +115,7 @@ bad input, which `make checks-bad` repeats.
 | clock-path slew at every pin of the trees, each mode and corner | `make layout-clock-slew` | runs 3 to 6, 11, 12 and 14 of the layout, with pins over 60 ps |
 | clock insertion delay and SRAM clock lead at FF | `make layout-clock-arrival` | every SRAM clocked from a register leaf net (lead -100.3 ps) |
 | placed instances by class on the routed DEF | `make layout-size` | a DEF cut off inside its component list |
+| spare cells and revision ties at each stage against the floorplan that placed them, and each function's farthest standard cell | `make layout-spares` | the routed DEF with one spare taken out and another moved |
 | worst setup and hold slack of each port group, each mode and corner | `make layout-port-timing` | the functional constraints without their port delays |
 | views' netlists without and with physical cells, and Vt counts from the routed database | `make views` | `mdd_physical.v` given as `mdd.v`; the counts checked against the DEF before the ECO |
 | the models' eight counterexample scenarios, each counted in the design by bound probes | `make check-scenarios` | the test with nothing driven, where all eight probes fail |
@@ -119,18 +132,21 @@ workload runs at each count; it fails where synthesis, a count or a verdict is m
 `make metal-eco-trial ECO_CHANGE=revision` (or `irq_done`) applies a change's RTL patch from `tests/eco/` to a copy
 of the RTL, synthesizes it into `build/eco/`, and applies the change's description to the routed release with `make
 layout-metal-eco`; `make signoff-metal-eco` signs the result off against the release. Both changes, the revision
-0x01 and a command-done interrupt bit, passed frozen, equiv, routing, slack and electrical on release 1.3 (runs 74
-to 77, [runs/31_metal_eco_trial.rst](runs/31_metal_eco_trial.rst)). Neither is part of a release.
+0x01 and a command-done interrupt bit, passed frozen, equiv, routing, slack and electrical on release 1.3's layout
+(runs 96 to 99) and on earlier layouts with spares (runs 74 to 77 and 84 to 87,
+[runs/31_metal_eco_trial.rst](runs/31_metal_eco_trial.rst)). Neither is part of a release.
 
 `make trial-top-drc` streams the routed trial top with the block's GDS in place of its abstract and runs the
 kit's DRC deck on the band where top metal meets block metal; it fails on a marker that neither the block alone
 nor the top's routes alone has, and `make trial-top-drc-bad` shows it failing on a top wire 12 nm from its pin, a
 stream that loses its vias and a report cut off halfway (run 41, [runs/18_trial_top.rst](runs/18_trial_top.rst)).
-It is not part of `make checks` or of a release, and was run on release 1.1 only.
+It is not part of `make checks` or of the release run. On release 1.3's layout it passes at both pin shifts
+(run 100); on run 68's layout, before the abstract guarded the tracks beside block metal, it failed on two M4.S.5
+markers (run 88, [runs/32_spares_and_repairs.rst](runs/32_spares_and_repairs.rst)).
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
-project has no check of its own for them. The insertion delay is reported, with no limit: in run 60 the clk
-registers are clocked 345 to 424 ps after the port at SS (late) and 159 to 202 ps at FF (early); the integration
+project has no check of its own for them. The insertion delay is reported, with no limit: in run 95 the clk
+registers are clocked 342 to 389 ps after the port at SS (late) and 160 to 187 ps at FF (early); the integration
 notes give every corner and the hclk registers.
 
 ## Hand-off
@@ -148,18 +164,23 @@ delays, the clock window for the chip's tree, port timing, resets, scan, supply 
 The abstract obstructs M1 to M7 over the block less a cut around each signal pin, so that a chip router can
 reach every pin; a trial top level routed all 1,911 signal pins to ports with no router violation and no open net,
 where the abstract writer's own LEF gave 15 M5 spacing violations (runs 28 and 32,
-[runs/18_trial_top.rst](runs/18_trial_top.rst)); run 60 repeated it on the release 1.2 abstract. Each timing model
-is written in a session with its corner alone and without a driving cell, and agrees with the block's flat timing
-within 0.7 ps for every port group once the top applies the block's derates, which the models' clock-to-output arcs
-do not carry (run 60, [runs/29_integration_run60.rst](runs/29_integration_run60.rst); 8.6 ps on release 1.1). The
-resets carry no arc.
+[runs/18_trial_top.rst](runs/18_trial_top.rst)); run 95 repeated it on the release 1.3 abstract. The abstract also
+obstructs the first and last 44 nm of the tracks beside block metal that lies inside a pin's cut, on M4 and M5,
+where the kit's deck asks adjacent wires to run side by side for 44 nm or not at all. Each timing model is written
+in a session with its corner alone and without a driving cell, and agrees with the block's flat timing within
+2.5 ps for every port group once the top applies the block's derates, which the models' clock-to-output arcs
+do not carry (run 95; 0.7 ps on release 1.2, 8.6 ps on release 1.1). The resets carry no arc. A metal-only change
+of the block keeps its outline, pins and supply layers; its GDS, DEF, netlists and timing models are written anew.
 
-Release 1.2's views are those in `views/` at its commit. Release 1.1 is commit 023753e, judged by run 40, and its
+Release 1.3's views are those in `views/` at its commit, and release 1.2's those at b1bbaba. Release 1.1 is commit 023753e, judged by run 40, and its
 views are those in `views/` at that commit. Release 1.0
 was commit eadd658, judged by run 23. Its views were the LEF whose obstructions cover the pins and three
 functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold at FF.
 
 ## Open items
+
+`signoff/pending` is empty: no item of the sign-off command is open, and no row stands for a fault of the command
+itself. The items below are the project's own.
 
 - Mutant survivors 3 and 9 are proved equivalent to the RTL from reset for the whole design, and 28 at the
   walker's ports, which holds for the whole design because the walker is the only change (`make equiv-mutants`,
@@ -204,35 +225,49 @@ functional models in which the resets still carry setup and hold arcs, on the la
 - The state bank's entry assertion, like every assertion, is in the RTL only; netlists carry none.
 - Hand-off views: the trial top is a best case (one short route a pin, no other top logic). The kit's DRC deck
   on the trial top merged with the block's GDS judges only a band from the die edge to 2 um inside the block, no
-  cell rows, and no antenna or LVS check ran on the merged layout (run 41, on release 1.1's GDS; it was not run on
-  release 1.2's). The top's own routes break the deck's
+  cell rows, and no antenna or LVS check ran on the merged layout (run 100 on release 1.3's GDS; run 41 on release
+  1.1's; release 1.2's was not tried). The top's own routes break the deck's
   M4.S.5, M5.S.5 and V5.M6.AUX.2 rules, as the block's routes do, so markers of the routes alone are counted and
   not failed; the target fails only on a marker that neither the block alone nor the routes alone has. A top that reads the
   models gets no clock reconvergence credit from the reference registers, so the resolved constraints read up to
-  23.4 ps more setup on the `rec_` outputs than a top does (run 29). The bridge's crossing exceptions end inside
+  21.0 ps more setup on the `rec_` outputs than a top does (run 92). The bridge's crossing exceptions end inside
   the block and are left out of the models. The three SPEF files are equal because the kit has one set of
   extraction rules.
-- Release 1.2 gives no endpoint class a hold margin under the 15 ps that sign-off must read: that would need, for
-  each class, the largest difference between the layout's and sign-off's hold slack from a recorded run, and none
-  was measured class by class. The layout aims at 17 ps because sign-off read 1 ps less than the layout tool on one
-  register path (run 59).
-- The repairs before routing still pad paths that routing would slow anyway: 769 of the 1,736 hold cells inserted
-  after the clock tree on the layout of run 60 would not be needed on its routed wires to keep 17 ps, most of them
-  on input ports (`make layout-census`). A margin just under zero cut that padding but did not end it (runs 45 and
-  47), though the comment in `flow/config.mk` says that it pads none. 718 runs of two hold cells in series remain after the merge; why each
-  stays was not read.
-- The 3,867 inverters on flop outputs stay: at the kept register polarity synthesis could fold 14 of them, and no
+- No endpoint class has a hold margin of its own. The ECO stage aims at 19 ps because sign-off read 13.8 ps on the
+  feed inputs where it aimed at 17 (run 90), and 1 ps less than the layout tool on one register path in release
+  1.2 (run 59); the difference was not measured class by class. The ECO session loads both corners, and why it read
+  the feed inputs 1.8 ps above the layout tool's own report of the fast corner alone (16.0 ps in run 89) was not
+  found.
+- The repairs before routing still pad a little: 81 of the 1,707 hold cells inserted after the clock tree on the
+  layout of run 92 would not be needed on its routed wires to keep 19 ps, and 650 runs of two hold cells in series
+  remain after the merge (`make layout-census`); why each stays was not read.
+- The 4,100 inverters on flop outputs stay: at the kept register polarity synthesis could fold 14 of them, and no
   synthesis setting did better than the spread of its draws (run 44,
   [runs/25_flop_inverters.rst](runs/25_flop_inverters.rst)).
-- The repair buffers (9,351) come mostly from timing-driven global placement's own repair. Keeping them out of
-  placement (`GPL_KEEP_OVERFLOW = 0`) cut them by about 2,400 in a scratch run at another thread count (run 46) but
-  moves the placement, and was not taken. Their split between slew, fanout and setup repair was not read.
+- The repair buffers stay at 8,246, over the aim of 7,000. By the census on the routed layout (estimated wires),
+  3,442 of them hold a slew or capacitance limit and 1,571 the setup aim, and 3,223 are needed for neither. Most of
+  the difference from the 7,051 of run 68 is placement's own buffers, whose trees took in inverters of the netlist
+  so that no later repair can take them out; keeping them out of placement (`GPL_KEEP_OVERFLOW = 0`) moved the
+  placement, the clock tree grew from 1,771 to 1,955 cells and clock power rose to 10.88 mW (run 80), over the
+  10.1 mW allowed. A second clean-out after global routing was not tried.
 - The flow repairs hold at the slow and the fast corner only; the typical corner is read by sign-off.
-- Without the clock reconvergence credit, as a top that reads the timing models sees it, `scan_out` keeps +14.7 ps
-  of hold at FF in functional mode, under the 15 ps that sign-off reads (+44.6 ps) and the layout tool reads
-  (+17.8 ps) in the block (run 60, the integration notes).
+- Without the clock reconvergence credit, as a top that reads the timing models sees it, the outputs keep at
+  least +19.7 ps of hold at FF (`scan_out[2]`, run 92, the integration notes), where release 1.2's `scan_out` kept
+  +14.7 ps.
 - The ECO stage repairs what its own routes left under the margin for up to three rounds and then stops; a layout
   that still missed after three would show it only in the stage's report and at sign-off.
+- The metal-only ECO stage makes no timing repair of its own, with wires or otherwise; it reports and fails on a
+  miss, and none was needed in the trial. A description names the nets of one release's routed database, so it must
+  be read again against each rebuilt release: the interrupt's had two nets renamed on run 68's layout, whose first
+  try failed the stage's slew check, and the final layout has run 64's names again. The decks ran on one trial
+  change only (run 79, on run 76's layout), and the bench, gate simulation, structure and crossings on none. A
+  spare register that a change takes is not scanned, and a tapped clock leaf net is routed again whole.
+- The spares' cost in setup and power was measured once, on run 68's flow, by a build without them (runs 82 and
+  83): +175.0 ps and 98.23 mW without, +149.5 ps and 98.01 mW with, one build each, so the difference also holds
+  the placement's own variation, which was not measured.
+- `make layout-port-timing` reads the constraints before the extracted wires, and read hold on the clk inputs 6.9
+  ps under the model comparison on run 68's layout and 1.2 ps under it on run 92's; a scratch copy that read them
+  in the other order agreed on run 68's. The order was not changed.
 - The IR-drop result assumes the chip's redistribution straps cross the block's M9 straps every 40 um on each
   rail; the block has no horizontal supply layer of its own outside the SRAM row.
 
