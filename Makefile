@@ -22,7 +22,7 @@ include tools/checks.mk
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
 .PHONY: prove-mutants prove-mutants-bad prove-mutant-feed prove-mutant-feed-bad
-.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad checks-bad
+.PHONY: check-cells-bad check-floorplan-bad check-clock-arrival-bad check-views-bad check-port-timing-bad check-extract-bad checks-bad
 
 # results depend on copies of their sources that change only with their content, so that a checkout laid anew
 # over an old build/ restarts nothing
@@ -596,8 +596,21 @@ check-port-timing-bad: $(LAYOUT_RESULTS)/7_eco.odb
 	grep -q "^port timing FAIL: 10 port groups without a timed path in func at the fast corner" $(PORT_TIMING_BAD_DIR)/check.txt
 	@echo "check-port-timing-bad: the ports without delays fail as they should"
 
+# the final extraction with layer settings that give the cut layers no resistance
+EXTRACT_BAD_DIR = $(CHECKS_DIR)/extract_bad
+
+check-extract-bad: $(LAYOUT_RESULTS)/7_eco.odb
+	rm -rf $(EXTRACT_BAD_DIR)
+	mkdir -p $(EXTRACT_BAD_DIR)
+	grep -v -- '-via' $(FLOW_HOME)/platforms/asap7/setRC.tcl > $(EXTRACT_BAD_DIR)/rc.tcl
+	! ( $(call layout_extract_with,$(abspath $(EXTRACT_BAD_DIR))/rc.tcl,$(abspath $(EXTRACT_BAD_DIR))/7_eco.spef) ) \
+	  > $(EXTRACT_BAD_DIR)/check.txt 2>&1
+	grep -q "^extract FAIL: cut layer V1 has no resistance" $(EXTRACT_BAD_DIR)/check.txt
+	test ! -e $(EXTRACT_BAD_DIR)/7_eco.spef
+	@echo "check-extract-bad: the cut layers without resistance fail as they should"
+
 # every project check on its bad input
-BAD_INPUT_CHECKS ?= check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
+BAD_INPUT_CHECKS ?= check-extract-bad check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
   check-spares-bad metal-eco-bad
 

@@ -10,12 +10,14 @@ set lead_floor $::env(CLOCK_ARRIVAL_LEAD)
 read_corner_libraries $corner
 read_db $::env(LAYOUT_RESULTS)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
 if { ![file exists $::env(LAYOUT_RESULTS)/$stage.spef] } {
   puts "clock arrival FAIL: no extracted wires $::env(LAYOUT_RESULTS)/$stage.spef"
   exit 1
 }
+# the extracted wires go in before the constraints, as sign-off reads them: the port budgets' reference registers
+# are chosen on the clock arrivals that the session has when the constraints are read
 read_spef $::env(LAYOUT_RESULTS)/$stage.spef
+read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 
 # insertion delay at the registers and at the SRAM clock pins, early and late

@@ -11,10 +11,13 @@ set limit [clock_slew_limit $::env(CLOCK_SLEW_SDC)]
 read_corner_libraries $corner
 read_db $::env(LAYOUT_RESULTS)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SLEW_SDC)
 if { [file exists $::env(LAYOUT_RESULTS)/$stage.spef] } {
+  # the extracted wires go in before the constraints, as sign-off reads them: the port budgets' reference registers
+  # are chosen on the clock arrivals that the session has when the constraints are read
   read_spef $::env(LAYOUT_RESULTS)/$stage.spef
+  read_sdc $::env(CLOCK_SLEW_SDC)
 } else {
+  read_sdc $::env(CLOCK_SLEW_SDC)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

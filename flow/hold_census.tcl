@@ -96,8 +96,10 @@ close $handle
 set corner $::env(TIMING_CORNER)
 read_corner_libraries $corner
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+# the extracted wires go in before the constraints, as sign-off reads them: the port budgets' reference registers
+# are chosen on the clock arrivals that the session has when the constraints are read
 read_spef $::env(LAYOUT_RESULTS)/$stage.spef
+read_sdc $::env(TIMING_SDC)
 
 # every hold cell: its delay and the worst hold slack through it
 set handle [open $out.hold w]

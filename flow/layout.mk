@@ -158,6 +158,19 @@ $(LAYOUT_RESULTS)/7_2_eco.odb: $(LAYOUT_RESULTS)/7_1_eco.odb $(call layout_hooks
 	$(call layout_logged,$(call eco_pass,7_1_eco,$(LAYOUT_SHIFT_SDC),7_2_eco),$(LAYOUT_LOGS)/7_2_eco.log)
 $(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/7_2_eco.odb
 	$(call layout_logged,$(call eco_pass,7_2_eco,$(LAYOUT_SDC),7_eco),$(LAYOUT_LOGS)/7_eco.log)
+	$(layout_extract)
+
+# The final layout's parasitics, for the reports and the hand-off views, are OpenROAD's extraction of its DEF, as
+# sign-off's are; it replaces the ECO stage's own extraction of the last pass, which read 5.3% more capacitance.
+# $(1) RC settings of the layers
+EXTRACT_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+layout_extract_with = $(LAYOUT_ENV) LAYOUT_STAGE=7_eco EXTRACT_RC=$(1) EXTRACT_OUT=$(2) \
+  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/extract.tcl
+layout_extract = $(call layout_logged,$(call layout_extract_with,$(EXTRACT_RC),$(abspath $(LAYOUT_RESULTS))/7_eco.spef),\
+  $(LAYOUT_LOGS)/7_extract.log)
+.PHONY: layout-extract
+layout-extract: $(LAYOUT_RESULTS)/7_eco.odb
+	$(layout_extract)
 
 # the GDS streamed from the ECO database, beside the flow's DEF so that the technology's LEF paths hold
 LAYOUT_CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -7,12 +7,14 @@ set corner $::env(PORT_TIMING_CORNER)
 read_corner_libraries $corner
 read_db $::env(LAYOUT_RESULTS)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(PORT_TIMING_SDC)
 if { ![file exists $::env(LAYOUT_RESULTS)/$stage.spef] } {
   puts "port timing FAIL: no extracted wires $::env(LAYOUT_RESULTS)/$stage.spef"
   exit 1
 }
+# the extracted wires go in before the constraints, as sign-off reads them: the port budgets' reference registers
+# are chosen on the clock arrivals that the session has when the constraints are read
 read_spef $::env(LAYOUT_RESULTS)/$stage.spef
+read_sdc $::env(PORT_TIMING_SDC)
 
 proc worst {kind direction ports} {
   set option [expr { $direction eq "in" ? "-from" : "-to" }]

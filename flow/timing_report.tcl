@@ -22,11 +22,14 @@ puts [format "timing: %s, %d cells, %.0f um2 of standard cells" $stage $cells $a
 set corner $::env(TIMING_CORNER)
 read_corner_libraries $corner
 set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
-read_sdc $sdc
 if { [file exists $spef] } {
+  # the extracted wires go in before the constraints, as sign-off reads them: the port budgets' reference registers
+  # are chosen on the clock arrivals that the session has when the constraints are read
   read_spef $spef
+  read_sdc $sdc
   set wires extracted
 } else {
+  read_sdc $sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

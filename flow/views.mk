@@ -22,9 +22,9 @@ views:
 	@missing=0; for input in $(VIEWS_INPUTS); do \
 	  test -s $$input || { echo "views FAIL: missing input $$input"; missing=1; }; \
 	done; exit $$missing
-	@# the GDS is streamed from the DEF in a step of its own, so it can lag behind the database
+	@# the GDS is streamed and the parasitics extracted from the DEF in steps of their own, so they can lag behind it
 	@cd $(LAYOUT_RESULTS) && for later in $(VIEWS_STAGE).def:$(VIEWS_STAGE).odb $(VIEWS_STAGE).v:$(VIEWS_STAGE).odb \
-	  $(VIEWS_STAGE).gds:$(VIEWS_STAGE).def; do \
+	  $(VIEWS_STAGE).gds:$(VIEWS_STAGE).def $(VIEWS_STAGE).spef:$(VIEWS_STAGE).def; do \
 	  test ! $${later#*:} -nt $${later%:*} || { echo "views FAIL: $${later%:*} is older than $${later#*:}"; exit 1; }; \
 	done
 	@mkdir -p $(views_out)/logs $(views_out)/work
