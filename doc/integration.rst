@@ -12,8 +12,10 @@ budgets in Specification.
 The figures below come from the current layout, that of run 92
 (release 1.3), which adds the spare groups and the metal revision ties and
 keeps fewer repair buffers than release 1.2. Each table names the make
-target that printed it. Run 92 gave the views, cell counts, clock arrival,
-port slack, model comparison, trial top, pin map, scan and spare figures.
+target that printed it. Run 92 gave the layout, cell counts, trial top, pin
+map, scan and spare figures. Run 103 gave the timing models, clock arrival,
+port slack and model comparison on the same layout, from parasitics
+extracted as sign-off extracts them (release 1.3.1, section Parasitics).
 
 The sign-off record run 94 gave power and IR drop on the same layout.
 ``make integration-figures`` prints every figure of the notes again but
@@ -93,6 +95,21 @@ are therefore given to it as false paths from ``rst_n`` and ``hresetn``,
 which carry no arc, and the bridge's crossing exceptions, which end inside
 the block, are left out. The kit has one set of extraction rules, so the
 three SPEF files are the same.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files, the timing models and the layout's own timing reports
+take their parasitics from OpenROAD's extraction of the final DEF with the
+kit's rules and the platform's resistance of each cut layer (``make
+layout-extract``). This is the extraction that sign-off makes: on the
+release 1.3 layout the two SPEF files are equal but for their date line
+(run 103). Release 1.3 took them from the layout tool's own extraction,
+which on the same DEF read 5.3% more capacitance and 1.2% less
+resistance. Its models and reports were therefore a few picoseconds off
+sign-off: with those parasitics the layout tool read the hold of
+``feed_a_tdata[125]`` at FF as +21.8 ps, where sign-off reads +17.3 ps,
+and it now reads +17.1 ps.
 
 Cells
 -----
@@ -243,7 +260,7 @@ figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires. The 392 spare registers
 have no clock and are left out.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 92)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 103)
    :header-rows: 1
 
    * - clock pins
@@ -254,62 +271,62 @@ have no clock and are left out.
      - late mean
    * - 22,890 ``clk`` registers
      - SS
-     - 287.0 to 331.2
-     - 305.3
-     - 341.8 to 389.4
-     - 365.6
+     - 291.9 to 337.0
+     - 307.6
+     - 348.4 to 394.3
+     - 368.2
    * -
      - TT
-     - 206.7 to 238.6
-     - 219.9
-     - 245.5 to 280.7
-     - 261.7
+     - 208.2 to 243.8
+     - 222.3
+     - 247.6 to 284.3
+     - 264.3
    * -
      - FF
-     - 159.9 to 187.1
-     - 172.0
-     - 189.0 to 219.7
-     - 203.6
+     - 161.2 to 190.5
+     - 174.2
+     - 190.5 to 223.0
+     - 206.1
    * - 18 SRAMs on ``clk``
      - SS
-     - 170.6 to 218.9
-     - 198.7
-     - 197.5 to 252.5
-     - 230.6
+     - 171.9 to 220.5
+     - 200.2
+     - 198.9 to 254.3
+     - 232.2
    * -
      - TT
-     - 124.5 to 162.2
-     - 146.2
-     - 144.1 to 187.2
-     - 169.6
+     - 125.9 to 164.0
+     - 147.9
+     - 145.7 to 189.3
+     - 171.5
    * -
      - FF
-     - 98.3 to 129.5
-     - 116.4
-     - 113.5 to 149.3
-     - 134.6
+     - 99.6 to 131.3
+     - 118.1
+     - 115.1 to 151.3
+     - 136.5
    * - 102 ``hclk`` registers
      - SS
-     - 87.9 to 89.7
-     - 89.0
-     - 106.8 to 109.3
-     - 108.4
+     - 88.3 to 90.2
+     - 89.5
+     - 107.3 to 109.8
+     - 108.9
    * -
      - TT
-     - 61.8 to 63.1
-     - 62.6
-     - 74.1 to 76.0
-     - 75.3
+     - 62.0 to 63.4
+     - 62.9
+     - 74.4 to 76.3
+     - 75.5
    * -
      - FF
-     - 47.0 to 48.1
-     - 47.6
-     - 55.8 to 57.4
-     - 56.7
+     - 47.1 to 48.3
+     - 47.8
+     - 55.9 to 57.6
+     - 56.9
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 86.4 ps at SS, 57.7 ps at TT and 42.6 ps at FF, where at least
+mean is 87.1 ps at SS, 58.2 ps at TT and 43.0 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -317,7 +334,7 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(165.1 to 353.0 ps for ``clk`` at SS and zero slew in
+(166.6 to 357.8 ps for ``clk`` at SS and zero slew in
 ``mdd_func_slow.lib``).
 
 The window that the tree must meet around that target is set by the hold
@@ -329,7 +346,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 92
+.. list-table:: Clock window at FF in ps, run 103
    :header-rows: 1
 
    * - clock
@@ -338,25 +355,28 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 18.1 (``feed_b_*``)
-     - 36.0 (``cap_out``)
-     - 19.3 (``feed_a_*``, ``feed_b_*``)
-     - 26.2 (``cap_out``)
+     - 17.1 (``feed_a_*``)
+     - 34.8 (``cap_out``)
+     - 17.6 (``feed_a_*``, ``feed_b_*``)
+     - 26.8 (``cap_out``)
    * - ``hclk``
-     - 21.2 (``ahb_*`` inputs)
-     - 56.8 (``ahb_*`` outputs)
-     - 20.9 (``ahb_*`` inputs)
-     - 52.8 (``ahb_*`` outputs)
+     - 20.5 (``ahb_*`` inputs)
+     - 56.3 (``ahb_*`` outputs)
+     - 20.5 (``ahb_*`` inputs)
+     - 52.4 (``ahb_*`` outputs)
 
 A top timed with the models gets no clock credit, so the model check is
 expected to give the narrower window. On this layout it does so in every
 column but the early one of ``clk``, where the layout tool reads the hold
-of the ``clk`` inputs 1.2 ps lower (Open points). The chip's tree must
-therefore meet the narrower figure of each column, 18.1 ps early and
-26.2 ps late on ``clk``, and 20.9 ps early and 52.8 ps late on ``hclk``.
-The models read the AHB inputs a little lower still (20.6 ps) and the
-feeds the same (19.3 ps). Setup leaves more room at SS on either side (at
-least 185.1 ps on ``clk``).
+of the ``clk`` inputs 0.5 ps lower, and the early one of ``hclk``, where
+both read 20.5 ps. The two choose the reference register of the port
+delays apart: the layout tool on the one corner that it times, the model
+check on all three at once (the resolved constraints). The chip's tree must
+therefore meet the narrower figure of each column, 17.1 ps early and
+26.8 ps late on ``clk``, and 20.5 ps early and 52.4 ps late on ``hclk``.
+The models read the AHB inputs a little lower still (20.2 ps) and the
+feeds a little higher (18.1 ps). Setup leaves more room at SS on either
+side (at least 183.4 ps on ``clk``).
 
 Port timing
 -----------
@@ -414,10 +434,11 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. The layout tool reads the worst port hold at FF as +18.1 ps on
-``feed_b_tdata[89]``, and +17.9 ps on ``scan_in[10]`` for the scan ports.
+slack. The layout tool reads the worst port hold at FF as +17.1 ps on
+``feed_a_tdata[125]``, where sign-off reads +17.3 ps (run 101), and
++19.5 ps on ``scan_in[10]`` for the scan ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 92)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 103)
    :header-rows: 1
 
    * - ports
@@ -426,59 +447,59 @@ slack. The layout tool reads the worst port hold at FF as +18.1 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +289.8
-     - +31.8
-     - +19.0
-     - ``feed_a_tdata[84]``
+     - +291.5
+     - +29.5
+     - +17.1
+     - ``feed_a_tdata[125]``
    * - ``feed_b_*``
-     - +257.6
-     - +27.6
-     - +18.1
-     - ``feed_b_tdata[89]``
+     - +267.3
+     - +28.3
+     - +17.7
+     - ``feed_b_tdata[60]``
    * - ``rec_ready``
-     - +185.7
-     - +68.9
-     - +58.5
+     - +183.4
+     - +73.6
+     - +61.7
      - ``rec_ready``
    * - ``cap_in``
-     - +290.2
-     - +38.8
-     - +25.0
-     - ``cap_in[320]``
+     - +297.9
+     - +35.7
+     - +21.4
+     - ``cap_in[332]``
    * - ``ahb_*`` inputs
-     - +698.6
-     - +30.8
-     - +21.2
+     - +702.3
+     - +29.8
+     - +20.5
      - ``ahb_hwdata[22]``
    * - ``scan_in``
-     - +294.4
-     - +26.7
-     - +17.9
+     - +289.8
+     - +30.1
+     - +19.5
      - ``scan_in[10]``
    * - ``rst_n``, ``hresetn``
-     - +1,149.4 against 1,241
+     - +1,151.8 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +225.8
-     - +60.5
-     - +39.1
+     - +229.8
+     - +56.9
+     - +37.8
      - ``rec_data[134]``
    * - ``cap_out``
-     - +233.8
-     - +51.5
-     - +36.0
+     - +235.0
+     - +48.0
+     - +34.8
      - ``cap_out[251]``
    * - ``ahb_*`` outputs
-     - +960.7
-     - +83.7
-     - +56.8
-     - ``ahb_hrdata[31]``
+     - +971.6
+     - +82.8
+     - +56.3
+     - ``ahb_hrdata[3]``
    * - ``scan_out``
-     - +252.1
-     - +57.1
-     - +36.0
+     - +254.8
+     - +53.4
+     - +24.9
      - ``scan_out[2]``
 
 Hold margin at the ports
@@ -489,10 +510,12 @@ Sign-off must read every path 15 ps above the zero minimum delay and the
 before routing mend only the paths that miss on estimated wires. The ECO
 stage aims 19 ps above the same reference on the extracted routed wires,
 at the slow and the fast corner in both modes, because sign-off can read
-a path lower than the layout tool (Specification, section Port budgets).
-Hold binds at FF on the inputs, where ``feed_b_tdata[89]``,
-``feed_a_tdata[84]``, ``scan_in[10]`` and ``ahb_hwdata[22]`` are the worst
-ports in the table above. This margin belongs to the block. The chip must
+a path lower than the ECO stage (Specification, section Port budgets): the
+stage's own rounds extract with the layout tool, and choose the reference
+registers of the port delays with both corners loaded. Hold binds at FF
+on the inputs, where ``feed_a_tdata[125]``, ``feed_b_tdata[60]``,
+``scan_in[10]`` and ``ahb_hwdata[22]`` are the worst ports in the table
+above. This margin belongs to the block. The chip must
 still keep at least a zero minimum delay at every input, measured from the
 block's mean register arrival.
 
@@ -501,14 +524,14 @@ Timing models
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 2.5 ps in run 92,
+derates applied to the model, every group agreed within 3.5 ps in run 103,
 against a tolerance of 10 ps. Without them the outputs arrived about 5%
 early (up to 38.8 ps at SS on an earlier layout, run 29).
 
-The model is at most 2.5 ps pessimistic for setup (the feeds at SS) and
-at most 0.2 ps optimistic (the record outputs at SS). For hold it is at
-most 0.9 ps optimistic on ``scan_in`` and 0.8 ps on the feeds, and 0.2 ps
-elsewhere. The model
+The model is at most 2.6 ps pessimistic for setup (the feeds at SS) and
+at most 0.1 ps optimistic (the AHB inputs at FF). For hold it is at most
+3.5 ps optimistic on the feeds at SS and 0.6 ps at FF, 1.3 ps on
+``scan_in``, and 0.2 ps elsewhere. The model
 sees a port's wire as a lumped load on the chip's driver, so its error
 grows with the wire from the pin to the first
 cell (run 29). The north band's port buffers are placed beside their
@@ -517,15 +540,15 @@ pins, so the ``cap_in`` model agrees within 0.2 ps.
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads up to 9.9 ps
-less hold at FF on the ``clk`` outputs and up to 21.0 ps less setup at SS
-on the outputs than the table above. On the ``clk`` inputs it reads 1.2 ps
-more hold at FF and up to 0.6 ps less setup at SS. The clock window under
+The flat timing of the model check leaves it out, and reads up to 8.0 ps
+less hold at FF on the ``clk`` outputs and up to 19.4 ps less setup at SS
+on the outputs than the table above. On the ``clk`` inputs it reads up to
+0.5 ps more hold at FF and 0.9 ps more setup at SS. The clock window under
 Clocks is taken from both. Without the credit, ``scan_out[2]`` keeps
-+19.7 ps of hold at FF, the least of the outputs. The resolved
++16.9 ps of hold at FF, the least of the outputs. The resolved
 ``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
-constraints within 0.7 ps on every group when the credit is left out
-(``make views-sdc-compare``, run 92).
+constraints within 0.9 ps on every group when the credit is left out
+(``make views-sdc-compare``, run 103).
 
 Resets
 ------
@@ -797,15 +820,27 @@ Open points
   merged with a trial top over a band at the block's edge only
   (``make trial-top-drc``, which passed on this layout at both pin shifts,
   run 100). A pin's own metal inside its cut is not obstructed.
-- ``make layout-port-timing`` reads the project's constraints before the
-  extracted wires, while the model check reads them after. The constraints
-  pick their reference registers from the clock arrivals, so the two
-  analyses can count from different registers. On run 92 this puts the
-  layout tool's hold at FF on every ``clk`` input 1.2 ps below the model
-  check's, although only the layout tool gives the clock credit.
+- ``make layout-port-timing`` picks the reference registers of the port
+  delays from the one corner that it times, as sign-off does, and the
+  model check from all three corners at once, as the resolved constraints
+  do. The two analyses can therefore count from different registers. On
+  run 103 this puts the layout tool's hold at FF on every ``clk`` input
+  up to 0.5 ps below the model check's, although only the layout tool
+  gives the clock credit.
 - The clock window above rests on the layout tool's timing and the flat
-  timing of the model check. Sign-off can read a path lower than the
-  layout tool, and its report lists only the worst paths of each clock
-  group, so it gives no figure for each port group.
+  timing of the model check. Sign-off's report lists only the worst paths
+  of each clock group, so it gives no figure for each port group. Where it
+  lists a port, the layout tool agreed within 0.2 ps on run 103
+  (``feed_a_tdata[125]``, ``feed_b_tdata[60]``, ``ahb_hwdata[22]`` at FF).
+- On the outputs the layout tool reads hold far lower than sign-off: on
+  ``scan_out[2]`` at FF +24.9 ps against sign-off's +49.2 ps (run 103, on
+  the same parasitics). The layout tool times an output's hold check
+  against the reference register's late clock arrival, where sign-off's
+  timer takes the arrival that it uses for the inputs, and the helper that
+  picks the reference register picks another one in each tool
+  (``u_feed_a.u_feed_in.window[970]`` against ``u_queue_a.store_q[1479]``
+  for ``clk`` at FF). The output figures of the port table, of the model
+  check and of the clock window's late column are therefore pessimistic,
+  by an amount that was measured on ``scan_out[2]`` only.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.

@@ -1102,7 +1102,16 @@ in both modes, because the layout tool's view of a path can read more than
 sign-off's: on the layout of run 58 sign-off read 14.8 ps at FF on a
 register path where the layout tool read at least 15.8 ps (run 59), and on
 that of run 89 it read 13.8 ps on the feed inputs where the repair had
-aimed at 17 ps (run 90). The
+aimed at 17 ps (run 90). Run 103 found the cause on the release 1.3
+layout: the ECO stage's rounds extract with the layout tool, whose
+extraction of the same DEF reads 5.3% more capacitance and 1.2% less
+resistance than sign-off's, and they choose the reference registers of the
+port delays with both corners loaded. With sign-off's extraction and one
+corner a session, the layout tool read the feed inputs within 0.2 ps of
+sign-off (17.1 against 17.3 ps), where the ECO stage's last session read
+no path under 19.8 ps. The final reports and
+the hand-off views take their parasitics from sign-off's extraction since
+release 1.3.1; the ECO rounds do not yet, so the aim stays at 19 ps. The
 repairs before routing mend only the paths that miss, because their wires
 are estimates and routing slows most short paths anyway. Every class of
 endpoint keeps the same margin (ports, SRAM pins, scan shift and register
