@@ -10,7 +10,17 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.3 is commit dd251d8; the commits after it change only the README and records. The whole sign-off run 101, `make signoff SIGNOFF_RELEASE=1` in a clean
+**Status.** Release 1.3.1 is commit 42f5a2a; the commits after it change only the README and records. It keeps
+release 1.3's layout byte for byte and takes the parasitics of its reports and hand-off views from OpenROAD's
+extraction of the routed DEF, which is the one that sign-off makes: the layout tool's own extraction of the same
+DEF read 5.3% more capacitance and 1.2% less resistance, so release 1.3's timing models and port reports were a
+few picoseconds off sign-off (run 103, [runs/34_extraction.rst](runs/34_extraction.rst)). The port report now reads
+the worst input hold at FF as +17.1 ps on `feed_a_tdata[125]`, where sign-off reads +17.3 ps, and every report
+reads the extracted wires before the constraints, as sign-off does. The whole release run of this commit in a clean
+checkout (run 104) has not finished yet; until it does, release 1.3's run 101 signs off the same layout and its
+views of release 1.3.
+
+Release 1.3 is commit dd251d8. The whole sign-off run 101, `make signoff SIGNOFF_RELEASE=1` in a clean
 checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars (31 passed, 3 not
 applicable, record 17 of 17, 3,986 s at -j 4), on the routed DEF of run 92 byte for byte (SHA-256 `301ff0f9...`),
 and every project check then passed and every bad input failed as it should (932 s), in 88 min 47 s in all
@@ -35,6 +45,9 @@ layout (run 92), from sign-off run 93 or from the record run 94 where no other r
   ([runs/32_spares_and_repairs.rst](runs/32_spares_and_repairs.rst)). Keeping placement's own buffers out cut
   them to 7,051 but raised clock power to 10.88 mW, so the release keeps them (8,246).
 - The ECO stage aims at 19 ps of hold, since sign-off read 13.8 ps on the feed inputs with an aim of 17 (run 90).
+  Run 103 found why: the stage's repair rounds extract with the layout tool (above) and pick the port delays'
+  reference registers with both corners loaded; its last session read no path under 19.8 ps, where sign-off reads
+  17.3 ps.
 - The abstract guards the tracks beside block metal inside a pin's cut, for the kit's parallel-run rule on M4 and
   M5; the trial top's DRC band had two M4.S.5 markers without it (run 88) and passes at both pin shifts with it.
 - The sign-off command's time-outs are tripled (`patience = 3`): the timing audit of func at SS took 35 of its 60
@@ -69,7 +82,7 @@ clean clone in 6 min 12 s and gave its routed DEF byte for byte (SHA-256 `7296c9
 | fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 94 |
 | port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +17.3 ps (`feed_a_tdata[125]`) | sign-off slack, run 94 |
 | electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 94 |
-| SRAM clock lead at FF | at least 40 ps | 42.6 ps smallest | `make layout-clock-arrival`, run 95 |
+| SRAM clock lead at FF | at least 40 ps | 43.0 ps smallest | `make layout-clock-arrival`, run 103 |
 | SLVT share | <= 25% of instances | 5.0% (LVT 8.6%, RVT 86.5%), spares included | `make views` cell counts from the routed database, run 92 |
 | cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 95 |
 | static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.29% (9.1 mV on VSS) at 97.67 mW of the workload | sign-off power and ir, run 94 |
@@ -82,7 +95,7 @@ clean clone in 6 min 12 s and gave its routed DEF byte for byte (SHA-256 `7296c9
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 101 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (two others proved equivalent); run 62 gave 27 of 30 and 20 of 20, run 40 gave 26 of 30 and 19 of 20, whose survivors 3, 9, 26, 28 and 109 are proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 101; runs 24 to 24c, 35 and 39 |
 | faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 101 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 101 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 101 (release 1.3's views) |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,364 cells at synthesis, under the limit of 1.5 times 100,000; 106,883 placed instances without spares, taps, decap and fill, 3,662 of them hold buffers | `make layout-size`, run 92; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 94 |
 
@@ -117,6 +130,7 @@ bad input, which `make checks-bad` repeats.
 | placed instances by class on the routed DEF | `make layout-size` | a DEF cut off inside its component list |
 | spare cells and revision ties at each stage against the floorplan that placed them, and each function's farthest standard cell | `make layout-spares` | the routed DEF with one spare taken out and another moved |
 | worst setup and hold slack of each port group, each mode and corner | `make layout-port-timing` | the functional constraints without their port delays |
+| the final layout's parasitics, extracted from the routed DEF with a resistance on every signal cut layer | `make layout-extract` | layer settings without the cut layers' resistances |
 | views' netlists without and with physical cells, and Vt counts from the routed database | `make views` | `mdd_physical.v` given as `mdd.v`; the counts checked against the DEF before the ECO |
 | the models' eight counterexample scenarios, each counted in the design by bound probes | `make check-scenarios` | the test with nothing driven, where all eight probes fail |
 | branches that no input reaches, as assertions in every bench run on RTL | `make check-branches` | each asserted signal forced into the state that it rules out; the flat-template drop and the successor loss switched off |
@@ -145,8 +159,8 @@ It is not part of `make checks` or of the release run. On release 1.3's layout i
 markers (run 88, [runs/32_spares_and_repairs.rst](runs/32_spares_and_repairs.rst)).
 
 Port-register skew and the port budgets are judged by the sign-off command's clocks and sdc checks, so the
-project has no check of its own for them. The insertion delay is reported, with no limit: in run 95 the clk
-registers are clocked 342 to 389 ps after the port at SS (late) and 160 to 187 ps at FF (early); the integration
+project has no check of its own for them. The insertion delay is reported, with no limit: in run 103 the clk
+registers are clocked 348 to 394 ps after the port at SS (late) and 161 to 191 ps at FF (early); the integration
 notes give every corner and the hclk registers.
 
 ## Hand-off
@@ -155,7 +169,8 @@ A chip team takes the LEF abstract `views/mdd.lef` and the timing models `views/
 `views/mdd_func_typical.lib`, `views/mdd_func_fast.lib` and their `mdd_shift_*` twins from the checkout; every
 sign-off run checks that they equal a fresh build. `make views` writes the rest into `build/views`: the GDS
 `mdd.gds`, the netlists `mdd.v` (without taps, decap and fill), `mdd_physical.v` (with them) and `mdd_lvs.v`
-(with supply pins), the SPEF for each corner, the resolved constraints `mdd_func.sdc` and `mdd_shift.sdc`, which
+(with supply pins), the SPEF for each corner (sign-off's extraction, the same for every corner since the kit has one
+set of rules), the resolved constraints `mdd_func.sdc` and `mdd_shift.sdc`, which
 source no file, the cell list `dont_use.txt`, and its per-Vt and per-cell counts `vt_counts.tsv` and `cells.tsv`
 from the routed database. The integration notes in [doc/integration.rst](doc/integration.rst) give the insertion
 delays, the clock window for the chip's tree, port timing, resets, scan, supply and the pin map
@@ -168,11 +183,12 @@ where the abstract writer's own LEF gave 15 M5 spacing violations (runs 28 and 3
 obstructs the first and last 44 nm of the tracks beside block metal that lies inside a pin's cut, on M4 and M5,
 where the kit's deck asks adjacent wires to run side by side for 44 nm or not at all. Each timing model is written
 in a session with its corner alone and without a driving cell, and agrees with the block's flat timing within
-2.5 ps for every port group once the top applies the block's derates, which the models' clock-to-output arcs
-do not carry (run 95; 0.7 ps on release 1.2, 8.6 ps on release 1.1). The resets carry no arc. A metal-only change
+3.5 ps for every port group once the top applies the block's derates, which the models' clock-to-output arcs
+do not carry (run 103; 2.5 ps on release 1.3's models from the layout tool's extraction, 0.7 ps on release 1.2,
+8.6 ps on release 1.1). The resets carry no arc. A metal-only change
 of the block keeps its outline, pins and supply layers; its GDS, DEF, netlists and timing models are written anew.
 
-Release 1.3's views are those in `views/` at its commit, and release 1.2's those at b1bbaba. Release 1.1 is commit 023753e, judged by run 40, and its
+Release 1.3.1's views are those in `views/` at 42f5a2a, release 1.3's those at dd251d8, and release 1.2's those at b1bbaba. Release 1.1 is commit 023753e, judged by run 40, and its
 views are those in `views/` at that commit. Release 1.0
 was commit eadd658, judged by run 23. Its views were the LEF whose obstructions cover the pins and three
 functional models in which the resets still carry setup and hold arcs, on the layout with +3.0 ps of hold at FF.
@@ -229,18 +245,26 @@ itself. The items below are the project's own.
   1.1's; release 1.2's was not tried). The top's own routes break the deck's
   M4.S.5, M5.S.5 and V5.M6.AUX.2 rules, as the block's routes do, so markers of the routes alone are counted and
   not failed; the target fails only on a marker that neither the block alone nor the routes alone has. A top that reads the
-  models gets no clock reconvergence credit from the reference registers, so the resolved constraints read up to
-  21.0 ps more setup on the `rec_` outputs than a top does (run 92). The bridge's crossing exceptions end inside
+  models gets no clock reconvergence credit from the reference registers, so the layout tool reads up to 19.4 ps
+  more setup on the outputs than a top does (the AHB outputs at SS, run 103). The bridge's crossing exceptions end inside
   the block and are left out of the models. The three SPEF files are equal because the kit has one set of
   extraction rules.
 - No endpoint class has a hold margin of its own. The ECO stage aims at 19 ps because sign-off read 13.8 ps on the
   feed inputs where it aimed at 17 (run 90), and 1 ps less than the layout tool on one register path in release
-  1.2 (run 59); the difference was not measured class by class. The ECO session loads both corners, and why it read
-  the feed inputs 1.8 ps above the layout tool's own report of the fast corner alone (16.0 ps in run 89) was not
-  found.
-- The repairs before routing still pad a little: 81 of the 1,707 hold cells inserted after the clock tree on the
-  layout of run 92 would not be needed on its routed wires to keep 19 ps, and 650 runs of two hold cells in series
-  remain after the merge (`make layout-census`); why each stays was not read.
+  1.2 (run 59). Run 103 found the cause on the feed inputs: the ECO stage's repair rounds still extract with the
+  layout tool, which reads 5.3% more capacitance than sign-off's extraction, and read the constraints with both
+  corners loaded and before the extracted wires, so the port delays count from other reference registers than
+  sign-off's. Only the final extraction was moved to sign-off's; the rounds were not, since that changes the
+  layout, so the aim stays at 19 ps. The difference was not measured class by class.
+- The layout tool reads the hold of the outputs far lower than sign-off: +24.9 ps on `scan_out[2]` at FF against
+  sign-off's +49.2 ps, on the same parasitics (run 103). For an output's hold it takes the reference register's late
+  clock arrival, where sign-off's timer takes one arrival for both checks, and the sign-off command's own
+  reference helper picks another register in each tool. The ECO stage therefore repairs output hold against a
+  pessimistic figure, and the integration notes' output figures are pessimistic; only `scan_out[2]` was compared.
+- The repairs before routing still pad a little: 17 of the 1,707 hold cells inserted after the clock tree on the
+  layout of run 92 would not be needed on its routed wires, as sign-off extracts them, to keep 19 ps (81 on the
+  layout tool's extraction), and 650 runs of two hold cells in series remain after the merge (`make layout-census`,
+  run 103); why each stays was not read.
 - The 4,100 inverters on flop outputs stay: at the kept register polarity synthesis could fold 14 of them, and no
   synthesis setting did better than the spread of its draws (run 44,
   [runs/25_flop_inverters.rst](runs/25_flop_inverters.rst)).
@@ -251,9 +275,9 @@ itself. The items below are the project's own.
   placement, the clock tree grew from 1,771 to 1,955 cells and clock power rose to 10.88 mW (run 80), over the
   10.1 mW allowed. A second clean-out after global routing was not tried.
 - The flow repairs hold at the slow and the fast corner only; the typical corner is read by sign-off.
-- Without the clock reconvergence credit, as a top that reads the timing models sees it, the outputs keep at
-  least +19.7 ps of hold at FF (`scan_out[2]`, run 92, the integration notes), where release 1.2's `scan_out` kept
-  +14.7 ps.
+- Without the clock reconvergence credit, as a top that reads the timing models sees it, the layout tool reads the
+  outputs' hold at FF down to +16.9 ps (`scan_out[2]`, run 103, the integration notes; +19.7 ps on release 1.3's
+  extraction), where release 1.2's `scan_out` kept +14.7 ps; the item above makes this figure pessimistic.
 - The ECO stage repairs what its own routes left under the margin for up to three rounds and then stops; a layout
   that still missed after three would show it only in the stage's report and at sign-off.
 - The metal-only ECO stage makes no timing repair of its own, with wires or otherwise; it reports and fails on a
@@ -265,9 +289,12 @@ itself. The items below are the project's own.
 - The spares' cost in setup and power was measured once, on run 68's flow, by a build without them (runs 82 and
   83): +175.0 ps and 98.23 mW without, +149.5 ps and 98.01 mW with, one build each, so the difference also holds
   the placement's own variation, which was not measured.
-- `make layout-port-timing` reads the constraints before the extracted wires, and read hold on the clk inputs 6.9
-  ps under the model comparison on run 68's layout and 1.2 ps under it on run 92's; a scratch copy that read them
-  in the other order agreed on run 68's. The order was not changed.
+- The metal-only ECO stage still extracts with the layout tool, so its slack report reads the touched nets on the
+  layout tool's parasitics; the trial's sign-off runs (96 to 99) judged them on sign-off's.
+- `make layout-port-timing` now reads the extracted wires before the constraints, as sign-off does, and picks the
+  port delays' reference registers on the one corner that it times; the model comparison picks them on all three
+  at once, and reads the clk inputs' hold at FF up to 0.5 ps above it (run 103; 1.2 ps on run 92 in the old
+  order).
 - The IR-drop result assumes the chip's redistribution straps cross the block's M9 straps every 40 um on each
   rail; the block has no horizontal supply layer of its own outside the SRAM row.
 
@@ -288,6 +315,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make trial-top` | the abstract placed in a trial top level and routed to ports, with its check | under two minutes |
 | `make trial-top-drc` | the routed trial top streamed with the block's GDS, and the kit's DRC deck on the band where the two meet | under two minutes |
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
+| `make layout-extract` | the final layout's parasitics from its DEF, as sign-off extracts them (part of `make`) | about a minute |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
 | `make layout-census` | hold cells of the final layout by the stage that inserted them and by endpoint class, with what leaves each class short, repair buffers by the repair that made them, and scan neighbours by clock net | about a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
