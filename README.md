@@ -16,9 +16,12 @@ extraction of the routed DEF, which is the one that sign-off makes: the layout t
 DEF read 5.3% more capacitance and 1.2% less resistance, so release 1.3's timing models and port reports were a
 few picoseconds off sign-off (run 103, [runs/34_extraction.rst](runs/34_extraction.rst)). The port report now reads
 the worst input hold at FF as +17.1 ps on `feed_a_tdata[125]`, where sign-off reads +17.3 ps, and every report
-reads the extracted wires before the constraints, as sign-off does. The whole release run of this commit in a clean
-checkout (run 104) has not finished yet; until it does, release 1.3's run 101 signs off the same layout and its
-views of release 1.3.
+reads the extracted wires before the constraints, as sign-off does. The whole sign-off run 104, `make signoff
+SIGNOFF_RELEASE=1` in a clean checkout of 42f5a2a with an empty build folder, gave SIGNOFF PASS with the release
+bars (31 passed, 3 not applicable, rebuilt 7 of 7 with the new timing models, record 17 of 17, 3,475 s at -j 4) on
+release 1.3's routed DEF byte for byte, and every project check then passed and every bad input failed as it
+should (647 s), in 75 min in all ([runs/35_release_run104.rst](runs/35_release_run104.rst)); CI passed beside it
+in 12 min 36 s (run 105). The sign-off figures are release 1.3's.
 
 Release 1.3 is commit dd251d8. The whole sign-off run 101, `make signoff SIGNOFF_RELEASE=1` in a clean
 checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars (31 passed, 3 not
@@ -95,7 +98,7 @@ clean clone in 6 min 12 s and gave its routed DEF byte for byte (SHA-256 `7296c9
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 101 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (two others proved equivalent); run 62 gave 27 of 30 and 20 of 20, run 40 gave 26 of 30 and 19 of 20, whose survivors 3, 9, 26, 28 and 109 are proved equivalent, 26 with outputs compared where the design reads them | sign-off mutants, run 101; runs 24 to 24c, 35 and 39 |
 | faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 101 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 101 (release 1.3's views) |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 104 |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,364 cells at synthesis, under the limit of 1.5 times 100,000; 106,883 placed instances without spares, taps, decap and fill, 3,662 of them hold buffers | `make layout-size`, run 92; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 94 |
 
