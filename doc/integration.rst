@@ -836,8 +836,8 @@ Open points
   ``scan_out[2]`` at FF +24.9 ps against sign-off's +49.2 ps (run 103, on
   the same parasitics). The layout tool times an output's hold check
   against the reference register's late clock arrival, where sign-off's
-  timer takes the arrival that it uses for the inputs, and the helper that
-  picks the reference register picks another one in each tool
+  timer takes the arrival that it uses for the inputs, and ``at_mean_arrival``,
+  which picks the reference register, picks another one in each tool
   (``u_feed_a.u_feed_in.window[970]`` against ``u_queue_a.store_q[1479]``
   for ``clk`` at FF). The output figures of the port table, of the model
   check and of the clock window's late column are therefore pessimistic,

@@ -54,7 +54,7 @@ Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
 The port delays count from ``at_mean_arrival``, the sign-off command's
-helper, which picks a reference register from the clock arrivals that the
+SDC procedure, which picks a reference register from the clock arrivals that the
 session holds when the constraints are read. The ECO stage and every report
 of release 1.3 read the constraints before the parasitics, so the register
 was picked on arrivals without wires (``u_ctrl_regs.u_recovery_queue.
@@ -106,7 +106,7 @@ OpenROAD, as sign-off, +49.2 ps. The layout tool's output hold check takes
 its reference register's late clock arrival (206.4 ps for
 ``u_feed_a.u_feed_in.window[970]``), and OpenROAD takes the arrival that
 it also uses for the inputs (173.9 ps for ``u_queue_a.store_q[1479]``);
-the helper picks another register in each tool. The layout tool's output
+``at_mean_arrival`` picks another register in each tool. The layout tool's output
 hold is therefore pessimistic. This is listed in the README and the
 integration notes, and was measured on ``scan_out[2]`` only.
 

@@ -261,8 +261,8 @@ itself. The items below are the project's own.
   layout, so the aim stays at 19 ps. The difference was not measured class by class.
 - The layout tool reads the hold of the outputs far lower than sign-off: +24.9 ps on `scan_out[2]` at FF against
   sign-off's +49.2 ps, on the same parasitics (run 103). For an output's hold it takes the reference register's late
-  clock arrival, where sign-off's timer takes one arrival for both checks, and the sign-off command's own
-  reference helper picks another register in each tool. The ECO stage therefore repairs output hold against a
+  clock arrival, where sign-off's timer takes one arrival for both checks, and the sign-off command's SDC
+  procedure `at_mean_arrival` picks another register in each tool. The ECO stage therefore repairs output hold against a
   pessimistic figure, and the integration notes' output figures are pessimistic; only `scan_out[2]` was compared.
 - The repairs before routing still pad a little: 17 of the 1,707 hold cells inserted after the clock tree on the
   layout of run 92 would not be needed on its routed wires, as sign-off extracts them, to keep 19 ps (81 on the
