@@ -4,7 +4,7 @@ Run 104: whole sign-off of release 1.3.1
 Run 104 is ``make signoff SIGNOFF_RELEASE=1`` in a clean clone of commit
 42f5a2a with an empty build folder: synthesis, the layout to GDS with its
 spares and three ECO passes, the final extraction as sign-off makes it
-(run 103, runs/34_extraction.rst), the hand-off views, the sign-off
+(run 103), the hand-off views, the sign-off
 command with the release bars, and the project's checks with their bad
 inputs. The record that the release compares with is that of run 94 on the
 layout of run 92, since the layout did not change. Run 105, CI
