@@ -66,6 +66,8 @@ export HOLD_SLACK_MARGIN = -0.01
 # at 17 (run 90). An aim of 20 took 4,230 hold cells (run 91), over the 4,000 allowed, and 19 keeps 2.2 ps more than 17.
 export ECO_HOLD_MARGIN = 19
 export ECO_MERGE_HOLD_RUNS = 1
+# The ECO rounds extract with the layout tool, as in release 1.3; signoff extracts them as sign-off does (run 103)
+export ECO_EXTRACTOR = layout
 # every setup repair aims past the worst functional slack that the layout has reached at the slow corner
 export SETUP_SLACK_MARGIN = 125
 export ECO_SETUP_MARGIN = 125

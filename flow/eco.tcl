@@ -5,23 +5,46 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set from $::env(ECO_FROM)
 set stage $::env(LAYOUT_STAGE)
 
+# ECO_EXTRACTOR: layout, the layout tool's own extraction, with the constraints read before it; or signoff,
+# OpenROAD's extraction of the written DEF as sign-off makes it (flow/extract.tcl), with the constraints read after
+# it, so that the port delays' reference registers are picked on extracted arrivals
+set extractor $::env(ECO_EXTRACTOR)
+if { $extractor ni {layout signoff} } {
+  utl::error FLW 973 "eco: ECO_EXTRACTOR is $extractor, neither layout nor signoff"
+}
+
 read_all_corners
 read_db $::env(LAYOUT_RESULTS)/$from.odb
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+if { $extractor eq "layout" } {
+  read_sdc $::env(ECO_SDC)
+}
 source $platform/setRC.tcl
 source [file dirname [info script]]/supply_rc.tcl
 set_dont_use [split [string trim [read [open $::env(PNR_DIR)/dont_use.txt]]] "\n"]
 
 # the kit has one set of extraction rules, read for both corners
 proc extract_both_corners {platform spef} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  if { $::extractor eq "signoff" } {
+    set def [file rootname $spef].def
+    write_def $def
+    exec env LAYOUT_STAGE=$::stage EXTRACT_DEF=$def EXTRACT_OUT=$spef EXTRACT_RC=$::env(EXTRACT_RC) \
+      $::env(ECO_OPENROAD) -no_init -no_splash -threads 1 -exit [file dirname $::eco_script]/extract.tcl \
+      > [file rootname $spef].log 2>@1
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
+set eco_script [info script]
 
 extract_both_corners $platform $::env(LAYOUT_RESULTS)/${stage}_in.spef
+if { $extractor eq "signoff" } {
+  read_sdc $::env(ECO_SDC)
+}
 puts "eco: $::env(ECO_SDC) on $from"
 report_wns
 report_tns

@@ -6,7 +6,11 @@ set stage $::env(LAYOUT_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_layout_lefs
-read_def $::env(LAYOUT_RESULTS)/$stage.def
+if { [info exists ::env(EXTRACT_DEF)] } {
+  read_def $::env(EXTRACT_DEF)
+} else {
+  read_def $::env(LAYOUT_RESULTS)/$stage.def
+}
 # the platform's resistances of the cut layers are in the units of the cell libraries, so one is read first
 read_corner_libraries slow
 source $::env(EXTRACT_RC)
@@ -23,4 +27,4 @@ if { $missing } { exit 1 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_OUT)
-puts "extract: $stage.def to [file tail $::env(EXTRACT_OUT)]"
+puts "extract: [file tail [expr { [info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$stage.def" }]] to [file tail $::env(EXTRACT_OUT)]"

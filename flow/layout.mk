@@ -149,8 +149,10 @@ LAYOUT_FLOW_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $
 LAYOUT_HOLD_MARGIN = $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
 LAYOUT_ECO_SETUP_MARGIN = $(shell sed -n 's/^export ECO_SETUP_MARGIN *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
 LAYOUT_ECO_MERGE = $(shell sed -n 's/^export ECO_MERGE_HOLD_RUNS *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
+LAYOUT_ECO_EXTRACTOR = $(shell sed -n 's/^export ECO_EXTRACTOR *= *//p' $(LAYOUT_ROOT)/flow/config.mk)
 eco_pass = export ECO_FROM=$(1) ECO_SDC=$(2) ECO_SETUP_MARGIN=$(LAYOUT_ECO_SETUP_MARGIN) \
-  ECO_MERGE_HOLD_RUNS=$(LAYOUT_ECO_MERGE); $(call layout_tool,eco.tcl,$(3))
+  ECO_MERGE_HOLD_RUNS=$(LAYOUT_ECO_MERGE) ECO_EXTRACTOR=$(LAYOUT_ECO_EXTRACTOR) ECO_OPENROAD=$(OPENROAD) \
+  EXTRACT_RC=$(EXTRACT_RC); $(call layout_tool,eco.tcl,$(3))
 $(LAYOUT_RESULTS)/7_1_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(call layout_hooks,eco.tcl hold_runs.tcl clock_drive.tcl netlist.tcl case_ports.tcl)
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(call layout_logged,$(call eco_pass,6_final,$(LAYOUT_SDC),7_1_eco),$(LAYOUT_LOGS)/7_1_eco.log)
