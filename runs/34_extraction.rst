@@ -154,11 +154,64 @@ clock tree that the routed wires would not need for 19 ps from 81 to 17 of
 1,707. The LEF abstract is unchanged; the six timing models were written
 again and committed as release 1.3.1's views.
 
+Runs 106 and 107: the ECO rounds on sign-off's extraction
+---------------------------------------------------------
+
+``ECO_EXTRACTOR = signoff`` in ``flow/config.mk`` makes the ECO stage's
+rounds write the DEF, extract it with ``flow/extract.tcl`` and read the
+constraints after the first extraction, so that the port delays count from
+registers picked on extracted arrivals. The default stays ``layout``.
+
+Run 106 rebuilt the three ECO passes from ``6_final.odb`` with the
+default: the routed DEF equals release 1.3's byte for byte (SHA-256
+``301ff0f9...``), in 127 s. An unknown setting stops the stage
+(``FLW-0973``, tried once by hand).
+
+Run 107 rebuilt them in a scratch build with ``ECO_EXTRACTOR = signoff``
+and the hold aim at 17 ps, in 630 s, and ran ``signoff --only
+slack,electrical`` on the result (both pass, 403 s at -j 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (aim 19 ps, the layout tool's extraction)
+     - run 107 (aim 17 ps, sign-off's extraction)
+   * - sign-off hold at FF, both modes
+     - +17.3 ps (``feed_a_tdata[125]``)
+     - +17.9 ps (``u_cap_pipe.east_q[283]/SI``)
+   * - sign-off hold at SS and TT
+     - +42.3, +27.0 ps
+     - +37.5, +25.6 ps
+   * - sign-off output hold at FF
+     - +49.2 ps
+     - +49.2 ps
+   * - sign-off setup at SS
+     - +186.8 ps
+     - +172.7 ps
+   * - hold cells
+     - 3,662
+     - 3,410
+   * - placed instances without spares, taps, decap and fill
+     - 106,883
+     - 106,629
+   * - cell area without spares
+     - 16,039.4 um2
+     - 16,022.9 um2
+   * - ECO stage's last session, worst hold
+     - +19.8 ps
+     - +17.9 ps
+
+With sign-off's extraction the stage's own figure equals sign-off's, and
+sign-off reads 0.9 ps above the aim where release 1.3 read 1.7 ps below
+it. Power, IR drop, the clocks and the rest of sign-off did not run on
+this layout, and it is not released; a later layout release can take the
+setting with the lower aim.
+
 What was not done
 -----------------
 
-The ECO stage's repair rounds still extract with the layout tool and read
-the constraints with both corners loaded. Moving them changes the layout,
-and with it the sign-off record, so it was left for a later layout; the
-hold aim stays at 19 ps. The metal-only ECO stage also still extracts with
-the layout tool.
+The released flow's ECO rounds still extract with the layout tool and
+read the constraints with both corners loaded, since moving them changes
+the layout and with it the sign-off record; the hold aim stays at 19 ps.
+The metal-only ECO stage also still extracts with the layout tool.

@@ -109,3 +109,5 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 103,2026-12-25,synth 92364 cells,7_eco,183.4,,17.1,,,,,,"release 1.3's layout (run 92) with its parasitics from OpenROAD's extraction of 7_eco.def, equal to sign-off's SPEF but for the date line, where the layout tool's read 5.3% more capacitance and 1.2% less resistance: make layout-extract, integration-figures, views-compare (3.5 ps), views-sdc-compare (0.9 ps), layout-timing, layout-census, layout-clock-slew all pass; port hold at FF +17.1 ps on feed_a_tdata[125] against sign-off's +17.3; setup at SS +183.4 ps; SRAM lead at FF 43.0 ps; the layout tool reads scan_out[2] hold +24.9 ps against sign-off's +49.2 (Run 103: the final layout's parasitics)"
 104,2026-12-25,synth 92364 cells,7_eco,186.8,0,17.3,,0,106883,16039,,"make signoff SIGNOFF_RELEASE=1 in a clean clone of 42f5a2a (release 1.3.1) with an empty build folder, 75 min 0 s: 7_eco.def SHA-256 301ff0f9... equal to runs 92 and 101, 7_eco.spef from the sign-off extraction, SIGNOFF PASS with the release bars (31 passed, 3 not applicable, 3,475 s at -j 4, rebuilt 7 of 7 with the new timing models, record 17 of 17), mutants 26 of 30 and 19 of 20, faults 3 of 3, func and shift audits at SS 42 and 36 min; checks PASS in 647 s with check-extract-bad (Run 104: whole sign-off of release 1.3.1)"
 105,2026-12-25,synth 92364 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 42f5a2a (release 1.3.1), alongside run 104: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min 36 s (Run 104: whole sign-off of release 1.3.1)"
+106,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make layout-eco from 6_final.odb with the ECO extraction option at its default (layout): the three ECO passes in 127 s, routed DEF SHA-256 301ff0f9... equal to release 1.3's (Run 103: the final layout's parasitics)"
+107,2026-12-25,synth 92364 cells,7_eco,172.7,,17.9,,,106629,16023,,"scratch build: the ECO passes from 6_final.odb with ECO_EXTRACTOR = signoff and a hold aim of 17 ps, 630 s; signoff --only slack,electrical both pass in 403 s: setup +172.7 ps at SS, hold +37.5 / +25.6 / +17.9 ps at SS / TT / FF, output hold +49.2 ps; 3,410 hold cells; not released (Run 103: the final layout's parasitics)"

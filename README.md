@@ -10,7 +10,8 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.3.1 is commit 42f5a2a; the commits after it change only the README and records. It keeps
+**Status.** Release 1.3.1 is commit 42f5a2a; the commits after it change only the README, the records and an ECO
+setting whose default rebuilds the same routed DEF (run 106). It keeps
 release 1.3's layout byte for byte and takes the parasitics of its reports and hand-off views from OpenROAD's
 extraction of the routed DEF, which is the one that sign-off makes: the layout tool's own extraction of the same
 DEF read 5.3% more capacitance and 1.2% less resistance, so release 1.3's timing models and port reports were a
@@ -257,8 +258,11 @@ itself. The items below are the project's own.
   1.2 (run 59). Run 103 found the cause on the feed inputs: the ECO stage's repair rounds still extract with the
   layout tool, which reads 5.3% more capacitance than sign-off's extraction, and read the constraints with both
   corners loaded and before the extracted wires, so the port delays count from other reference registers than
-  sign-off's. Only the final extraction was moved to sign-off's; the rounds were not, since that changes the
-  layout, so the aim stays at 19 ps. The difference was not measured class by class.
+  sign-off's. Only the final extraction was moved to sign-off's in the release; the rounds were not, since that
+  changes the layout, so the aim stays at 19 ps. With `ECO_EXTRACTOR = signoff` and an aim of 17 ps, a scratch
+  build gave sign-off hold +17.9 ps at FF, 3,410 hold cells and setup +172.7 ps, with slack and electrical passing
+  (run 107); it is not released, and power and the rest of sign-off did not run on it. The difference was not
+  measured class by class.
 - The layout tool reads the hold of the outputs far lower than sign-off: +24.9 ps on `scan_out[2]` at FF against
   sign-off's +49.2 ps, on the same parasitics (run 103). For an output's hold it takes the reference register's late
   clock arrival, where sign-off's timer takes one arrival for both checks, and the sign-off command's SDC
