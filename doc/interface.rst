@@ -386,7 +386,11 @@ resynchronize every instrument whose recovery bit is set, and every
 instrument whose flags it cleared since it last saw ``RQ_DROPPED``
 unchanged, because a clear flags command may have erased the only mark of
 a request that was dropped. A host that reads ``RQ_DROPPED`` after each
-clear flags command meets the rule.
+clear flags command meets the rule. From metal revision 0x01 on (section
+Revisions), every dropped request also sets ``IRQ_STATUS[2]``, which can
+raise ``ahb_irq``, so that a host that waits for the interrupt learns of
+the drop; the rule above still holds for what the host must
+resynchronize.
 
 Table commands
 --------------
@@ -457,12 +461,14 @@ ignore writes.
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
-     - [0] queue, [1] overflow; reset 0
+     - [0] queue, [1] overflow, [2] recovery request dropped (revision
+       0x01 on); reset 0
    * - 0x0010
      - ``IRQ_STATUS``
      - RO, W1C
      - [0] recovery queue not empty (a level, read only), [1] counter
-       overflow (sticky, write 1 to clear)
+       overflow (sticky, write 1 to clear), [2] recovery request dropped
+       (revision 0x01 on; sticky, write 1 to clear)
    * - 0x0020
      - ``CMD_SECID``
      - RW
@@ -533,7 +539,11 @@ ignore writes.
      - feed B schema words
 
 Counters are 32 bits, count from zero after a core reset, and wrap. A wrap
-of any counter sets ``IRQ_STATUS[1]`` three cycles later. ``PACKETS``
+of any counter sets ``IRQ_STATUS[1]`` three cycles later. Each
+recovery request that ``RQ_DROPPED`` counts sets ``IRQ_STATUS[2]`` at the
+same ``clk`` edge as the one at which ``RQ_DROPPED`` counts it, two
+cycles after the cycle in which the request found the queue full; two
+requests dropped in one cycle set it once and count twice. ``PACKETS``
 counts every packet whose first beat arrives while the feed is enabled and
 the table is ready, malformed ones included. ``MESSAGES`` and the message
 number count every message header with a size of 10 or more, unknown
@@ -542,7 +552,8 @@ messages included. An unknown message that runs past ``tlast`` counts in
 duplicates included. A write to a read-only register or a counter is
 accepted with OKAY and has no effect; ``CMD`` and ``RQ_POP`` read as zero. ``ahb_irq`` is high while
 (``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``) or (``IRQ_ENABLE[1]`` and
-``IRQ_STATUS[1]``), a few cycles of each clock after the cause. A feed's
+``IRQ_STATUS[1]``) or, from revision 0x01 on, (``IRQ_ENABLE[2]`` and
+``IRQ_STATUS[2]``), a few cycles of each clock after the cause. A feed's
 schema words can be read and written only while the feed is disabled and
 idle (``STATUS[8]`` or ``[9]``); any other schema access is answered with
 ERROR and has no effect. A template is therefore never read half written.
@@ -590,6 +601,12 @@ is dropped; the next access after the reset waits until that one has
 finished. A transfer in the first three cycles after ``hresetn`` rises is
 held in wait states until the bridge has left reset. The capture bus passes data in every state, reset included.
 
+The bits that revision 0x01 adds, ``IRQ_ENABLE[2]`` and
+``IRQ_STATUS[2]``, are core registers: ``rst_n`` clears them and
+``hresetn`` alone leaves them as they are. ``ahb_irq``, which ``hresetn``
+clears, is high again a few cycles after the bridge leaves reset if an
+enabled status bit is still set.
+
 Requests that meet
 ------------------
 
@@ -615,6 +632,9 @@ Requests that meet
    * - a write of 1 to ``IRQ_STATUS[1]`` and a counter wrap in the same
        cycle
      - the bit stays set
+   * - a write of 1 to ``IRQ_STATUS[2]`` and a dropped request that sets it
+       in the same cycle
+     - the bit stays set
    * - disabling a feed during a packet
      - the walker stops at once; entries whose bytes had arrived but were
        not yet issued to an extractor are lost and not counted; records
@@ -622,3 +642,27 @@ Requests that meet
    * - records of one instrument on both feeds
      - applied in the order in which they reach the sequencer, which is
        free within a few cycles; each feed's order is kept
+
+Revisions
+---------
+
+Every revision keeps the base layers of release 1.3, so a revision is made
+in the metal layers alone, and ``ID[7:0]`` says which one a chip holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - revision
+     - release
+     - differs from the one before
+   * - 0x4D44_0100
+     - 0x00
+     - 1.3 and 1.3.1
+     - as built; ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]`` read as zero and
+       ignore writes
+   * - 0x4D44_0101
+     - 0x01
+     - 1.4
+     - ``IRQ_STATUS[2]``, recovery request dropped, and its enable
+       ``IRQ_ENABLE[2]``, a term of ``ahb_irq``
