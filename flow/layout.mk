@@ -357,12 +357,17 @@ layout-metal-eco:
 	  --routed $(ECO_RESULTS)/routed_scratch.def --nets $(ECO_RESULTS)/touched_nets.txt \
 	  --out $(ECO_RESULTS)/$(ECO_VARIANT).def
 	$(call layout_logged,$(call eco_tool,finish,func),$(ECO_LOGS)/2_finish.log)
+	@# the change is judged on the parasitics that sign-off extracts; the layout tool's own figures are given beside
+	$(call layout_logged,export EXTRACT_DEF=$(abspath $(ECO_RESULTS))/$(ECO_VARIANT).def; \
+	  $(call layout_extract_with,$(EXTRACT_RC),$(abspath $(ECO_RESULTS))/$(ECO_VARIANT).spef),$(ECO_LOGS)/3_extract.log)
 	$(call layout_logged,cd $(ECO_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mdd \
 	  -rd in_def=$(ECO_VARIANT).def -rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(ECO_VARIANT).gds -rd tech_file=$(LAYOUT_OBJECTS)/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_LOGS)/3_gds.log)
-	@status=0; for mode in func shift; do \
-	  ( $(call eco_tool,timing,$$mode) ) > $(ECO_REPORTS)/timing_$$mode.txt 2>&1 || status=1; \
-	  grep -h '^timing: \|^electrical: \|^metal eco: ' $(ECO_REPORTS)/timing_$$mode.txt \
-	    || { echo "metal eco: FAIL no timing in $(ECO_REPORTS)/timing_$$mode.txt"; status=1; }; \
-	done; cat $(ECO_REPORTS)/spares.txt; exit $$status
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_LOGS)/4_gds.log)
+	@status=0; for mode in func shift; do for extraction in signoff layout; do \
+	  report=$(ECO_REPORTS)/timing_$${mode}_$$extraction.txt; \
+	  ( export ECO_EXTRACTION=$$extraction; $(call eco_tool,timing,$$mode) ) > $$report 2>&1 \
+	    || { [ $$extraction = layout ] || status=1; }; \
+	  grep -h '^timing: \|^electrical: \|^metal eco: ' $$report \
+	    || { echo "metal eco: FAIL no timing in $$report"; status=1; }; \
+	done; done; cat $(ECO_REPORTS)/spares.txt; exit $$status

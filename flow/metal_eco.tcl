@@ -601,20 +601,30 @@ if { $::env(ECO_PHASE) eq "finish" } {
   exit 0
 }
 
-# timing: one mode a session, at both corners, overall and through the nets routed again
+# Timing: one mode a session, at both corners, overall and through the nets routed again. The change is judged on
+# sign-off's extraction (OpenROAD's, written by the stage before); the layout tool's own extraction, which read 5.3%
+# more capacitance on the release (run 103), gives the second set of figures and judges nothing.
 read_all_corners
 read_db $out/$::env(ECO_VARIANT).odb
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-source [file dirname [info script]]/supply_rc.tcl
-set spef $out/$::env(ECO_VARIANT).spef
-if { ![file exists $spef] } {
+set extraction $::env(ECO_EXTRACTION)
+if { $extraction eq "signoff" } {
+  set spef $out/$::env(ECO_VARIANT).spef
+  if { ![file exists $spef] } {
+    eco_fail "no $spef from OpenROAD's extraction"
+  }
+} elseif { $extraction eq "layout" } {
+  source $platform/setRC.tcl
+  source [file dirname [info script]]/supply_rc.tcl
+  set spef $out/$::env(ECO_VARIANT)_layout.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+} else {
+  eco_fail "unknown extraction $extraction"
 }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_sdc $::env(ECO_SDC)
 
 set handle [open $out/touched_nets.txt]
 set touched [split [string trim [read $handle]] "\n"]
@@ -632,7 +642,8 @@ set status 0
 foreach corner {slow fast} {
   set setup [get_property [lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack] 0] slack]
   set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack] 0] slack]
-  set line [format "timing: %s %s, worst setup %.1f ps, worst hold %.1f ps" $mode $corner $setup $hold]
+  set line [format "timing: %s %s, %s extraction, worst setup %.1f ps, worst hold %.1f ps" $mode $corner $extraction \
+    $setup $hold]
   set paths_max [find_timing_paths -corner $corner -path_delay max -through $nets -sort_by_slack -group_path_count 1000]
   set paths_min [find_timing_paths -corner $corner -path_delay min -through $nets -sort_by_slack -group_path_count 1000]
   if { [llength $paths_max] } {
@@ -650,14 +661,18 @@ foreach corner {slow fast} {
   }
   puts $line
 }
-if { $status } {
+if { $status && $extraction eq "layout" } {
+  puts "metal eco: a path through the routed nets misses setup or keeps under $::env(ECO_HOLD_TARGET) ps of hold\
+    with the layout tool's extraction, which judges nothing"
+  set status 0
+} elseif { $status } {
   puts "metal eco: FAIL a path through the routed nets misses setup or keeps under $::env(ECO_HOLD_TARGET) ps of hold"
 }
 
 # a spare's weak output on a long new wire shows first as slew
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-puts "electrical: $mode, $slews pins over the slew limit, $loads over the capacitance limit"
+puts "electrical: $mode, $extraction extraction, $slews pins over the slew limit, $loads over the capacitance limit"
 if { $slews || $loads } {
   report_check_types -max_slew -max_capacitance -violators
   puts "metal eco: FAIL slew or capacitance over the limit"
