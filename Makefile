@@ -673,3 +673,6 @@ picture:
 	convert build/pnr/mdd_3_3_place_gp.png -resize 640x -colors 32 runs/mdd_layout.png
 	$(MAKE) --no-print-directory layout-picture LAYOUT_PICTURE_STAGE=7_eco LAYOUT_PICTURE_WIDTH=1600
 	convert build/pnr/mdd_7_eco.png -resize 640x -colors 32 runs/mdd_7_eco.png
+
+# metal-only changes of the release
+include eco/eco.mk
