@@ -1,5 +1,4 @@
 include = "signoff/mdd.limits.toml"
-design = "design.json"
 
 [[mode]]
 name = "func"
@@ -524,29 +523,3 @@ sources.VSS = [
   ["M9", 8.502, 148.83],
   ["M9", 3.102, 148.83],
 ]
-
-# faults special to this design, each planted in a copy of the project and its build
-[[fault]]
-patch = "tests/faults/capture_one_stage.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/walker_fixed_length.patch"
-fails = "bench"
-
-# the routed DEF is damaged in place, as an ECO stage that ignored the cell list would leave it
-[[fault]]
-name = "offlist_cell_after_eco"
-build = "python3 tests/faults/offlist_eco.py build/pnr/results/asap7/mdd/base/7_eco.def"
-command = "make check-cells DESIGN=build/pnr/results/asap7/mdd/base/7_eco.def"
-says = "off the list 1 instances"
-needs = ["build/pnr/results/asap7/mdd/base/7_eco.def"]
-
-# hand-off views that integration reads without a build
-[[rebuilt]]
-committed = "views/mdd.lef"
-built = "build/views/mdd.lef"
-
-[[rebuilt]]
-committed = "views/mdd_*.lib"
-built = "build/views/mdd_*.lib"

@@ -1,5 +1,7 @@
 include = "signoff/mdd.common.toml"
 name = "mdd-eco-$change"
+# the trials are signed off on the release's design description; their checks need no testbench
+design = "design.json"
 
 [vars]
 change = "revision"
