@@ -9,7 +9,7 @@ CHANGE_BENCH_FILES = $(addprefix $(CHANGE_DIR)/,$(BENCH_FILES))
 CHANGE_RESULTS = $(PNR_DIR)/results/asap7/mdd/$(CHANGE)
 CHANGE_REPORTS = $(PNR_DIR)/reports/asap7/mdd/$(CHANGE)
 
-.PHONY: change change-rtl change-sources change-synth change-layout
+.PHONY: change change-rtl change-sources change-synth change-layout change-design-bad
 
 change: change-sources change-synth change-layout
 
@@ -51,3 +51,13 @@ change-layout:
 	  $(MAKE) --no-print-directory layout-metal-eco ECO=$(CHANGE_SOURCE)/change.eco ECO_VARIANT=$(CHANGE) \
 	    && cp $(CHANGE_DIR)/layout_inputs.txt $(CHANGE_RESULTS)/layout_inputs.txt; \
 	fi
+
+# a run list that drops one of the project's runs
+CHANGE_DESIGN_BAD_DIR = $(CHECKS_DIR)/change_design_bad
+change-design-bad: change-sources
+	@mkdir -p $(CHANGE_DESIGN_BAD_DIR)
+	! $(PYTHON) scripts/change_design.py design.json --folder $(CHANGE_DIR) --plusargs tests/eco/bad_plusargs.txt \
+	  -o $(CHANGE_DESIGN_BAD_DIR)/design.json > $(CHANGE_DESIGN_BAD_DIR)/check.txt 2>&1
+	grep -q "^change design: FAIL tests/eco/bad_plusargs.txt: +test=malformed does not keep the project's run +test=fabric_reset" \
+	  $(CHANGE_DESIGN_BAD_DIR)/check.txt
+	@echo "change-design-bad: the run list without the fabric reset run fails as it should"
