@@ -61,3 +61,20 @@ change-design-bad: change-sources
 	grep -q "^change design: FAIL tests/eco/bad_plusargs.txt: +test=malformed does not keep the project's run +test=fabric_reset" \
 	  $(CHANGE_DESIGN_BAD_DIR)/check.txt
 	@echo "change-design-bad: the run list without the fabric reset run fails as it should"
+
+# how far each taken spare reaches to the pins it drives
+.PHONY: change-reach change-reach-bad
+change-reach:
+	@test -s $(CHANGE_RESULTS)/$(CHANGE).odb || { echo "change: FAIL no $(CHANGE_RESULTS)/$(CHANGE).odb"; exit 1; }
+	@( export ECO_DB=$(abspath $(CHANGE_RESULTS))/$(CHANGE).odb ECO_SPARES=$(abspath $(CHANGE_REPORTS))/spares.txt; \
+	  $(call layout_tool,eco_reach.tcl,$(CHANGE)) ) > $(CHANGE_REPORTS)/reach.txt 2>&1 \
+	  || { tail -5 $(CHANGE_REPORTS)/reach.txt; exit 1; }
+	@grep '^eco reach' $(CHANGE_REPORTS)/reach.txt
+
+# a spare report that names an instance the layout lacks
+change-reach-bad:
+	@mkdir -p $(CHECKS_DIR)/change_reach_bad
+	! ( export ECO_DB=$(abspath $(CHANGE_RESULTS))/$(CHANGE).odb ECO_SPARES=$(abspath tests/eco/bad_spares.txt); \
+	  $(call layout_tool,eco_reach.tcl,$(CHANGE)) ) > $(CHECKS_DIR)/change_reach_bad/check.txt 2>&1
+	grep -q "^eco reach: FAIL no instance spare_999_nand2_1" $(CHECKS_DIR)/change_reach_bad/check.txt
+	@echo "change-reach-bad: the report naming a missing spare fails as it should"
