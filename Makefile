@@ -18,6 +18,7 @@ include tools/checks.mk
 
 .PHONY: extractor-trial layout-size layout-spares check-spares-bad
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
+.PHONY: signoff-change change-all-checks
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
@@ -612,7 +613,7 @@ check-extract-bad: $(LAYOUT_RESULTS)/7_eco.odb
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-extract-bad check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
-  check-spares-bad metal-eco-bad
+  check-spares-bad metal-eco-bad change-design-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -641,8 +642,13 @@ CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches pro
   views-compare views-sdc-compare checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
+# the metal-only change is built after the release, from the release's routed database
+CHANGE_BUILD_TARGETS ?= change change-views
+CHANGE_CHECK_TARGETS ?= change-checks change-views-checks change-checks-bad
+
 build: synth
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD_TARGETS)
+	$(MAKE) --no-print-directory $(CHANGE_BUILD_TARGETS)
 
 checks:
 	@failed=""; for step in $(CHECK_TARGETS); do \
@@ -657,9 +663,24 @@ signoff-full:
 	@test -z "$(SIGNOFF_RECORD)" -o -z "$(SIGNOFF_RELEASE)" || { echo "signoff: record and release need runs of their own"; exit 1; }
 	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) --out $(SIGNOFF_FULL_OUT)
 
-# outside CI: the whole rebuild, the sign-off command, then the project's own scripts
+# the change's sign-off: every check of the command on its layout, with its own design description and faults
+SIGNOFF_CHANGE_OUT = build/signoff-$(CHANGE)
+signoff-change: change-sources
+	@test -z "$(SIGNOFF_RECORD)" -o -z "$(SIGNOFF_RELEASE)" || { echo "signoff: record and release need runs of their own"; exit 1; }
+	signoff run signoff/mdd_$(CHANGE).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) \
+	  --out $(SIGNOFF_CHANGE_OUT)
+
+change-all-checks:
+	@failed=""; for step in $(CHANGE_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "change checks: FAIL in$$failed"; exit 1; fi; \
+	echo "change checks: PASS"
+
+# outside CI: the whole rebuild, the sign-off command on the release and on the change, each followed by the
+# project's own scripts
 signoff: build
-	@failed=""; for step in signoff-full checks; do \
+	@failed=""; for step in signoff-full checks signoff-change change-all-checks; do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  echo "signoff: $$step took $$(( $$(date +%s) - start )) s"; \
