@@ -242,13 +242,16 @@ XPROP_DIR = $(CHECKS_DIR)/xprop
 XPROP_TB = tb/checks/sram_check_pkg.sv tb/checks/fakeram7_256x32.sv tb/checks/fakeram7_256x34.sv tb/checks/xprop_tb.sv
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYN_DIR)/mdd.v
+# monitors bound into the testbench, each run's own
+XPROP_RTL_PROBES ?=
+XPROP_NETLIST_PROBES ?=
 
 check-xprop: $(XPROP_NETLIST) $(CELL_MODELS)
 	@status=0; \
 	echo "check-xprop: RTL"; \
-	( $(call check_run,$(call sim_four_state,xprop_tb,$(XPROP_RTL) $(RTL_CELL_MODELS) $(XPROP_TB)),$(XPROP_DIR)/rtl.log,XPROP) ) || status=1; \
+	( $(call check_run,$(call sim_four_state,xprop_tb,$(XPROP_RTL) $(RTL_CELL_MODELS) $(XPROP_TB) $(XPROP_RTL_PROBES)),$(XPROP_DIR)/rtl.log,XPROP) ) || status=1; \
 	echo "check-xprop: $(XPROP_NETLIST)"; \
-	( $(call check_run,$(call sim_netlist,xprop_tb,$$(cat $(CELL_MODELS)) $(XPROP_NETLIST) $(XPROP_TB)),$(XPROP_DIR)/netlist.log,XPROP) ) \
+	( $(call check_run,$(call sim_netlist,xprop_tb,$$(cat $(CELL_MODELS)) $(XPROP_NETLIST) $(XPROP_TB) $(XPROP_NETLIST_PROBES)),$(XPROP_DIR)/netlist.log,XPROP) ) \
 	  || status=1; \
 	exit $$status
 

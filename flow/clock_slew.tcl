@@ -25,9 +25,12 @@ if { [file exists $::env(LAYOUT_RESULTS)/$stage.spef] } {
 
 # every pin on the nets of the tree
 set pins {}
+set pins_by_net [dict create]
 foreach net [clock_nets [ord::get_db_block] {clk hclk}] {
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pins $name
+    dict lappend pins_by_net [$net getName] $name
   }
 }
 
@@ -71,9 +74,27 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
 dict for {kind count} $kinds {
   puts [format "clock slew: %6d pins over the limit at %s" $count $kind]
 }
-set verdict [expr { [llength $over] ? "FAIL" : "PASS" }]
+
+# the nets asked for by name, such as a leaf that a metal-only change taps
+set missing {}
+if { [info exists ::env(CLOCK_SLEW_NETS)] } {
+  foreach net_name $::env(CLOCK_SLEW_NETS) {
+    if { ![dict exists $pins_by_net $net_name] } {
+      lappend missing $net_name
+      puts "clock slew: net $net_name is not on the clock tree"
+      continue
+    }
+    set net_pins [dict get $pins_by_net $net_name]
+    set net_slews {}
+    foreach name [lsort $net_pins] {
+      lappend net_slews [format "%s %.1f" $name [get_property [get_pins $name] slew_max]]
+    }
+    puts [format "clock slew: net %s, %d pins, ps: %s" $net_name [llength $net_pins] [join $net_slews ", "]]
+  }
+}
+set verdict [expr { [llength $over] || [llength $missing] ? "FAIL" : "PASS" }]
 puts [format "clock slew %s: %s mode, %s corner, %d pins, worst %.1f ps at %s, %d over %.0f ps" \
   $verdict $mode $corner [llength $pins] $worst $worst_pin [llength $over] $limit]
-if { [llength $over] } {
+if { [llength $over] || [llength $missing] } {
   exit 1
 }

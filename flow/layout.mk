@@ -282,13 +282,17 @@ layout-repair-census:
 
 # slew at every pin of the clock tree, in each mode and at each corner, on the final layout
 LAYOUT_CLOCK_SLEW_STAGE ?= 7_eco
+# clock nets whose every pin is listed, such as a leaf that a metal-only change taps
+LAYOUT_CLOCK_SLEW_NETS ?=
 layout-clock-slew:
 	@mkdir -p $(LAYOUT_REPORTS)
 	@status=0; for mode in func shift; do for corner in slow typical fast; do \
 	  report=$(LAYOUT_REPORTS)/clock_slew_$(LAYOUT_CLOCK_SLEW_STAGE)_$${mode}_$${corner}.txt; \
-	  ( export CLOCK_SLEW_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner; \
+	  ( export CLOCK_SLEW_SDC=$(LAYOUT_ROOT)/constraints/$$mode.sdc CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
+	    CLOCK_SLEW_NETS="$(LAYOUT_CLOCK_SLEW_NETS)"; \
 	    $(call layout_tool,clock_slew.tcl,$(LAYOUT_CLOCK_SLEW_STAGE)) ) > $$report 2>&1 || status=1; \
-	  grep -h '^clock slew [A-Z]' $$report || { echo "clock slew FAIL: no verdict in $$report"; status=1; }; \
+	  grep -h '^clock slew [A-Z]\|^clock slew: net ' $$report | cut -c 1-240 \
+	    || { echo "clock slew FAIL: no verdict in $$report"; status=1; }; \
 	done; done; exit $$status
 
 # insertion delay at each corner, and the SRAM clock lead, which holds at the fast corner only

@@ -5,6 +5,8 @@ VIEWS_MODES = func shift
 VIEWS_CELLS = $(DONT_USE_LIST)
 VIEWS_SDCS = $(LAYOUT_ROOT)/constraints/func.sdc $(LAYOUT_ROOT)/constraints/shift.sdc
 VIEWS_INPUTS = $(addprefix $(LAYOUT_RESULTS)/$(VIEWS_STAGE).,odb def v gds spef) $(VIEWS_SDCS) $(VIEWS_CELLS)
+# each pair is later:earlier; a metal-only change writes its database from its DEF, so there the order is turned
+VIEWS_ORDER ?= def:odb v:odb gds:def spef:def
 
 views_out = $(abspath $(VIEWS_DIR))
 views_source = $(patsubst $(LAYOUT_ROOT)/%,%,$(1))
@@ -23,8 +25,7 @@ views:
 	  test -s $$input || { echo "views FAIL: missing input $$input"; missing=1; }; \
 	done; exit $$missing
 	@# the GDS is streamed and the parasitics extracted from the DEF in steps of their own, so they can lag behind it
-	@cd $(LAYOUT_RESULTS) && for later in $(VIEWS_STAGE).def:$(VIEWS_STAGE).odb $(VIEWS_STAGE).v:$(VIEWS_STAGE).odb \
-	  $(VIEWS_STAGE).gds:$(VIEWS_STAGE).def $(VIEWS_STAGE).spef:$(VIEWS_STAGE).def; do \
+	@cd $(LAYOUT_RESULTS) && for later in $(subst :,:$(VIEWS_STAGE).,$(addprefix $(VIEWS_STAGE).,$(VIEWS_ORDER))); do \
 	  test ! $${later#*:} -nt $${later%:*} || { echo "views FAIL: $${later%:*} is older than $${later#*:}"; exit 1; }; \
 	done
 	@mkdir -p $(views_out)/logs $(views_out)/work

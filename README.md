@@ -143,9 +143,23 @@ bad input, which `make checks-bad` repeats.
 | each timing model against the block's flat timing, per port group, mode and corner (10 ps) | `make views-compare` | the fast model read as the slow one |
 | the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
 | metal-only ECO: every line of the description read, old wiring of the nets routed again only on the ECO layers, one driver a net, no router violation, slack, slew and capacitance of the routed nets | `make layout-metal-eco` | a description with an unknown action; the revision change with the ECO layers cut to M1, V1 and M2 |
+| a change's spares against the release's floorplan: each spare and group tie that it takes wired as its description asks and never moved, every other one as placed, used and left by function | `make change-spares` | the change's DEF with an untaken spare's input moved onto a signal net and a taken register moved |
+| a change's new registers (`IRQ_ENABLE[2]`, `IRQ_STATUS[2]`) known after reset, RTL and netlist, beside the ports of `make check-xprop` | `make change-xprop` | the change's netlist with the status register fed from its own output |
+| clock slew of each pin on the leaves that a change taps, beside every pin of the trees | `make change-clock-slew` | a net off the clock tree asked for |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
+
+A change kept in `eco/` (revision 0x01, `CHANGE=rev01`) has its own views and checks, which read the change's
+layout in `build/pnr/results/asap7/mdd/rev01` and the release's floorplan DEF and chain report, and
+never make a release stage again. `make change-views` writes the hand-off views with the recipe of `make views`
+into `build/views-rev01` and fails when the committed copies in [views/rev01/](views/rev01/README.rst) differ from
+them (`make change-views-copy` copies them). `make change-views-checks` runs `views-compare`, `views-sdc-compare`,
+`trial-top` and `trial-top-drc` on those views. `make change-checks` runs the scan shift through the release's 16
+chains of the change's netlist (the taken registers must be on none), the reset check on the change's RTL and
+netlist, the cell list on its netlist and DEF, the spare census, the clock slew, the port timing and the clock
+arrival on its layout and SPEF, and fails if any fails. `make change-checks-bad` repeats the bad inputs of the
+change's own checks.
 
 `make metal-eco-trial ECO_CHANGE=revision` (or `irq_done`) applies a change's RTL patch from `tests/eco/` to a copy
 of the RTL, synthesizes it into `build/eco/`, and applies the change's description to the routed release with `make
@@ -324,6 +338,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-extract` | the final layout's parasitics from its DEF, as sign-off extracts them (part of `make`) | about a minute |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
+| `make change-views`, `make change-views-checks`, `make change-checks` | revision 0x01's hand-off views, the views' checks on them, and the project's checks on its layout and netlists | under two, about four and under two minutes |
 | `make layout-census` | hold cells of the final layout by the stage that inserted them and by endpoint class, with what leaves each class short, repair buffers by the repair that made them, and scan neighbours by clock net | about a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
 | `make model-long` | the pipeline progress run at the output queue of eight without the index swap | about 10 minutes |
