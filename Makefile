@@ -616,7 +616,7 @@ check-extract-bad: $(LAYOUT_RESULTS)/7_eco.odb
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-extract-bad check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
-  check-spares-bad metal-eco-bad change-design-bad
+  check-spares-bad metal-eco-bad change-design-bad worst-paths-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -647,7 +647,7 @@ SIGNOFF_FULL_OUT = build/signoff-full
 
 # the metal-only change is built after the release, from the release's routed database
 CHANGE_BUILD_TARGETS ?= change change-views
-CHANGE_CHECK_TARGETS ?= change-checks change-views-checks change-checks-bad change-reach-bad
+CHANGE_CHECK_TARGETS ?= change-checks change-views-checks change-checks-bad change-reach-bad change-paths
 
 build: synth
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD_TARGETS)
@@ -697,6 +697,9 @@ picture:
 	convert build/pnr/mdd_3_3_place_gp.png -resize 640x -colors 32 runs/mdd_layout.png
 	$(MAKE) --no-print-directory layout-picture LAYOUT_PICTURE_STAGE=7_eco LAYOUT_PICTURE_WIDTH=1600
 	convert build/pnr/mdd_7_eco.png -resize 640x -colors 32 runs/mdd_7_eco.png
+
+# worst timing paths of a sign-off run
+include flow/paths.mk
 
 # metal-only changes of the release
 include eco/eco.mk

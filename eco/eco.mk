@@ -63,7 +63,7 @@ change-design-bad: change-sources
 	@echo "change-design-bad: the run list without the fabric reset run fails as it should"
 
 # how far each taken spare reaches to the pins it drives
-.PHONY: change-reach change-reach-bad
+.PHONY: change-reach change-reach-bad change-paths
 change-reach:
 	@test -s $(CHANGE_RESULTS)/$(CHANGE).odb || { echo "change: FAIL no $(CHANGE_RESULTS)/$(CHANGE).odb"; exit 1; }
 	@( export ECO_DB=$(abspath $(CHANGE_RESULTS))/$(CHANGE).odb ECO_SPARES=$(abspath $(CHANGE_REPORTS))/spares.txt; \
@@ -214,3 +214,7 @@ change-checks-bad:
 	grep -q "^XPROP FAIL: IRQ_ENABLE\[2\] and IRQ_STATUS\[2\] unknown in [1-9][0-9]* of" $(CHANGE_BAD_DIR)/xprop/netlist.log
 	grep -q "^XPROP IRQ_ENABLE\[2\] and IRQ_STATUS\[2\] known" $(CHANGE_BAD_DIR)/xprop/rtl.log
 	@echo "change-checks-bad: the rewired and the moved spare, the clock net off the tree and the status register without reset fail as they should"
+
+# the worst paths of the change's sign-off run, and those through the cells that it took
+change-paths: $(PATHS_DIR)/$(CHANGE)_cells.txt
+	$(MAKE) --no-print-directory worst-paths RUN=$(SIGNOFF_CHANGE_OUT) CELLS=$(PATHS_DIR)/$(CHANGE)_cells.txt
