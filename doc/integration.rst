@@ -811,6 +811,142 @@ must take in full. The parasitics and the six timing models are written
 again from the changed layout, because the spares and their wires enter
 timed paths, and the chip must be timed again with them.
 
+Revision 0x01
+-------------
+
+Revision 0x01 (release 1.4) is release 1.3's layout with a change in
+M1 to M7 and V1 to V6 alone. Its base layers, M8, M9, V7 to V9, fill,
+pins and outline are release 1.3's (sign-off's check ``frozen``), so a
+chip that already holds release 1.3's base layers takes this revision in
+its metal masks alone. Its views are committed in ``views/rev01/`` and
+written by ``make change-views`` into ``build/views-rev01``, with the
+same recipe and read backs as the release's.
+
+The chip team sees these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in revision 0x01
+   * - ``ID``
+     - reads 0x4D44_0101
+   * - ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``
+     - recovery request dropped, sticky and cleared by a write of 1, and
+       its enable (Interface, sections Registers and Revisions)
+   * - ``ahb_irq``
+     - high also while ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]`` are set,
+       through the same synchronizer and output register as before
+   * - scan
+     - the two new registers are on no chain (below)
+   * - port timing
+     - the ``clk`` port budgets count from another reference register,
+       which moves their slack by up to 0.4 ps, and ``scan_out[2]``
+       further (below); the ``hclk`` ports do not move
+   * - views
+     - the LEF holds the same lines as release 1.3.1's, with the supply
+       pins written first, because the change's database is read from
+       its DEF; the resolved constraints name the same reference
+       registers and differ from release 1.3.1's in their header line
+       only; the six timing models are written again
+
+The change takes 17 spare cells in four neighbouring groups (151, 152,
+153 and 149), the high ties of groups 151 and 152, and
+``revision_tiehi_0`` in place of the low tie of ``ID[0]``. The two new
+registers, ``spare_152_dff0`` (``IRQ_STATUS[2]``) and ``spare_152_dff1``
+(``IRQ_ENABLE[2]``), hang on the clock leaf ``clknet_leaf_554_clk``
+beside ``irq_enable_q[1:0]``. That leaf's worst clock slew rises from
+20.8 to 24.8 ps at SS, within the 60 ps limit, and the tree's worst pin
+is unchanged at 53.6 ps (``make change-checks``, run 112).
+
+.. list-table:: Spares taken by revision 0x01 (``make change-spares``, run 112)
+   :header-rows: 1
+
+   * - function
+     - taken
+     - left
+   * - register
+     - 2
+     - 390
+   * - inverter
+     - 5
+     - 387
+   * - NAND2
+     - 3
+     - 389
+   * - NOR2
+     - 2
+     - 390
+   * - AOI22
+     - 3
+     - 389
+   * - OAI22
+     - 2
+     - 390
+   * - buffer, XOR2
+     - 0
+     - 196 each
+
+The farthest pin that a taken spare drives lies 31.4 um (x plus y) from
+it, from the read-back NAND2 (``spare_151_nand2_1``) to the ``D`` pin of
+``register_read_q[2]`` (``make change-reach``). The worst path through
+the new cells keeps 392.4 ps of setup at SS (``word_q[1]`` to
+``register_read_q[2]``) and 34.8 ps of hold at FF (``spare_152_dff1`` to
+``irq_level_q``) in sign-off's parasitics (``make change-paths``, run
+109).
+
+The two new registers are not scanned, because a spare register's ``SE``
+and ``SI`` stay on its group's low tie. Scan capture can neither load nor
+observe them, so a scan test leaves the 17 taken cells untested, 60 pins
+or 120 stuck-at faults, about 0.01% of the block's 439,567 connected pins.
+The two registers' unknown state in capture also blocks the
+``irq_level_q`` and ``register_read_q[2]`` terms that they share, unless
+the other input of the OR holds the result. No fault simulation has been
+run on either revision, so the loss is counted, not measured. The 16 chains
+keep their lengths and order, and ``make check-scan`` shifted them all
+through the change's netlist (run 112).
+
+.. list-table:: Port slack that moved, functional mode (``make change-port-timing``, run 112)
+   :header-rows: 1
+
+   * - port
+     - check
+     - release 1.3.1, ps
+     - revision 0x01, ps
+   * - ``feed_a_tkeep[5]``
+     - setup at SS
+     - +291.5
+     - +291.1
+   * - ``rec_ready``
+     - setup at SS
+     - +183.4
+     - +183.0
+   * - ``cap_out[127]``
+     - setup at SS
+     - +235.0
+     - +234.6
+   * - ``scan_out[2]``
+     - hold at SS
+     - +80.9
+     - +68.1
+   * - ``scan_out[2]``
+     - hold at FF
+     - +24.9
+     - +38.1
+
+The port budgets count from the ``clk`` register nearest the mean clock
+arrival (section Port timing). With two more registers on the tree, the
+layout tool's session at FF picks ``u_queue_b.store_q[754]`` where it
+picked ``u_feed_a.u_feed_in.window[970]``. That register shares more of
+its clock path with the flop that drives ``scan_out[2]``, so the output's
+hold check gets a larger credit for the common path, 13.2 ps. At SS the
+pick moves too, and the same output loses 12.8 ps. Every other port group
+moved by 0.7 ps or less in either mode, and the worst input hold at FF
+stays +17.1 ps on ``feed_a_tdata[125]``. The revision's timing models
+agree with its flat timing within 3.5 ps and its resolved constraints
+with the project's within 1.3 ps (``make change-views-checks``, run 112).
+
 Open points
 -----------
 

@@ -664,6 +664,21 @@ layout. In run 92 all 3,144 stay unchanged over the nine stages, and the
 farthest standard cell lies 14.6 um from a spare register and 14.7 to
 15.9 um from a spare of each gate function (x plus y), within the 18 um.
 
+Revision 0x01 (Interface, section Revisions) is the first change made in
+this way. Its RTL is the release's with the patch in ``eco/rev01``, which
+adds ``irq_enable_q[2]``, ``rq_drop_q`` and their terms in ``ctrl_regs``,
+and its description in the same folder maps them onto 17 spares and the
+high tie of ``ID[0]``. The status bit is set from the step register of
+the ``RQ_DROPPED`` counter (``u_rq_dropped.step_q``), which holds each
+cycle's dropped requests for one cycle before the count takes them. The
+change therefore needs no register of its own for the event, and the bit
+rises at the edge at which the count moves. The write and read terms reuse
+the decoded word and write strobe of ``IRQ_STATUS[1]`` and
+``IRQ_ENABLE[1:0]``. A path through the change takes at most three spare
+gates, and the farthest pin driven lies 31.4 um from its spare, beyond the
+18 um planned above, on the read-back path to ``register_read_q[2]``,
+which keeps 392 ps of setup slack at SS.
+
 Floorplan
 ---------
 
