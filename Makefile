@@ -626,7 +626,7 @@ checks-bad:
 	echo "checks-bad: PASS"
 
 # every step runs even after one has failed, so that one CI run shows all that fails
-CI_STEPS ?= synth signoff-ci check-scenarios layout-ci equiv signoff-early check-floorplan
+CI_STEPS ?= synth signoff-ci check-scenarios layout-ci equiv signoff-early check-floorplan change-ci
 
 ci:
 	@failed=""; for step in $(CI_STEPS); do \

@@ -218,3 +218,11 @@ change-checks-bad:
 # the worst paths of the change's sign-off run, and those through the cells that it took
 change-paths: $(PATHS_DIR)/$(CHANGE)_cells.txt
 	$(MAKE) --no-print-directory worst-paths RUN=$(SIGNOFF_CHANGE_OUT) CELLS=$(PATHS_DIR)/$(CHANGE)_cells.txt
+
+# without a layout: the patches apply, the design description is written, the description reads, and a run list
+# that drops a release run fails
+.PHONY: change-ci
+change-ci: change-sources
+	@mkdir -p $(CHANGE_DIR)
+	$(PYTHON) scripts/metal_eco.py plan $(CHANGE_SOURCE)/change.eco --out $(CHANGE_DIR)/plan.tcl
+	$(MAKE) --no-print-directory change-design-bad
