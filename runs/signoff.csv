@@ -14,3 +14,18 @@ mdd,setup_slack_ns,0.186775
 mdd,synth_cells,92346
 mdd,timed_endpoints,97874
 mdd,wire_length_um,1.15565e+06
+mdd-rev01,bench_feed_gbps,103.14
+mdd-rev01,bench_latency_cycles,11
+mdd-rev01,cell_area_um2,16388.4
+mdd-rev01,core_area_um2,42084.2
+mdd-rev01,die_area_um2,43900.5
+mdd-rev01,excepted_endpoints,354
+mdd-rev01,exceptions,28
+mdd-rev01,hold_slack_ns,0.018092
+mdd-rev01,max_delays_ns,1.241
+mdd-rev01,period_ns,1.241
+mdd-rev01,power_mw,97.669
+mdd-rev01,setup_slack_ns,0.184267
+mdd-rev01,synth_cells,92131
+mdd-rev01,timed_endpoints,97878
+mdd-rev01,wire_length_um,1.15588e+06

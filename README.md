@@ -146,6 +146,9 @@ bad input, which `make checks-bad` repeats.
 | a change's spares against the release's floorplan: each spare and group tie that it takes wired as its description asks and never moved, every other one as placed, used and left by function | `make change-spares` | the change's DEF with an untaken spare's input moved onto a signal net and a taken register moved |
 | a change's new registers (`IRQ_ENABLE[2]`, `IRQ_STATUS[2]`) known after reset, RTL and netlist, beside the ports of `make check-xprop` | `make change-xprop` | the change's netlist with the status register fed from its own output |
 | clock slew of each pin on the leaves that a change taps, beside every pin of the trees | `make change-clock-slew` | a net off the clock tree asked for |
+| a change's testbench runs keep every run of the release, in order | `make change-design-bad` (in `make change-ci`) | a run list without the fabric reset run |
+| the reach of each spare that a change takes to the pins it drives | `make change-reach` | a spare report naming an instance that the layout lacks |
+| the worst setup and hold paths of a sign-off run, and those through given cells | `make worst-paths`, `make change-paths` | a setup report cut inside a path; one with a line of a path missing |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
@@ -304,14 +307,35 @@ itself. The items below are the project's own.
 - The metal-only ECO stage makes no timing repair of its own, with wires or otherwise; it reports and fails on a
   miss, and none was needed in the trial. A description names the nets of one release's routed database, so it must
   be read again against each rebuilt release: the interrupt's had two nets renamed on run 68's layout, whose first
-  try failed the stage's slew check, and the final layout has run 64's names again. The decks ran on one trial
-  change only (run 79, on run 76's layout), and the bench, gate simulation, structure and crossings on none. A
-  spare register that a change takes is not scanned, and a tapped clock leaf net is routed again whole.
+  try failed the stage's slew check, and the final layout has run 64's names again. Revision 0x01 is the first
+  change that every check of the sign-off command ran on (run 113). A spare register that a change takes is not
+  scanned, and a tapped clock leaf net is routed again whole.
+- Revision 0x01: the spares sit where the description's centroid rule put them, and the farthest pin that one drives
+  lies 31.4 um from it, beyond the 18 um that the specification plans for a spare; the path keeps 392 ps of setup,
+  so no other placement was tried. What the two unscanned registers cost the scan test is counted (the 120
+  stuck-at faults of the 17 cells, and the OR terms that they block), not measured, since no fault simulation was
+  run on either revision. The spare census of a change takes the list of taken spares from the stage's own report
+  and checks it against the description, rather than deriving it again. The port delays' reference register moves
+  with the two new registers in the layout tool's one-corner sessions, which moves `scan_out[2]`'s hold by
+  +13.2 ps at FF and -12.8 ps at SS and every other port group by 0.7 ps at most.
+- The change's testbench: the same-cycle test of a clear and a drop finds the timing with `RQ_POP` writes and
+  assumes that an `RQ_POP` write and an `IRQ_STATUS` write presented alike act in the same cycle, which the RTL
+  does and the interface specification does not state. Where pops run during traffic (`workload`, `fabric_reset`)
+  the reference model checks `RQ_DROPPED` only within a range and does not check bit 2. That two drops in one cycle
+  count twice and set the bit once is shown only through a total of four. The interface specification gives no
+  number for the "few cycles" of `ahb_irq`, so the bench's limits (8 `hclk` cycles; 4 `clk` and 4 `hclk` cycles
+  after a drop) are its own. The model cases hold the ID of revision 0x00, and the bench takes `ID[7:0]` from its
+  own revision there. `IRQ_STATUS[1]` is set in no run of either revision. With revision 0x00's RTL, the new tests
+  and 11 of the 12 runs fail; `latency` and `workload` read no ID and pass.
+- `make worst-paths` reads the paths that sign-off reports, which list output pins only, so a wire's delay counts in
+  the cell that it drives; a report with whole paths removed still parses. Its session for the paths through given
+  cells reads the netlist, constraints and one SPEF of the run and finds 3,123 drivers without parasitics that
+  sign-off's own session annotates; it fails if one of them is on a path that it reports, and none was (run 109).
 - The spares' cost in setup and power was measured once, on run 68's flow, by a build without them (runs 82 and
   83): +175.0 ps and 98.23 mW without, +149.5 ps and 98.01 mW with, one build each, so the difference also holds
   the placement's own variation, which was not measured.
-- The metal-only ECO stage still extracts with the layout tool, so its slack report reads the touched nets on the
-  layout tool's parasitics; the trial's sign-off runs (96 to 99) judged them on sign-off's.
+- The metal-only ECO stage judges a change on OpenROAD's extraction of its DEF, as sign-off extracts it, from run 108
+  on; the layout tool's own figures are printed beside and judge nothing.
 - `make layout-port-timing` now reads the extracted wires before the constraints, as sign-off does, and picks the
   port delays' reference registers on the one corner that it times; the model comparison picks them on all three
   at once, and reads the clk inputs' hold at FF up to 0.5 ps above it (run 103; 1.2 ps on run 92 in the old
