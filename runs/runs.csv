@@ -111,3 +111,10 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 105,2026-12-25,synth 92364 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 42f5a2a (release 1.3.1), alongside run 104: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min 36 s (Run 104: whole sign-off of release 1.3.1)"
 106,2026-12-25,synth 92364 cells,7_eco,,,,,,,,,"make layout-eco from 6_final.odb with the ECO extraction option at its default (layout): the three ECO passes in 127 s, routed DEF SHA-256 301ff0f9... equal to release 1.3's (Run 103: the final layout's parasitics)"
 107,2026-12-25,synth 92364 cells,7_eco,172.7,,17.9,,,106629,16023,,"scratch build: the ECO passes from 6_final.odb with ECO_EXTRACTOR = signoff and a hold aim of 17 ps, 630 s; signoff --only slack,electrical both pass in 403 s: setup +172.7 ps at SS, hold +37.5 / +25.6 / +17.9 ps at SS / TT / FF, output hold +49.2 ps; 3,410 hold cells; not released (Run 103: the final layout's parasitics)"
+108,2026-12-25,synth 92131 cells (revision 0x01),rev01,306.4,,35.2,,,,,,"make change-layout: revision 0x01's description applied to release 1.3's routed database, 17 spares and the high tie of ID[0] taken, 36 nets routed again on M1 to M7 in 2 min 22 s; the stage now judges on OpenROAD's extraction of the DEF (through the rerouted nets setup +306.4 ps at SS, hold +35.2 ps at FF; the layout tool's extraction +291.5 and +37.7) (Runs 108 to 115: revision 0x01)"
+109,2026-12-25,synth 92131 cells (revision 0x01),rev01,184.3,,18.1,,0,,,,"signoff --only lock,frozen,equiv,rtl,routing,slack,electrical on signoff/mdd_rev01.toml: all pass in 19 min 51 s (Runs 108 to 115: revision 0x01)"
+110,2026-12-25,synth 92131 cells (revision 0x01),rev01,,,,,,,,,"signoff --only design,bench,coverage with the change's testbench patch and twelve runs: bench 16 of 16, coverage 3 of 3, 103.14 Gb/s and 11 cycles, 1 min 8 s (Runs 108 to 115: revision 0x01)"
+111,2026-12-25,synth 92131 cells (revision 0x01),rev01,,,,,,,,,"signoff --only mutants,gatesim: gatesim 24 of 24, mutants 26 of 30 and 18 of 20, the one mutant on the new logic caught, 18 min 56 s (Runs 108 to 115: revision 0x01)"
+112,2026-12-25,synth 92131 cells (revision 0x01),rev01,,,,,,,,53.6,"make change-views (1 min 34 s), change-checks, change-views-checks and the change's bad inputs (4 min 46 s): all pass; models within 3.5 ps, constraints within 1.3 ps, 20 spare cells and ties taken, SRAM lead 43.0 ps, scan_out[2] hold at FF +38.1 ps in the layout tool (+24.9 in release 1.3.1) (Runs 108 to 115: revision 0x01)"
+113,2026-12-26,synth 92131 cells (revision 0x01),rev01,184.3,,18.1,,0,,,,"make signoff-change SIGNOFF_RECORD=1: SIGNOFF PASS mdd-rev01, 31 passed, N/A antenna, levels, record; goals 8 of 8, fault caught by equiv; 15 figures written to runs/signoff.csv; 71 min 54 s at -j 4 (Runs 108 to 115: revision 0x01)"
+114,2026-12-26,synth 92346 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of c0e6f83, with change-ci: ci: PASS in 16 min 28 s (Runs 108 to 115: revision 0x01)"
