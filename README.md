@@ -10,7 +10,26 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.3.1 is commit 42f5a2a; the commits after it change only the README, the records and an ECO
+**Status.** Revision 0x01, the block's first metal-only change, is built and signed off in the working build at
+commit ceb13d6 and is the candidate for release 1.4; its release run from a clean checkout, which signs off release
+1.3 and the change together, has not ended at this commit, so release 1.3.1 stays the released block. A gap record
+whose recovery request found the queue full was counted in `RQ_DROPPED` only, and a host that waits for `ahb_irq`
+was never told that an instrument lost its request. Revision 0x01 sets `IRQ_STATUS[2]` at the edge at which
+`RQ_DROPPED` counts such a request, clears it by a write of 1, lets it raise `ahb_irq` under `IRQ_ENABLE[2]`, and
+reads `ID` as 0x4D44_0101 (interface specification, sections Registers and Revisions). It is made on release 1.3's
+routed database in M1 to M7 and V1 to V6 alone: 17 spare cells in groups 149 and 151 to 153 (2 registers, 5
+inverters, 3 NAND2, 2 NOR2, 3 AOI22, 2 OAI22), the high ties of groups 151 and 152, and `revision_tiehi_0`, with
+36 nets routed again; the two new registers join `clknet_leaf_554_clk` and are on no scan chain. The change lives in
+[eco/rev01](eco/README.rst) as an RTL patch, a testbench patch and a description, applied to copies in the build
+folder, so `rtl/`, `tb/`, `design.json` and `make build`'s routed DEF stay release 1.3's. Run 113, `make
+signoff-change SIGNOFF_RECORD=1` on `signoff/mdd_rev01.toml`, gave SIGNOFF PASS (31 passed; frozen with no change to
+the base layers, pins, outline or the supply layers; equiv, rtl, bench, gatesim, mutants 26 of 30 and 18 of 20,
+DRC, LVS, power and IR; the change's own fault caught) and the project's checks on the change passed (run 112).
+Against release 1.3.1 it reads setup +184.3 ps at SS (+186.8), hold +18.1 ps at FF (+17.3), 97.669 mW (97.671) and
+1.29% of IR drop (1.29%), the worst new path +392.4 ps of setup and +34.8 ps of hold
+([runs/36_revision01.rst](runs/36_revision01.rst), the integration notes' section Revision 0x01).
+
+Release 1.3.1 is commit 42f5a2a; the commits after it up to f4996e1 change only the README, the records and an ECO
 setting whose default rebuilds the same routed DEF (run 106). It keeps
 release 1.3's layout byte for byte and takes the parasitics of its reports and hand-off views from OpenROAD's
 extraction of the routed DEF, which is the one that sign-off makes: the layout tool's own extraction of the same
