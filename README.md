@@ -227,6 +227,9 @@ in a session with its corner alone and without a driving cell, and agrees with t
 do not carry (run 103; 2.5 ps on release 1.3's models from the layout tool's extraction, 0.7 ps on release 1.2,
 8.6 ps on release 1.1). The resets carry no arc. A metal-only change
 of the block keeps its outline, pins and supply layers; its GDS, DEF, netlists and timing models are written anew.
+Revision 0x01's LEF and six timing models are in [views/rev01/](views/rev01/README.rst), written by `make
+change-views` into `build/views-rev01` with the same recipe; its LEF has release 1.3.1's lines with the supply pins
+written first, and its resolved constraints differ from release 1.3.1's in their header line only (run 112).
 
 Release 1.3.1's views are those in `views/` at 42f5a2a, release 1.3's those at dd251d8, and release 1.2's those at b1bbaba. Release 1.1 is commit 023753e, judged by run 40, and its
 views are those in `views/` at that commit. Release 1.0
@@ -372,7 +375,9 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 |---|---|---|
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the counterexample scenario check | about 15 minutes |
 | `make` | every result from committed files: cell list, synthesis, layout to GDS with its ECO stage, the hand-off views in `build/views`, and the project's checks | about 30 minutes |
-| `make signoff` | `make`, then the whole sign-off run and the project's own checks and bad inputs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars, each in a run of its own | about 90 minutes |
+| `make signoff` | `make` (the release, then revision 0x01 and its views), then the whole sign-off run and the project's own checks and bad inputs on the release, then the same on the change (`make signoff-change`, `make change-all-checks`); `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds the release bars, each in a run of its own | about 3 hours |
+| `make signoff-change` | the whole sign-off run on revision 0x01 alone (`signoff/mdd_rev01.toml`), with `SIGNOFF_RECORD=1` or `SIGNOFF_RELEASE=1` as above | about 72 minutes (run 113) |
+| `make change` | the change's patched copies, design description and synthesis, and its layout from the release's routed database | about 4 minutes |
 | `make views` | GDS, LEF, a timing model per mode and corner, SPEF, netlists, the resolved SDC of each mode, the cell list and its per-Vt counts; the LEF and the timing models are committed in `views/` | about two minutes |
 | `make integration-figures` | every figure of the integration notes but power and IR drop: views, clock arrival, port timing, scan shift of `mdd.v`, pin map | about five minutes |
 | `make views-compare`, `make views-sdc-compare` | the timing models against the block flat per port group, and the resolved constraints against the project's, at every corner | about one minute each |
