@@ -300,8 +300,9 @@ itself. The items below are the project's own.
   sign-off's. Only the final extraction was moved to sign-off's in the release; the rounds were not, since that
   changes the layout, so the aim stays at 19 ps. With `ECO_EXTRACTOR = signoff` and an aim of 17 ps, a scratch
   build gave sign-off hold +17.9 ps at FF, 3,410 hold cells and setup +172.7 ps, with slack and electrical passing
-  (run 107); it is not released, and power and the rest of sign-off did not run on it. The difference was not
-  measured class by class.
+  (run 107); it is not released, and power and the rest of sign-off did not run on it. It moves and adds base-layer
+  cells, so it cannot enter a metal-only revision; it is the candidate for the next release with new base layers.
+  The difference was not measured class by class.
 - The layout tool reads the hold of the outputs far lower than sign-off: +24.9 ps on `scan_out[2]` at FF against
   sign-off's +49.2 ps, on the same parasitics (run 103). For an output's hold it takes the reference register's late
   clock arrival, where sign-off's timer takes one arrival for both checks, and the sign-off command's SDC
