@@ -226,3 +226,12 @@ change-ci: change-sources
 	@mkdir -p $(CHANGE_DIR)
 	$(PYTHON) scripts/metal_eco.py plan $(CHANGE_SOURCE)/change.eco --out $(CHANGE_DIR)/plan.tcl
 	$(MAKE) --no-print-directory change-design-bad
+
+# the change's corner of the layout, for the records; highlighting needs the viewer, which runs offscreen
+.PHONY: change-picture
+change-picture:
+	export CHANGE_DEF=$(abspath $(CHANGE_RESULTS))/$(CHANGE).def CHANGE_SPARES=$(abspath $(CHANGE_REPORTS))/spares.txt \
+	  CHANGE_NETS=$(abspath $(CHANGE_RESULTS))/touched_nets.txt CHANGE_PICTURE=$(abspath $(PNR_DIR))/mdd_$(CHANGE).png; \
+	  $(LAYOUT_ENV) LAYOUT_STAGE=$(CHANGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(LAYOUT_THREADS) \
+	  -exit $(LAYOUT_ROOT)/flow/change_picture.tcl
+	convert $(PNR_DIR)/mdd_$(CHANGE).png -resize 640x -colors 64 runs/mdd_$(CHANGE).png

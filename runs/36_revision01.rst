@@ -43,6 +43,16 @@ the layout tool's figures beside it::
      - 96.7
      - 37.7
 
+.. image:: mdd_rev01.png
+
+The picture (``make change-picture``, run 108's layout) shows the taken
+spares and the nets routed again over the cells around them, with the
+SRAM row of banks 2 to 4 below. The new gates sit in the north band
+beside the registers that they join. The one long route is the net of
+``bus_wdata[2]`` (``_3923_``), which two new gates join: a net that a
+change touches is routed again whole, and this one runs from its driver
+at the top of the street up through an SRAM pair channel.
+
 Sign-off's own session (run 113) puts the worst path through the new
 cells at +392.4 ps of setup at SS (``word_q[1]`` to ``register_read_q[2]``)
 and +34.8 ps of hold at FF (``spare_152_dff1`` to ``irq_level_q``), as
