@@ -19,7 +19,8 @@ was never told that an instrument lost its request. Revision 0x01 sets `IRQ_STAT
 reads `ID` as 0x4D44_0101 (interface specification, sections Registers and Revisions). It is made on release 1.3's
 routed database in M1 to M7 and V1 to V6 alone: 17 spare cells in groups 149 and 151 to 153 (2 registers, 5
 inverters, 3 NAND2, 2 NOR2, 3 AOI22, 2 OAI22), the high ties of groups 151 and 152, and `revision_tiehi_0`, with
-36 nets routed again; the two new registers join `clknet_leaf_554_clk` and are on no scan chain. The change lives in
+36 nets routed again ([runs/mdd_rev01.png](runs/mdd_rev01.png)); the two new registers join `clknet_leaf_554_clk` and
+are on no scan chain. The change lives in
 [eco/rev01](eco/README.rst) as an RTL patch, a testbench patch and a description, applied to copies in the build
 folder, so `rtl/`, `tb/`, `design.json` and `make build`'s routed DEF stay release 1.3's. Run 113, `make
 signoff-change SIGNOFF_RECORD=1` on `signoff/mdd_rev01.toml`, gave SIGNOFF PASS (31 passed; frozen with no change to
