@@ -10,9 +10,15 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Revision 0x01, the block's first metal-only change, is built and signed off in the working build at
-commit ceb13d6 and is the candidate for release 1.4; its release run from a clean checkout, which signs off release
-1.3 and the change together, has not ended at this commit, so release 1.3.1 stays the released block. A gap record
+**Status.** Release 1.4 is commit ceb13d6: revision 0x01, the block's first metal-only change, on release 1.3's
+base layers. The whole sign-off run 115, `make signoff SIGNOFF_RELEASE=1` in a clean checkout of ceb13d6 with an
+empty build folder, rebuilt release 1.3's routed DEF byte for byte (SHA-256 `301ff0f9...`) and revision 0x01's
+(`c11a5ea5...`), and gave SIGNOFF PASS with the release bars on both: release 1.3 with 31 passed (3,857 s at -j 4)
+and revision 0x01 with 32 passed, record 17 of 17 against run 113 (3,925 s); every project check on each then
+passed and every bad input failed as it should, in 158 min 38 s in all
+([runs/37_release_run115.rst](runs/37_release_run115.rst)); CI passed on c0e6f83 (run 114). The commits after
+ceb13d6 change only the README, the records, and the picture of the change with its script and make target
+(`make change-picture`). A gap record
 whose recovery request found the queue full was counted in `RQ_DROPPED` only, and a host that waits for `ahb_irq`
 was never told that an instrument lost its request. Revision 0x01 sets `IRQ_STATUS[2]` at the edge at which
 `RQ_DROPPED` counts such a request, clears it by a write of 1, lets it raise `ahb_irq` under `IRQ_ENABLE[2]`, and
@@ -25,12 +31,17 @@ are on no scan chain. The change lives in
 folder, so `rtl/`, `tb/`, `design.json` and `make build`'s routed DEF stay release 1.3's. Run 113, `make
 signoff-change SIGNOFF_RECORD=1` on `signoff/mdd_rev01.toml`, gave SIGNOFF PASS (31 passed; frozen with no change to
 the base layers, pins, outline or the supply layers; equiv, rtl, bench, gatesim, mutants 26 of 30 and 18 of 20,
-DRC, LVS, power and IR; the change's own fault caught) and the project's checks on the change passed (run 112).
-Against release 1.3.1 it reads setup +184.3 ps at SS (+186.8), hold +18.1 ps at FF (+17.3), 97.669 mW (97.671) and
-1.29% of IR drop (1.29%), the worst new path +392.4 ps of setup and +34.8 ps of hold
-([runs/36_revision01.rst](runs/36_revision01.rst), the integration notes' section Revision 0x01).
+DRC, LVS, power and IR; the change's own fault caught) and wrote its record; the project's checks on the change
+passed (run 112). Against release 1.3.1 it reads setup +184.3 ps at SS (+186.8), hold +18.1 ps at FF (+17.3),
+97.669 mW (97.671) and 1.29% of IR drop (1.29%), the worst new path +392.4 ps of setup and +34.8 ps of hold
+([runs/36_revision01.rst](runs/36_revision01.rst), the integration notes' section Revision 0x01). The worst setup
+paths at SS are the `rec_ready` inputs (+184.3 ps, set by their 620 ps budget) and the walker's 13-carry ripple
+(+186.8 ps); the worst hold at FF is `cmd_flags_q[1]` to `irq_enable_q[1]` (+18.1 ps), set by clock skew. `make
+build` in the same checkout still builds release 1.3 (its `rtl/`, `tb/`, `design.json` and layout), and `make
+change` builds the revision from it, so a chip that holds release 1.3's base layers takes release 1.4 in metal.
 
-Release 1.3.1 is commit 42f5a2a; the commits after it up to f4996e1 change only the README, the records and an ECO
+Release 1.3.1 is commit 42f5a2a, the released block for a chip that takes revision 0x00; the commits after it up
+to f4996e1 change only the README, the records and an ECO
 setting whose default rebuilds the same routed DEF (run 106). It keeps
 release 1.3's layout byte for byte and takes the parasitics of its reports and hand-off views from OpenROAD's
 extraction of the routed DEF, which is the one that sign-off makes: the layout tool's own extraction of the same
