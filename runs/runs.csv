@@ -119,3 +119,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 113,2026-12-26,synth 92131 cells (revision 0x01),rev01,184.3,,18.1,,0,,,,"make signoff-change SIGNOFF_RECORD=1: SIGNOFF PASS mdd-rev01, 31 passed, N/A antenna, levels, record; goals 8 of 8, fault caught by equiv; 15 figures written to runs/signoff.csv; 71 min 54 s at -j 4 (Runs 108 to 115: revision 0x01)"
 114,2026-12-26,synth 92346 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of c0e6f83, with change-ci: ci: PASS in 16 min 28 s (Runs 108 to 115: revision 0x01)"
 115,2026-12-26,synth 92346 cells; revision 0x01 synth 92131 cells,7_eco and rev01,184.3,,18.1,,0,106883,16039,53.6,"make signoff SIGNOFF_RELEASE=1 in a clean clone of ceb13d6 with an empty build folder, 158 min 38 s: 7_eco.def SHA-256 301ff0f9... (release 1.3) and rev01.def c11a5ea5... (run 108); release 1.3 SIGNOFF PASS with the release bars (31 passed, 3,857 s at -j 4, record 17 of 17), checks PASS in 690 s; revision 0x01 SIGNOFF PASS with the release bars (32 passed, 3,925 s, record 17 of 17, goals 8 of 8, fault caught), change checks PASS in 322 s; worst new path +392.4 ps setup, +34.8 ps hold (Run 115: release 1.4)"
+116,2026-12-26,synth 92346 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 26ece66 (the README and records of release 1.4), with change-ci: ci: PASS in 13 min 41 s (Run 115: release 1.4)"

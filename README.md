@@ -16,7 +16,7 @@ empty build folder, rebuilt release 1.3's routed DEF byte for byte (SHA-256 `301
 (`c11a5ea5...`), and gave SIGNOFF PASS with the release bars on both: release 1.3 with 31 passed (3,857 s at -j 4)
 and revision 0x01 with 32 passed, record 17 of 17 against run 113 (3,925 s); every project check on each then
 passed and every bad input failed as it should, in 158 min 38 s in all
-([runs/37_release_run115.rst](runs/37_release_run115.rst)); CI passed on c0e6f83 (run 114). The commits after
+([runs/37_release_run115.rst](runs/37_release_run115.rst)); CI passed on c0e6f83 (run 114) and on 26ece66 (run 116, 13 min 41 s). The commits after
 ceb13d6 change only the README, the records, and the picture of the change with its script and make target
 (`make change-picture`). A gap record
 whose recovery request found the queue full was counted in `RQ_DROPPED` only, and a host that waits for `ahb_irq`
