@@ -50,7 +50,10 @@ module ctrl_regs (
   localparam logic [31:0] ID_VALUE = 32'h4D44_0100;
 
   // ID[7:0] is the metal revision. Each bit is a net of its own from a tie cell, with the opposite tie placed
-  // beside it by the layout, so that a change to the metal layers alone can move the bit.
+  // beside it by the layout, so that a change to the metal layers alone can move the bit. The base layers of
+  // this release read revision 0x02 from low ties through the mask below.
+  localparam logic [7:0] BASE_REVISION = 8'h02;
+
   logic [7:0] metal_revision;
 
   for (genvar index = 0; index < 8; index++) begin : g_metal_revision
@@ -135,8 +138,9 @@ module ctrl_regs (
   // registers
   logic [1:0]  feed_enable_q;
   logic [1:0]  feed_idle_q;
-  logic [1:0]  irq_enable_q;
+  logic [2:0]  irq_enable_q;
   logic        overflow_q;
+  logic        rq_drop_q;
   logic        irq_level_q;
   logic [31:0] cmd_secid_q;
   logic [31:0] cmd_seq_q;
@@ -155,6 +159,7 @@ module ctrl_regs (
   logic        fault;
   logic        pop;
   logic        overflow_clear;
+  logic        rq_drop_clear;
 
   assign register_write = access_q & write_q & ~unlisted_q & ~schema_q & ~counter_q;
   assign schema_allowed = ~feed_enable_q[schema_feed_q] & feed_idle_q[schema_feed_q];
@@ -162,6 +167,7 @@ module ctrl_regs (
   assign cmd_start = register_write & (word_q == WORD_CMD) & (bus_wdata[1:0] != 2'd0);
   assign pop = register_write & (word_q == WORD_RQ_POP);
   assign overflow_clear = register_write & (word_q == WORD_IRQ_STATUS) & bus_wdata[1];
+  assign rq_drop_clear = register_write & (word_q == WORD_IRQ_STATUS) & bus_wdata[2];
 
   always_comb begin
     fault = unlisted_q;
@@ -183,7 +189,7 @@ module ctrl_regs (
     end else if (register_write) begin
       case (word_q)
         WORD_CTRL: feed_enable_q <= bus_wdata[1:0];
-        WORD_IRQ_ENABLE: irq_enable_q <= bus_wdata[1:0];
+        WORD_IRQ_ENABLE: irq_enable_q <= bus_wdata[2:0];
         WORD_CMD_SECID: cmd_secid_q <= bus_wdata;
         WORD_CMD_SEQ: cmd_seq_q <= bus_wdata;
         WORD_CMD_FLAGS: cmd_flags_q <= bus_wdata[2:0];
@@ -253,6 +259,7 @@ module ctrl_regs (
   logic [4:0]                rq_count;
   logic [95:0]               rq_head;
   logic [1:0]                rq_dropped;
+  logic                      rq_dropped_counted;
 
   for (genvar f = 0; f < 2; f++) begin : g_feed
     event_counter #(.STEP_BITS(1)) u_packets (
@@ -329,7 +336,8 @@ module ctrl_regs (
     .step  (rq_dropped),
     .count (counter_value[15]),
     .carry (counter_carry[15]),
-    .wrap  (counter_wrap[15])
+    .wrap  (counter_wrap[15]),
+    .stepped (rq_dropped_counted)
   );
 
   // recovery queue
@@ -352,10 +360,13 @@ module ctrl_regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       overflow_q <= 1'b0;
+      rq_drop_q <= 1'b0;
       irq_level_q <= 1'b0;
     end else begin
       overflow_q <= (overflow_q & ~overflow_clear) | (|counter_wrap);
-      irq_level_q <= (irq_enable_q[0] & rq_not_empty) | (irq_enable_q[1] & overflow_q);
+      // set at the edge at which RQ_DROPPED counts the dropped request
+      rq_drop_q <= (rq_drop_q & ~rq_drop_clear) | rq_dropped_counted;
+      irq_level_q <= (irq_enable_q[0] & rq_not_empty) | (irq_enable_q[1] & overflow_q) | (irq_enable_q[2] & rq_drop_q);
     end
   end
 
@@ -371,11 +382,11 @@ module ctrl_regs (
   always_comb begin
     register_read = '0;
     case (word_q)
-      WORD_ID: register_read = {ID_VALUE[31:8], metal_revision};
+      WORD_ID: register_read = {ID_VALUE[31:8], metal_revision ^ BASE_REVISION};
       WORD_CTRL: register_read[1:0] = feed_enable_q;
       WORD_STATUS: register_read[9:0] = {feed_idle_q, rq_count, rq_count == 5'd16, rq_not_empty, table_ready};
-      WORD_IRQ_ENABLE: register_read[1:0] = irq_enable_q;
-      WORD_IRQ_STATUS: register_read[1:0] = {overflow_q, rq_not_empty};
+      WORD_IRQ_ENABLE: register_read[2:0] = irq_enable_q;
+      WORD_IRQ_STATUS: register_read[2:0] = {rq_drop_q, overflow_q, rq_not_empty};
       WORD_CMD_SECID: register_read = cmd_secid_q;
       WORD_CMD_SEQ: register_read = cmd_seq_q;
       WORD_CMD_FLAGS: register_read[2:0] = cmd_flags_q;

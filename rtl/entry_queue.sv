@@ -16,7 +16,9 @@ module entry_queue
   // two head registers in front of a circular store, sixteen entries in all
   localparam int DEPTH = 16;
   localparam int STORE = DEPTH - 2;
-  localparam int ROOM = 3 * EXTRACTORS;
+  // entries of four issue cycles can arrive after the flag last showed room: the walker's issue register,
+  // the extractor's two stages and this flag's own register
+  localparam int ROOM = 4 * EXTRACTORS;
 
   function automatic logic [STORE-1:0] rotate(input logic [STORE-1:0] one_hot, input logic [1:0] step);
     rotate = one_hot;

@@ -6,7 +6,8 @@ module event_counter #(
   input  logic [STEP_BITS-1:0] step,
   output logic [31:0]          count,
   output logic                 carry,
-  output logic                 wrap
+  output logic                 wrap,
+  output logic                 stepped
 );
 
   // the upper half takes the carry of the lower half a cycle late, so a reader
@@ -41,5 +42,7 @@ module event_counter #(
   assign count = {high_q, low_q};
   assign carry = carry_q;
   assign wrap = wrap_q;
+  // the step that the count takes at the next edge is not zero
+  assign stepped = |step_q;
 
 endmodule
