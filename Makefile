@@ -18,7 +18,6 @@ include tools/checks.mk
 
 .PHONY: extractor-trial layout-size layout-spares check-spares-bad
 .PHONY: all build checks cells synth check-cells check-cells-all signoff-validate signoff-design clean-synth
-.PHONY: signoff-change change-all-checks
 .PHONY: picture ci signoff signoff-ci signoff-early signoff-full check-floorplan equiv check-xprop check-scan check-xprop-bad check-scan-bad
 .PHONY: check-scenarios check-scenarios-bad check-branches check-branches-bad
 .PHONY: equiv-mutant equiv-mutants equiv-mutants-bad equiv-mutant-walker equiv-mutants-walker equiv-mutants-walker-bad
@@ -616,7 +615,7 @@ check-extract-bad: $(LAYOUT_RESULTS)/7_eco.odb
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-extract-bad check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
-  check-spares-bad metal-eco-bad change-design-bad worst-paths-bad
+  check-spares-bad metal-eco-bad worst-paths-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -626,7 +625,7 @@ checks-bad:
 	echo "checks-bad: PASS"
 
 # every step runs even after one has failed, so that one CI run shows all that fails
-CI_STEPS ?= synth signoff-ci check-scenarios layout-ci equiv signoff-early check-floorplan change-ci
+CI_STEPS ?= synth signoff-ci check-scenarios layout-ci equiv signoff-early check-floorplan
 
 ci:
 	@failed=""; for step in $(CI_STEPS); do \
@@ -645,13 +644,8 @@ CHECK_TARGETS ?= equiv check-scan check-xprop check-scenarios check-branches pro
   views-compare views-sdc-compare checks-bad
 SIGNOFF_FULL_OUT = build/signoff-full
 
-# the metal-only change is built after the release, from the release's routed database
-CHANGE_BUILD_TARGETS ?= change change-views
-CHANGE_CHECK_TARGETS ?= change-checks change-views-checks change-checks-bad change-reach-bad change-paths
-
 build: synth
 	$(MAKE) --no-print-directory $(LAYOUT_BUILD_TARGETS)
-	$(MAKE) --no-print-directory $(CHANGE_BUILD_TARGETS)
 
 checks:
 	@failed=""; for step in $(CHECK_TARGETS); do \
@@ -666,24 +660,9 @@ signoff-full:
 	@test -z "$(SIGNOFF_RECORD)" -o -z "$(SIGNOFF_RELEASE)" || { echo "signoff: record and release need runs of their own"; exit 1; }
 	signoff run signoff/mdd.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) --out $(SIGNOFF_FULL_OUT)
 
-# the change's sign-off: every check of the command on its layout, with its own design description and faults
-SIGNOFF_CHANGE_OUT = build/signoff-$(CHANGE)
-signoff-change: change-sources
-	@test -z "$(SIGNOFF_RECORD)" -o -z "$(SIGNOFF_RELEASE)" || { echo "signoff: record and release need runs of their own"; exit 1; }
-	signoff run signoff/mdd_$(CHANGE).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) \
-	  --out $(SIGNOFF_CHANGE_OUT)
-
-change-all-checks:
-	@failed=""; for step in $(CHANGE_CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "change checks: FAIL in$$failed"; exit 1; fi; \
-	echo "change checks: PASS"
-
-# outside CI: the whole rebuild, the sign-off command on the release and on the change, each followed by the
-# project's own scripts
+# outside CI: the whole rebuild, then the sign-off command and the project's own scripts
 signoff: build
-	@failed=""; for step in signoff-full checks signoff-change change-all-checks; do \
+	@failed=""; for step in signoff-full checks; do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  echo "signoff: $$step took $$(( $$(date +%s) - start )) s"; \
@@ -700,6 +679,3 @@ picture:
 
 # worst timing paths of a sign-off run
 include flow/paths.mk
-
-# metal-only changes of the release
-include eco/eco.mk
