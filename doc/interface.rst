@@ -446,8 +446,8 @@ ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:8] 0x4D4401, the block and its release line; [7:0] metal
-       revision, 0x00 as built, moved only by a change to the metal layers
+     - [31:8] 0x4D4401, the block and its release line; [7:0] the
+       revision, 0x02 (section Revisions)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -646,8 +646,8 @@ Requests that meet
 Revisions
 ---------
 
-Every revision keeps the base layers of release 1.3, so a revision is made
-in the metal layers alone, and ``ID[7:0]`` says which one a chip holds.
+``ID[7:0]`` says which revision a chip holds. A revision on the base layers
+of an earlier one is made in the metal layers alone.
 
 .. list-table::
    :header-rows: 1
@@ -665,4 +665,11 @@ in the metal layers alone, and ``ID[7:0]`` says which one a chip holds.
      - 0x01
      - 1.4
      - ``IRQ_STATUS[2]``, recovery request dropped, and its enable
-       ``IRQ_ENABLE[2]``, a term of ``ahb_irq``
+       ``IRQ_ENABLE[2]``, a term of ``ahb_irq``; in the metal layers on
+       release 1.3's base layers
+   * - 0x4D44_0102
+     - 0x02
+     - 1.5
+     - a feed's entry queue that fills keeps the feed's records in order,
+       each once, where revisions 0x00 and 0x01 could reorder, repeat or
+       lose records of the packet being decoded; new base layers

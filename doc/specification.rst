@@ -183,9 +183,11 @@ bytes, and the rest of it is stepped over. Malformed packets are handled
 as in Interface, section Decoding rules.
 
 The walker issues only in a cycle in which the queue of its feed reports
-room for ``3 * EXTRACTORS`` entries. The room flag is registered and the
-extractor has two stages, so up to three cycles of issued entries can be
-on their way when the flag falls, and the extractors never have to stall.
+room for ``4 * EXTRACTORS`` entries. The walker registers each issue and
+the extractor has two stages, so an entry reaches the queue three cycles
+after the walker chose it, and the registered room flag counts it one cycle
+later. Up to four cycles of issued entries can therefore be on their way
+when the flag falls, and the extractors never have to stall.
 
 The decode latency runs from the cycle in which an entry's last byte is on
 the port to the cycle in which its record is on ``rec_data``. It is
@@ -579,8 +581,10 @@ logic. The RTL gives the cells a ``keep`` attribute, and the layout marks
 the cells and their nets dont_touch before the floorplan's tie repair, so
 that no repair buffers, merges or replaces them. The layout places the
 eight ties at the centre of the north band with a ``TIEHIx1`` cell
-(``revision_tiehi_<i>``) abutting each on its right. A bit is set to 1 by
-moving its net from the low tie's ``L`` pin to the high tie's ``H`` pin.
+(``revision_tiehi_<i>``) abutting each on its right. The read logic inverts
+the bits that are set in the base layers' revision (``BASE_REVISION``,
+0x02), and a metal change flips a bit by moving its net from the low tie's
+``L`` pin to the high tie's ``H`` pin.
 
 The spare set is sized for the changes that a block of this kind takes
 after tape-out: a control or status bit, a counter bit or a change to a
@@ -664,20 +668,18 @@ layout. In run 92 all 3,144 stay unchanged over the nine stages, and the
 farthest standard cell lies 14.6 um from a spare register and 14.7 to
 15.9 um from a spare of each gate function (x plus y), within the 18 um.
 
-Revision 0x01 (Interface, section Revisions) is the first change made in
-this way. Its RTL is the release's with the patch in ``eco/rev01``, which
-adds ``irq_enable_q[2]``, ``rq_drop_q`` and their terms in ``ctrl_regs``,
-and its description in the same folder maps them onto 17 spares and the
-high tie of ``ID[0]``. The status bit is set from the step register of
-the ``RQ_DROPPED`` counter (``u_rq_dropped.step_q``), which holds each
-cycle's dropped requests for one cycle before the count takes them. The
-change therefore needs no register of its own for the event, and the bit
-rises at the edge at which the count moves. The write and read terms reuse
-the decoded word and write strobe of ``IRQ_STATUS[1]`` and
-``IRQ_ENABLE[1:0]``. A path through the change takes at most three spare
-gates, and the farthest pin driven lies 31.4 um from its spare, beyond the
-18 um planned above, on the read-back path to ``register_read_q[2]``,
-which keeps 392 ps of setup slack at SS.
+Revision 0x01 (Interface, section Revisions) was made in this way on
+release 1.3's base layers, from the RTL patch and the description in
+``eco/rev01``. It added ``irq_enable_q[2]`` and ``rq_drop_q`` with their
+terms in ``ctrl_regs`` on 17 spares and the high tie of ``ID[0]``. The
+status bit is set from the step register of the ``RQ_DROPPED`` counter
+(``u_rq_dropped.step_q``), which holds each cycle's dropped requests for
+one cycle before the count takes them, so the bit needs no register of its
+own for the event and rises at the edge at which the count moves. From
+revision 0x02 on, this logic is part of the RTL and of the base layers.
+The description names the nets of release 1.3's routed database, so
+``make change`` and the change's checks run only at the commit of release
+1.4.
 
 Floorplan
 ---------
