@@ -220,9 +220,9 @@ of the template ID. Word 8s is the template word and words 8s + 1 + 2g and
      - not used
 
 Offsets count in bytes from the start of the entry. An extract group needs
-a least entry block length of 8 or more. A record is made from the first
-32 bytes of a longer entry; a field byte at or past the entry's block
-length reads as zero.
+a least entry block length of 8 or more. A field must lie within the
+first 32 bytes of an entry. A field byte at offset 32 or more, or at or
+past the entry's block length, reads as zero.
 
 Decoding rules
 --------------
@@ -247,7 +247,14 @@ counted once in ``DROPPED``, when any of these holds:
 - the walker falls eight beats behind the port: the beat that holds its
   next unread byte and the eight beats after it have all arrived.
 
+A root block that runs past the end of a message of a template without
+groups is not a fault, and the next message starts at the message size.
+
 Records made from the packet before the point of the fault are delivered.
+An entry longer than 32 bytes whose first 32 bytes lie in its message and
+in the packet, but which runs past the end of either, may or may not give
+a record. So may the entries that lie whole in the packet of a message
+whose size points past the packet's end.
 ``MESSAGES`` counts each message whose header the walker took before the
 fault, and ``UNKNOWN`` each unknown message among them. No header after the
 fault is counted. For a packet that falls eight beats behind, the point depends on how many walker cycles
@@ -288,8 +295,8 @@ high and no bank conflict.
 
 Fairness. A feed's head that is passed over for a pair of the other feed
 issues before any later record of that feed, so neither feed can hold the
-other back under output back-pressure. With ``rec_ready`` high in one
-cycle of every P, an entry's record is on ``rec_data`` at most
+other back under output back-pressure. With ``rec_ready`` high in exactly
+every P-th cycle, an entry's record is on ``rec_data`` at most
 13 + 2(5P - 1) cycles after its last byte while the other feed streams
 records into the same bank (31 cycles for P = 2, 41 for P = 3). The bound
 allows four waiting cycles of the head with output room (the pipeline
@@ -329,11 +336,13 @@ Records
 
 Records leave in lane 0 first; when both lanes are valid, lane 0 is the
 older. A transfer happens in each cycle with ``rec_valid[0]`` and
-``rec_ready`` high, and takes both valid lanes. Records of one feed keep
-their packet order. Records of the two feeds interleave in any order that
-keeps each feed's order. Duplicates of a tracked instrument are never
-delivered; an untracked instrument has no state, so both of its copies are
-delivered with class untracked.
+``rec_ready`` high, and takes both valid lanes. Once ``rec_valid[0]`` is
+high, ``rec_valid`` and ``rec_data`` hold until the transfer, however long
+``rec_ready`` stays low, except that a core reset clears ``rec_valid``.
+Records of one feed keep their packet order. Records of the two feeds
+interleave in any order that keeps each feed's order. Duplicates of a
+tracked instrument are never delivered; an untracked instrument has no
+state, so both of its copies are delivered with class untracked.
 
 Instrument table and classification
 -----------------------------------
@@ -457,7 +466,8 @@ ignore writes.
      - RO
      - [0] table ready (sweep done), [1] recovery queue not empty,
        [2] recovery queue full, [7:3] requests queued (0 to 16),
-       [8] feed A idle, [9] feed B idle
+       [8] feed A idle, [9] feed B idle (no packet of the feed is being
+       decoded, whether or not the feed is enabled)
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -505,11 +515,11 @@ ignore writes.
    * - 0x0044
      - ``RQ_EXPECTED``
      - RO
-     - head's expected sequence number
+     - head's expected sequence number; zero when empty
    * - 0x0048
      - ``RQ_RECEIVED``
      - RO
-     - head's received sequence number
+     - head's received sequence number; zero when empty
    * - 0x004C
      - ``RQ_POP``
      - WO
@@ -553,15 +563,17 @@ duplicates included. A write to a read-only register or a counter is
 accepted with OKAY and has no effect; ``CMD`` and ``RQ_POP`` read as zero. ``ahb_irq`` is high while
 (``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``) or (``IRQ_ENABLE[1]`` and
 ``IRQ_STATUS[1]``) or, from revision 0x01 on, (``IRQ_ENABLE[2]`` and
-``IRQ_STATUS[2]``), a few cycles of each clock after the cause. A feed's
-schema words can be read and written only while the feed is disabled and
-idle (``STATUS[8]`` or ``[9]``); any other schema access is answered with
-ERROR and has no effect. A template is therefore never read half written.
+``IRQ_STATUS[2]``). It follows at the third or fourth ``hclk`` edge after
+the ``clk`` edge at which a status bit or its enable changes. A feed's
+schema words can be read and written only while the feed is disabled in
+``CTRL`` and its ``STATUS`` idle bit is set. Any other schema access is
+answered with ERROR and has no effect. A template is therefore never read
+half written.
 
-Every access is held in wait states while it crosses into ``clk`` and back:
-a register read takes five to six ``hclk`` cycles and a write or a schema
-access six to seven, and a write to ``CMD`` adds the sequencer's four
-cycles. A size or alignment fault is answered at once, without crossing,
+Every access is held in wait states (``ahb_hreadyout`` low) while it
+crosses into ``clk`` and back: five to six for a register read, six to
+seven for a write or a schema access, and eight to nine for a write to
+``CMD``. A size or alignment fault is answered at once, without crossing,
 even while the core is in reset. ERROR takes the two-cycle AHB-Lite
 response. While the core is in reset or sweeping its tables
 (``STATUS[0]`` low), every access is answered with ERROR and has no effect.
@@ -591,11 +603,12 @@ two-flop synchronizer in their own clock. While ``rst_n`` is low and until
 the sweep ends 256 cycles later, feed beats are ignored (packet boundaries
 are tracked from the end of the reset on), ``rec_valid`` is low, and every
 AHB access is answered with ERROR and no effect. After the sweep every
-table entry is invalid, and the host installs its instruments again.
+table entry is invalid, with tag, last sequence number and flags of zero,
+and the host installs its instruments again.
 While ``hresetn`` is low, masters drive IDLE; from the sixth ``hclk``
 edge after it falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
-and no transfer is taken. Each low and each high period of ``hresetn``
-lasts at least four ``hclk`` cycles. An access that the core side had
+and no transfer is taken. Between two fabric resets ``hresetn`` stays
+high for at least four ``hclk`` cycles. An access that the core side had
 begun when ``hresetn`` arrives completes in the core and its acknowledge
 is dropped; the next access after the reset waits until that one has
 finished. A transfer in the first three cycles after ``hresetn`` rises is
@@ -604,8 +617,9 @@ held in wait states until the bridge has left reset. The capture bus passes data
 The bits that revision 0x01 adds, ``IRQ_ENABLE[2]`` and
 ``IRQ_STATUS[2]``, are core registers: ``rst_n`` clears them and
 ``hresetn`` alone leaves them as they are. ``ahb_irq``, which ``hresetn``
-clears, is high again a few cycles after the bridge leaves reset if an
-enabled status bit is still set.
+clears, is high again from the third ``hclk`` edge after the bridge leaves
+reset (the fifth after ``hresetn`` rises) if an enabled status bit is still
+set.
 
 Requests that meet
 ------------------

@@ -534,10 +534,10 @@ it.
      - ``hclk``
      - two-flop synchronizer, then the register that drives ``ahb_irq``
 
-In the constraints each crossing path is bounded to one period of the
-receiving clock, without clock latency and without a hold check. A
-qualified bus has then settled at least a cycle before the synchronized
-toggle that qualifies it is used.
+In the constraints every crossing path, ``clk`` to ``hclk`` included, is
+bounded to 1,241 ps, the ``clk`` period, without clock latency and without
+a hold check. A qualified bus has then settled at least a cycle before the
+synchronized toggle that qualifies it is used.
 
 Test and scan
 -------------
