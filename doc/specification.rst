@@ -131,8 +131,8 @@ Units and pipeline
      - function
    * - ``feed_in``
      - 2
-     - port register and four-beat realign buffer, which presents a
-       64-byte window
+     - port register and eight-beat realign buffer, which presents a
+       64-byte window of four beats
    * - ``msg_walker``
      - 2
      - packet, message and group headers, schema lookup, entry positions,

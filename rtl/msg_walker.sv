@@ -234,7 +234,7 @@ module msg_walker #(
   assign arrive_later = write_valid & end_seen;
   assign arrive_bytes = arrive_current ? write_keep : 5'd0;
 
-  // beats held at or after the cursor beat; the fifth overwrites it
+  // beats held at or after the cursor beat; the ninth overwrites it
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  lead_low;
   /* verilator lint_on UNUSEDSIGNAL */
