@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Tabulate the bench's rates runs: for each layout class the highest offered rate with no drop on either feed,
+the drops at the next higher rate and the largest latency of the runs without a drop, then every run."""
+
+import argparse
+import os
+import re
+import sys
+
+RESULT = re.compile(
+    r"^RATES layout=(?P<layout>\S+) idle_every=(?P<every>\d+) packets=(?P<packets>\d+)"
+    r" offered_gbps=(?P<offered_a>\d+\.\d+),(?P<offered_b>\d+\.\d+) dropped=(?P<dropped_a>\d+),(?P<dropped_b>\d+)"
+    r" lost=(?P<lost_a>\d+),(?P<lost_b>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+)$")
+EXIT = re.compile(r"^bench-rates: exit (\d+)$")
+
+
+def read_run(path):
+    """The run's result, or the reason it cannot be used."""
+    if not os.path.isfile(path):
+        return None, "no log"
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    exits = [EXIT.match(line) for line in lines if line.startswith("bench-rates: exit")]
+    if not exits or exits[-1] is None:
+        return None, "no exit status"
+    status = int(exits[-1].group(1))
+    if status == 124:
+        return None, "timed out"
+    if status != 0:
+        return None, f"exit {status}"
+    if any(line.startswith("BENCH FAIL") for line in lines) or not any(line == "BENCH PASS" for line in lines):
+        return None, "BENCH FAIL"
+    results = [line for line in lines if line.startswith("RATES")]
+    if len(results) != 1:
+        return None, f"{len(results)} result lines"
+    match = RESULT.match(results[0])
+    if match is None:
+        return None, f"unparsed line: {results[0]}"
+    run = {key: (value if key == "layout" else float(value) if "." in value else int(value))
+           for key, value in match.groupdict().items()}
+    name = os.path.basename(path)
+    if name != f"{run['layout']}.{run['every']}.log":
+        return None, f"the result is of {run['layout']} every {run['every']}"
+    return run, None
+
+
+def rate(run):
+    return min(run["offered_a"], run["offered_b"])
+
+
+def drops(run):
+    return f"{max(run['dropped_a'], run['lost_a'])}/{max(run['dropped_b'], run['lost_b'])}"
+
+
+def clean(run):
+    return run["dropped_a"] == run["lost_a"] == run["dropped_b"] == run["lost_b"] == 0
+
+
+def simple_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layouts", required=True)
+    parser.add_argument("--every", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("logs", nargs="+")
+    args = parser.parse_args()
+
+    runs = {}
+    failed = False
+    for path in args.logs:
+        run, reason = read_run(path)
+        if reason:
+            print(f"rates-table: FAIL {path}: {reason}")
+            failed = True
+        else:
+            runs[(run["layout"], run["every"])] = run
+    layouts = args.layouts.split()
+    everies = [int(every) for every in args.every.split()]
+    for layout in layouts:
+        for every in everies:
+            if (layout, every) not in runs and not failed:
+                print(f"rates-table: FAIL no run of {layout} every {every}")
+                failed = True
+    if failed:
+        return 1
+
+    summary = []
+    every_run = []
+    for layout in layouts:
+        scan = sorted((runs[(layout, every)] for every in everies), key=rate, reverse=True)
+        held = next((i for i, run in enumerate(scan) if clean(run)), None)
+        if held is None:
+            summary.append([layout, "none", "", drops(scan[-1]) + " at the lowest", "", "drops at every rate"])
+        else:
+            run = scan[held]
+            higher = drops(scan[held - 1]) if held > 0 else "none higher"
+            again = [str(later["every"]) for later in scan[held + 1:] if not clean(later)]
+            note = "drops again at n = " + ", ".join(again) if again else ""
+            latency = max(later["latency"] for later in scan[held:] if clean(later))
+            summary.append([layout, run["every"] or "line rate", f"{rate(run):.2f}", higher, latency, note])
+        for run in scan:
+            every_run.append([layout, run["every"], f"{rate(run):.2f}", f"{run['dropped_a']}/{run['dropped_b']}",
+                              f"{run['lost_a']}/{run['lost_b']}", run["records"], run["latency"]])
+
+    packets = {run["packets"] for run in runs.values()}
+    lines = [f"Each run sends {'/'.join(str(count) for count in sorted(packets))} packets on each feed. n is the "
+             "number of beats between idle cycles (line rate for none).", ""]
+    lines += simple_table(["layout", "n", "Gb/s", "dropped above, A/B", "latency", "note"], summary)
+    lines += [""]
+    lines += simple_table(["layout", "n", "Gb/s", "DROPPED A/B", "lost A/B", "records", "latency"], every_run)
+    text = "\n".join(lines) + "\n"
+    with open(args.out + ".partial", "w") as handle:
+        handle.write(text)
+    os.replace(args.out + ".partial", args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,39 @@
+# offered rate, drops and latency of each layout class at EXTRACTORS = 2, one bench run a layout and rate, with an
+# idle cycle after every n-th beat of each feed (0 for none)
+RATES_DIR = build/rates
+RATES_BAD_DIR = build/rates_bad
+RATES_LAYOUTS ?= single single_change two_change_1 two_change_2 three_change_1 three_change_2 empty_groups \
+  empty_nested dense book groups nested two_entry_change nested_change
+RATES_EVERY ?= 0 32 16 12 10 8 6 5 4 3 2 1
+RATES_TIMEOUT_S ?= 600
+RATES_LOGS = $(foreach layout,$(RATES_LAYOUTS),$(foreach every,$(RATES_EVERY),$(RATES_DIR)/$(layout).$(every).log))
+
+.PHONY: bench-rates bench-rates-bad
+
+bench-rates: $(RATES_DIR)/table.rst
+	@cat $<
+
+# a run that fails still leaves its log, so that the table names it
+$(RATES_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rates.mk
+	@mkdir -p $(dir $@)
+	@echo "bench-rates: $(basename $*) every $(subst .,,$(suffix $*))"
+	@( timeout $(RATES_TIMEOUT_S) $(call sim_bench,rates +layout=$(basename $*) +idle_every=$(subst .,,$(suffix $*)),$(RTL_FILES) \
+	  $(RTL_CELL_MODELS) $(BENCH_FILES)); echo "bench-rates: exit $$?" ) > $@.partial 2>&1; mv $@.partial $@
+
+$(RATES_DIR)/table.rst: $(RATES_LOGS) scripts/rates_table.py
+	@$(PYTHON) scripts/rates_table.py --layouts "$(RATES_LAYOUTS)" --every "$(RATES_EVERY)" --out $@ $(RATES_LOGS)
+
+# an unknown layout, and a result line cut short in a run that passed
+bench-rates-bad:
+	rm -rf $(RATES_BAD_DIR)
+	mkdir -p $(RATES_BAD_DIR)
+	! $(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/layout RATES_LAYOUTS=no_such_layout RATES_EVERY=0 \
+	  > $(RATES_BAD_DIR)/layout.txt 2>&1
+	grep -q "^rates-table: FAIL .*no_such_layout.0.log: BENCH FAIL" $(RATES_BAD_DIR)/layout.txt
+	$(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/line RATES_LAYOUTS=dense RATES_EVERY=0 \
+	  > $(RATES_BAD_DIR)/line.txt 2>&1
+	sed -i "s/ records=[0-9]* latency=[0-9]*$$/ records=/" $(RATES_BAD_DIR)/line/dense.0.log
+	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --out $(RATES_BAD_DIR)/line/table.rst \
+	  $(RATES_BAD_DIR)/line/dense.0.log >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^rates-table: FAIL .*dense.0.log: unparsed line" $(RATES_BAD_DIR)/line.txt
+	@echo "bench-rates-bad: the unknown layout and the cut result line fail as they should"
