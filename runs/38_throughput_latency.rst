@@ -1,0 +1,157 @@
+make bench-rates: throughput and latency by layout class
+========================================================
+
+``make bench-rates`` runs the testbench's rates test once for each layout class and offered rate, and
+writes ``build/rates/table.rst``. Each run sends 40 packets of about 1,400 bytes of one class on each feed,
+with an idle cycle after every n-th beat (n of 32, 16, 12, 10, 8, 6, 5, 4, 3, 2 and 1, and none for line
+rate), ``rec_ready`` high and ``EXTRACTORS`` = 2 as built. Feed A's instruments sit in banks 0 to 3 and feed
+B's in banks 4 to 7, and the records of each feed take its banks in turn, so that no bank conflict enters the
+figures. A packet counts as dropped when ``DROPPED`` counts it or when one of its records is missing. The
+latency is counted as the interface specification's Latency paragraph counts it, from the cycle in which the
+entry's last byte is on the port to the cycle in which its record is on ``rec_data``. The 168 runs took
+41.9 s at -j 4, and each passed every check of the testbench.
+
+The runs were made in a copy of commit d4a2512 in which the testbench package expects ``ID`` 0x4D44_0102.
+The RTL reads that value since the entry queue's room was raised to four issue cycles, and at d4a2512 itself
+every run of the testbench fails its first read of ``ID`` (``ID: 0000 reads 4d440102, expected 4d440100``),
+so ``make bench-rates`` fails there. The ID check draws no random numbers, so the traffic is that of the
+committed testbench.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layout
+     - highest rate without a drop
+     - dropped at the next higher rate, A/B of 40
+     - dropped at line rate, A/B
+     - largest latency, cycles
+   * - single-entry messages, one template
+     - ``single``: a 16-byte entry, 29 bytes a message
+     - n = 8, 91.71 Gb/s
+     - 1/1 at n = 10 (93.79 Gb/s)
+     - 40/40
+     - 11
+   * - single-entry messages, changing template
+     - ``single_change``: four one-group templates in turn
+     - n = 1, 51.58 Gb/s
+     - 5/5 at n = 2 (68.77 Gb/s)
+     - 40/40
+     - 10
+   * - change to two groups, one entry a group
+     - ``two_change_1``: four two-group templates in turn, 48 bytes
+     - n = 1, 51.58 Gb/s
+     - 20/20 at n = 2
+     - 40/40
+     - 9
+   * - change to two groups, two entries a group
+     - ``two_change_2``: 80 bytes
+     - line rate, 103.14 Gb/s
+     - none
+     - 0/0
+     - 11
+   * - change to three groups, one entry a group
+     - ``three_change_1``: four three-group templates in turn, 67 bytes
+     - n = 1, 51.58 Gb/s
+     - 40/40 at n = 2
+     - 40/40
+     - 10
+   * - change to three groups, two entries a group
+     - ``three_change_2``: 115 bytes
+     - line rate, 103.14 Gb/s
+     - none
+     - 0/0
+     - 11
+   * - groups with no entries
+     - ``empty_groups``: three groups, two of them empty and one of two entries, one template
+     - n = 1, 51.58 Gb/s
+     - 40/40 at n = 2
+     - 40/40
+     - 13
+   * - parents with empty nested groups
+     - ``empty_nested``: three parent entries, each with an empty nested group
+     - n = 12, 95.23 Gb/s
+     - 2/2 at n = 16 (97.10 Gb/s)
+     - 20/20
+     - 11
+   * - control
+     - ``dense``: nine messages of eight 16-byte entries a packet
+     - line rate
+     - none
+     - 0/0
+     - 10
+   * - control
+     - ``book``: two to eight entries of 16 to 32 bytes
+     - line rate
+     - none
+     - 0/0
+     - 10
+   * - control
+     - ``groups``: two or three groups of two entries, one template a packet
+     - line rate
+     - none
+     - 0/0
+     - 10
+   * - control
+     - ``nested``: one to four parents with one or two nested entries, one template
+     - line rate
+     - none
+     - 0/0
+     - 10
+   * - claim
+     - ``two_entry_change``: two 16-byte entries, four one-group templates in turn
+     - line rate
+     - none
+     - 0/0
+     - 11
+   * - claim
+     - ``nested_change``: one parent with one or two nested entries, four templates of one nested group in
+       turn
+     - n = 6, 88.42 Gb/s
+     - 3/3 at n = 8 (91.70 Gb/s)
+     - 38/38
+     - 14
+
+The latency is the largest of the runs without a drop. Lines of the runs at the edge of the last class::
+
+    RATES layout=nested_change idle_every=0 packets=40 offered_gbps=103.14,103.14 dropped=38,38 lost=37,37 records=1045 latency=16
+    RATES layout=nested_change idle_every=8 packets=40 offered_gbps=91.69,91.70 dropped=3,3 lost=3,3 records=1901 latency=17
+    RATES layout=nested_change idle_every=6 packets=40 offered_gbps=88.42,88.42 dropped=0,0 lost=0,0 records=1932 latency=14
+
+The four layouts that the Throughput paragraph delivers in full drop nothing at line rate, and neither do
+two-entry messages that change template every message, nor changes to two- and three-group templates at two
+entries a group. A parent of one entry with one or two nested entries is delivered in full under one template,
+but when every message takes another template of one nested group, 38 of 40 packets a feed drop at line rate.
+That layout has two or three entries a message, so it is not among the exceptions that the paragraph gives, and
+the paragraph's list is not true of the design. Single-entry messages under one template sustain 91.71 Gb/s,
+and each layout that changes template at one entry a group, or that has empty groups, sustains only an idle
+cycle after every beat.
+
+The latency run of design.json (``signoff run signoff/mdd.toml --only lock,design,bench -j 4`` in the same
+copy) sends 480 packets of three to five messages back to back, with the records of a packet in distinct
+banks, after its traffic of one message in flight::
+
+    latency of a change to 2 groups: 15 cycles at the message, 13 cycles at the later ones of its packet
+    latency of a change to 3 groups: 15 cycles at the message, 14 cycles at the later ones of its packet
+    FIGURE latency_cycles 12
+
+Messages that keep their template or change to a one-group template stay within 10 and 12 cycles. Seeds 1 to 8
+of the same run, on the sign-off command's build of the testbench, gave a figure of 11 to 13 and 15 cycles at
+most for the changes to two or three groups.
+The workload run's ``FIGURE feed_gbps`` read 103.12 Gb/s, from 729 of 729 packets on feed A and 734 of 734
+on feed B decoded whole.
+
+Not checked
+-----------
+
+Each rates run used seed 1. Seeds 2 to 4 were run only at fifteen layouts and rates near the edges, on the
+sign-off command's build of the testbench, and gave the same drops except ``nested_change`` at n = 8 (2 to 3 packets on
+feed A, 0 to 2 on B) and a latency of 15 at n = 6 for seed 4. Rates below an idle cycle after every beat were
+not run, so for the layouts that sustain only n = 1 the limit between 51.58 and 68.77 Gb/s is not known.
+``EXTRACTORS`` of 1 and 3, output back-pressure, and the two feeds carrying copies of the same instruments in
+the same banks were not run. The latency run's changes to three groups use two templates whose middle group is
+not extracted, to keep a packet's records within the eight banks, so packets of three such messages with every
+group extracted were not run.
