@@ -615,7 +615,7 @@ check-extract-bad: $(LAYOUT_RESULTS)/7_eco.odb
 # every project check on its bad input
 BAD_INPUT_CHECKS ?= check-extract-bad check-xprop-bad check-scan-bad check-branches-bad check-cells-bad check-floorplan-bad check-clock-arrival-bad \
   check-views-bad check-port-timing-bad check-scenarios-bad trial-top-bad views-compare-bad views-sdc-compare-bad prove-mutants-bad \
-  check-spares-bad metal-eco-bad worst-paths-bad
+  check-spares-bad metal-eco-bad worst-paths-bad bench-rates-bad
 
 checks-bad:
 	@failed=""; for step in $(BAD_INPUT_CHECKS); do \
@@ -679,3 +679,6 @@ picture:
 
 # worst timing paths of a sign-off run
 include flow/paths.mk
+
+# offered rate and latency of each layout class
+include tb/rates.mk
