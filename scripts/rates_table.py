@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Tabulate the bench's rates runs: for each layout class the highest offered rate with no drop on either feed,
-the drops at the next higher rate and the largest latency of the runs without a drop, then every run."""
+the drops at the next higher rate and the largest latency of the runs without a drop, then every run. With
+--idle, tabulate the classes sent after idle time by seed: the largest latency of the runs without a drop and
+the message of the packet that had it, then every run."""
 
 import argparse
 import os
@@ -11,10 +13,15 @@ RESULT = re.compile(
     r"^RATES layout=(?P<layout>\S+) idle_every=(?P<every>\d+) packets=(?P<packets>\d+)"
     r" offered_gbps=(?P<offered_a>\d+\.\d+),(?P<offered_b>\d+\.\d+) dropped=(?P<dropped_a>\d+),(?P<dropped_b>\d+)"
     r" lost=(?P<lost_a>\d+),(?P<lost_b>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+)$")
+IDLE_RESULT = re.compile(
+    r"^IDLE layout=(?P<layout>\S+) seed=(?P<seed>\d+) packets=(?P<packets>\d+) dropped=(?P<dropped>\d+)"
+    r" lost=(?P<lost>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+) first=(?P<first>\d+)"
+    r" second=(?P<second>\d+) third=(?P<third>\d+)$")
 EXIT = re.compile(r"^bench-rates: exit (\d+)$")
+MESSAGES = ("first", "second", "third")
 
 
-def read_run(path):
+def read_run(path, prefix="RATES", pattern=RESULT, key="every"):
     """The run's result, or the reason it cannot be used."""
     if not os.path.isfile(path):
         return None, "no log"
@@ -30,17 +37,17 @@ def read_run(path):
         return None, f"exit {status}"
     if any(line.startswith("BENCH FAIL") for line in lines) or not any(line == "BENCH PASS" for line in lines):
         return None, "BENCH FAIL"
-    results = [line for line in lines if line.startswith("RATES")]
+    results = [line for line in lines if line.startswith(prefix + " ")]
     if len(results) != 1:
         return None, f"{len(results)} result lines"
-    match = RESULT.match(results[0])
+    match = pattern.match(results[0])
     if match is None:
         return None, f"unparsed line: {results[0]}"
     run = {key: (value if key == "layout" else float(value) if "." in value else int(value))
            for key, value in match.groupdict().items()}
     name = os.path.basename(path)
-    if name != f"{run['layout']}.{run['every']}.log":
-        return None, f"the result is of {run['layout']} every {run['every']}"
+    if name != f"{run['layout']}.{run[key]}.log":
+        return None, f"the result is of {run['layout']} {key} {run[key]}"
     return run, None
 
 
@@ -65,13 +72,79 @@ def simple_table(header, rows):
     return lines
 
 
+def write(path, lines):
+    text = "\n".join(lines) + "\n"
+    with open(path + ".partial", "w") as handle:
+        handle.write(text)
+    os.replace(path + ".partial", path)
+
+
+def idle_tables(args):
+    runs = {}
+    failed = False
+    for path in args.logs:
+        run, reason = read_run(path, "IDLE", IDLE_RESULT, "seed")
+        if reason:
+            print(f"rates-table: FAIL {path}: {reason}")
+            failed = True
+        else:
+            runs[(run["layout"], run["seed"])] = run
+    layouts = args.layouts.split()
+    seeds = [int(seed) for seed in args.seeds.split()]
+    for layout in layouts:
+        for seed in seeds:
+            if (layout, seed) not in runs and not failed:
+                print(f"rates-table: FAIL no run of {layout} seed {seed}")
+                failed = True
+    if failed:
+        return 1
+
+    summary = []
+    every_run = []
+    for layout in layouts:
+        scan = [runs[(layout, seed)] for seed in seeds]
+        held = [run for run in scan if run["dropped"] == run["lost"] == 0]
+        dropping = [str(run["seed"]) for run in scan if run not in held]
+        note = "drops at seed " + ", ".join(dropping) if dropping else ""
+        if not held:
+            summary.append([layout, "", "", "", "", "drops at every seed"])
+        else:
+            largest = max(run["latency"] for run in held)
+            smallest = min(run["latency"] for run in held)
+            where = sorted({message for run in held for message in MESSAGES if run[message] == largest})
+            at = [str(run["seed"]) for run in held if run["latency"] == largest]
+            summary.append([layout, largest, ", ".join(where) or "none", ", ".join(at), f"{smallest} to {largest}",
+                            note])
+        for run in scan:
+            every_run.append([layout, run["seed"], run["dropped"], run["lost"], run["records"], run["latency"],
+                              run["first"], run["second"], run["third"]])
+
+    packets = {run["packets"] for run in runs.values()}
+    lines = [f"Each run sends {'/'.join(str(count) for count in sorted(packets))} packets of three messages on feed "
+             "A, each after 150 idle cycles. The latency is the largest of the runs without a drop.", ""]
+    lines += simple_table(["layout", "latency", "message", "seeds", "range", "note"], summary)
+    lines += [""]
+    lines += simple_table(["layout", "seed", "DROPPED", "lost", "records", "latency", "first", "second", "third"],
+                          every_run)
+    write(args.out, lines)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layouts", required=True)
-    parser.add_argument("--every", required=True)
+    parser.add_argument("--every")
+    parser.add_argument("--idle", action="store_true")
+    parser.add_argument("--seeds")
     parser.add_argument("--out", required=True)
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
+    if args.idle:
+        if args.seeds is None:
+            parser.error("--idle needs --seeds")
+        return idle_tables(args)
+    if args.every is None:
+        parser.error("--every is needed without --idle")
 
     runs = {}
     failed = False
@@ -116,10 +189,7 @@ def main():
     lines += simple_table(["layout", "n", "Gb/s", "dropped above, A/B", "latency", "note"], summary)
     lines += [""]
     lines += simple_table(["layout", "n", "Gb/s", "DROPPED A/B", "lost A/B", "records", "latency"], every_run)
-    text = "\n".join(lines) + "\n"
-    with open(args.out + ".partial", "w") as handle:
-        handle.write(text)
-    os.replace(args.out + ".partial", args.out)
+    write(args.out, lines)
     return 0
 
 

@@ -8,10 +8,15 @@ RATES_EVERY ?= 0 32 16 12 10 8 6 5 4 3 2 1
 RATES_TIMEOUT_S ?= 600
 RATES_LOGS = $(foreach layout,$(RATES_LAYOUTS),$(foreach every,$(RATES_EVERY),$(RATES_DIR)/$(layout).$(every).log))
 
+# packets of three messages on feed A alone after 150 idle cycles, one run a layout and seed
+RATES_IDLE_LAYOUTS ?= one_change_idle two_change_idle three_change_idle nested_change_idle
+RATES_SEEDS ?= 1 2 3 4 5 6 7 8
+RATES_IDLE_LOGS = $(foreach layout,$(RATES_IDLE_LAYOUTS),$(foreach seed,$(RATES_SEEDS),$(RATES_DIR)/idle/$(layout).$(seed).log))
+
 .PHONY: bench-rates bench-rates-bad
 
-bench-rates: $(RATES_DIR)/table.rst
-	@cat $<
+bench-rates: $(RATES_DIR)/table.rst $(RATES_DIR)/idle.rst
+	@cat $^
 
 # a run that fails still leaves its log, so that the table names it
 $(RATES_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rates.mk
@@ -20,20 +25,37 @@ $(RATES_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rates.mk
 	@( timeout $(RATES_TIMEOUT_S) $(call sim_bench,rates +layout=$(basename $*) +idle_every=$(subst .,,$(suffix $*)),$(RTL_FILES) \
 	  $(RTL_CELL_MODELS) $(BENCH_FILES)); echo "bench-rates: exit $$?" ) > $@.partial 2>&1; mv $@.partial $@
 
+$(RATES_IDLE_LOGS): $(RATES_DIR)/idle/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rates.mk
+	@mkdir -p $(dir $@)
+	@echo "bench-rates: $(basename $*) seed $(subst .,,$(suffix $*))"
+	@( timeout $(RATES_TIMEOUT_S) $(call sim_bench,rates +layout=$(basename $*) +idle_every=0 +seed=$(subst .,,$(suffix $*)),$(RTL_FILES) \
+	  $(RTL_CELL_MODELS) $(BENCH_FILES)); echo "bench-rates: exit $$?" ) > $@.partial 2>&1; mv $@.partial $@
+
 $(RATES_DIR)/table.rst: $(RATES_LOGS) scripts/rates_table.py
 	@$(PYTHON) scripts/rates_table.py --layouts "$(RATES_LAYOUTS)" --every "$(RATES_EVERY)" --out $@ $(RATES_LOGS)
 
-# an unknown layout, and a result line cut short in a run that passed
+$(RATES_DIR)/idle.rst: $(RATES_IDLE_LOGS) scripts/rates_table.py
+	@$(PYTHON) scripts/rates_table.py --idle --layouts "$(RATES_IDLE_LAYOUTS)" --seeds "$(RATES_SEEDS)" --out $@ \
+	  $(RATES_IDLE_LOGS)
+
+# an unknown layout of either table, and a result line of either table cut short in a run that passed
 bench-rates-bad:
 	rm -rf $(RATES_BAD_DIR)
 	mkdir -p $(RATES_BAD_DIR)
 	! $(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/layout RATES_LAYOUTS=no_such_layout RATES_EVERY=0 \
 	  > $(RATES_BAD_DIR)/layout.txt 2>&1
 	grep -q "^rates-table: FAIL .*no_such_layout.0.log: BENCH FAIL" $(RATES_BAD_DIR)/layout.txt
+	! $(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/idle_layout RATES_LAYOUTS=dense RATES_EVERY=0 \
+	  RATES_IDLE_LAYOUTS=no_such_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/idle_layout.txt 2>&1
+	grep -q "^rates-table: FAIL .*no_such_idle.1.log: BENCH FAIL" $(RATES_BAD_DIR)/idle_layout.txt
 	$(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/line RATES_LAYOUTS=dense RATES_EVERY=0 \
-	  > $(RATES_BAD_DIR)/line.txt 2>&1
+	  RATES_IDLE_LAYOUTS=three_change_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/line.txt 2>&1
 	sed -i "s/ records=[0-9]* latency=[0-9]*$$/ records=/" $(RATES_BAD_DIR)/line/dense.0.log
 	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --out $(RATES_BAD_DIR)/line/table.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^rates-table: FAIL .*dense.0.log: unparsed line" $(RATES_BAD_DIR)/line.txt
-	@echo "bench-rates-bad: the unknown layout and the cut result line fail as they should"
+	sed -i "s/ second=[0-9]* third=[0-9]*$$/ second=/" $(RATES_BAD_DIR)/line/idle/three_change_idle.1.log
+	! $(PYTHON) scripts/rates_table.py --idle --layouts three_change_idle --seeds 1 --out $(RATES_BAD_DIR)/line/idle.rst \
+	  $(RATES_BAD_DIR)/line/idle/three_change_idle.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^rates-table: FAIL .*three_change_idle.1.log: unparsed line" $(RATES_BAD_DIR)/line.txt
+	@echo "bench-rates-bad: the unknown layouts and the cut result lines fail as they should"
