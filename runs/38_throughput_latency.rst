@@ -9,7 +9,8 @@ B's in banks 4 to 7, and the records of each feed take its banks in turn, so tha
 figures. A packet counts as dropped when ``DROPPED`` counts it or when one of its records is missing. The
 latency is counted as the interface specification's Latency paragraph counts it, from the cycle in which the
 entry's last byte is on the port to the cycle in which its record is on ``rec_data``. The 168 runs took
-41.9 s at -j 4, and each passed every check of the testbench.
+41.9 s at -j 4, and each passed every check of the testbench. Four classes sent after idle time are run
+besides, at seeds 1 to 8, and tabulated in ``build/rates/idle.rst`` (section After idle time).
 
 The runs were made in a copy of commit d4a2512 in which the testbench package expects ``ID`` 0x4D44_0102.
 The RTL reads that value since the entry queue's room was raised to four issue cycles, and at d4a2512 itself
@@ -130,6 +131,108 @@ the paragraph's list is not true of the design. Single-entry messages under one 
 and each layout that changes template at one entry a group, or that has empty groups, sustains only an idle
 cycle after every beat.
 
+After idle time
+---------------
+
+In the four classes sent after idle time, feed A alone carries 40 packets of three messages, each packet
+after 150 idle cycles, with feed B idle, ``rec_ready`` high and feed A's instruments over all eight banks.
+Every message takes the next of four templates, the first message of a packet included, with one 16-byte
+entry a group. These classes differ from those above in that the walker starts every packet with nothing in
+hand, and no offered rate is scanned (``+idle_every`` is 0). The latency of a message is the largest of its
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layout
+     - largest latency of the first, second and third message, cycles
+     - dropped, seeds 1 to 8
+   * - control, change to one group
+     - ``one_change_idle``: four one-group templates, 29 bytes a message
+     - 10, 11, 12
+     - none
+   * - change to two groups
+     - ``two_change_idle``: four two-group templates, 48 bytes
+     - 11, 13, 15
+     - none
+   * - change to three groups
+     - ``three_change_idle``: four three-group templates, 67 bytes
+     - 12, 14, 17
+     - none
+   * - change to one nested group
+     - ``nested_change_idle``: one parent with one nested entry, four templates of one nested group
+     - 10, 11, 12
+     - none
+
+The eight seeds gave the same figures run by run. A packet of ``three_change_idle`` has nine records, so its
+ninth record shares the bank of its first, which was on ``rec_data`` 18 cycles before the ninth was.
+Changes to three groups exceed the 13 cycles of the interface specification's Latency paragraph at the
+second and third message of the packet, and changes to two groups at the third.
+
+The cause was read from a copy of the testbench, outside the repository, with probes on feed A's walker
+(seed 1, the packet whose first beat is on the port in cycle 8733, 14 beats). The schema memory has one port
+a feed, and a template change reads the template word and words a and b of each group, one word a cycle:
+seven reads for three groups, five for two and three for one. A parent with a nested group that is not
+extracted takes four, since word b of that group is stepped over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - beat on the port
+     - walker
+     - schema read
+   * - 8735
+     - 2
+     -
+     - template word of message 0, read ahead
+   * - 8736 to 8741
+     - 3 to 8
+     - takes message 0 in 8736
+     - words 1 to 6 of message 0
+   * - 8742 to 8748
+     - 9 to 13, the last in 8746
+     - issues the last entry of message 0 and takes message 1 in 8742
+     - words 0 to 6 of message 1
+   * - 8749 to 8755
+     -
+     - issues the last entry of message 1 and takes message 2 in 8749
+     - words 0 to 6 of message 2
+   * - 8756
+     -
+     - issues the last entry of message 2
+     -
+
+The record of that entry is on ``rec_data`` in cycle 8763, 17 cycles after the packet's last beat. Only the
+first template word of the packet is read ahead. The read-ahead takes a cycle in which the port is free, and
+from 8736 on every cycle of the port goes to a load until the third template is in, so the loads of the
+three messages run back to back (21 reads) while the packet lasts 14 beats. The walker issues an entry in
+the cycle after word b of its group is read, and the record follows seven cycles later.
+
+For a packet of messages that each change template, the latency of an entry is therefore
+
+    9 + R - (E - F) cycles, and at least 10,
+
+where R is the number of schema reads of the packet up to and including word b of the entry's group, F is
+the cycle in which the packet's first beat is on the port and E the cycle of the entry's last byte. In the
+terms of the specification's latency budget this is the budget's 10 cycles plus R - (E - F) - 1 schema reads
+that the input does not hide. It gives every figure of the table above at seed 1 (for the last entry of
+message 2 of ``three_change_idle``, 9 + 21 - 13 = 17). The specification allows for the reads of one
+template (10 + 7 = 17 cycles), but the reads of every earlier change of the packet add to them, so 17 is not
+a bound of the design. Each further message adds the reads of its template less its beats, about 2.8
+cycles for three groups of 16-byte entries (7 reads, 4.2 beats), 2 for two groups and 1.2 for one, until the
+walker falls eight beats behind and the packet is dropped.
+
+No class without a drop exceeds 17 cycles. The largest are 17 for ``three_change_idle`` and 14 for
+``nested_change`` at n = 6 among the classes of the table above. In the copy with probes, with more
+messages a packet and seed 1 only, a fourth three-group message made every packet drop, five two-group
+messages gave 18 cycles and ten one-group messages 19 cycles, both without a drop (their records beyond the
+eighth share banks with the first records of the packet).
+
+Sign-off bench
+--------------
+
 The latency run of design.json (``signoff run signoff/mdd.toml --only lock,design,bench -j 4`` in the same
 copy) sends 480 packets of three to five messages back to back, with the records of a packet in distinct
 banks, after its traffic of one message in flight::
@@ -144,6 +247,13 @@ most for the changes to two or three groups.
 The workload run's ``FIGURE feed_gbps`` read 103.12 Gb/s, from 729 of 729 packets on feed A and 734 of 734
 on feed B decoded whole.
 
+At commit 9746399 ``make bench-rates`` made the 168 runs above and the 32 runs of the classes after idle
+time in 31.0 s at -j 4, every run passing every check of the testbench, and gave the same summary table as
+above. ``make bench-rates-bad`` failed, as it should, on an unknown layout of each table and on a cut result
+line of each. The sign-off command's ``lock``, ``design`` and ``bench`` steps passed there, the twelve runs of
+design.json in 20.0 s, with ``FIGURE latency_cycles 12``, ``FIGURE feed_gbps`` 103.12 Gb/s and the same
+latency lines as above.
+
 Not checked
 -----------
 
@@ -154,4 +264,8 @@ not run, so for the layouts that sustain only n = 1 the limit between 51.58 and 
 ``EXTRACTORS`` of 1 and 3, output back-pressure, and the two feeds carrying copies of the same instruments in
 the same banks were not run. The latency run's changes to three groups use two templates whose middle group is
 not extracted, to keep a packet's records within the eight banks, so packets of three such messages with every
-group extracted were not run.
+group extracted were not run there (``three_change_idle`` runs them after idle time). The classes after idle
+time were not run with traffic on feed B, under back-pressure or at ``EXTRACTORS`` of 1 and 3, and their
+packets all have the same sizes, so their seeds change only the instruments and fields. The latency formula
+was compared with the probe traces of one packet of each class at seed 1. The runs with longer packets used
+a changed copy of the testbench and are not in the repository.
