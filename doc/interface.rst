@@ -272,31 +272,66 @@ and ``rec_ready`` high, every entry is delivered for these layouts, with
 two extractors a feed:
 
 - packets of nine messages of eight 16-byte entries;
-- messages of two or more entries of 16 bytes and up;
-- messages of two or three groups of two entries;
-- parents with one or two nested entries.
+- messages of two or more entries of 16 bytes and up, of one template or
+  changing template every message;
+- messages of two or three groups of two entries, of one template or
+  changing template every message;
+- parents with one or two nested entries, of one template.
 
-Layouts that need more walker cycles than beats can fall behind at line
-rate and lose the rest of a long packet: single-entry messages back to
-back (a message of 29 bytes takes two walker cycles), parents of three
-entries with empty nested groups, groups with no entries (one walker cycle
-each), and runs of messages of fewer than two entries that each change
-template (a template takes three to seven schema reads). Messages of two
-entries of 16 bytes that change template every message are still
-delivered in full. Up to two entries of a feed start
-extraction in one cycle. The throughput also needs the instruments spread
-over the table: each of the eight banks (index bits 2 to 0) makes one
-lookup a cycle, so a bank that takes more than about one record a cycle,
-such as four busy instruments of one bank, falls behind.
+Other layouts need more walker cycles than beats, so at line rate the
+walker falls eight beats behind and the rest of a long packet is lost. A
+message takes at least two walker cycles, a group with no entries one, and
+a change of template three to seven schema reads. The highest offered
+rates at which the following layouts were delivered without a drop, in
+packets of about 1,400 bytes with idle cycles spread evenly over the
+beats, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - highest rate without a drop
+   * - single-entry messages of one 16-byte entry, one template
+     - 91.7 Gb/s (an idle cycle after every eighth beat)
+   * - single-entry messages that change template every message
+     - 51.6 Gb/s (an idle cycle after every beat)
+   * - messages of one entry a group that change to a template of two or
+       three groups
+     - 51.6 Gb/s
+   * - messages whose groups have no entries
+     - 51.6 Gb/s
+   * - parents of three entries with empty nested groups
+     - 95.2 Gb/s (after every twelfth beat)
+   * - parents with one or two nested entries that change template every
+       message
+     - 88.4 Gb/s (after every sixth beat)
+
+Up to two entries of a feed start extraction in one cycle. The throughput
+also needs the instruments spread over the table: each of the eight banks
+(index bits 2 to 0) makes one lookup a cycle, so a bank that takes more
+than about one record a cycle, such as four busy instruments of one bank,
+falls behind.
 
 Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
 cycle in which the entry's last byte is on the port, with ``rec_ready``
-high and no bank conflict.
+high and no bank conflict, for every layout that is listed above as
+delivered in full, at any offered rate. A change of template takes one
+schema read a cycle, three for a template of one group, four for one with
+a nested group, five for two groups and seven for three, and only the
+first template word of a packet is read ahead of its message. Reads that
+the packet's beats do not hide add to the latency of the entry and of every
+later entry of the packet. In a packet that follows an idle feed and
+holds three messages of one 16-byte entry a group, each message changing
+template, the third message's records come 15 cycles after their last byte
+for templates of two groups and 17 cycles for templates of three. Longer
+runs of such messages add more until the walker falls eight beats behind
+and the packet is dropped.
 
 Fairness. A feed's head that is passed over for a pair of the other feed
 issues before any later record of that feed, so neither feed can hold the
 other back under output back-pressure. With ``rec_ready`` high in exactly
-every P-th cycle, an entry's record is on ``rec_data`` at most
+every P-th cycle, the record of an entry that the 13-cycle latency covers
+is on ``rec_data`` at most
 13 + 2(5P - 1) cycles after its last byte while the other feed streams
 records into the same bank (31 cycles for P = 2, 41 for P = 3). The bound
 allows four waiting cycles of the head with output room (the pipeline

@@ -221,10 +221,14 @@ budgeted as follows.
 
 The entry queue is bypassed when it is empty, so a record can issue in the
 cycle after its push, and the record leaves the compare stage straight for
-the output queue. The 13-cycle limit then leaves three cycles in hand for
-the schema reads that a new template costs (up to seven). The output queue
-is bypassed when it is empty and ``rec_ready`` is high. Any wait in the entry queue or
-the output queue counts against the two cycles in hand, and a bank
+the output queue. The output queue is bypassed when it is empty and
+``rec_ready`` is high. The 13-cycle limit then leaves three cycles in hand.
+A change of template costs three to seven schema reads, one a cycle, and
+only a packet's first template word is read ahead, so the three cycles
+cover the reads of a one-group template that the beats do not hide, and
+the reads of larger templates in messages of one entry a group exceed
+them (Interface, section Decoding rules, Latency). Any wait in the entry
+queue or the output queue counts against the cycles in hand, and a bank
 conflict is outside the limit.
 
 Memories
