@@ -1,5 +1,5 @@
-make bench-rates: throughput and latency by layout class
-========================================================
+Run 122: throughput and latency by layout class
+===============================================
 
 ``make bench-rates`` runs the testbench's rates test once for each layout class and offered rate, and
 writes ``build/rates/table.rst``. Each run sends 40 packets of about 1,400 bytes of one class on each feed,
@@ -12,11 +12,9 @@ entry's last byte is on the port to the cycle in which its record is on ``rec_da
 41.9 s at -j 4, and each passed every check of the testbench. Four classes sent after idle time are run
 besides, at seeds 1 to 8, and tabulated in ``build/rates/idle.rst`` (section After idle time).
 
-The runs were made in a copy of commit d4a2512 in which the testbench package expects ``ID`` 0x4D44_0102.
-The RTL reads that value since the entry queue's room was raised to four issue cycles, and at d4a2512 itself
-every run of the testbench fails its first read of ``ID`` (``ID: 0000 reads 4d440102, expected 4d440100``),
-so ``make bench-rates`` fails there. The ID check draws no random numbers, so the traffic is that of the
-committed testbench.
+Run 122 is ``make -j 4 bench-rates`` at commit 39c2295, the RTL and testbench of release 1.5: the 168 runs
+of the table and the 32 runs after idle time took 35 s, every run passed every check of the testbench, and
+both tables are those given below.
 
 Results
 -------
@@ -233,26 +231,22 @@ eighth share banks with the first records of the packet).
 Sign-off bench
 --------------
 
-The latency run of design.json (``signoff run signoff/mdd.toml --only lock,design,bench -j 4`` in the same
-copy) sends 480 packets of three to five messages back to back, with the records of a packet in distinct
-banks, after its traffic of one message in flight::
+The latency run of design.json (run 119, ``signoff run signoff/mdd.toml --only lock,design,bench,coverage -j 4``
+on release 1.5's RTL and testbench) sends 480 packets of three to five messages back to back, with the records
+of a packet in distinct banks, after its traffic of one message in flight::
 
     latency of a change to 2 groups: 15 cycles at the message, 13 cycles at the later ones of its packet
     latency of a change to 3 groups: 15 cycles at the message, 14 cycles at the later ones of its packet
     FIGURE latency_cycles 12
 
 Messages that keep their template or change to a one-group template stay within 10 and 12 cycles. Seeds 1 to 8
-of the same run, on the sign-off command's build of the testbench, gave a figure of 11 to 13 and 15 cycles at
-most for the changes to two or three groups.
+of the same run, tried on the sign-off command's build of the testbench while the test was written, gave a
+figure of 11 to 13 and 15 cycles at most for the changes to two or three groups.
 The workload run's ``FIGURE feed_gbps`` read 103.12 Gb/s, from 729 of 729 packets on feed A and 734 of 734
 on feed B decoded whole.
 
-At commit 9746399 ``make bench-rates`` made the 168 runs above and the 32 runs of the classes after idle
-time in 31.0 s at -j 4, every run passing every check of the testbench, and gave the same summary table as
-above. ``make bench-rates-bad`` failed, as it should, on an unknown layout of each table and on a cut result
-line of each. The sign-off command's ``lock``, ``design`` and ``bench`` steps passed there, the twelve runs of
-design.json in 20.0 s, with ``FIGURE latency_cycles 12``, ``FIGURE feed_gbps`` 103.12 Gb/s and the same
-latency lines as above.
+``make bench-rates-bad`` failed, as it should, on an unknown layout of each table and on a cut result line of
+each, in ``make checks`` (run 123).
 
 Not checked
 -----------
