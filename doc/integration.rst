@@ -9,18 +9,20 @@ engine, and is programmed by the host over the AHB-Lite fabric. The ports
 and registers are specified in Interface, and the design, floorplan and
 budgets in Specification.
 
-The figures below come from the current layout, that of run 92
-(release 1.3), which adds the spare groups and the metal revision ties and
-keeps fewer repair buffers than release 1.2. Each table names the make
-target that printed it. Run 92 gave the layout, cell counts, trial top, pin
-map, scan and spare figures. Run 103 gave the timing models, clock arrival,
-port slack and model comparison on the same layout, from parasitics
-extracted as sign-off extracts them (release 1.3.1, section Parasitics).
+The figures below come from the current layout, that of run 117
+(release 1.5). Its base layers are new, and its floorplan, outline and
+pins are those of release 1.3. Each table names the make target that
+printed it. Run 121 (``make integration-figures``) gave the views and their
+cell counts, the clock arrival, the port slack, the scan shift of ``mdd.v``
+and the pin map. Run 123 (``make checks``) gave the cell classes, the spare
+census, the trial top, the comparison of the models and the resolved
+constraints with flat timing, and the scan shift of the layout's own
+netlists. The sign-off figures that the notes compare with come from run
+118, sign-off's layout and timing checks on the same layout.
 
-The sign-off record run 94 gave power and IR drop on the same layout.
-``make integration-figures`` prints every figure of the notes again but
-power and IR drop, which only the sign-off command's power and ir checks
-give.
+Power and IR drop, which only the sign-off command's power and ir checks
+give, are those that the sign-off record run 94 measured on release 1.3's
+layout (run 92). They have not yet been measured on this layout.
 
 Hand-off views
 --------------
@@ -69,11 +71,10 @@ or when a read back fails.
        cell, counted from the final database
 
 The read back links each netlist against the kit's LEF and compares its
-instances with the components of the final DEF. In run 92 ``mdd.v`` held
-110,045 instances (110,027 cells, the 3,144 spare cells among them, and the
-18 SRAMs), and ``mdd_physical.v`` and ``mdd_lvs.v`` held 233,861, of which
-123,816 are taps, decap and fill.
-``mdd.v`` must hold none
+instances with the components of the final DEF. In run 121 ``mdd.v`` held
+109,816 instances (109,798 cells, the 3,144 spare cells among them, and the
+18 SRAMs), and ``mdd_physical.v`` and ``mdd_lvs.v`` held 234,082, of which
+124,266 are taps, decap and fill. ``mdd.v`` must hold none
 of the layout's taps, decap and fill cells (classes ``CORE WELLTAP`` and
 ``CORE SPACER`` in the kit's LEF), and ``mdd_physical.v`` and
 ``mdd_lvs.v`` must hold all of them. The cell counts are recounted from
@@ -102,19 +103,14 @@ Parasitics
 The SPEF files, the timing models and the layout's own timing reports
 take their parasitics from OpenROAD's extraction of the final DEF with the
 kit's rules and the platform's resistance of each cut layer (``make
-layout-extract``). This is the extraction that sign-off makes: on the
-release 1.3 layout the two SPEF files are equal but for their date line
-(run 103). Release 1.3 took them from the layout tool's own extraction,
-which on the same DEF read 5.3% more capacitance and 1.2% less
-resistance. Its models and reports were therefore a few picoseconds off
-sign-off: with those parasitics the layout tool read the hold of
-``feed_a_tdata[125]`` at FF as +21.8 ps, where sign-off reads +17.3 ps,
-and it now reads +17.1 ps.
+layout-extract``). This is the extraction that sign-off makes. The SPEF
+file of run 117 equals the one that sign-off extracted from the same DEF in
+run 118 but for its date line.
 
 Cells
 -----
 
-.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 92)
+.. list-table:: Standard cells of the routed block (``make views``, ``vt_counts.tsv``, run 121)
    :header-rows: 1
 
    * - Vt
@@ -123,35 +119,36 @@ Cells
      - area, um2
      - share of area
    * - LVT
-     - 9,421
-     - 8.6%
-     - 1,478.4
-     - 9.0%
+     - 8,949
+     - 8.2%
+     - 1,430.2
+     - 8.8%
    * - RVT
-     - 95,132
+     - 95,021
      - 86.5%
-     - 14,445.0
-     - 88.1%
+     - 14,417.1
+     - 88.5%
    * - SLVT
-     - 5,474
-     - 5.0%
-     - 465.1
-     - 2.8%
+     - 5,828
+     - 5.3%
+     - 447.4
+     - 2.7%
    * - all
-     - 110,027
+     - 109,798
      - 100%
-     - 16,388.4
+     - 16,294.7
      - 100%
 
 The specification's limit on SLVT is 25% of the instances. The counts
 include the 3,144 spare cells (349.0 um2), which are all RVT. Besides these
-cells the layout holds the 18 SRAMs (6,703.2 um2) and 123,816 taps, decap
-and fill cells (13,573.8 um2, of which 3,003 are taps).
+cells the layout holds the 18 SRAMs (6,703.2 um2) and 124,266 taps, decap
+and fill cells (13,667.6 um2, of which 3,003 are taps).
 
-Of the standard cells, 3,662 are hold buffers (``HB1xp67`` to ``HB4xp67``)
-and 8,246 are setup, slew and capacitance repair buffers (``make
-layout-size``). ``make check-cells-all`` found no instance off the cell
-list in any netlist or DEF of the current layout (run 92).
+Of the standard cells, 3,878 are hold buffers (``HB1xp67`` to ``HB4xp67``)
+and 8,059 are setup, slew and capacitance repair buffers (``make
+layout-size``, run 123). ``make check-cells-all`` found no instance off the
+cell list in the synthesized netlist or in any netlist or DEF of the layout
+(run 123).
 
 Pins
 ----
@@ -161,7 +158,7 @@ places them. ``make pinmap`` writes every pin shape with its layer, edge
 and centre into ``doc/pinmap.csv`` from the committed abstract, and prints
 this summary.
 
-.. list-table:: Pin groups (``make pinmap``, run 92)
+.. list-table:: Pin groups (``make pinmap``, run 121)
    :header-rows: 1
 
    * - ports
@@ -236,12 +233,13 @@ straps, so the chip's M9 straps can lie on them.
 ``make trial-top`` shows that a chip can route to the abstract. It places
 the block 11.52 um inside a die, gives each signal pin a port on the die
 edge on the same layer and track, and once more with the ports moved by
-0.192 um, lays a top M9 strap on each supply pin, and routes. In run 92,
+0.192 um, lays a top M9 strap on each supply pin, and routes. In run 123,
 on the abstract of the current layout, both routes reached all 1,911
 signal pins and ended with no violation in the router's report, no open
 net and no top metal on or too near the block's routed metal of another
-net, and every one of the 90 supply pin shapes lay under a top strap. On the earlier layout the writer's
-own abstract left 15 and 16 M5 spacing violations (run 28).
+net, and every one of the 90 supply pin shapes lay under a top strap. The
+writer's own abstract of the same layout, routed with the ports unshifted,
+left 20 M5 spacing violations (``make trial-top-bad``, run 123).
 
 Clocks
 ------
@@ -260,7 +258,7 @@ figures from the maximum analysis with the 1.05 late derate, as sign-off
 reads them, on the final layout's extracted wires. The 392 spare registers
 have no clock and are left out.
 
-.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 103)
+.. list-table:: Insertion delay in ps (``make layout-clock-arrival``, run 121)
    :header-rows: 1
 
    * - clock pins
@@ -269,64 +267,64 @@ have no clock and are left out.
      - early mean
      - late, lowest to highest
      - late mean
-   * - 22,890 ``clk`` registers
+   * - 22,892 ``clk`` registers
      - SS
-     - 291.9 to 337.0
-     - 307.6
-     - 348.4 to 394.3
-     - 368.2
+     - 289.8 to 348.7
+     - 307.4
+     - 348.5 to 413.4
+     - 369.6
    * -
      - TT
-     - 208.2 to 243.8
-     - 222.3
-     - 247.6 to 284.3
-     - 264.3
+     - 213.7 to 255.3
+     - 227.5
+     - 256.5 to 301.4
+     - 272.1
    * -
      - FF
-     - 161.2 to 190.5
-     - 174.2
-     - 190.5 to 223.0
-     - 206.1
+     - 169.6 to 201.7
+     - 181.8
+     - 203.1 to 237.3
+     - 216.4
    * - 18 SRAMs on ``clk``
      - SS
-     - 171.9 to 220.5
-     - 200.2
-     - 198.9 to 254.3
-     - 232.2
+     - 173.1 to 215.3
+     - 199.8
+     - 201.0 to 250.9
+     - 233.7
    * -
      - TT
-     - 125.9 to 164.0
-     - 147.9
-     - 145.7 to 189.3
-     - 171.5
+     - 128.9 to 163.5
+     - 151.1
+     - 149.5 to 190.6
+     - 176.7
    * -
      - FF
-     - 99.6 to 131.3
-     - 118.1
-     - 115.1 to 151.3
-     - 136.5
+     - 103.2 to 133.1
+     - 122.5
+     - 119.6 to 155.0
+     - 143.1
    * - 102 ``hclk`` registers
      - SS
-     - 88.3 to 90.2
+     - 88.7 to 90.2
      - 89.5
-     - 107.3 to 109.8
-     - 108.9
+     - 107.9 to 109.9
+     - 109.0
    * -
      - TT
-     - 62.0 to 63.4
-     - 62.9
-     - 74.4 to 76.3
-     - 75.5
+     - 62.6 to 63.7
+     - 63.1
+     - 75.2 to 76.7
+     - 75.9
    * -
      - FF
-     - 47.1 to 48.3
-     - 47.8
-     - 55.9 to 57.6
-     - 56.9
+     - 47.5 to 48.6
+     - 48.2
+     - 56.4 to 58.0
+     - 57.3
 
 The SRAM clock pins run ahead of the registers on purpose, so that the
 SRAM inputs keep their hold. The smallest lead over the registers' early
-mean is 87.1 ps at SS, 58.2 ps at TT and 43.0 ps at FF, where at least
+mean is 92.0 ps at SS, 64.0 ps at TT and 48.7 ps at FF, where at least
 40 ps is required (Specification, section SRAM clock lead and hold).
 
 The port budgets count from the mean arrival of each clock at the block's
@@ -334,8 +332,8 @@ registers. The chip's tree must clock its own registers that face the
 block at the block's clock pin arrival plus this mean, at every corner.
 The mean must be taken from the table above and not from the timing
 models, whose clock tree path arcs span the earliest to the latest sink
-(166.6 to 357.8 ps for ``clk`` at SS and zero slew in
-``mdd_func_slow.lib``).
+(168.7 to 376.5 ps for a rising ``clk`` at SS and zero slew in
+``mdd_func_slow.lib``, run 121).
 
 The window that the tree must meet around that target is set by the hold
 slack of the ports at FF. A chip register clocked early takes from the
@@ -346,7 +344,7 @@ below and once from the flat timing of the model check, which leaves out
 the clock credit described under Timing models below. The scan ports are
 left out, because their data is not read in functional mode.
 
-.. list-table:: Clock window at FF in ps, run 103
+.. list-table:: Clock window at FF in ps, runs 121 and 123
    :header-rows: 1
 
    * - clock
@@ -355,28 +353,28 @@ left out, because their data is not read in functional mode.
      - early, ``make views-compare``
      - late, ``make views-compare``
    * - ``clk``
-     - 17.1 (``feed_a_*``)
-     - 34.8 (``cap_out``)
-     - 17.6 (``feed_a_*``, ``feed_b_*``)
-     - 26.8 (``cap_out``)
+     - 19.2 (``cap_in``)
+     - 29.4 (``rec_data``, ``rec_valid``)
+     - 19.6 (``cap_in``)
+     - 20.3 (``rec_data``, ``rec_valid``)
    * - ``hclk``
-     - 20.5 (``ahb_*`` inputs)
-     - 56.3 (``ahb_*`` outputs)
-     - 20.5 (``ahb_*`` inputs)
-     - 52.4 (``ahb_*`` outputs)
+     - 20.6 (``ahb_*`` inputs)
+     - 56.6 (``ahb_*`` outputs)
+     - 20.2 (``ahb_*`` inputs)
+     - 53.1 (``ahb_*`` outputs)
 
 A top timed with the models gets no clock credit, so the model check is
 expected to give the narrower window. On this layout it does so in every
 column but the early one of ``clk``, where the layout tool reads the hold
-of the ``clk`` inputs 0.5 ps lower, and the early one of ``hclk``, where
-both read 20.5 ps. The two choose the reference register of the port
-delays apart: the layout tool on the one corner that it times, the model
-check on all three at once (the resolved constraints). The chip's tree must
-therefore meet the narrower figure of each column, 17.1 ps early and
-26.8 ps late on ``clk``, and 20.5 ps early and 52.4 ps late on ``hclk``.
-The models read the AHB inputs a little lower still (20.2 ps) and the
-feeds a little higher (18.1 ps). Setup leaves more room at SS on either
-side (at least 183.4 ps on ``clk``).
+of ``cap_in`` 0.4 ps lower. The two choose the reference register of the
+port delays apart: the layout tool on the one corner that it times, the
+model check on all three at once (the resolved constraints). The chip's
+tree must therefore meet the narrower figure of each column, 19.2 ps early
+and 20.3 ps late on ``clk``, and 20.2 ps early and 53.1 ps late on
+``hclk``. The models themselves read the AHB inputs (20.0 ps) and the
+record outputs (20.2 ps) a little lower still, and ``cap_in`` a little
+higher (19.7 ps). Setup leaves more room at SS on either side (at least
+169.3 ps on ``clk``, at ``rec_ready``).
 
 Port timing
 -----------
@@ -434,11 +432,11 @@ stage of its synchronizers, in both modes, with no hold check.
 
 The slack below is the margin that each port group keeps inside the block
 beyond its budget, in functional mode. Shift mode gives the same hold
-slack. The layout tool reads the worst port hold at FF as +17.1 ps on
-``feed_a_tdata[125]``, where sign-off reads +17.3 ps (run 101), and
-+19.5 ps on ``scan_in[10]`` for the scan ports.
+slack. The layout tool reads the worst port hold at FF as +19.2 ps on
+``cap_in[273]``, where sign-off reads +19.7 ps (run 118), and +21.2 ps on
+``scan_in[4]`` for the scan ports.
 
-.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 103)
+.. list-table:: Worst slack of each port group in ps, functional mode (``make layout-port-timing``, run 121)
    :header-rows: 1
 
    * - ports
@@ -447,60 +445,60 @@ slack. The layout tool reads the worst port hold at FF as +17.1 ps on
      - hold at FF
      - worst hold at FF
    * - ``feed_a_*``
-     - +291.5
-     - +29.5
-     - +17.1
-     - ``feed_a_tdata[125]``
+     - +288.0
+     - +37.1
+     - +21.3
+     - ``feed_a_tdata[62]``
    * - ``feed_b_*``
-     - +267.3
-     - +28.3
-     - +17.7
-     - ``feed_b_tdata[60]``
+     - +234.6
+     - +42.6
+     - +24.8
+     - ``feed_b_tdata[42]``
    * - ``rec_ready``
-     - +183.4
-     - +73.6
-     - +61.7
+     - +170.4
+     - +47.2
+     - +36.4
      - ``rec_ready``
    * - ``cap_in``
-     - +297.9
-     - +35.7
-     - +21.4
-     - ``cap_in[332]``
+     - +334.1
+     - +35.5
+     - +19.2
+     - ``cap_in[273]``
    * - ``ahb_*`` inputs
-     - +702.3
-     - +29.8
-     - +20.5
-     - ``ahb_hwdata[22]``
+     - +738.8
+     - +29.6
+     - +20.6
+     - ``ahb_hwdata[21]``
    * - ``scan_in``
-     - +289.8
-     - +30.1
-     - +19.5
-     - ``scan_in[10]``
+     - +241.5
+     - +37.0
+     - +21.2
+     - ``scan_in[4]``
    * - ``rst_n``, ``hresetn``
-     - +1,151.8 against 1,241
+     - +1,146.9 against 1,241
      - none
      - none
      -
    * - ``rec_data``, ``rec_valid``
-     - +229.8
-     - +56.9
-     - +37.8
-     - ``rec_data[134]``
+     - +235.9
+     - +43.3
+     - +29.4
+     - ``rec_data[1]``
    * - ``cap_out``
-     - +235.0
-     - +48.0
-     - +34.8
-     - ``cap_out[251]``
+     - +251.0
+     - +47.6
+     - +42.8
+     - ``cap_out[244]``
    * - ``ahb_*`` outputs
-     - +971.6
-     - +82.8
-     - +56.3
-     - ``ahb_hrdata[3]``
+     - +955.3
+     - +83.1
+     - +56.6
+     - ``ahb_hresp``
    * - ``scan_out``
-     - +254.8
-     - +53.4
-     - +24.9
-     - ``scan_out[2]``
+     - +238.5
+     - +47.8
+     - +27.4
+     - ``scan_out[1]``
 
 Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,8 +511,8 @@ at the slow and the fast corner in both modes, because sign-off can read
 a path lower than the ECO stage (Specification, section Port budgets): the
 stage's own rounds extract with the layout tool, and choose the reference
 registers of the port delays with both corners loaded. Hold binds at FF
-on the inputs, where ``feed_a_tdata[125]``, ``feed_b_tdata[60]``,
-``scan_in[10]`` and ``ahb_hwdata[22]`` are the worst ports in the table
+on the inputs, where ``cap_in[273]``, ``ahb_hwdata[21]``,
+``scan_in[4]`` and ``feed_a_tdata[62]`` are the worst ports in the table
 above. This margin belongs to the block. The chip must
 still keep at least a zero minimum delay at every input, measured from the
 block's mean register arrival.
@@ -524,31 +522,30 @@ Timing models
 
 ``make views-compare`` times every port group through the six models in
 a top and compares it with the block's flat timing. With the block's
-derates applied to the model, every group agreed within 3.5 ps in run 103,
-against a tolerance of 10 ps. Without them the outputs arrived about 5%
-early (up to 38.8 ps at SS on an earlier layout, run 29).
+derates applied to the model, every group agreed within 1.0 ps in run 123,
+against a tolerance of 10 ps.
 
-The model is at most 2.6 ps pessimistic for setup (the feeds at SS) and
-at most 0.1 ps optimistic (the AHB inputs at FF). For hold it is at most
-3.5 ps optimistic on the feeds at SS and 0.6 ps at FF, 1.3 ps on
-``scan_in``, and 0.2 ps elsewhere. The model
-sees a port's wire as a lumped load on the chip's driver, so its error
-grows with the wire from the pin to the first
-cell (run 29). The north band's port buffers are placed beside their
-pins, so the ``cap_in`` model agrees within 0.2 ps.
+The model is at most 1.0 ps pessimistic for setup (the feeds at SS) and
+at most 0.2 ps optimistic (the AHB inputs at FF). For hold it is at most
+0.2 ps optimistic (the AHB outputs) and at most 0.3 ps pessimistic (the
+AHB and scan inputs at TT and FF). The model sees a port's wire as a
+lumped load on the chip's driver, so its error grows with the wire from
+the pin to the first cell. The north band's port buffers are placed beside
+their pins, so the ``cap_in`` model agrees within 0.1 ps.
 
 The block's own timing, and the port slack table above, give a port path
 credit for the clock path that its register shares with the reference
 register of the port delay. A top with the models cannot give that credit.
-The flat timing of the model check leaves it out, and reads up to 8.0 ps
-less hold at FF on the ``clk`` outputs and up to 19.4 ps less setup at SS
-on the outputs than the table above. On the ``clk`` inputs it reads up to
-0.5 ps more hold at FF and 0.9 ps more setup at SS. The clock window under
-Clocks is taken from both. Without the credit, ``scan_out[2]`` keeps
-+16.9 ps of hold at FF, the least of the outputs. The resolved
-``mdd_func.sdc`` and ``mdd_shift.sdc`` agree with the project's
-constraints within 0.9 ps on every group when the credit is left out
-(``make views-sdc-compare``, run 103).
+The flat timing of the model check leaves it out, and reads up to 21.1 ps
+less hold at FF on the ``clk`` outputs (``cap_out``) and up to 18.5 ps
+less setup at SS on the outputs than the table above. On the ``clk``
+inputs it reads 0.4 ps more hold at FF and 1.1 ps less setup at SS. The
+clock window under Clocks is taken from both. Without the credit,
+``rec_data`` and ``rec_valid`` keep +20.3 ps of hold at FF, the least of
+the outputs. The resolved ``mdd_func.sdc`` and ``mdd_shift.sdc`` agree
+with the project's constraints within 2.0 ps on every group when the
+credit is left out, against a tolerance of 3.5 ps (``make
+views-sdc-compare``, run 123).
 
 Resets
 ------
@@ -601,6 +598,21 @@ two cycles in its capture path. Each side keeps the 560 ps budget given
 above. In shift mode the capture flops are part of the scan chains, so
 ``cap_out`` then carries scan data.
 
+Interrupt
+---------
+
+``ahb_irq`` is a level on ``hclk`` and is timed with the other ``ahb_*``
+outputs. It is high while any of the three ``IRQ_STATUS`` bits is set
+together with its enable in ``IRQ_ENABLE``: recovery queue not empty,
+counter overflow and recovery request dropped (Interface, section
+Registers). The three terms are combined in a ``clk`` register
+(``u_ctrl_regs.irq_level_q``), which passes a two-flop synchronizer and an
+output register in ``hclk``, so the pin follows a change of a status bit
+or its enable at the third or fourth ``hclk`` edge. The chip's interrupt
+controller must take it as a level. A fabric reset clears ``ahb_irq`` but
+no status or enable bit, so the pin rises again from the third ``hclk``
+edge after the bridge leaves reset if an enabled bit is still set.
+
 Scan
 ----
 
@@ -611,7 +623,7 @@ holds every SRAM chip enable low, so the tables keep their contents
 through a shift. The tester drives ``scan_in`` and strobes ``scan_out`` at
 a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
 
-.. list-table:: Chains (``make check-scan``, run 92)
+.. list-table:: Chains (``make check-scan``, run 121)
    :header-rows: 1
 
    * - chains
@@ -619,16 +631,16 @@ a quarter of the 10 ns shift period, which leaves 2.5 ns outside the block.
      - clock
      - load at 100 MHz
    * - 0
-     - 1,442 (102 on ``hclk``, then the lockup latch, then 1,340 on ``clk``)
+     - 1,438 (102 on ``hclk``, then the lockup latch, then 1,336 on ``clk``)
      - ``hclk``, then ``clk``
-     - 14.42 us
+     - 14.38 us
    * - 1 to 15
-     - 1,431 to 1,443
+     - 1,430 to 1,449
      - ``clk``
-     - 14.31 to 14.43 us
+     - 14.30 to 14.49 us
 
-A full load of all chains in parallel takes 1,443 shift cycles, the length
-of chain 6. ``SDFHx1`` has only a QN output, so the data inverts
+A full load of all chains in parallel takes 1,449 shift cycles, the length
+of chain 5. ``SDFHx1`` has only a QN output, so the data inverts
 from flop to flop along a chain. Chain 0 passes from ``hclk`` flops to
 ``clk`` flops through the lockup latch ``scan_lockup_0``
 (``DLLx3_ASAP7_75t_L`` on ``hclk``), which holds its bit for half a shift
@@ -636,20 +648,20 @@ cycle. No chain ends on the first stage of a synchronizer.
 
 The chains are ordered by clock leaf once the clock tree is built. A leaf
 is the net that drives a flop's clock pin, either below the tree's last
-buffer or at the output of a clock gate, and the 22,992 scan flops sit on
-2,395 leaves, 1,014 of them clock gate outputs. The leaves are taken along
+buffer or at the output of a clock gate, and the 22,994 scan flops sit on
+2,240 leaves, 1,053 of them clock gate outputs. The leaves are taken along
 a serpentine of horizontal bands by their centroid, and the flops of each
 leaf from the one nearest the previous flop to the one nearest the next
 leaf. The whole order is then cut into 16 chains at leaf boundaries, which
-is why the lengths differ by up to 12 flops. In run 92, 20,597 of the
-22,976 neighbour pairs share a leaf, where the order by location alone
-gave 4,086, so the shift path from one flop's QN to the next flop's SI
+is why the lengths differ by up to 19 flops. In run 117, 20,754 of the
+22,978 neighbour pairs share a leaf, where the order by location alone
+gave 4,411, so the shift path from one flop's QN to the next flop's SI
 rarely sees the skew between two leaves. The order of every chain and its
 inversions are in the netlist. The RTL ties ``scan_out`` to zero, because
 the chains are stitched in the layout, so a chip simulation on the RTL sees
-no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` and
-of the layout's final and ECO netlists in run 92, in 2,902 shift cycles
-each. The spare registers are on no chain.
+no scan data. ``make check-scan`` shifted all 16 chains of ``mdd.v`` (run
+121) and of the layout's final and ECO netlists (run 123), in 2,914 shift
+cycles each. The spare registers are on no chain.
 
 Supply
 ------
@@ -658,7 +670,7 @@ The block's grid has the cell rails on M1 and M2, straps on M9 across the
 whole core and straps on M8 only across the SRAM row, with stacked vias
 between them and no supply straps on M3 to M7. Its supply pins are the M9
 straps, 45 of each net, 0.6 um wide, running north to south over the core
-(y 2.151 to 175.509 um). The nets alternate every 2.7 um, so each net's
+(within y 2.12 to 175.54 um). The nets alternate every 2.7 um, so each net's
 straps lie 5.4 um apart. The abstract gives the M8 straps and the via
 landings as obstructions. The chip grid must reach every M9 strap from the
 Pad layer through V9, or by continuing the straps on M9, and must keep its
@@ -759,10 +771,10 @@ section Spares and metal revision.
 Each group is 16 cells in two rows, 3.78 by 0.54 um, named
 ``spare_<n>_*``. The groups stand in rows of 18 across the core, with 16
 more at the ends of the eight SRAM pair channels, below and above the SRAM
-row. Every standard cell of run 92 lies within 15.9 um (x plus y) of a
-spare of each function (``make layout-spares``).
+row. Every standard cell of run 117 lies within 16.2 um (x plus y) of a
+spare of each function (``make layout-spares``, run 123).
 
-.. list-table:: Spare groups (``make layout-spares`` and ``7_eco.def``, run 92)
+.. list-table:: Spare groups (``7_eco.def`` of run 117)
    :header-rows: 1
 
    * - place
@@ -784,22 +796,26 @@ spare of each function (``make layout-spares``).
      - 152.01, 167.67
      - 36
 
-The spare cells are placed FIXED and dont_touch before global placement,
-and ``make layout-spares`` found all 3,144 of them (the groups and the
-revision's eight high ties) unchanged at each of the nine stages of run 92.
+The spare cells are placed FIXED and dont_touch before global placement.
+In run 123 ``make layout-spares`` found all 3,144 of them (the groups and
+the revision's eight high ties) unchanged at each of the nine stages of run
+117.
 Every input of a group, the registers' ``CLK``, ``D``, ``SE`` and ``SI``
 included, is tied to the group's own ``TIELOx1`` (net ``spare_<n>_tie0``),
 and every output is open. The spare registers are therefore unclocked and
 on no scan chain, and the timing models have no arc through a spare.
 
-``ID[7:0]`` is the metal revision, and it reads 0x00 in this release
+``ID[7:0]`` is the metal revision, and it reads 0x02 in this release
 (Interface, section Registers). Each bit is driven by a ``TIELOx1``
 (``u_ctrl_regs.g_metal_revision[i].u_tie``) with a ``TIEHIx1``
-(``revision_tiehi_<i>``) abutting it on its right. The eight pairs stand
-in one row at the centre of the north band, x 120.80 to 125.66 um at
-y 159.84 um. A bit is set to 1 by moving its net from the low tie's ``L``
-pin to the high tie's ``H`` pin, so every metal change of the block also
-sets its revision in the metal.
+(``revision_tiehi_<i>``) abutting it on its right. The read logic inverts
+the bits that are set in the base layers' revision, 0x02
+(``BASE_REVISION`` in ``rtl/ctrl_regs.sv``), so all eight bits come from
+low ties and ``ID[1]`` reads 1 from its own. The eight pairs stand in one row at
+the centre of the north band, x 120.80 to 125.66 um at y 159.84 um
+(``7_eco.def`` of run 117). A metal change flips a bit by moving its net
+from the low tie's ``L`` pin to the high tie's ``H`` pin, so every metal
+change of the block also sets its revision in the metal.
 
 A metal-only change of the block leaves the LEF abstract as it is. The
 outline, the pins and the obstructions stay, because M1 to M7 are
@@ -811,141 +827,38 @@ must take in full. The parasitics and the six timing models are written
 again from the changed layout, because the spares and their wires enter
 timed paths, and the chip must be timed again with them.
 
-Revision 0x01
--------------
+Revisions
+---------
 
-Revision 0x01 (release 1.4) is release 1.3's layout with a change in
-M1 to M7 and V1 to V6 alone. Its base layers, M8, M9, V7 to V9, fill,
-pins and outline are release 1.3's (sign-off's check ``frozen``), so a
-chip that already holds release 1.3's base layers takes this revision in
-its metal masks alone. Its views are committed in ``views/rev01/`` and
-written by ``make change-views`` into ``build/views-rev01``, with the
-same recipe and read backs as the release's.
-
-The chip team sees these changes.
+``ID`` gives the revision of the block that a chip holds. A revision on
+the base layers of an earlier one is made in the metal and via layers
+alone, so a chip that holds those base layers takes it in its metal masks.
+What each revision changes at the registers is given in Interface, section
+Revisions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
-   * - item
-     - in revision 0x01
    * - ``ID``
-     - reads 0x4D44_0101
-   * - ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``
-     - recovery request dropped, sticky and cleared by a write of 1, and
-       its enable (Interface, sections Registers and Revisions)
-   * - ``ahb_irq``
-     - high also while ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]`` are set,
-       through the same synchronizer and output register as before
-   * - scan
-     - the two new registers are on no chain (below)
-   * - port timing
-     - the ``clk`` port budgets count from another reference register,
-       which moves their slack by up to 0.4 ps, and ``scan_out[2]``
-       further (below); the ``hclk`` ports do not move
-   * - views
-     - the LEF holds the same lines as release 1.3.1's, with the supply
-       pins written first, because the change's database is read from
-       its DEF; the resolved constraints name the same reference
-       registers and differ from release 1.3.1's in their header line
-       only; the six timing models are written again
+     - revision
+     - release
+     - base layers
+   * - 0x4D44_0100
+     - 0x00
+     - 1.3 and 1.3.1
+     - release 1.3's
+   * - 0x4D44_0101
+     - 0x01
+     - 1.4
+     - release 1.3's, with a change in M1 to M7 and V1 to V6
+   * - 0x4D44_0102
+     - 0x02
+     - 1.5
+     - new
 
-The change takes 17 spare cells in four neighbouring groups (151, 152,
-153 and 149), the high ties of groups 151 and 152, and
-``revision_tiehi_0`` in place of the low tie of ``ID[0]``. The two new
-registers, ``spare_152_dff0`` (``IRQ_STATUS[2]``) and ``spare_152_dff1``
-(``IRQ_ENABLE[2]``), hang on the clock leaf ``clknet_leaf_554_clk``
-beside ``irq_enable_q[1:0]``. That leaf's worst clock slew rises from
-20.8 to 24.8 ps at SS, within the 60 ps limit, and the tree's worst pin
-is unchanged at 53.6 ps (``make change-checks``, run 112).
-
-.. list-table:: Spares taken by revision 0x01 (``make change-spares``, run 112)
-   :header-rows: 1
-
-   * - function
-     - taken
-     - left
-   * - register
-     - 2
-     - 390
-   * - inverter
-     - 5
-     - 387
-   * - NAND2
-     - 3
-     - 389
-   * - NOR2
-     - 2
-     - 390
-   * - AOI22
-     - 3
-     - 389
-   * - OAI22
-     - 2
-     - 390
-   * - buffer, XOR2
-     - 0
-     - 196 each
-
-The farthest pin that a taken spare drives lies 31.4 um (x plus y) from
-it, from the read-back NAND2 (``spare_151_nand2_1``) to the ``D`` pin of
-``register_read_q[2]`` (``make change-reach``). The worst path through
-the new cells keeps 392.4 ps of setup at SS (``word_q[1]`` to
-``register_read_q[2]``) and 34.8 ps of hold at FF (``spare_152_dff1`` to
-``irq_level_q``) in sign-off's parasitics (``make change-paths``, run
-109).
-
-The two new registers are not scanned, because a spare register's ``SE``
-and ``SI`` stay on its group's low tie. Scan capture can neither load nor
-observe them, so a scan test leaves the 17 taken cells untested, 60 pins
-or 120 stuck-at faults, about 0.01% of the block's 439,567 connected pins.
-The two registers' unknown state in capture also blocks the
-``irq_level_q`` and ``register_read_q[2]`` terms that they share, unless
-the other input of the OR holds the result. No fault simulation has been
-run on either revision, so the loss is counted, not measured. The 16 chains
-keep their lengths and order, and ``make check-scan`` shifted them all
-through the change's netlist (run 112).
-
-.. list-table:: Port slack that moved, functional mode (``make change-port-timing``, run 112)
-   :header-rows: 1
-
-   * - port
-     - check
-     - release 1.3.1, ps
-     - revision 0x01, ps
-   * - ``feed_a_tkeep[5]``
-     - setup at SS
-     - +291.5
-     - +291.1
-   * - ``rec_ready``
-     - setup at SS
-     - +183.4
-     - +183.0
-   * - ``cap_out[127]``
-     - setup at SS
-     - +235.0
-     - +234.6
-   * - ``scan_out[2]``
-     - hold at SS
-     - +80.9
-     - +68.1
-   * - ``scan_out[2]``
-     - hold at FF
-     - +24.9
-     - +38.1
-
-The port budgets count from the ``clk`` register nearest the mean clock
-arrival (section Port timing). With two more registers on the tree, the
-layout tool's session at FF picks ``u_queue_b.store_q[754]`` where it
-picked ``u_feed_a.u_feed_in.window[970]``. That register shares more of
-its clock path with the flop that drives ``scan_out[2]``, so the output's
-hold check gets a larger credit for the common path, 13.2 ps. At SS the
-pick moves too, and the same output loses 12.8 ps. Every other port group
-moved by 0.7 ps or less in either mode, and the worst input hold at FF
-stays +17.1 ps on ``feed_a_tdata[125]``. The revision's timing models
-agree with its flat timing within 3.5 ps and its resolved constraints
-with the project's within 1.3 ps (``make change-views-checks``, run 112).
+These notes and the views in ``views/`` are release 1.5's. Release 1.4's
+views (``views/rev01/``) and the integration notes that describe them are
+those of commit ceb13d6.
 
 Open points
 -----------
@@ -954,29 +867,38 @@ Open points
   metal check covers shorts and spacing to the block's routed metal, not
   end-of-line, corner or via rules. The kit's DRC deck runs on the block
   merged with a trial top over a band at the block's edge only
-  (``make trial-top-drc``, which passed on this layout at both pin shifts,
-  run 100). A pin's own metal inside its cut is not obstructed.
+  (``make trial-top-drc``), and it has not been run on the layout of run
+  117. A pin's own metal inside its cut is not obstructed.
 - ``make layout-port-timing`` picks the reference registers of the port
   delays from the one corner that it times, as sign-off does, and the
   model check from all three corners at once, as the resolved constraints
   do. The two analyses can therefore count from different registers. On
-  run 103 this puts the layout tool's hold at FF on every ``clk`` input
-  up to 0.5 ps below the model check's, although only the layout tool
-  gives the clock credit.
+  the layout of run 117 this puts the layout tool's hold at FF on every
+  ``clk`` input 0.4 ps below the model check's (runs 121 and 123),
+  although only the layout tool gives the clock credit.
 - The clock window above rests on the layout tool's timing and the flat
-  timing of the model check. Sign-off's report lists only the worst paths
-  of each clock group, so it gives no figure for each port group. Where it
-  lists a port, the layout tool agreed within 0.2 ps on run 103
-  (``feed_a_tdata[125]``, ``feed_b_tdata[60]``, ``ahb_hwdata[22]`` at FF).
-- On the outputs the layout tool reads hold far lower than sign-off: on
-  ``scan_out[2]`` at FF +24.9 ps against sign-off's +49.2 ps (run 103, on
-  the same parasitics). The layout tool times an output's hold check
+  timing of the model check. Sign-off's reports list only the worst paths
+  of each clock group. Of the ports they list ``ahb_hwdata[21]`` at FF,
+  +20.5 ps against the layout tool's +20.6 ps, and ``rec_ready`` at SS,
+  +169.5 ps against +170.4 ps (run 118). Sign-off's timing of every
+  endpoint in the same run puts the hold at FF of each input group from
+  0.1 ps below to 0.6 ps above the layout tool's, and 3.3 ps above on
+  ``rec_ready``, and the setup at SS of the ``clk`` inputs up to 0.9 ps
+  below.
+- On the outputs the layout tool reads far less slack than sign-off, on
+  the same parasitics (runs 121 and 118). At FF it reads the hold of
+  ``rec_data[1]`` as +29.4 ps against +60.6 ps, of ``scan_out[1]`` as
+  +27.4 ps against +58.5 ps and of ``cap_out[244]`` as +42.8 ps against
+  +56.5 ps. At SS it reads the setup of ``rec_data[228]`` as +235.9 ps
+  against +280.3 ps. The layout tool times an output's hold check
   against the reference register's late clock arrival, where sign-off's
-  timer takes the arrival that it uses for the inputs, and ``at_mean_arrival``,
-  which picks the reference register, picks another one in each tool
-  (``u_feed_a.u_feed_in.window[970]`` against ``u_queue_a.store_q[1479]``
-  for ``clk`` at FF). The output figures of the port table, of the model
-  check and of the clock window's late column are therefore pessimistic,
-  by an amount that was measured on ``scan_out[2]`` only.
+  timer takes the arrival that it uses for the inputs (run 103), and
+  ``at_mean_arrival``, which picks the reference register, picks another
+  one in each tool. Sign-off takes ``u_feed_b.u_feed_in.window[265]`` for
+  ``clk`` at FF (run 118), and the layout tool's pick on this layout has
+  not been read. The cause of the setup difference has not been looked
+  into. The output figures of the port table, of the model check and of
+  the clock window's late column are therefore pessimistic against
+  sign-off.
 - The power figure rests on the SRAMs' typical views and on 0.9 mW
   assumed for each SRAM.
