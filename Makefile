@@ -165,8 +165,8 @@ metal-eco-bad:
 pinmap:
 	$(PYTHON) scripts/pin_map.py --lef views/mdd.lef --out doc/pinmap.csv
 
-# every figure of the integration notes; the pin map reads the committed abstract, so a new one must be copied
-# into views/ first
+# the integration notes' figures of the views, clock arrival, port timing, scan and pins; the pin map reads the
+# committed abstract, so a new one must be copied into views/ first
 .PHONY: integration-figures
 integration-figures:
 	$(MAKE) --no-print-directory views
