@@ -375,7 +375,7 @@ equiv: $(EQUIV_NETLIST) $(SYN_DIR)/mdd.v
 
 # survivors of the mutants check: each mutant is a patch of a copy of the RTL, and its netlist must prove equal
 # to the unchanged RTL from reset
-MUTANTS ?= 3 9 26 28 109
+MUTANTS ?= 3 9 26 28 101
 MUTANTS_DIR = build/mutants
 MUTANT_CHECKS_DIR = $(CHECKS_DIR)/mutants
 
@@ -401,7 +401,7 @@ equiv-mutants: $(CELLS_DIR)/dont_use.txt
 	if [ -n "$$failed" ]; then echo "equiv-mutants: FAIL on mutants$$failed"; exit 1; fi; echo "equiv-mutants: PASS"
 
 # a walker mutant at the walker's own ports, every input free, so that a proof holds wherever the walker sits
-WALKER_MUTANTS ?= 26 28 109
+WALKER_MUTANTS ?= 26 28 101
 
 equiv-mutant-walker:
 	$(call mutant_copy,$(MUTANT),$(MUTANTS_DIR)/walker_$(MUTANT))
@@ -431,7 +431,7 @@ equiv-mutants-walker-bad:
 # walker invariants and walker mutants proved with SymbiYosys from one cycle of reset, every input free.
 # a proof passes, and a counterexample, a timeout or an error fails.
 MUTANT_PROOFS_DIR = $(CHECKS_DIR)/mutant_proofs
-PROVE_MUTANTS ?= 26
+PROVE_MUTANTS ?= 26 101
 PROVE_MUTANT_BAD ?= 29
 PROVE_MUTANT_DROP ?= 26
 PROVE_MUTANT_FEED ?= 26
