@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. A second reading of the plan added
 cases S1 and S2. Rows T1 and T2 are architecture changes that the
 testbench forced later; they were worked through in the same way before
-the change was made. Each row gives the failing case, its severity, the change
+the change was made. Rows T3 and T4 are faults of the plan's derivations
+that failing cases showed after release 1.4; T3's count was worked through
+against the RTL's registers for every extractor count and every other room
+or credit flag of the pipeline. Each row gives the failing case, its severity, the change
 that the specification made and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) and the model-checking
 targets of ``make model``.
@@ -183,3 +186,24 @@ targets of ``make model``.
        ``pipeline_wrong_evict`` and ``pipeline_wrong_wait``.
        ``pipeline_progress`` and ``pipeline_progress_queue8`` fail: one
        feed can starve the other under output back-pressure.
+   * - T3
+     - The walker chooses an issue from the entry queue's registered room
+       flag and registers the choice, and the extractor has two stages, so
+       entries of four issue cycles can reach the queue after the flag last
+       showed room. With room for three, 60 entries of 8 bytes under output
+       back-pressure put 18 entries into the queue's 16 places, and the
+       feed's records were reordered, repeated and lost.
+     - serious
+     - The queue keeps room for ``4 * EXTRACTORS`` entries (release 1.5).
+     - ``queue_fill`` test at the end of the ``backpressure`` run
+   * - T4
+     - A change of template costs three to seven schema reads, one a cycle,
+       and only a packet's first template word is read ahead, so three
+       messages of one entry a group that change to three-group templates
+       after an idle feed take 17 cycles at the third message, and the
+       latency budget's three cycles in hand do not cover them.
+     - serious
+     - None in release 1.5: it needs another walker. The interface
+       specification's Latency and Throughput paragraphs state the layouts
+       that miss the targets.
+     - ``latency`` run; ``make bench-rates``, run 122
