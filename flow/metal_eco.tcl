@@ -58,6 +58,7 @@ proc rewire {iterm {net ""}} {
     $iterm disconnect
   } else {
     $iterm connect $net
+    lappend ::connected $iterm
   }
   foreach object $objects flag $flags {
     $object setDoNotTouch $flag
@@ -111,6 +112,8 @@ if { $::env(ECO_PHASE) eq "route" } {
   read_sdc $::env(ECO_SDC)
   source $::env(ECO_PLAN)
   set block [ord::get_db_block]
+
+  set connected {}
 
   # spare inventory
   set spare_pattern {^spare_([0-9]+)_(dff|nand2|nor2|inv|buf|aoi22|oai22|xor2)_?([0-9]+)$}
@@ -501,9 +504,58 @@ if { $::env(ECO_PHASE) eq "route" } {
   set bottom $::env(MIN_ROUTING_LAYER)
   set_routing_layers -signal $bottom-$top -clock $::env(MIN_CLK_ROUTING_LAYER)-$top
 
+  # held nets with M1 or M2 wires in a box, and wiring on the ECO layers alone, are routed again
+  set freed {}
+  proc free_held {x0 y0 x1 y1} {
+    global pin_layer_wires held_layers layers freed block bin
+    set added 0
+    for {set x [expr { $x0 / $bin }]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr { $y0 / $bin }]} {$y <= $y1 / $bin} {incr y} {
+        if { ![dict exists $pin_layer_wires $x,$y] } {
+          continue
+        }
+        foreach item [dict get $pin_layer_wires $x,$y] {
+          lassign $item name wx0 wy0 wx1 wy1
+          if { $wx1 < $x0 || $wx0 > $x1 || $wy1 < $y0 || $wy0 > $y1 || $name in $freed } {
+            continue
+          }
+          if { [llength [lsearch -all -inline -not -regexp [dict get $held_layers $name] "^([join $layers |])\$"]] } {
+            continue
+          }
+          set net [$block findNet $name]
+          foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+          }
+          $net clearSpecial
+          lappend freed $name
+          incr added
+        }
+      }
+    }
+    return $added
+  }
+
+  # A spare or tie pin had no wire in the release, so held M2 wires can cross it on every track and leave the
+  # router no way into it, which stops the router before any violation is written. Held nets with M1 or M2 wires
+  # within 0.05 um of each pin that the change connects on a spare or a revision tie are routed again with the
+  # touched nets.
+  set margin [expr { round(0.05 * $units) }]
+  set reached {}
+  foreach iterm $connected {
+    if { ![regexp {^spare_[0-9]+_|^revision_tiehi_[0-9]+$|g_metal_revision.*u_tie$} [[$iterm getInst] getName]] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    free_held [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+      [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]
+    dict set reached [iterm_name $iterm] 1
+  }
+  set freed_at_pins [llength $freed]
+  puts "metal eco: $freed_at_pins held nets over or beside [dict size $reached] connected spare and tie pins\
+    are routed again"
+
   # The router can fail to reach the close pins of a spare past held wires. Held nets with wires on M1 or M2
   # within 0.2 um of a violation are then routed again with the touched nets, in up to three calls.
-  set freed {}
   set routed [dict keys $touched]
   for {set call 1} {$call <= 3} {incr call} {
     global_route -verbose
@@ -520,33 +572,8 @@ if { $::env(ECO_PHASE) eq "route" } {
     set added 0
     foreach {match x0 y0 x1 y1} [regexp -all -inline \
       {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-      set x0 [expr { round(($x0 - 0.2) * $units) }]
-      set y0 [expr { round(($y0 - 0.2) * $units) }]
-      set x1 [expr { round(($x1 + 0.2) * $units) }]
-      set y1 [expr { round(($y1 + 0.2) * $units) }]
-      for {set x [expr { $x0 / $bin }]} {$x <= $x1 / $bin} {incr x} {
-        for {set y [expr { $y0 / $bin }]} {$y <= $y1 / $bin} {incr y} {
-          if { ![dict exists $pin_layer_wires $x,$y] } {
-            continue
-          }
-          foreach item [dict get $pin_layer_wires $x,$y] {
-            lassign $item name wx0 wy0 wx1 wy1
-            if { $wx1 < $x0 || $wx0 > $x1 || $wy1 < $y0 || $wy0 > $y1 || $name in $freed } {
-              continue
-            }
-            if { [llength [lsearch -all -inline -not -regexp [dict get $held_layers $name] "^([join $layers |])\$"]] } {
-              continue
-            }
-            set net [$block findNet $name]
-            foreach swire [$net getSWires] {
-              odb::dbSWire_destroy $swire
-            }
-            $net clearSpecial
-            lappend freed $name
-            incr added
-          }
-        }
-      }
+      incr added [free_held [expr { round(($x0 - 0.2) * $units) }] [expr { round(($y0 - 0.2) * $units) }] \
+        [expr { round(($x1 + 0.2) * $units) }] [expr { round(($y1 + 0.2) * $units) }]]
     }
     if { !$added } {
       break
@@ -564,7 +591,8 @@ if { $::env(ECO_PHASE) eq "route" } {
     puts $nets_file $name
   }
   close $nets_file
-  puts "metal eco: [llength $freed] held nets near the taken spares routed again, [dict size $touched] touched"
+  puts "metal eco: [llength $freed] held nets routed again ($freed_at_pins at the connected pins,\
+    [expr { [llength $freed] - $freed_at_pins }] near violations), [dict size $touched] touched"
   write_def $out/routed_scratch.def
   if { [llength $violations] } {
     eco_fail "the router left [llength $violations] violations, listed in $reports/drc.rpt"
