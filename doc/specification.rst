@@ -1330,12 +1330,19 @@ a new wire.
 Every net whose pins change is routed again whole, on M2 to M7 (clock
 nets on M4 to M7, as in the release), while every other net is held as
 fixed wiring, because the router otherwise moves neighbours and clock
-trunks. The router can fail to reach the close pins of a spare past the
-held wires. The held nets with wiring on M1 or M2 within 0.2 um of each
-violation are then routed again with the touched nets, in up to three
-router calls. The stage stops if a net to be routed again has wiring on
-a layer that must stay, if a net ends with other than one driver, or if
-a router violation or an antenna violation is left. The layout is then
+trunks. A spare or tie pin has no wire in the release, so the held
+wires of other nets can cover every M2 track over it and leave the router
+no way in (three of the eight revision high ties of release 1.5 alone).
+Before the first router call, the held nets with wiring on M1 or M2
+within 0.05 um of each pin that the change connects on a spare or a
+revision tie are therefore routed again with the touched nets, and timed
+like them. The router can also fail to reach the close pins of a spare
+past the held wires. The held nets with wiring on M1 or M2 within 0.2 um
+of each violation are then routed again with the touched nets, in up to
+three router calls. The stage stops if a net to be routed again has wiring
+on a layer that must stay, if a net ends with other than one driver, if
+the router finds no way into a pin, or if a router violation or an
+antenna violation is left. The layout is then
 extracted and timed at the slow and the fast corner in the functional
 and the shift mode. Each path through a net routed again must keep its
 setup slack at or above zero and its hold slack at or above the layout's
