@@ -21,8 +21,7 @@ netlists. The sign-off figures that the notes compare with come from run
 118, sign-off's layout and timing checks on the same layout.
 
 Power and IR drop, which only the sign-off command's power and ir checks
-give, are those that the sign-off record run 94 measured on release 1.3's
-layout (run 92). They have not yet been measured on this layout.
+give, come from the sign-off record run 124 on the same layout.
 
 Hand-off views
 --------------
@@ -697,24 +696,24 @@ sign-off configuration.
      - 28.83, 68.83, 108.83, 148.83
      - 180
 
-The power and IR drop below were measured by the sign-off record run 94
-on the layout of run 92.
+The power and IR drop below were measured by the sign-off record run 124
+on the layout of run 117.
 
-.. list-table:: Power and IR drop (sign-off power and ir, run 94)
+.. list-table:: Power and IR drop (sign-off power and ir, run 124)
    :header-rows: 1
 
    * - figure
      - value
    * - power at TT, functional mode, with the activity of the bench's workload run on the final netlist
-     - 97.7 mW, about 140 mA at 0.7 V
+     - 97.0 mW, about 139 mA at 0.7 V
    * - of which the 18 SRAMs (Liberty's internal power and 0.9 mW added to each)
-     - 57.7 mW
+     - 57.6 mW
    * - of which the clock network
-     - 9.97 mW
+     - 9.93 mW
    * - of which leakage
      - 2.4 mW
    * - static IR drop from the feed points, worse rail
-     - 1.29% on ``VSS`` (9.1 mV), 1.11% on ``VDD`` (7.8 mV)
+     - 1.19% on ``VSS`` (8.3 mV), 1.11% on ``VDD`` (7.8 mV)
    * - the specification's limit
      - 3% a rail, 21 mV at 0.7 V
 

@@ -1,19 +1,19 @@
 name,figure,value
-mdd,bench_feed_gbps,103.14
-mdd,bench_latency_cycles,11
-mdd,cell_area_um2,16388.4
+mdd,bench_feed_gbps,103.12
+mdd,bench_latency_cycles,12
+mdd,cell_area_um2,16294.7
 mdd,core_area_um2,42084.2
 mdd,die_area_um2,43900.5
 mdd,excepted_endpoints,354
 mdd,exceptions,28
-mdd,hold_slack_ns,0.017262
+mdd,hold_slack_ns,0.017665
 mdd,max_delays_ns,1.241
 mdd,period_ns,1.241
-mdd,power_mw,97.6715
-mdd,setup_slack_ns,0.186775
-mdd,synth_cells,92346
-mdd,timed_endpoints,97874
-mdd,wire_length_um,1.15565e+06
+mdd,power_mw,97.0415
+mdd,setup_slack_ns,0.169531
+mdd,synth_cells,92661
+mdd,timed_endpoints,97876
+mdd,wire_length_um,1.12404e+06
 mdd-rev01,bench_feed_gbps,103.14
 mdd-rev01,bench_latency_cycles,11
 mdd-rev01,cell_area_um2,16388.4
