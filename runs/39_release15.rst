@@ -1,4 +1,4 @@
-Runs 117 to 127: release 1.5
+Runs 117 to 128: release 1.5
 ============================
 
 Release 1.5 mends an overflow of the entry queue and builds the layout anew, with revision 0x01's logic in the
@@ -146,6 +146,25 @@ CI
 Run 127, ``.ci/run`` with an empty ``HOME`` in a clean clone of b8496d9, passed in 12 minutes (``signoff-ci`` 465 s,
 the early sign-off 112 s).
 
+
+The release run
+---------------
+
+Run 128 is ``make signoff SIGNOFF_RELEASE=1`` in a clean clone of commit ece2ade with an empty build folder. It
+synthesized the RTL and laid it out to GDS in 6 min 31 s, with a routed DEF equal to run 117's byte for byte
+(SHA-256 ``230dbb3c...``), and ran the sign-off command with the release bars and then the project's checks::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mdd: 31 passed; not applicable: frozen, antenna, levels
+    signoff: signoff-full took 3229 s
+    checks-bad: PASS
+    checks: PASS
+    signoff: checks took 724 s
+    signoff: PASS
+
+Every figure of the record equals run 124's. The mutants came out as in run 124 (26 of 30, 19 of 20 in control),
+and ``make checks`` passed every check, ``worst-paths-bad`` and ``bench-rates-bad`` among its bad inputs, in
+72 min 24 s in all.
 
 Not checked
 -----------

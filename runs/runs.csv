@@ -120,14 +120,15 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 114,2026-12-26,synth 92346 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of c0e6f83, with change-ci: ci: PASS in 16 min 28 s (Runs 108 to 115: revision 0x01)"
 115,2026-12-26,synth 92346 cells; revision 0x01 synth 92131 cells,7_eco and rev01,184.3,,18.1,,0,106883,16039,53.6,"make signoff SIGNOFF_RELEASE=1 in a clean clone of ceb13d6 with an empty build folder, 158 min 38 s: 7_eco.def SHA-256 301ff0f9... (release 1.3) and rev01.def c11a5ea5... (run 108); release 1.3 SIGNOFF PASS with the release bars (31 passed, 3,857 s at -j 4, record 17 of 17), checks PASS in 690 s; revision 0x01 SIGNOFF PASS with the release bars (32 passed, 3,925 s, record 17 of 17, goals 8 of 8, fault caught), change checks PASS in 322 s; worst new path +392.4 ps setup, +34.8 ps hold (Run 115: release 1.4)"
 116,2026-12-26,synth 92346 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 26ece66 (the README and records of release 1.4), with change-ci: ci: PASS in 13 min 41 s (Run 115: release 1.4)"
-117,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,148,0,106654,15946,53.5,"make build of release 1.5 (entry queue room 4 * EXTRACTORS, revision 0x01's logic in the RTL, ID 0x4D44_0102) on the floorplan and flow of release 1.3, 15 min at 6 threads: ECO hold 19.86 ps in the layout tool after round 0, 0 router violations, 7_eco.def SHA-256 230dbb3c...; a second make build after a comment change rebuilt the same netlist and DEF in 1 min 45 s; figures from sign-off run 118 and make checks run 123 (Runs 117 to 127: release 1.5)"
-118,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,,,"signoff --only of the logic, layout and timing checks on run 117's layout: 18 passed (slack, electrical, clocks, sdc, constrained, exceptions, routing, rtl, equiv and the rest); power and ir could not run, since the workload run of that commit's testbench still expected ID 0x4D44_0100; setup +169.5 ps at SS, hold +40.1 / +27.9 / +17.7 ps at SS / TT / FF; 41 min at -j 4 (Runs 117 to 127: release 1.5)"
-119,2026-12-26,synth 92661 cells,,,,,,,,,,"signoff --only lock,design,bench,coverage on release 1.5's testbench (revision 0x01's checks, queue_fill, the new feed_gbps and latency traffic): 16 of 16 bench items, coverage 3 of 3, feed_gbps 103.12, latency_cycles 12, 49 s (Runs 117 to 127: release 1.5)"
-120,2026-12-26,synth 92661 cells,,,,,,,,,,"signoff --only mutants: 26 of 30 and 19 of 20 in control (102 and 110 proved equivalent), survivors 3, 9, 26, 28 and 101, 446 s (Runs 117 to 127: release 1.5)"
-121,2026-12-26,synth 92661 cells,7_eco,,,,,,,,,"make integration-figures on run 117's layout: views, clock arrival, port timing, scan shift of mdd.v and the pin map (unchanged) (Runs 117 to 127: release 1.5)"
+117,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,148,0,106654,15946,53.5,"make build of release 1.5 (entry queue room 4 * EXTRACTORS, revision 0x01's logic in the RTL, ID 0x4D44_0102) on the floorplan and flow of release 1.3, 15 min at 6 threads: ECO hold 19.86 ps in the layout tool after round 0, 0 router violations, 7_eco.def SHA-256 230dbb3c...; a second make build after a comment change rebuilt the same netlist and DEF in 1 min 45 s; figures from sign-off run 118 and make checks run 123 (Runs 117 to 128: release 1.5)"
+118,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,,,"signoff --only of the logic, layout and timing checks on run 117's layout: 18 passed (slack, electrical, clocks, sdc, constrained, exceptions, routing, rtl, equiv and the rest); power and ir could not run, since the workload run of that commit's testbench still expected ID 0x4D44_0100; setup +169.5 ps at SS, hold +40.1 / +27.9 / +17.7 ps at SS / TT / FF; 41 min at -j 4 (Runs 117 to 128: release 1.5)"
+119,2026-12-26,synth 92661 cells,,,,,,,,,,"signoff --only lock,design,bench,coverage on release 1.5's testbench (revision 0x01's checks, queue_fill, the new feed_gbps and latency traffic): 16 of 16 bench items, coverage 3 of 3, feed_gbps 103.12, latency_cycles 12, 49 s (Runs 117 to 128: release 1.5)"
+120,2026-12-26,synth 92661 cells,,,,,,,,,,"signoff --only mutants: 26 of 30 and 19 of 20 in control (102 and 110 proved equivalent), survivors 3, 9, 26, 28 and 101, 446 s (Runs 117 to 128: release 1.5)"
+121,2026-12-26,synth 92661 cells,7_eco,,,,,,,,,"make integration-figures on run 117's layout: views, clock arrival, port timing, scan shift of mdd.v and the pin map (unchanged) (Runs 117 to 128: release 1.5)"
 122,2026-12-26,synth 92661 cells,,,,,,,,,,"make -j 4 bench-rates at 39c2295: 168 runs of fourteen layouts at twelve rates and 32 runs of four classes after idle time, all passing, 35 s (Run 122: throughput and latency by layout class)"
-123,2026-12-26,synth 92661 cells,7_eco,,,,,,,,53.5,"make checks on run 117's layout: every check passed, and checks-bad failed only in worst-paths-bad, which reads a whole sign-off run that had not been made; SRAM lead 48.7 ps, spares 3,144 unchanged over nine stages, farthest cell 16.2 um from a spare, models within 1.0 ps, constraints within 2.0 ps (Runs 117 to 127: release 1.5)"
-124,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,16295,,"make signoff-full SIGNOFF_RECORD=1 on run 117's layout: SIGNOFF PASS mdd, 30 passed, N/A frozen, antenna, levels, record; 97.04 mW, IR 1.19% on VSS, clock power 9.93 mW; bench 16 of 16, feed_gbps 103.12, latency_cycles 12, coverage 99.0% / 98.8%, mutants 26 of 30 and 19 of 20, gatesim 24 of 24, faults 3 of 3, DRC and LVS pass; 15 figures written to runs/signoff.csv; 56 min at -j 4 (Runs 117 to 127: release 1.5)"
-125,2026-12-26,synth 92661 cells,,,,,,,,,,"mutant proofs on release 1.5's RTL: make equiv-mutants MUTANTS='3 9' PASS (both equivalent from reset, 166 s); make equiv-mutants-walker: 28 and 101 equivalent, 26 undecided after 762 s (FAIL, 902 s); make prove-mutants PASS with 26 and 101 by k-induction (203 s); prove-mutants-bad and equiv-mutants-walker-bad fail as they should (Runs 117 to 127: release 1.5)"
-126,2026-12-26,synth 92661 cells (trial revision),revision,170.3,,17.7,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.5's layout in a copy of its build: first stopped in the router with no access point for revision_tiehi_0/H (five held M2 wires over the pin); with the stage freeing held nets within 0.05 um of the change's spare and tie pins, 1 touched net and 5 freed nets routed with 0 violations; signoff-metal-eco: frozen, equiv, routing, slack and electrical pass, setup +170.3 ps, hold +17.7 ps (Runs 117 to 127: release 1.5)"
-127,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of b8496d9: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min (Runs 117 to 127: release 1.5)"
+123,2026-12-26,synth 92661 cells,7_eco,,,,,,,,53.5,"make checks on run 117's layout: every check passed, and checks-bad failed only in worst-paths-bad, which reads a whole sign-off run that had not been made; SRAM lead 48.7 ps, spares 3,144 unchanged over nine stages, farthest cell 16.2 um from a spare, models within 1.0 ps, constraints within 2.0 ps (Runs 117 to 128: release 1.5)"
+124,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,16295,,"make signoff-full SIGNOFF_RECORD=1 on run 117's layout: SIGNOFF PASS mdd, 30 passed, N/A frozen, antenna, levels, record; 97.04 mW, IR 1.19% on VSS, clock power 9.93 mW; bench 16 of 16, feed_gbps 103.12, latency_cycles 12, coverage 99.0% / 98.8%, mutants 26 of 30 and 19 of 20, gatesim 24 of 24, faults 3 of 3, DRC and LVS pass; 15 figures written to runs/signoff.csv; 56 min at -j 4 (Runs 117 to 128: release 1.5)"
+125,2026-12-26,synth 92661 cells,,,,,,,,,,"mutant proofs on release 1.5's RTL: make equiv-mutants MUTANTS='3 9' PASS (both equivalent from reset, 166 s); make equiv-mutants-walker: 28 and 101 equivalent, 26 undecided after 762 s (FAIL, 902 s); make prove-mutants PASS with 26 and 101 by k-induction (203 s); prove-mutants-bad and equiv-mutants-walker-bad fail as they should (Runs 117 to 128: release 1.5)"
+126,2026-12-26,synth 92661 cells (trial revision),revision,170.3,,17.7,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.5's layout in a copy of its build: first stopped in the router with no access point for revision_tiehi_0/H (five held M2 wires over the pin); with the stage freeing held nets within 0.05 um of the change's spare and tie pins, 1 touched net and 5 freed nets routed with 0 violations; signoff-metal-eco: frozen, equiv, routing, slack and electrical pass, setup +170.3 ps, hold +17.7 ps (Runs 117 to 128: release 1.5)"
+127,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of b8496d9: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min (Runs 117 to 128: release 1.5)"
+128,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,106654,16295,53.5,"make signoff SIGNOFF_RELEASE=1 in a clean clone of ece2ade with an empty build folder, 72 min 24 s: 7_eco.def SHA-256 230dbb3c... (run 117), SIGNOFF PASS with the release bars (31 passed, N/A frozen, antenna, levels; record 17 of 17 against run 124; 3,229 s at -j 4), checks PASS in 724 s (Runs 117 to 128: release 1.5)"

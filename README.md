@@ -10,11 +10,14 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 
 ![layout](runs/mdd_layout.png)
 
-**Status.** Release 1.5, on new base layers with revision 0x02 (`ID` 0x4D44_0102), is the layout of run 117. The
-record run 124, `make signoff-full SIGNOFF_RECORD=1` on it, gave SIGNOFF PASS (30 passed; frozen, antenna, levels
-and record not applicable) in 56 min at -j 4 and wrote the figures of `runs/signoff.csv`
-([runs/39_release15.rst](runs/39_release15.rst)). CI passed on b8496d9 (run 127, 12 min). The whole release run,
-`make signoff SIGNOFF_RELEASE=1` in a clean checkout, has not yet been made on this commit.
+**Status.** Release 1.5 is commit ece2ade, on new base layers with revision 0x02 (`ID` 0x4D44_0102). The whole
+sign-off run 128, `make signoff SIGNOFF_RELEASE=1` in a clean checkout of that commit with an empty build folder,
+rebuilt the layout of run 117 byte for byte (SHA-256 `230dbb3c...`) and gave SIGNOFF PASS with the release bars
+(31 passed, frozen, antenna and levels not applicable, record 17 of 17 against run 124, 3,229 s at -j 4), and every
+project check then passed and every bad input failed as it should (724 s), in 72 min 24 s in all
+([runs/39_release15.rst](runs/39_release15.rst)). The record run 124 wrote the figures of `runs/signoff.csv`, and
+CI passed on b8496d9 (run 127, 12 min). The commits after ece2ade change only the README, the records and
+`tools/README.rst`.
 
 Release 1.5 mends the entry queue. The walker chose each issue from its queue's registered room flag and
 registered the choice, and the extractor takes two more cycles, so the entries of four issue cycles could reach the
@@ -24,7 +27,7 @@ packet. The queue now keeps room for `4 * EXTRACTORS` entries (specification, se
 testbench's `queue_fill` test, which runs at the end of the `backpressure` run, fails on the old room with 503
 errors (`entry 25 came after entry 10`, `entry 11 never delivered, though entry 25 was`) and passes now. No other
 room or credit flag of the pipeline had the same miscount: the output queue's room, the state banks' write buffers,
-the recovery queue and the realign buffer were counted against their registers. Revision 0x01's `IRQ_STATUS[2]`
+the recovery queue and the realign buffer were counted against their registers in the RTL. Revision 0x01's `IRQ_STATUS[2]`
 and `IRQ_ENABLE[2]` are now part of the RTL and of the base layers, and the revision ties read 0x02 through a
 mask (interface specification, sections Registers and Revisions). The floorplan, outline, pins, constraints and
 flow are release 1.3's, and the layout was built anew (run 117). Sign-off reads setup +169.5 ps at SS, hold
@@ -47,7 +50,7 @@ RTL and testbench patches, description, run list, sign-off file `signoff/mdd_rev
 and make targets (`eco/eco.mk`: `make change`, `make signoff-change`, `make change-all-checks`, `make
 change-picture`) stay in the tree for that layout and run at ceb13d6; nothing of the build or CI runs them now.
 The metal-only trials in `tests/eco/` ran on release 1.3's layout (runs 96 to 99); `revision.eco` now names release
-1.5's net of `ID[0]`, for the stage's bad input, and `irq_done.eco` still names release 1.3's nets and runs at
+1.5's net of `ID[0]` and passed there (run 126), and `irq_done.eco` still names release 1.3's nets and runs at
 dd251d8. Release 1.3.1 is commit 42f5a2a (run 104), release 1.3 dd251d8 (run 101), release 1.2 b1bbaba (run 62),
 release 1.1 023753e (run 40) and release 1.0 eadd658 (run 23); `git checkout COMMIT && make build` rebuilds each.
 
