@@ -132,3 +132,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 126,2026-12-26,synth 92661 cells (trial revision),revision,170.3,,17.7,,0,,,,"make metal-eco-trial ECO_CHANGE=revision on release 1.5's layout in a copy of its build: first stopped in the router with no access point for revision_tiehi_0/H (five held M2 wires over the pin); with the stage freeing held nets within 0.05 um of the change's spare and tie pins, 1 touched net and 5 freed nets routed with 0 violations; signoff-metal-eco: frozen, equiv, routing, slack and electrical pass, setup +170.3 ps, hold +17.7 ps (Runs 117 to 128: release 1.5)"
 127,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of b8496d9: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min (Runs 117 to 128: release 1.5)"
 128,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,106654,16295,53.5,"make signoff SIGNOFF_RELEASE=1 in a clean clone of ece2ade with an empty build folder, 72 min 24 s: 7_eco.def SHA-256 230dbb3c... (run 117), SIGNOFF PASS with the release bars (31 passed, N/A frozen, antenna, levels; record 17 of 17 against run 124; 3,229 s at -j 4), checks PASS in 724 s (Runs 117 to 128: release 1.5)"
+129,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 2d408b2 (the README and records of release 1.5): ci: PASS in 11 min 51 s (Runs 117 to 128: release 1.5)"

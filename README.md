@@ -16,7 +16,7 @@ rebuilt the layout of run 117 byte for byte (SHA-256 `230dbb3c...`) and gave SIG
 (31 passed, frozen, antenna and levels not applicable, record 17 of 17 against run 124, 3,229 s at -j 4), and every
 project check then passed and every bad input failed as it should (724 s), in 72 min 24 s in all
 ([runs/39_release15.rst](runs/39_release15.rst)). The record run 124 wrote the figures of `runs/signoff.csv`, and
-CI passed on b8496d9 (run 127, 12 min). The commits after ece2ade change only the README, the records and
+CI passed on b8496d9 (run 127, 12 min) and on 2d408b2 (run 129, 11 min 51 s). The commits after ece2ade change only the README, the records and
 `tools/README.rst`.
 
 Release 1.5 mends the entry queue. The walker chose each issue from its queue's registered room flag and
