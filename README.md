@@ -118,7 +118,7 @@ bench-rates` (run 122).
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 124 |
 | scan | 16 chains within 10% | 16 chains of 1,430 to 1,449 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 123 |
 | throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 124; `make bench-rates`, run 122 |
-| decode latency | <= 13 cycles without a bank conflict | met for the layouts delivered in full: 12 cycles in the `latency` run with several messages in hand and changes to one-group templates (`FIGURE latency_cycles`), 11 at most in the rates runs. Not met where template changes come faster than the beats hide their schema reads: 15 cycles at a change to a two- or three-group template in the `latency` run, 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below | bench run `latency`, sign-off bench, run 124; `make bench-rates`, run 122 |
+| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 122 |
 | capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 124 |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 124 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (102 and 110 proved equivalent by the check); the survivors 3, 9, 26, 28 and 101 are proved equivalent (run 125), 26 with outputs compared where the design reads them | sign-off mutants, run 124 |
@@ -245,8 +245,9 @@ models in which the resets still carry setup and hold arcs, on the layout with +
 
 ## Open items
 
-`signoff/pending` is empty: no item of the sign-off command is open, and no row stands for a fault of the command
-itself. The items below are the project's own.
+`signoff/pending` holds one row, the latency goal `bench_latency_cycles` (15 cycles against at most 13), so
+sign-off ends in SIGNOFF OPEN and the block is not signed off on that goal. No row stands for a fault of the
+command itself. The items below are the project's own.
 
 - The sign-off draw leaves survivors 3, 9, 26, 28 and 101 on release 1.5's RTL (run 120). Mutants 3 and 9 are
   proved equivalent to the RTL from reset for the whole design, and 28 and 101 at the walker's ports, which holds
@@ -274,8 +275,8 @@ itself. The items below are the project's own.
   change three to seven schema reads on the feed's one schema port, one a cycle, with only a packet's first
   template word read ahead. Meeting the targets there needs another walker (template words read ahead of their
   messages, a second schema port or a template cache), which release 1.5 does not have and which was not tried.
-  The `latency` run's figure covers messages that keep their template or change to a one-group template; its
-  changes to two- and three-group templates (15 cycles) are printed and not judged. The workload holds only layouts
+  The `latency` run's figure is the largest latency of every record that it measures, so sign-off fails the
+  latency goal (15 cycles against 13) and the goal stands in `signoff/pending`. The workload holds only layouts
   that are delivered in full, so `feed_gbps` cannot see the others, which `make bench-rates` runs outside the
   sign-off bench. Rates below an idle cycle after every beat, seeds other than 1 (but at a few points), `EXTRACTORS`
   of 1 and 3, output back-pressure and the two feeds sharing banks were not run there, and the 18 and 19 cycles of
