@@ -608,7 +608,9 @@ half written.
 Every access is held in wait states (``ahb_hreadyout`` low) while it
 crosses into ``clk`` and back: five to six for a register read, six to
 seven for a write or a schema access, and eight to nine for a write to
-``CMD``. A size or alignment fault is answered at once, without crossing,
+``CMD``. A write to ``CMD`` takes up to eleven while records keep the
+command's state bank busy, because the command then waits up to three
+``clk`` cycles for the writes that the bank's write buffer has due. A size or alignment fault is answered at once, without crossing,
 even while the core is in reset. ERROR takes the two-cycle AHB-Lite
 response. While the core is in reset or sweeping its tables
 (``STATUS[0]`` low), every access is answered with ERROR and has no effect.

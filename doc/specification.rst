@@ -543,6 +543,22 @@ bounded to 1,241 ps, the ``clk`` period, without clock latency and without
 a hold check. A qualified bus has then settled at least a cycle before the
 synchronized toggle that qualifies it is used.
 
+A write to ``CMD`` spans 10 + S ``clk`` cycles from the first edge that
+samples the request toggle to the acknowledge toggle, where S is the
+number of cycles that the command waits as a sequencer candidate. Its
+bank refuses the read only while a record's write is due into a full
+write buffer, and no record issues while the command waits, so only the
+records picked in the three cycles before it can hold it and S is at most
+three. Neither the output room nor ``rec_ready`` holds a command. The
+wait states are 4 + floor((p + (10 + S) x 1.241 ns) / 2.5 ns), where p is
+the time from the ``hclk`` edge that launches the request to the first
+``clk`` edge that samples it, plus the acknowledge's own crossing delay.
+With clean samples p lies anywhere from 0 to 1.241 ns, since the clocks
+drift through every phase, so S = 0 takes eight or nine wait states and
+S = 3 ten. The layout's crossing delays (about 0.17 ns each at SS, within
+the bound of 1,241 ps) add to p, and above 0.12 ns in all S = 3 can take
+eleven.
+
 Test and scan
 -------------
 

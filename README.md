@@ -383,9 +383,16 @@ command itself. The items below are the project's own.
   issue path, or a fourth extractor (its push count has two bits), would overrun it again. The other room and
   credit flags were counted against the RTL's registers by reading it, with simulations outside the repository
   that were not kept.
-- The interface specification's access times assume that a table command's bank answers at once; a command can
-  wait longer while the bank refuses a lookup, which no run showed. Its figures for crossings take clean
-  synchronizer samples. The bench holds `hresetn` high for at least 25 `hclk` cycles between fabric resets, so
+- The interface specification's access times count clean synchronizer samples. For a write to `CMD` while
+  records keep its state bank busy it gives up to eleven wait states: the specification (section Control and
+  crossings) derives at most three cycles of waiting for the bank from the RTL, and the layout's crossing delays
+  can add the eleventh. A directed test in a copy of the testbench, outside the repository and not kept, saw ten
+  at most in 49,590 writes to `CMD` over 350 seeds with ten to forty instruments in one bank (run 131); no
+  simulation takes the crossing delays, so eleven was not seen. In that test's runs with `CMD` opcode 3 (clear
+  flags) in traffic the reference model reported 616 errors, all on the recovery bit. The two that were traced
+  were the model's, not the design's: a clear that no record matches is taken to act after every record seen so
+  far, and a gap record of the same instrument that the design placed after the clear set the bit again. The
+  others were not traced. The `commands` run's clear in traffic rests on the same placement. The bench holds `hresetn` high for at least 25 `hclk` cycles between fabric resets, so
   the specification's least high period of four cycles is not tested.
 - `make worst-paths` reads the paths that sign-off reports, which list output pins only, so a wire's delay counts in
   the cell that it drives; a report with whole paths removed still parses. Its session for the paths through given
