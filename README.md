@@ -387,7 +387,7 @@ command itself. The items below are the project's own.
   records keep its state bank busy it gives up to eleven wait states: the specification (section Control and
   crossings) derives at most three cycles of waiting for the bank from the RTL, and the layout's crossing delays
   can add the eleventh. A directed test in a copy of the testbench, outside the repository and not kept, saw ten
-  at most in 49,590 writes to `CMD` over 350 seeds with ten to forty instruments in one bank (run 131); no
+  at most in 49,590 writes to `CMD` over 350 seeds with four to forty instruments in one bank (run 131); no
   simulation takes the crossing delays, so eleven was not seen. In that test's runs with `CMD` opcode 3 (clear
   flags) in traffic the reference model reported 616 errors, all on the recovery bit. The two that were traced
   were the model's, not the design's: a clear that no record matches is taken to act after every record seen so
