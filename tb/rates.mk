@@ -3,7 +3,8 @@
 RATES_DIR = build/rates
 RATES_BAD_DIR = build/rates_bad
 RATES_LAYOUTS ?= single single_change two_change_1 two_change_2 three_change_1 three_change_2 empty_groups \
-  empty_nested dense book groups nested two_entry_change nested_change
+  empty_all empty_one empty_nested empty_nested_one empty_nested_two dense book groups nested two_entry_change \
+  nested_change nested_change_extract
 RATES_EVERY ?= 0 32 16 12 10 8 6 5 4 3 2 1
 RATES_TIMEOUT_S ?= 600
 RATES_LOGS = $(foreach layout,$(RATES_LAYOUTS),$(foreach every,$(RATES_EVERY),$(RATES_DIR)/$(layout).$(every).log))
