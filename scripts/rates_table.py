@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Tabulate the bench's rates runs: for each layout class the highest offered rate with no drop on either feed,
-the drops at the next higher rate and the largest latency of the runs without a drop, then every run. With
---idle, tabulate the classes sent after idle time by seed: the largest latency of the runs without a drop and
-the message of the packet that had it, then every run."""
+"""Tabulate the bench's rates runs: for each layout class the highest offered rate at which no seed dropped a
+packet on either feed, the seeds that dropped at the next higher rate and the largest latency of the runs without
+a drop, then every rate with its seeds. With --idle, tabulate the classes sent after idle time by seed: the largest
+latency of the runs without a drop and the message of the packet that had it, then every run."""
 
 import argparse
 import os
@@ -10,7 +10,7 @@ import re
 import sys
 
 RESULT = re.compile(
-    r"^RATES layout=(?P<layout>\S+) idle_every=(?P<every>\d+) packets=(?P<packets>\d+)"
+    r"^RATES layout=(?P<layout>\S+) seed=(?P<seed>\d+) idle_every=(?P<every>\d+) packets=(?P<packets>\d+)"
     r" offered_gbps=(?P<offered_a>\d+\.\d+),(?P<offered_b>\d+\.\d+) dropped=(?P<dropped_a>\d+),(?P<dropped_b>\d+)"
     r" lost=(?P<lost_a>\d+),(?P<lost_b>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+)$")
 IDLE_RESULT = re.compile(
@@ -21,7 +21,7 @@ EXIT = re.compile(r"^bench-rates: exit (\d+)$")
 MESSAGES = ("first", "second", "third")
 
 
-def read_run(path, prefix="RATES", pattern=RESULT, key="every"):
+def read_run(path, prefix="RATES", pattern=RESULT, keys=("every", "seed")):
     """The run's result, or the reason it cannot be used."""
     if not os.path.isfile(path):
         return None, "no log"
@@ -43,11 +43,11 @@ def read_run(path, prefix="RATES", pattern=RESULT, key="every"):
     match = pattern.match(results[0])
     if match is None:
         return None, f"unparsed line: {results[0]}"
-    run = {key: (value if key == "layout" else float(value) if "." in value else int(value))
-           for key, value in match.groupdict().items()}
-    name = os.path.basename(path)
-    if name != f"{run['layout']}.{run[key]}.log":
-        return None, f"the result is of {run['layout']} {key} {run[key]}"
+    run = {name: (value if name == "layout" else float(value) if "." in value else int(value))
+           for name, value in match.groupdict().items()}
+    expected = ".".join([run["layout"]] + [str(run[key]) for key in keys]) + ".log"
+    if os.path.basename(path) != expected:
+        return None, "the result is of " + " ".join([run["layout"]] + [f"{key} {run[key]}" for key in keys])
     return run, None
 
 
@@ -55,12 +55,12 @@ def rate(run):
     return min(run["offered_a"], run["offered_b"])
 
 
-def drops(run):
-    return f"{max(run['dropped_a'], run['lost_a'])}/{max(run['dropped_b'], run['lost_b'])}"
-
-
 def clean(run):
     return run["dropped_a"] == run["lost_a"] == run["dropped_b"] == run["lost_b"] == 0
+
+
+def most(runs, field):
+    return f"{max(run[field + '_a'] for run in runs)}/{max(run[field + '_b'] for run in runs)}"
 
 
 def simple_table(header, rows):
@@ -83,7 +83,7 @@ def idle_tables(args):
     runs = {}
     failed = False
     for path in args.logs:
-        run, reason = read_run(path, "IDLE", IDLE_RESULT, "seed")
+        run, reason = read_run(path, "IDLE", IDLE_RESULT, ("seed",))
         if reason:
             print(f"rates-table: FAIL {path}: {reason}")
             failed = True
@@ -139,9 +139,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
+    if args.seeds is None:
+        parser.error("--seeds is needed")
     if args.idle:
-        if args.seeds is None:
-            parser.error("--idle needs --seeds")
         return idle_tables(args)
     if args.every is None:
         parser.error("--every is needed without --idle")
@@ -154,44 +154,73 @@ def main():
             print(f"rates-table: FAIL {path}: {reason}")
             failed = True
         else:
-            runs[(run["layout"], run["every"])] = run
+            runs[(run["layout"], run["every"], run["seed"])] = run
     layouts = args.layouts.split()
     everies = [int(every) for every in args.every.split()]
+    seeds = [int(seed) for seed in args.seeds.split()]
     for layout in layouts:
         for every in everies:
-            if (layout, every) not in runs and not failed:
-                print(f"rates-table: FAIL no run of {layout} every {every}")
-                failed = True
+            for seed in seeds:
+                if (layout, every, seed) not in runs and not failed:
+                    print(f"rates-table: FAIL no run of {layout} every {every} seed {seed}")
+                    failed = True
     if failed:
         return 1
 
+    # a point holds only when every seed of it delivered every packet
     summary = []
-    every_run = []
+    every_point = []
     for layout in layouts:
-        scan = sorted((runs[(layout, every)] for every in everies), key=rate, reverse=True)
-        held = next((i for i, run in enumerate(scan) if clean(run)), None)
+        points = []
+        for every in everies:
+            scan = [runs[(layout, every, seed)] for seed in seeds]
+            points.append({"every": every, "runs": scan, "rate": min(rate(run) for run in scan),
+                           "dropping": [run["seed"] for run in scan if not clean(run)]})
+        points.sort(key=lambda point: point["rate"], reverse=True)
+        held = next((i for i, point in enumerate(points) if not point["dropping"]), None)
         if held is None:
-            summary.append([layout, "none", "", drops(scan[-1]) + " at the lowest", "", "drops at every rate"])
+            lowest = points[-1]
+            summary.append([layout, "none", "", f"{len(lowest['dropping'])} of {len(seeds)} at the lowest",
+                            most(lowest["runs"], "dropped"), "", "drops at every rate"])
         else:
-            run = scan[held]
-            higher = drops(scan[held - 1]) if held > 0 else "none higher"
-            again = [str(later["every"]) for later in scan[held + 1:] if not clean(later)]
+            point = points[held]
+            if held > 0:
+                above = points[held - 1]
+                seeds_above = f"{len(above['dropping'])} of {len(seeds)} at {above['rate']:.2f}"
+                packets_above = most(above["runs"], "dropped")
+            else:
+                seeds_above, packets_above = "none higher", ""
+            again = [f"{later['every']} ({len(later['dropping'])} of {len(seeds)})" for later in points[held + 1:]
+                     if later["dropping"]]
             note = "drops again at n = " + ", ".join(again) if again else ""
-            latency = max(later["latency"] for later in scan[held:] if clean(later))
-            summary.append([layout, run["every"] or "line rate", f"{rate(run):.2f}", higher, latency, note])
-        for run in scan:
-            every_run.append([layout, run["every"], f"{rate(run):.2f}", f"{run['dropped_a']}/{run['dropped_b']}",
-                              f"{run['lost_a']}/{run['lost_b']}", run["records"], run["latency"]])
+            latency = max(run["latency"] for later in points[held:] for run in later["runs"] if clean(run))
+            summary.append([layout, point["every"] or "line rate", f"{point['rate']:.2f}", seeds_above, packets_above,
+                            latency, note])
+        for point in points:
+            held_runs = [run for run in point["runs"] if clean(run)]
+            every_point.append([layout, point["every"], f"{point['rate']:.2f}",
+                                ", ".join(str(seed) for seed in point["dropping"]) or "none",
+                                most(point["runs"], "dropped"), most(point["runs"], "lost"),
+                                min(run["records"] for run in point["runs"]),
+                                max(run["latency"] for run in held_runs) if held_runs else ""])
 
     packets = {run["packets"] for run in runs.values()}
-    lines = [f"Each run sends {'/'.join(str(count) for count in sorted(packets))} packets on each feed. n is the "
-             "number of beats between idle cycles (line rate for none).", ""]
-    lines += simple_table(["layout", "n", "Gb/s", "dropped above, A/B", "latency", "note"], summary)
+    if len(seeds) > 2 and seeds == list(range(seeds[0], seeds[-1] + 1)):
+        seed_text = f"seeds {seeds[0]} to {seeds[-1]}"
+    else:
+        seed_text = ("seed " if len(seeds) == 1 else "seeds ") + ", ".join(str(seed) for seed in seeds)
+    lines = [f"Each run sends {'/'.join(str(count) for count in sorted(packets))} packets on each feed, and each rate "
+             f"runs at {seed_text}. A rate holds only when no seed dropped a "
+             "packet. n is the number of beats between idle cycles (line rate for none). The drops above are the "
+             "seeds that dropped at the next higher rate and the most packets that one of them dropped on each feed. "
+             "The latency is the largest of the runs without a drop at or below the rate.", ""]
+    lines += simple_table(["layout", "n", "Gb/s", "seeds dropping above", "DROPPED above, A/B", "latency", "note"],
+                          summary)
     lines += [""]
-    lines += simple_table(["layout", "n", "Gb/s", "DROPPED A/B", "lost A/B", "records", "latency"], every_run)
+    lines += simple_table(["layout", "n", "Gb/s", "seeds dropping", "DROPPED A/B, most", "lost A/B, most",
+                           "records, fewest", "latency"], every_point)
     write(args.out, lines)
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
