@@ -46,7 +46,8 @@ $(RATES_DIR)/idle.rst: $(RATES_IDLE_LOGS) scripts/rates_table.py
 	@$(PYTHON) scripts/rates_table.py --idle --layouts "$(RATES_IDLE_LAYOUTS)" --seeds "$(RATES_SEEDS)" --out $@ \
 	  $(RATES_IDLE_LOGS)
 
-# an unknown layout of either table, and a result line of either table cut short in a run that passed
+# an unknown layout of either table, a result line of either table cut short in a run that passed, a seed without
+# a log, and one seed of two that dropped, which must take the rate
 bench-rates-bad:
 	rm -rf $(RATES_BAD_DIR)
 	mkdir -p $(RATES_BAD_DIR)
@@ -57,7 +58,16 @@ bench-rates-bad:
 	  RATES_POINT_SEEDS=1 RATES_IDLE_LAYOUTS=no_such_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/idle_layout.txt 2>&1
 	grep -q "^rates-table: FAIL .*no_such_idle.1.log: BENCH FAIL" $(RATES_BAD_DIR)/idle_layout.txt
 	$(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/line RATES_LAYOUTS=dense RATES_EVERY=0 \
-	  RATES_POINT_SEEDS=1 RATES_IDLE_LAYOUTS=three_change_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/line.txt 2>&1
+	  RATES_POINT_SEEDS="1 2" RATES_IDLE_LAYOUTS=three_change_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^dense  *line rate " $(RATES_BAD_DIR)/line/table.rst
+	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2 3" --out $(RATES_BAD_DIR)/line/missing.rst \
+	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log $(RATES_BAD_DIR)/line/dense.0.3.log \
+	  >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^rates-table: FAIL .*dense.0.3.log: no log" $(RATES_BAD_DIR)/line.txt
+	sed -i "s/ dropped=0,0 lost=0,0 / dropped=1,0 lost=1,0 /" $(RATES_BAD_DIR)/line/dense.0.2.log
+	$(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2" --out $(RATES_BAD_DIR)/line/seed.rst \
+	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^dense  *none .*1 of 2 at the lowest .*drops at every rate" $(RATES_BAD_DIR)/line/seed.rst
 	sed -i "s/ records=[0-9]* latency=[0-9]*$$/ records=/" $(RATES_BAD_DIR)/line/dense.0.1.log
 	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds 1 --out $(RATES_BAD_DIR)/line/table.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
@@ -66,4 +76,4 @@ bench-rates-bad:
 	! $(PYTHON) scripts/rates_table.py --idle --layouts three_change_idle --seeds 1 --out $(RATES_BAD_DIR)/line/idle.rst \
 	  $(RATES_BAD_DIR)/line/idle/three_change_idle.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^rates-table: FAIL .*three_change_idle.1.log: unparsed line" $(RATES_BAD_DIR)/line.txt
-	@echo "bench-rates-bad: the unknown layouts and the cut result lines fail as they should"
+	@echo "bench-rates-bad: the unknown layouts, the cut result lines and the missing seed fail, and a seed that drops takes the rate"
