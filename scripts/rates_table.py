@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Tabulate the bench's rates runs: for each layout class the highest offered rate at which no seed dropped a
-packet on either feed, the seeds that dropped at the next higher rate and the largest latency of the runs without
-a drop, then every rate with its seeds. With --idle, tabulate the classes sent after idle time by seed: the largest
-latency of the runs without a drop and the message of the packet that had it, then every run."""
+packet or lost an entry on either feed, the seeds that dropped at the next higher rate and the largest latency of
+the runs without a drop, then every rate with its seeds. With --idle, tabulate the classes sent after idle time by
+seed: the largest latency of the runs without a drop and the message of the packet that had it, then every run."""
 
 import argparse
 import os
@@ -12,7 +12,7 @@ import sys
 RESULT = re.compile(
     r"^RATES layout=(?P<layout>\S+) seed=(?P<seed>\d+) idle_every=(?P<every>\d+) packets=(?P<packets>\d+)"
     r" offered_gbps=(?P<offered_a>\d+\.\d+),(?P<offered_b>\d+\.\d+) dropped=(?P<dropped_a>\d+),(?P<dropped_b>\d+)"
-    r" lost=(?P<lost_a>\d+),(?P<lost_b>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+)$")
+    r" lost_entries=(?P<lost_a>\d+),(?P<lost_b>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+)$")
 IDLE_RESULT = re.compile(
     r"^IDLE layout=(?P<layout>\S+) seed=(?P<seed>\d+) packets=(?P<packets>\d+) dropped=(?P<dropped>\d+)"
     r" lost=(?P<lost>\d+) records=(?P<records>\d+) latency=(?P<latency>\d+) first=(?P<first>\d+)"
@@ -209,15 +209,16 @@ def main():
         seed_text = f"seeds {seeds[0]} to {seeds[-1]}"
     else:
         seed_text = ("seed " if len(seeds) == 1 else "seeds ") + ", ".join(str(seed) for seed in seeds)
-    lines = [f"Each run sends {'/'.join(str(count) for count in sorted(packets))} packets on each feed, and each rate "
-             f"runs at {seed_text}. A rate holds only when no seed dropped a "
-             "packet. n is the number of beats between idle cycles (line rate for none). The drops above are the "
-             "seeds that dropped at the next higher rate and the most packets that one of them dropped on each feed. "
-             "The latency is the largest of the runs without a drop at or below the rate.", ""]
+    lines = [f"Each run sends the same {'/'.join(str(count) for count in sorted(packets))} packets on both feeds, "
+             f"and each rate runs at {seed_text}. A rate holds only when no seed dropped a packet (DROPPED) or lost "
+             "an entry (ENTRIES short of the entries sent) on either feed. n is the number of beats between idle "
+             "cycles (line rate for none). The drops above are the seeds that dropped at the next higher rate and "
+             "the most packets that one of them dropped on each feed. The latency is the largest of the runs "
+             "without a drop at or below the rate.", ""]
     lines += simple_table(["layout", "n", "Gb/s", "seeds dropping above", "DROPPED above, A/B", "latency", "note"],
                           summary)
     lines += [""]
-    lines += simple_table(["layout", "n", "Gb/s", "seeds dropping", "DROPPED A/B, most", "lost A/B, most",
+    lines += simple_table(["layout", "n", "Gb/s", "seeds dropping", "DROPPED A/B, most", "entries lost A/B, most",
                            "records, fewest", "latency"], every_point)
     write(args.out, lines)
     return 0

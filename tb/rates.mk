@@ -1,5 +1,5 @@
 # offered rate, drops and latency of each layout class at EXTRACTORS = 2, one bench run a layout, rate and seed,
-# with an idle cycle after every n-th beat of each feed (0 for none)
+# with the same packets on both feeds and an idle cycle after every n-th beat of each feed (0 for none)
 RATES_DIR = build/rates
 RATES_BAD_DIR = build/rates_bad
 RATES_LAYOUTS ?= single single_change two_change_1 two_change_2 three_change_1 three_change_2 empty_groups \
@@ -47,7 +47,7 @@ $(RATES_DIR)/idle.rst: $(RATES_IDLE_LOGS) scripts/rates_table.py
 	  $(RATES_IDLE_LOGS)
 
 # an unknown layout of either table, a result line of either table cut short in a run that passed, a seed without
-# a log, and one seed of two that dropped, which must take the rate
+# a log, and one seed of two that dropped a packet or lost entries, which must take the rate
 bench-rates-bad:
 	rm -rf $(RATES_BAD_DIR)
 	mkdir -p $(RATES_BAD_DIR)
@@ -64,7 +64,14 @@ bench-rates-bad:
 	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log $(RATES_BAD_DIR)/line/dense.0.3.log \
 	  >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^rates-table: FAIL .*dense.0.3.log: no log" $(RATES_BAD_DIR)/line.txt
-	sed -i "s/ dropped=0,0 lost=0,0 / dropped=1,0 lost=1,0 /" $(RATES_BAD_DIR)/line/dense.0.2.log
+	mkdir -p $(RATES_BAD_DIR)/line/lost
+	sed "s/ dropped=0,0 lost_entries=0,0 / dropped=0,0 lost_entries=0,3 /" $(RATES_BAD_DIR)/line/dense.0.2.log \
+	  > $(RATES_BAD_DIR)/line/lost/dense.0.2.log
+	cp $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/lost/
+	$(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2" --out $(RATES_BAD_DIR)/line/lost.rst \
+	  $(RATES_BAD_DIR)/line/lost/dense.0.1.log $(RATES_BAD_DIR)/line/lost/dense.0.2.log >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^dense  *none .*1 of 2 at the lowest .*drops at every rate" $(RATES_BAD_DIR)/line/lost.rst
+	sed -i "s/ dropped=0,0 lost_entries=0,0 / dropped=1,0 lost_entries=1,0 /" $(RATES_BAD_DIR)/line/dense.0.2.log
 	$(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2" --out $(RATES_BAD_DIR)/line/seed.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^dense  *none .*1 of 2 at the lowest .*drops at every rate" $(RATES_BAD_DIR)/line/seed.rst
@@ -76,4 +83,4 @@ bench-rates-bad:
 	! $(PYTHON) scripts/rates_table.py --idle --layouts three_change_idle --seeds 1 --out $(RATES_BAD_DIR)/line/idle.rst \
 	  $(RATES_BAD_DIR)/line/idle/three_change_idle.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^rates-table: FAIL .*three_change_idle.1.log: unparsed line" $(RATES_BAD_DIR)/line.txt
-	@echo "bench-rates-bad: the unknown layouts, the cut result lines and the missing seed fail, and a seed that drops takes the rate"
+	@echo "bench-rates-bad: the unknown layouts, the cut result lines and the missing seed fail, and a seed that drops or loses entries takes the rate"
