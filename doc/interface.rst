@@ -276,15 +276,17 @@ two extractors a feed:
   changing template every message;
 - messages of two or three groups of two entries, of one template or
   changing template every message;
-- parents with one or two nested entries, of one template.
+- parents with one or two nested entries that are not extracted, of one
+  template.
 
 Other layouts need more walker cycles than beats, so at line rate the
 walker falls eight beats behind and the rest of a long packet is lost. A
 message takes at least two walker cycles, a group with no entries one, and
 a change of template three to seven schema reads. The highest offered
-rates at which the following layouts were delivered without a drop, in
-packets of about 1,400 bytes with idle cycles spread evenly over the
-beats, are these:
+rates at which the following layouts were delivered without a drop are
+these. They were measured with the A and B copies of packets of about
+1,400 bytes on both feeds, the records spread over the eight banks, idle
+cycles spread evenly over the beats, and eight runs at each rate:
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +300,20 @@ beats, are these:
    * - messages of one entry a group that change to a template of two or
        three groups
      - 51.6 Gb/s
-   * - messages whose groups have no entries
+   * - messages of three groups, two with no entries and one with two
      - 51.6 Gb/s
-   * - parents of three entries with empty nested groups
-     - 95.2 Gb/s (after every twelfth beat)
-   * - parents with one or two nested entries that change template every
-       message
+   * - messages whose groups hold no entries, or one entry in all
+     - dropped at 51.6 Gb/s, the lowest rate measured
+   * - parents of three entries, each with one empty nested group
      - 88.4 Gb/s (after every sixth beat)
+   * - parents of three entries, each with two empty nested groups
+     - dropped at 51.6 Gb/s, the lowest rate measured
+   * - parents with one or two nested entries that are not extracted,
+       changing template every message
+     - 88.4 Gb/s (after every sixth beat)
+   * - parents with one or two nested entries that are extracted,
+       changing template every message
+     - 68.8 Gb/s (after every second beat)
 
 Up to two entries of a feed start extraction in one cycle. The throughput
 also needs the instruments spread over the table: each of the eight banks

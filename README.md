@@ -117,8 +117,8 @@ bench-rates` (run 122).
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 124 |
 | scan | 16 chains within 10% | 16 chains of 1,430 to 1,449 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 123 |
-| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 124; `make bench-rates`, run 122 |
-| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 122 |
+| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 124; `make bench-rates`, run 133 |
+| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 133 |
 | capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 124 |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 124 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (102 and 110 proved equivalent by the check); the survivors 3, 9, 26, 28 and 101 are proved equivalent (run 125), 26 with outputs compared where the design reads them | sign-off mutants, run 124 |
@@ -127,23 +127,29 @@ bench-rates` (run 122).
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,661 cells at synthesis, under the limit of 1.5 times 100,000; 106,654 placed instances without spares, taps, decap and fill, 3,878 of them hold buffers | `make layout-size`, run 123; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 124 |
 
-Layouts that fall behind at line rate, with 40 packets of about 1,400 bytes on each feed, `rec_ready` high and no
-bank conflict (`make bench-rates`, run 122). The rate is the highest offered without a drop, with an idle cycle
-after every n-th beat; the latencies are the largest in the runs without a drop and in the records that a packet
-delivered before its drop.
+Layouts that fall behind at line rate (`make bench-rates`, run 133). Each run sends the A and B copies of 40
+packets of about 1,400 bytes on both feeds, with `rec_ready` high and the records spread at random over 64
+instruments in the eight banks, and each rate runs at seeds 1 to 8. The rate is the highest offered with an idle
+cycle after every n-th beat at which no seed dropped a packet or lost an entry on either feed. The latency is the
+largest in the runs without a drop, and it includes the waits of the two copies' records for their common bank.
 
-| layout | highest rate without a drop | dropped at the next rate, feed A and B of 40 | largest latency without a drop | largest latency before a drop |
-|---|---|---|---|---|
-| single-entry messages of one 16-byte entry, one template | 91.7 Gb/s (n = 8) | 1 and 1 at 93.8 Gb/s | 11 cycles | 16 cycles |
-| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 5 and 5 at 68.8 Gb/s | 10 cycles | 19 cycles |
-| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 20 and 20 at 68.8 Gb/s | 9 cycles; 15 at the third message after an idle feed | 19 cycles |
-| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 40 and 40 at 68.8 Gb/s | 10 cycles; 17 at the third message after an idle feed | 19 cycles |
-| groups with no entries | 51.6 Gb/s (n = 1) | 40 and 40 at 68.8 Gb/s | 13 cycles | 18 cycles |
-| parents of three entries with empty nested groups | 95.2 Gb/s (n = 12) | 2 and 2 at 97.1 Gb/s | 11 cycles | 16 cycles |
-| parents with one or two nested entries, changing template every message | 88.4 Gb/s (n = 6) | 3 and 3 at 91.7 Gb/s | 14 cycles | 17 cycles |
+| layout | highest rate without a drop | seeds dropping at the next rate, most packets dropped on A and B of 40 | largest latency without a drop |
+|---|---|---|---|
+| single-entry messages of one 16-byte entry, one template | 91.7 Gb/s (n = 8) | 8 of 8 at 93.8 Gb/s, 2 and 2 | 12 cycles |
+| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 4 of 8 at 68.8 Gb/s, 5 and 5 | 11 cycles |
+| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 37 and 20 | 11 cycles; 15 at the third message after an idle feed |
+| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 20 and 20 | 11 cycles; 17 at the third message after an idle feed |
+| messages of three groups, two with no entries and one with two | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 40 and 40 | 14 cycles |
+| messages of three groups with no entries | dropped at 51.6 Gb/s, the lowest rate run | 8 of 8, 40 and 40 | none delivered |
+| messages of three groups with one entry in one of them | dropped at 51.6 Gb/s | 8 of 8, 40 and 40 | none delivered in full |
+| parents of three entries, each with one empty nested group | 88.4 Gb/s (n = 6); 95.2 Gb/s (n = 12) with a 4-byte root block | 2 of 8 at 91.7 Gb/s, 6 and 6; 8 of 8 at 97.1 Gb/s, 2 and 2 | 12 cycles |
+| parents of three entries, each with two empty nested groups | dropped at 51.6 Gb/s | 8 of 8, 40 and 40 | none delivered in full |
+| parents with one or two nested entries that are not extracted, changing template every message | 88.4 Gb/s (n = 6) | 8 of 8 at 91.7 Gb/s, 5 and 3 | 15 cycles |
+| parents with one or two nested entries that are extracted, changing template every message | 68.8 Gb/s (n = 2) | 6 of 8 at 77.4 Gb/s, 6 and 6 | 14 cycles |
 
 Rates below an idle cycle after every beat were not run, so where n = 1 holds the limit lies between 51.6 and
-68.8 Gb/s. Each rates run used seed 1.
+68.8 Gb/s, and the layouts dropped at n = 1 may hold at some lower rate. The idle-feed figures come from packets
+of three messages on feed A alone, at eight seeds.
 
 Figures that rest on the SRAM macros (their clock-to-output, setup and hold, and the power of 0.9 mW each) are
 estimates, because the macros have typical timing views only; sign-off derates them by 10%.
@@ -188,7 +194,7 @@ bad input, which `make checks-bad` repeats.
 | the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
 | metal-only ECO: every line of the description read, old wiring of the nets routed again only on the ECO layers, one driver a net, no router violation, slack, slew and capacitance of the routed nets | `make layout-metal-eco` | a description with an unknown action; the revision change with the ECO layers cut to M1, V1 and M2 |
 | the worst setup and hold paths of a sign-off run, and those through given cells | `make worst-paths` | a setup report cut inside a path; one with a line of a path missing |
-| the offered rate that each layout class sustains without a drop, and its latency, at twelve rates and after an idle feed | `make bench-rates` | an unknown layout of each table; a result line cut short in each |
+| the offered rate that each layout class sustains without a drop over eight seeds, and its latency, at twelve rates and after an idle feed | `make bench-rates` | an unknown layout of each table; a result line cut short in each; a seed's log missing; one seed of two dropping; a seed that lost entries with `DROPPED` at 0 |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
@@ -278,9 +284,15 @@ command itself. The items below are the project's own.
   The `latency` run's figure is the largest latency of every record that it measures, so sign-off fails the
   latency goal (15 cycles against 13) and the goal stands in `signoff/pending`. The workload holds only layouts
   that are delivered in full, so `feed_gbps` cannot see the others, which `make bench-rates` runs outside the
-  sign-off bench. Rates below an idle cycle after every beat, seeds other than 1 (but at a few points), `EXTRACTORS`
-  of 1 and 3, output back-pressure and the two feeds sharing banks were not run there, and the 18 and 19 cycles of
-  longer packets of such messages were seen only in a copy of the testbench with probes, outside the repository.
+  sign-off bench. Rates below an idle cycle after every beat, `EXTRACTORS` of 1 and 3, output back-pressure and
+  skews of the two copies above 63 cycles were not run there, and the 18 and 19 cycles of longer packets of such
+  messages were seen only in a copy of the testbench with probes, outside the repository. In the rates runs the
+  eight seeds change the instruments, the field values, the group header formats, each feed's idle phase and feed
+  B's start, yet at all but four points either every seed dropped or none did. A feed's loss is judged by its
+  `ENTRIES` counter against the entries sent, since a packet's whole delivery cannot be told at the ports when the
+  other copy fills in, and that judgement assumes that records leave in the order the design took them. The
+  idle-feed classes send on feed A alone, and some layouts (`single`, `dense`, `book`, `nested`, `empty_nested`)
+  keep fixed header formats.
   The simulator of `make bench-rates` and the sign-off command's build draw different traffic from one seed in the
   `latency` run (11 and 12 cycles), probably because the order in which a call's arguments are evaluated is not
   fixed. One header-dense seed (3) with two busy instruments in one bank drops packets, as the one-lookup-a-cycle
@@ -430,7 +442,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-extract` | the final layout's parasitics from its DEF, as sign-off extracts them (part of `make`) | about a minute |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
-| `make bench-rates` | the rates test of each layout class at twelve offered rates, and the classes after an idle feed at eight seeds, in two tables under `build/rates` | under a minute at -j 4 |
+| `make bench-rates` | the rates test of each layout class at twelve offered rates and eight seeds, and the classes after an idle feed at eight seeds, in two tables under `build/rates` | about 4 minutes at -j 6 |
 | `make layout-census` | hold cells of the final layout by the stage that inserted them and by endpoint class, with what leaves each class short, repair buffers by the repair that made them, and scan neighbours by clock net | about a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
 | `make model-long` | the pipeline progress run at the output queue of eight without the index swap | about 10 minutes |
