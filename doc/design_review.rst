@@ -203,7 +203,11 @@ targets of ``make model``.
        after an idle feed take 17 cycles at the third message, and the
        latency budget's three cycles in hand do not cover them.
      - serious
-     - None in release 1.5: it needs another walker. The interface
+     - None: the schema port reads in every cycle of the packets that
+       miss, so meeting the limit needs more schema bandwidth. A walker
+       that keeps the template before and reads word a of the next group
+       first still gives 15 cycles (run 134). The interface
        specification's Latency and Throughput paragraphs state the layouts
-       that miss the targets.
-     - ``latency`` run; ``make bench-rates``, run 122
+       that miss the targets, and the latency goal stays open.
+     - ``latency`` run, whose figure covers every record; ``make
+       bench-rates``, run 133

@@ -279,8 +279,16 @@ command itself. The items below are the project's own.
 - Line rate and the 13-cycle latency are missed for the layouts of the second table under Targets and results.
   The walker sets both: a message takes at least two walker cycles, a group with no entries one, and a template
   change three to seven schema reads on the feed's one schema port, one a cycle, with only a packet's first
-  template word read ahead. Meeting the targets there needs another walker (template words read ahead of their
-  messages, a second schema port or a template cache), which release 1.5 does not have and which was not tried.
+  template word read ahead. In the latency run's packets that reach 15 cycles the schema port reads in every cycle
+  from the first template ID to the late entry, so no walker on that port can bring them under 14 or 15. A walker
+  that keeps the template before in a second set of words and reads the next group's word a ahead of the group
+  before's word b (run 134, [runs/40_walker_attempt.patch](runs/40_walker_attempt.patch)) brought changes to
+  two-group templates to 13 or 14 cycles and cut the records over 13 cycles from 240 to 125 at seeds 1 to 4, but
+  changes to three-group templates stayed at 15; it was not taken, since it misses the goal and its walker's
+  slack estimate at synthesis fell from -281 to -335 ps before repair. Meeting the goal needs more schema
+  bandwidth: a wider or second schema port, which the fixed set of 18 macros does not allow, or every template
+  held in flops, about 5,500 flops a feed for the bits that the walker uses, where the whole block now has about
+  23,000 flops.
   The `latency` run's figure is the largest latency of every record that it measures, so sign-off fails the
   latency goal (15 cycles against 13) and the goal stands in `signoff/pending`. The workload holds only layouts
   that are delivered in full, so `feed_gbps` cannot see the others, which `make bench-rates` runs outside the
