@@ -431,7 +431,7 @@ equiv-mutants-walker-bad:
 # walker invariants and walker mutants proved with SymbiYosys from one cycle of reset, every input free.
 # a proof passes, and a counterexample, a timeout or an error fails.
 MUTANT_PROOFS_DIR = $(CHECKS_DIR)/mutant_proofs
-PROVE_MUTANTS ?= 26 101
+PROVE_MUTANTS ?= 26 101 110
 PROVE_MUTANT_BAD ?= 29
 PROVE_MUTANT_DROP ?= 26
 PROVE_MUTANT_FEED ?= 26

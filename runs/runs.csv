@@ -133,3 +133,11 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 127,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of b8496d9: synth, signoff-ci, check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min (Runs 117 to 128: release 1.5)"
 128,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,106654,16295,53.5,"make signoff SIGNOFF_RELEASE=1 in a clean clone of ece2ade with an empty build folder, 72 min 24 s: 7_eco.def SHA-256 230dbb3c... (run 117), SIGNOFF PASS with the release bars (31 passed, N/A frozen, antenna, levels; record 17 of 17 against run 124; 3,229 s at -j 4), checks PASS in 724 s (Runs 117 to 128: release 1.5)"
 129,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 2d408b2 (the README and records of release 1.5): ci: PASS in 11 min 51 s (Runs 117 to 128: release 1.5)"
+130,2026-12-26,synth 92661 cells,,,,,,,,,,"signoff --only bench,goals with the latency figure taken over every record of the latency run: bench 16 of 16, bench_latency_cycles 15 against at most 13, open under its signoff/pending row (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+131,2026-12-26,synth 92661 cells,,,,,,,,,,"directed test of writes to CMD in a copy of the testbench outside the repository, not kept: 49,590 writes over 350 seeds with 4 to 40 instruments in one bank, 8 to 10 wait states, the command's own wait at most 3 clk cycles, always on the bank's read_ok; 616 reference-model errors in the runs with opcode 3 in traffic, two traced to the model (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+132,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,16295,,"signoff run at 0e2f05e on run 117's layout: SIGNOFF FAIL, 29 passed, goals open (bench_latency_cycles 15), record failed on bench_latency_cycles (15 recorded as 12); mutants 27 of 30 and 19 of 20 (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+133,2026-12-26,synth 92661 cells,,,,,,,,,,"make -j 6 bench-rates at 99b96b8: A and B copies on both feeds, 1,824 runs of nineteen layouts at twelve rates and seeds 1 to 8, and 32 runs after idle time, all passing, 3 min 56 s (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+134,2026-12-26,synth 92824 cells (walker attempt),,,,,,,,,,"walker attempt in simulation (second set of template words, word a of the next group read first; runs/40_walker_attempt.patch): latency_cycles 15 at seeds 1 to 4, changes to two-group templates 13 to 14, records over 13 cycles 240 to 125, feed_gbps 103.12; prove-mutants fails on 26 and 101; not taken (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+135,2026-12-26,synth 92661 cells,7_eco,,,,,,,,,"make checks at d6119a0 on run 117's layout: every check passed and every bad input failed as it should, bench-rates-bad's new cases included, 711 s (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+136,2026-12-26,synth 92661 cells,7_eco,169.5,,17.7,,0,,16295,,"make signoff-full SIGNOFF_RECORD=1 at d6119a0 on run 117's layout: SIGNOFF OPEN mdd, 29 passed, open goals (bench_latency_cycles 15 against 13, in signoff/pending), N/A frozen, antenna, levels, record; 15 figures written, only bench_latency_cycles moved (12 to 15); 97.04 mW, IR 1.19%; mutants 26 of 30 and 18 of 20, survivors 3, 9, 26, 28, 101, 110; 3,269 s (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
+137,2026-12-26,synth 92661 cells,,,,,,,,,,"mutant proofs for run 136's survivors: make equiv-mutant-walker MUTANT=28 PASS (109 s), MUTANT=110 undecided (no relation for parent_left_count, 474 s); make prove-mutants PROVE_MUTANTS=110 PASS by k-induction (77 s); make prove-mutants with 26, 101 and 110 PASS (244 s) (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"

@@ -1,6 +1,6 @@
 name,figure,value
 mdd,bench_feed_gbps,103.12
-mdd,bench_latency_cycles,12
+mdd,bench_latency_cycles,15
 mdd,cell_area_um2,16294.7
 mdd,core_area_um2,42084.2
 mdd,die_area_um2,43900.5
