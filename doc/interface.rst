@@ -302,7 +302,8 @@ cycles spread evenly over the beats, and eight runs at each rate:
      - 51.6 Gb/s
    * - messages of three groups, two with no entries and one with two
      - 51.6 Gb/s
-   * - messages whose groups hold no entries, or one entry in all
+   * - messages of three groups that hold no entries, or one entry in
+       all
      - dropped at 51.6 Gb/s, the lowest rate measured
    * - parents of three entries, each with one empty nested group
      - 88.4 Gb/s (after every sixth beat)
@@ -619,10 +620,11 @@ crosses into ``clk`` and back: five to six for a register read, six to
 seven for a write or a schema access, and eight to nine for a write to
 ``CMD``. A write to ``CMD`` takes up to eleven while records keep the
 command's state bank busy, because the command then waits up to three
-``clk`` cycles for the writes that the bank's write buffer has due. A size or alignment fault is answered at once, without crossing,
-even while the core is in reset. ERROR takes the two-cycle AHB-Lite
-response. While the core is in reset or sweeping its tables
-(``STATUS[0]`` low), every access is answered with ERROR and has no effect.
+``clk`` cycles for the writes that the bank's write buffer has due. A
+size or alignment fault is answered at once, without crossing, even while
+the core is in reset. ERROR takes the two-cycle AHB-Lite response. While
+the core is in reset or sweeping its tables (``STATUS[0]`` low), every
+access is answered with ERROR and has no effect.
 
 Resets
 ------

@@ -15,10 +15,11 @@ base layers with revision 0x02 (`ID` 0x4D44_0102), run 117's routed DEF (SHA-256
 bench judges the latency goal on every record of the `latency` run, which reads 15 cycles against at most 13 at
 messages that change to a template of two or three groups, and the goal stands in `signoff/pending`. The whole
 sign-off run 136 (`make signoff-full SIGNOFF_RECORD=1` at commit d6119a0) ends in SIGNOFF OPEN, with every other
-check passing (29 passed; frozen, antenna and levels not applicable), and wrote the figures of `runs/signoff.csv`.
-The release bars allow nothing open, so they are not met. Release 1.5's run 128 gave SIGNOFF PASS with them
+check passing (29 passed; frozen, antenna, levels and record not applicable), and wrote the figures of
+`runs/signoff.csv`. The release bars allow nothing open, so they are not met. Release 1.5's run 128 gave SIGNOFF PASS with them
 because its latency figure left out those records ([runs/39_release15.rst](runs/39_release15.rst)). `make checks`
-passed on commit d6119a0 (run 135), and CI on RUN137COMMIT (run 137).
+passed on commit d6119a0 (run 135), the mutant proofs of `make prove-mutants` with mutant 110 added passed (run
+137), and CI passed on 7c061ce (run 138, CITIME).
 
 Release 1.5 keeps room for `4 * EXTRACTORS` entries in each feed's entry queue, which overflowed under output
 back-pressure or a busy bank and reordered, repeated and lost records (specification, section Units and pipeline;
@@ -34,8 +35,8 @@ full, and not for the others. `FIGURE feed_gbps` counts only the packets that th
 layout class at twelve offered rates and eight seeds, with the A and B copies on both feeds (run 133,
 [runs/40_latency_rates.rst](runs/40_latency_rates.rst)), and the second table under Targets and results gives the
 highest rate without a drop for each class that falls behind. In the packets that miss the latency the schema port
-reads in every cycle, so another walker on the same port cannot meet it; one that was tried gives 15 cycles too
-(run 134). The interface specification gives up to eleven wait states for a write to `CMD` while records keep its
+reads in every cycle, so a walker on that port cannot meet 13 cycles for them (the two traced packets need at least
+14 and 15); one that was tried gives 15 cycles too (run 134). The interface specification gives up to eleven wait states for a write to `CMD` while records keep its
 state bank busy (run 131 and the specification's section Control and crossings).
 
 Release 1.4 is commit ceb13d6: revision 0x01, a metal-only change on release 1.3's base layers (runs 108 to 116,
