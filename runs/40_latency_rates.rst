@@ -193,4 +193,7 @@ same run ``make equiv-mutant-walker MUTANT=28`` proved 28 equivalent again (109 
 CI
 --
 
-CIRESULT
+Run 138 is ``.ci/run`` with an empty ``HOME`` in a clean clone of commit 7c061ce with an empty build folder:
+synthesis, the sign-off command's lock, design, bench, coverage and mutants checks (SIGNOFF PARTIAL, 5 passed),
+``check-scenarios``, ``layout-ci``, ``equiv``, the early sign-off and ``check-floorplan`` passed, ``ci: PASS``
+in 12 min 12 s. CI does not run the goals check, so the open latency goal does not show there.
