@@ -26,18 +26,18 @@ Run 130 (``signoff run --only bench,goals``) reads it in the sign-off's own buil
 The goal stands in ``signoff/pending``, so the whole sign-off ends in SIGNOFF OPEN and the block is not
 signed off on it.
 
-Run 134 tried a walker change in simulation only. A trace of seed 1's packet 364 (three messages, each
-changing to another three-group template, one 16-byte entry a group) shows the schema port reading in every
-cycle from the beat that holds the first template ID (20 reads, 7 + 7 + 6) to the late entry. Each message
-needs its template word, then word a of a group before its header can be taken and word b before its entry
-issues. A record leaves 7 cycles after the walker takes its entry, so the packet cannot go below 14 cycles on
-one port, and another packet of the same shape not below 15. Of the 58 records over 13 cycles at seed 1, 57
-had no idle schema cycle between their packet's first read and their entry. Reading the whole next template
-ahead therefore has no cycle to use. The change that was tried keeps the template before in a second set of
-words, taken back without reads (8 of the 58 records were in packets that return to a template), and reads
-word a of the next group ahead of word b of the group before, so that the next group header goes with the
-last entry. It is kept as ``runs/40_walker_attempt.patch`` (the difference of ``rtl/msg_walker.sv`` from
-release 1.5, written by ``git diff``).
+Run 134 tried a walker change in simulation only, with the project's simulator. A trace of seed 1's packet 364
+(three messages, each changing to another three-group template, one 16-byte entry a group) shows the schema
+port reading in every cycle from the beat that holds the first template ID (20 reads, 7 + 7 + 6) to the late
+entry. Each message needs its template word, then word a of a group before its header can be taken and word b
+before its entry issues. A record leaves 7 cycles after the walker takes its entry, so the packet cannot go
+below 14 cycles on one port, and another packet of the same shape not below 15. Of the 58 records over 13
+cycles at seed 1, 57 had no idle schema cycle between their packet's first read and their entry. Reading the
+whole next template ahead therefore has no cycle to use. The change that was tried keeps the template before
+in a second set of words, taken back without reads (8 of the 58 records were in packets that return to a
+template), and reads word a of the next group ahead of word b of the group before, so that the next group
+header goes with the last entry. It is kept as ``runs/40_walker_attempt.patch`` (the difference of
+``rtl/msg_walker.sv`` from release 1.5, written by ``git diff``).
 
 .. list-table::
    :header-rows: 1
