@@ -206,7 +206,9 @@ targets of ``make model``.
      - None: the schema port reads in every cycle of the packets that
        miss, so meeting the limit needs more schema bandwidth. A walker
        that keeps the template before and reads word a of the next group
-       first still gives 15 cycles (run 134). The interface
+       first still gives 15 cycles (run 134). One that holds every
+       template in flops gives 11 cycles in simulation but fills the
+       frozen core to about 61.6% (run 139), and was not laid out. The interface
        specification's Latency and Throughput paragraphs state the layouts
        that miss the targets, and the latency goal stays open.
      - ``latency`` run, whose figure covers every record; ``make

@@ -36,7 +36,10 @@ layout class at twelve offered rates and eight seeds, with the A and B copies on
 [runs/40_latency_rates.rst](runs/40_latency_rates.rst)), and the second table under Targets and results gives the
 highest rate without a drop for each class that falls behind. In the packets that miss the latency the schema port
 reads in every cycle, so a walker on that port cannot meet 13 cycles for them (the two traced packets need at least
-14 and 15); one that was tried gives 15 cycles too (run 134). The interface specification gives up to eleven wait states for a write to `CMD` while records keep its
+14 and 15); one that was tried gives 15 cycles too (run 134). A walker that holds every template in flops gives 11
+cycles and line rate for every layout that changes template, in simulation (run 139,
+[runs/41_template_copy.rst](runs/41_template_copy.rst)), but it takes 11,016 flops more and would fill the frozen
+core to about 61.6% at the floorplan against the outline's 50%, so it was not taken and not laid out. The interface specification gives up to eleven wait states for a write to `CMD` while records keep its
 state bank busy (run 131 and the specification's section Control and crossings).
 
 Release 1.4 is commit ceb13d6: revision 0x01, a metal-only change on release 1.3's base layers (runs 108 to 116,
@@ -286,8 +289,17 @@ command itself. The items below are the project's own.
   changes to three-group templates stayed at 15; it was not taken, since it misses the goal and its walker's
   slack estimate at synthesis fell from -281 to -335 ps before repair. Meeting the goal needs more schema
   bandwidth: a wider or second schema port, which the fixed set of 18 macros does not allow, or every template
-  held in flops, about 5,500 flops a feed for the bits that the walker uses, where the whole block now has about
-  23,000 flops.
+  held in flops. A walker with such a copy (172 bits a slot, 5,504 flops a feed, written a cycle after each host
+  schema write and refilled from the schema memory in 226 cycles after each core reset, inside the table sweep)
+  gives 11 cycles in the `latency` run with no record over 13 at seeds 1 to 4, `feed_gbps` 103.12, all twelve
+  bench runs passing, and line rate in the rates runs for every layout that changes template (run 139,
+  [runs/41_template_copy.patch](runs/41_template_copy.patch)). At synthesis it takes 111,190 cells, 34,010 flops
+  and 1,900 clock gates against 92,679, 22,994 and 1,187, standard cells of 16,741 against 12,699 um2, which
+  would fill the frozen core to about 61.6% at the floorplan, and an estimate met with 0 ps to spare. It breaks
+  the walker proofs of `make prove-mutants`, `make equiv-mutants-walker` and `make check-branches`, whose miters
+  and assertions name the loader that it removes. The testbench cannot see the refill, since the copy's flops keep
+  their values through a core reset in simulation; a probe outside the repository checked it. It was not taken:
+  it needs a layout run in the fixed outline, new proofs and a sign-off.
   The `latency` run's figure is the largest latency of every record that it measures, so sign-off fails the
   latency goal (15 cycles against 13) and the goal stands in `signoff/pending`. The workload holds only layouts
   that are delivered in full, so `feed_gbps` cannot see the others, which `make bench-rates` runs outside the
