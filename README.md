@@ -16,8 +16,8 @@ bench judges the latency goal on every record of the `latency` run, which reads 
 messages that change to a template of two or three groups, and the goal stands in `signoff/pending`. The whole
 sign-off run 136 (`make signoff-full SIGNOFF_RECORD=1` at commit d6119a0) ends in SIGNOFF OPEN, with every other
 check passing (29 passed; frozen, antenna, levels and record not applicable), and wrote the figures of
-`runs/signoff.csv`. The release bars allow nothing open, so they are not met. Release 1.5's run 128 gave SIGNOFF PASS with them
-because its latency figure left out those records ([runs/39_release15.rst](runs/39_release15.rst)). `make checks`
+`runs/signoff.csv`. The release bars allow nothing open, so they are not met. Release 1.5's run 128 gave SIGNOFF
+PASS with them because its latency figure left out those records ([runs/39_release15.rst](runs/39_release15.rst)). `make checks`
 passed on commit d6119a0 (run 135), the mutant proofs of `make prove-mutants` with mutant 110 added passed (run
 137), and CI passed on 7c061ce (run 138, 12 min 12 s).
 
@@ -39,8 +39,9 @@ reads in every cycle, so a walker on that port cannot meet 13 cycles for them (t
 14 and 15); one that was tried gives 15 cycles too (run 134). A walker that holds every template in flops gives 11
 cycles and line rate for every layout that changes template, in simulation (run 139,
 [runs/41_template_copy.rst](runs/41_template_copy.rst)), but it takes 11,016 flops more and would fill the frozen
-core to about 61.6% at the floorplan against the outline's 50%, so it was not taken and not laid out. The interface specification gives up to eleven wait states for a write to `CMD` while records keep its
-state bank busy (run 131 and the specification's section Control and crossings).
+core to about 61.6% at the floorplan against the outline's 50%, so it was not taken and not laid out. The
+interface specification gives up to eleven wait states for a write to `CMD` while records keep its state bank
+busy (run 131 and the specification's section Control and crossings).
 
 Release 1.4 is commit ceb13d6: revision 0x01, a metal-only change on release 1.3's base layers (runs 108 to 116,
 [runs/36_revision01.rst](runs/36_revision01.rst), [runs/37_release_run115.rst](runs/37_release_run115.rst)). Its
@@ -313,7 +314,7 @@ command itself. The items below are the project's own.
   idle-feed classes send on feed A alone, and some layouts (`single`, `dense`, `book`, `nested`, `empty_nested`)
   keep fixed header formats.
   The simulator of `make bench-rates` and the sign-off command's build draw different traffic from one seed in the
-  `latency` run (11 and 12 cycles), probably because the order in which a call's arguments are evaluated is not
+  `latency` run (11 and 12 cycles at changes to one-group templates), probably because the order in which a call's arguments are evaluated is not
   fixed. One header-dense seed (3) with two busy instruments in one bank drops packets, as the one-lookup-a-cycle
   bank limit allows.
 - The fairness bound of the interface specification (13 + 2(5P - 1) cycles) allows four waiting cycles of a
