@@ -143,3 +143,4 @@ run,date,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow,drc,ce
 137,2026-12-26,synth 92661 cells,,,,,,,,,,"mutant proofs for run 136's survivors: make equiv-mutant-walker MUTANT=28 PASS (109 s), MUTANT=110 undecided (no relation for parent_left_count, 474 s); make prove-mutants PROVE_MUTANTS=110 PASS by k-induction (77 s); make prove-mutants with 26, 101 and 110 PASS (244 s) (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
 138,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of 7c061ce: synth, signoff-ci (lock, design, bench, coverage, mutants), check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 12 min 12 s (Runs 130 to 138: the latency goal on every record, the table of rates, and the wait of a write to CMD)"
 139,2026-12-26,synth 111190 cells (template copy),,,,,,,,,,"walker attempt in simulation and synthesis, every template held in flops (runs/41_template_copy.patch): latency_cycles 11 at seeds 1 to 4, no record over 13, feed_gbps 103.12, all 48 bench runs passing, line rate for every layout that changes template; synthesis 111,190 cells, 34,010 flops, standard cells 16,741 um2 (about 61.6% of the frozen core); prove-mutants, equiv-mutants-walker and check-branches fail on it; not laid out, not taken (Run 139: every template held in flops, in simulation and synthesis)"
+140,2026-12-26,synth 92661 cells,3_3_place_gp,,,,,,,,,".ci/run with an empty HOME in a clean clone of e4b6dea (the second walker attempt's records and the pending row's new reason): synth, signoff-ci (lock, design, bench, coverage, mutants), check-scenarios, layout-ci, equiv, signoff-early and check-floorplan pass, ci: PASS in 13 min 35 s (Run 139: every template held in flops, in simulation and synthesis)"

@@ -19,7 +19,7 @@ check passing (29 passed; frozen, antenna, levels and record not applicable), an
 `runs/signoff.csv`. The release bars allow nothing open, so they are not met. Release 1.5's run 128 gave SIGNOFF
 PASS with them because its latency figure left out those records ([runs/39_release15.rst](runs/39_release15.rst)). `make checks`
 passed on commit d6119a0 (run 135), the mutant proofs of `make prove-mutants` with mutant 110 added passed (run
-137), and CI passed on 7c061ce (run 138, 12 min 12 s).
+137), and CI passed on 7c061ce (run 138, 12 min 12 s) and on e4b6dea (run 140, 13 min 35 s).
 
 Release 1.5 keeps room for `4 * EXTRACTORS` entries in each feed's entry queue, which overflowed under output
 back-pressure or a busy bank and reordered, repeated and lost records (specification, section Units and pipeline;
