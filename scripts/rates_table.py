@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Tabulate the bench's rates runs: for each layout class the highest offered rate at which no seed dropped a
 packet or lost an entry on either feed, the seeds that dropped at the next higher rate and the largest latency of
-the runs without a drop, then every rate with its seeds. With --idle, tabulate the classes sent after idle time by
+the runs without a drop, then every rate with its seeds. With --expect, a class whose highest rate without a drop is not
+the one given (an n, 0 for line rate, or none for a class that drops at every rate) fails. With --idle, tabulate the classes sent after idle time by
 seed: the largest latency of the runs without a drop and the message of the packet that had it, then every run."""
 
 import argparse
@@ -136,6 +137,7 @@ def main():
     parser.add_argument("--every")
     parser.add_argument("--idle", action="store_true")
     parser.add_argument("--seeds")
+    parser.add_argument("--expect", help="LAYOUT:N pairs, N the beats between idle cycles (0 for line rate) or none")
     parser.add_argument("--out", required=True)
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
@@ -146,6 +148,23 @@ def main():
     if args.every is None:
         parser.error("--every is needed without --idle")
 
+    expected = {}
+    layouts = args.layouts.split()
+    if args.expect is not None:
+        for pair in args.expect.split():
+            layout, _, every = pair.partition(":")
+            if layout in expected or not (every == "none" or every.isdigit()):
+                print(f"rates-table: FAIL unparsed or repeated expectation {pair}")
+                return 1
+            expected[layout] = None if every == "none" else int(every)
+        unknown = sorted(set(expected) - set(layouts))
+        missing = [layout for layout in layouts if layout not in expected]
+        if unknown or missing:
+            print("rates-table: FAIL " + "; ".join(
+                ([f"expectations for classes not run: {', '.join(unknown)}"] if unknown else [])
+                + ([f"no expectation for {', '.join(missing)}"] if missing else [])))
+            return 1
+
     runs = {}
     failed = False
     for path in args.logs:
@@ -155,7 +174,6 @@ def main():
             failed = True
         else:
             runs[(run["layout"], run["every"], run["seed"])] = run
-    layouts = args.layouts.split()
     everies = [int(every) for every in args.every.split()]
     seeds = [int(seed) for seed in args.seeds.split()]
     for layout in layouts:
@@ -170,6 +188,7 @@ def main():
     # a point holds only when every seed of it delivered every packet
     summary = []
     every_point = []
+    misses = []
     for layout in layouts:
         points = []
         for every in everies:
@@ -178,6 +197,14 @@ def main():
                            "dropping": [run["seed"] for run in scan if not clean(run)]})
         points.sort(key=lambda point: point["rate"], reverse=True)
         held = next((i for i, point in enumerate(points) if not point["dropping"]), None)
+        if layout in expected:
+            found = None if held is None else points[held]["every"]
+            name = {None: "no rate", 0: "line rate"}
+            if found != expected[layout]:
+                misses.append(f"{layout} holds {name.get(found, f'n = {found}')}, and the figure given is "
+                              f"{name.get(expected[layout], f'n = {expected[layout]}')}")
+            elif held is not None and any(later["dropping"] for later in points[held + 1:]):
+                misses.append(f"{layout} holds {name.get(found, f'n = {found}')} and drops again at a lower rate")
         if held is None:
             lowest = points[-1]
             summary.append([layout, "none", "", f"{len(lowest['dropping'])} of {len(seeds)} at the lowest",
@@ -220,8 +247,16 @@ def main():
     lines += [""]
     lines += simple_table(["layout", "n", "Gb/s", "seeds dropping", "DROPPED A/B, most", "entries lost A/B, most",
                            "records, fewest", "latency"], every_point)
-    write(args.out, lines)
-    return 0
+    # a table that misses a figure is kept beside the output, so that make runs it again
+    if misses:
+        if os.path.exists(args.out):
+            os.remove(args.out)
+        write(args.out + ".failed", lines)
+    else:
+        write(args.out, lines)
+    for miss in misses:
+        print(f"rates-table: FAIL {miss}")
+    return 1 if misses else 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -2,11 +2,22 @@
 # with the same packets on both feeds and an idle cycle after every n-th beat of each feed (0 for none)
 RATES_DIR = build/rates
 RATES_BAD_DIR = build/rates_bad
+# A class that a layout of the interface specification's Throughput paragraph stands on is built in that layout's
+# slowest shape: the fewest entries and nested entries that it allows, and no root block. book, nested and
+# empty_nested hold root blocks (empty_nested: 4 bytes), and nested one to four parents of one or two nested entries.
 RATES_LAYOUTS ?= single single_change two_change_1 two_change_2 three_change_1 three_change_2 empty_groups \
-  empty_all empty_one empty_nested empty_nested_one empty_nested_two dense book groups nested two_entry_change \
-  nested_change nested_change_extract
+  empty_all empty_one empty_nested empty_nested_one empty_nested_two dense book groups nested two_entry \
+  two_entry_change nested_one nested_two nested_change_one nested_change_two nested_change_extract_one \
+  nested_change_extract_two
 RATES_EVERY ?= 0 32 16 12 10 8 6 5 4 3 2 1
-RATES_POINT_SEEDS ?= 1 2 3 4 5 6 7 8
+RATES_POINT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+# The highest rate without a drop that the interface specification (Decoding rules, Throughput) and the README
+# give for each class, as the n of its idle pattern: 0 for line rate, none for a class that drops at every rate.
+# The table fails where a class holds another rate, or drops again at a lower one.
+RATES_EXPECT ?= single:8 single_change:1 two_change_1:1 two_change_2:0 three_change_1:1 three_change_2:0 \
+  empty_groups:1 empty_all:none empty_one:none empty_nested:12 empty_nested_one:6 empty_nested_two:none dense:0 \
+  book:0 groups:0 nested:0 two_entry:0 two_entry_change:0 nested_one:0 nested_two:0 nested_change_one:3 \
+  nested_change_two:0 nested_change_extract_one:1 nested_change_extract_two:6
 RATES_TIMEOUT_S ?= 600
 RATES_LOGS = $(foreach layout,$(RATES_LAYOUTS),$(foreach every,$(RATES_EVERY),$(foreach seed,$(RATES_POINT_SEEDS),\
   $(RATES_DIR)/$(layout).$(every).$(seed).log)))
@@ -40,25 +51,26 @@ $(RATES_IDLE_LOGS): $(RATES_DIR)/idle/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rate
 
 $(RATES_DIR)/table.rst: $(RATES_LOGS) scripts/rates_table.py
 	@$(PYTHON) scripts/rates_table.py --layouts "$(RATES_LAYOUTS)" --every "$(RATES_EVERY)" --seeds "$(RATES_POINT_SEEDS)" \
-	  --out $@ $(RATES_LOGS)
+	  --expect "$(RATES_EXPECT)" --out $@ $(RATES_LOGS)
 
 $(RATES_DIR)/idle.rst: $(RATES_IDLE_LOGS) scripts/rates_table.py
 	@$(PYTHON) scripts/rates_table.py --idle --layouts "$(RATES_IDLE_LAYOUTS)" --seeds "$(RATES_SEEDS)" --out $@ \
 	  $(RATES_IDLE_LOGS)
 
 # an unknown layout of either table, a result line of either table cut short in a run that passed, a seed without
-# a log, and one seed of two that dropped a packet or lost entries, which must take the rate
+# a log, one seed of two that dropped a packet or lost entries, which must take the rate, and a class that misses
+# the rate given for it
 bench-rates-bad:
 	rm -rf $(RATES_BAD_DIR)
 	mkdir -p $(RATES_BAD_DIR)
 	! $(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/layout RATES_LAYOUTS=no_such_layout RATES_EVERY=0 \
-	  RATES_POINT_SEEDS=1 > $(RATES_BAD_DIR)/layout.txt 2>&1
+	  RATES_POINT_SEEDS=1 RATES_EXPECT=no_such_layout:0 > $(RATES_BAD_DIR)/layout.txt 2>&1
 	grep -q "^rates-table: FAIL .*no_such_layout.0.1.log: BENCH FAIL" $(RATES_BAD_DIR)/layout.txt
 	! $(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/idle_layout RATES_LAYOUTS=dense RATES_EVERY=0 \
-	  RATES_POINT_SEEDS=1 RATES_IDLE_LAYOUTS=no_such_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/idle_layout.txt 2>&1
+	  RATES_POINT_SEEDS=1 RATES_EXPECT=dense:0 RATES_IDLE_LAYOUTS=no_such_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/idle_layout.txt 2>&1
 	grep -q "^rates-table: FAIL .*no_such_idle.1.log: BENCH FAIL" $(RATES_BAD_DIR)/idle_layout.txt
 	$(MAKE) --no-print-directory bench-rates RATES_DIR=$(RATES_BAD_DIR)/line RATES_LAYOUTS=dense RATES_EVERY=0 \
-	  RATES_POINT_SEEDS="1 2" RATES_IDLE_LAYOUTS=three_change_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/line.txt 2>&1
+	  RATES_POINT_SEEDS="1 2" RATES_EXPECT=dense:0 RATES_IDLE_LAYOUTS=three_change_idle RATES_SEEDS=1 > $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^dense  *line rate " $(RATES_BAD_DIR)/line/table.rst
 	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2 3" --out $(RATES_BAD_DIR)/line/missing.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log $(RATES_BAD_DIR)/line/dense.0.3.log \
@@ -75,6 +87,11 @@ bench-rates-bad:
 	$(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2" --out $(RATES_BAD_DIR)/line/seed.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^dense  *none .*1 of 2 at the lowest .*drops at every rate" $(RATES_BAD_DIR)/line/seed.rst
+	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds "1 2" --expect dense:0 \
+	  --out $(RATES_BAD_DIR)/line/expect.rst $(RATES_BAD_DIR)/line/dense.0.1.log $(RATES_BAD_DIR)/line/dense.0.2.log \
+	  >> $(RATES_BAD_DIR)/line.txt 2>&1
+	grep -q "^rates-table: FAIL dense holds no rate, and the figure given is line rate" $(RATES_BAD_DIR)/line.txt
+	test ! -e $(RATES_BAD_DIR)/line/expect.rst
 	sed -i "s/ records=[0-9]* latency=[0-9]*$$/ records=/" $(RATES_BAD_DIR)/line/dense.0.1.log
 	! $(PYTHON) scripts/rates_table.py --layouts dense --every 0 --seeds 1 --out $(RATES_BAD_DIR)/line/table.rst \
 	  $(RATES_BAD_DIR)/line/dense.0.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
@@ -83,4 +100,4 @@ bench-rates-bad:
 	! $(PYTHON) scripts/rates_table.py --idle --layouts three_change_idle --seeds 1 --out $(RATES_BAD_DIR)/line/idle.rst \
 	  $(RATES_BAD_DIR)/line/idle/three_change_idle.1.log >> $(RATES_BAD_DIR)/line.txt 2>&1
 	grep -q "^rates-table: FAIL .*three_change_idle.1.log: unparsed line" $(RATES_BAD_DIR)/line.txt
-	@echo "bench-rates-bad: the unknown layouts, the cut result lines and the missing seed fail, and a seed that drops or loses entries takes the rate"
+	@echo "bench-rates-bad: the unknown layouts, the cut result lines, the missing seed and the missed rate fail, and a seed that drops or loses entries takes the rate"
