@@ -272,21 +272,25 @@ and ``rec_ready`` high, every entry is delivered for these layouts, with
 two extractors a feed:
 
 - packets of nine messages of eight 16-byte entries;
-- messages of two or more entries of 16 bytes and up, of one template or
-  changing template every message;
+- messages of one group of two or more entries of 16 bytes and up, of one
+  template or changing template every message;
 - messages of two or three groups of two entries, of one template or
   changing template every message;
 - parents with one or two nested entries that are not extracted, of one
-  template.
+  template;
+- parents with two nested entries that are not extracted, changing
+  template every message.
 
 Other layouts need more walker cycles than beats, so at line rate the
 walker falls eight beats behind and the rest of a long packet is lost. A
 message takes at least two walker cycles, a group with no entries one, and
 a change of template three to seven schema reads. The highest offered
 rates at which the following layouts were delivered without a drop are
-these. They were measured with the A and B copies of packets of about
-1,400 bytes on both feeds, the records spread over the eight banks, idle
-cycles spread evenly over the beats, and eight runs at each rate:
+these, each for the slowest packets of the layout that its row names: no
+root block, and the fewest entries and nested entries that the row allows.
+They were measured with the A and B copies of packets of about 1,400 bytes
+on both feeds, the records spread over the eight banks, idle cycles spread
+evenly over the beats, and sixteen runs at each rate:
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +313,15 @@ cycles spread evenly over the beats, and eight runs at each rate:
      - 88.4 Gb/s (after every sixth beat)
    * - parents of three entries, each with two empty nested groups
      - dropped at 51.6 Gb/s, the lowest rate measured
-   * - parents with one or two nested entries that are not extracted,
-       changing template every message
+   * - parents with one nested entry that is not extracted, changing
+       template every message
+     - 77.4 Gb/s (after every third beat)
+   * - parents with one nested entry that is extracted, changing template
+       every message
+     - 51.6 Gb/s
+   * - parents with two nested entries that are extracted, changing
+       template every message
      - 88.4 Gb/s (after every sixth beat)
-   * - parents with one or two nested entries that are extracted,
-       changing template every message
-     - 68.8 Gb/s (after every second beat)
 
 Up to two entries of a feed start extraction in one cycle. The throughput
 also needs the instruments spread over the table: each of the eight banks
@@ -325,17 +332,19 @@ falls behind.
 Latency. An entry's record is on ``rec_data`` at most 13 cycles after the
 cycle in which the entry's last byte is on the port, with ``rec_ready``
 high and no bank conflict, for every layout that is listed above as
-delivered in full, at any offered rate. A change of template takes one
-schema read a cycle, three for a template of one group, four for one with
-a nested group, five for two groups and seven for three, and only the
-first template word of a packet is read ahead of its message. Reads that
-the packet's beats do not hide add to the latency of the entry and of every
-later entry of the packet. In a packet that follows an idle feed and
-holds three messages of one 16-byte entry a group, each message changing
-template, the third message's records come 15 cycles after their last byte
-for templates of two groups and 17 cycles for templates of three. Longer
-runs of such messages add more until the walker falls eight beats behind
-and the packet is dropped.
+delivered in full, at any offered rate, in packets in which no message
+changes to a template of two or more groups. Such a change can take
+longer, at its own message and at the later messages of its packet, as
+follows. A change of template takes one schema read a cycle, three for a
+template of one group, four for one with a nested group, five for two
+groups and seven for three, and only the first template word of a packet
+is read ahead of its message. Reads that the packet's beats do not hide
+add to the latency of the entry and of every later entry of the packet. In
+a packet that follows an idle feed and holds three messages of one 16-byte
+entry a group, each message changing template, the third message's records
+come 15 cycles after their last byte for templates of two groups and 17
+cycles for templates of three. Longer runs of such messages add more until
+the walker falls eight beats behind and the packet is dropped.
 
 Fairness. A feed's head that is passed over for a pair of the other feed
 issues before any later record of that feed, so neither feed can hold the

@@ -1,0 +1,136 @@
+Runs 141 to 144: the table of rates for each layout's slowest shape
+===================================================================
+
+The layout, RTL and constraints are release 1.5's (run 117's routed DEF). These runs change what the rates
+test sends and what the table of rates in the interface specification (Decoding rules, Throughput) and the
+README state.
+
+Cause
+-----
+
+Two rows of the table gave figures of the rates run's classes ``nested_change`` and ``nested_change_extract``,
+which drew one or two nested entries for each parent, and whose first template (``nested_change``) had a
+4-byte root block. A packet of either layout may hold only parents of one nested entry and no root block, and
+such packets fell behind at the rates that the rows gave. The line-rate list's item "messages of two or more
+entries of 16 bytes and up" also covered messages of two groups of one entry, and a parent with one extracted
+nested entry, which the table gives lower rates.
+
+Changes
+-------
+
+- The rates test builds each class of a listed layout in the layout's slowest shape: the fewest entries and
+  nested entries that it allows and no root block. ``nested_change`` and ``nested_change_extract`` were
+  replaced by ``nested_change_one``, ``nested_change_two``, ``nested_change_extract_one`` and
+  ``nested_change_extract_two`` (one parent a message, every parent of the run with one or with two nested
+  entries), with a new template of a nested group and no root block in place of the first one. New classes
+  ``nested_one`` and ``nested_two`` (one template of no root block, one parent a message) and ``two_entry``
+  (one template, two 16-byte entries) stand for the line-rate list's items of one template; ``nested``, which
+  holds one to four parents and a root block of 4 to 8 bytes, stays.
+- Each rate runs at seeds 1 to 16, not 1 to 8.
+- ``tb/rates.mk`` holds the rate that the specification gives for each class (``RATES_EXPECT``), and the table
+  fails where a class holds another rate or drops again at a lower one; the failed table is written beside
+  the output as ``table.rst.failed``, so that make runs it again. ``make bench-rates-bad`` gained a bad input:
+  the dense class given line rate with one seed of two dropping, which must fail.
+- The specification's table splits the nested rows by the number of nested entries, and the line-rate list
+  says "messages of one group of two or more entries" and adds parents with two nested entries that are not
+  extracted and change template every message, which the run delivers at line rate.
+
+Run 141
+-------
+
+The seven new classes at every rate and seeds 1 to 16 (``make -j 12 bench-rates`` with ``RATES_LAYOUTS`` and
+``RATES_POINT_SEEDS`` set, into its own folder; 1,344 runs, 2 min 48 s). Their figures are those of run 143.
+
+Run 142
+-------
+
+A copy of the testbench outside the repository with classes that put the full group of ``empty_groups`` in
+group 0 or 1 instead of 2, and the one entry of ``empty_one`` in a fixed group (0, 1 or 2) instead of turning
+through them, at n = 1 and 2 and seeds 1 to 16 (192 runs):
+
+.. code-block:: text
+
+   ==============  ====  =====  ======================  ==================  =======  ===================
+   layout          n     Gb/s   seeds dropping above    DROPPED above, A/B  latency  note
+   ==============  ====  =====  ======================  ==================  =======  ===================
+   empty_groups    1     51.58  16 of 16 at 68.76       40/40               14
+   empty_groups_a  1     51.58  16 of 16 at 68.76       40/40               11
+   empty_groups_b  1     51.58  16 of 16 at 68.76       40/40               12
+   empty_one_a     none         16 of 16 at the lowest  40/40                        drops at every rate
+   empty_one_b     none         16 of 16 at the lowest  40/40                        drops at every rate
+   empty_one_c     none         16 of 16 at the lowest  40/40                        drops at every rate
+   ==============  ====  =====  ======================  ==================  =======  ===================
+
+The position changes no rate. ``empty_groups`` (two entries in group 2) has the largest latency, so it stays as
+it is.
+
+Run 143
+-------
+
+``make -j 12 bench-rates`` in the repository's build: 4,608 rate runs and 32 after idle time, every run
+passing, every class at the rate that ``RATES_EXPECT`` gives, 7 min 36 s. The main table:
+
+.. code-block:: text
+
+   =========================  =========  ======  ======================  ==================  =======  ===================
+   layout                     n          Gb/s    seeds dropping above    DROPPED above, A/B  latency  note
+   =========================  =========  ======  ======================  ==================  =======  ===================
+   single                     8          91.68   16 of 16 at 93.77       2/2                 12
+   single_change              1          51.58   9 of 16 at 68.76        5/5                 11
+   two_change_1               1          51.58   16 of 16 at 68.76       37/37               11
+   two_change_2               line rate  103.14  none higher                                 14
+   three_change_1             1          51.58   16 of 16 at 68.76       20/20               11
+   three_change_2             line rate  103.14  none higher                                 13
+   empty_groups               1          51.58   16 of 16 at 68.76       40/40               14
+   empty_all                  none               16 of 16 at the lowest  40/40                        drops at every rate
+   empty_one                  none               16 of 16 at the lowest  40/40                        drops at every rate
+   empty_nested               12         95.21   16 of 16 at 97.08       2/2                 12
+   empty_nested_one           6          88.39   3 of 16 at 91.68        6/6                 12
+   empty_nested_two           none               16 of 16 at the lowest  40/40                        drops at every rate
+   dense                      line rate  103.14  none higher                                 13
+   book                       line rate  103.14  none higher                                 11
+   groups                     line rate  103.14  none higher                                 12
+   nested                     line rate  103.14  none higher                                 11
+   two_entry                  line rate  103.14  none higher                                 12
+   two_entry_change           line rate  103.14  none higher                                 13
+   nested_one                 line rate  103.14  none higher                                 12
+   nested_two                 line rate  103.14  none higher                                 11
+   nested_change_one          3          77.36   16 of 16 at 82.51       20/30               13
+   nested_change_two          line rate  103.14  none higher                                 12
+   nested_change_extract_one  1          51.58   16 of 16 at 68.76       37/37               11
+   nested_change_extract_two  6          88.40   15 of 16 at 91.68       20/20               14
+   =========================  =========  ======  ======================  ==================  =======  ===================
+
+Against run 133 (eight seeds): every class kept from that run holds the same rate. ``empty_nested_one`` dropped at 91.7 Gb/s in 3 of 16 seeds (2 of 8 before), and
+``single_change`` at 68.8 Gb/s in 9 of 16 (4 of 8). Parents with one nested entry that is not extracted hold
+77.4 Gb/s (n = 3), against the 88.4 Gb/s that the random mix held; with the entry extracted 51.6 Gb/s (n = 1),
+against 68.8 Gb/s. With two nested entries, extracted, 88.4 Gb/s (n = 6); not extracted, line rate. The
+idle-feed table is unchanged (12, 15, 17 and 12 cycles at the third message).
+
+Run 144
+-------
+
+The template-copy walker of run 139 (``runs/41_template_copy.patch`` applied to a copy of the tree with this
+testbench, outside the repository) on the classes that change template, at every rate and seeds 1 to 16, with
+every class expected at line rate (1,920 runs, 3 min 10 s). The table failed on ``single_change``, which holds
+91.7 Gb/s, the rate of the one-template class ``single``:
+
+.. code-block:: text
+
+   =========================  =========  ======  ====================  ==================  =======  ====
+   layout                     n          Gb/s    seeds dropping above  DROPPED above, A/B  latency  note
+   =========================  =========  ======  ====================  ==================  =======  ====
+   single_change              8          91.68   4 of 16 at 93.77      2/1                 12
+   two_change_1               line rate  103.14  none higher                               12
+   two_change_2               line rate  103.14  none higher                               12
+   three_change_1             line rate  103.14  none higher                               12
+   three_change_2             line rate  103.14  none higher                               13
+   two_entry_change           line rate  103.14  none higher                               12
+   nested_change_one          line rate  103.14  none higher                               11
+   nested_change_two          line rate  103.14  none higher                               11
+   nested_change_extract_one  line rate  103.14  none higher                               12
+   nested_change_extract_two  line rate  103.14  none higher                               12
+   =========================  =========  ======  ====================  ==================  =======  ====
+
+With that walker every layout that changes template holds the rate of its one-template form, the slowest
+nested shapes included.

@@ -29,16 +29,20 @@ sections Registers and Revisions). The floorplan, outline, pins, constraints and
 reads setup +169.5 ps at SS, hold +40.1, +27.9 and +17.7 ps at SS, TT and FF, 97.04 mW at the workload and 1.19% of
 IR drop (run 136).
 
-Line rate and the 13-cycle latency hold for the layouts that the interface specification lists as delivered in
-full, and not for the others. `FIGURE feed_gbps` counts only the packets that the design decoded whole, and the
-`latency` run holds packets of three to five messages with template changes. `make bench-rates` measures every
-layout class at twelve offered rates and eight seeds, with the A and B copies on both feeds (run 133,
-[runs/40_latency_rates.rst](runs/40_latency_rates.rst)), and the second table under Targets and results gives the
-highest rate without a drop for each class that falls behind. In the packets that miss the latency the schema port
+Line rate holds for the layouts that the interface specification lists as delivered in full, and not for the
+others. The 13-cycle latency holds for them in packets in which no message changes to a template of two or more
+groups, and can be missed in the others (15 cycles in the `latency` run). `FIGURE feed_gbps` counts only the
+packets that the design decoded whole, and the `latency` run holds packets of three to five messages with template
+changes. `make bench-rates` measures every
+layout class at twelve offered rates and sixteen seeds, with the A and B copies on both feeds and each class in the
+slowest shape of its layout (run 143, [runs/42_rates_shapes.rst](runs/42_rates_shapes.rst)); the second table under
+Targets and results gives the highest rate without a drop for each layout that falls behind, and the run fails
+where a class holds another rate than the one given. In the packets that miss the latency the schema port
 reads in every cycle, so a walker on that port cannot meet 13 cycles for them (the two traced packets need at least
 14 and 15); one that was tried gives 15 cycles too (run 134). A walker that holds every template in flops gives 11
-cycles and line rate for every layout that changes template, in simulation (run 139,
-[runs/41_template_copy.rst](runs/41_template_copy.rst)), but it takes 11,016 flops more and would fill the frozen
+cycles, and each layout that changes template at the rate of its one-template form (line rate, or 91.7 Gb/s for
+single-entry messages), in simulation (runs 139 and 144, [runs/41_template_copy.rst](runs/41_template_copy.rst)
+and [runs/42_rates_shapes.rst](runs/42_rates_shapes.rst)), but it takes 11,016 flops more and would fill the frozen
 core to about 61.6% at the floorplan against the outline's 50%, so it was not taken and not laid out. The
 interface specification gives up to eleven wait states for a write to `CMD` while records keep its state bank
 busy (run 131 and the specification's section Control and crossings).
@@ -99,7 +103,7 @@ The base layers carry the spares and the metal revision that release 1.3 brought
 ## Targets and results
 
 The figures are those of release 1.5's layout (run 117): the sign-off record run 136 (every check), sign-off run
-118 (timing, layout and logic checks), `make checks` (runs 123 and 135) and `make bench-rates` (run 133).
+118 (timing, layout and logic checks), `make checks` (runs 123 and 135) and `make bench-rates` (run 143).
 
 | target | required | result | from |
 |---|---|---|---|
@@ -115,8 +119,8 @@ The figures are those of release 1.5's layout (run 117): the sign-off record run
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 136 |
 | scan | 16 chains within 10% | 16 chains of 1,430 to 1,449 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 123 |
-| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 136; `make bench-rates`, run 133 |
-| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 133 |
+| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 136; `make bench-rates`, run 143 |
+| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 143 |
 | capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 136 |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 136 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control (102 proved equivalent by the check); the survivors 3, 9, 26, 28, 101 and 110 are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, run 136 |
@@ -125,25 +129,28 @@ The figures are those of release 1.5's layout (run 117): the sign-off record run
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,661 cells at synthesis, under the limit of 1.5 times 100,000; 106,654 placed instances without spares, taps, decap and fill, 3,878 of them hold buffers | `make layout-size`, run 123; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 136 |
 
-Layouts that fall behind at line rate (`make bench-rates`, run 133). Each run sends the A and B copies of 40
+Layouts that fall behind at line rate (`make bench-rates`, run 143). Each run sends the A and B copies of 40
 packets of about 1,400 bytes on both feeds, with `rec_ready` high and the records spread at random over 64
-instruments in the eight banks, and each rate runs at seeds 1 to 8. The rate is the highest offered with an idle
-cycle after every n-th beat at which no seed dropped a packet or lost an entry on either feed. The latency is the
-largest in the runs without a drop, and it includes the waits of the two copies' records for their common bank.
+instruments in the eight banks, and each rate runs at seeds 1 to 16. Each layout is sent in its slowest shape: no
+root block, and the fewest entries and nested entries that its row allows. The rate is the highest offered with an
+idle cycle after every n-th beat at which no seed dropped a packet or lost an entry on either feed, and every lower
+rate run holds too. The latency is the largest in the runs without a drop, and it includes the waits of the two
+copies' records for their common bank.
 
 | layout | highest rate without a drop | seeds dropping at the next rate, most packets dropped on A and B of 40 | largest latency without a drop |
 |---|---|---|---|
-| single-entry messages of one 16-byte entry, one template | 91.7 Gb/s (n = 8) | 8 of 8 at 93.8 Gb/s, 2 and 2 | 12 cycles |
-| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 4 of 8 at 68.8 Gb/s, 5 and 5 | 11 cycles |
-| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 37 and 20 | 11 cycles; 15 at the third message after an idle feed |
-| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 20 and 20 | 11 cycles; 17 at the third message after an idle feed |
-| messages of three groups, two with no entries and one with two | 51.6 Gb/s (n = 1) | 8 of 8 at 68.8 Gb/s, 40 and 40 | 14 cycles |
-| messages of three groups with no entries | dropped at 51.6 Gb/s, the lowest rate run | 8 of 8, 40 and 40 | none delivered |
-| messages of three groups with one entry in one of them | dropped at 51.6 Gb/s | 8 of 8, 40 and 40 | none delivered in full |
-| parents of three entries, each with one empty nested group | 88.4 Gb/s (n = 6); 95.2 Gb/s (n = 12) with a 4-byte root block | 2 of 8 at 91.7 Gb/s, 6 and 6; 8 of 8 at 97.1 Gb/s, 2 and 2 | 12 cycles |
-| parents of three entries, each with two empty nested groups | dropped at 51.6 Gb/s | 8 of 8, 40 and 40 | none delivered in full |
-| parents with one or two nested entries that are not extracted, changing template every message | 88.4 Gb/s (n = 6) | 8 of 8 at 91.7 Gb/s, 5 and 3 | 15 cycles |
-| parents with one or two nested entries that are extracted, changing template every message | 68.8 Gb/s (n = 2) | 6 of 8 at 77.4 Gb/s, 6 and 6 | 14 cycles |
+| single-entry messages of one 16-byte entry, one template | 91.7 Gb/s (n = 8) | 16 of 16 at 93.8 Gb/s, 2 and 2 | 12 cycles |
+| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 9 of 16 at 68.8 Gb/s, 5 and 5 | 11 cycles |
+| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 37 and 37 | 11 cycles; 15 at the third message after an idle feed |
+| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 20 and 20 | 11 cycles; 17 at the third message after an idle feed |
+| messages of three groups, two with no entries and one with two | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 40 and 40 | 14 cycles |
+| messages of three groups with no entries | dropped at 51.6 Gb/s, the lowest rate run | 16 of 16, 40 and 40 | none delivered |
+| messages of three groups with one entry in one of them | dropped at 51.6 Gb/s | 16 of 16, 40 and 40 | none delivered in full |
+| parents of three entries, each with one empty nested group | 88.4 Gb/s (n = 6); 95.2 Gb/s (n = 12) with a 4-byte root block | 3 of 16 at 91.7 Gb/s, 6 and 6; 16 of 16 at 97.1 Gb/s, 2 and 2 | 12 cycles |
+| parents of three entries, each with two empty nested groups | dropped at 51.6 Gb/s | 16 of 16, 40 and 40 | none delivered in full |
+| parents with one nested entry that is not extracted, changing template every message | 77.4 Gb/s (n = 3) | 16 of 16 at 82.5 Gb/s, 20 and 30 | 13 cycles |
+| parents with one nested entry that is extracted, changing template every message | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 37 and 37 | 11 cycles |
+| parents with two nested entries that are extracted, changing template every message | 88.4 Gb/s (n = 6) | 15 of 16 at 91.7 Gb/s, 20 and 20 | 14 cycles |
 
 Rates below an idle cycle after every beat were not run, so where n = 1 holds the limit lies between 51.6 and
 68.8 Gb/s, and the layouts dropped at n = 1 may hold at some lower rate. The idle-feed figures come from packets
@@ -192,7 +199,7 @@ bad input, which `make checks-bad` repeats.
 | the resolved hand-off constraints against the project's (3.5 ps) | `make views-sdc-compare` | the shift constraints read as the functional ones |
 | metal-only ECO: every line of the description read, old wiring of the nets routed again only on the ECO layers, one driver a net, no router violation, slack, slew and capacitance of the routed nets | `make layout-metal-eco` | a description with an unknown action; the revision change with the ECO layers cut to M1, V1 and M2 |
 | the worst setup and hold paths of a sign-off run, and those through given cells | `make worst-paths` | a setup report cut inside a path; one with a line of a path missing |
-| the offered rate that each layout class sustains without a drop over eight seeds, and its latency, at twelve rates and after an idle feed | `make bench-rates` | an unknown layout of each table; a result line cut short in each; a seed's log missing; one seed of two dropping; a seed that lost entries with `DROPPED` at 0 |
+| the offered rate that each layout class sustains without a drop over sixteen seeds, and its latency, at twelve rates and after an idle feed; each class's rate against the one that the interface specification gives | `make bench-rates` | an unknown layout of each table; a result line cut short in each; a seed's log missing; one seed of two dropping; a seed that lost entries with `DROPPED` at 0; a class given line rate that drops at every rate |
 
 `make extractor-trial` synthesizes the RTL at one and three extractors a feed and runs the header-dense and
 workload runs at each count; it fails where synthesis, a count or a verdict is missing.
@@ -293,8 +300,9 @@ command itself. The items below are the project's own.
   held in flops. A walker with such a copy (172 bits a slot, 5,504 flops a feed, written a cycle after each host
   schema write and refilled from the schema memory in 226 cycles after each core reset, inside the table sweep)
   gives 11 cycles in the `latency` run with no record over 13 at seeds 1 to 4, `feed_gbps` 103.12, all twelve
-  bench runs passing, and line rate in the rates runs for every layout that changes template (run 139,
-  [runs/41_template_copy.patch](runs/41_template_copy.patch)). At synthesis it takes 111,190 cells, 34,010 flops
+  bench runs passing, and in the rates runs each layout that changes template at the rate of its one-template
+  form: line rate, and 91.7 Gb/s for single-entry messages, the slowest shapes of nested parents included (runs
+  139 and 144, [runs/41_template_copy.patch](runs/41_template_copy.patch)). At synthesis it takes 111,190 cells, 34,010 flops
   and 1,900 clock gates against 92,679, 22,994 and 1,187, standard cells of 16,741 against 12,699 um2, which
   would fill the frozen core to about 61.6% at the floorplan, and an estimate met with 0 ps to spare. It breaks
   the walker proofs of `make prove-mutants`, `make equiv-mutants-walker` and `make check-branches`, whose miters
@@ -307,12 +315,16 @@ command itself. The items below are the project's own.
   sign-off bench. Rates below an idle cycle after every beat, `EXTRACTORS` of 1 and 3, output back-pressure and
   skews of the two copies above 63 cycles were not run there, and the 18 and 19 cycles of longer packets of such
   messages were seen only in a copy of the testbench with probes, outside the repository. In the rates runs the
-  eight seeds change the instruments, the field values, the group header formats, each feed's idle phase and feed
-  B's start, yet at all but four points either every seed dropped or none did. A feed's loss is judged by its
+  sixteen seeds change the instruments, the field values, the group header formats, each feed's idle phase and feed
+  B's start, yet at all but five points either every seed dropped or none did. Each class's slowest shape is argued
+  from the walker's cycles (the fewest entries and nested entries, no root block), not searched for: the group
+  header formats are drawn by the seed, not set to the slower one, and in run 142 (a copy of the testbench outside
+  the repository, rates n = 1 and 2 at sixteen seeds) moving the full group of `empty_groups` or the one entry of
+  `empty_one` to another group changed no rate. A feed's loss is judged by its
   `ENTRIES` counter against the entries sent, since a packet's whole delivery cannot be told at the ports when the
   other copy fills in, and that judgement assumes that records leave in the order the design took them. The
-  idle-feed classes send on feed A alone, and some layouts (`single`, `dense`, `book`, `nested`, `empty_nested`)
-  keep fixed header formats.
+  idle-feed classes send on feed A alone, and some layouts (`single`, `dense`, `book`, `nested`, `empty_nested`,
+  `two_entry`) keep fixed header formats.
   The simulator of `make bench-rates` and the sign-off command's build draw different traffic from one seed in the
   `latency` run (11 and 12 cycles at changes to one-group templates), probably because the order in which a call's arguments are evaluated is not
   fixed. One header-dense seed (3) with two busy instruments in one bank drops packets, as the one-lookup-a-cycle
@@ -462,7 +474,7 @@ platform, OpenROAD, Verilator, KLayout and Python 3. `make model` also needs Rum
 | `make extractor-trial` | synthesis and the header-dense and workload runs at one and three extractors a feed | about 5 minutes |
 | `make layout-extract` | the final layout's parasitics from its DEF, as sign-off extracts them (part of `make`) | about a minute |
 | `make layout-size` | placed instances of the routed DEF by class | under a minute |
-| `make bench-rates` | the rates test of each layout class at twelve offered rates and eight seeds, and the classes after an idle feed at eight seeds, in two tables under `build/rates` | about 4 minutes at -j 6 |
+| `make bench-rates` | the rates test of each layout class at twelve offered rates and sixteen seeds, and the classes after an idle feed at eight seeds, in two tables under `build/rates`; fails where a class holds another rate than the one given | about 8 minutes at -j 12 |
 | `make layout-census` | hold cells of the final layout by the stage that inserted them and by endpoint class, with what leaves each class short, repair buffers by the repair that made them, and scan neighbours by clock net | about a minute |
 | `make model` | the Murphi models of the feed protocol and the sequencer pipeline | about 22 minutes |
 | `make model-long` | the pipeline progress run at the output queue of eight without the index swap | about 10 minutes |
