@@ -1,5 +1,5 @@
-Runs 141 to 144: the table of rates for each layout's slowest shape
-===================================================================
+Runs 141 to 148: the table of rates for each layout's slowest shape, and sign-off again
+======================================================================================
 
 The layout, RTL and constraints are release 1.5's (run 117's routed DEF). These runs change what the rates
 test sends and what the table of rates in the interface specification (Decoding rules, Throughput) and the
@@ -134,3 +134,57 @@ every class expected at line rate (1,920 runs, 3 min 10 s). The table failed on 
 
 With that walker every layout that changes template holds the rate of its one-template form, the slowest
 nested shapes included.
+
+Runs 145 to 148
+---------------
+
+Run 145 is the whole sign-off with the record at commit 4cad30e (``make signoff-full SIGNOFF_RECORD=1``, -j 4,
+3,529 s). Every figure that it wrote to ``runs/signoff.csv`` equals run 136's, so the file is unchanged; the
+mutant survivors are the same six (3, 9, 26, 28, 101, 110), and 102 is proved equivalent by the check. The
+verdicts (the goal's reason cut here at 150 characters):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  rebuilt      7 of 7 items passed, 10 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 115 s
+   PASS  lvs          7 of 7 items passed, 381 s
+   PASS  crossings    5 of 5 items passed, 388 s
+   PASS  equiv        6 of 6 items passed, 689 s
+   PASS  parasitics   3 of 3 items passed, 752 s
+   PASS  electrical   13 of 13 items passed, 752 s
+   PASS  slack        36 of 36 items passed, 754 s
+   PASS  corners      11 of 11 items passed, 754 s
+   PASS  macros       11 of 11 items passed, 798 s
+   PASS  coverage     3 of 3 items passed, 806 s
+   PASS  power        4 of 4 items passed, 905 s
+   PASS  bench        16 of 16 items passed, 1208 s
+   PASS  ir           2 of 2 items passed, 1520 s
+   PASS  rtl          7 of 7 items passed, 1789 s
+   PASS  routing      6 of 6 items passed, 1982 s
+   PASS  gatesim      24 of 24 items passed, 2720 s
+   PASS  exceptions   3 of 3 items passed, 2792 s
+   PASS  clocks       16 of 16 items passed, 2792 s
+   PASS  constrained  19 of 19 items passed, 2792 s
+   PASS  sdc          23 of 23 items passed, 2794 s
+   PASS  drc          3 of 3 items passed, 3035 s
+   PASS  mutants      2 of 2 items passed, 3376 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_latency_cycles: 15 (at most 13) [open: 15 cycles against at most 13, at messages that change to a template of two or three groups:
+   PASS  faults       3 of 3 items passed, 135 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mdd (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Run 146 is CI on 4cad30e (``.ci/run`` with an empty HOME in a clean clone): ``ci: PASS`` in 13 min 15 s. Run 147
+was ``make checks`` in that clone, which holds no layout: it failed on every check that reads the layout's
+results (``check-scan``, ``check-cells-all``, the layout checks, ``trial-top``, ``views-compare``,
+``views-sdc-compare`` and six bad-input checks), each for a missing file, and passed the rest, ``bench-rates-bad``
+included. Run 148 is ``make checks`` in the repository's build at 4cad30e, which holds run 117's layout:
+``checks: PASS`` in 14 min 41 s.
