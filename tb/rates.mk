@@ -3,21 +3,16 @@
 RATES_DIR = build/rates
 RATES_BAD_DIR = build/rates_bad
 # A class that a layout of the interface specification's Throughput paragraph stands on is built in that layout's
-# slowest shape: the fewest entries and nested entries that it allows, and no root block. book, nested and
-# empty_nested hold root blocks (empty_nested: 4 bytes), and nested one to four parents of one or two nested entries.
+# slowest shape: the fewest entries and nested entries that it allows, no root block, and 3-byte group headers.
+# book, nested and empty_nested hold root blocks (empty_nested: 4 bytes), and nested, on the standard schema's
+# template, one to four parents of one or two nested entries and a 4-byte parent group header.
 RATES_LAYOUTS ?= single single_change two_change_1 two_change_2 three_change_1 three_change_2 empty_groups \
   empty_all empty_one empty_nested empty_nested_one empty_nested_two dense book groups nested two_entry \
   two_entry_change nested_one nested_two nested_change_one nested_change_two nested_change_extract_one \
   nested_change_extract_two
 RATES_EVERY ?= 0 32 16 12 10 8 6 5 4 3 2 1
 RATES_POINT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-# The highest rate without a drop that the interface specification (Decoding rules, Throughput) and the README
-# give for each class, as the n of its idle pattern: 0 for line rate, none for a class that drops at every rate.
-# The table fails where a class holds another rate, or drops again at a lower one.
-RATES_EXPECT ?= single:8 single_change:1 two_change_1:1 two_change_2:0 three_change_1:1 three_change_2:0 \
-  empty_groups:1 empty_all:none empty_one:none empty_nested:12 empty_nested_one:6 empty_nested_two:none dense:0 \
-  book:0 groups:0 nested:0 two_entry:0 two_entry_change:0 nested_one:0 nested_two:0 nested_change_one:3 \
-  nested_change_two:0 nested_change_extract_one:1 nested_change_extract_two:6
+include tb/rates_expect.mk
 RATES_TIMEOUT_S ?= 600
 RATES_LOGS = $(foreach layout,$(RATES_LAYOUTS),$(foreach every,$(RATES_EVERY),$(foreach seed,$(RATES_POINT_SEEDS),\
   $(RATES_DIR)/$(layout).$(every).$(seed).log)))
@@ -49,7 +44,7 @@ $(RATES_IDLE_LOGS): $(RATES_DIR)/idle/%.log: $(RTL_FILES) $(BENCH_FILES) tb/rate
 	@( timeout $(RATES_TIMEOUT_S) $(call sim_bench,rates +layout=$(basename $*) +idle_every=0 +seed=$(subst .,,$(suffix $*)),$(RTL_FILES) \
 	  $(RTL_CELL_MODELS) $(BENCH_FILES)); echo "bench-rates: exit $$?" ) > $@.partial 2>&1; mv $@.partial $@
 
-$(RATES_DIR)/table.rst: $(RATES_LOGS) scripts/rates_table.py
+$(RATES_DIR)/table.rst: $(RATES_LOGS) scripts/rates_table.py tb/rates_expect.mk
 	@$(PYTHON) scripts/rates_table.py --layouts "$(RATES_LAYOUTS)" --every "$(RATES_EVERY)" --seeds "$(RATES_POINT_SEEDS)" \
 	  --expect "$(RATES_EXPECT)" --out $@ $(RATES_LOGS)
 
