@@ -212,4 +212,4 @@ targets of ``make model``.
        specification's Latency and Throughput paragraphs state the layouts
        that miss the targets, and the latency goal stays open.
      - ``latency`` run, whose figure covers every record; ``make
-       bench-rates``, run 143
+       bench-rates``, run 151

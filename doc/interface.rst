@@ -277,9 +277,7 @@ two extractors a feed:
 - messages of two or three groups of two entries, of one template or
   changing template every message;
 - parents with one or two nested entries that are not extracted, of one
-  template;
-- parents with two nested entries that are not extracted, changing
-  template every message.
+  template.
 
 Other layouts need more walker cycles than beats, so at line rate the
 walker falls eight beats behind and the rest of a long packet is lost. A
@@ -287,10 +285,11 @@ message takes at least two walker cycles, a group with no entries one, and
 a change of template three to seven schema reads. The highest offered
 rates at which the following layouts were delivered without a drop are
 these, each for the slowest packets of the layout that its row names: no
-root block, and the fewest entries and nested entries that the row allows.
-They were measured with the A and B copies of packets of about 1,400 bytes
-on both feeds, the records spread over the eight banks, idle cycles spread
-evenly over the beats, and sixteen runs at each rate:
+root block, group headers of format 0, and the fewest entries and nested
+entries that the row allows. They were measured with the A and B copies of
+packets of about 1,400 bytes on both feeds, the records spread over the
+eight banks, idle cycles spread evenly over the beats, and sixteen runs at
+each rate:
 
 .. list-table::
    :header-rows: 1
@@ -316,12 +315,15 @@ evenly over the beats, and sixteen runs at each rate:
    * - parents with one nested entry that is not extracted, changing
        template every message
      - 77.4 Gb/s (after every third beat)
+   * - parents with two nested entries that are not extracted, changing
+       template every message
+     - 100.0 Gb/s (after every 32nd beat)
    * - parents with one nested entry that is extracted, changing template
        every message
      - 51.6 Gb/s
    * - parents with two nested entries that are extracted, changing
        template every message
-     - 88.4 Gb/s (after every sixth beat)
+     - 85.9 Gb/s (after every fifth beat)
 
 Up to two entries of a feed start extraction in one cycle. The throughput
 also needs the instruments spread over the table: each of the eight banks

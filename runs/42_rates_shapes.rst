@@ -1,5 +1,5 @@
-Runs 141 to 148: the table of rates for each layout's slowest shape, and sign-off again
-======================================================================================
+Runs 141 to 152: the table of rates for each layout's slowest shape, and sign-off again
+=======================================================================================
 
 The layout, RTL and constraints are release 1.5's (run 117's routed DEF). These runs change what the rates
 test sends and what the table of rates in the interface specification (Decoding rules, Throughput) and the
@@ -13,40 +13,37 @@ which drew one or two nested entries for each parent, and whose first template (
 4-byte root block. A packet of either layout may hold only parents of one nested entry and no root block, and
 such packets fell behind at the rates that the rows gave. The line-rate list's item "messages of two or more
 entries of 16 bytes and up" also covered messages of two groups of one entry, and a parent with one extracted
-nested entry, which the table gives lower rates.
+nested entry, which the table gives lower rates. The group header format of each template of the run was drawn
+by the seed, so the figures also held only for the formats drawn.
 
 Changes
 -------
 
 - The rates test builds each class of a listed layout in the layout's slowest shape: the fewest entries and
-  nested entries that it allows and no root block. ``nested_change`` and ``nested_change_extract`` were
-  replaced by ``nested_change_one``, ``nested_change_two``, ``nested_change_extract_one`` and
-  ``nested_change_extract_two`` (one parent a message, every parent of the run with one or with two nested
-  entries), with a new template of a nested group and no root block in place of the first one. New classes
-  ``nested_one`` and ``nested_two`` (one template of no root block, one parent a message) and ``two_entry``
-  (one template, two 16-byte entries) stand for the line-rate list's items of one template; ``nested``, which
-  holds one to four parents and a root block of 4 to 8 bytes, stays.
+  nested entries that it allows, no root block, and group headers of format 0 (three bytes) in every template
+  of the run. ``nested_change`` and ``nested_change_extract`` were replaced by ``nested_change_one``,
+  ``nested_change_two``, ``nested_change_extract_one`` and ``nested_change_extract_two`` (one parent a message,
+  every parent of the run with one or with two nested entries), with a new template of a nested group and no
+  root block in place of the first one. New classes ``nested_one`` and ``nested_two`` (one template of no root
+  block, one parent a message) and ``two_entry`` (one template, two 16-byte entries) stand for the line-rate
+  list's items of one template; ``nested``, which holds one to four parents and a root block of 4 to 8 bytes
+  on the standard schema's template, stays. ``empty_nested`` takes a template of its own with a 4-byte root
+  block and format-0 headers.
 - Each rate runs at seeds 1 to 16, not 1 to 8.
-- ``tb/rates.mk`` holds the rate that the specification gives for each class (``RATES_EXPECT``), and the table
-  fails where a class holds another rate or drops again at a lower one; the failed table is written beside
+- ``tb/rates_expect.mk`` holds the rate that the specification gives for each class (``RATES_EXPECT``), and the
+  table fails where a class holds another rate or drops again at a lower one; the failed table is written beside
   the output as ``table.rst.failed``, so that make runs it again. ``make bench-rates-bad`` gained a bad input:
   the dense class given line rate with one seed of two dropping, which must fail.
-- The specification's table splits the nested rows by the number of nested entries, and the line-rate list
-  says "messages of one group of two or more entries" and adds parents with two nested entries that are not
-  extracted and change template every message, which the run delivers at line rate.
+- The specification's table splits the nested rows by the number of nested entries, and the line-rate list says
+  "messages of one group of two or more entries".
 
-Run 141
--------
+Runs 141 to 144: the new classes with drawn header formats
+-----------------------------------------------------------
 
-The seven new classes at every rate and seeds 1 to 16 (``make -j 12 bench-rates`` with ``RATES_LAYOUTS`` and
-``RATES_POINT_SEEDS`` set, into its own folder; 1,344 runs, 2 min 48 s). Their figures are those of run 143.
-
-Run 142
--------
-
-A copy of the testbench outside the repository with classes that put the full group of ``empty_groups`` in
-group 0 or 1 instead of 2, and the one entry of ``empty_one`` in a fixed group (0, 1 or 2) instead of turning
-through them, at n = 1 and 2 and seeds 1 to 16 (192 runs):
+Run 141 ran the seven new classes at every rate and seeds 1 to 16 (1,344 runs, 2 min 48 s). Run 142, in a copy
+of the testbench outside the repository, put the full group of ``empty_groups`` in group 0 or 1 instead of 2,
+and the one entry of ``empty_one`` in a fixed group instead of turning through them, at n = 1 and 2 (192
+runs):
 
 .. code-block:: text
 
@@ -61,14 +58,29 @@ through them, at n = 1 and 2 and seeds 1 to 16 (192 runs):
    empty_one_c     none         16 of 16 at the lowest  40/40                        drops at every rate
    ==============  ====  =====  ======================  ==================  =======  ===================
 
-The position changes no rate. ``empty_groups`` (two entries in group 2) has the largest latency, so it stays as
-it is.
+The position changes no rate; ``empty_groups`` (two entries in group 2) has the largest latency and stays as it
+is. Run 143 was ``make -j 12 bench-rates`` with the header formats still drawn by the seed (4,608 rate runs, 7
+min 36 s, every run passing): parents with one nested entry that change template held 77.4 Gb/s not extracted
+and 51.6 Gb/s extracted; with two nested entries 88.4 Gb/s extracted and line rate not extracted. Run 144 put
+the template-copy walker of run 139 on the classes that change template; run 152 repeats it on the final
+classes.
 
-Run 143
+Runs 149 and 150: the group header format
+-----------------------------------------
+
+Run 149, in a copy of the testbench outside the repository, sent the classes of fixed format-0 headers
+(``single``, ``two_entry``, ``dense``) on a template with a format-1 (4-byte) header at every rate and seeds 1
+to 16: single-entry messages of one template held 95.2 Gb/s (n = 12) against 91.7 Gb/s (n = 8), and the
+other two line rate, as with format 0. Run 150 gave every template of the run format-0 headers in a copy of the
+testbench, with the seed's draws kept (every class, 6 min 56 s): parents with two nested entries that change
+template fell from line rate to 100.0 Gb/s (n = 32) not extracted and from 88.4 to 85.9 Gb/s (n = 5) extracted;
+no other class's rate moved. The repository's rates test takes format 0 for every template of the run.
+
+Run 151
 -------
 
-``make -j 12 bench-rates`` in the repository's build: 4,608 rate runs and 32 after idle time, every run
-passing, every class at the rate that ``RATES_EXPECT`` gives, 7 min 36 s. The main table:
+``make -j 12 bench-rates`` in the repository's build on the final testbench: 4,608 rate runs and 32 after idle
+time, every run passing, every class at the rate that ``RATES_EXPECT`` gives, 7 min 27 s. The main table:
 
 .. code-block:: text
 
@@ -76,67 +88,77 @@ passing, every class at the rate that ``RATES_EXPECT`` gives, 7 min 36 s. The ma
    layout                     n          Gb/s    seeds dropping above    DROPPED above, A/B  latency  note
    =========================  =========  ======  ======================  ==================  =======  ===================
    single                     8          91.68   16 of 16 at 93.77       2/2                 12
-   single_change              1          51.58   9 of 16 at 68.76        5/5                 11
-   two_change_1               1          51.58   16 of 16 at 68.76       37/37               11
+   single_change              1          51.58   16 of 16 at 68.76       5/5                 11
+   two_change_1               1          51.58   16 of 16 at 68.76       20/20               10
    two_change_2               line rate  103.14  none higher                                 14
-   three_change_1             1          51.58   16 of 16 at 68.76       20/20               11
+   three_change_1             1          51.58   16 of 16 at 68.76       40/40               11
    three_change_2             line rate  103.14  none higher                                 13
    empty_groups               1          51.58   16 of 16 at 68.76       40/40               14
    empty_all                  none               16 of 16 at the lowest  40/40                        drops at every rate
    empty_one                  none               16 of 16 at the lowest  40/40                        drops at every rate
-   empty_nested               12         95.21   16 of 16 at 97.08       2/2                 12
-   empty_nested_one           6          88.39   3 of 16 at 91.68        6/6                 12
+   empty_nested               12         95.20   16 of 16 at 97.06       9/9                 13
+   empty_nested_one           6          88.39   16 of 16 at 91.68       6/6                 12
    empty_nested_two           none               16 of 16 at the lowest  40/40                        drops at every rate
    dense                      line rate  103.14  none higher                                 13
    book                       line rate  103.14  none higher                                 11
-   groups                     line rate  103.14  none higher                                 12
+   groups                     line rate  103.14  none higher                                 13
    nested                     line rate  103.14  none higher                                 11
    two_entry                  line rate  103.14  none higher                                 12
    two_entry_change           line rate  103.14  none higher                                 13
    nested_one                 line rate  103.14  none higher                                 12
    nested_two                 line rate  103.14  none higher                                 11
-   nested_change_one          3          77.36   16 of 16 at 82.51       20/30               13
-   nested_change_two          line rate  103.14  none higher                                 12
-   nested_change_extract_one  1          51.58   16 of 16 at 68.76       37/37               11
-   nested_change_extract_two  6          88.40   15 of 16 at 91.68       20/20               14
+   nested_change_one          3          77.36   16 of 16 at 82.51       40/40               12
+   nested_change_two          32         100.00  16 of 16 at 103.14      8/8                 13
+   nested_change_extract_one  1          51.58   16 of 16 at 68.76       20/20               10
+   nested_change_extract_two  5          85.95   16 of 16 at 88.39       10/10               14
    =========================  =========  ======  ======================  ==================  =======  ===================
 
-Against run 133 (eight seeds): every class kept from that run holds the same rate. ``empty_nested_one`` dropped at 91.7 Gb/s in 3 of 16 seeds (2 of 8 before), and
-``single_change`` at 68.8 Gb/s in 9 of 16 (4 of 8). Parents with one nested entry that is not extracted hold
-77.4 Gb/s (n = 3), against the 88.4 Gb/s that the random mix held; with the entry extracted 51.6 Gb/s (n = 1),
-against 68.8 Gb/s. With two nested entries, extracted, 88.4 Gb/s (n = 6); not extracted, line rate. The
-idle-feed table is unchanged (12, 15, 17 and 12 cycles at the third message).
+The idle-feed table:
 
-Run 144
+.. code-block:: text
+
+   ==================  =======  =======  ======================  ========  ====
+   layout              latency  message  seeds                   range     note
+   ==================  =======  =======  ======================  ========  ====
+   one_change_idle     12       third    1, 2, 3, 4, 5, 6, 7, 8  12 to 12
+   two_change_idle     15       third    1, 2, 3, 4, 5, 6, 7, 8  15 to 15
+   three_change_idle   17       third    1, 2, 3, 4, 5, 6, 7, 8  17 to 17
+   nested_change_idle  12       third    1, 2, 3, 4, 5, 6, 7, 8  12 to 12
+   ==================  =======  =======  ======================  ========  ====
+
+Against run 133 (eight seeds, drawn formats), every class kept from that run holds the same rate. At every point
+either all sixteen seeds dropped or none did.
+
+Run 152
 -------
 
-The template-copy walker of run 139 (``runs/41_template_copy.patch`` applied to a copy of the tree with this
-testbench, outside the repository) on the classes that change template, at every rate and seeds 1 to 16, with
-every class expected at line rate (1,920 runs, 3 min 10 s). The table failed on ``single_change``, which holds
-91.7 Gb/s, the rate of the one-template class ``single``:
+The template-copy walker of run 139 (``runs/41_template_copy.patch`` applied to a copy of the tree with the
+final testbench, outside the repository) on the classes that change template, at every rate and seeds 1 to 16,
+with ``single_change`` expected at n = 8 and the others at line rate (1,920 runs, every class as expected; run
+144 on the testbench of drawn formats gave the same rates):
 
 .. code-block:: text
 
    =========================  =========  ======  ====================  ==================  =======  ====
    layout                     n          Gb/s    seeds dropping above  DROPPED above, A/B  latency  note
    =========================  =========  ======  ====================  ==================  =======  ====
-   single_change              8          91.68   4 of 16 at 93.77      2/1                 12
+   single_change              8          91.68   16 of 16 at 93.77     2/2                 12
    two_change_1               line rate  103.14  none higher                               12
-   two_change_2               line rate  103.14  none higher                               12
+   two_change_2               line rate  103.14  none higher                               13
    three_change_1             line rate  103.14  none higher                               12
    three_change_2             line rate  103.14  none higher                               13
    two_entry_change           line rate  103.14  none higher                               12
    nested_change_one          line rate  103.14  none higher                               11
    nested_change_two          line rate  103.14  none higher                               11
    nested_change_extract_one  line rate  103.14  none higher                               12
-   nested_change_extract_two  line rate  103.14  none higher                               12
+   nested_change_extract_two  line rate  103.14  none higher                               13
    =========================  =========  ======  ====================  ==================  =======  ====
 
 With that walker every layout that changes template holds the rate of its one-template form, the slowest
 nested shapes included.
 
-Runs 145 to 148
----------------
+Runs 145 to 148: sign-off on the testbench of drawn formats
+-----------------------------------------------------------
 
 Run 145 is the whole sign-off with the record at commit 4cad30e (``make signoff-full SIGNOFF_RECORD=1``, -j 4,
 3,529 s). Every figure that it wrote to ``runs/signoff.csv`` equals run 136's, so the file is unchanged; the

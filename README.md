@@ -36,13 +36,13 @@ groups, and can be missed in the others (15 cycles in the `latency` run). `FIGUR
 packets that the design decoded whole, and the `latency` run holds packets of three to five messages with template
 changes. `make bench-rates` measures every
 layout class at twelve offered rates and sixteen seeds, with the A and B copies on both feeds and each class in the
-slowest shape of its layout (run 143, [runs/42_rates_shapes.rst](runs/42_rates_shapes.rst)); the second table under
+slowest shape of its layout (run 151, [runs/42_rates_shapes.rst](runs/42_rates_shapes.rst)); the second table under
 Targets and results gives the highest rate without a drop for each layout that falls behind, and the run fails
 where a class holds another rate than the one given. In the packets that miss the latency the schema port
 reads in every cycle, so a walker on that port cannot meet 13 cycles for them (the two traced packets need at least
 14 and 15); one that was tried gives 15 cycles too (run 134). A walker that holds every template in flops gives 11
 cycles, and each layout that changes template at the rate of its one-template form (line rate, or 91.7 Gb/s for
-single-entry messages), in simulation (runs 139 and 144, [runs/41_template_copy.rst](runs/41_template_copy.rst)
+single-entry messages), in simulation (runs 139 and 152, [runs/41_template_copy.rst](runs/41_template_copy.rst)
 and [runs/42_rates_shapes.rst](runs/42_rates_shapes.rst)), but it takes 11,016 flops more and would fill the frozen
 core to about 61.6% at the floorplan against the outline's 50%, so it was not taken and not laid out. The
 interface specification gives up to eleven wait states for a write to `CMD` while records keep its state bank
@@ -104,7 +104,7 @@ The base layers carry the spares and the metal revision that release 1.3 brought
 ## Targets and results
 
 The figures are those of release 1.5's layout (run 117): the sign-off record run 145 (every check), sign-off run
-118 (timing, layout and logic checks), `make checks` (runs 123 and 148) and `make bench-rates` (run 143).
+118 (timing, layout and logic checks), `make checks` (runs 123 and 148) and `make bench-rates` (run 151).
 
 | target | required | result | from |
 |---|---|---|---|
@@ -120,8 +120,8 @@ The figures are those of release 1.5's layout (run 117): the sign-off record run
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
 | layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 145 |
 | scan | 16 chains within 10% | 16 chains of 1,430 to 1,449 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 123 |
-| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 145; `make bench-rates`, run 143 |
-| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 143 |
+| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 145; `make bench-rates`, run 151 |
+| decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 151 |
 | capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 145 |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 145 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control (102 proved equivalent by the check); the survivors 3, 9, 26, 28, 101 and 110 are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, run 145 |
@@ -130,28 +130,29 @@ The figures are those of release 1.5's layout (run 117): the sign-off record run
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,661 cells at synthesis, under the limit of 1.5 times 100,000; 106,654 placed instances without spares, taps, decap and fill, 3,878 of them hold buffers | `make layout-size`, run 123; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 145 |
 
-Layouts that fall behind at line rate (`make bench-rates`, run 143). Each run sends the A and B copies of 40
+Layouts that fall behind at line rate (`make bench-rates`, run 151). Each run sends the A and B copies of 40
 packets of about 1,400 bytes on both feeds, with `rec_ready` high and the records spread at random over 64
 instruments in the eight banks, and each rate runs at seeds 1 to 16. Each layout is sent in its slowest shape: no
-root block, and the fewest entries and nested entries that its row allows. The rate is the highest offered with an
-idle cycle after every n-th beat at which no seed dropped a packet or lost an entry on either feed, and every lower
-rate run holds too. The latency is the largest in the runs without a drop, and it includes the waits of the two
-copies' records for their common bank.
+root block, group headers of format 0 (three bytes), and the fewest entries and nested entries that its row allows.
+The rate is the highest offered with an idle cycle after every n-th beat at which no seed dropped a packet or lost
+an entry on either feed, and every lower rate run holds too. The latency is the largest in the runs without a drop,
+and it includes the waits of the two copies' records for their common bank.
 
 | layout | highest rate without a drop | seeds dropping at the next rate, most packets dropped on A and B of 40 | largest latency without a drop |
 |---|---|---|---|
 | single-entry messages of one 16-byte entry, one template | 91.7 Gb/s (n = 8) | 16 of 16 at 93.8 Gb/s, 2 and 2 | 12 cycles |
-| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 9 of 16 at 68.8 Gb/s, 5 and 5 | 11 cycles |
-| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 37 and 37 | 11 cycles; 15 at the third message after an idle feed |
-| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 20 and 20 | 11 cycles; 17 at the third message after an idle feed |
+| single-entry messages, changing template every message | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 5 and 5 | 11 cycles |
+| messages of one entry a group, changing to two-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 20 and 20 | 10 cycles; 15 at the third message after an idle feed |
+| messages of one entry a group, changing to three-group templates | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 40 and 40 | 11 cycles; 17 at the third message after an idle feed |
 | messages of three groups, two with no entries and one with two | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 40 and 40 | 14 cycles |
 | messages of three groups with no entries | dropped at 51.6 Gb/s, the lowest rate run | 16 of 16, 40 and 40 | none delivered |
 | messages of three groups with one entry in one of them | dropped at 51.6 Gb/s | 16 of 16, 40 and 40 | none delivered in full |
-| parents of three entries, each with one empty nested group | 88.4 Gb/s (n = 6); 95.2 Gb/s (n = 12) with a 4-byte root block | 3 of 16 at 91.7 Gb/s, 6 and 6; 16 of 16 at 97.1 Gb/s, 2 and 2 | 12 cycles |
+| parents of three entries, each with one empty nested group | 88.4 Gb/s (n = 6); 95.2 Gb/s (n = 12) with a 4-byte root block | 16 of 16 at 91.7 Gb/s, 6 and 6; 16 of 16 at 97.1 Gb/s, 9 and 9 | 12 cycles; 13 with the root block |
 | parents of three entries, each with two empty nested groups | dropped at 51.6 Gb/s | 16 of 16, 40 and 40 | none delivered in full |
-| parents with one nested entry that is not extracted, changing template every message | 77.4 Gb/s (n = 3) | 16 of 16 at 82.5 Gb/s, 20 and 30 | 13 cycles |
-| parents with one nested entry that is extracted, changing template every message | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 37 and 37 | 11 cycles |
-| parents with two nested entries that are extracted, changing template every message | 88.4 Gb/s (n = 6) | 15 of 16 at 91.7 Gb/s, 20 and 20 | 14 cycles |
+| parents with one nested entry that is not extracted, changing template every message | 77.4 Gb/s (n = 3) | 16 of 16 at 82.5 Gb/s, 40 and 40 | 12 cycles |
+| parents with two nested entries that are not extracted, changing template every message | 100.0 Gb/s (n = 32) | 16 of 16 at line rate, 8 and 8 | 13 cycles |
+| parents with one nested entry that is extracted, changing template every message | 51.6 Gb/s (n = 1) | 16 of 16 at 68.8 Gb/s, 20 and 20 | 10 cycles |
+| parents with two nested entries that are extracted, changing template every message | 85.9 Gb/s (n = 5) | 16 of 16 at 88.4 Gb/s, 10 and 10 | 14 cycles |
 
 Rates below an idle cycle after every beat were not run, so where n = 1 holds the limit lies between 51.6 and
 68.8 Gb/s, and the layouts dropped at n = 1 may hold at some lower rate. The idle-feed figures come from packets
@@ -303,7 +304,7 @@ command itself. The items below are the project's own.
   gives 11 cycles in the `latency` run with no record over 13 at seeds 1 to 4, `feed_gbps` 103.12, all twelve
   bench runs passing, and in the rates runs each layout that changes template at the rate of its one-template
   form: line rate, and 91.7 Gb/s for single-entry messages, the slowest shapes of nested parents included (runs
-  139 and 144, [runs/41_template_copy.patch](runs/41_template_copy.patch)). At synthesis it takes 111,190 cells, 34,010 flops
+  139 and 152, [runs/41_template_copy.patch](runs/41_template_copy.patch)). At synthesis it takes 111,190 cells, 34,010 flops
   and 1,900 clock gates against 92,679, 22,994 and 1,187, standard cells of 16,741 against 12,699 um2, which
   would fill the frozen core to about 61.6% at the floorplan, and an estimate met with 0 ps to spare. It breaks
   the walker proofs of `make prove-mutants`, `make equiv-mutants-walker` and `make check-branches`, whose miters
@@ -316,16 +317,18 @@ command itself. The items below are the project's own.
   sign-off bench. Rates below an idle cycle after every beat, `EXTRACTORS` of 1 and 3, output back-pressure and
   skews of the two copies above 63 cycles were not run there, and the 18 and 19 cycles of longer packets of such
   messages were seen only in a copy of the testbench with probes, outside the repository. In the rates runs the
-  sixteen seeds change the instruments, the field values, the group header formats, each feed's idle phase and feed
-  B's start, yet at all but five points either every seed dropped or none did. Each class's slowest shape is argued
-  from the walker's cycles (the fewest entries and nested entries, no root block), not searched for: the group
-  header formats are drawn by the seed, not set to the slower one, and in run 142 (a copy of the testbench outside
-  the repository, rates n = 1 and 2 at sixteen seeds) moving the full group of `empty_groups` or the one entry of
-  `empty_one` to another group changed no rate. A feed's loss is judged by its
+  sixteen seeds change the instruments, the field values, each feed's idle phase and feed B's start, yet at every
+  point either every seed dropped or none did. Each class's slowest shape is argued from the walker's
+  cycles (the fewest entries and nested entries, no root block, the 3-byte group header, which packs more headers
+  into a beat), not searched for. Runs 142, 149 and 150 (copies of the testbench outside the repository) support
+  it in part: moving the full group of `empty_groups` or the one entry of `empty_one` to another group changed no
+  rate; single-entry messages of one template held 95.2 Gb/s with 4-byte group headers against 91.7; and giving
+  every template of the run 3-byte group headers, which run 143 had drawn at random, lowered parents with two
+  nested entries that change template from line rate to 100.0 Gb/s (not extracted) and from 88.4 to 85.9 Gb/s
+  (extracted). The rates classes send 4-byte group headers only in the parents of `nested`. A feed's loss is judged by its
   `ENTRIES` counter against the entries sent, since a packet's whole delivery cannot be told at the ports when the
   other copy fills in, and that judgement assumes that records leave in the order the design took them. The
-  idle-feed classes send on feed A alone, and some layouts (`single`, `dense`, `book`, `nested`, `empty_nested`,
-  `two_entry`) keep fixed header formats.
+  idle-feed classes send on feed A alone.
   The simulator of `make bench-rates` and the sign-off command's build draw different traffic from one seed in the
   `latency` run (11 and 12 cycles at changes to one-group templates), probably because the order in which a call's arguments are evaluated is not
   fixed. One header-dense seed (3) with two busy instruments in one bank drops packets, as the one-lookup-a-cycle
