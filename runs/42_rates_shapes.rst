@@ -1,4 +1,4 @@
-Runs 141 to 152: the table of rates for each layout's slowest shape, and sign-off again
+Runs 141 to 155: the table of rates for each layout's slowest shape, and sign-off again
 =======================================================================================
 
 The layout, RTL and constraints are release 1.5's (run 117's routed DEF). These runs change what the rates
@@ -210,3 +210,54 @@ results (``check-scan``, ``check-cells-all``, the layout checks, ``trial-top``, 
 ``views-sdc-compare`` and six bad-input checks), each for a missing file, and passed the rest, ``bench-rates-bad``
 included. Run 148 is ``make checks`` in the repository's build at 4cad30e, which holds run 117's layout:
 ``checks: PASS`` in 14 min 41 s.
+
+Runs 153 to 155: sign-off on the final testbench
+------------------------------------------------
+
+Run 153 is the whole sign-off with the record at commit 96e8810 (``make signoff-full SIGNOFF_RECORD=1``, -j 4,
+3,449 s): SIGNOFF OPEN with 29 passed and the latency goal open, and every figure written to
+``runs/signoff.csv`` equal to runs 136's and 145's. The check's own proofs decided mutant 110 equivalent this
+time, as in runs 124 and 132, so the control draw reads 19 of 20 (102 and 110 equivalent) and the survivors
+are 3, 9, 26, 28 and 101. The verdicts, in the order that the run printed them:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 6 s
+   PASS  rebuilt      7 of 7 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  crossings    5 of 5 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  lvs          7 of 7 items passed, 348 s
+   PASS  macros       11 of 11 items passed, 424 s
+   PASS  coverage     3 of 3 items passed, 785 s
+   PASS  bench        16 of 16 items passed, 824 s
+   PASS  electrical   13 of 13 items passed, 846 s
+   PASS  parasitics   3 of 3 items passed, 848 s
+   PASS  corners      11 of 11 items passed, 851 s
+   PASS  slack        36 of 36 items passed, 851 s
+   PASS  power        4 of 4 items passed, 911 s
+   PASS  ir           2 of 2 items passed, 1252 s
+   PASS  routing      6 of 6 items passed, 1477 s
+   PASS  rtl          7 of 7 items passed, 1585 s
+   PASS  gatesim      24 of 24 items passed, 2694 s
+   PASS  exceptions   3 of 3 items passed, 2796 s
+   PASS  constrained  19 of 19 items passed, 2796 s
+   PASS  clocks       16 of 16 items passed, 2796 s
+   PASS  sdc          23 of 23 items passed, 2798 s
+   PASS  drc          3 of 3 items passed, 2996 s
+   PASS  mutants      2 of 2 items passed, 3302 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_latency_cycles: 15 (at most 13) [open: 15 cycles against at most 13, at messages that change to a template of two or three groups:
+   PASS  faults       3 of 3 items passed, 132 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mdd (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Run 154 is CI on 96e8810 (``.ci/run`` with an empty HOME in a clean clone): ``ci: PASS`` in 13 min 53 s. Run 155
+is ``make checks`` in the repository's build at 96e8810: ``checks: PASS`` in 13 min 32 s.

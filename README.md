@@ -14,12 +14,12 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 base layers with revision 0x02 (`ID` 0x4D44_0102), run 117's routed DEF (SHA-256 `230dbb3c...`). The sign-off bench
 judges the latency goal on every record of the `latency` run, which reads 15 cycles against at most 13 at messages
 that change to a template of two or three groups, and the goal stands in `signoff/pending`. The whole sign-off run
-145 (`make signoff-full SIGNOFF_RECORD=1` at commit 4cad30e, 3,529 s at -j 4) ends in SIGNOFF OPEN, with every other
+153 (`make signoff-full SIGNOFF_RECORD=1` at commit 96e8810, 3,449 s at -j 4) ends in SIGNOFF OPEN, with every other
 check passing (29 passed; frozen, antenna, levels and record not applicable), and wrote the figures of
-`runs/signoff.csv`, each the same as run 136's at d6119a0. The release bars allow nothing open, so they are not met.
+`runs/signoff.csv`, each the same as runs 136's and 145's. The release bars allow nothing open, so they are not met.
 Release 1.5's run 128 gave SIGNOFF PASS with them because its latency figure left out those records
-([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 4cad30e (run 148), the mutant
-proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 4cad30e (run 146, 13 min 15
+([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 96e8810 (run 155), the mutant
+proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 96e8810 (run 154, 13 min 53
 s).
 
 Release 1.5 keeps room for `4 * EXTRACTORS` entries in each feed's entry queue, which overflowed under output
@@ -28,7 +28,7 @@ the `queue_fill` test at the end of the `backpressure` run). It carries revision
 `IRQ_ENABLE[2]` in the RTL and base layers, with the revision ties read through a mask (interface specification,
 sections Registers and Revisions). The floorplan, outline, pins, constraints and flow are release 1.3's. Sign-off
 reads setup +169.5 ps at SS, hold +40.1, +27.9 and +17.7 ps at SS, TT and FF, 97.04 mW at the workload and 1.19% of
-IR drop (run 145).
+IR drop (run 153).
 
 Line rate holds for the layouts that the interface specification lists as delivered in full, and not for the
 others. The 13-cycle latency holds for them in packets in which no message changes to a template of two or more
@@ -103,32 +103,32 @@ The base layers carry the spares and the metal revision that release 1.3 brought
 
 ## Targets and results
 
-The figures are those of release 1.5's layout (run 117): the sign-off record run 145 (every check), sign-off run
-118 (timing, layout and logic checks), `make checks` (runs 123 and 148) and `make bench-rates` (run 151).
+The figures are those of release 1.5's layout (run 117): the sign-off record run 153 (every check), sign-off run
+118 (timing, layout and logic checks), `make checks` (runs 123 and 155) and `make bench-rates` (run 151).
 
 | target | required | result | from |
 |---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +169.5 ps at SS (clk, the `rec_ready` inputs into the output queue), met at TT and FF; +929.9 ps in shift mode | sign-off slack, runs 118 and 145 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 15 ps kept | +40.1 ps at SS, +27.9 ps at TT, +17.7 ps at FF, in both modes | sign-off slack, runs 118 and 145 |
-| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 145 |
-| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +19.7 ps on the inputs (`cap_in[273]`, run 118) and +55.1 ps on the outputs (`rec_data[376]`); port register skew within 22.1 ps of the mean at SS, against 62 ps allowed | sign-off slack and sdc, run 145 |
-| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 145 |
+| core clock setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 at 1.241 ns | +169.5 ps at SS (clk, the `rec_ready` inputs into the output queue), met at TT and FF; +929.9 ps in shift mode | sign-off slack, runs 118 and 153 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 15 ps kept | +40.1 ps at SS, +27.9 ps at TT, +17.7 ps at FF, in both modes | sign-off slack, runs 118 and 153 |
+| fabric clock, 2.5 ns | slack >= 0 | met in every mode and corner | sign-off slack, run 153 |
+| port budgets (feeds 500 ps, records 620 ps, capture 560 ps, AHB 1.25 ns) | met | met; worst port hold at FF +19.7 ps on the inputs (`cap_in[273]`, run 118) and +55.1 ps on the outputs (`rec_data[376]`); port register skew within 22.1 ps of the mean at SS, against 62 ps allowed | sign-off slack and sdc, run 153 |
+| electrical (slew, capacitance, fanout, pulse width) | no violation | 13 of 13 items pass | sign-off electrical, run 153 |
 | SRAM clock lead at FF | at least 40 ps | 48.7 ps smallest | `make layout-clock-arrival`, run 123 |
 | SLVT share | <= 25% of instances | 5.3% (5,828 of 109,798 logic cells), spares included | `make views` cell counts from the routed database, run 117 |
 | cell list | 0 instances off the list | 0 in the synthesized netlist, every stage's netlist and the routed DEF | `make check-cells-all`, run 123 |
-| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.19% (8.3 mV on VSS), 1.11% on VDD, at 97.04 mW of the workload | sign-off power and ir, run 145 |
+| static IR drop, 0.9 mW a SRAM | <= 3% per rail | 1.19% (8.3 mV on VSS), 1.11% on VDD, at 97.04 mW of the workload | sign-off power and ir, run 153 |
 | outline | 1.4:1, 50% at the floorplan | core 242.784 x 173.34 um (1.40:1), 50.1% at the floorplan | floorplan report, run 31 |
-| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 145 |
+| layers | signals M1 to M7, supply M8 and M9 | as required | sign-off routing, run 153 |
 | scan | 16 chains within 10% | 16 chains of 1,430 to 1,449 flops, one lockup latch; the 392 spare registers on none | `make check-scan`, run 123 |
-| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 145; `make bench-rates`, run 151 |
+| throughput | 100 Gb/s on each feed for entries of 16 bytes and up | met for the layouts that the interface specification lists as delivered in full: 103.12 Gb/s of packets decoded whole in the workload (`FIGURE feed_gbps`), none dropped at line rate in the rates runs. Not met for the layouts below | bench run `workload`, sign-off bench, run 153; `make bench-rates`, run 151 |
 | decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 151 |
-| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 145 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 145 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control (102 proved equivalent by the check); the survivors 3, 9, 26, 28, 101 and 110 are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, run 145 |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 145 |
-| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 145 |
+| capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 153 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 153 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (102 and 110 proved equivalent by the check); the survivors 3, 9, 26, 28 and 101, and 110, which runs 136 and 145 left, are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, run 153 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 153 |
+| hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 153 |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,661 cells at synthesis, under the limit of 1.5 times 100,000; 106,654 placed instances without spares, taps, decap and fill, 3,878 of them hold buffers | `make layout-size`, run 123; `make extractor-trial`, runs 20 and 21 |
-| routing | no violation | 0 router violations | sign-off routing, run 145 |
+| routing | no violation | 0 router violations | sign-off routing, run 153 |
 
 Layouts that fall behind at line rate (`make bench-rates`, run 151). Each run sends the A and B copies of 40
 packets of about 1,400 bytes on both feeds, with `rec_ready` high and the records spread at random over 64
@@ -263,7 +263,8 @@ sign-off ends in SIGNOFF OPEN and the block is not signed off on that goal. No r
 command itself. The items below are the project's own.
 
 - The sign-off draw leaves survivors 3, 9, 26, 28 and 101 on release 1.5's RTL (run 120), and runs 136 and 145 leave
-  110 (control) besides, which the check's own proof of equivalence decided in runs 124 and 132 and not in 136; its
+  110 (control) besides, which the check's own proof of equivalence decided in runs 124, 132 and 153 and not in
+  136 and 145; its
   proofs vary from run to run in the same way for 28 and 102. Mutant 110 drops the short-template test of `S_ENT`
   from the logic of `parent_left_count_n` alone, a register that is reloaded before it is read again. The
   equivalence checker leaves it undecided at the walker's ports (474 s), and the walker miter of `make
@@ -325,8 +326,8 @@ command itself. The items below are the project's own.
   rate; single-entry messages of one template held 95.2 Gb/s with 4-byte group headers against 91.7; and giving
   every template of the run 3-byte group headers, which run 143 had drawn at random, lowered parents with two
   nested entries that change template from line rate to 100.0 Gb/s (not extracted) and from 88.4 to 85.9 Gb/s
-  (extracted). The rates classes send 4-byte group headers only in the parents of `nested`. A feed's loss is judged by its
-  `ENTRIES` counter against the entries sent, since a packet's whole delivery cannot be told at the ports when the
+  (extracted). The rates classes send 4-byte group headers only in the parents of `nested` and of one template of
+  `nested_change_idle`. A feed's loss is judged by its `ENTRIES` counter against the entries sent, since a packet's whole delivery cannot be told at the ports when the
   other copy fills in, and that judgement assumes that records leave in the order the design took them. The
   idle-feed classes send on feed A alone.
   The simulator of `make bench-rates` and the sign-off command's build draw different traffic from one seed in the
