@@ -20,7 +20,7 @@ check passing (29 passed; frozen, antenna, levels and record not applicable), an
 Release 1.5's run 128 gave SIGNOFF PASS with them because its latency figure left out those records
 ([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 96e8810 (run 155), the mutant
 proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 96e8810 (run 154, 13 min 53
-s).
+s) and on b78f647 (run 156, 14 min 14 s).
 
 Release 1.5 keeps room for `4 * EXTRACTORS` entries in each feed's entry queue, which overflowed under output
 back-pressure or a busy bank and reordered, repeated and lost records (specification, section Units and pipeline;
