@@ -20,6 +20,10 @@ fails = "bench"
 patch = "tests/faults/walker_fixed_length.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/walker_next_tail.patch"
+fails = "bench"
+
 # the routed DEF is damaged in place, as an ECO stage that ignored the cell list would leave it
 [[fault]]
 name = "offlist_cell_after_eco"
