@@ -14,13 +14,15 @@ with the yield-approved cell list, at 805.664 MHz (1.241 ns), with 18 SRAM macro
 base layers with revision 0x02 (`ID` 0x4D44_0102), run 117's routed DEF (SHA-256 `230dbb3c...`). The sign-off bench
 judges the latency goal on every record of the `latency` run, which reads 15 cycles against at most 13 at messages
 that change to a template of two or three groups, and the goal stands in `signoff/pending`. The whole sign-off run
-153 (`make signoff-full SIGNOFF_RECORD=1` at commit 96e8810, 3,449 s at -j 4) ends in SIGNOFF OPEN, with every other
+162 (`make signoff-full SIGNOFF_RECORD=1` at commit 4726f1d, 4,184 s at -j 4) ends in SIGNOFF OPEN, with every other
 check passing (29 passed; frozen, antenna, levels and record not applicable), and wrote the figures of
-`runs/signoff.csv`, each the same as runs 136's and 145's. The release bars allow nothing open, so they are not met.
+`runs/signoff.csv`, each the same as runs 136's, 145's and 153's. The release bars allow nothing open, so they are not met.
 Release 1.5's run 128 gave SIGNOFF PASS with them because its latency figure left out those records
-([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 96e8810 (run 155), the mutant
-proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 96e8810 (run 154, 13 min 53
-s) and on b78f647 (run 156, 14 min 14 s).
+([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 4726f1d (run 163), the mutant
+proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 4726f1d (run 161, 13 min 47
+s). The `backpressure` run holds a test of the walker's count for a packet that is whole as the walker takes it
+up, which the sign-off faults check plants a fault against (runs 157 to 163,
+[runs/43_whole_packet_overflow.rst](runs/43_whole_packet_overflow.rst)).
 
 Release 1.5 keeps room for `4 * EXTRACTORS` entries in each feed's entry queue, which overflowed under output
 back-pressure or a busy bank and reordered, repeated and lost records (specification, section Units and pipeline;
@@ -103,8 +105,8 @@ The base layers carry the spares and the metal revision that release 1.3 brought
 
 ## Targets and results
 
-The figures are those of release 1.5's layout (run 117): the sign-off record run 153 (every check), sign-off run
-118 (timing, layout and logic checks), `make checks` (runs 123 and 155) and `make bench-rates` (run 151).
+The figures are those of release 1.5's layout (run 117): the sign-off record run 153 (every check), whose every
+figure run 162 gave again at commit 4726f1d, sign-off run 118 (timing, layout and logic checks), `make checks` (runs 123 and 155) and `make bench-rates` (run 151).
 
 | target | required | result | from |
 |---|---|---|---|
@@ -124,8 +126,8 @@ The figures are those of release 1.5's layout (run 117): the sign-off record run
 | decode latency | <= 13 cycles without a bank conflict | not met: 15 cycles in the `latency` run, at a message that changes to a two- or three-group template and at the later messages of its packet (`FIGURE latency_cycles`, judged on every record that the run measures); 10 and 12 cycles at most for messages that keep their template or change to a one-group template; 15 and 17 cycles at the third of three messages of one entry a group changing to two- and three-group templates after an idle feed, and the layouts below. Open in `signoff/pending` | bench run `latency`, sign-off bench, run 130; `make bench-rates`, run 151 |
 | capture bus | exactly two cycles | two cycles in every state, resets included | sign-off bench, run 153 |
 | coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | sign-off coverage, run 153 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (102 and 110 proved equivalent by the check); the survivors 3, 9, 26, 28 and 101, and 110, which runs 136 and 145 left, are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, run 153 |
-| faults of this design | each caught | capture stage removed, walker stepping by the least length, off-list cell in the routed DEF: 3 of 3 caught | sign-off faults, run 153 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (102 and 110 proved equivalent by the check); the survivors 3, 9, 26, 28 and 101, and 110, which runs 136 and 145 left, are proved equivalent (runs 125 and 137), 26 and 110 with outputs compared where the design reads them | sign-off mutants, runs 153 and 162 |
+| faults of this design | each caught | capture stage removed, walker stepping by the least length, walker's count of a whole packet's last beat lost, off-list cell in the routed DEF: 4 of 4 caught | sign-off faults, run 162 |
 | hand-off views | equal to a fresh build | LEF and six timing models in [views/](views/README.rst), 7 of 7 equal | sign-off rebuilt, run 153 |
 | size | about 50,000 placed instances (the estimate made before the RTL); the specification now gives the measured size at two extractors a feed | 92,661 cells at synthesis, under the limit of 1.5 times 100,000; 106,654 placed instances without spares, taps, decap and fill, 3,878 of them hold buffers | `make layout-size`, run 123; `make extractor-trial`, runs 20 and 21 |
 | routing | no violation | 0 router violations | sign-off routing, run 153 |
@@ -285,6 +287,13 @@ command itself. The items below are the project's own.
   equivalence checker leaves undecided (762 s in run 125), and `make equiv-mutants` was not run on 26, 28 and 101;
   neither is part of `make checks`. The test of a group header read from a lost beat catches mutant 19 at every
   packet length, but relies on the walker taking one short message a cycle.
+- The `whole_overflow` test at the end of the `backpressure` run expects a packet held at its first entry to be
+  dropped exactly when its second beat and the eight beats after it are in. That the walker holds there rests on
+  twenty records filling the output queue, the sequencer and the entry queue with the record port stalled, which
+  the RTL's queue depths give and the interface specification does not; every trial's records and drops agree
+  with it. Which of its runs of short messages ahead bring the walker to the packet in the cycle that its last
+  beat arrives (44 of 176 trials, never for 3-beat packets) was seen only with a print in a copy of the walker
+  (run 157); the ports do not show it.
 - For packets that fall behind, the testbench checks the MESSAGES and UNKNOWN counters only within bounds. The
   interface specification states the rule (a message counts when its header was taken before the drop) and why
   the count is not determined at the ports: where the drop falls depends on the walker's pace, which it does not
