@@ -20,7 +20,7 @@ check passing (29 passed; frozen, antenna, levels and record not applicable), an
 Release 1.5's run 128 gave SIGNOFF PASS with them because its latency figure left out those records
 ([runs/39_release15.rst](runs/39_release15.rst)). `make checks` passed on commit 4726f1d (run 163), the mutant
 proofs of `make prove-mutants` with mutant 110 added passed (run 137), and CI passed on 4726f1d (run 161, 13 min 47
-s). The `backpressure` run holds a test of the walker's count for a packet that is whole as the walker takes it
+s) and on cf92a27 (run 164, 13 min 52 s). The `backpressure` run holds a test of the walker's count for a packet that is whole as the walker takes it
 up, which the sign-off faults check plants a fault against (runs 157 to 163,
 [runs/43_whole_packet_overflow.rst](runs/43_whole_packet_overflow.rst)).
 
